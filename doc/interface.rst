@@ -55,16 +55,22 @@ Clocks and resets
 Either reset can be asserted alone.
 
 * Core reset alone discards every buffered line, every hot page and all page
-  state. ``st_ready`` and ``pq_ready`` are low while ``rst_n`` is low and
-  until the synchronized reset has ended. ``ln_valid``, ``mq_valid`` and
+  state. ``st_ready`` and ``pq_ready`` fall at the first ``clk`` edge at which
+  the synchronized reset is seen, two cycles after ``rst_n`` falls, and stay
+  low until the synchronized reset has ended. A store or probe accepted in
+  those two cycles is discarded with the rest, and such a probe gets no
+  return. ``ln_valid``, ``mq_valid`` and
   ``pr_valid`` are low from the first ``clk`` edge at which the synchronized
   reset is seen until it ends, so no east transfer starts while the core is in
   reset. A transfer that is offered when the core reset arrives is withdrawn
   (the back end must tolerate a withdrawn ``ln_valid`` or ``mq_valid`` at a
-  core reset only). The registers keep their values and are sent into the
-  core again after its reset ends, before the first store is accepted.
-* Fabric reset alone returns the registers to their reset values, clears the
-  event counters and sends the reset values into the core. Core traffic
+  core reset only). The configuration registers keep their values and are
+  sent into the core again after its reset ends, before the first store is
+  accepted. Status and event counters are kept in the core, so a core reset
+  clears them.
+* Fabric reset alone returns the configuration registers to their reset
+  values and sends those into the core. The event counters, which are kept in
+  the core, are not cleared, and their snapshot is sent again. Core traffic
   continues without a pause.
 * The register block takes the address phase of a transfer even while its
   synchronized reset is asserted, and holds ``ahb_readyout`` low in that
@@ -352,7 +358,8 @@ that is being demoted or flushed, always a full line.
 Kinds 1 and 2 form a sector. A sector is the contents of up to 64 slots.
 It leaves as 8 header beats followed by one line beat (kind 2) for each
 filled slot, in slot order. Beats of kinds 0 and 3 may come between them,
-but the next sector starts only after the last line beat of this one. Header beat *k* (``ln_addr`` = *k*)
+but the next sector starts only after the last line beat of this one. Header
+beat *k* (``ln_addr`` = *k*)
 carries the entries of slots 8\ *k* to 8\ *k* + 7, slot 8\ *k* + *j* in
 ``ln_data[64*j+63:64*j]``:
 
@@ -455,7 +462,7 @@ wait states, apart from the reset rule above.
 Configuration written over AHB reaches the core a few ``hclk`` and ``clk``
 cycles after the write, and status and counters reach the registers a few
 cycles after they change. The counters count in the core and are sent as a
-snapshot. A fabric reset clears the counters.
+snapshot. A core reset clears them, and a fabric reset does not.
 
 The flush evicts every store-buffer entry, closes the open sector, and
 demotes every valid hot page, so that once ``flush`` reads 0 again, every

@@ -106,6 +106,12 @@ bit at the end of *D*. The request itself (``sb_hs_frame``, ``sb_hs_idx``,
 ``sb_hs_be``, ``sb_hs_data``, with ``sb_hs_valid_q``) enters the bank queue
 from a register in *D* + 1.
 
+Eviction lookup, combinational in cycle *C*: ``sb_ev_addr[33:0]`` (the
+eviction candidate, from a flop) returns ``hp_ev_hot`` and
+``hp_ev_frame[3:0]`` with the same meaning as ``hp_sd_hot`` and
+``hp_sd_frame``. A full candidate with ``hp_ev_hot`` high moves into that
+frame. A line that the demotion scan passes in cycle *C* counts as passed.
+
 Line move into a frame (an eviction of a full hot line, or a promotion move):
 ``sb_hm_reserve`` with ``sb_hm_frame`` and ``sb_hm_idx`` in cycle *C* sets the
 dirty bit at the end of *C* and reserves the next place in the line's bank
@@ -146,9 +152,10 @@ Sequence:
    line of the page (``pk_pm_hit``, the cycle after). While it does, the
    promotion asks for an early close (``pm_pk_close``) and waits.
 #. The frame takes the page's tag (``pm_hp_assign``), every line clean.
-#. ``pm_sb_move`` with the page and frame asks the store buffer to move every
-   full line of the page into the frame. ``sb_pm_move_done`` ends the
-   promotion. Partial lines stay in the store buffer.
+#. ``pm_sb_move`` (one cycle, with ``pm_sb_frame[3:0]`` and the page on
+   ``pm_promo_page``) asks the store buffer to move every full line of the
+   page into the frame. ``sb_pm_move_done`` (one cycle) ends the promotion.
+   Partial lines stay in the store buffer.
 
 A flush (``rg_flush_start``) makes the store buffer evict every entry, closes
 the open sector and demotes every valid frame, one after the other.
@@ -164,9 +171,10 @@ Eviction destinations, chosen in cycle *C*:
   ``sb_pk_fill`` with ``sb_pk_fill_data[511:0]`` follows in reservation order.
   ``pk_take_ready`` is never high in two cycles running, because every
   packed line costs two accesses of the remap SRAM.
-* East alone: ``sb_eg_reserve`` with ``sb_eg_addr``, ``sb_eg_mask`` while
-  ``eg_line_ready`` is high. ``sb_eg_fill`` with ``sb_eg_fill_data`` follows
-  in reservation order.
+* East alone: ``sb_eg_reserve`` with ``sb_eg_addr`` while ``eg_line_ready``
+  is high. ``sb_eg_fill`` with ``sb_eg_fill_data`` and ``sb_eg_fill_mask``
+  follows in reservation order. The mask travels with the data because both
+  are read from the regfiles in the same cycle.
 * Frame: the line move above.
 
 Per-entry "older copy packed": ``sb_pk_search_addr`` (the eviction
@@ -176,7 +184,7 @@ only when it is full and ``pk_take_ready`` is high. ``pk_sb_blocked_close``
 closes the open sector early when the store buffer reports ``sb_pk_blocked``
 (a store waits and no entry may leave other than into the packer).
 
-Egress line queue: one queue in reservation order, shared by the store buffer
+Egress line queue: one queue in reservation order, fed by the store buffer
 and the demotion stream (the store buffer's reservation wins a cycle in which
 both reserve; ``eg_line_ready`` then stands for both, with room for two).
 Sector beats come from the packer (``pk_eg_valid``, ``pk_eg_kind``,
@@ -219,6 +227,37 @@ bytes over the packer's, registers the return near the west edge and drives
 that has waited 4 cycles for a port that probes hold raises ``*_starved``,
 and the probe unit drops ``pq_ready`` for one cycle.
 
-Miss requests go to the egress as ``pb_eg_miss`` with address and tag once
-the mask is known (at *P4* or *P5*), with a snapshot of the line queue's
-reservation count taken at *P1*. The egress releases them in order once that many lines have left.
+Probe signals after *P1*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Cycle
+     - Meaning
+   * - ``pb_valid``
+     - *P1*
+     - a probe is presented on ``pb_addr`` (it may be a repeated lookup of a
+       waiting probe)
+   * - ``pb_sb_read``, ``pb_sb_entry[5:0]``
+     - *P2*, from flops
+     - read of the store-buffer entry that hit at *P1*
+   * - ``pb_hp_read``, ``pb_pk_read``
+     - *P2*, from flops
+     - read of the hot-page line or packer slot that hit at *P1*
+   * - ``pb_read_addr[33:0]``
+     - *P2*, from flops
+     - the line address of that probe, for holders that do not keep their own
+       *P1* result
+   * - ``sb_pb_data[511:0]``, ``sb_pb_mask[63:0]``
+     - *P4*, from flops
+     - store-buffer line, zero outside its mask
+   * - ``hp_pb_data[511:0]``, ``pk_pb_data[511:0]``
+     - *P4*, from flops
+     - full line from the bank (or its merge register) or from the slot
+
+Miss requests go to the egress as ``pb_eg_miss`` with ``pb_eg_addr[33:0]``,
+``pb_eg_tag[7:0]`` and ``pb_eg_count[7:0]`` in *P5*. ``pb_eg_count`` is the
+snapshot of ``eg_line_count[7:0]`` (line reservations so far, modulo 256)
+taken at *P1*. The egress releases the requests in order, each once its
+count of lines that have left on ``ln_`` reaches the snapshot.

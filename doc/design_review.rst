@@ -1,0 +1,197 @@
+Arnstadt-WCB design review
+==========================
+
+Each row is a concrete case in which the design, as first specified, fails.
+The fixes are rules of ``doc/specification.rst``. Bench runs are named by
+their ``test=`` argument, the Murphi models lie in ``model/murphi/`` and run
+with ``make model``, and layout runs are recorded in ``runs/``. "Planned"
+marks a test or run that is named but has not yet been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - A full store to line L is evicted into the open sector. A partial
+       store to L then allocates an entry, which leaves east alone about 50
+       cycles later, before the sector drains. The back end writes the older
+       full line over the newer bytes.
+     - A line whose older copy is still packed may only follow it into the
+       packer, and only when full. Otherwise another entry is evicted, and the
+       fill timeout bounds the wait.
+     - ``test=packed_repeat``, ``wcb_messages.m`` (planned)
+   * - DR-2
+     - serious
+     - Page E reaches the promotion count while the set's LRU way demotes
+       slowly under east backpressure. E's full lines reach the head of the
+       age order and are packed. Once E has its frame, a full store to one of
+       them goes to the frame, and the line has two holders.
+     - A page counts as promoting from the decision, and its full lines wait
+       for the frame. Before the frame is taken, the slot CAM is searched for
+       the page, the open sector is closed early if it holds any of its lines,
+       and the promotion waits until they have left.
+     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+   * - DR-3
+     - serious
+     - The single-port remap SRAM limits the packer to one line every two
+       cycles. A stream with three new cold lines in four is held to
+       38.4 GB/s, and an all-cold stream to 51.2 GB/s by the header beats.
+     - Packing is opportunistic. A full cold line that the packer cannot take
+       goes east alone, so acceptance never waits on the packer. Remap writes
+       use idle port cycles.
+     - ``test=workload``, ``test=cold_stream`` (planned)
+   * - DR-4
+     - serious
+     - Partial stores every cycle to one dirty hot line, or to lines 0, 4, 8
+       of dirty hot pages, need a read and a write each on one single-port
+       bank, so acceptance falls to 28.8 GB/s. A probe in a write cycle either
+       delays the write or misses its fixed return.
+     - Each bank has a merge register that takes further partial stores to
+       its line at one per cycle and answers probes of it. Banks are chosen by
+       index bits 1:0 XOR 3:2 XOR 5:4. Partial stores to different dirty lines
+       of one bank stay at half rate, a stated limit of single-port macros
+       without a write mask.
+     - ``test=partial_bank`` (planned)
+   * - DR-5
+     - serious
+     - Entry e (line L) starts its eviction read in the cycle in which a store
+       to L is decided. The store merges into e, the read returns the older
+       data, e is freed, and the store's bytes are lost.
+     - The leaving entry is chosen one cycle before its read and drops out of
+       the store match then, so the store allocates a new entry. For a hot
+       line, the frame's dirty bit is set in that cycle.
+     - ``wcb_store_pipeline.m``, ``test=watermark`` (planned)
+   * - DR-6
+     - serious
+     - With the allocation hold, ``SB_ENTRIES`` = 64 and the watermark at 62,
+       the free count falls to 3, ready drops and eviction never starts. The
+       base hangs the same way with a watermark above ``SB_ENTRIES``.
+     - The SB evicts while its occupancy is at or above the smaller of the
+       watermark and ``SB_ENTRIES`` − 4, and whenever a store waits for an
+       entry.
+     - ``test=watermark`` with the watermark at its maximum (planned)
+   * - DR-7
+     - serious
+     - A probe every cycle to a line in the SB holds the regfile's only read
+       port, so evictions never run and the store port stops. Probes every
+       cycle to one bank stop its writes and demotion reads.
+     - A background access that has waited 4 cycles for a port held by probes
+       lowers ``pq_ready`` for one cycle, decided a cycle ahead. This counts
+       as contention.
+     - ``test=probe_storm`` (planned)
+   * - DR-8
+     - serious
+     - Configuration carried by a bare toggle is lost when a fabric reset
+       returns the toggle to the level that the core last saw, and a core
+       reset leaves the core's copy at its defaults. The first AHB transfer
+       after ``hresetn`` rises meets a subordinate still in reset and
+       completes OKAY without effect.
+     - Configuration crosses with a request and acknowledge handshake and is
+       sent again after either reset ends. The register block captures the
+       address phase during its synchronized reset and holds
+       ``ahb_readyout`` low until that reset has ended.
+     - ``test=core_reset``, ``test=fabric_reset``, ``test=registers``
+       (planned)
+   * - DR-9
+     - serious
+     - With the banks in a middle zone of 240 um, four pairs with 30 um
+       channels (386 um) do not fit, nor the packer macros (150 um) in an east
+       zone of 110 um. With the rows overlapped, about 2,760 bus wires need
+       151% of the band's tracks under the packer.
+     - The hot-page row runs along nearly the whole south edge, with the
+       regfiles above banks 0 and 1 and the packer above banks 2 and 3. Long
+       buses also run on M6 over both rows, since the macros obstruct M1 to M4
+       only, with repeaters in the channels.
+     - placement and global route of the first floorplan, ``runs/``
+       (planned)
+   * - DR-10
+     - serious
+     - The cell limit of 100,000 lets a netlist of 150,000 logic cells pass
+       against a block of about 50,000 placed cells.
+     - None to the limit. It is a ceiling against runaway synthesis, set at
+       twice the estimate because synthesis settings alone move the count by
+       half. The 50,000 is pursued through ``SB_ENTRIES`` and measured as the
+       placed count.
+     - placed cell count in the README's table of targets (planned)
+   * - DR-11
+     - minor
+     - The first size estimate left out about 4,500 hold buffers on SRAM
+       inputs and about 8,000 repeaters, and 8,000 um² of cells is low for
+       the flops named.
+     - The size budget includes them, the outline is set from the synthesized
+       area, and ``SB_ENTRIES`` from the placed count.
+     - first synthesis and placement, ``runs/`` (planned)
+   * - DR-12
+     - minor
+     - With ``scan_en`` held at 1 in the flow, the integrated clock gates pass
+       no edge in the timer, so shift paths through gated flops get no hold
+       repair and fail at sign-off.
+     - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes
+       hold it.
+     - sign-off in the ``shift`` mode (planned)
+   * - DR-13
+     - serious
+     - Page A demotes while a partial store to its dirty line L waits in the
+       bank queue or sits in the merge register. The demotion read of L takes
+       the older SRAM data, the frame is released to page B, and the late
+       write-back puts A's bytes into B's line. A's store never leaves east.
+     - A demotion read follows the stores already queued for its line and
+       takes the merge register's contents when it holds the line. The frame
+       is released only when no bank queue or merge register holds anything
+       of it.
+     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+   * - DR-14
+     - serious
+     - A probe to L misses in every holder just after L's entry was chosen to
+       leave east alone, but before L is queued in the egress. Its miss
+       request leaves first, and the back end answers with data older than the
+       block accepted.
+     - Each leaving line reserves its place in the east line queue in the
+       cycle in which it leaves the store match, and fills it later. A miss
+       request waits for a snapshot of the reservation count taken at its
+       lookup.
+     - ``test=probes``, ``wcb_messages.m`` (planned)
+   * - DR-15
+     - serious
+     - Page P is demoting from frame F1 with dirty lines left when it reaches
+       the promotion count again and is promoted into frame F2. Both frames
+       carry its tag, a probe can match both, and a line of F2 can leave east
+       before the older copy in F1.
+     - No page is promoted while any frame carries its tag, hot or demoting.
+     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+   * - DR-16
+     - serious
+     - A store waits for an entry while every entry is either a partial line
+       whose older copy sits in the open sector or a full line of a promoting
+       page. No entry may leave, and acceptance stops until the fill timeout
+       (up to 65,535 cycles) or the demotion ends.
+     - The open sector closes early when a store waits and every eligible
+       entry waits on a packed copy. Full lines of a promoting page go east
+       alone when a store waits and nothing else may leave.
+     - ``test=packed_repeat``, ``test=promote_backpressure``,
+       ``wcb_store_pipeline.m`` (planned)
+   * - DR-17
+     - serious
+     - Line L is packed into slot 3 of the open sector, and a newer full copy
+       into slot 20. A probe of L matches two slots and can return the older
+       data.
+     - When the newer slot becomes visible to probes, the older slot stops
+       matching them in the same cycle. It still drains in slot order, and
+       the back end applies slots in order.
+     - ``test=packed_repeat``, ``test=probes`` (planned)
+   * - DR-18
+     - serious
+     - A probe to L waits at its lookup for a store to L that is still in the
+       pipeline. With a fixed 7-cycle return it would either return stale
+       data or return late without a mark, and a probe that also waited for
+       later stores to L could wait without end.
+     - A probe waits only for stores accepted before it. The wait counts as
+       contention and adds to the 7 cycles, and returns stay in order, each
+       marked by ``pr_valid``.
+     - ``test=probes``, ``test=probe_storm``, ``test=random`` (planned)
