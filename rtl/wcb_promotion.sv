@@ -1,0 +1,282 @@
+module wcb_promotion (
+  input  logic         clk,
+  input  logic         core_rst,
+
+  // promotion requests
+  input  logic         sb_pm_request,
+  input  logic [27:0]  sb_pm_page,
+  output logic         pm_promoting,
+  output logic [27:0]  pm_promo_page,
+
+  // hot pages
+  output logic [27:0]  pm_hp_page,
+  input  logic         hp_pm_held,
+  input  logic [1:0]   hp_pm_victim_way,
+  input  logic         hp_pm_victim_valid,
+  input  logic [15:0]  hp_frame_valid,
+  output logic         pm_hp_assign,
+  output logic         pm_hp_release,
+  output logic [3:0]   pm_hp_frame,
+
+  // demotion
+  output logic         pm_dm_active,
+  output logic [3:0]   pm_dm_frame,
+  output logic [6:0]   pm_dm_pointer,
+  output logic         pm_dm_read,
+  input  logic         hp_dm_dirty,
+  input  logic [27:0]  hp_dm_page,
+  input  logic         hp_dm_busy,
+  input  logic         hp_dm_frame_busy,
+
+  // egress
+  input  logic         eg_line_ready,
+  output logic         pm_eg_reserve,
+  output logic [33:0]  pm_eg_addr,
+  input  logic         eg_empty,
+
+  // packer
+  output logic         pm_pk_query,
+  output logic [27:0]  pm_pk_page,
+  input  logic         pk_pm_hit,
+  output logic         pm_pk_close,
+  input  logic         pk_empty,
+
+  // store buffer
+  output logic         pm_sb_move,
+  output logic [3:0]   pm_sb_frame,
+  input  logic         sb_pm_move_done,
+  input  logic         sb_flush_busy,
+
+  // registers
+  input  logic         rg_flush_start,
+  output logic         flush_busy,
+  output logic         pm_busy,
+  output logic         ev_promote
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    START,
+    SCAN,
+    DRAIN,
+    QUERY,
+    QUERY_WAIT,
+    ASSIGN,
+    MOVE,
+    MOVE_WAIT,
+    FLUSH_STORES,
+    FLUSH_CLOSE,
+    FLUSH_FRAMES,
+    FLUSH_DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  frame;
+  logic [6:0]  pointer;
+  logic        demote;
+  logic        closed;
+  logic [4:0]  flush_index;
+
+  // promotion queue
+  logic [1:0]  queue_valid;
+  logic [27:0] queue_page [2];
+  logic        duplicate;
+  logic        push;
+  logic        pop;
+
+  assign duplicate = (pm_promoting & (pm_promo_page == sb_pm_page))
+                   | (queue_valid[0] & (queue_page[0] == sb_pm_page))
+                   | (queue_valid[1] & (queue_page[1] == sb_pm_page));
+  assign push = sb_pm_request & !duplicate & !queue_valid[1];
+  assign pop = (state == START);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      queue_valid <= '0;
+    end else begin
+      case ({push, pop})
+        2'b10: queue_valid <= {queue_valid[0], 1'b1};
+        2'b01: queue_valid <= {1'b0, queue_valid[1]};
+        default: queue_valid <= queue_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_page[0] <= queue_valid[1] ? queue_page[1] : sb_pm_page;
+    end else if (push & !queue_valid[0]) begin
+      queue_page[0] <= sb_pm_page;
+    end
+    if (push & (queue_valid[0] & !pop)) begin
+      queue_page[1] <= sb_pm_page;
+    end
+  end
+
+  assign pm_hp_page = queue_page[0];
+
+  // demotion scan, one line a cycle, dirty lines once the east queue and the
+  // previous read allow
+  logic scan_step;
+  logic scan_read;
+
+  assign scan_read = (state == SCAN) & !pointer[6] & hp_dm_dirty & eg_line_ready & !hp_dm_busy;
+  assign scan_step = (state == SCAN) & !pointer[6] & (!hp_dm_dirty | scan_read);
+
+  assign pm_dm_active = demote;
+  assign pm_dm_frame = frame;
+  assign pm_dm_pointer = pointer;
+  assign pm_dm_read = scan_read;
+  assign pm_eg_reserve = scan_read;
+  assign pm_eg_addr = {hp_dm_page, pointer[5:0]};
+
+  logic released;
+
+  assign released = (state == DRAIN) & !hp_dm_frame_busy;
+
+  assign pm_hp_frame = frame;
+  assign pm_hp_release = released;
+  assign pm_hp_assign = (state == ASSIGN);
+  assign pm_pk_query = (state == QUERY);
+  assign pm_pk_page = pm_promo_page;
+  assign pm_pk_close = ((state == QUERY_WAIT) & pk_pm_hit & !closed) | (state == FLUSH_CLOSE);
+  assign pm_sb_move = (state == MOVE);
+  assign pm_sb_frame = frame;
+  assign pm_busy = pm_promoting | demote;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      state <= IDLE;
+      demote <= 1'b0;
+      pm_promoting <= 1'b0;
+      flush_busy <= 1'b0;
+      ev_promote <= 1'b0;
+    end else begin
+      ev_promote <= 1'b0;
+
+      if (rg_flush_start) begin
+        flush_busy <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (flush_busy) begin
+            state <= FLUSH_STORES;
+          end else if (queue_valid[0]) begin
+            state <= START;
+          end
+        end
+
+        START: begin
+          if (hp_pm_held) begin
+            state <= IDLE;
+          end else begin
+            pm_promoting <= 1'b1;
+            if (hp_pm_victim_valid) begin
+              demote <= 1'b1;
+              state <= SCAN;
+            end else begin
+              state <= QUERY;
+            end
+          end
+        end
+
+        SCAN: begin
+          if (pointer[6]) begin
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (released) begin
+            demote <= 1'b0;
+            state <= pm_promoting ? QUERY : FLUSH_FRAMES;
+          end
+        end
+
+        QUERY: begin
+          state <= QUERY_WAIT;
+        end
+
+        QUERY_WAIT: begin
+          state <= pk_pm_hit ? QUERY : ASSIGN;
+        end
+
+        ASSIGN: begin
+          state <= MOVE;
+        end
+
+        MOVE, MOVE_WAIT: begin
+          if (sb_pm_move_done) begin
+            pm_promoting <= 1'b0;
+            ev_promote <= 1'b1;
+            state <= IDLE;
+          end else begin
+            state <= MOVE_WAIT;
+          end
+        end
+
+        FLUSH_STORES: begin
+          if (!sb_flush_busy) begin
+            state <= FLUSH_CLOSE;
+          end
+        end
+
+        FLUSH_CLOSE: begin
+          state <= FLUSH_FRAMES;
+        end
+
+        FLUSH_FRAMES: begin
+          if (flush_index[4]) begin
+            state <= FLUSH_DRAIN;
+          end else if (hp_frame_valid[flush_index[3:0]]) begin
+            demote <= 1'b1;
+            state <= SCAN;
+          end
+        end
+
+        FLUSH_DRAIN: begin
+          if (pk_empty & eg_empty) begin
+            flush_busy <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // frame, scan pointer and flush position
+  always_ff @(posedge clk) begin
+    if (state == START) begin
+      pm_promo_page <= queue_page[0];
+      frame <= {queue_page[0][1:0], hp_pm_victim_way};
+      closed <= 1'b0;
+    end else if ((state == FLUSH_FRAMES) & !flush_index[4]) begin
+      frame <= flush_index[3:0];
+    end
+
+    if ((state == QUERY_WAIT) & pk_pm_hit) begin
+      closed <= 1'b1;
+    end
+
+    if ((state == START) | (state == FLUSH_FRAMES)) begin
+      pointer <= '0;
+    end else if (scan_step) begin
+      pointer <= pointer + 7'd1;
+    end
+
+    if (state == FLUSH_CLOSE) begin
+      flush_index <= '0;
+    end else if (((state == FLUSH_FRAMES) & !flush_index[4] & !hp_frame_valid[flush_index[3:0]])
+                 | (released & !pm_promoting)) begin
+      flush_index <= flush_index + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst) !pm_eg_reserve | eg_line_ready);
+
+endmodule
