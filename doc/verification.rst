@@ -1,0 +1,200 @@
+Arnstadt-WCB verification
+=========================
+
+Testbench
+---------
+
+The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
+``dut`` with its default parameters and drives every port. It is written from
+the Arnstadt-WCB interface document and the specification, not from the RTL,
+and it reads nothing inside the design. Its reference model is the package
+``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
+and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
+4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
+``clk``. ``scan_en`` and ``scan_in`` are held at 0.
+
+Stimulus comes from a seeded xorshift generator in the package (``+seed=N``,
+1 by default), so every simulator draws the same stores and probes. Stores and
+probes are offered from queues, and an offer is held until it is accepted.
+The back end's ``ln_ready`` and ``mq_ready`` are either always high, random in
+every cycle, held low, or low for stretches of 50 to 300 cycles with short
+ready gaps. The AHB-Lite manager issues one transfer at a time, drives and
+samples at the falling edge of ``hclk``, and ties HREADY to HREADYOUT as a bus
+with a single subordinate does.
+
+Reference model
+---------------
+
+The model keeps two images of every line that was stored, the host's and the
+back end's, and records for each byte the number of the store that last wrote
+it. It also keeps every store to a line. Store data is made so that successive
+stores to one line differ in every byte, so a byte value on the east port
+names the store that wrote it.
+
+* A store is applied to the host image at the edge where it is accepted.
+  A store and a probe accepted at the same edge are applied in that order.
+* A probe takes a copy of the host image of its line when it is accepted.
+* A beat of kind 0, 2 or 3 updates the back end's image as it leaves.
+* A core reset ends with the host image set to the back end's image, since
+  every buffered byte is dropped. Stores from before the reset may then no
+  longer appear on the east port.
+
+Checks
+------
+
+Any mismatch is printed with its cycle and counted, and the run then ends with
+``BENCH FAIL``. A run that passes ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Rule checked
+   * - ``pr_``
+     - Exactly one return for each accepted probe, in order, with its tag. A
+       byte under ``pr_mask`` equals the probe's copy and was stored at least
+       once. Bytes outside the mask are zero. ``pr_mask`` is zero when
+       ``pr_hit`` is low, and not zero when it is high. A return comes 7 or
+       more cycles after acceptance, and exactly 7 for an uncontended probe.
+   * - ``mq_``
+     - A miss request is sent for exactly the returns whose ``pr_mask`` is not
+       all ones, in probe order, with the probe's address and tag. When it
+       leaves, the back end already holds each byte outside that ``pr_mask``
+       at least as new as the probe's copy. The back end's image is taken
+       before the beat of the same cycle is applied, so the request must leave
+       after the beats that it depends on. The outputs hold while
+       ``mq_ready`` is low. An uncontended request is offered within 8 cycles
+       of the probe's acceptance.
+   * - ``ln_``
+     - Every byte under ``ln_mask`` was written by a store to that line that
+       is not older than what the back end already holds. The outputs hold
+       while ``ln_ready`` is low. Kinds 1, 2 and 3 carry a full mask. Header
+       beats are numbered 0 to 7 with bits 62:34 of every entry at zero, and
+       the filled entries name the following sector line beats in slot order.
+       No header beat starts while line beats of the last sector are due.
+   * - ``st_``, ``pq_``
+     - Both readies are low at every ``clk`` edge while ``rst_n`` is low and
+       for two edges after it rises. Neither accepts with ``CTRL.enable``
+       clear.
+   * - resets
+     - ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the fourth
+       ``clk`` edge after ``rst_n`` falls until two edges after it rises.
+       After reset, no valid or ready output and no valid payload is unknown.
+   * - ``ahb_``
+     - Reset values, field widths, reserved bits, read-only registers,
+       zero wait states, and the two-cycle ERROR response for every size but
+       2 and for unmapped or unaligned addresses, with no effect.
+   * - end of run
+     - ``CTRL.flush`` is set and read until it clears, the east port is left
+       quiet for 200 cycles, and the back end's image must then equal the host
+       image for every byte ever stored. ``STATUS`` must read 0. In runs
+       without a reset, ``STORE_COUNT``, ``PROBE_COUNT``, ``HIT_COUNT`` and
+       ``SECTOR_COUNT`` must equal the counts seen at the ports.
+
+A probe counts as uncontended when no store was accepted and no east beat was
+offered in the 32 cycles before it, ``pq_ready`` stayed high for 8 cycles,
+every earlier probe still outstanding was itself uncontended, and the core has
+been out of reset for 64 cycles. Its miss request counts as uncontended when,
+in addition, ``ln_valid`` stayed low and ``mq_ready`` high from acceptance
+until the request was offered. Every run with uncontended probes prints
+``FIGURE probe_cycles`` with the largest return or request latency among them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Run
+     - Covers
+     - Prints
+   * - ``test=workload``
+     - Eight hot pages are promoted first. A store is then offered in every
+       cycle, of which 30% merge into lines stored shortly before, 25% are
+       full lines of hot pages and 45% are new cold lines (60% full). A probe
+       goes out every 64 cycles. The east ports stay ready.
+     - ``store_gbps``
+   * - ``test=cold_stream``
+     - 3,600 stores, each a new line of a new cold page (75% full), so that
+       nothing is absorbed. No line may be lost.
+     - ``cold_gbps``
+   * - ``test=probes``
+     - Uncontended probes of a full and a partial store-buffer line, a line
+       never stored, a packed line, a line packed twice, a partial line over a
+       packed one, dirty lines of a hot frame in every bank, a line in a bank
+       merge register, a clean line of a hot page, and a burst over all of
+       them. Two probes meet a store to their line.
+     - ``probe_cycles``
+   * - ``test=partial_bank``
+     - Two pages are made hot and fully dirty. Then 400 partial stores each go
+       to one line, to lines 0, 4, 8 and onward of both pages, and to the
+       sixteen lines of bank 0.
+     - rates
+   * - ``test=packed_repeat``
+     - Six rounds of full and partial stores to eight lines that are packed,
+       with the watermark at 1 and east stalls in every other round, then
+       probes. Then twice ``SB_ENTRIES`` lines are packed and a partial store
+       to each waits on its packed copy while the east port is held.
+     - ``probe_cycles``
+   * - ``test=promote_backpressure``
+     - Four dirty pages fill set 1, and a fifth is promoted while the east
+       port stalls for long stretches. Stores continue to the promoting page,
+       partial stores go to lines of the demoting page not yet seen east, and
+       full stores to its lines already demoted, so that it reaches the
+       promotion count again.
+     - ``probe_cycles``
+   * - ``test=watermark``
+     - ``SB_WATERMARK`` at 127 with the east port held until stores wait.
+       Then, with the watermark at 127 and at 8, eight stores to the oldest
+       line right after the occupancy reaches the eviction threshold, with
+       partial and with full lines. Last, ``PROMO_COUNT`` at 2 with full
+       stores to one page in every cycle.
+     - ``probe_cycles``
+   * - ``test=probe_storm``
+     - A store and a probe in every cycle over 96 lines with the watermark at
+       4, half of the probes to the line just stored, under east stalls,
+       random ``ln_ready`` and random ``mq_ready``.
+     -
+   * - ``test=core_reset``
+     - ``rst_n`` alone is pulsed for 30 cycles in mid-traffic. A store and a
+       probe are offered through the reset and are taken in the first cycle
+       that allows them. A lone store must then leave east under the
+       watermark of 1 written before the reset, and the registers must keep
+       their values.
+     -
+   * - ``test=fabric_reset``
+     - ``hresetn`` alone is pulsed in mid-traffic, and stores must still be
+       accepted during it. A write has its address phase at the first
+       ``hclk`` edge after ``hresetn`` rises and must take effect. The other
+       registers read their reset values, and ``STORE_COUNT`` restarts.
+     -
+   * - ``test=registers``
+     - Reset values, writes of all ones and of patterns, writes to read-only
+       registers, ERROR responses, IDLE, BUSY and unselected transfers,
+       ``CTRL.enable`` clear, ``STATUS`` occupancy, and a flush after which
+       every stored byte must already have left east.
+     - ``probe_cycles``
+   * - ``test=random,seed=1``
+     - Eight epochs of 500 cycles with random watermark, promotion count,
+       fill timeout and east readiness, stores to eight pages with 10% empty
+       masks, probes in 30% of cycles, and a flush in mid-run.
+     - ``probe_cycles``
+
+The ``partial_bank`` run requires at least 0.95 stores per cycle to one line
+and to lines 4 apart, and at least 0.45 to different lines of one bank. The
+``watermark`` run requires that ``st_ready`` falls with the east port held.
+The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
+the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
+by the window's length at ``period_ns``.
+
+Results
+-------
+
+The runs above were brought up on a behavioural stand-in of the ports, which
+is not part of the repository. Planted faults in it (stale probe data, an
+early miss request, a late return, a lost line, a packed line overtaken by a
+newer partial one, sector lines out of slot order, outputs that change under
+backpressure, ready in reset, an AHB wait state and a wrong probe mask) each
+made at least one run fail. Results on the RTL are not recorded yet.

@@ -1,0 +1,1557 @@
+`timescale 1ns/1ps
+
+module wcb_tb;
+  import wcb_ref::*;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] PROMO_COUNT = 12'h004;
+  localparam logic [11:0] SB_WATERMARK = 12'h008;
+  localparam logic [11:0] FILL_TIMEOUT = 12'h00C;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] STORE_COUNT = 12'h014;
+  localparam logic [11:0] PROBE_COUNT = 12'h018;
+  localparam logic [11:0] HIT_COUNT = 12'h01C;
+  localparam logic [11:0] PROMOTE_COUNT = 12'h020;
+  localparam logic [11:0] SECTOR_COUNT = 12'h024;
+  localparam logic [11:0] CONFIG = 12'h028;
+
+  localparam int RETURN_LATENCY = 7;
+  localparam int MISS_LATENCY = 8;
+  localparam int QUIET_CYCLES = 32;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic st_valid = 1'b0;
+  logic st_ready;
+  logic [33:0] st_addr = '0;
+  logic [63:0] st_be = '0;
+  logic [511:0] st_data = '0;
+
+  logic pq_valid = 1'b0;
+  logic pq_ready;
+  logic [33:0] pq_addr = '0;
+  logic [7:0] pq_tag = '0;
+
+  logic pr_valid;
+  logic pr_hit;
+  logic [7:0] pr_tag;
+  logic [63:0] pr_mask;
+  logic [511:0] pr_data;
+
+  logic ln_valid;
+  logic ln_ready = 1'b1;
+  logic [1:0] ln_kind;
+  logic [33:0] ln_addr;
+  logic [63:0] ln_mask;
+  logic [511:0] ln_data;
+
+  logic mq_valid;
+  logic mq_ready = 1'b1;
+  logic [33:0] mq_addr;
+  logic [7:0] mq_tag;
+
+  logic ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic [1:0] ahb_trans = 2'b00;
+  logic ahb_write = 1'b0;
+  logic [2:0] ahb_size = 3'd2;
+  logic [31:0] ahb_wdata = '0;
+  logic ahb_ready;
+  logic ahb_readyout;
+  logic ahb_resp;
+  logic [31:0] ahb_rdata;
+
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  wcb dut (.*);
+
+  // bus HREADY follows the subordinate only in its data phase, as the
+  // interconnect's HREADY multiplexer does, and is high otherwise
+  logic bus_data_phase = 1'b0;
+
+  always @(posedge hclk)
+    if (ahb_ready === 1'b1)
+      bus_data_phase <= ahb_sel === 1'b1 && ahb_trans[1] === 1'b1;
+
+  assign ahb_ready = bus_data_phase ? ahb_readyout : 1'b1;
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 1.111;
+  longint watchdog_cycles = 40000;
+  string phase = "reset";
+  random_source stimulus;
+  random_source readiness;
+
+  // clocks
+  initial begin
+    string period_text;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_ns = period_text.atoreal();
+  end
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    #0.001;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // hclk starts off the clk grid so the two edges drift against each other
+  initial begin
+    #0.37;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  // stimulus queues
+  typedef struct {
+    line_address_t address;
+    logic [63:0] enables;
+    logic [511:0] data;
+  } store_item_t;
+
+  typedef struct {
+    line_address_t address;
+    logic [7:0] tag;
+  } probe_item_t;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
+
+  store_item_t store_queue [$];
+  probe_item_t probe_queue [$];
+  ready_mode_t ln_ready_mode = READY_ALWAYS;
+  ready_mode_t mq_ready_mode = READY_ALWAYS;
+  int ln_stretch = 0;
+  int mq_stretch = 0;
+  logic [7:0] next_tag = '0;
+
+  // observed state
+  longint cycle_count = 0;
+  bit monitor_on = 1'b0;
+  bit counters_valid = 1'b1;
+  longint stores_accepted = 0;
+  longint probes_accepted = 0;
+  longint hits = 0;
+  longint misses = 0;
+  longint partial_hits = 0;
+  longint misses_released = 0;
+  longint store_wait_cycles = 0;
+  longint probe_block_cycles = 0;
+  longint first_accept_cycle = -1;
+  longint last_store_cycle = -1000;
+  longint last_east_cycle = -1000;
+  longint last_probe_block_cycle = -1000;
+  longint last_reset_end_cycle = -1000;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_stores = 0;
+  longint window_waits [$];
+  longint batch_first_cycle = -1;
+  bit batch_armed = 1'b0;
+  int max_probe_cycles = -1;
+  int quiet_probes = 0;
+  int contended_pending = 0;
+
+  probe_record pending_returns [$];
+  probe_record miss_waiting [$];
+  miss_event miss_events [$];
+  bit demoted_lines [line_address_t];
+
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  bit core_in_reset = 1'b1;
+  longint stores_since_fabric_reset = 0;
+
+  bit ln_hold_due = 1'b0;
+  logic [1:0] held_kind;
+  logic [33:0] held_line_address;
+  logic [63:0] held_mask;
+  logic [511:0] held_data;
+  bit mq_hold_due = 1'b0;
+  logic [33:0] held_miss_address;
+  logic [7:0] held_miss_tag;
+  longint miss_offer_cycle = 0;
+
+  function automatic line_address_t line_at(int unsigned page, int unsigned index);
+    return {28'(page), 6'(index)};
+  endfunction
+
+  function automatic int bank_of(int unsigned index);
+    logic [5:0] line;
+    line = 6'(index);
+    return int'(line[1:0] ^ line[3:2] ^ line[5:4]);
+  endfunction
+
+  // a stretch is a number of cycles for which the ready level is kept
+  function automatic int next_stretch(logic level);
+    if (level)
+      return 50 + int'(readiness.below(250));
+    return 4 + int'(readiness.below(30));
+  endfunction
+
+  function automatic void drive_ready();
+    logic level;
+    case (ln_ready_mode)
+      READY_ALWAYS: level = 1'b1;
+      READY_RANDOM: level = 1'(readiness.below(2));
+      READY_LOW: level = 1'b0;
+      default: begin
+        level = ln_ready;
+        if (ln_stretch > 0) begin
+          ln_stretch--;
+        end else begin
+          ln_stretch = next_stretch(level);
+          level = !level;
+        end
+      end
+    endcase
+    ln_ready <= level;
+    case (mq_ready_mode)
+      READY_ALWAYS: level = 1'b1;
+      READY_RANDOM: level = 1'(readiness.below(2));
+      READY_LOW: level = 1'b0;
+      default: begin
+        level = mq_ready;
+        if (mq_stretch > 0) begin
+          mq_stretch--;
+        end else begin
+          mq_stretch = next_stretch(level);
+          level = !level;
+        end
+      end
+    endcase
+    mq_ready <= level;
+  endfunction
+
+  function automatic bit quiet_now();
+    return cycle_count - last_store_cycle > QUIET_CYCLES
+        && cycle_count - last_east_cycle > QUIET_CYCLES
+        && cycle_count - last_probe_block_cycle > 8
+        && cycle_count - last_reset_end_cycle > 64
+        && contended_pending == 0
+        && mq_ready_mode == READY_ALWAYS;
+  endfunction
+
+  function automatic void pair_misses();
+    while (miss_waiting.size() != 0 && miss_events.size() != 0) begin
+      probe_record probe;
+      miss_event request;
+      probe = miss_waiting.pop_front();
+      request = miss_events.pop_front();
+      if (request.address !== probe.address || request.tag !== probe.tag) begin
+        fail($sformatf("miss request for line %h tag %0d, where the next miss in probe order is line %h tag %0d",
+                       request.address, request.tag, probe.address, probe.tag));
+        continue;
+      end
+      check_miss(probe, request);
+      misses_released++;
+      if (probe.quiet && !probe.east_busy) begin
+        int latency;
+        latency = int'(request.offer_cycle - probe.accept_cycle);
+        if (latency > MISS_LATENCY)
+          fail($sformatf("uncontended miss request for line %h first offered %0d cycles after acceptance", probe.address, latency));
+        if (latency > max_probe_cycles)
+          max_probe_cycles = latency;
+      end
+    end
+  endfunction
+
+  function automatic void end_core_reset();
+    core_reset();
+    pending_returns.delete();
+    miss_waiting.delete();
+    miss_events.delete();
+    contended_pending = 0;
+    ln_hold_due = 1'b0;
+    mq_hold_due = 1'b0;
+    last_reset_end_cycle = cycle_count;
+  endfunction
+
+  function automatic void observe_reset();
+    if (rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+    end
+    core_in_reset = rst_n !== 1'b1 || core_high_edges <= 2;
+    if (core_in_reset && core_low_edges >= 1) begin
+      if (st_ready === 1'b1)
+        fail($sformatf("st_ready high at %0s edge %0d of the core reset", rst_n === 1'b0 ? "low" : "release", rst_n === 1'b0 ? core_low_edges : core_high_edges));
+      if (pq_ready === 1'b1)
+        fail($sformatf("pq_ready high at %0s edge %0d of the core reset", rst_n === 1'b0 ? "low" : "release", rst_n === 1'b0 ? core_low_edges : core_high_edges));
+    end
+    if (core_in_reset && core_low_edges >= 4 && monitor_on) begin
+      if (ln_valid !== 1'b0)
+        fail("ln_valid not low during core reset");
+      if (mq_valid !== 1'b0)
+        fail("mq_valid not low during core reset");
+      if (pr_valid !== 1'b0)
+        fail("pr_valid not low during core reset");
+    end
+    if (!core_in_reset && core_low_edges > 0) begin
+      if (monitor_on)
+        end_core_reset();
+      core_low_edges = 0;
+    end
+  endfunction
+
+  function automatic void observe_unknowns();
+    if ($isunknown({st_ready, pq_ready, pr_valid, ln_valid, mq_valid}))
+      fail("a valid or ready output is unknown");
+    if (pr_valid === 1'b1 && $isunknown({pr_hit, pr_tag, pr_mask, pr_data}))
+      fail("probe return carries unknown bits");
+    if (ln_valid === 1'b1 && $isunknown({ln_kind, ln_addr, ln_mask, ln_data}))
+      fail("east beat carries unknown bits");
+    if (mq_valid === 1'b1 && $isunknown({mq_addr, mq_tag}))
+      fail("miss request carries unknown bits");
+  endfunction
+
+  function automatic void observe_stores();
+    if (st_valid === 1'b1 && st_ready === 1'b1) begin
+      apply_store(st_addr, st_be, st_data);
+      stores_accepted++;
+      stores_since_fabric_reset++;
+      last_store_cycle = cycle_count;
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle_count;
+      if (cycle_count >= window_start && cycle_count < window_end)
+        window_stores++;
+      if (batch_armed && batch_first_cycle < 0)
+        batch_first_cycle = cycle_count;
+    end else if (st_valid === 1'b1) begin
+      store_wait_cycles++;
+      if (cycle_count >= window_start && cycle_count < window_end && window_waits.size() < 16)
+        window_waits.push_back(cycle_count);
+    end
+  endfunction
+
+  function automatic void observe_probes();
+    if (pq_ready !== 1'b1 && !core_in_reset) begin
+      last_probe_block_cycle = cycle_count;
+      if (pq_valid === 1'b1)
+        probe_block_cycles++;
+    end
+    if (pq_valid === 1'b1 && pq_ready === 1'b1) begin
+      probe_record probe;
+      probe = new();
+      probe.address = pq_addr;
+      probe.tag = pq_tag;
+      probe.accept_cycle = cycle_count;
+      probe.view = view_of(pq_addr);
+      probe.quiet = quiet_now();
+      probe.east_busy = 1'b0;
+      if (!probe.quiet)
+        contended_pending++;
+      pending_returns.push_back(probe);
+      probes_accepted++;
+    end
+  endfunction
+
+  function automatic void observe_returns();
+    if (pr_valid === 1'b1) begin
+      probe_record probe;
+      int latency;
+      if (pending_returns.size() == 0) begin
+        fail("probe return with no probe outstanding");
+        return;
+      end
+      probe = pending_returns.pop_front();
+      if (!probe.quiet)
+        contended_pending--;
+      latency = int'(cycle_count - probe.accept_cycle);
+      if (pr_tag !== probe.tag)
+        fail($sformatf("probe return with tag %0d where tag %0d (line %h) was due", pr_tag, probe.tag, probe.address));
+      if (latency < RETURN_LATENCY)
+        fail($sformatf("probe of line %h returned %0d cycles after acceptance", probe.address, latency));
+      if (probe.quiet) begin
+        quiet_probes++;
+        if (latency != RETURN_LATENCY)
+          fail($sformatf("uncontended probe of line %h returned %0d cycles after acceptance", probe.address, latency));
+        if (latency > max_probe_cycles)
+          max_probe_cycles = latency;
+      end
+      check_return(probe, pr_hit, pr_mask, pr_data);
+      probe.hit = pr_hit;
+      probe.mask = pr_mask;
+      if (pr_hit === 1'b1)
+        hits++;
+      if (pr_mask !== '1) begin
+        if (pr_hit === 1'b1)
+          partial_hits++;
+        else
+          misses++;
+        miss_waiting.push_back(probe);
+      end
+    end
+    if (pending_returns.size() != 0) begin
+      probe_record oldest;
+      oldest = pending_returns[0];
+      if (cycle_count - oldest.accept_cycle > 4000) begin
+        fail($sformatf("no return for the probe of line %h accepted at cycle %0d", oldest.address, oldest.accept_cycle));
+        if (!oldest.quiet)
+          contended_pending--;
+        void'(pending_returns.pop_front());
+      end
+    end
+  endfunction
+
+  // the miss request is judged against the back end before this cycle's east
+  // beat is applied, so a request must leave after the beats it depends on
+  function automatic void observe_miss_requests();
+    if (mq_hold_due && !core_in_reset) begin
+      if (mq_valid !== 1'b1 || mq_addr !== held_miss_address || mq_tag !== held_miss_tag)
+        fail("miss request changed while mq_ready was low");
+    end
+    if (mq_valid === 1'b1) begin
+      if (!mq_hold_due)
+        miss_offer_cycle = cycle_count;
+      if (mq_ready === 1'b1) begin
+        miss_event request;
+        request = new();
+        request.address = mq_addr;
+        request.tag = mq_tag;
+        request.offer_cycle = miss_offer_cycle;
+        request.leave_cycle = cycle_count;
+        back_versions(mq_addr, request.back_version);
+        miss_events.push_back(request);
+      end
+    end
+    mq_hold_due = mq_valid === 1'b1 && mq_ready !== 1'b1;
+    held_miss_address = mq_addr;
+    held_miss_tag = mq_tag;
+    pair_misses();
+    if (miss_waiting.size() != 0) begin
+      probe_record oldest;
+      oldest = miss_waiting[0];
+      if (cycle_count - oldest.accept_cycle > 6000) begin
+        fail($sformatf("no miss request for the probe of line %h accepted at cycle %0d", oldest.address, oldest.accept_cycle));
+        void'(miss_waiting.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void observe_east();
+    if (ln_hold_due && !core_in_reset) begin
+      if (ln_valid !== 1'b1 || ln_kind !== held_kind || ln_addr !== held_line_address
+          || ln_mask !== held_mask || ln_data !== held_data)
+        fail("east beat changed while ln_ready was low");
+    end
+    if (ln_valid === 1'b1 || mq_ready !== 1'b1) begin
+      foreach (pending_returns[i])
+        pending_returns[i].east_busy = 1'b1;
+      foreach (miss_waiting[i])
+        miss_waiting[i].east_busy = 1'b1;
+    end
+    if (ln_valid === 1'b1) begin
+      last_east_cycle = cycle_count;
+      if (ln_ready === 1'b1) begin
+        east_beat(ln_kind, ln_addr, ln_mask, ln_data);
+        if (ln_kind == 2'd3)
+          demoted_lines[ln_addr] = 1'b1;
+      end
+    end
+    ln_hold_due = ln_valid === 1'b1 && ln_ready !== 1'b1;
+    held_kind = ln_kind;
+    held_line_address = ln_addr;
+    held_mask = ln_mask;
+    held_data = ln_data;
+  endfunction
+
+  function automatic void drive_inputs();
+    if (st_valid !== 1'b1 || st_ready === 1'b1) begin
+      if (store_queue.size() != 0) begin
+        store_item_t item;
+        item = store_queue.pop_front();
+        st_valid <= 1'b1;
+        st_addr <= item.address;
+        st_be <= item.enables;
+        st_data <= item.data;
+      end else begin
+        st_valid <= 1'b0;
+      end
+    end
+    if (pq_valid !== 1'b1 || pq_ready === 1'b1) begin
+      if (probe_queue.size() != 0) begin
+        probe_item_t item;
+        item = probe_queue.pop_front();
+        pq_valid <= 1'b1;
+        pq_addr <= item.address;
+        pq_tag <= item.tag;
+      end else begin
+        pq_valid <= 1'b0;
+      end
+    end
+    drive_ready();
+  endfunction
+
+  always @(posedge clk) begin
+    cycle_count++;
+    wcb_ref::cycle = cycle_count;
+    observe_reset();
+    if (monitor_on && !core_in_reset)
+      observe_unknowns();
+    if (monitor_on) begin
+      observe_stores();
+      observe_probes();
+      observe_returns();
+      observe_miss_requests();
+      observe_east();
+    end
+    if (cycle_count > watchdog_cycles) begin
+      $display("watchdog: run %s still going after %0d cycles, in %s", test_name, cycle_count, phase);
+      $display("last store accepted at cycle %0d, st_valid %b st_ready %b, pq_valid %b pq_ready %b, ln_valid %b ln_ready %b, mq_valid %b, %0d stores and %0d probes queued, %0d returns due",
+               last_store_cycle, st_valid, st_ready, pq_valid, pq_ready, ln_valid, ln_ready, mq_valid,
+               store_queue.size(), probe_queue.size(), pending_returns.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+    drive_inputs();
+  end
+
+  // stimulus helpers
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic store(line_address_t address, logic [63:0] enables);
+    store_item_t item;
+    item.address = address;
+    item.enables = enables;
+    item.data = store_pattern(address);
+    store_queue.push_back(item);
+  endtask
+
+  task automatic probe(line_address_t address);
+    probe_item_t item;
+    item.address = address;
+    item.tag = next_tag;
+    next_tag++;
+    probe_queue.push_back(item);
+  endtask
+
+  task automatic wait_inputs_taken(int limit = 8000);
+    int waited;
+    waited = 0;
+    while (store_queue.size() != 0 || probe_queue.size() != 0 || st_valid === 1'b1 || pq_valid === 1'b1) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("stores or probes still waiting after %0d cycles", limit));
+        store_queue.delete();
+        probe_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic keep_offering(int depth = 4);
+    while (store_queue.size() >= depth)
+      step();
+  endtask
+
+  // east port and probe pipeline empty for the given number of cycles
+  task automatic wait_quiet(int cycles = 40, int limit = 8000);
+    int calm;
+    int waited;
+    calm = 0;
+    waited = 0;
+    while (calm < cycles) begin
+      step();
+      waited++;
+      if (ln_valid === 1'b1 || mq_valid === 1'b1 || pending_returns.size() != 0 || miss_waiting.size() != 0)
+        calm = 0;
+      else
+        calm++;
+      if (waited > limit) begin
+        fail($sformatf("east port not quiet after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // AHB-Lite manager, one transfer at a time. It drives and samples at the
+  // falling edge of hclk, because in Verilator a task resumed by a rising
+  // edge races the design's registers on that edge.
+  task automatic ahb_data_phase(input logic write, input logic [31:0] wdata, input bit reset_wait,
+                                output logic [31:0] rdata, output logic error);
+    int waited;
+    bit error_first;
+    @(negedge hclk);
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    if (write)
+      ahb_wdata = wdata;
+    waited = 0;
+    error_first = 1'b0;
+    while (ahb_readyout !== 1'b1 && waited <= 200) begin
+      if (ahb_resp === 1'b1)
+        error_first = 1'b1;
+      waited++;
+      @(negedge hclk);
+    end
+    if (waited > 200)
+      fail("AHB transfer never completed");
+    rdata = ahb_rdata;
+    error = ahb_resp === 1'b1;
+    if (error && (!error_first || waited != 1))
+      fail($sformatf("ERROR response is not the two-cycle form (%0d wait cycles)", waited));
+    if (!error && waited != 0 && !reset_wait)
+      fail($sformatf("register transfer took %0d wait states", waited));
+    if (!error && $isunknown(rdata) && !write)
+      fail("register read returned unknown bits");
+  endtask
+
+  task automatic ahb_address_phase();
+    int waited;
+    waited = 0;
+    while (ahb_ready !== 1'b1 && waited < 200) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (ahb_ready !== 1'b1)
+      fail("HREADY stayed low before an address phase");
+  endtask
+
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output logic error,
+                              input logic [1:0] trans = 2'b10, input logic select = 1'b1);
+    @(negedge hclk);
+    ahb_sel = select;
+    ahb_trans = trans;
+    ahb_addr = address;
+    ahb_write = write;
+    ahb_size = size;
+    ahb_address_phase();
+    ahb_data_phase(write, wdata, 1'b0, rdata, error);
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    ahb_transfer(1'b1, address, 3'd2, value, rdata, error);
+    if (error)
+      fail($sformatf("write of register %h got an ERROR response", address));
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    ahb_transfer(1'b0, address, 3'd2, '0, value, error);
+    if (error)
+      fail($sformatf("read of register %h got an ERROR response", address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string label);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", label, address, value, expected));
+  endtask
+
+  // configuration reaches the core a few hclk and clk cycles after the write
+  task automatic configure(logic [11:0] address, logic [31:0] value);
+    register_write(address, value);
+    repeat (24) @(posedge hclk);
+  endtask
+
+  task automatic flush(int limit_cycles = 10000);
+    logic [31:0] value;
+    longint started;
+    register_write(CTRL, 32'h3);
+    started = cycle_count;
+    do begin
+      register_read(CTRL, value);
+      if (cycle_count - started > limit_cycles) begin
+        fail($sformatf("CTRL.flush still reads 1 after %0d cycles", limit_cycles));
+        return;
+      end
+    end while (value[1] !== 1'b0);
+  endtask
+
+  // status lags the core by a few cycles, so idle must be read twice
+  task automatic wait_promotions(int limit_cycles = 5000);
+    logic [31:0] value;
+    longint started;
+    int idle_reads;
+    started = cycle_count;
+    idle_reads = 0;
+    repeat (16) @(posedge hclk);
+    while (idle_reads < 2) begin
+      register_read(STATUS, value);
+      if (value[17] === 1'b0)
+        idle_reads++;
+      else
+        idle_reads = 0;
+      if (cycle_count - started > limit_cycles) begin
+        fail("a promotion or demotion is still in progress");
+        return;
+      end
+      repeat (8) @(posedge hclk);
+    end
+  endtask
+
+  task automatic expect_frames_at_least(int count, string label);
+    logic [31:0] value;
+    repeat (8) @(posedge hclk);
+    register_read(STATUS, value);
+    if (int'(value[12:8]) < count)
+      fail($sformatf("%s: STATUS shows %0d valid hot-page frames, expected at least %0d", label, value[12:8], count));
+  endtask
+
+  // end of every run: flush, drain, compare the back end with the host
+  task automatic finish_run();
+    logic [31:0] value;
+    int bytes_checked;
+    phase = "final flush";
+    wait_inputs_taken();
+    ln_ready_mode = READY_ALWAYS;
+    mq_ready_mode = READY_ALWAYS;
+    wait_quiet(20);
+    flush();
+    wait_quiet(200);
+    if (pending_returns.size() != 0)
+      fail($sformatf("%0d probes never returned", pending_returns.size()));
+    if (miss_waiting.size() != 0)
+      fail($sformatf("%0d miss requests never left", miss_waiting.size()));
+    if (miss_events.size() != 0)
+      fail($sformatf("%0d miss requests that no probe return asked for", miss_events.size()));
+    if (!sector_idle())
+      fail("a sector was left without all of its line beats");
+    bytes_checked = compare_images();
+    repeat (8) @(posedge hclk);
+    register_read(STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS reads %h after the final flush", value));
+    if (counters_valid) begin
+      repeat (8) @(posedge hclk);
+      expect_register(STORE_COUNT, 32'(stores_accepted), "stores accepted");
+      expect_register(PROBE_COUNT, 32'(probes_accepted), "probes accepted");
+      expect_register(HIT_COUNT, 32'(hits), "probe hits");
+      expect_register(SECTOR_COUNT, 32'(sectors_seen), "sectors sent");
+    end
+    $display("run %s: %0d stores, %0d probes (%0d hits, %0d partial hits, %0d misses, %0d miss requests), %0d uncontended probes",
+             test_name, stores_accepted, probes_accepted, hits, partial_hits, misses, misses_released, quiet_probes);
+    $display("east beats: %0d single, %0d header, %0d sector line, %0d demoted; %0d sectors; %0d bytes compared",
+             beats_by_kind[0], beats_by_kind[1], beats_by_kind[2], beats_by_kind[3], sectors_seen, bytes_checked);
+    $display("store waits %0d cycles, probe waits %0d cycles, %0d cycles", store_wait_cycles, probe_block_cycles, cycle_count);
+  endtask
+
+  int sb_entries = 64;
+  bit traffic_on = 1'b0;
+  int cold_page_next = 0;
+
+  function automatic line_address_t new_cold_line();
+    cold_page_next++;
+    return line_at(32'h0300_0000 + cold_page_next, stimulus.below(64));
+  endfunction
+
+  function automatic logic [63:0] any_mask(int full_percent);
+    if (stimulus.below(100) < full_percent)
+      return '1;
+    return stimulus.partial_mask();
+  endfunction
+
+  task automatic probe_when_quiet(line_address_t addresses [$]);
+    wait_inputs_taken();
+    wait_quiet(QUIET_CYCLES + 8);
+    foreach (addresses[i])
+      probe(addresses[i]);
+    wait_inputs_taken();
+    wait_quiet(20);
+  endtask
+
+  task automatic measure_rate(output real rate);
+    longint start;
+    batch_first_cycle = -1;
+    batch_armed = 1'b1;
+    start = stores_accepted;
+    wait_inputs_taken();
+    batch_armed = 1'b0;
+    if (stores_accepted - start < 2 || batch_first_cycle < 0)
+      rate = 0.0;
+    else
+      rate = real'(stores_accepted - start - 1) / real'(last_store_cycle - batch_first_cycle);
+  endtask
+
+  // random traffic over a few pages, for the reset runs
+  task automatic background_traffic(int pages, int probe_percent);
+    while (traffic_on) begin
+      line_address_t address;
+      address = line_at(32'h0B00_0000 + stimulus.below(pages), stimulus.below(64));
+      store(address, any_mask(60));
+      if (stimulus.below(100) < probe_percent && probe_queue.size() < 4)
+        probe(address);
+      keep_offering(3);
+    end
+  endtask
+
+  task automatic run_workload();
+    int unsigned hot_pages [8];
+    line_address_t recent [$];
+    int cold_in_page;
+    longint merges;
+    longint hot;
+    longint cold;
+    longint last_probe;
+    real gbps;
+    watchdog_cycles = 32000;
+    cold_in_page = 0;
+    merges = 0;
+    hot = 0;
+    cold = 0;
+    last_probe = 0;
+    foreach (hot_pages[k])
+      hot_pages[k] = 32'h0010_0000 + k;
+
+    phase = "promote the hot pages first";
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 20; i++) begin
+        keep_offering();
+        store(line_at(hot_pages[k], i), '1);
+      end
+    while (first_accept_cycle < 0)
+      step();
+    window_start = first_accept_cycle + 1000;
+    window_end = window_start + 20000;
+
+    phase = "steady mix";
+    while (cycle_count < window_end + 20) begin
+      int unsigned choice;
+      line_address_t address;
+      logic [63:0] enables;
+      choice = stimulus.below(100);
+      if (choice < 30 && recent.size() != 0) begin
+        address = recent[stimulus.below(recent.size())];
+        enables = any_mask(50);
+        merges++;
+      end else if (choice < 55) begin
+        address = line_at(hot_pages[stimulus.below(8)], stimulus.below(64));
+        enables = '1;
+        hot++;
+      end else begin
+        if (cold_in_page == 0)
+          cold_page_next++;
+        address = line_at(32'h0200_0000 + cold_page_next, cold_in_page * 16 + stimulus.below(16));
+        cold_in_page = (cold_in_page + 1) % 4;
+        enables = any_mask(60);
+        recent.push_back(address);
+        if (recent.size() > 16)
+          void'(recent.pop_front());
+        cold++;
+      end
+      store(address, enables);
+      if (cycle_count - last_probe >= 64) begin
+        last_probe = cycle_count;
+        probe(stimulus.below(2) != 0 && recent.size() != 0 ? recent[stimulus.below(recent.size())]
+                                                           : line_at(hot_pages[stimulus.below(8)], stimulus.below(64)));
+      end
+      keep_offering();
+    end
+
+    gbps = 64.0 * real'(window_stores) / (20000.0 * period_ns);
+    $display("workload mix: %0d to buffered lines, %0d to hot pages, %0d to new cold lines", merges, hot, cold);
+    $display("workload window: %0d stores in 20000 cycles from cycle %0d", window_stores, window_start);
+    foreach (window_waits[i])
+      $display("store waited in cycle %0d", window_waits[i]);
+    $display("FIGURE store_gbps %.3f", gbps);
+  endtask
+
+  task automatic run_cold_stream();
+    real gbps;
+    watchdog_cycles = 12000;
+    for (int n = 0; n < 3600; n++) begin
+      keep_offering();
+      store(new_cold_line(), any_mask(75));
+      if (n == 0) begin
+        while (first_accept_cycle < 0)
+          step();
+        window_start = first_accept_cycle + 200;
+        window_end = window_start + 3000;
+      end
+    end
+    while (cycle_count < window_end)
+      step();
+    gbps = 64.0 * real'(window_stores) / (3000.0 * period_ns);
+    $display("cold stream window: %0d stores in 3000 cycles", window_stores);
+    $display("FIGURE cold_gbps %.3f", gbps);
+  endtask
+
+  task automatic run_probes();
+    line_address_t sb_full;
+    line_address_t sb_partial;
+    line_address_t sb_merged;
+    line_address_t never_stored;
+    line_address_t packed_twice;
+    line_address_t packed_under;
+    int unsigned page;
+    watchdog_cycles = 20000;
+
+    phase = "store buffer";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    sb_full = line_at(32'h0400_0000, 1);
+    sb_partial = line_at(32'h0400_0001, 2);
+    sb_merged = line_at(32'h0400_0002, 3);
+    never_stored = line_at(32'h0400_0003, 4);
+    store(sb_full, '1);
+    store(sb_partial, stimulus.partial_mask());
+    store(sb_merged, stimulus.partial_mask());
+    store(sb_merged, stimulus.partial_mask());
+    probe_when_quiet('{sb_full, sb_partial, sb_merged, never_stored});
+    probe_when_quiet('{sb_merged});
+
+    phase = "packer slots with the watermark at one";
+    configure(SB_WATERMARK, 1);
+    probe_when_quiet('{sb_full, sb_partial, sb_merged});
+    packed_twice = line_at(32'h0400_0004, 5);
+    store(packed_twice, '1);
+    step(40);
+    store(packed_twice, '1);
+    probe_when_quiet('{packed_twice});
+    packed_under = line_at(32'h0400_0005, 6);
+    store(packed_under, '1);
+    step(40);
+    store(packed_under, stimulus.partial_mask());
+    probe_when_quiet('{packed_under, packed_twice, sb_full});
+
+    phase = "hot frame, merge register and banks";
+    configure(SB_WATERMARK, 127);
+    configure(PROMO_COUNT, 2);
+    page = 32'h0500_0001;
+    store(line_at(page, 3), '1);
+    store(line_at(page, 12), '1);
+    wait_inputs_taken();
+    wait_promotions();
+    expect_frames_at_least(1, "after promotion");
+    store(line_at(page, 7), '1);
+    store(line_at(page, 1), '1);
+    store(line_at(page, 5), '1);
+    store(line_at(page, 63), '1);
+    probe_when_quiet('{line_at(page, 3), line_at(page, 12), line_at(page, 7), line_at(page, 1),
+                   line_at(page, 5), line_at(page, 63), line_at(page, 0)});
+    store(line_at(page, 3), stimulus.partial_mask());
+    store(line_at(page, 3), stimulus.partial_mask());
+    probe_when_quiet('{line_at(page, 3)});
+    store(line_at(page, 12), stimulus.partial_mask());
+    probe(line_at(page, 12));
+    wait_inputs_taken();
+    store(line_at(page, 12), stimulus.partial_mask());
+    step(1);
+    probe(line_at(page, 12));
+    probe_when_quiet('{line_at(page, 12), line_at(page, 3)});
+
+    phase = "uncontended burst over every holder";
+    probe_when_quiet('{line_at(page, 3), packed_under, sb_full, line_at(page, 12), never_stored,
+                   packed_twice, line_at(page, 7), sb_partial});
+  endtask
+
+  task automatic run_partial_bank();
+    int unsigned page_a;
+    int unsigned page_b;
+    real rate_line;
+    real rate_spread;
+    real rate_bank;
+    int bank_zero [$];
+    watchdog_cycles = 20000;
+    configure(PROMO_COUNT, 4);
+    page_a = 32'h0600_0000;
+    page_b = 32'h0600_0001;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 64; i++) begin
+        keep_offering();
+        store(line_at(page_a, i), '1);
+        store(line_at(page_b, i), '1);
+      end
+    wait_inputs_taken();
+    wait_promotions();
+    expect_frames_at_least(2, "after promotion");
+    for (int i = 0; i < 64; i++) begin
+      keep_offering();
+      store(line_at(page_a, i), '1);
+      store(line_at(page_b, i), '1);
+    end
+    wait_inputs_taken();
+    wait_quiet(40);
+
+    phase = "one dirty line";
+    for (int n = 0; n < 400; n++)
+      store(line_at(page_a, 5), stimulus.partial_mask());
+    measure_rate(rate_line);
+    probe_when_quiet('{line_at(page_a, 5)});
+
+    phase = "lines 0, 4, 8 and onward of two pages";
+    for (int n = 0; n < 400; n++)
+      store(line_at(n % 2 == 0 ? page_a : page_b, 4 * ((n / 2) % 16)), stimulus.partial_mask());
+    measure_rate(rate_spread);
+    probe_when_quiet('{line_at(page_a, 0), line_at(page_a, 4), line_at(page_b, 8), line_at(page_b, 60)});
+
+    phase = "different dirty lines of bank 0";
+    for (int i = 0; i < 64; i++)
+      if (bank_of(i) == 0)
+        bank_zero.push_back(i);
+    for (int n = 0; n < 400; n++)
+      store(line_at(page_a, bank_zero[n % bank_zero.size()]), stimulus.partial_mask());
+    measure_rate(rate_bank);
+    probe_when_quiet('{line_at(page_a, bank_zero[0]), line_at(page_a, bank_zero[5]), line_at(page_a, bank_zero[15])});
+
+    $display("partial store rate: %.3f to one line, %.3f to lines 4 apart, %.3f to one bank", rate_line, rate_spread, rate_bank);
+    if (rate_line < 0.95)
+      fail($sformatf("partial stores to one dirty hot line ran at %.3f per cycle", rate_line));
+    if (rate_spread < 0.95)
+      fail($sformatf("partial stores to lines 4 apart of dirty hot pages ran at %.3f per cycle", rate_spread));
+    if (rate_bank < 0.45)
+      fail($sformatf("partial stores to different dirty lines of one bank ran at %.3f per cycle", rate_bank));
+  endtask
+
+  task automatic run_packed_repeat();
+    line_address_t repeated [8];
+    line_address_t all_lines [$];
+    watchdog_cycles = 30000;
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 300);
+    foreach (repeated[k]) begin
+      repeated[k] = line_at(32'h0700_0000 + k, 9 + k);
+      all_lines.push_back(repeated[k]);
+    end
+    phase = "packed rounds";
+    for (int round = 0; round < 6; round++) begin
+      ln_ready_mode = round % 2 == 1 ? READY_STRETCHES : READY_ALWAYS;
+      foreach (repeated[k])
+        store(repeated[k], '1);
+      for (int n = 0; n < 8; n++)
+        store(new_cold_line(), '1);
+      foreach (repeated[k])
+        store(repeated[k], stimulus.partial_mask());
+      wait_inputs_taken();
+      step(stimulus.below(40));
+      foreach (repeated[k]) begin
+        store(repeated[k], '1);
+        if (stimulus.below(2) != 0)
+          probe(repeated[k]);
+      end
+      foreach (repeated[k])
+        store(repeated[k], stimulus.partial_mask());
+      wait_inputs_taken();
+      step(100 + stimulus.below(300));
+      if (round % 2 == 0)
+        probe_when_quiet(all_lines);
+    end
+    ln_ready_mode = READY_ALWAYS;
+    probe_when_quiet(all_lines);
+
+    phase = "partial lines over packed copies";
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    all_lines.delete();
+    for (int n = 0; n < 2 * sb_entries; n++) begin
+      all_lines.push_back(line_at(32'h0710_0000 + n, n % 64));
+      store(all_lines[n], '1);
+      wait_inputs_taken();
+      step(2);
+    end
+    ln_ready_mode = READY_LOW;
+    foreach (all_lines[n])
+      store(all_lines[n], stimulus.partial_mask());
+    step(300);
+    ln_ready_mode = READY_ALWAYS;
+    wait_inputs_taken();
+    probe_when_quiet('{all_lines[0], all_lines[sb_entries], all_lines[2 * sb_entries - 1]});
+  endtask
+
+  task automatic run_promote_backpressure();
+    int unsigned resident [4];
+    int unsigned incoming;
+    logic [31:0] value;
+    line_address_t sample [$];
+    watchdog_cycles = 40000;
+    configure(PROMO_COUNT, 4);
+    foreach (resident[k])
+      resident[k] = 32'h0800_0001 + 4 * k;
+    incoming = 32'h0800_0011;
+
+    phase = "four dirty pages in set 1";
+    foreach (resident[k])
+      for (int i = 0; i < 64; i++) begin
+        keep_offering();
+        store(line_at(resident[k], i), '1);
+      end
+    wait_inputs_taken();
+    wait_promotions();
+    expect_frames_at_least(4, "after four promotions");
+    for (int k = 1; k < 4; k++)
+      for (int i = 0; i < 4; i++)
+        store(line_at(resident[k], i), '1);
+    wait_inputs_taken();
+    wait_quiet(40);
+
+    phase = "fifth page under east stalls";
+    ln_ready_mode = READY_STRETCHES;
+    for (int i = 0; i < 4; i++)
+      store(line_at(incoming, i), '1);
+    for (int n = 0; n < 1600; n++) begin
+      int unsigned choice;
+      int unsigned index;
+      choice = stimulus.below(100);
+      index = stimulus.below(64);
+      if (choice < 35) begin
+        store(line_at(incoming, index), '1);
+      end else if (choice < 85) begin
+        if (demoted_lines.exists(line_at(resident[0], index)))
+          store(line_at(resident[0], index), '1);
+        else
+          store(line_at(resident[0], index), stimulus.partial_mask());
+      end else begin
+        store(line_at(resident[1 + stimulus.below(3)], index), any_mask(50));
+      end
+      if (stimulus.below(100) < 5 && probe_queue.size() < 2)
+        probe(line_at(stimulus.below(2) != 0 ? incoming : resident[0], stimulus.below(64)));
+      keep_offering();
+      if (n == 800)
+        ln_ready_mode = READY_RANDOM;
+      if (n == 1200)
+        ln_ready_mode = READY_STRETCHES;
+    end
+    wait_inputs_taken(20000);
+    ln_ready_mode = READY_ALWAYS;
+    wait_promotions(10000);
+    begin
+      int streamed;
+      streamed = 0;
+      for (int i = 0; i < 64; i++)
+        if (demoted_lines.exists(line_at(resident[0], i)))
+          streamed++;
+      $display("%0d lines of the demoting page left as demoted lines", streamed);
+    end
+    for (int i = 0; i < 64; i += 9) begin
+      sample.push_back(line_at(resident[0], i));
+      sample.push_back(line_at(incoming, i));
+    end
+    probe_when_quiet(sample);
+    register_read(PROMOTE_COUNT, value);
+    if (value < 5)
+      fail($sformatf("PROMOTE_COUNT reads %0d after at least five promotions", value));
+  endtask
+
+  task automatic run_watermark();
+    longint waits_before;
+    longint accepted_before;
+    line_address_t oldest;
+    int unsigned page;
+    watchdog_cycles = 30000;
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+
+    phase = "buffer full with the east port held";
+    ln_ready_mode = READY_LOW;
+    waits_before = store_wait_cycles;
+    accepted_before = stores_accepted;
+    for (int n = 0; n < 300; n++)
+      store(new_cold_line(), stimulus.partial_mask());
+    step(800);
+    $display("east port held: %0d stores taken before st_ready fell", stores_accepted - accepted_before);
+    if (store_wait_cycles == waits_before)
+      fail("st_ready never fell with the east port held and the buffer full");
+    if (stores_accepted - accepted_before > 300 - 1)
+      fail("every store was taken with the east port held");
+    ln_ready_mode = READY_ALWAYS;
+    wait_inputs_taken();
+    wait_quiet(40);
+
+    phase = "store to the oldest line as eviction starts";
+    for (int round = 0; round < 4; round++) begin
+      int lines_needed;
+      logic [63:0] enables;
+      flush();
+      wait_quiet(40);
+      if (round == 2)
+        configure(SB_WATERMARK, 8);
+      lines_needed = round < 2 ? sb_entries - 4 : 8;
+      enables = round % 2 == 0 ? stimulus.partial_mask() : '1;
+      oldest = new_cold_line();
+      store(oldest, enables);
+      for (int n = 1; n < lines_needed; n++)
+        store(new_cold_line(), round % 2 == 0 ? stimulus.partial_mask() : '1);
+      for (int n = 0; n < 8; n++)
+        store(oldest, stimulus.partial_mask());
+      probe_when_quiet('{oldest});
+    end
+
+    phase = "full stores to a promoting page";
+    configure(SB_WATERMARK, 32);
+    configure(PROMO_COUNT, 2);
+    page = 32'h0A00_0002;
+    for (int n = 0; n < 400; n++) begin
+      store(line_at(page, stimulus.below(64)), '1);
+      if (n % 50 == 0)
+        probe(line_at(page, stimulus.below(64)));
+      keep_offering();
+    end
+    wait_inputs_taken();
+    wait_promotions();
+    probe_when_quiet('{line_at(page, 0), line_at(page, 21), line_at(page, 42), line_at(page, 63)});
+  endtask
+
+  task automatic run_probe_storm();
+    line_address_t pool [$];
+    watchdog_cycles = 20000;
+    configure(SB_WATERMARK, 4);
+    configure(PROMO_COUNT, 8);
+    configure(FILL_TIMEOUT, 64);
+    for (int p = 0; p < 6; p++)
+      for (int i = 0; i < 16; i++)
+        pool.push_back(line_at(32'h0900_0000 + p, 4 * i + p % 4));
+    for (int n = 0; n < 3000; n++) begin
+      line_address_t address;
+      address = pool[stimulus.below(pool.size())];
+      store(address, any_mask(60));
+      probe(stimulus.below(2) != 0 ? address : pool[stimulus.below(pool.size())]);
+      if (n == 0)
+        ln_ready_mode = READY_STRETCHES;
+      if (n == 1000) begin
+        ln_ready_mode = READY_RANDOM;
+        mq_ready_mode = READY_RANDOM;
+      end
+      if (n == 2000) begin
+        ln_ready_mode = READY_ALWAYS;
+        mq_ready_mode = READY_ALWAYS;
+      end
+      while (store_queue.size() >= 3 || probe_queue.size() >= 3)
+        step();
+    end
+    wait_inputs_taken();
+  endtask
+
+  task automatic run_core_reset();
+    line_address_t marker;
+    longint rise_cycle;
+    longint stores_before;
+    longint probes_before;
+    longint waited;
+    watchdog_cycles = 20000;
+    counters_valid = 1'b0;
+    configure(SB_WATERMARK, 1);
+    configure(PROMO_COUNT, 4);
+    configure(FILL_TIMEOUT, 100);
+    ln_ready_mode = READY_RANDOM;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(4, 30);
+    join_none
+    step(600);
+
+    phase = "core reset in traffic";
+    #0.3 rst_n = 1'b0;
+    step(30);
+    #0.23 rst_n = 1'b1;
+    rise_cycle = cycle_count;
+    stores_before = stores_accepted;
+    probes_before = probes_accepted;
+    waited = 0;
+    while ((stores_accepted == stores_before || probes_accepted == probes_before) && waited < 400) begin
+      step();
+      waited++;
+    end
+    if (stores_accepted == stores_before || probes_accepted == probes_before)
+      fail("no store or probe accepted within 400 cycles after the core reset");
+    else
+      $display("first store and probe after the core reset taken %0d cycles after rst_n rose", cycle_count - rise_cycle);
+    step(300);
+    traffic_on = 1'b0;
+    wait_inputs_taken();
+    ln_ready_mode = READY_ALWAYS;
+    wait_quiet(40);
+
+    phase = "watermark restored after core reset";
+    marker = new_cold_line();
+    store(marker, stimulus.partial_mask());
+    wait_inputs_taken();
+    waited = 0;
+    while (!back_holds(marker, '1) && waited < 300) begin
+      step();
+      waited++;
+    end
+    if (!back_holds(marker, '1))
+      fail("a lone store stayed buffered after the core reset, so SB_WATERMARK was not restored");
+    expect_register(CTRL, 32'h1, "after core reset");
+    expect_register(PROMO_COUNT, 32'd4, "after core reset");
+    expect_register(SB_WATERMARK, 32'd1, "after core reset");
+    expect_register(FILL_TIMEOUT, 32'd100, "after core reset");
+  endtask
+
+  task automatic run_fabric_reset();
+    longint accepted_at_reset;
+    logic [31:0] rdata;
+    logic [31:0] count;
+    logic error;
+    watchdog_cycles = 20000;
+    counters_valid = 1'b0;
+    configure(PROMO_COUNT, 5);
+    configure(SB_WATERMARK, 20);
+    configure(FILL_TIMEOUT, 300);
+    ln_ready_mode = READY_RANDOM;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(6, 25);
+    join_none
+    step(400);
+
+    phase = "fabric reset in traffic";
+    @(posedge hclk);
+    #0.7 hresetn = 1'b0;
+    accepted_at_reset = stores_accepted;
+    stores_since_fabric_reset = 0;
+    repeat (10) @(posedge hclk);
+    if (stores_accepted - accepted_at_reset < 10)
+      fail($sformatf("only %0d stores taken during the fabric reset", stores_accepted - accepted_at_reset));
+
+    phase = "first transfer after fabric reset";
+    @(negedge hclk);
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr = SB_WATERMARK;
+    ahb_write = 1'b1;
+    ahb_size = 3'd2;
+    #1.3 hresetn = 1'b1;
+    if (ahb_readyout !== 1'b1)
+      fail("HREADYOUT not high at the first hclk edge after hresetn rose");
+    ahb_data_phase(1'b1, 32'd9, 1'b1, rdata, error);
+    if (error)
+      fail("the first transfer after the fabric reset got an ERROR response");
+    expect_register(SB_WATERMARK, 32'd9, "first write after fabric reset");
+    expect_register(CTRL, 32'h1, "after fabric reset");
+    expect_register(PROMO_COUNT, 32'd16, "after fabric reset");
+    expect_register(FILL_TIMEOUT, 32'd1024, "after fabric reset");
+    repeat (8) @(posedge hclk);
+    register_read(STORE_COUNT, count);
+    if (longint'(count) > stores_since_fabric_reset)
+      fail($sformatf("STORE_COUNT reads %0d after the fabric reset, more than the %0d stores since", count, stores_since_fabric_reset));
+    step(300);
+    traffic_on = 1'b0;
+    wait_inputs_taken();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic error;
+    logic [11:0] bad_addresses [$];
+    line_address_t line;
+    longint stores_before;
+    longint probes_before;
+    watchdog_cycles = 20000;
+
+    phase = "reset values";
+    expect_register(CTRL, 32'h1, "reset value");
+    expect_register(PROMO_COUNT, 32'd16, "reset value");
+    expect_register(SB_WATERMARK, 32'd32, "reset value");
+    expect_register(FILL_TIMEOUT, 32'd1024, "reset value");
+    expect_register(STATUS, 32'h0, "reset value");
+    expect_register(STORE_COUNT, 32'h0, "reset value");
+    expect_register(PROBE_COUNT, 32'h0, "reset value");
+    expect_register(HIT_COUNT, 32'h0, "reset value");
+    expect_register(PROMOTE_COUNT, 32'h0, "reset value");
+    expect_register(SECTOR_COUNT, 32'h0, "reset value");
+    expect_register(CONFIG, 32'(sb_entries), "reset value");
+    if (sb_entries < 40 || sb_entries > 64)
+      fail($sformatf("CONFIG gives %0d store-buffer entries", sb_entries));
+
+    phase = "fields and reserved bits";
+    register_write(PROMO_COUNT, 32'hFFFF_FFFF);
+    expect_register(PROMO_COUNT, 32'h7F, "all ones written");
+    register_write(SB_WATERMARK, 32'hFFFF_FFFF);
+    expect_register(SB_WATERMARK, 32'h7F, "all ones written");
+    register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
+    register_write(CTRL, 32'hFFFF_FFFD);
+    expect_register(CTRL, 32'h1, "all ones but flush written");
+    register_write(PROMO_COUNT, 32'hA5A5_A555);
+    expect_register(PROMO_COUNT, 32'h55, "pattern written");
+    register_write(SB_WATERMARK, 32'h5A5A_5A2A);
+    expect_register(SB_WATERMARK, 32'h2A, "pattern written");
+    register_write(FILL_TIMEOUT, 32'h1234_5678);
+    expect_register(FILL_TIMEOUT, 32'h5678, "pattern written");
+    register_write(CONFIG, 32'h0);
+    register_write(STATUS, 32'hFFFF_FFFF);
+    register_write(STORE_COUNT, 32'h1234);
+    expect_register(CONFIG, 32'(sb_entries), "read-only written");
+    expect_register(STATUS, 32'h0, "read-only written");
+    expect_register(STORE_COUNT, 32'h0, "read-only written");
+
+    phase = "ERROR responses";
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_transfer(1'b1, PROMO_COUNT, 3'(size), 32'h11, rdata, error);
+      if (!error)
+        fail($sformatf("write of size %0d got no ERROR response", size));
+      ahb_transfer(1'b0, PROMO_COUNT, 3'(size), 32'h0, rdata, error);
+      if (!error)
+        fail($sformatf("read of size %0d got no ERROR response", size));
+    end
+    bad_addresses = '{12'h002, 12'h006, 12'h02C, 12'h030, 12'h100, 12'h804, 12'hFFC};
+    foreach (bad_addresses[i]) begin
+      ahb_transfer(1'b1, bad_addresses[i], 3'd2, 32'h3, rdata, error);
+      if (!error)
+        fail($sformatf("write to address %h got no ERROR response", bad_addresses[i]));
+      ahb_transfer(1'b0, bad_addresses[i], 3'd2, 32'h0, rdata, error);
+      if (!error)
+        fail($sformatf("read of address %h got no ERROR response", bad_addresses[i]));
+    end
+    ahb_transfer(1'b1, PROMO_COUNT, 3'd2, 32'h22, rdata, error, 2'b00);
+    if (error)
+      fail("IDLE transfer got an ERROR response");
+    ahb_transfer(1'b1, PROMO_COUNT, 3'd2, 32'h23, rdata, error, 2'b01);
+    if (error)
+      fail("BUSY transfer got an ERROR response");
+    ahb_transfer(1'b1, PROMO_COUNT, 3'd2, 32'h24, rdata, error, 2'b10, 1'b0);
+    if (error)
+      fail("unselected transfer got an ERROR response");
+    expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
+    expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
+    expect_register(CTRL, 32'h1, "after refused transfers");
+
+    phase = "enable clear stops acceptance";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    configure(CTRL, 32'h0);
+    stores_before = stores_accepted;
+    probes_before = probes_accepted;
+    line = new_cold_line();
+    store(line, '1);
+    probe(line);
+    step(200);
+    if (stores_accepted != stores_before || probes_accepted != probes_before)
+      fail("a store or probe was accepted with CTRL.enable clear");
+    register_write(CTRL, 32'h1);
+    wait_inputs_taken(2000);
+
+    phase = "occupancy and flush";
+    for (int n = 0; n < 19; n++)
+      store(new_cold_line(), any_mask(50));
+    wait_inputs_taken();
+    repeat (12) @(posedge hclk);
+    register_read(STATUS, status);
+    if (status[6:0] !== 7'd20)
+      fail($sformatf("STATUS occupancy %0d with 20 lines buffered", status[6:0]));
+    if (status[12:8] !== 5'd0)
+      fail($sformatf("STATUS shows %0d hot-page frames with none promoted", status[12:8]));
+    probe(line);
+    wait_inputs_taken();
+    flush();
+    void'(compare_images());
+    probe_when_quiet('{line});
+  endtask
+
+  task automatic run_random();
+    int unsigned pages [8];
+    watchdog_cycles = 30000;
+    foreach (pages[k])
+      pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
+    for (int epoch = 0; epoch < 8; epoch++) begin
+      int unsigned focus;
+      configure(SB_WATERMARK, 1 + stimulus.below(127));
+      configure(PROMO_COUNT, stimulus.below(24));
+      configure(FILL_TIMEOUT, stimulus.below(600));
+      case (stimulus.below(3))
+        0: ln_ready_mode = READY_ALWAYS;
+        1: ln_ready_mode = READY_RANDOM;
+        default: ln_ready_mode = READY_STRETCHES;
+      endcase
+      mq_ready_mode = stimulus.below(2) != 0 ? READY_ALWAYS : READY_RANDOM;
+      focus = stimulus.below(8);
+      for (int n = 0; n < 500; n++) begin
+        int unsigned page;
+        int unsigned choice;
+        logic [63:0] enables;
+        page = stimulus.below(3) == 0 ? pages[focus] : pages[stimulus.below(8)];
+        choice = stimulus.below(100);
+        enables = choice < 50 ? '1 : choice < 90 ? stimulus.partial_mask() : '0;
+        if (stimulus.below(5) != 0)
+          store(line_at(page, stimulus.below(64)), enables);
+        if (stimulus.below(100) < 30 && probe_queue.size() < 3)
+          probe(line_at(pages[stimulus.below(8)], stimulus.below(64)));
+        step();
+        keep_offering(3);
+      end
+      if (epoch == 4) begin
+        wait_inputs_taken();
+        flush();
+      end
+    end
+    wait_inputs_taken();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(seed);
+    readiness = new(seed + 7);
+
+    // both resets from the start
+    repeat (48) @(posedge clk);
+    #0.29 hresetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.41 rst_n = 1'b1;
+    monitor_on = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      while (st_ready !== 1'b1 && waited < 2000) begin
+        step();
+        waited++;
+      end
+      if (st_ready !== 1'b1)
+        fail("st_ready never rose after reset");
+    end
+    begin
+      logic [31:0] value;
+      repeat (4) @(negedge hclk);
+      if ($isunknown({ahb_readyout, ahb_resp}))
+        fail("HREADYOUT or HRESP unknown after reset");
+      register_read(CONFIG, value);
+      sb_entries = int'(value[6:0]);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "cold_stream": run_cold_stream();
+      "probes": run_probes();
+      "partial_bank": run_partial_bank();
+      "packed_repeat": run_packed_repeat();
+      "promote_backpressure": run_promote_backpressure();
+      "watermark": run_watermark();
+      "probe_storm": run_probe_storm();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers": run_registers();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+    if (max_probe_cycles >= 0 && quiet_probes > 0)
+      $display("FIGURE probe_cycles %0d", max_probe_cycles);
+    if (error_count != 0) begin
+      $display("%0d mismatches", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
