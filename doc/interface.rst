@@ -55,11 +55,11 @@ Clocks and resets
 Either reset can be asserted alone.
 
 * Core reset alone discards every buffered line, every hot page and all page
-  state. ``st_ready`` and ``pq_ready`` fall at the first ``clk`` edge at which
-  the synchronized reset is seen, two cycles after ``rst_n`` falls, and stay
-  low until the synchronized reset has ended. A store or probe accepted in
-  those two cycles is discarded with the rest, and such a probe gets no
-  return. ``ln_valid``, ``mq_valid`` and
+  state. ``st_ready`` and ``pq_ready`` come from flops behind the two-flop
+  synchronizer, so they may still be high at the first three ``clk`` edges
+  after ``rst_n`` falls. They are low from then on until the synchronized
+  reset has ended. A store or probe accepted at those edges is discarded with
+  the rest, and such a probe gets no return. ``ln_valid``, ``mq_valid`` and
   ``pr_valid`` are low from the first ``clk`` edge at which the synchronized
   reset is seen until it ends, so no east transfer starts while the core is in
   reset. A transfer that is offered when the core reset arrives is withdrawn
@@ -323,8 +323,11 @@ order in which the probes were accepted.
   read, a promotion move, a demotion read or a bank write) has waited 4
   cycles for a port that probes hold. This is also contention.
 
-The return reflects every store accepted before the probe. For each byte
-under ``pr_mask``, ``pr_data`` is the value of the newest such store. The
+The return is the line as the block holds it in one cycle between the
+probe's acceptance and its return, so it reflects every store accepted before
+the probe. For each byte under ``pr_mask``, ``pr_data`` is the value of the
+newest store accepted before the probe, or of a store accepted after it that
+had landed by that cycle, as happens when a probe waits. The
 block may hold a line partly, for example a partial store that has not yet
 been merged with the back end's copy, so ``pr_mask`` need not be full.
 

@@ -62,6 +62,23 @@ single-port SRAMs have no write mask and return no read data in a write
 cycle. Clock gates are ``wcb_clock_gate`` (``clk``, ``enable``,
 ``test_enable`` = ``scan_en``, ``gated_clk``) around the kit's ICG cell.
 
+Wrappers
+~~~~~~~~
+
+The wrappers pass the macro pins straight through, so the registers on SRAM
+pins belong to the unit that uses the wrapper. The simulation models in
+``sim/`` are written from the macros' Liberty and LEF pins, with every pin
+active high. When ``wclk`` and ``rclk`` of the register file are one clock, a
+read of the word that is written in the same cycle returns the old word. A
+model drives ``x`` on its output, or into the addressed word, when an enable
+is unknown.
+
+``wcb_sync`` has the ports ``clk``, ``rst``, ``reset_value``, ``d`` and
+``q``. Both flops take ``reset_value`` while ``rst`` is high, and the reset
+synchronizers tie ``rst`` low. ``wcb_clock_gate`` latches ``enable`` while
+``clk`` is low, so an enable must settle before the rising edge like any
+register input.
+
 Configuration into the core
 ---------------------------
 
@@ -72,6 +89,50 @@ and a one-cycle ``rg_flush_start``. The core returns ``flush_busy``,
 event pulses ``ev_store``, ``ev_probe``, ``ev_hit``, ``ev_promote``,
 ``ev_sector``, which ``wcb_regs`` counts in ``clk`` and sends across as a
 snapshot.
+
+Register block
+~~~~~~~~~~~~~~
+
+The AHB side takes an address phase in every cycle with ``ahb_ready`` high,
+also during the fabric reset, and performs a write at the end of its data
+phase. Read data is driven from the captured address in the data phase, so a
+read right after a write sees the new value. A data phase held through three
+cycles of the fabric reset is taken to be left over from power-up and is
+dropped. A four-state simulation therefore needs ``ahb_ready`` high in at
+least one cycle of the fabric reset, as an AHB-Lite interconnect drives it
+while no data phase is in progress.
+
+Configuration and status cross with four-phase handshakes that run all the
+time, so each side sends its whole word again as soon as the last transfer
+has ended. Neither handshake is reset by the core reset. The fabric reset
+resets the request of the configuration handshake and the acknowledge of the
+status handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - configuration, ``hclk`` to ``clk``
+     - 0 ``enable``, 7:1 promotion count, 14:8 watermark, 30:15 fill timeout,
+       31 flush, 32 clear the counters
+   * - status, ``clk`` to ``hclk``
+     - 6:0 occupancy, 11:7 valid frames, 12 flush, 13 ``pm_busy``, then the
+       store, probe, hit, promote and sector counts, 32 bits each
+
+A flush written over AHB rides on the next configuration word, and
+``rg_flush_start`` is high for one cycle when the core takes it. The status
+word counts ``rg_flush_start`` itself as a flush in progress, so
+``flush_busy`` must rise in the cycle after it. ``CTRL.flush`` reads 1 from
+the write until the second status word after the flush was delivered shows
+no flush.
+
+After a core reset ``rg_enable`` stays low until the next configuration word
+arrives, and the other ``rg_*`` outputs hold their reset values until then.
+The event counters run in ``clk``, keep their values through a core reset,
+and are cleared by the first configuration word after a fabric reset. The
+counter registers in ``hclk`` read zero until the second status word after
+that clear.
 
 Store buffer and hot pages
 --------------------------
@@ -161,6 +222,168 @@ A flush (``rg_flush_start``) makes the store buffer evict every entry, closes
 the open sector and demotes every valid frame, one after the other.
 ``flush_busy`` stays high until all of that has left on ``ln_``.
 
+Hot-page unit
+~~~~~~~~~~~~~
+
+``wcb_hot_pages`` keeps the tags, valid bits, dirty bits and pseudo-LRU bits
+in flops and instantiates one ``wcb_hot_bank`` for each bank
+(``g_bank[b].u_bank``). A bank holds a request queue of two entries, the merge
+register, the two macros side by side (line bits 255:0 in ``u_sram_low``) and
+a read register. Every lookup compares the four tags of one set, and selects
+each way's dirty bit in parallel with the compare.
+
+A line of the demoting frame below ``pm_dm_pointer`` has been passed and is
+cold. The line at the pointer is hot only while it is dirty. A store can
+therefore still merge into a dirty line that the scan is about to reserve,
+and it queues ahead of that line's demotion read, while a clean line cannot
+turn dirty in the cycle in which the scan skips it. Lines above the pointer
+are hot. ``hp_ev_hot`` follows the same rule, which is safe because the store
+buffer never holds a full copy of a line that is dirty in a frame.
+
+``hp_sd_dirty`` does not see a move reserved in the same cycle. A store
+decided in the cycle in which the store buffer reserves a move of the same
+line must be sent to the frame as a store to a dirty line, where it queues
+behind the move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``hp_sd_bank_ready``
+     - high when the queue, counting a store in the request register, has a
+       free place and no move into that bank waits for its fill
+   * - ``hp_hm_ready[b]``
+     - high only when the queue of bank *b* is empty and no store is in
+       flight into it, so each bank has at most one move waiting for its fill
+   * - ``sb_hm_fill``
+     - at least two cycles after its ``sb_hm_reserve``
+   * - ``pm_dm_read``
+     - only while ``hp_dm_busy`` is low, so that demotion reads, and their
+       fills, stay in reservation order
+
+A bank serves its queue head in order. A store in the request register is
+served directly when the queue is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Work at the bank
+   * - store to the line in the merge register
+     - merged at the end of *D* + 1 (queue empty) or at the head, one per
+       cycle
+   * - full store, or move with its fill
+     - written into the merge register; a modified line of another row is
+       written back in the same cycle, since the macros take their write data
+       straight from the merge register
+   * - partial store to another line
+     - macro read of the line, then, in the cycle in which the data arrives,
+       the write-back of the old line while the merged line loads the merge
+       register (two macro cycles a store)
+   * - demotion read
+     - waits until no queued request holds its line, then one macro cycle;
+       the read register loads in the next cycle (from the merge register if
+       that holds a modified copy, which it then clears), and ``hp_eg_fill``
+       follows one cycle later
+   * - no request
+     - a modified merge register is written back and kept as a clean copy
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Probe read
+   * - *P1*
+     - lookup. A line that hits with no pending request books its bank's
+       macros for *P2*.
+   * - *P2*
+     - ``pb_hp_read`` selects the probe row at the macros through one gate.
+       The bank's own access in that cycle is cancelled and repeated. A
+       demotion read in any bank is cancelled too, so that one bank at a time
+       drives the return bus.
+   * - *P3*
+     - the read register loads the macro output, or the merge register when
+       it holds a modified copy of the line
+   * - *P4*
+     - ``hp_pb_data`` is the bank's read register through one AND-OR level
+
+``hp_eg_fill_data`` is the same return bus, valid with the one-cycle
+``hp_eg_fill``. ``hp_starved`` is a one-cycle pulse from a flop when an
+access that a bank needs has been cancelled by probes in 4 cycles running.
+The pseudo-LRU bits of a set are touched by the request register
+(``sb_hs_valid_q``), by ``pb_hp_read`` and by assignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``pm_hp_page[27:0]``
+     - page at the head of the promotion queue, looked up for
+       ``hp_pm_held`` (a frame carries its tag), ``hp_pm_victim_way[1:0]``
+       (first invalid way, else the pseudo-LRU way) and
+       ``hp_pm_victim_valid`` (that way is valid and must be demoted)
+   * - ``hp_frame_valid[15:0]``
+     - valid bit of each frame, from flops
+   * - ``pm_hp_assign``, ``pm_hp_release``, ``pm_hp_frame[3:0]``
+     - one cycle each. Assignment takes the tag from ``pm_promo_page`` with
+       every line clean. Release clears the valid bit.
+   * - ``pm_dm_active``, ``pm_dm_frame[3:0]``, ``pm_dm_pointer[6:0]``
+     - demotion scan, from flops. The pointer runs from 0 to 64.
+   * - ``hp_dm_dirty``, ``hp_dm_page[27:0]``
+     - dirty bit of the line at the pointer, and the page of the demoting
+       frame, from flops
+   * - ``pm_dm_read``
+     - one cycle, with ``pm_eg_reserve``. Clears the dirty bit and books the
+       read of the line at the pointer.
+   * - ``hp_dm_busy``
+     - a demotion read has not yet been taken by its bank
+   * - ``hp_dm_frame_busy``
+     - a demotion read is outstanding, or a queue, merge register or read
+       capture still holds a line of ``pm_dm_frame``
+
+Promotion controller
+~~~~~~~~~~~~~~~~~~~~
+
+``wcb_promotion`` queues up to two requests and drops a request for a page
+that is promoting or already queued. A page whose tag a frame carries is
+dropped when it reaches the head. Requests wait while a flush runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outputs
+     - Leaves when
+   * - start
+     - ``pm_promoting`` and ``pm_promo_page`` are set
+     - at once, to the scan if the victim way is valid, else to the query
+   * - scan
+     - ``pm_dm_read`` and ``pm_eg_reserve`` for a dirty line at the pointer
+       while ``eg_line_ready`` is high and ``hp_dm_busy`` low. A clean line
+       is passed in one cycle.
+     - the pointer reaches 64
+   * - drain
+     - ``pm_hp_release`` in the cycle in which ``hp_dm_frame_busy`` is low
+     - the release
+   * - query
+     - ``pm_pk_query`` with ``pm_pk_page`` (the promoting page). On the first
+       ``pk_pm_hit`` of the promotion, ``pm_pk_close`` for one cycle.
+     - ``pk_pm_hit`` is low in the cycle after a query
+   * - assign, move
+     - ``pm_hp_assign``, then ``pm_sb_move`` in the next cycle
+     - ``sb_pm_move_done``, after which ``pm_promoting`` falls and
+       ``ev_promote`` pulses
+
+A flush raises ``flush_busy`` in the cycle after ``rg_flush_start``. Once the
+running promotion has ended, the controller waits until ``sb_flush_busy`` is
+low, which it first samples two cycles after ``rg_flush_start``, then gives
+``pm_pk_close`` for one cycle, demotes every valid frame in frame order with
+the scan and drain above, and ends when ``pk_empty`` and ``eg_empty`` are both
+high. ``rg_flush_start`` during a flush has no further effect. ``pm_busy`` is
+high while a promotion or a demotion runs.
+
 Store buffer, packer and egress
 -------------------------------
 
@@ -182,7 +405,9 @@ candidate's line) is looked up in the slot CAM, ``pk_sb_search_hit`` in the
 same cycle. A candidate whose line is packed may leave only into the packer,
 only when it is full and ``pk_take_ready`` is high. ``pk_sb_blocked_close``
 closes the open sector early when the store buffer reports ``sb_pk_blocked``
-(a store waits and no entry may leave other than into the packer).
+(a store waits, or a flush is emptying the store buffer, and no entry may
+leave other than into the packer). The flush needs it because the promotion
+unit closes the open sector only after the store buffer is empty.
 
 Egress line queue: one queue in reservation order, fed by the store buffer
 and the demotion stream (the store buffer's reservation wins a cycle in which
@@ -190,6 +415,210 @@ both reserve; ``eg_line_ready`` then stands for both, with room for two).
 Sector beats come from the packer (``pk_eg_valid``, ``pk_eg_kind``,
 ``pk_eg_addr``, ``pk_eg_data``, ``eg_pk_ready``). A sector starts only after
 every line reserved before it was closed has left.
+
+The remaining signals of these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Cycle
+     - Meaning
+   * - ``pm_eg_addr[33:0]``
+     - with ``pm_eg_reserve``
+     - line address of the demoted line, sent as kind 3 with a full mask
+   * - ``hp_eg_fill``, ``hp_eg_fill_data[511:0]``
+     - any later cycle, from flops
+     - data of the oldest demotion reservation not yet filled
+   * - ``sb_eg_fill``, ``sb_eg_fill_data[511:0]``, ``sb_eg_fill_mask[63:0]``
+     - any later cycle, from flops
+     - data of the oldest store-buffer reservation not yet filled
+   * - ``pk_empty``, ``eg_empty``
+     - from flops
+     - the packer holds no slot; the line queue and the ``ln_`` register are
+       empty. A flush has ended when both are high after the last eviction
+       and demotion have been reserved.
+   * - ``ev_sector``
+     - from a flop, one cycle
+     - the last beat of a sector has left on ``ln_``
+
+Fill data is written into the line queue without a register of its own, so
+both sources must drive it from flops.
+
+Store-buffer unit
+~~~~~~~~~~~~~~~~~
+
+A store is accepted into the west input register in the top, which also gives
+it a 4-bit store number, and moves from there into one of the two skid slots
+as soon as one is free. Its data is set to zero outside its byte enables on
+the way. The oldest slot is decided, and the slot stays busy in the next cycle
+while the regfiles are written from it. ``st_ready`` is high in the next cycle
+while at most two stores (input register and slots) will wait for a
+decision, which is the loop through the CAM match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *D*
+     - the head slot is matched against every entry and decided. The chosen
+       free entry takes the head's tag in every cycle and becomes valid only
+       on an allocation
+   * - *D* + 1
+     - the lanes and the mask regfile are written from the slot (bit mask of
+       the enables on a merge, all ones on an allocation), ``sb_hs_*`` leaves
+       its register, and the page's entries are counted for
+       ``sb_pm_request``
+   * - *C* − 1
+     - a move of the promoting page, else the oldest eligible entry, else (a
+       store waits) a full line of the promoting page is picked, and its tag
+       and full bit are registered
+   * - *C*
+     - the candidate is searched in the slot CAM and the hot tags, reserves
+       its destination and leaves the store match
+   * - *R* (*C* + 1 or later)
+     - regfile read, in the first cycle without ``pb_sb_read``
+   * - *R* + 1
+     - read data registered next to the regfiles
+   * - *R* + 2
+     - ``sb_*_fill`` with the data, and the entry is freed. It matches probes
+       until the end of this cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Detail
+   * - store on the candidate's line
+     - a head store whose line is the candidate's holds the eviction for that
+       cycle and merges, so no store is decided on a line whose move or
+       eviction is reserved in the same cycle
+   * - fills
+     - in reservation order, one per cycle at most, three or more cycles
+       after the reservation
+   * - full entry
+     - an entry counts as full once a full store has allocated it or merged
+       into it. A line completed by partial stores leaves as a partial line
+       with a full mask
+   * - packed copy
+     - a candidate that hits in the slot CAM and cannot go to the packer is
+       marked and skipped. The marks are cleared when nothing else may leave
+       and are then searched again
+   * - promoting page
+     - a candidate of the promoting page is checked against ``pm_promo_page``
+       in *C*, so it is never packed. The page's entries are marked for the
+       move through the probe compare, in a cycle without a probe lookup or,
+       after 4 cycles, in a cycle claimed through ``sb_starved``
+   * - ``sb_pb_pending``
+     - a store older than the probe (by store number) in the input register
+       or a slot, a store in its *D* + 1 cycle that went to a bank, or two
+       entries of the line (one leaving, one newer)
+   * - probe fence
+     - while a probe is at *P1*, a later store to its line is not decided,
+       so the probe never sees a store accepted after it. While more probes
+       wait behind it (``pb_queued``), no later store is decided at all
+   * - ``sb_starved``
+     - one cycle, after an eviction read has waited 4 cycles behind probe
+       reads, or after the promotion mark has waited 4 cycles
+   * - ``sb_flush_busy``
+     - high from the second cycle after ``rg_flush_start`` until every entry
+       that was valid then has been filled
+
+Packer unit
+~~~~~~~~~~~
+
+The open sector takes reservations and the other sector drains. A sector is
+closed when it is full, when ``rg_fill_timeout`` cycles have passed since
+its first reservation, or on ``pm_pk_close`` or ``sb_pk_blocked``. Either
+request is remembered while the other sector is still draining. A sector
+that holds no line is never closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *C*
+     - ``sb_pk_reserve`` takes the next slot of the open sector
+   * - *C* + 1
+     - the slot's header entry is written into the remap SRAM, and its address
+       into the slot CAM (the search and the page query see it from this
+       cycle)
+   * - *F* (``sb_pk_fill``)
+     - the line is loaded into the fill register. The slot answers probes
+       from *F* + 1.
+   * - *F* + 1 or later
+     - the fill register is written into the sector SRAM, in the first cycle
+       in which no probe reads that sector
+
+``pk_take_ready`` is high only while no reservation waits for its fill or
+its SRAM write, and never in two cycles running. With a fill three cycles
+after the reservation the packer takes one line in every five cycles at
+most. The store buffer must keep an entry visible to probes through its
+``sb_pk_fill`` cycle, and no longer.
+
+A probe that hits at *P1* reads the newest filled slot of its line: a slot of
+the open sector before one of the draining sector, and a higher slot before a
+lower one. The slot found at *P1* is read at *P2* when ``pb_pk_read`` is
+high, and ``pk_pb_data`` follows at *P4*. When that slot's line still waits
+in the fill register, the register stands in for the SRAM.
+
+The drain sends eight header beats. Each is assembled from eight remap reads,
+one a cycle, and the entries of unfilled slots are zero. Then every filled
+slot is sent in slot order: the sector SRAM and the remap SRAM are read in one
+cycle, and the beat register is loaded in the next. Remap writes come first
+at the remap port and probe reads come first at the sector SRAMs. A line beat
+can leave every third cycle, a header beat about every tenth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule
+   * - ``pk_sb_search_hit``
+     - compares line address bits 15:0 of every held slot, so it may be high
+       for a line that is not packed. That only holds the candidate back.
+   * - ``pk_pm_hit``
+     - compares page bits 11:0 in the same way. A false hit closes the sector
+       early.
+   * - ``pk_starved``
+     - one cycle, when a fill write or a drain read has been held by probe
+       reads for four cycles
+   * - ``pk_eg_close``
+     - one cycle after a sector closes, from a flop
+   * - ``eg_pk_left``
+     - one cycle after a sector beat has left on ``ln_``, from a flop. The
+       slot of a line beat leaves the CAM at the end of that cycle, and the
+       sector becomes free with its last beat.
+
+In trial synthesis at SS with RVT cells the slot CAM takes about 0.65 ns to
+answer ``pk_sb_search_hit`` and ``pk_pb_hit``. That leaves about 0.4 ns for
+the wires to and from the store buffer and the probe unit and for the logic
+behind them, so the search and the probe lookup are the paths to watch in the
+first placement.
+
+Egress arbiter
+~~~~~~~~~~~~~~
+
+The line queue has six entries. A reservation writes the entry's address and
+kind in its cycle, and the fill writes the data and mask straight from the
+source's flops. ``eg_line_ready`` is high while two entries will be free after
+the current cycle.
+
+The ``ln_`` register is loaded when it is empty or its beat leaves. It takes
+the queue head once that entry is filled, or the packer's beat, and turns
+between the two when both wait. At ``pk_eg_close`` the egress counts the
+queued lines that have not left, including the one in the ``ln_`` register,
+and the sector's first beat waits until that many have left.
+
+Miss requests are held in a queue of 16. On entry a request's wait is its
+``pb_eg_count`` less the queue lines that have left, or zero if that is
+negative, and each queue line that leaves counts it down. The head goes to
+the ``mq_`` register when its wait is zero. A request that finds the queue
+empty and nothing to wait for goes to the ``mq_`` register at once, so a miss
+request presented at *P5* is offered in *P6*. ``eg_miss_ready`` is high while
+at least eight entries are free.
 
 Probes
 ------
@@ -206,8 +635,8 @@ answers in the same cycle:
      - ``sb_pb_hit``, ``sb_pb_entry``; ``sb_pb_pending`` when a store to the
        line is in the skid or in the decision register
    * - hot pages
-     - ``hp_pb_dirty`` (valid in a frame, not yet streamed), ``hp_pb_merge``
-       (in a bank's merge register); ``hp_pb_pending`` when a request for the
+     - ``hp_pb_dirty`` (valid in a frame, not yet streamed, in the macros
+       or in a merge register); ``hp_pb_pending`` when a request for the
        line is in a bank queue or its input register
    * - packer
      - ``pk_pb_hit`` (the newest slot that holds the line, whose data has
@@ -244,11 +673,8 @@ Probe signals after *P1*:
      - read of the store-buffer entry that hit at *P1*
    * - ``pb_hp_read``, ``pb_pk_read``
      - *P2*, from flops
-     - read of the hot-page line or packer slot that hit at *P1*
-   * - ``pb_read_addr[33:0]``
-     - *P2*, from flops
-     - the line address of that probe, for holders that do not keep their own
-       *P1* result
+     - read of the hot-page line or packer slot that hit at *P1*, which each
+       holder keeps from its own *P1* lookup
    * - ``sb_pb_data[511:0]``, ``sb_pb_mask[63:0]``
      - *P4*, from flops
      - store-buffer line, zero outside its mask
@@ -261,3 +687,39 @@ Miss requests go to the egress as ``pb_eg_miss`` with ``pb_eg_addr[33:0]``,
 snapshot of ``eg_line_count[7:0]`` (line reservations so far, modulo 256)
 taken at *P1*. The egress releases the requests in order, each once its
 count of lines that have left on ``ln_`` reaches the snapshot.
+``eg_line_count`` is a flop, so a reservation made in *P1* itself is not in
+the snapshot. Its data is then still visible in the store buffer or the frame.
+``eg_miss_ready`` (from a flop) is high while the miss queue has room for
+every probe that may still be in flight, and the probe unit holds
+``pq_ready`` low while it is low.
+
+Probe unit
+~~~~~~~~~~
+
+A probe is accepted into the west input register in the top together with
+the store number of the last store accepted in or before its cycle. The head
+of the probe queue (the input register, or the older of two skid slots
+behind it) is the probe at *P1*. It advances unless a holder answers pending,
+a holder raises ``*_starved`` or ``eg_miss_ready`` is low, and ``pq_ready``
+is high in the next cycle while at most two probes will be waiting and none
+of those three holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *P1*
+     - lookup in every holder. A dirty hot line is the only copy, so it wins
+       over a store-buffer or packer hit
+   * - *P2*
+     - ``pb_*_read`` from flops
+   * - *P4*
+     - holder data arrive after their flight and are merged (store-buffer
+       bytes over packed bytes) into the first return register
+   * - *P5*
+     - ``pb_eg_miss`` when the mask is not full, second return register
+   * - *P6*
+     - third return register
+   * - *P1* + 6
+     - ``pr_*`` from the output register next to the west pins

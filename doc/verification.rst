@@ -18,9 +18,10 @@ Stimulus comes from a seeded xorshift generator in the package (``+seed=N``,
 probes are offered from queues, and an offer is held until it is accepted.
 The back end's ``ln_ready`` and ``mq_ready`` are either always high, random in
 every cycle, held low, or low for stretches of 50 to 300 cycles with short
-ready gaps. The AHB-Lite manager issues one transfer at a time, drives and
-samples at the falling edge of ``hclk``, and ties HREADY to HREADYOUT as a bus
-with a single subordinate does.
+ready gaps. The AHB-Lite manager issues one transfer at a time and drives and
+samples at the falling edge of ``hclk``. The bench's HREADY follows
+HREADYOUT in the subordinate's data phase and is high otherwise, as the
+interconnect's HREADY multiplexer does.
 
 Reference model
 ---------------
@@ -192,9 +193,62 @@ by the window's length at ``period_ns``.
 Results
 -------
 
-The runs above were brought up on a behavioural stand-in of the ports, which
-is not part of the repository. Planted faults in it (stale probe data, an
-early miss request, a late return, a lost line, a packed line overtaken by a
-newer partial one, sector lines out of slot order, outputs that change under
-backpressure, ready in reset, an AHB wait state and a wrong probe mask) each
-made at least one run fail. Results on the RTL are not recorded yet.
+Every check was first seen to fail on a planted fault in a behavioural model
+of the ports (stale probe data, an early miss request, a late return, a lost
+line, a packed line overtaken by a newer partial one, sector lines out of slot
+order, outputs that change under backpressure, ready in reset, an AHB wait
+state and a wrong probe mask). That model is not kept.
+
+On the RTL, built with Verilator and run at ``period_ns`` 1.111, the twelve
+runs take about 10 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Run
+     - Result
+     - Figures and misses
+   * - ``test=workload``
+     - pass
+     - ``store_gbps`` 57.606
+   * - ``test=cold_stream``
+     - pass
+     - ``cold_gbps`` 55.647
+   * - ``test=probes``
+     - pass
+     - ``probe_cycles`` 7
+   * - ``test=partial_bank``
+     - fail
+     - 0.995 stores per cycle to one line, 0.502 to one bank, but 0.847 to
+       lines 4 apart
+   * - ``test=packed_repeat``
+     - pass
+     - ``probe_cycles`` 7
+   * - ``test=promote_backpressure``
+     - pass
+     - ``probe_cycles`` 7
+   * - ``test=watermark``
+     - pass
+     - ``probe_cycles`` 7
+   * - ``test=probe_storm``
+     - pass
+     -
+   * - ``test=core_reset``
+     - pass
+     -
+   * - ``test=fabric_reset``
+     - pass
+     -
+   * - ``test=registers``
+     - pass
+     - ``probe_cycles`` 7
+   * - ``test=random,seed=1``
+     - pass
+     -
+
+In the four-state simulator the ``registers``, ``probes``, ``core_reset`` and
+``fabric_reset`` runs pass their own checks, but assertions in the hot-page
+store fail at the first ``clk`` edge, while the synchronized core reset is
+still unknown, so the simulator reports a failure. The other runs have not
+been run in four states.

@@ -196,6 +196,18 @@ package wcb_ref;
     return {"written by store", stores_found};
   endfunction
 
+  // a waiting probe may read the line after younger stores have landed, so a
+  // byte may also come from a store accepted after the probe
+  function automatic logic newer_store_wrote(probe_record probe, int b, logic [7:0] value);
+    if (!lines.exists(probe.address))
+      return 1'b0;
+    foreach (lines[probe.address].stores[i])
+      if (lines[probe.address].stores[i].enables[b] && lines[probe.address].stores[i].version > probe.view.version[b]
+          && lines[probe.address].stores[i].data[8*b +: 8] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_return(probe_record probe, logic hit, logic [63:0] mask, logic [511:0] data);
     string where;
     where = $sformatf("probe of line %h (tag %0d, accepted at cycle %0d)", probe.address, probe.tag, probe.accept_cycle);
@@ -209,7 +221,7 @@ package wcb_ref;
           fail($sformatf("%s: byte %0d is under pr_mask but was never stored", where, b));
           break;
         end
-        if (data[8*b +: 8] !== probe.view.data[8*b +: 8]) begin
+        if (data[8*b +: 8] !== probe.view.data[8*b +: 8] && !newer_store_wrote(probe, b, data[8*b +: 8])) begin
           fail($sformatf("%s: byte %0d is %h (%s), expected %h from store %0d", where, b,
                          data[8*b +: 8], writer_of(probe.address, b, data[8*b +: 8]),
                          probe.view.data[8*b +: 8], probe.view.version[b]));

@@ -63,7 +63,8 @@ module wcb #(
   logic fabric_run;
   logic core_rst;
   logic fabric_rst;
-  logic accept_enable;
+  logic store_ready;
+  logic probe_ready;
 
   // configuration and status
   logic        rg_enable;
@@ -184,6 +185,7 @@ module wcb #(
   logic         pb_valid;
   logic [33:0]  pb_addr;
   logic [3:0]   pb_seq;
+  logic         pb_queued;
   logic         sb_pb_hit;
   logic [5:0]   sb_pb_entry;
   logic         sb_pb_pending;
@@ -227,9 +229,8 @@ module wcb #(
   assign core_rst = !core_run;
   assign fabric_rst = !fabric_run;
 
-  // rst_n itself clears the ready flops at its first low edge, because the
-  // ports must refuse transfers before the synchronized reset arrives
-  assign accept_enable = rg_enable & rst_n;
+  assign st_ready = store_ready;
+  assign pq_ready = probe_ready;
 
   assign scan_out = '0;
 
@@ -277,14 +278,14 @@ module wcb #(
     .core_rst          (core_rst),
     .scan_en           (scan_en),
     .st_valid          (st_valid),
-    .st_ready          (st_ready),
+    .st_ready          (store_ready),
     .in_valid          (store_in_valid),
     .in_addr           (store_in_addr),
     .in_be             (store_in_be),
     .in_data           (store_in_data),
     .in_seq            (store_in_seq),
     .in_taken          (store_in_taken),
-    .rg_enable         (accept_enable),
+    .rg_enable         (rg_enable),
     .rg_watermark      (rg_watermark),
     .rg_promo_count    (rg_promo_count),
     .rg_flush_start    (rg_flush_start),
@@ -336,6 +337,7 @@ module wcb #(
     .pb_valid          (pb_valid),
     .pb_addr           (pb_addr),
     .pb_seq            (pb_seq),
+    .pb_queued         (pb_queued),
     .sb_pb_hit         (sb_pb_hit),
     .sb_pb_entry       (sb_pb_entry),
     .sb_pb_pending     (sb_pb_pending),
@@ -479,9 +481,9 @@ module wcb #(
     .clk           (clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .rg_enable     (accept_enable),
+    .rg_enable     (rg_enable),
     .pq_valid      (pq_valid),
-    .pq_ready      (pq_ready),
+    .pq_ready      (probe_ready),
     .in_valid      (probe_in_valid),
     .in_addr       (probe_in_addr),
     .in_tag        (probe_in_tag),
@@ -490,6 +492,7 @@ module wcb #(
     .pb_valid      (pb_valid),
     .pb_addr       (pb_addr),
     .pb_seq        (pb_seq),
+    .pb_queued     (pb_queued),
     .sb_pb_hit     (sb_pb_hit),
     .sb_pb_entry   (sb_pb_entry),
     .sb_pb_pending (sb_pb_pending),

@@ -17,6 +17,7 @@ module wcb_probe (
   output logic         pb_valid,
   output logic [33:0]  pb_addr,
   output logic [3:0]   pb_seq,
+  output logic         pb_queued,
   input  logic         sb_pb_hit,
   input  logic [5:0]   sb_pb_entry,
   input  logic         sb_pb_pending,
@@ -121,6 +122,7 @@ module wcb_probe (
   assign pb_addr = head_from_input ? in_addr : slot_addr[slot_head];
   assign pb_seq = head_from_input ? in_seq : slot_seq[slot_head];
   assign head_tag = head_from_input ? in_tag : slot_tag[slot_head];
+  assign pb_queued = (slot_count == 2'd2) | ((slot_count == 2'd1) & in_valid);
 
   // a starved background access gets one cycle without a new read
   assign starved = sb_starved | hp_starved | pk_starved;
@@ -292,5 +294,12 @@ module wcb_probe (
     pr_mask <= p6_mask;
     pr_data <= p6_data;
   end
+
+  // interface rules
+  miss_mask_empty: assert property (@(posedge clk) disable iff (core_rst)
+    (pr_valid & !pr_hit) |-> (pr_mask == '0));
+
+  read_once: assert property (@(posedge clk) disable iff (core_rst)
+    !(pb_hp_read & (pb_sb_read | pb_pk_read)));
 
 endmodule

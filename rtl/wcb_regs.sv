@@ -38,7 +38,7 @@ module wcb_regs #(
   input  logic        ev_sector
 );
 
-  localparam int CONFIG_WIDTH = 33;
+  localparam int CONFIG_WIDTH = 32;
   localparam int STATUS_WIDTH = 174;
 
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -107,9 +107,7 @@ module wcb_regs #(
   logic [6:0]  watermark;
   logic [15:0] fill_timeout;
   logic        flush_pending;
-  logic        clear_pending;
   logic [1:0]  flush_settle;
-  logic [1:0]  counter_settle;
   logic        register_write;
 
   assign register_write = transfer_done & data_write;
@@ -140,9 +138,7 @@ module wcb_regs #(
       watermark <= 7'd32;
       fill_timeout <= 16'd1024;
       flush_pending <= 1'b0;
-      clear_pending <= 1'b1;
       flush_settle <= '0;
-      counter_settle <= '0;
       config_request <= 1'b0;
       status_ack <= 1'b0;
     end else begin
@@ -161,15 +157,12 @@ module wcb_regs #(
         fill_timeout <= ahb_wdata[15:0];
       end
 
-      // flush and counter clear ride on the next configuration transfer
+      // flush rides on the next configuration transfer
       if (config_finish && config_shadow[31]) begin
         flush_pending <= 1'b0;
       end
       if (register_write && data_word == WORD_CTRL[3:0] && ahb_wdata[1]) begin
         flush_pending <= 1'b1;
-      end
-      if (config_finish && config_shadow[32]) begin
-        clear_pending <= 1'b0;
       end
 
       // a status snapshot may predate the last transfer, so two are skipped
@@ -177,11 +170,6 @@ module wcb_regs #(
         flush_settle <= 2'd2;
       end else if (status_take && flush_settle != 2'd0) begin
         flush_settle <= flush_settle - 2'd1;
-      end
-      if (config_finish && config_shadow[32]) begin
-        counter_settle <= 2'd2;
-      end else if (status_take && counter_settle != 2'd0) begin
-        counter_settle <= counter_settle - 2'd1;
       end
 
       config_request <= ~config_ack_sync;
@@ -191,7 +179,7 @@ module wcb_regs #(
 
   always_ff @(posedge hclk) begin
     if (config_start) begin
-      config_shadow <= {clear_pending, flush_pending, fill_timeout, watermark, promo_count, ctrl_enable};
+      config_shadow <= {flush_pending, fill_timeout, watermark, promo_count, ctrl_enable};
     end
   end
 
@@ -209,10 +197,7 @@ module wcb_regs #(
     if (fabric_rst) begin
       status_held <= '0;
     end else begin
-      status_held[13:0] <= status_snapshot[13:0];
-      if (!clear_pending && counter_settle == 2'd0) begin
-        status_held[STATUS_WIDTH-1:14] <= status_snapshot[STATUS_WIDTH-1:14];
-      end
+      status_held <= status_snapshot;
     end
   end
 
@@ -307,7 +292,7 @@ module wcb_regs #(
     end
   end
 
-  // event counters in clk, kept through the core reset and cleared from hclk
+  // event counters in clk, cleared by the core reset only
   logic [31:0] store_count;
   logic [31:0] probe_count;
   logic [31:0] hit_count;
@@ -315,7 +300,7 @@ module wcb_regs #(
   logic [31:0] sector_count;
   logic        counter_clear;
 
-  assign counter_clear = config_take & config_shadow[32];
+  assign counter_clear = core_rst;
 
   always_ff @(posedge clk) begin
     if (counter_clear) begin

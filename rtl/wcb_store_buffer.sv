@@ -78,6 +78,7 @@ module wcb_store_buffer #(
   input  logic         pb_valid,
   input  logic [33:0]  pb_addr,
   input  logic [3:0]   pb_seq,
+  input  logic         pb_queued,
   output logic         sb_pb_hit,
   output logic [5:0]   sb_pb_entry,
   output logic         sb_pb_pending,
@@ -146,7 +147,7 @@ module wcb_store_buffer #(
     return bits;
   endfunction
 
-  // probe order: a store is older than the probe when its number is not above the probe's
+  // store accepted no later than the probe
   function automatic logic not_after(input logic [3:0] store_seq, input logic [3:0] probe_seq);
     logic [3:0] distance;
     distance = probe_seq - store_seq;
@@ -334,11 +335,12 @@ module wcb_store_buffer #(
     assign slot_none[k] = none_q;
   end
 
-  // probe fence: a store to the line of the probe in P1, accepted after it, waits
+  // probe fence: a store accepted after the probe in P1 waits if it is to the
+  // probe's line, or if more probes queue behind it, whose lines are not compared
   always_comb begin
     logic [3:0] distance;
     distance = head_seq - pb_seq;
-    fence = pb_valid & (distance != 4'd0) & (distance < 4'd8) & (head_addr == pb_addr);
+    fence = pb_valid & (distance != 4'd0) & (distance < 4'd8) & (pb_queued | (head_addr == pb_addr));
   end
 
   assign decide = head_valid & !fence;
@@ -359,7 +361,7 @@ module wcb_store_buffer #(
   assign pop = decide & (head_none | hit | (to_bank & hp_sd_bank_ready) | (wants_entry & chosen_valid));
   assign store_wait = decide & wants_entry & !chosen_valid;
 
-  // st_ready for the next cycle: room for every store that can still arrive
+  // st_ready for the next cycle, with room for every store still arriving
   always_comb begin
     logic input_next;
     input_next = (st_valid & st_ready) | (in_valid & !in_taken);
@@ -406,7 +408,7 @@ module wcb_store_buffer #(
   // head predicate on the promoting page, written into the chosen entry
   assign head_promoting = pm_promoting & (head_addr[33:6] == pm_promo_page);
 
-  // tags: the chosen entry takes the head's line every cycle, valid only on allocation
+  // tags, loaded into the chosen entry in every cycle and made valid only on allocation
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_tag
     wcb_clock_gate u_tag_gate (
       .clk         (clk),
@@ -515,19 +517,12 @@ module wcb_store_buffer #(
     end
   end
 
+  // loaded in every cycle, because the decision qualifies them a cycle later
   always_ff @(posedge clk) begin
-    if (pop) begin
-      write_slot <= slot_head;
-      write_entry <= alloc ? chosen_index : encode(store_match);
-    end
-
-    if (sb_hs_valid) begin
-      sb_hs_frame <= hp_sd_frame;
-    end
-
-    if (alloc) begin
-      count_match <= entry_valid & ~entry_leaving & page_equal;
-    end
+    write_slot <= slot_head;
+    write_entry <= hit ? encode(store_match) : chosen_index;
+    sb_hs_frame <= hp_sd_frame;
+    count_match <= entry_valid & ~entry_leaving & page_equal;
   end
 
   assign sb_hs_idx = slot_addr[write_slot][5:0];
@@ -572,7 +567,7 @@ module wcb_store_buffer #(
     .rdata (mask_rdata)
   );
 
-  // promotion tracking; the page's entries are marked through the probe compare in a cycle without a probe lookup
+  // promotion tracking
   assign promo_restart = pm_promoting & (!promoting_seen | move_done);
   assign steal = steal_pending & (!pb_valid | steal_starved);
 
@@ -613,7 +608,7 @@ module wcb_store_buffer #(
       evict_level <= 1'b0;
       sb_flush_busy <= 1'b0;
     end else begin
-      sb_occupancy <= sb_occupancy + 7'(alloc) - 7'(fill_valid);
+      sb_occupancy <= sb_occupancy + 7'(write_alloc) - 7'(fill_valid);
       evict_level <= (sb_occupancy >= rg_watermark) | (sb_occupancy >= 7'(SB_ENTRIES - 4));
       sb_flush_busy <= |entry_flush;
     end
@@ -789,7 +784,7 @@ module wcb_store_buffer #(
   assign sb_hm_fill_bank = fill_bank;
   assign sb_hm_fill_data = line_q;
 
-  // probe lookup at P1
+  // probe lookup at P1, whose page compare also marks the promoting page in a cycle without a probe
   assign probe_page = steal ? pm_promo_page : pb_addr[33:6];
 
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_probe
@@ -814,5 +809,15 @@ module wcb_store_buffer #(
   assign sb_pb_pending = pb_valid & (several(probe_match) | slot_pending[0] | slot_pending[1] | input_pending);
   assign sb_pb_data = line_q;
   assign sb_pb_mask = mask_q;
+
+  // interface rules
+  reserve_once: assert property (@(posedge clk) disable iff (core_rst)
+    $onehot0({sb_pk_reserve, sb_eg_reserve, sb_hm_reserve}));
+
+  fill_once: assert property (@(posedge clk) disable iff (core_rst)
+    $onehot0({sb_pk_fill, sb_eg_fill, sb_hm_fill}));
+
+  leave_unmatched: assert property (@(posedge clk) disable iff (core_rst)
+    !(|(store_match & entry_leaving)));
 
 endmodule

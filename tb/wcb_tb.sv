@@ -286,7 +286,9 @@ module wcb_tb;
       core_high_edges++;
     end
     core_in_reset = rst_n !== 1'b1 || core_high_edges <= 2;
-    if (core_in_reset && core_low_edges >= 1) begin
+    // the readies come from flops behind the two-flop reset synchronizer, so
+    // they may still be high at the first three edges after rst_n falls
+    if (core_in_reset && (rst_n !== 1'b0 || core_low_edges >= 4)) begin
       if (st_ready === 1'b1)
         fail($sformatf("st_ready high at %0s edge %0d of the core reset", rst_n === 1'b0 ? "low" : "release", rst_n === 1'b0 ? core_low_edges : core_high_edges));
       if (pq_ready === 1'b1)
@@ -520,7 +522,7 @@ module wcb_tb;
     drive_inputs();
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic step(int cycles = 1);
     repeat (cycles) @(negedge clk);
   endtask
@@ -1335,9 +1337,10 @@ module wcb_tb;
     expect_register(PROMO_COUNT, 32'd16, "after fabric reset");
     expect_register(FILL_TIMEOUT, 32'd1024, "after fabric reset");
     repeat (8) @(posedge hclk);
+    // the counters live in the core, so a fabric reset leaves them running
     register_read(STORE_COUNT, count);
-    if (longint'(count) > stores_since_fabric_reset)
-      fail($sformatf("STORE_COUNT reads %0d after the fabric reset, more than the %0d stores since", count, stores_since_fabric_reset));
+    if (longint'(count) <= stores_since_fabric_reset)
+      fail($sformatf("STORE_COUNT reads %0d after the fabric reset, no more than the %0d stores since, so the fabric reset cleared it", count, stores_since_fabric_reset));
     step(300);
     traffic_on = 1'b0;
     wait_inputs_taken();
