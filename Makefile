@@ -1,0 +1,131 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 8
+export FLOW_HOME NUM_THREADS
+
+include flow/config.mk
+include tools/tools.mk
+
+export FLOW_DIR = flow
+BUILD = build/$(DESIGN)
+LOGS = $(BUILD)/logs
+STAMP = scripts/stamp.sh
+settings = "$(foreach name,$(1),$(name)=$($(name)))"
+
+SYNTH_SETTINGS = DESIGN MACROS SYNTH_VT DONT_USE SDC_FILE
+FLOORPLAN_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
+	BANK_WEST_OFFSET BANK_CHANNEL PACKER_CHANNEL REGFILE_CHANNEL REMAP_CHANNEL MOUTH_DEPTH TAP_DISTANCE \
+	SIGNAL_LAYERS CLOCK_LAYERS
+PLACE_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC PLACE_DENSITY PLACE_SEED
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+RTL_FILES ?= $(or $(DESIGN_FILES),rtl/wcb_pkg.sv $(filter-out rtl/wcb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export RTL_FILES
+export RTL_DIR = rtl
+
+.PHONY: all synth floorplan place groute picture ci-flow check-floorplan check-fails eqcheck clean FORCE
+all: place
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.sha: FORCE
+	@$(STAMP) $@ $(call settings,$(SYNTH_SETTINGS)) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	@mkdir -p $(LOGS)
+	SYNTH_DIR=$(BUILD) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; false)
+	@grep -E "cells|area|worst slack" $(LOGS)/synth.log | head -4
+
+# floorplan, pins, taps, power grid and scan flops
+floorplan: $(BUILD)/floorplan.odb
+
+FLOORPLAN_SCRIPTS = flow/load.tcl flow/rc.tcl flow/inventory.tcl flow/floorplan.py flow/floorplan.tcl \
+	flow/pdn.tcl flow/scan_swap.tcl flow/report_floorplan.tcl
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(call settings,$(FLOORPLAN_SETTINGS)) $(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILE)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
+	@mkdir -p $(LOGS)
+	NETLIST=$(BUILD)/synth.v INVENTORY=$(BUILD)/inventory.json \
+	  $(PNR_RUN) flow/inventory.tcl > $(LOGS)/inventory.log 2>&1 || (tail -20 $(LOGS)/inventory.log; false)
+	python3 flow/floorplan.py $(BUILD)/inventory.json $(BUILD)/geometry.tcl $(BUILD)/geometry.json
+	NETLIST=$(BUILD)/synth.v GEOMETRY=$(BUILD)/geometry.tcl STAGE_ODB=$@ STAGE_DEF=$(BUILD)/floorplan.def \
+	  STAGE_REPORT=$(BUILD)/floorplan.rpt \
+	  $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; false)
+
+# global placement, scan stitching and spare cells
+place: $(BUILD)/place.odb $(BUILD)/place.png
+
+PLACE_SCRIPTS = flow/load.tcl flow/rc.tcl flow/place.tcl flow/scan_order.py flow/stitch.tcl flow/spares.tcl \
+	flow/report_place.tcl
+
+$(BUILD)/place.sha: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) $(BUILD)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
+
+$(BUILD)/place.odb: $(BUILD)/place.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/floorplan.odb STAGE_ODB=$(BUILD)/place_first.odb FLOPS=$(BUILD)/flops.tsv \
+	  $(PNR_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; false)
+	python3 flow/scan_order.py $(BUILD)/flops.tsv $(BUILD)/geometry.json $(BUILD)/chains.tcl $(BUILD)/chains.txt
+	STAGE_IN=$(BUILD)/place_first.odb CHAINS=$(BUILD)/chains.tcl STAGE_ODB=$@ STAGE_DEF=$(BUILD)/place.def \
+	  STAGE_NETLIST=$(BUILD)/place.v STAGE_REPORT=$(BUILD)/place.rpt \
+	  $(PNR_RUN) flow/stitch.tcl > $(LOGS)/stitch.log 2>&1 || (tail -20 $(LOGS)/stitch.log; false)
+	@cat $(BUILD)/place.rpt
+
+$(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb ;
+
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	STAGE_DEF=$(BUILD)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; false)
+
+# trial global route of the placed design
+groute: $(BUILD)/groute.rpt
+
+$(BUILD)/groute.rpt: $(BUILD)/place.odb flow/groute.tcl
+	STAGE_IN=$(BUILD)/place.odb STAGE_REPORT=$@ \
+	  $(PNR_RUN) flow/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/groute.log >> $@
+	@cat $@
+
+# the flow as CI runs it: synthesis through global placement, then the checks
+ci-flow: place check-floorplan check-fails
+	python3 scripts/check_flow.py --report $(BUILD)/place.rpt --setup $(BUILD)/place.rpt.setup \
+	  --logs $(LOGS)/floorplan.log $(LOGS)/place.log $(LOGS)/stitch.log
+
+CHECK_LEFS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+check-floorplan: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py --floorplan-def $(BUILD)/floorplan.def --def $(BUILD)/place.def \
+	  --chains $(BUILD)/chains.txt --config flow/config.mk --lef $(CHECK_LEFS)
+
+# both checks must reject their bad cases, each for the faults that the case holds
+BAD = tests/cases
+check-fails:
+	@mkdir -p $(BUILD)
+	! python3 scripts/check_floorplan.py --floorplan-def $(BAD)/bad_floorplan/floorplan.def \
+	  --def $(BAD)/bad_floorplan/place.def --chains $(BAD)/bad_floorplan/chains.txt \
+	  --config $(BAD)/bad_floorplan/config.mk --lef $(CHECK_LEFS) > $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*orientation E" $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*no halo" $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*pin pq_valid" $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*ends on the synchronizer stage" $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*SIGNAL_LAYERS = M2-M8" $(BUILD)/bad_floorplan.out
+	grep -q "FAIL.*utilization" $(BUILD)/bad_floorplan.out
+	! python3 scripts/check_flow.py --report $(BAD)/bad_flow/place.rpt --setup $(BAD)/bad_flow/setup.rpt \
+	  --logs $(BAD)/bad_flow/stitch.log > $(BUILD)/bad_flow.out
+	grep -q "FAIL.*illegal macros" $(BUILD)/bad_flow.out
+	grep -q "FAIL.*unconnected supply" $(BUILD)/bad_flow.out
+	grep -q "FAIL.*unconstrained endpoints" $(BUILD)/bad_flow.out
+	grep -q "FAIL.*not found" $(BUILD)/bad_flow.out
+	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out
+	@echo "both checks reject their bad cases"
+
+include tools/eqcheck.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,66 @@
+set clk_period 10000
+set hclk_period 10000
+
+# clocks, both pulsed by the tester
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 100 [get_clocks hclk]
+set_clock_uncertainty -hold 100 [get_clocks hclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan shift mode
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [get_ports {st_* pq_* pr_* ahb_* scan_*}]
+set_load 10 [get_ports {ln_* mq_*}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM views are typical only, so they get twice the cell derate
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# ports of the core clock
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {st_valid st_addr* st_be* st_data* pq_valid pq_addr* pq_tag* ln_ready mq_ready scan_en}]
+set core_outputs [get_ports {st_ready pq_ready pr_* ln_valid ln_kind* ln_addr* ln_mask* ln_data* mq_valid mq_addr* mq_tag*}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# ports of the fabric clock
+set fabric [at_mean_arrival hclk]
+set fabric_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready scan_in[16]}]
+set fabric_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata* scan_out[16]}]
+set_input_delay {*}$fabric -max [expr {0.4 * $hclk_period}] $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max [expr {0.4 * $hclk_period}] $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# crossings
+# The clocks are asynchronous. In shift only scan_en, which is timed on the core clock, reaches the fabric clock's registers, so that path is bounded to one core period and hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# no hold from the core clock into the fabric clock
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# resets
+# both resets stay released while the chains shift
+set_case_analysis 1 [get_ports {rst_n hresetn}]

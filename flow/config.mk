@@ -1,0 +1,37 @@
+export DESIGN = wcb
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export MACROS = fakeram7_256x256 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64
+export SDC_FILE = constraints/func.sdc
+
+# synthesis
+export SYNTH_VT = R L SL
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL* DLL*
+
+# layout: scan flops may be resized once they are in
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT = 2.5
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2
+export BANK_WEST_OFFSET = 40
+export BANK_CHANNEL = 30
+export PACKER_CHANNEL = 30
+export REGFILE_CHANNEL = 18
+export REMAP_CHANNEL = 18
+export MOUTH_DEPTH = 8
+export TAP_DISTANCE = 25
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+
+# scan
+export SCAN_CHAINS_CORE = 16
+export SCAN_CHAINS_FABRIC = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+
+# trial global route
+export ROUTING_ADJUSTMENT = 0.25

@@ -1,0 +1,7 @@
+export CORE_UTILIZATION = 46
+export CORE_ASPECT = 2.5
+export MACRO_HALO = 2
+export SCAN_CHAINS_CORE = 16
+export SCAN_CHAINS_FABRIC = 1
+export SIGNAL_LAYERS = M2-M8
+export CLOCK_LAYERS = M4-M7
