@@ -252,3 +252,127 @@ In the four-state simulator the ``registers``, ``probes``, ``core_reset`` and
 store fail at the first ``clk`` edge, while the synchronized core reset is
 still unknown, so the simulator reports a failure. The other runs have not
 been run in four states.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` simulates the stitched netlist ``build/wcb/place.v``
+in shift mode. ``scan_en`` is held high and both clocks run together at
+100 MHz with zero delay. A pseudo-random bit is shifted into every
+``scan_in`` in each cycle, and each ``scan_out`` must return the bit sent
+exactly the chain's length earlier, as listed in ``build/wcb/chains.txt``.
+Every SDFH stage inverts, so a chain of odd length returns the pattern
+inverted. The run lasts 96 shifts past the longest chain, so the shortest
+check of a chain covers 96 bits. Before the simulation the script also
+requires every scan flop of the netlist, apart from the spare flops, to be in
+exactly one chain of ``chains.txt``, and each chain's length to equal its
+number of listed flops.
+
+Combinational cells come from the platform's Verilog models, read from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` at run time. The kit models
+only RVT cells, so the script writes wrappers for the L and SL cells in its
+work folder. The SRAMs use the models in ``sim/``. The scan flops and the
+clock gate use ``tests/scan/scan_cells.v``, whose flop output changes 1 ns
+after the edge. Without that delay a flop behind a clock gate or a clock
+buffer would take its neighbour's new value in a zero-delay simulation.
+
+.. code-block:: sh
+
+   make scan-shift          # every chain of build/wcb/place.v
+   make scan-shift-fails    # a copy with one stage of chain 5 bypassed
+
+The negative run copies the netlist into the work folder, connects the scan
+input of the middle flop of chain 5 to the net that feeds the flop before it,
+and must fail on chain 5 alone.
+
+The shift run does not check capture, the order of the flops within a chain,
+shift timing, or the distribution of ``scan_en``. The sign-off ``shift`` mode
+covers the timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - Figures
+   * - ``make scan-shift``
+     - pass
+     - 17 chains (six of 1,994 and ten of 1,995 flops on ``clk``, one of
+       262 on ``hclk``), 32,176 scan flops, 12 spare flops outside the
+       chains, 2,091 shifts, about 6 s of simulation
+   * - ``make scan-shift-fails``
+     - fails as intended
+     - chain 5 fails, with the pattern seen after 1,993 shifts and
+       inverted, and the other 16 chains pass
+
+These runs used the ``place.v`` whose SHA-256 begins with
+``d734bcb2d6446010``. It was built from commit ``d7de627`` with an
+uncommitted version of ``rtl/wcb_store_buffer.sv`` (SHA-256 ``d54e08e40297``).
+The membership check was also seen to fail on a copy of ``chains.txt`` with
+one flop left out of chain 16.
+
+Four-state reset check
+----------------------
+
+``tests/xcheck/reset_x_tb.sv`` runs the RTL in four states with both resets
+low from time zero. ``rst_n`` is released after 20 ``clk`` cycles and
+``hresetn`` 7 cycles later. Every input is held at a known idle value, with
+both east readies high and ``scan_en`` low. The clocks are those of the
+testbench. From four ``hclk`` and four more ``clk`` cycles after
+``hresetn`` rises, these outputs must never be unknown:
+
+* ``st_ready``, ``pq_ready``, ``pr_valid``, ``pr_hit``, ``ln_valid`` and
+  ``mq_valid``, at every falling edge of ``clk``
+* ``ahb_readyout`` and ``ahb_resp``, at every falling edge of ``hclk``
+* the payload of ``pr_``, ``ln_`` and ``mq_`` while its valid is high,
+  ``ln_kind`` among it, since it describes a beat, and ``ahb_rdata`` when a
+  read completes
+
+After 200 idle cycles the bench reads ``CTRL`` and ``STATUS``, sends a full
+and a partial store, probes both lines and a line never stored, and idles for
+200 more cycles. It then lists the outputs still unknown without a valid,
+which no rule forbids, and ends with ``XCHECK PASS`` or ``XCHECK FAIL``.
+``scripts/reset_xcheck.py`` takes the RTL files from ``design.json``, the
+SRAM models from ``sim/`` and the clock gate from the platform's Verilog
+model. A run fails on an ``XCHECK FAIL``, on any failed assertion, or when
+the simulator does not finish.
+
+.. code-block:: sh
+
+   make xcheck          # the RTL as it stands
+   make xcheck-fails    # a copy without the reset of the skid-buffer count
+
+The negative run removes ``slot_count <= '0;`` from a copy of
+``rtl/wcb_store_buffer.sv`` and must report ``st_ready`` as unknown.
+
+The check does not cover a reset of one domain alone, a reset in mid-traffic,
+or a start from random register values, and it does not run the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Result
+     - Findings
+   * - ``make xcheck`` on commit ``9b6a4e9``
+     - fail
+     - ``ln_kind`` is unknown in all 442 samples, because it is loaded with
+       the ``ln_`` payload on a gated clock and has no reset, so it stays
+       unknown until the first east beat. Eighteen assertions fail at the
+       first ``clk`` edge (0.56 ns), while the synchronized core reset is
+       still unknown: ``wcb_hot_bank.sv`` lines 432 to 434 in each of the four
+       banks, ``wcb_hot_pages.sv`` lines 419 to 421, ``wcb_probe.sv`` line
+       302, ``wcb_promotion.sv`` line 280 and ``wcb_store_buffer.sv`` line
+       820. Every other control output and every valid payload is known.
+       ``ln_addr``, ``ln_mask`` and ``ln_data`` are unknown while
+       ``ln_valid`` is low.
+   * - ``make xcheck-fails``
+     - fails as intended
+     - ``st_ready`` is unknown in every sample and the first store is never
+       accepted
+
+Each run takes about 2 s. The same result, without the store-buffer
+assertion, was seen on the working copy of the RTL that followed commit
+``9b6a4e9``.
