@@ -115,7 +115,7 @@ status handshake.
      - Bits
    * - configuration, ``hclk`` to ``clk``
      - 0 ``enable``, 7:1 promotion count, 14:8 watermark, 30:15 fill timeout,
-       31 flush, 32 clear the counters
+       31 flush
    * - status, ``clk`` to ``hclk``
      - 6:0 occupancy, 11:7 valid frames, 12 flush, 13 ``pm_busy``, then the
        store, probe, hit, promote and sector counts, 32 bits each
@@ -129,10 +129,10 @@ no flush.
 
 After a core reset ``rg_enable`` stays low until the next configuration word
 arrives, and the other ``rg_*`` outputs hold their reset values until then.
-The event counters run in ``clk``, keep their values through a core reset,
-and are cleared by the first configuration word after a fabric reset. The
-counter registers in ``hclk`` read zero until the second status word after
-that clear.
+The event counters run in ``clk`` and are cleared by the core reset only. The
+fabric reset clears the status copy in ``hclk``, so the counter and status
+registers read zero until the next status word arrives, a few ``hclk`` cycles
+after that reset ends.
 
 Store buffer and hot pages
 --------------------------
@@ -148,8 +148,7 @@ Decision lookup, combinational in cycle *D*:
      - line address of the store at the head of the skid (from a flop)
    * - ``hp_sd_hot``
      - a valid frame holds the page and takes stores to this line: the frame
-       is in normal state, or it is demoting and this line has not been
-       passed by the demotion scan
+       is in normal state, or it is demoting and the line is dirty there
    * - ``hp_sd_dirty``
      - the line is valid (dirty) in that frame
    * - ``hp_sd_frame[3:0]``
@@ -171,7 +170,8 @@ Eviction lookup, combinational in cycle *C*: ``sb_ev_addr[33:0]`` (the
 eviction candidate, from a flop) returns ``hp_ev_hot`` and
 ``hp_ev_frame[3:0]`` with the same meaning as ``hp_sd_hot`` and
 ``hp_sd_frame``. A full candidate with ``hp_ev_hot`` high moves into that
-frame. A line that the demotion scan passes in cycle *C* counts as passed.
+frame. A demoting frame therefore takes no move, because the store buffer
+never holds a full copy of a line that is dirty in a frame.
 
 Line move into a frame (an eviction of a full hot line, or a promotion move):
 ``sb_hm_reserve`` with ``sb_hm_frame`` and ``sb_hm_idx`` in cycle *C* sets the
@@ -180,13 +180,13 @@ queue, allowed while ``hp_hm_ready[bank]`` (from flops) is high. The data
 follows later as ``sb_hm_fill`` with ``sb_hm_fill_bank[1:0]`` and
 ``sb_hm_fill_data[511:0]``, in reservation order.
 
-Bank queues serve their requests in order. A store to a dirty line merges in
-the bank's merge register (read into it first if it holds another line, after
-writing that one back). A full store or a move writes the line into the
-merge register in full. The merge register is written back when it is needed
-for another line, or when the bank has no request and no probe. A demotion
-read of a line takes the merge register's contents if it holds that line, and
-clears it.
+Each bank serves its requests in order. A store to a dirty line merges in
+the bank's merge register. When the register holds another line, that line is
+written back, and the bytes that the store leaves out are read from the
+macros. A full store or a move loads the merge register in full. The merge
+register is written back when it is needed for another line, or when the
+macros are idle. A demotion read of a line takes the merge register's
+contents if it holds that line, and clears it.
 
 Promotion and demotion
 ----------------------
@@ -227,23 +227,31 @@ Hot-page unit
 
 ``wcb_hot_pages`` keeps the tags, valid bits, dirty bits and pseudo-LRU bits
 in flops and instantiates one ``wcb_hot_bank`` for each bank
-(``g_bank[b].u_bank``). A bank holds a request queue of two entries, the merge
-register, the two macros side by side (line bits 255:0 in ``u_sram_low``) and
-a read register. Every lookup compares the four tags of one set, and selects
-each way's dirty bit in parallel with the compare.
+(``g_bank[b].u_bank``). A bank holds a store queue of one entry, the row of
+one move that waits for its fill, the merge register with its byte mask, and
+the two macros side by side (line bits 255:0 in ``u_sram_low``). It has no
+read register, because the macro output holds its data until the next read.
+The decision lookup compares all 16 tags and selects every frame's dirty bit
+by the line index in parallel, and the set only qualifies the match. The
+eviction and probe lookups compare the four tags of one set.
 
-A line of the demoting frame below ``pm_dm_pointer`` has been passed and is
-cold. The line at the pointer is hot only while it is dirty. A store can
-therefore still merge into a dirty line that the scan is about to reserve,
-and it queues ahead of that line's demotion read, while a clean line cannot
-turn dirty in the cycle in which the scan skips it. Lines above the pointer
-are hot. ``hp_ev_hot`` follows the same rule, which is safe because the store
-buffer never holds a full copy of a line that is dirty in a frame.
+A demoting frame takes only stores to its dirty lines, and every other store
+to the page is cold, full stores included. The lines that the scan has passed
+are clean, so the rule needs no compare with ``pm_dm_pointer``. The line at
+the pointer is still dirty in the cycle of its ``pm_dm_read``, so a store
+decided in that cycle goes to the frame and lands in the bank ahead of the
+demotion read. ``hp_ev_hot`` follows the same rule.
 
 ``hp_sd_dirty`` does not see a move reserved in the same cycle. A store
 decided in the cycle in which the store buffer reserves a move of the same
 line must be sent to the frame as a store to a dirty line, where it queues
 behind the move.
+
+The bank takes the claim and the row of a store request from registers in
+``wcb_hot_pages`` that are loaded from the decision (``sb_hs_valid``,
+``hp_sd_frame`` and the line index), so that it addresses its macros from
+flops of its own. Data and byte enables come from the store buffer in
+*D* + 1 as before.
 
 .. list-table::
    :header-rows: 1
@@ -251,19 +259,26 @@ behind the move.
    * - Signal
      - Rule
    * - ``hp_sd_bank_ready``
-     - high when the queue, counting a store in the request register, has a
-       free place and no move into that bank waits for its fill
+     - high when the queue will have a place for a store claimed in this
+       cycle. A waiting store counts against the place unless it is certain to
+       leave within two cycles, whatever probes and demotion reads do
+       meanwhile. Stores may queue behind a move that waits for its fill
    * - ``hp_hm_ready[b]``
-     - high only when the queue of bank *b* is empty and no store is in
-       flight into it, so each bank has at most one move waiting for its fill
+     - high only when the queue of bank *b* is empty, no store is in flight
+       into it, no move waits and the merge register holds no modified or
+       incomplete line, so that the fill loads the merge register in its own
+       cycle
    * - ``sb_hm_fill``
      - at least two cycles after its ``sb_hm_reserve``
    * - ``pm_dm_read``
      - only while ``hp_dm_busy`` is low, so that demotion reads, and their
        fills, stay in reservation order
 
-A bank serves its queue head in order. A store in the request register is
-served directly when the queue is empty.
+A bank serves a waiting move first, then its queued store, then the store
+that arrives from the request register. The macros do one access a cycle,
+chosen from flops in this order: a probe read, the write of a line whose
+read data has just arrived, a demotion read, a read for the merge register,
+and the write-back of a modified merge register.
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +286,25 @@ served directly when the queue is empty.
    * - Request
      - Work at the bank
    * - store to the line in the merge register
-     - merged at the end of *D* + 1 (queue empty) or at the head, one per
-       cycle
+     - merged when it is at the head, one per cycle, also while the read of
+       that line is outstanding
    * - full store, or move with its fill
-     - written into the merge register; a modified line of another row is
-       written back in the same cycle, since the macros take their write data
-       straight from the merge register
+     - loads the merge register in full once the register is free (empty,
+       clean, or written back in the same cycle)
    * - partial store to another line
-     - macro read of the line, then, in the cycle in which the data arrives,
-       the write-back of the old line while the merged line loads the merge
-       register (two macro cycles a store)
+     - loads its bytes and their mask into the free merge register, and the
+       line is read from the macros, in the same cycle when the register was
+       already free and the macros idle. In the cycle in which the data
+       arrives, the bytes outside the mask are filled in and the merged line
+       is written, and the next store may load the register in that cycle
+       (two macro cycles a store)
    * - demotion read
-     - waits until no queued request holds its line, then one macro cycle;
-       the read register loads in the next cycle (from the merge register if
-       that holds a modified copy, which it then clears), and ``hp_eg_fill``
-       follows one cycle later
+     - waits while a queued or arriving request, or a probe between its
+       lookup and its data read, holds its line, and until the merge register
+       holds all of the line if it holds any. A modified copy in the merge
+       register is taken without a macro access, otherwise the macros are
+       read, and the merge register drops the line either way.
+       ``hp_eg_fill`` follows in the next cycle
    * - no request
      - a modified merge register is written back and kept as a clean copy
 
@@ -295,18 +314,19 @@ served directly when the queue is empty.
    * - Cycle
      - Probe read
    * - *P1*
-     - lookup. A line that hits with no pending request books its bank's
-       macros for *P2*.
+     - lookup. A line that hits with no pending request (queued, arriving,
+       a move waiting for its fill, or a merge register line still being
+       read) is claimed for its bank.
    * - *P2*
-     - ``pb_hp_read`` selects the probe row at the macros through one gate.
-       The bank's own access in that cycle is cancelled and repeated. A
-       demotion read in any bank is cancelled too, so that one bank at a time
-       drives the return bus.
+     - ``pb_hp_read`` confirms the read, and the bank registers it.
    * - *P3*
-     - the read register loads the macro output, or the merge register when
-       it holds a modified copy of the line
+     - the bank reads its macros at the probe row ahead of every access of
+       its own, or takes the merge register when that holds the whole line
+       and keeps the line there until *P4*. A demotion read in any bank waits
+       in this cycle, so that one bank at a time drives the return bus.
    * - *P4*
-     - ``hp_pb_data`` is the bank's read register through one AND-OR level
+     - ``hp_pb_data`` is the macro output or the merge register, through one
+       AND-OR level in the bank and an OR over the banks
 
 ``hp_eg_fill_data`` is the same return bus, valid with the one-cycle
 ``hp_eg_fill``. ``hp_starved`` is a one-cycle pulse from a flop when an
@@ -340,15 +360,19 @@ The pseudo-LRU bits of a set are touched by the request register
    * - ``hp_dm_busy``
      - a demotion read has not yet been taken by its bank
    * - ``hp_dm_frame_busy``
-     - a demotion read is outstanding, or a queue, merge register or read
-       capture still holds a line of ``pm_dm_frame``
+     - a demotion read is outstanding, or a queue, waiting move, merge
+       register, arriving store or return bus output still holds a line of
+       ``pm_dm_frame``
 
 Promotion controller
 ~~~~~~~~~~~~~~~~~~~~
 
 ``wcb_promotion`` queues up to two requests and drops a request for a page
-that is promoting or already queued. A page whose tag a frame carries is
-dropped when it reaches the head. Requests wait while a flush runs.
+that is promoting or already queued. A page whose tag a frame carries, hot or
+demoting, is dropped when it reaches the head, so a page is never promoted
+into a second frame. A flush drops the queued requests and ignores new ones
+until it ends, because it evicts the store-buffer lines that counted towards
+them.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +424,38 @@ Eviction destinations, chosen in cycle *C*:
   are read from the regfiles in the same cycle.
 * Frame: the line move above.
 
-Per-entry "older copy packed": ``sb_pk_search_addr`` (the eviction
-candidate's line) is looked up in the slot CAM, ``pk_sb_search_hit`` in the
-same cycle. A candidate whose line is packed may leave only into the packer,
-only when it is full and ``pk_take_ready`` is high. ``pk_sb_blocked_close``
+Older copy packed: a candidate whose line is packed may leave only into the
+packer, only when it is full and ``pk_take_ready`` is high. The search for
+that copy is registered, so that no round trip through the slot CAM falls in
+cycle *C*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Search step
+   * - *C* − 1
+     - ``sb_pk_search_addr`` carries, from a flop, the line of the entry that
+       will be the candidate in *C*. The packer compares it with every slot
+       that it holds in this cycle, the slot reserved in *C* − 2 included,
+       and registers the result.
+   * - *C*
+     - ``pk_sb_search_hit`` is that flop, and the candidate's destination is
+       chosen from it.
+
+Only the store buffer reserves slots. The one reservation that the packer's
+compare cannot see is the one made in *C* − 1 by the previous candidate,
+whose slot reaches the CAM in *C*, and in *C* only the candidate itself can
+reserve. That reservation is never of the searched line. Both entries were
+valid and outside the leaving state when the searched one was picked in
+*C* − 2, and the store buffer never holds two such entries of one line. A
+newer entry of a line is allocated no earlier than the cycle after its older
+copy reserved a slot, so its search comes at least three cycles after that
+reservation, when the slot is in the CAM. An assertion in the store buffer
+checks that a reservation never carries the searched line. The search runs in
+every cycle, and its result is ignored when the store buffer has no
+candidate. A slot that leaves the CAM in *C* − 1 or *C* can still show as a
+hit, which only holds the candidate back. ``pk_sb_blocked_close``
 closes the open sector early when the store buffer reports ``sb_pk_blocked``
 (a store waits, or a flush is emptying the store buffer, and no entry may
 leave other than into the packer). The flush needs it because the promotion
@@ -428,10 +480,10 @@ The remaining signals of these ports:
      - with ``pm_eg_reserve``
      - line address of the demoted line, sent as kind 3 with a full mask
    * - ``hp_eg_fill``, ``hp_eg_fill_data[511:0]``
-     - any later cycle, from flops
+     - any later cycle, from flops and macro outputs
      - data of the oldest demotion reservation not yet filled
    * - ``sb_eg_fill``, ``sb_eg_fill_data[511:0]``, ``sb_eg_fill_mask[63:0]``
-     - any later cycle, from flops
+     - any later cycle, from the regfile outputs
      - data of the oldest store-buffer reservation not yet filled
    * - ``pk_empty``, ``eg_empty``
      - from flops
@@ -440,10 +492,11 @@ The remaining signals of these ports:
        and demotion have been reserved.
    * - ``ev_sector``
      - from a flop, one cycle
-     - the last beat of a sector has left on ``ln_``
+     - the last beat of a sector has left on ``ln_``. The store buffer
+       searches its marked entries again after it
 
 Fill data is written into the line queue without a register of its own, so
-both sources must drive it from flops.
+both sources must drive it from flops or macro outputs.
 
 Store-buffer unit
 ~~~~~~~~~~~~~~~~~
@@ -452,9 +505,19 @@ A store is accepted into the west input register in the top, which also gives
 it a 4-bit store number, and moves from there into one of the two skid slots
 as soon as one is free. Its data is set to zero outside its byte enables on
 the way. The oldest slot is decided, and the slot stays busy in the next cycle
-while the regfiles are written from it. ``st_ready`` is high in the next cycle
-while at most two stores (input register and slots) will wait for a
-decision, which is the loop through the CAM match.
+while the regfiles are written from it. The decision reads a copy of the
+oldest slot's address and flags in a head register, so that the CAM match
+starts at a flop. The register loads from the other slot or the input
+register whenever the head leaves or is empty, through a clock gate, so the
+decision drives only the gate's enable. ``st_ready`` is high in
+the next cycle while at most two stores (input register and slots) will wait
+for a decision, which is the loop through the CAM match.
+
+The loop ends at ``st_ready``, the head register's clock gate, the skid
+pointers, the chosen free entry and the valid bits, and the match only gates
+its last step. The merge entry's number and the chosen entry's number are
+registered separately and selected in *D* + 1, and an entry allocated in the
+cycle of ``rg_flush_start`` is marked for the flush from its write stage.
 
 .. list-table::
    :header-rows: 1
@@ -470,20 +533,28 @@ decision, which is the loop through the CAM match.
        the enables on a merge, all ones on an allocation), ``sb_hs_*`` leaves
        its register, and the page's entries are counted for
        ``sb_pm_request``
+   * - *C* − 2
+     - an entry is picked (see the order below), and its tag and full bit
+       are registered. Entries picked in *C* − 2 or *C* − 1 are not picked
+       again
    * - *C* − 1
-     - a move of the promoting page, else the oldest eligible entry, else (a
-       store waits) a full line of the promoting page is picked, and its tag
-       and full bit are registered
+     - the picked line is searched in the slot CAM
    * - *C*
-     - the candidate is searched in the slot CAM and the hot tags, reserves
-       its destination and leaves the store match
+     - the candidate takes the registered search result and the hot tags,
+       reserves its destination and leaves the store match
    * - *R* (*C* + 1 or later)
      - regfile read, in the first cycle without ``pb_sb_read``
    * - *R* + 1
-     - read data registered next to the regfiles
-   * - *R* + 2
-     - ``sb_*_fill`` with the data, and the entry is freed. It matches probes
+     - ``sb_*_fill`` with the data straight from the regfile outputs, which
+       hold until the next read, and the entry is freed. It matches probes
        until the end of this cycle
+
+The pick order is: a move of the promoting page, the oldest eligible entry,
+a marked entry due for a new search, and, while a store waits, a full line of
+the promoting page. While eviction is wanted, every second cycle puts the
+marked entries due for a search ahead of the oldest entry, and the oldest
+entry ahead of a move, so that neither a burst of searches nor a move that
+waits for its bank stops eviction.
 
 .. list-table::
    :header-rows: 1
@@ -495,16 +566,17 @@ decision, which is the loop through the CAM match.
        cycle and merges, so no store is decided on a line whose move or
        eviction is reserved in the same cycle
    * - fills
-     - in reservation order, one per cycle at most, three or more cycles
-       after the reservation
+     - in reservation order, one per cycle at most, two or more cycles after
+       the reservation
    * - full entry
      - an entry counts as full once a full store has allocated it or merged
        into it. A line completed by partial stores leaves as a partial line
        with a full mask
    * - packed copy
      - a candidate that hits in the slot CAM and cannot go to the packer is
-       marked and skipped. The marks are cleared when nothing else may leave
-       and are then searched again
+       marked and skipped. When a sector has drained (``ev_sector``), every
+       marked entry is due for a new search. The marks are cleared when
+       nothing else may leave and are then searched again
    * - promoting page
      - a candidate of the promoting page is checked against ``pm_promo_page``
        in *C*, so it is never packed. The page's entries are marked for the
@@ -567,9 +639,11 @@ in the fill register, the register stands in for the SRAM.
 The drain sends eight header beats. Each is assembled from eight remap reads,
 one a cycle, and the entries of unfilled slots are zero. Then every filled
 slot is sent in slot order: the sector SRAM and the remap SRAM are read in one
-cycle, and the beat register is loaded in the next. Remap writes come first
-at the remap port and probe reads come first at the sector SRAMs. A line beat
-can leave every third cycle, a header beat about every tenth.
+cycle, and the beat register is loaded in the next. The drain pointers move on
+when a beat is loaded, and the next reads start in the cycle in which
+``eg_pk_ready`` reports the beat taken. Remap writes come first at the remap
+port and probe reads come first at the sector SRAMs. A line beat can leave
+every fourth cycle, a header beat about every eleventh.
 
 .. list-table::
    :header-rows: 1
@@ -577,11 +651,16 @@ can leave every third cycle, a header beat about every tenth.
    * - Signal
      - Rule
    * - ``pk_sb_search_hit``
-     - compares line address bits 15:0 of every held slot, so it may be high
-       for a line that is not packed. That only holds the candidate back.
+     - from a flop, for the line searched in the cycle before. The compare
+       takes line address bits 15:0 of every held slot and of the slot in the
+       remap write register, so it may be high for a line that is not packed.
    * - ``pk_pm_hit``
-     - compares page bits 11:0 in the same way. A false hit closes the sector
-       early.
+     - compares page bits 11:0 in the same way, one cycle after
+       ``pm_pk_query``
+   * - ``eg_pk_ready``
+     - from a flop, high in the cycle after the egress took the beat. The
+       packer drops ``pk_eg_valid`` at the end of that cycle, and the egress
+       takes no beat while ``eg_pk_ready`` is high.
    * - ``pk_starved``
      - one cycle, when a fill write or a drain read has been held by probe
        reads for four cycles
@@ -592,33 +671,49 @@ can leave every third cycle, a header beat about every tenth.
        slot of a line beat leaves the CAM at the end of that cycle, and the
        sector becomes free with its last beat.
 
+Both compares are approximate on purpose. A false search hit only holds the
+candidate back or lets a full line into the packer, and a false page hit only
+closes the open sector early and delays the promotion until that sector has
+drained. Neither can lose or reorder data.
+
 In trial synthesis at SS with RVT cells the slot CAM takes about 0.65 ns to
-answer ``pk_sb_search_hit`` and ``pk_pb_hit``. That leaves about 0.4 ns for
-the wires to and from the store buffer and the probe unit and for the logic
-behind them, so the search and the probe lookup are the paths to watch in the
-first placement.
+answer ``pk_pb_hit``. That leaves about 0.4 ns for the wires to and from the
+probe unit and for the logic behind them, so the probe lookup is the path to
+watch in placement. The search is registered in the packer, so it only
+needs the CAM time within the cycle.
 
 Egress arbiter
 ~~~~~~~~~~~~~~
 
 The line queue has six entries. A reservation writes the entry's address and
 kind in its cycle, and the fill writes the data and mask straight from the
-source's flops. ``eg_line_ready`` is high while two entries will be free after
-the current cycle.
+source. ``eg_line_ready`` is high while two entries will be free after the
+current cycle. A store-buffer line that is filled two cycles after its
+reservation holds its entry for three cycles, or four when a sector beat
+takes the ``ln_`` register first, so six entries keep one line a cycle
+moving. With five entries the ``workload`` run measured 57.58 GB/s, below
+its limit of 57.6.
 
 The ``ln_`` register is loaded when it is empty or its beat leaves. It takes
 the queue head once that entry is filled, or the packer's beat, and turns
-between the two when both wait. At ``pk_eg_close`` the egress counts the
-queued lines that have not left, including the one in the ``ln_`` register,
-and the sector's first beat waits until that many have left.
+between the two when both wait. The choice is made from flops alone, and
+``ln_ready`` only enables the load through one gate and moves the queue head.
+In unit synthesis the late input reaches 23 register and clock-gate inputs,
+and none in the packer, because ``eg_pk_ready`` comes from a flop. At ``pk_eg_close`` the egress counts the lines in the queue,
+reserved ones included, and the sector's first beat waits until that many
+have been loaded into the ``ln_`` register. The register holds one beat, so
+they leave before it.
 
 Miss requests are held in a queue of 16. On entry a request's wait is its
 ``pb_eg_count`` less the queue lines that have left, or zero if that is
-negative, and each queue line that leaves counts it down. The head goes to
-the ``mq_`` register when its wait is zero. A request that finds the queue
-empty and nothing to wait for goes to the ``mq_`` register at once, so a miss
-request presented at *P5* is offered in *P6*. ``eg_miss_ready`` is high while
-at least eight entries are free.
+negative, and each queue line that leaves counts it down. Lines that leave
+are counted one cycle late, which keeps ``ln_ready`` off the sixteen counters
+and can only delay a request. The head goes to the ``mq_`` register when its
+wait is zero. A request that finds the queue empty and nothing to wait for
+goes to the ``mq_`` register at once, so a miss request presented at *P5* is
+offered in *P6*. As for ``ln_``, ``mq_ready`` only enables the load and moves
+the queue pointers (16 inputs in unit synthesis). ``eg_miss_ready`` is high while at least eight entries are
+free.
 
 Probes
 ------
@@ -637,7 +732,8 @@ answers in the same cycle:
    * - hot pages
      - ``hp_pb_dirty`` (valid in a frame, not yet streamed, in the macros
        or in a merge register); ``hp_pb_pending`` when a request for the
-       line is in a bank queue or its input register
+       line is in a bank queue or its input register, or the line is still
+       being read into a merge register
    * - packer
      - ``pk_pb_hit`` (the newest slot that holds the line, whose data has
        been written)
@@ -648,9 +744,10 @@ cycle, so that a probe sees exactly one of them. A pending answer makes the
 probe wait at *P1*, and later probes with it, until the pending stores that
 were there at the first lookup have landed.
 
-Reads at *P2* have priority at the SRAM ports (``pb_sb_read``,
-``pb_hp_read``, ``pb_pk_read``). Read data is registered by each holder and
-reaches the probe unit at *P4*. The probe unit merges the store buffer's
+Probe reads have priority at the SRAM ports (``pb_hp_read`` and
+``pb_pk_read`` at *P2*, ``pb_sb_read`` at *P3*). Read data reaches the probe
+unit at *P4*. The store buffer's regfiles stand next to the probe pipeline, so
+their outputs, which hold until the next read, serve as its read data register. The probe unit merges the store buffer's
 bytes over the packer's, registers the return near the west edge and drives
 ``pr_*`` in *P1* + 6, which is 7 cycles after acceptance. A background read
 that has waited 4 cycles for a port that probes hold raises ``*_starved``,
@@ -669,17 +766,17 @@ Probe signals after *P1*:
      - a probe is presented on ``pb_addr`` (it may be a repeated lookup of a
        waiting probe)
    * - ``pb_sb_read``, ``pb_sb_entry[5:0]``
-     - *P2*, from flops
+     - *P3*, from flops
      - read of the store-buffer entry that hit at *P1*
    * - ``pb_hp_read``, ``pb_pk_read``
      - *P2*, from flops
      - read of the hot-page line or packer slot that hit at *P1*, which each
        holder keeps from its own *P1* lookup
    * - ``sb_pb_data[511:0]``, ``sb_pb_mask[63:0]``
-     - *P4*, from flops
+     - *P4*, from the regfile outputs
      - store-buffer line, zero outside its mask
    * - ``hp_pb_data[511:0]``, ``pk_pb_data[511:0]``
-     - *P4*, from flops
+     - *P4*, from flops and macro outputs
      - full line from the bank (or its merge register) or from the slot
 
 Miss requests go to the egress as ``pb_eg_miss`` with ``pb_eg_addr[33:0]``,
@@ -713,7 +810,9 @@ of those three holds.
      - lookup in every holder. A dirty hot line is the only copy, so it wins
        over a store-buffer or packer hit
    * - *P2*
-     - ``pb_*_read`` from flops
+     - ``pb_hp_read`` and ``pb_pk_read`` from flops
+   * - *P3*
+     - ``pb_sb_read`` from flops
    * - *P4*
      - holder data arrive after their flight and are merged (store-buffer
        bytes over packed bytes) into the first return register

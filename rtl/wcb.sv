@@ -328,6 +328,7 @@ module wcb #(
     .sb_pk_search_addr (sb_pk_search_addr),
     .pk_sb_search_hit  (pk_sb_search_hit),
     .sb_pk_blocked     (sb_pk_blocked),
+    .ev_sector         (ev_sector),
     .sb_eg_reserve     (sb_eg_reserve),
     .sb_eg_addr        (sb_eg_addr),
     .eg_line_ready     (eg_line_ready),

@@ -74,13 +74,15 @@ module wcb_egress
   logic                  out_from_sector;
   logic                  last_was_sector;
   logic [2:0]            sector_wait;
+  logic                  queue_taken;
+  logic                  queue_left;
   logic [7:0]            line_left_count;
   logic                  load;
-  logic                  queue_ready;
-  logic                  sector_ready;
+  logic                  queue_offer;
+  logic                  sector_offer;
+  logic                  choose_sector;
   logic                  take_sector;
   logic                  take_queue;
-  logic                  queue_leave;
 
   assign sb_reserve_index = line_tail;
   assign pm_reserve_index = sb_eg_reserve ? line_next(line_tail) : line_tail;
@@ -153,23 +155,19 @@ module wcb_egress
     end
   end
 
-  // arbitration for the ln_ register
+  // The source of the next beat is chosen from flops alone, so that ln_ready
+  // only gates the load and the few pointers behind it.
   assign load = ~ln_valid | ln_ready;
-  assign queue_ready = entry_valid[line_head] & entry_filled[line_head];
-  assign sector_ready = pk_eg_valid & sector_wait == 3'd0;
-  assign take_sector = load & sector_ready & (~queue_ready | ~last_was_sector);
-  assign take_queue = load & queue_ready & ~take_sector;
-  assign eg_pk_ready = take_sector;
-  assign queue_leave = ln_valid & ln_ready & out_from_queue;
+  assign queue_offer = entry_valid[line_head] & entry_filled[line_head];
+  assign sector_offer = pk_eg_valid & ~eg_pk_ready & sector_wait == 3'd0;
+  assign choose_sector = sector_offer & (~queue_offer | ~last_was_sector);
+  assign take_sector = load & choose_sector;
+  assign take_queue = load & queue_offer & ~choose_sector;
 
   // line queue control
   logic [2:0] line_used_next;
-  logic       queue_beat_held;
-  logic [2:0] line_outstanding_next;
 
   assign line_used_next = line_used + 3'(sb_eg_reserve) + 3'(pm_eg_reserve) - 3'(take_queue);
-  assign queue_beat_held = (ln_valid & out_from_queue & ~ln_ready) | take_queue;
-  assign line_outstanding_next = line_used_next + 3'(queue_beat_held);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -182,10 +180,13 @@ module wcb_egress
       eg_line_count <= '0;
       line_left_count <= '0;
       sector_wait <= '0;
+      queue_taken <= 1'b0;
+      queue_left <= 1'b0;
       last_was_sector <= 1'b0;
       ln_valid <= 1'b0;
       out_from_queue <= 1'b0;
       out_from_sector <= 1'b0;
+      eg_pk_ready <= 1'b0;
       eg_pk_left <= 1'b0;
       eg_empty <= 1'b1;
     end else begin
@@ -222,10 +223,13 @@ module wcb_egress
       line_used <= line_used_next;
       eg_line_ready <= line_used_next <= 3'(LINE_DEPTH - 2);
 
-      // a sector waits for the lines reserved before it closed
+      // A sector waits for the lines queued before it closed. They are counted
+      // down a cycle after they enter the ln_ register, which keeps ln_ready
+      // off this counter.
+      queue_taken <= take_queue;
       if (pk_eg_close) begin
-        sector_wait <= line_outstanding_next;
-      end else if (queue_leave && sector_wait != 3'd0) begin
+        sector_wait <= line_used + 3'(sb_eg_reserve) + 3'(pm_eg_reserve);
+      end else if (queue_taken && sector_wait != 3'd0) begin
         sector_wait <= sector_wait - 3'd1;
       end
 
@@ -239,7 +243,11 @@ module wcb_egress
       end else if (take_queue) begin
         last_was_sector <= 1'b0;
       end
-      if (queue_leave) begin
+      eg_pk_ready <= take_sector;
+
+      // queue lines that have left, counted a cycle late for the miss requests
+      queue_left <= ln_valid & ln_ready & out_from_queue;
+      if (queue_left) begin
         line_left_count <= line_left_count + 8'd1;
       end
       eg_pk_left <= ln_valid & ln_ready & out_from_sector;
@@ -252,13 +260,13 @@ module wcb_egress
 
   wcb_clock_gate u_line_out_gate (
     .clk         (clk),
-    .enable      (take_sector || take_queue),
+    .enable      (load && (sector_offer || queue_offer)),
     .test_enable (scan_en),
     .gated_clk   (line_out_clk)
   );
 
   always_ff @(posedge line_out_clk) begin
-    if (take_sector) begin
+    if (choose_sector) begin
       ln_kind <= pk_eg_kind;
       ln_addr <= pk_eg_addr;
       ln_mask <= '1;
@@ -272,7 +280,6 @@ module wcb_egress
   end
 
   // miss requests, released in order once the lines before them have left
-  logic [MISS_DEPTH-1:0] miss_valid;
   logic [3:0]            miss_wait [MISS_DEPTH];
   logic [33:0]           miss_addr [MISS_DEPTH];
   logic [7:0]            miss_tag [MISS_DEPTH];
@@ -282,31 +289,38 @@ module wcb_egress
   logic [7:0]            miss_distance;
   logic [3:0]            miss_wait_new;
   logic                  miss_load;
+  logic                  head_offer;
+  logic                  direct_offer;
   logic                  miss_direct;
   logic                  miss_release;
   logic                  miss_push;
   logic [4:0]            miss_used_next;
 
   // the snapshot is at most a few lines ahead of or behind the lines left
-  assign miss_distance = pb_eg_count - line_left_count - 8'(queue_leave);
+  assign miss_distance = pb_eg_count - line_left_count - 8'(queue_left);
   assign miss_wait_new = miss_distance[7] ? 4'd0 : (|miss_distance[6:4] ? 4'd15 : miss_distance[3:0]);
+
+  // as for ln_, the choice comes from flops and mq_ready only gates the load
   assign miss_load = ~mq_valid | mq_ready;
-  assign miss_direct = miss_load & pb_eg_miss & miss_used == 5'd0 & miss_wait_new == 4'd0;
-  assign miss_release = miss_load & miss_valid[miss_head] & miss_wait[miss_head] == 4'd0;
+  assign head_offer = miss_used != 5'd0 & miss_wait[miss_head] == 4'd0;
+  assign direct_offer = pb_eg_miss & miss_used == 5'd0 & miss_wait_new == 4'd0;
+  assign miss_release = miss_load & head_offer;
+  assign miss_direct = miss_load & direct_offer;
   assign miss_push = pb_eg_miss & ~miss_direct;
   assign miss_used_next = miss_used + 5'(miss_push) - 5'(miss_release);
 
+  // every request is written at the tail, and the tail moves on only when it stays
   for (genvar entry = 0; entry < MISS_DEPTH; entry++) begin : gen_miss
     logic        miss_clk;
-    logic        push_here;
+    logic        write_here;
     logic [33:0] request_addr;
     logic [7:0]  request_tag;
 
-    assign push_here = miss_push && miss_tail == 4'(entry);
+    assign write_here = pb_eg_miss && miss_tail == 4'(entry);
 
     wcb_clock_gate u_miss_gate (
       .clk         (clk),
-      .enable      (push_here),
+      .enable      (write_here),
       .test_enable (scan_en),
       .gated_clk   (miss_clk)
     );
@@ -320,9 +334,9 @@ module wcb_egress
     assign miss_tag[entry] = request_tag;
 
     always_ff @(posedge clk) begin
-      if (push_here) begin
+      if (write_here) begin
         miss_wait[entry] <= miss_wait_new;
-      end else if (queue_leave && miss_wait[entry] != 4'd0) begin
+      end else if (queue_left && miss_wait[entry] != 4'd0) begin
         miss_wait[entry] <= miss_wait[entry] - 4'd1;
       end
     end
@@ -330,7 +344,6 @@ module wcb_egress
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      miss_valid <= '0;
       miss_head <= '0;
       miss_tail <= '0;
       miss_used <= '0;
@@ -338,26 +351,34 @@ module wcb_egress
       eg_miss_ready <= 1'b0;
     end else begin
       if (miss_push) begin
-        miss_valid[miss_tail] <= 1'b1;
         miss_tail <= miss_tail + 4'd1;
       end
       if (miss_release) begin
-        miss_valid[miss_head] <= 1'b0;
         miss_head <= miss_head + 4'd1;
       end
       miss_used <= miss_used_next;
       eg_miss_ready <= miss_used_next <= 5'(MISS_DEPTH - MISS_ROOM);
       if (miss_load) begin
-        mq_valid <= miss_release | miss_direct;
+        mq_valid <= head_offer | direct_offer;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss_release) begin
+  // mq_ register next to the east edge
+  logic miss_out_clk;
+
+  wcb_clock_gate u_miss_out_gate (
+    .clk         (clk),
+    .enable      (miss_load && (head_offer || direct_offer)),
+    .test_enable (scan_en),
+    .gated_clk   (miss_out_clk)
+  );
+
+  always_ff @(posedge miss_out_clk) begin
+    if (head_offer) begin
       mq_addr <= miss_addr[miss_head];
       mq_tag <= miss_tag[miss_head];
-    end else if (miss_direct) begin
+    end else begin
       mq_addr <= pb_eg_addr;
       mq_tag <= pb_eg_tag;
     end
@@ -365,18 +386,23 @@ module wcb_egress
 
   // interface rules
   property line_reserve_with_room;
-    @(posedge clk) disable iff (core_rst) (sb_eg_reserve || pm_eg_reserve) |-> eg_line_ready;
+    @(posedge clk) disable iff (core_rst !== 1'b0) (sb_eg_reserve || pm_eg_reserve) |-> eg_line_ready;
   endproperty
   assert property (line_reserve_with_room);
 
   property miss_with_room;
-    @(posedge clk) disable iff (core_rst) pb_eg_miss |-> miss_used != 5'(MISS_DEPTH);
+    @(posedge clk) disable iff (core_rst !== 1'b0) pb_eg_miss |-> miss_used != 5'(MISS_DEPTH);
   endproperty
   assert property (miss_with_room);
 
   property line_held;
-    @(posedge clk) disable iff (core_rst) ln_valid && !ln_ready |=> ln_valid && $stable(ln_addr) && $stable(ln_data);
+    @(posedge clk) disable iff (core_rst !== 1'b0) ln_valid && !ln_ready |=> ln_valid && $stable(ln_addr) && $stable(ln_data);
   endproperty
   assert property (line_held);
+
+  property miss_held;
+    @(posedge clk) disable iff (core_rst !== 1'b0) mq_valid && !mq_ready |=> mq_valid && $stable(mq_addr) && $stable(mq_tag);
+  endproperty
+  assert property (miss_held);
 
 endmodule

@@ -10,7 +10,7 @@ module wcb_hot_bank (
   output logic         store_ready,
   output logic         move_ready,
 
-  // queue writes
+  // requests
   input  logic         store_valid,
   input  logic [7:0]   store_row,
   input  logic [63:0]  store_be,
@@ -20,6 +20,7 @@ module wcb_hot_bank (
 
   // demotion read
   input  logic         demote_valid,
+  input  logic         demote_soon,
   input  logic [7:0]   demote_row,
   output logic         demote_taken,
 
@@ -27,83 +28,62 @@ module wcb_hot_bank (
   input  logic         probe_claim,
   input  logic [7:0]   probe_row,
   input  logic         probe_read,
+  input  logic         probe_bus,
   output logic         probe_pending,
 
   // frame release
   input  logic [3:0]   release_frame,
   output logic         frame_busy,
 
-  // read register
-  output logic         read_probe,
+  // return bus
+  output logic         read_valid,
   output logic         read_demote,
   output logic [511:0] read_data,
   output logic         starved
 );
 
-  // queue
-  logic [1:0]   entry_valid;
-  logic [1:0]   entry_move;
-  logic [1:0]   entry_filled;
-  logic [1:0]   entry_full;
-  logic [7:0]   entry_row [2];
-  logic [63:0]  entry_be [2];
-  logic [511:0] entry_data [2];
-  logic         head;
-  logic         tail;
-  logic [1:0]   count;
+  // store queue, one entry
+  logic         entry_valid;
+  logic [7:0]   entry_row;
+  logic [63:0]  entry_be;
+  logic [511:0] entry_data;
 
-  // merge register
-  logic         merge_valid;
-  logic         merge_modified;
-  logic [7:0]   merge_row;
-  logic [511:0] merge_data;
+  // move waiting for its fill, always older than the queued stores
+  logic         move_pending;
+  logic [7:0]   move_pending_row;
 
-  // access in this cycle, chosen in the cycle before
-  logic         access_write;
-  logic         access_head;
-  logic         access_demote;
-  logic         access_needed;
-  logic [7:0]   access_row;
-  logic         rmw_data;
+  // merge register with its byte mask
+  logic         line_valid;
+  logic         line_complete;
+  logic         line_modified;
+  logic         line_fill;
+  logic [7:0]   line_row;
+  logic [63:0]  line_mask;
+  logic [511:0] line_data;
 
-  // probe and read capture
-  logic         probe_claim_q;
-  logic [7:0]   probe_row_q;
-  logic         capture_valid;
-  logic         capture_demote;
-  logic         capture_merge;
-  logic [7:0]   capture_row;
-  logic [1:0]   wait_count;
+  // probe stages at the bank
+  logic         probe_p2;
+  logic [7:0]   probe_p2_row;
+  logic         probe_p3;
+  logic [7:0]   probe_p3_row;
+
+  // return bus selects
+  logic         out_line;
+  logic         out_macro;
 
   // macro pins
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
+  logic [511:0] sram_wdata;
   logic [511:0] sram_rdata;
-
-  logic probe_now;
-  logic access_any;
-  logic access_ok;
-  logic write_done;
-
-  assign probe_now = probe_claim_q & probe_read;
-  assign access_any = access_write | access_head | access_demote;
-
-  // a probe read in any bank also stops a demotion read, so that two banks
-  // never present read data on the return bus in one cycle
-  assign access_ok = access_any & !probe_now & !(access_demote & probe_read);
-  assign write_done = access_write & access_ok;
-
-  assign sram_ce = probe_now | access_any;
-  assign sram_we = !probe_now & access_write;
-  assign sram_addr = probe_now ? probe_row_q : access_row;
 
   wcb_sram_256x256 u_sram_low (
     .clk   (clk),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (merge_data[255:0]),
+    .wdata (sram_wdata[255:0]),
     .rdata (sram_rdata[255:0])
   );
 
@@ -112,326 +92,319 @@ module wcb_hot_bank (
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (merge_data[511:256]),
+    .wdata (sram_wdata[511:256]),
     .rdata (sram_rdata[511:256])
   );
 
-  // head of the queue, or the request register while the queue is empty
-  logic         bypass;
-  logic         head_ready;
-  logic         head_full;
+  // probe read at P3, from the register when it holds the whole line
+  logic probe_line;
+  logic probe_macro;
+
+  assign probe_line = probe_p3 & line_valid & line_complete & !move_pending & (line_row == probe_p3_row);
+  assign probe_macro = probe_p3 & !probe_line;
+
+  // demotion read, behind every request for its line and every probe of it.
+  // Probes at P1 need no check, because the booking of the read has already
+  // cleared the dirty bit that a probe claims on.
+  logic demote_queued;
+  logic demote_line;
+  logic demote_held;
+  logic demote_ready;
+  logic demote_go;
+  logic demote_take;
+  logic demote_macro;
+
+  assign demote_queued = (entry_valid & (entry_row == demote_row))
+                       | (move_pending & (move_pending_row == demote_row))
+                       | (store_valid & (store_row == demote_row));
+  assign demote_line = line_valid & (line_row == demote_row);
+  assign demote_held = (probe_p2 & (probe_p2_row == demote_row))
+                     | (probe_p3 & (probe_p3_row == demote_row))
+                     | probe_bus;
+  assign demote_ready = demote_valid & !demote_queued & !(demote_line & !line_complete);
+  assign demote_go = demote_ready & !demote_held & !probe_macro & !line_fill;
+  assign demote_take = demote_go & demote_line & line_modified;
+  assign demote_macro = demote_go & !demote_take;
+  assign demote_taken = demote_go;
+
+  // own macro accesses. A store that arrives at a free register and an idle
+  // macro has its line read at once, which a queue of one entry relies on.
+  logic write_fill;
+  logic write_back;
+  logic line_written;
+  logic line_read;
+  logic arrival_read;
+  logic read_any;
+
+  assign write_fill = line_fill & !probe_macro;
+  assign write_back = line_valid & line_complete & line_modified & !probe_macro & !demote_go;
+  assign line_written = write_fill | write_back;
+  assign line_read = line_valid & !line_complete & !line_fill & !probe_macro & !demote_go;
+  assign arrival_read = store_valid & !entry_valid & !move_pending & !probe_p3 & !demote_go
+                      & !(line_valid & (line_row == store_row))
+                      & (!line_valid | (line_complete & !line_modified));
+  assign read_any = line_read | arrival_read;
+
+  assign sram_ce = probe_macro | demote_macro | read_any | line_written;
+  assign sram_we = line_written;
+
+  always_comb begin
+    if (probe_macro) begin
+      sram_addr = probe_p3_row;
+    end else if (demote_macro) begin
+      sram_addr = demote_row;
+    end else if (arrival_read) begin
+      sram_addr = store_row;
+    end else begin
+      sram_addr = line_row;
+    end
+  end
+
+  // the macro output still holds the line read in the previous cycle
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      sram_wdata[8*i +: 8] = line_mask[i] ? line_data[8*i +: 8] : sram_rdata[8*i +: 8];
+    end
+  end
+
+  // head of the queue, or the arriving store while the queue is empty
+  logic         queue_empty;
+  logic         head_store;
   logic [7:0]   head_row;
   logic [63:0]  head_be;
   logic [511:0] head_data;
-  logic         merge_hit;
-  logic         merge_dirty;
+  logic         line_free;
+  logic         head_match;
+  logic         head_merge;
+  logic         head_load;
+  logic         head_done;
+  logic         move_load;
 
-  assign bypass = store_valid & !(|entry_valid);
-  assign head_ready = bypass | (entry_valid[head] & (!entry_move[head] | entry_filled[head]));
-  assign head_full = bypass ? (&store_be) : entry_full[head];
-  assign head_row = bypass ? store_row : entry_row[head];
-  assign head_be = bypass ? store_be : entry_be[head];
-  assign head_data = bypass ? store_data : entry_data[head];
-  assign merge_hit = merge_valid & (merge_row == head_row);
-  assign merge_dirty = merge_valid & merge_modified;
+  assign queue_empty = !entry_valid;
+  assign head_store = !move_pending & (entry_valid | store_valid);
+  assign head_row = entry_valid ? entry_row : store_row;
+  assign head_be = entry_valid ? entry_be : store_be;
+  assign head_data = entry_valid ? entry_data : store_data;
 
-  // completion of the head
-  logic load_full;
-  logic merge_partial;
-  logic load_read;
-  logic complete;
-  logic rmw_data_next;
+  // a register under a probe read keeps its line until the next cycle
+  assign line_free = !line_valid | (line_complete & !line_modified) | line_written;
+  assign head_match = line_valid & (line_row == head_row);
+  assign head_merge = head_store & head_match;
+  assign head_load = head_store & !head_match & line_free & !probe_line;
+  assign head_done = head_merge | head_load;
+  assign move_load = move_pending & fill_valid;
 
-  assign load_full = head_ready & head_full & (merge_hit | !merge_dirty | write_done);
-  assign merge_partial = head_ready & !head_full & merge_hit;
-  assign load_read = head_ready & !head_full & !merge_hit & rmw_data & (!merge_dirty | write_done);
-  assign complete = load_full | merge_partial | load_read;
-  assign rmw_data_next = head_ready & !head_full & !merge_hit & !rmw_data & access_head & access_ok;
+  // queue update
+  logic dequeue;
+  logic enqueue;
+
+  assign dequeue = head_done & !queue_empty;
+  assign enqueue = store_valid & !(queue_empty & !move_pending & head_done);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      entry_valid <= 1'b0;
+      move_pending <= 1'b0;
+    end else begin
+      entry_valid <= enqueue | (entry_valid & !dequeue);
+      move_pending <= move_claim | (move_pending & !fill_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      entry_row <= store_row;
+    end
+    if (move_claim) begin
+      move_pending_row <= move_row;
+    end
+  end
+
+  logic entry_clk;
+
+  wcb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (enqueue),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data <= store_data;
+    entry_be <= store_be;
+  end
 
   // merge register update
-  logic         take_clear;
-  logic         merge_load;
-  logic         merge_enable;
-  logic         merge_valid_next;
-  logic         merge_modified_next;
-  logic [7:0]   merge_row_next;
-  logic [511:0] merge_data_next;
+  logic         line_load;
+  logic         line_take;
+  logic [63:0]  new_be;
+  logic [511:0] new_data;
+  logic [63:0]  byte_new;
+  logic [63:0]  byte_read;
+  logic         line_enable;
 
-  assign take_clear = capture_demote & merge_valid & (merge_row == capture_row);
-  assign merge_load = load_full | load_read;
-  assign merge_enable = merge_load | merge_partial;
-  assign merge_valid_next = merge_load | (merge_valid & !take_clear);
-  assign merge_modified_next = merge_enable | (merge_modified & !write_done & !take_clear);
-  assign merge_row_next = merge_load ? head_row : merge_row;
+  assign line_load = head_load | move_load;
+  assign line_take = demote_go & demote_line;
+  assign new_be = move_load ? '1 : head_be;
+  assign new_data = move_load ? fill_data : head_data;
+  assign byte_new = {64{line_load | head_merge}} & new_be;
+  assign byte_read = {64{line_fill & !line_load}} & ~line_mask & ~byte_new;
+  assign line_enable = line_load | head_merge | line_fill;
+
+  logic         line_clk;
+  logic [511:0] line_data_next;
+
+  wcb_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      if (load_full | (head_be[i] & (merge_partial | load_read))) begin
-        merge_data_next[8*i +: 8] = head_data[8*i +: 8];
-      end else if (load_read) begin
-        merge_data_next[8*i +: 8] = sram_rdata[8*i +: 8];
+      if (byte_new[i]) begin
+        line_data_next[8*i +: 8] = new_data[8*i +: 8];
+      end else if (byte_read[i]) begin
+        line_data_next[8*i +: 8] = sram_rdata[8*i +: 8];
       end else begin
-        merge_data_next[8*i +: 8] = merge_data[8*i +: 8];
+        line_data_next[8*i +: 8] = line_data[8*i +: 8];
       end
     end
   end
 
-  // queue update
-  logic       fill_slot;
-  logic       unfilled;
-  logic [1:0] entry_write;
-  logic [1:0] entry_data_write;
-  logic [1:0] entry_valid_next;
-  logic [1:0] entry_filled_next;
-  logic       head_next;
-  logic       tail_next;
+  always_ff @(posedge line_clk) begin
+    line_data <= line_data_next;
+  end
 
-  assign unfilled = |(entry_valid & entry_move & ~entry_filled);
-  assign fill_slot = !(entry_valid[0] & entry_move[0] & !entry_filled[0]);
-
-  logic store_write;
-  logic dequeue;
-
-  assign store_write = store_valid & !(bypass & complete);
-  assign dequeue = complete & !bypass;
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      entry_write[e] = (store_write | move_claim) & (tail == e[0]);
-      entry_data_write[e] = (store_write & (tail == e[0])) | (fill_valid & (fill_slot == e[0]));
-      entry_valid_next[e] = entry_write[e] | (entry_valid[e] & !(dequeue & (head == e[0])));
-      entry_filled_next[e] = entry_write[e] ? store_valid : (entry_filled[e] | (fill_valid & (fill_slot == e[0])));
+  always_ff @(posedge clk) begin
+    if (line_load) begin
+      line_row <= move_load ? move_pending_row : head_row;
+      line_mask <= new_be;
+    end else if (line_fill) begin
+      line_mask <= '1;
+    end else if (head_merge) begin
+      line_mask <= line_mask | head_be;
     end
   end
 
-  assign head_next = head ^ dequeue;
-  assign tail_next = tail ^ (store_write | move_claim);
+  // the register state after this cycle, also used for the readies
+  logic line_valid_next;
+  logic line_complete_next;
+  logic line_modified_next;
 
-  // places, counting stores still in the request register
-  logic [1:0] base;
-  logic       unfilled_next;
+  assign line_valid_next = line_load | (line_valid & !line_take);
+  assign line_complete_next = line_load ? (&new_be) : (line_complete | line_fill);
+  assign line_modified_next = line_load | head_merge | (line_modified & !line_written);
 
-  assign base = count + {1'b0, move_claim} - {1'b0, complete};
-  assign unfilled_next = move_claim | (unfilled & !fill_valid);
+  // readies for the next cycle. A place is promised only when the store
+  // that holds it is sure to leave within two cycles, whatever probes and
+  // demotion reads do meanwhile.
+  logic count_next;
+  logic move_pending_next;
+  logic line_free_next;
+  logic probe_next;
+  logic leave_free;
+  logic leave_fill;
+  logic leave_write;
+  logic leave_read;
+  logic leave_sure;
 
-  // next access, chosen from the state after this cycle
-  logic         next_head_valid;
-  logic         next_head_ready;
-  logic         next_head_full;
-  logic [7:0]   next_head_row;
-  logic         next_merge_hit;
-  logic         next_merge_dirty;
-  logic         demote_pending;
-  logic         demote_blocked;
-  logic         want_write;
-  logic         want_head;
-  logic         want_demote;
-  logic         want_needed;
-  logic [7:0]   want_row;
-  logic [7:0]   entry_row_next [2];
-  logic [1:0]   entry_move_next;
-  logic [1:0]   entry_full_next;
+  assign count_next = enqueue | (entry_valid & !dequeue);
+  assign move_pending_next = move_claim | (move_pending & !fill_valid);
+  assign line_free_next = !line_valid_next | (line_complete_next & !line_modified_next);
+  assign probe_next = probe_p2 & probe_read;
+  assign leave_free = line_free_next;
+  assign leave_fill = read_any;
+  assign leave_write = line_complete_next & line_modified_next & !demote_soon;
+  assign leave_read = line_valid_next & !line_complete_next & !read_any & !demote_soon & !probe_claim;
+  assign leave_sure = !move_pending_next & !probe_next & (leave_free | leave_fill | leave_write | leave_read);
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      entry_row_next[e] = entry_write[e] ? (store_valid ? store_row : move_row) : entry_row[e];
-      entry_move_next[e] = entry_write[e] ? !store_valid : entry_move[e];
-      entry_full_next[e] = entry_write[e] ? (!store_valid | (&store_be)) : entry_full[e];
-    end
-  end
-
-  assign next_head_valid = entry_valid_next[head_next];
-  assign next_head_ready = next_head_valid & (!entry_move_next[head_next] | entry_filled_next[head_next]);
-  assign next_head_full = entry_full_next[head_next];
-  assign next_head_row = entry_row_next[head_next];
-  assign next_merge_hit = merge_valid_next & (merge_row_next == next_head_row);
-  assign next_merge_dirty = merge_valid_next & merge_modified_next;
-
-  assign demote_taken = access_demote & access_ok;
-  assign demote_pending = demote_valid & !demote_taken;
-  assign demote_blocked = (entry_valid_next[0] & (entry_row_next[0] == demote_row))
-                        | (entry_valid_next[1] & (entry_row_next[1] == demote_row));
-
-  always_comb begin
-    want_write = 1'b0;
-    want_head = 1'b0;
-    want_demote = 1'b0;
-    want_needed = 1'b0;
-    want_row = merge_row_next;
-
-    // the write-back in the data cycle of a read must not be displaced
-    if (rmw_data_next) begin
-      want_write = next_merge_dirty;
-      want_needed = next_merge_dirty;
-    end else if (demote_pending & !demote_blocked) begin
-      want_demote = 1'b1;
-      want_needed = 1'b1;
-      want_row = demote_row;
-    end else if (next_head_ready & !next_merge_hit) begin
-      if (next_head_full) begin
-        want_write = next_merge_dirty;
-        want_needed = next_merge_dirty;
-      end else begin
-        want_head = 1'b1;
-        want_needed = 1'b1;
-        want_row = next_head_row;
-      end
-    end else if (!next_head_ready) begin
-      want_write = next_merge_dirty;
-    end
-  end
-
-  // read capture, one cycle after the access
-  logic       capture_valid_next;
-  logic [7:0] capture_row_next;
-
-  assign capture_valid_next = probe_now | demote_taken;
-  assign capture_row_next = probe_now ? probe_row_q : access_row;
-
-  // control state
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      entry_valid <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
-      count <= '0;
       store_ready <= 1'b0;
       move_ready <= 1'b0;
-      merge_valid <= 1'b0;
-      merge_modified <= 1'b0;
-      access_write <= 1'b0;
-      access_head <= 1'b0;
-      access_demote <= 1'b0;
-      access_needed <= 1'b0;
-      rmw_data <= 1'b0;
-      probe_claim_q <= 1'b0;
-      capture_valid <= 1'b0;
-      capture_demote <= 1'b0;
-      read_probe <= 1'b0;
+    end else begin
+      // the claim arrives late in the cycle, so it only selects
+      if (store_claim) begin
+        store_ready <= !count_next & leave_sure;
+        move_ready <= 1'b0;
+      end else begin
+        store_ready <= !count_next | leave_sure;
+        move_ready <= !count_next & !move_claim & !move_pending_next & line_free_next;
+      end
+    end
+  end
+
+  // register control, probe stages and bus selects
+  logic       want_access;
+  logic       probe_held;
+  logic [1:0] wait_count;
+
+  assign want_access = line_fill
+                     | (line_valid & !line_complete)
+                     | demote_ready
+                     | (line_valid & line_complete & line_modified & (entry_valid | move_pending));
+  assign probe_held = want_access & !(line_written | read_any | demote_go)
+                    & (probe_macro | (demote_ready & demote_held));
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      line_valid <= 1'b0;
+      line_complete <= 1'b0;
+      line_modified <= 1'b0;
+      line_fill <= 1'b0;
+      probe_p2 <= 1'b0;
+      probe_p3 <= 1'b0;
+      out_line <= 1'b0;
+      out_macro <= 1'b0;
       read_demote <= 1'b0;
       wait_count <= '0;
       starved <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
-      head <= head_next;
-      tail <= tail_next;
-      count <= base + {1'b0, store_claim};
-
-      // the store claim arrives late in the cycle, so it only selects
-      if (store_claim) begin
-        store_ready <= (base == 2'd0) & !unfilled_next;
-        move_ready <= 1'b0;
-      end else begin
-        store_ready <= (base <= 2'd1) & !unfilled_next;
-        move_ready <= (base == 2'd0);
-      end
-
-      merge_valid <= merge_valid_next;
-      merge_modified <= merge_modified_next;
-      access_write <= want_write;
-      access_head <= want_head;
-      access_demote <= want_demote;
-      access_needed <= want_needed;
-      rmw_data <= rmw_data_next;
-      probe_claim_q <= probe_claim;
-      capture_valid <= capture_valid_next;
-      capture_demote <= demote_taken;
-      read_probe <= capture_valid & !capture_demote;
-      read_demote <= capture_demote;
-
-      // background access held off by probes
-      if (access_needed & !access_ok) begin
+      line_valid <= line_valid_next;
+      line_complete <= line_complete_next;
+      line_modified <= line_modified_next;
+      line_fill <= read_any;
+      probe_p2 <= probe_claim;
+      probe_p3 <= probe_next;
+      out_line <= probe_line | demote_take;
+      out_macro <= probe_macro | demote_macro;
+      read_demote <= demote_go;
+      if (probe_held) begin
         wait_count <= wait_count + 2'd1;
       end else begin
         wait_count <= '0;
       end
-      starved <= access_needed & !access_ok & (wait_count == 2'd3);
+      starved <= probe_held & (wait_count == 2'd3);
     end
   end
 
-  // queue and access fields
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      entry_filled[e] <= entry_filled_next[e];
-      entry_row[e] <= entry_row_next[e];
-      entry_move[e] <= entry_move_next[e];
-      entry_full[e] <= entry_full_next[e];
-    end
-    merge_row <= merge_row_next;
-    access_row <= want_row;
-    probe_row_q <= probe_row;
-    capture_row <= capture_row_next;
-    capture_merge <= merge_dirty & (merge_row == capture_row_next);
+    probe_p2_row <= probe_row;
+    probe_p3_row <= probe_p2_row;
   end
 
-  // queue data
-  logic [1:0]   entry_clk;
-  logic [511:0] entry_in_data;
-
-  assign entry_in_data = fill_valid ? fill_data : store_data;
-
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    wcb_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_data_write[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
-
-    logic [511:0] data_q;
-    logic [63:0]  be_q;
-
-    always_ff @(posedge entry_clk[e]) begin
-      data_q <= entry_in_data;
-      be_q <= store_be;
-    end
-
-    assign entry_data[e] = data_q;
-    assign entry_be[e] = be_q;
-  end
-
-  // merge data
-  logic merge_clk;
-
-  wcb_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (merge_enable),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    merge_data <= merge_data_next;
-  end
-
-  // read register
-  logic read_clk;
-
-  wcb_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= capture_merge ? merge_data : sram_rdata;
-  end
+  assign read_valid = out_line | out_macro;
+  assign read_data = ({512{out_line}} & line_data) | ({512{out_macro}} & sram_rdata);
 
   // queue and frame queries
-  assign probe_pending = (entry_valid[0] & (entry_row[0] == probe_row))
-                       | (entry_valid[1] & (entry_row[1] == probe_row));
+  assign probe_pending = (entry_valid & (entry_row == probe_row))
+                       | (move_pending & (move_pending_row == probe_row))
+                       | (line_valid & !line_complete & (line_row == probe_row));
 
-  assign frame_busy = (entry_valid[0] & (entry_row[0][7:4] == release_frame))
-                    | (entry_valid[1] & (entry_row[1][7:4] == release_frame))
-                    | (merge_valid & (merge_row[7:4] == release_frame))
-                    | capture_demote;
+  assign frame_busy = (entry_valid & (entry_row[7:4] == release_frame))
+                    | (move_pending & (move_pending_row[7:4] == release_frame))
+                    | (line_valid & (line_row[7:4] == release_frame))
+                    | (store_valid & (store_row[7:4] == release_frame))
+                    | read_demote;
 
-  // interface rules
-  assert property (@(posedge clk) disable iff (core_rst) !(store_valid & move_claim));
-  assert property (@(posedge clk) disable iff (core_rst) !(store_valid & fill_valid));
-  assert property (@(posedge clk) disable iff (core_rst) !fill_valid | unfilled);
-  assert property (@(posedge clk) disable iff (core_rst) !store_claim | store_ready);
-  assert property (@(posedge clk) disable iff (core_rst) !move_claim | move_ready);
+  // interface rules, quiet until the core reset is known
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !store_claim | store_ready);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !move_claim | move_ready);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !fill_valid | move_pending);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !move_load | line_free);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(enqueue & entry_valid & !dequeue));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(demote_take & head_merge));
 
 endmodule

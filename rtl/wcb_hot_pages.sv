@@ -82,40 +82,30 @@ module wcb_hot_pages
     end
   end
 
-  // a line of a demoting frame is open above the scan pointer, and at the
-  // pointer only while it is dirty, so that a clean line is never skipped
-  // in the cycle in which a store makes it dirty
-  logic pointer_dirty;
-
-  assign pointer_dirty = dirty[pm_dm_frame][pm_dm_pointer[5:0]];
-
-  function automatic logic line_open(input logic [3:0] frame, input logic [5:0] index,
-                                     input logic [15:0] demote, input logic [6:0] pointer,
-                                     input logic at_pointer_dirty);
-    return !demote[frame] | ({1'b0, index} > pointer) | (({1'b0, index} == pointer) & at_pointer_dirty);
-  endfunction
-
-  // store decision lookup
+  // store decision lookup, every tag and dirty bit in parallel
   logic [1:0]  sd_set;
   logic [5:0]  sd_index;
-  logic [3:0]  sd_match;
-  logic [3:0]  sd_dirty;
-  logic [3:0]  sd_hot;
+  logic [15:0] sd_match;
+  logic [15:0] sd_dirty;
+  logic [15:0] sd_hot;
   logic [1:0]  sd_way;
   logic [3:0]  bank_store_ready;
 
   assign sd_set = sb_sd_addr[7:6];
   assign sd_index = sb_sd_addr[5:0];
 
+  // a demoting frame takes only stores to its dirty lines. Lines behind the
+  // scan pointer are clean, and the line at the pointer stays dirty in the
+  // cycle of its demotion read, so a store decided then lands ahead of it.
   always_comb begin
+    for (int f = 0; f < 16; f++) begin
+      sd_match[f] = frame_valid[f] & (f[3:2] == sd_set) & (frame_tag[f] == sb_sd_addr[33:8]);
+      sd_dirty[f] = dirty[f][sd_index];
+      sd_hot[f] = sd_match[f] & (!demoting[f] | sd_dirty[f]);
+    end
     sd_way = '0;
-    for (int w = 0; w < 4; w++) begin
-      sd_match[w] = frame_valid[{sd_set, w[1:0]}] & (frame_tag[{sd_set, w[1:0]}] == sb_sd_addr[33:8]);
-      sd_dirty[w] = dirty[{sd_set, w[1:0]}][sd_index];
-      sd_hot[w] = sd_match[w] & line_open({sd_set, w[1:0]}, sd_index, demoting, pm_dm_pointer, pointer_dirty);
-      if (sd_match[w]) begin
-        sd_way = w[1:0];
-      end
+    for (int f = 0; f < 16; f++) begin
+      sd_way = sd_way | ({2{sd_match[f]}} & f[1:0]);
     end
   end
 
@@ -138,7 +128,7 @@ module wcb_hot_pages
     ev_way = '0;
     for (int w = 0; w < 4; w++) begin
       ev_match[w] = frame_valid[{ev_set, w[1:0]}] & (frame_tag[{ev_set, w[1:0]}] == sb_ev_addr[33:8]);
-      ev_hot[w] = ev_match[w] & line_open({ev_set, w[1:0]}, ev_index, demoting, pm_dm_pointer, pointer_dirty);
+      ev_hot[w] = ev_match[w] & (!demoting[{ev_set, w[1:0]}] | dirty[{ev_set, w[1:0]}][ev_index]);
       if (ev_match[w]) begin
         ev_way = w[1:0];
       end
@@ -225,7 +215,7 @@ module wcb_hot_pages
   end
 
   // demotion lookup
-  assign hp_dm_dirty = pointer_dirty;
+  assign hp_dm_dirty = dirty[pm_dm_frame][pm_dm_pointer[5:0]];
   assign hp_dm_page = {frame_tag[pm_dm_frame], pm_dm_frame[3:2]};
 
   // tags and valid bits
@@ -252,7 +242,7 @@ module wcb_hot_pages
 
   always_comb begin
     for (int f = 0; f < 16; f++) begin
-      sd_frame_hit[f] = sb_hs_valid & (f[3:2] == sd_set) & sd_hot[f[1:0]];
+      sd_frame_hit[f] = sb_hs_valid & sd_hot[f];
       hm_frame_hit[f] = sb_hm_reserve & (sb_hm_frame == f[3:0]);
       dm_frame_hit[f] = pm_dm_read & (pm_dm_frame == f[3:0]);
     end
@@ -316,6 +306,7 @@ module wcb_hot_pages
   logic [3:0] dm_frame;
   logic [5:0] dm_index;
   logic [1:0] dm_bank;
+  logic [1:0] dm_next_bank;
   logic [3:0] bank_taken;
 
   always_ff @(posedge clk) begin
@@ -336,10 +327,12 @@ module wcb_hot_pages
   end
 
   assign dm_bank = bank_of(dm_index);
+  assign dm_next_bank = bank_of(pm_dm_pointer[5:0]);
   assign hp_dm_busy = dm_valid;
 
   // probe claim, registered at the bank
   logic [3:0] probe_claim;
+  logic       probe_bus;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -351,13 +344,21 @@ module wcb_hot_pages
     probe_frame_q <= pb_frame;
   end
 
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      probe_bus <= 1'b0;
+    end else begin
+      probe_bus <= pb_hp_read;
+    end
+  end
+
   // banks
   logic [1:0]   sd_bank;
   logic [1:0]   hs_bank;
   logic [1:0]   hm_bank;
   logic [3:0]   bank_move_ready;
   logic [3:0]   bank_frame_busy;
-  logic [3:0]   bank_read_probe;
+  logic [3:0]   bank_read_valid;
   logic [3:0]   bank_read_demote;
   logic [3:0]   bank_starved;
   logic [511:0] bank_read_data [4];
@@ -365,6 +366,25 @@ module wcb_hot_pages
   assign sd_bank = bank_of(sd_index);
   assign hs_bank = bank_of(sb_hs_idx);
   assign hm_bank = bank_of(sb_hm_idx);
+
+  // the store request of D + 1, registered here from the decision so that
+  // the banks address their macros from flops of their own
+  logic [3:0] hs_claim_q;
+  logic [7:0] hs_row_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      hs_claim_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        hs_claim_q[b] <= sb_hs_valid & (sd_bank == b[1:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hs_row_q <= {hp_sd_frame, sd_index[5:2]};
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     wcb_hot_bank u_bank (
@@ -376,22 +396,24 @@ module wcb_hot_pages
       .move_row      ({sb_hm_frame, sb_hm_idx[5:2]}),
       .store_ready   (bank_store_ready[b]),
       .move_ready    (bank_move_ready[b]),
-      .store_valid   (sb_hs_valid_q & (hs_bank == b)),
-      .store_row     ({sb_hs_frame, sb_hs_idx[5:2]}),
+      .store_valid   (hs_claim_q[b]),
+      .store_row     (hs_row_q),
       .store_be      (sb_hs_be),
       .store_data    (sb_hs_data),
       .fill_valid    (sb_hm_fill & (sb_hm_fill_bank == b)),
       .fill_data     (sb_hm_fill_data),
       .demote_valid  (dm_valid & (dm_bank == b)),
+      .demote_soon   ((dm_valid & (dm_bank == b)) | (pm_dm_read & (dm_next_bank == b))),
       .demote_row    ({dm_frame, dm_index[5:2]}),
       .demote_taken  (bank_taken[b]),
       .probe_claim   (probe_claim[b]),
       .probe_row     (pb_row),
       .probe_read    (pb_hp_read),
+      .probe_bus     (probe_bus),
       .probe_pending (bank_pending[b]),
       .release_frame (pm_dm_frame),
       .frame_busy    (bank_frame_busy[b]),
-      .read_probe    (bank_read_probe[b]),
+      .read_valid    (bank_read_valid[b]),
       .read_demote   (bank_read_demote[b]),
       .read_data     (bank_read_data[b]),
       .starved       (bank_starved[b])
@@ -403,21 +425,24 @@ module wcb_hot_pages
   assign hp_starved = |bank_starved;
 
   // return bus, one bank at a time
-  logic [511:0] read_bus;
+  assign hp_pb_data = bank_read_data[0] | bank_read_data[1] | bank_read_data[2] | bank_read_data[3];
+  assign hp_eg_fill_data = hp_pb_data;
+  assign hp_eg_fill = |bank_read_demote;
+
+  // interface rules, quiet until the core reset is known
+  logic [3:0] frame_in_set;
 
   always_comb begin
-    read_bus = '0;
-    for (int b = 0; b < 4; b++) begin
-      read_bus = read_bus | ({512{bank_read_probe[b] | bank_read_demote[b]}} & bank_read_data[b]);
+    for (int w = 0; w < 4; w++) begin
+      frame_in_set[w] = frame_valid[{pm_promo_page[1:0], w[1:0]}] & (frame_tag[{pm_promo_page[1:0], w[1:0]}] == pm_promo_page[27:2]);
     end
   end
 
-  assign hp_pb_data = read_bus;
-  assign hp_eg_fill_data = read_bus;
-  assign hp_eg_fill = |bank_read_demote;
-
-  assert property (@(posedge clk) disable iff (core_rst) (((bank_read_probe | bank_read_demote) & ((bank_read_probe | bank_read_demote) - 4'd1)) == 4'd0));
-  assert property (@(posedge clk) disable iff (core_rst) !pm_dm_read | !dm_valid);
-  assert property (@(posedge clk) disable iff (core_rst) !pm_hp_assign | (pm_hp_frame[3:2] == pm_promo_page[1:0]));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) (bank_read_valid & (bank_read_valid - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !pm_dm_read | !dm_valid);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) (|hs_claim_q) == sb_hs_valid_q);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !sb_hs_valid_q | (hs_claim_q[hs_bank] & (hs_row_q == {sb_hs_frame, sb_hs_idx[5:2]})));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !pm_hp_assign | (pm_hp_frame[3:2] == pm_promo_page[1:0]));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !pm_hp_assign | !(|frame_in_set));
 
 endmodule

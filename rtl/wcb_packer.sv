@@ -103,7 +103,7 @@ module wcb_packer
   logic              beat_is_line;
   logic [33:0]       beat_addr;
   logic [511:0]      beat_data;
-  logic              beat_accept;
+  logic              beat_free;
 
   // probe path
   logic [SLOTS-1:0]  probe_match;
@@ -116,7 +116,7 @@ module wcb_packer
   assign reserve = sb_pk_reserve;
   assign reserve_index = {open_sector, sector_count[open_sector][5:0]};
   assign drain_sector = ~open_sector;
-  assign beat_accept = beat_valid & eg_pk_ready;
+  assign beat_free = ~beat_valid | eg_pk_ready;
 
   // slot cam, written from the remap write register to keep the decode off the reservation path
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
@@ -137,13 +137,23 @@ module wcb_packer
     assign slot_addr[slot] = line_addr;
   end
 
-  // search for the store buffer, on the low address bits only
+  // search for the store buffer on the low address bits, registered for cycle C
+  logic search_match;
+
   always_comb begin
-    pk_sb_search_hit = remap_write && remap_write_addr[SEARCH_BITS-1:0] == sb_pk_search_addr[SEARCH_BITS-1:0];
+    search_match = remap_write && remap_write_addr[SEARCH_BITS-1:0] == sb_pk_search_addr[SEARCH_BITS-1:0];
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_valid[slot] && slot_addr[slot][SEARCH_BITS-1:0] == sb_pk_search_addr[SEARCH_BITS-1:0]) begin
-        pk_sb_search_hit = 1'b1;
+        search_match = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pk_sb_search_hit <= 1'b0;
+    end else begin
+      pk_sb_search_hit <= search_match;
     end
   end
 
@@ -279,7 +289,7 @@ module wcb_packer
   assign drain_fill_conflict = fill_pending_next & fill_index_next[6] == drain_sector;
   assign line_slot_written = slot_filled[{drain_sector, line_slot[5:0]}];
   assign line_slot_ready = draining & ~header_phase & line_slot < sector_count[drain_sector]
-                         & ~line_issued & ~(line_issue & operation_done[drain_sector]) & ~beat_valid
+                         & ~line_issued & ~(line_issue & operation_done[drain_sector]) & beat_free
                          & line_slot_written & ~drain_fill_conflict & ~reserve;
 
   always_ff @(posedge clk) begin
@@ -382,11 +392,11 @@ module wcb_packer
 
       // header entries, one remap read a cycle, none while a write is due
       header_issue <= 1'b0;
-      if (draining && header_phase && !header_lane[3] && !beat_valid && !reserve) begin
+      if (draining && header_phase && !header_lane[3] && beat_free && !reserve) begin
         header_issue <= 1'b1;
         header_lane <= header_lane + 4'd1;
       end
-      remap_read <= (draining && header_phase && !header_lane[3] && !beat_valid && !reserve && header_slot_filled)
+      remap_read <= (draining && header_phase && !header_lane[3] && beat_free && !reserve && header_slot_filled)
                   || line_slot_ready;
       header_capture <= header_issue;
 
@@ -397,25 +407,23 @@ module wcb_packer
       end
       line_capture <= line_issue & operation_done[drain_sector];
 
-      // beat register
+      // The drain pointers move when a beat is captured, because the egress
+      // reports a taken beat a cycle late and the next reads start then.
+      if (eg_pk_ready) begin
+        beat_valid <= 1'b0;
+      end
       if (header_capture && header_capture_lane == 3'd7) begin
         beat_valid <= 1'b1;
+        header_lane <= '0;
+        header_beat <= header_beat + 3'd1;
+        if (header_beat == 3'd7) begin
+          header_phase <= 1'b0;
+        end
       end
       if (line_capture) begin
         beat_valid <= 1'b1;
-      end
-      if (beat_accept) begin
-        beat_valid <= 1'b0;
-        if (header_phase) begin
-          header_lane <= '0;
-          header_beat <= header_beat + 3'd1;
-          if (header_beat == 3'd7) begin
-            header_phase <= 1'b0;
-          end
-        end else begin
-          line_issued <= 1'b0;
-          line_slot <= line_slot + 7'd1;
-        end
+        line_issued <= 1'b0;
+        line_slot <= line_slot + 7'd1;
       end
 
       // beats leave the block, slots drop out of the cam
@@ -454,7 +462,7 @@ module wcb_packer
       if (line_capture) begin
         lane_data <= sector_rdata[drain_sector][64*lane +: 64];
       end else begin
-        lane_data <= header_capture_filled ? remap_rdata : 64'd0;
+        lane_data <= header_capture_filled ? {remap_rdata[63], 29'd0, remap_rdata[33:0]} : 64'd0;
       end
     end
 
@@ -517,17 +525,22 @@ module wcb_packer
 
   // interface rules
   property take_not_twice;
-    @(posedge clk) disable iff (core_rst) pk_take_ready |=> !pk_take_ready;
+    @(posedge clk) disable iff (core_rst !== 1'b0) pk_take_ready |=> !pk_take_ready;
   endproperty
   assert property (take_not_twice);
 
   property reserve_when_ready;
-    @(posedge clk) disable iff (core_rst) sb_pk_reserve |-> pk_take_ready;
+    @(posedge clk) disable iff (core_rst !== 1'b0) sb_pk_reserve |-> pk_take_ready;
   endproperty
   assert property (reserve_when_ready);
 
+  property taken_when_offered;
+    @(posedge clk) disable iff (core_rst !== 1'b0) eg_pk_ready |-> beat_valid;
+  endproperty
+  assert property (taken_when_offered);
+
   property fill_after_reserve;
-    @(posedge clk) disable iff (core_rst) sb_pk_fill |-> reserved_waiting;
+    @(posedge clk) disable iff (core_rst !== 1'b0) sb_pk_fill |-> reserved_waiting;
   endproperty
   assert property (fill_after_reserve);
 

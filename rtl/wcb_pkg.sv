@@ -1,7 +1,7 @@
 package wcb_pkg;
 
   // store buffer size, 40 to 64
-  localparam int SB_ENTRIES = 64;
+  localparam int SB_ENTRIES = 40;
 
   // line index and hot-page bank
   localparam int INDEX_WIDTH = 6;

@@ -91,6 +91,7 @@ module wcb_probe (
   logic        p3_sb;
   logic        p3_hp;
   logic        p3_pk;
+  logic [5:0]  p3_entry;
   logic        p4_valid;
   logic [33:0] p4_addr;
   logic [7:0]  p4_tag;
@@ -220,6 +221,7 @@ module wcb_probe (
       p3_sb <= p2_sb;
       p3_hp <= p2_hp;
       p3_pk <= p2_pk;
+      p3_entry <= p2_entry;
     end
 
     if (p3_valid) begin
@@ -238,8 +240,10 @@ module wcb_probe (
     end
   end
 
-  assign pb_sb_read = p2_valid & p2_sb;
-  assign pb_sb_entry = p2_entry;
+  // the store buffer reads a cycle later than the other holders, so that its
+  // regfile output can stand in for a read data register at P4
+  assign pb_sb_read = p3_valid & p3_sb;
+  assign pb_sb_entry = p3_entry;
   assign pb_hp_read = p2_valid & p2_hp;
   assign pb_pk_read = p2_valid & p2_pk;
 
@@ -296,10 +300,10 @@ module wcb_probe (
   end
 
   // interface rules
-  miss_mask_empty: assert property (@(posedge clk) disable iff (core_rst)
+  miss_mask_empty: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (pr_valid & !pr_hit) |-> (pr_mask == '0));
 
-  read_once: assert property (@(posedge clk) disable iff (core_rst)
-    !(pb_hp_read & (pb_sb_read | pb_pk_read)));
+  read_once: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    !(pb_hp_read & pb_pk_read));
 
 endmodule

@@ -87,11 +87,14 @@ module wcb_promotion (
   assign duplicate = (pm_promoting & (pm_promo_page == sb_pm_page))
                    | (queue_valid[0] & (queue_page[0] == sb_pm_page))
                    | (queue_valid[1] & (queue_page[1] == sb_pm_page));
-  assign push = sb_pm_request & !duplicate & !queue_valid[1];
+
+  // a flush drops the queued requests and takes no new ones, because it
+  // evicts the store-buffer lines that counted towards them.
+  assign push = sb_pm_request & !duplicate & !queue_valid[1] & !flush_busy & !rg_flush_start;
   assign pop = (state == START);
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst | rg_flush_start) begin
       queue_valid <= '0;
     end else begin
       case ({push, pop})
@@ -277,6 +280,6 @@ module wcb_promotion (
     end
   end
 
-  assert property (@(posedge clk) disable iff (core_rst) !pm_eg_reserve | eg_line_ready);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !pm_eg_reserve | eg_line_ready);
 
 endmodule

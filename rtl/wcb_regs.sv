@@ -298,12 +298,9 @@ module wcb_regs #(
   logic [31:0] hit_count;
   logic [31:0] promote_count;
   logic [31:0] sector_count;
-  logic        counter_clear;
-
-  assign counter_clear = core_rst;
 
   always_ff @(posedge clk) begin
-    if (counter_clear) begin
+    if (core_rst) begin
       store_count <= '0;
       probe_count <= '0;
       hit_count <= '0;

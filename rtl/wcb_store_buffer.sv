@@ -65,6 +65,7 @@ module wcb_store_buffer #(
   output logic [33:0]  sb_pk_search_addr,
   input  logic         pk_sb_search_hit,
   output logic         sb_pk_blocked,
+  input  logic         ev_sector,
 
   // egress
   output logic         sb_eg_reserve,
@@ -97,8 +98,14 @@ module wcb_store_buffer #(
   localparam logic [1:0] KIND_RELIEF = 2'd1;
   localparam logic [1:0] KIND_MOVE = 2'd2;
 
+  // lowest set bit, through a prefix OR instead of a carry chain
   function automatic logic [SB_ENTRIES-1:0] lowest_one(input logic [SB_ENTRIES-1:0] vector);
-    return vector & (~vector + 1'b1);
+    logic [SB_ENTRIES-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < SB_ENTRIES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
   endfunction
 
   function automatic logic [5:0] encode(input logic [SB_ENTRIES-1:0] onehot);
@@ -172,6 +179,8 @@ module wcb_store_buffer #(
   logic [SB_ENTRIES-1:0] entry_leaving;
   logic [SB_ENTRIES-1:0] entry_full;
   logic [SB_ENTRIES-1:0] entry_packed;
+  logic [SB_ENTRIES-1:0] entry_recheck;
+  logic                  second_turn;
   logic [SB_ENTRIES-1:0] entry_promoting;
   logic [SB_ENTRIES-1:0] entry_flush;
   logic [33:0]           entry_tag [SB_ENTRIES];
@@ -191,6 +200,9 @@ module wcb_store_buffer #(
   logic                  head_none;
   logic [3:0]            head_seq;
   logic                  head_promoting;
+  logic                  head_load;
+  logic                  head_clock;
+  logic                  to_bank_line;
   logic                  fence;
   logic                  decide;
   logic [SB_ENTRIES-1:0] page_equal;
@@ -207,7 +219,10 @@ module wcb_store_buffer #(
   // write stage
   logic                  write_valid;
   logic                  write_alloc;
+  logic [5:0]            merge_entry;
+  logic [5:0]            alloc_entry;
   logic [5:0]            write_entry;
+  logic                  flush_start_q;
   logic                  write_slot;
   logic                  count_valid;
   logic [SB_ENTRIES-1:0] count_match;
@@ -233,9 +248,12 @@ module wcb_store_buffer #(
   logic                  evict_want;
   logic                  store_wait_q;
   logic [SB_ENTRIES-1:0] base_eligible;
+  logic [SB_ENTRIES-1:0] in_flight;
+  logic [SB_ENTRIES-1:0] leave_eligible;
   logic [SB_ENTRIES-1:0] move_eligible;
   logic [SB_ENTRIES-1:0] evict_eligible;
   logic [SB_ENTRIES-1:0] relief_eligible;
+  logic [SB_ENTRIES-1:0] recheck_eligible;
   logic [SB_ENTRIES-1:0] evict_oldest;
   logic [SB_ENTRIES-1:0] pick_onehot;
   logic [1:0]            pick_kind;
@@ -243,6 +261,13 @@ module wcb_store_buffer #(
   logic                  any_packed;
   logic [33:0]           pick_addr;
   logic                  pick_full;
+
+  // next candidate, searched in the slot cam in cycle C - 1
+  logic                  next_valid;
+  logic [SB_ENTRIES-1:0] next_onehot;
+  logic [33:0]           next_addr;
+  logic                  next_full;
+  logic [1:0]            next_kind;
 
   // candidate in cycle C
   logic                  cand_valid;
@@ -268,11 +293,6 @@ module wcb_store_buffer #(
   logic [1:0]            read_bank;
   logic                  read_issue;
   logic                  read_any;
-  logic                  read_done;
-  logic                  fill_stage;
-  logic [5:0]            fill_stage_entry;
-  logic [1:0]            fill_stage_dest;
-  logic [1:0]            fill_stage_bank;
   logic                  fill_valid;
   logic [5:0]            fill_entry;
   logic [1:0]            fill_dest;
@@ -282,21 +302,12 @@ module wcb_store_buffer #(
   logic [5:0]            read_addr;
   logic [511:0]          lane_rdata;
   logic [63:0]           mask_rdata;
-  logic [511:0]          line_q;
-  logic [63:0]           mask_q;
-  logic                  line_clock;
 
   // probe lookup
   logic [SB_ENTRIES-1:0] probe_match;
   logic                  slot_pending [2];
   logic                  input_pending;
 
-  // skid head
-  assign head_valid = slot_count != 2'd0;
-  assign head_addr = slot_addr[slot_head];
-  assign head_full = slot_full[slot_head];
-  assign head_none = slot_none[slot_head];
-  assign head_seq = slot_seq[slot_head];
   assign sb_sd_addr = head_addr;
 
   // input register moves into the skid
@@ -335,6 +346,40 @@ module wcb_store_buffer #(
     assign slot_none[k] = none_q;
   end
 
+  // The head slot is copied into its own register, so that the decision
+  // starts from flops. The register loads whenever the head leaves or is
+  // empty, and its source does not depend on the decision.
+  assign head_load = pop | !head_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & !pop) | (slot_count == 2'd2) | in_taken;
+    end
+  end
+
+  wcb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (slot_count == 2'd2) begin
+      head_addr <= slot_addr[!slot_head];
+      head_full <= slot_full[!slot_head];
+      head_none <= slot_none[!slot_head];
+      head_seq <= slot_seq[!slot_head];
+    end else begin
+      head_addr <= in_addr;
+      head_full <= &in_be;
+      head_none <= ~|in_be;
+      head_seq <= in_seq;
+    end
+  end
+
   // probe fence: a store accepted after the probe in P1 waits if it is to the
   // probe's line, or if more probes queue behind it, whose lines are not compared
   always_comb begin
@@ -353,12 +398,13 @@ module wcb_store_buffer #(
 
   assign hit = |store_match;
 
-  // store decision
-  assign to_bank = !hit & hp_sd_hot & (hp_sd_dirty | head_full);
-  assign wants_entry = !hit & !to_bank & !head_none;
+  // store decision, in which the match arrives last and only gates the rest
+  assign to_bank_line = hp_sd_hot & (hp_sd_dirty | head_full);
+  assign to_bank = !hit & to_bank_line;
+  assign wants_entry = !hit & !to_bank_line & !head_none;
   assign alloc = decide & wants_entry & chosen_valid;
   assign sb_hs_valid = decide & !head_none & to_bank & hp_sd_bank_ready;
-  assign pop = decide & (head_none | hit | (to_bank & hp_sd_bank_ready) | (wants_entry & chosen_valid));
+  assign pop = decide & (head_none | hit | (to_bank_line ? hp_sd_bank_ready : chosen_valid));
   assign store_wait = decide & wants_entry & !chosen_valid;
 
   // st_ready for the next cycle, with room for every store still arriving
@@ -455,6 +501,7 @@ module wcb_store_buffer #(
       entry_leaving <= '0;
       entry_full <= '0;
       entry_packed <= '0;
+      entry_recheck <= '0;
       entry_promoting <= '0;
       entry_flush <= '0;
     end else begin
@@ -473,7 +520,7 @@ module wcb_store_buffer #(
 
         if (chosen_onehot[e]) begin
           entry_full[e] <= head_full;
-        end else if (write_valid & !write_alloc & (write_entry == 6'(e)) & slot_full[write_slot]) begin
+        end else if (write_valid & !write_alloc & (merge_entry == 6'(e)) & slot_full[write_slot]) begin
           entry_full[e] <= 1'b1;
         end
 
@@ -485,6 +532,13 @@ module wcb_store_buffer #(
           entry_packed[e] <= 1'b0;
         end
 
+        // a drained sector may have held the packed copy
+        if (chosen_onehot[e] | (mark_packed & cand_onehot[e])) begin
+          entry_recheck[e] <= 1'b0;
+        end else if (ev_sector) begin
+          entry_recheck[e] <= entry_packed[e];
+        end
+
         if (!pm_promoting) begin
           entry_promoting[e] <= 1'b0;
         end else if (steal) begin
@@ -493,8 +547,11 @@ module wcb_store_buffer #(
           entry_promoting[e] <= head_promoting;
         end
 
+        // an entry allocated with the flush start is marked from its write stage
         if (rg_flush_start) begin
-          entry_flush[e] <= (entry_valid[e] & !fill_onehot[e]) | (alloc & chosen_onehot[e]);
+          entry_flush[e] <= (entry_valid[e] & !fill_onehot[e]) | (flush_start_q & write_alloc & (alloc_entry == 6'(e)));
+        end else if (flush_start_q & write_alloc & (alloc_entry == 6'(e))) begin
+          entry_flush[e] <= 1'b1;
         end else if (fill_onehot[e]) begin
           entry_flush[e] <= 1'b0;
         end
@@ -520,10 +577,13 @@ module wcb_store_buffer #(
   // loaded in every cycle, because the decision qualifies them a cycle later
   always_ff @(posedge clk) begin
     write_slot <= slot_head;
-    write_entry <= hit ? encode(store_match) : chosen_index;
+    merge_entry <= encode(store_match);
+    alloc_entry <= chosen_index;
     sb_hs_frame <= hp_sd_frame;
     count_match <= entry_valid & ~entry_leaving & page_equal;
   end
+
+  assign write_entry = write_alloc ? alloc_entry : merge_entry;
 
   assign sb_hs_idx = slot_addr[write_slot][5:0];
   assign sb_hs_be = slot_be[write_slot];
@@ -584,7 +644,7 @@ module wcb_store_buffer #(
       steal_pending <= promo_restart | (steal_pending & !steal & pm_promoting);
       steal_wait <= (steal_pending & !steal) ? steal_wait + 2'd1 : 2'd0;
       steal_starved <= steal_pending & !steal & (steal_wait == 2'd3);
-      move_done <= move_active & !move_done & !steal_pending & !(|move_eligible) & !(cand_valid & (cand_kind == KIND_MOVE));
+      move_done <= move_active & !move_done & !steal_pending & !(|move_eligible) & !(next_valid & (next_kind == KIND_MOVE)) & !(cand_valid & (cand_kind == KIND_MOVE));
       if (pm_sb_move) begin
         move_active <= 1'b1;
       end else if (move_done | !pm_promoting) begin
@@ -606,36 +666,46 @@ module wcb_store_buffer #(
     if (core_rst) begin
       sb_occupancy <= '0;
       evict_level <= 1'b0;
+      flush_start_q <= 1'b0;
       sb_flush_busy <= 1'b0;
     end else begin
       sb_occupancy <= sb_occupancy + 7'(write_alloc) - 7'(fill_valid);
       evict_level <= (sb_occupancy >= rg_watermark) | (sb_occupancy >= 7'(SB_ENTRIES - 4));
-      sb_flush_busy <= |entry_flush;
+      flush_start_q <= rg_flush_start;
+      sb_flush_busy <= (|entry_flush) | flush_start_q;
     end
   end
 
   assign evict_want = evict_level | sb_flush_busy | store_wait_q;
 
-  // eviction and move choice, one cycle ahead of C
-
-  assign base_eligible = entry_valid & ~entry_leaving & ~(cand_onehot & {SB_ENTRIES{cand_valid}});
+  // eviction and move choice, two cycles ahead of C
+  assign in_flight = (next_onehot & {SB_ENTRIES{next_valid}}) | (cand_onehot & {SB_ENTRIES{cand_valid}});
+  assign leave_eligible = entry_valid & ~entry_leaving & ~entry_packed & ~(entry_promoting & entry_full);
+  assign base_eligible = entry_valid & ~entry_leaving & ~in_flight;
   assign move_eligible = base_eligible & entry_promoting & entry_full & {SB_ENTRIES{move_active}};
   assign evict_eligible = base_eligible & ~entry_packed & ~(entry_promoting & entry_full);
   assign relief_eligible = base_eligible & ~entry_packed & entry_promoting & entry_full;
+  assign recheck_eligible = base_eligible & entry_packed & entry_recheck & ~(entry_promoting & entry_full);
   assign any_packed = |(entry_valid & ~entry_leaving & entry_packed);
 
   for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_oldest
     assign evict_oldest[e] = evict_eligible[e] & !(|(evict_eligible & older_than[e]));
   end
 
+  // Every second cycle, marked entries due for a search go before the oldest
+  // entry and the oldest entry before a move, so that neither stops eviction.
   always_comb begin
     pick_onehot = '0;
     pick_kind = KIND_EVICT;
-    if (|move_eligible) begin
+    if (|move_eligible & !(evict_want & second_turn & |evict_eligible)) begin
       pick_onehot = lowest_one(move_eligible);
       pick_kind = KIND_MOVE;
+    end else if (evict_want & second_turn & |recheck_eligible) begin
+      pick_onehot = lowest_one(recheck_eligible);
     end else if (evict_want & |evict_eligible) begin
       pick_onehot = evict_oldest;
+    end else if (evict_want & |recheck_eligible) begin
+      pick_onehot = lowest_one(recheck_eligible);
     end else if (store_wait_q) begin
       pick_onehot = lowest_one(relief_eligible);
       pick_kind = KIND_RELIEF;
@@ -654,28 +724,41 @@ module wcb_store_buffer #(
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      next_valid <= 1'b0;
+      next_onehot <= '0;
       cand_valid <= 1'b0;
       cand_onehot <= '0;
       store_wait_q <= 1'b0;
       sb_pk_blocked <= 1'b0;
+      second_turn <= 1'b0;
     end else begin
-      cand_valid <= pick_valid;
-      cand_onehot <= pick_onehot;
+      next_valid <= pick_valid;
+      next_onehot <= pick_onehot;
+      cand_valid <= next_valid;
+      cand_onehot <= next_onehot;
       store_wait_q <= store_wait;
-      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|evict_eligible) & any_packed;
+      second_turn <= !second_turn;
+      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|leave_eligible) & any_packed;
     end
   end
 
   always_ff @(posedge clk) begin
-    cand_index <= encode(pick_onehot);
-    cand_addr <= pick_addr;
-    cand_full <= pick_full;
-    cand_kind <= pick_kind;
+    next_addr <= pick_addr;
+    next_full <= pick_full;
+    next_kind <= pick_kind;
+    cand_index <= encode(next_onehot);
+    cand_addr <= next_addr;
+    cand_full <= next_full;
+    cand_kind <= next_kind;
   end
+
+  // The slot cam answers from a flop for the line searched a cycle earlier.
+  // No newer entry of a line can be searched in the cycle in which its older
+  // copy is reserved, because that copy still matched when the entry was picked.
+  assign sb_pk_search_addr = next_addr;
 
   // destination in cycle C
   assign sb_ev_addr = cand_addr;
-  assign sb_pk_search_addr = cand_addr;
   assign cand_bank = wcb_pkg::bank_of(cand_addr[5:0]);
   assign cand_promoting = pm_promoting & (cand_addr[33:6] == pm_promo_page);
   assign head_on_cand = head_valid & (head_addr == cand_addr);
@@ -722,16 +805,12 @@ module wcb_store_buffer #(
   always_ff @(posedge clk) begin
     if (core_rst) begin
       read_pending <= 1'b0;
-      read_done <= 1'b0;
-      fill_stage <= 1'b0;
       fill_valid <= 1'b0;
       starve_count <= '0;
       sb_starved <= 1'b0;
     end else begin
       read_pending <= leave | (read_pending & pb_sb_read);
-      read_done <= read_any;
-      fill_stage <= read_issue;
-      fill_valid <= fill_stage;
+      fill_valid <= read_issue;
       if (read_pending & pb_sb_read) begin
         starve_count <= (starve_count == 3'd7) ? starve_count : starve_count + 3'd1;
       end else begin
@@ -749,40 +828,22 @@ module wcb_store_buffer #(
     end
 
     if (read_issue) begin
-      fill_stage_entry <= read_entry;
-      fill_stage_dest <= read_dest;
-      fill_stage_bank <= read_bank;
-    end
-
-    if (fill_stage) begin
-      fill_entry <= fill_stage_entry;
-      fill_dest <= fill_stage_dest;
-      fill_bank <= fill_stage_bank;
+      fill_entry <= read_entry;
+      fill_dest <= read_dest;
+      fill_bank <= read_bank;
     end
   end
 
-  // read data register next to the regfiles
-  wcb_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (line_clock)
-  );
-
-  always_ff @(posedge line_clock) begin
-    line_q <= lane_rdata;
-    mask_q <= mask_rdata;
-  end
-
-  // fills, in reservation order
+  // fills, in reservation order, straight from the regfiles, which hold
+  // their read data until the next read
   assign sb_pk_fill = fill_valid & (fill_dest == DEST_PACKER);
-  assign sb_pk_fill_data = line_q;
+  assign sb_pk_fill_data = lane_rdata;
   assign sb_eg_fill = fill_valid & (fill_dest == DEST_EAST);
-  assign sb_eg_fill_data = line_q;
-  assign sb_eg_fill_mask = mask_q;
+  assign sb_eg_fill_data = lane_rdata;
+  assign sb_eg_fill_mask = mask_rdata;
   assign sb_hm_fill = fill_valid & (fill_dest == DEST_FRAME);
   assign sb_hm_fill_bank = fill_bank;
-  assign sb_hm_fill_data = line_q;
+  assign sb_hm_fill_data = lane_rdata;
 
   // probe lookup at P1, whose page compare also marks the promoting page in a cycle without a probe
   assign probe_page = steal ? pm_promo_page : pb_addr[33:6];
@@ -807,17 +868,20 @@ module wcb_store_buffer #(
   assign sb_pb_hit = pb_valid & (|probe_match);
   assign sb_pb_entry = encode(probe_match);
   assign sb_pb_pending = pb_valid & (several(probe_match) | slot_pending[0] | slot_pending[1] | input_pending);
-  assign sb_pb_data = line_q;
-  assign sb_pb_mask = mask_q;
+  assign sb_pb_data = lane_rdata;
+  assign sb_pb_mask = mask_rdata;
 
   // interface rules
-  reserve_once: assert property (@(posedge clk) disable iff (core_rst)
+  reserve_once: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0({sb_pk_reserve, sb_eg_reserve, sb_hm_reserve}));
 
-  fill_once: assert property (@(posedge clk) disable iff (core_rst)
+  fill_once: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     $onehot0({sb_pk_fill, sb_eg_fill, sb_hm_fill}));
 
-  leave_unmatched: assert property (@(posedge clk) disable iff (core_rst)
+  leave_unmatched: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(|(store_match & entry_leaving)));
+
+  search_covered: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    !(sb_pk_reserve & next_valid & (next_addr == cand_addr)));
 
 endmodule
