@@ -13,15 +13,15 @@ settings = "$(foreach name,$(1),$(name)=$($(name)))"
 
 SYNTH_SETTINGS = DESIGN MACROS SYNTH_VT DONT_USE SDC_FILE
 FLOORPLAN_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO \
-	BANK_WEST_OFFSET BANK_CHANNEL PACKER_CHANNEL REGFILE_CHANNEL REMAP_CHANNEL MOUTH_DEPTH TAP_DISTANCE \
+	BANK_WEST_OFFSET BANK_CHANNEL PACKER_CHANNEL PACKER_EAST_GAP REGFILE_CHANNEL REMAP_CHANNEL MOUTH_DEPTH TAP_DISTANCE \
 	SIGNAL_LAYERS CLOCK_LAYERS
 PLACE_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC PLACE_DENSITY PLACE_SEED
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 RTL_FILES ?= $(or $(DESIGN_FILES),rtl/wcb_pkg.sv $(filter-out rtl/wcb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 export RTL_FILES
-export RTL_DIR = rtl
+export RTL_DIR ?= rtl
 
-.PHONY: all synth floorplan place groute picture ci-flow check-floorplan check-fails eqcheck clean FORCE
+.PHONY: all synth floorplan place groute picture ci-flow check-floorplan check-fails equivalence ci clean FORCE
 all: place
 
 # synthesis
@@ -38,8 +38,8 @@ $(BUILD)/synth.v: $(BUILD)/synth.sha
 # floorplan, pins, taps, power grid and scan flops
 floorplan: $(BUILD)/floorplan.odb
 
-FLOORPLAN_SCRIPTS = flow/load.tcl flow/rc.tcl flow/inventory.tcl flow/floorplan.py flow/floorplan.tcl \
-	flow/pdn.tcl flow/scan_swap.tcl flow/report_floorplan.tcl
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl rc.tcl inventory.tcl floorplan.py floorplan.tcl pdn.tcl scan_swap.tcl \
+	report_floorplan.tcl)
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(call settings,$(FLOORPLAN_SETTINGS)) $(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILE)
@@ -47,17 +47,16 @@ $(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 	@mkdir -p $(LOGS)
 	NETLIST=$(BUILD)/synth.v INVENTORY=$(BUILD)/inventory.json \
-	  $(PNR_RUN) flow/inventory.tcl > $(LOGS)/inventory.log 2>&1 || (tail -20 $(LOGS)/inventory.log; false)
-	python3 flow/floorplan.py $(BUILD)/inventory.json $(BUILD)/geometry.tcl $(BUILD)/geometry.json
+	  $(PNR_RUN) $(FLOW_DIR)/inventory.tcl > $(LOGS)/inventory.log 2>&1 || (tail -20 $(LOGS)/inventory.log; false)
+	python3 $(FLOW_DIR)/floorplan.py $(BUILD)/inventory.json $(BUILD)/geometry.tcl $(BUILD)/geometry.json
 	NETLIST=$(BUILD)/synth.v GEOMETRY=$(BUILD)/geometry.tcl STAGE_ODB=$@ STAGE_DEF=$(BUILD)/floorplan.def \
 	  STAGE_REPORT=$(BUILD)/floorplan.rpt \
-	  $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; false)
+	  $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; false)
 
 # global placement, scan stitching and spare cells
 place: $(BUILD)/place.odb $(BUILD)/place.png
 
-PLACE_SCRIPTS = flow/load.tcl flow/rc.tcl flow/place.tcl flow/scan_order.py flow/stitch.tcl flow/spares.tcl \
-	flow/report_place.tcl
+PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl rc.tcl place.tcl scan_order.py stitch.tcl spares.tcl report_place.tcl)
 
 $(BUILD)/place.sha: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) $(BUILD)/floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE)
@@ -65,32 +64,32 @@ $(BUILD)/place.sha: $(BUILD)/floorplan.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(BUILD)/floorplan.odb STAGE_ODB=$(BUILD)/place_first.odb FLOPS=$(BUILD)/flops.tsv \
-	  $(PNR_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; false)
-	python3 flow/scan_order.py $(BUILD)/flops.tsv $(BUILD)/geometry.json $(BUILD)/chains.tcl $(BUILD)/chains.txt
+	  $(PNR_RUN) $(FLOW_DIR)/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; false)
+	python3 $(FLOW_DIR)/scan_order.py $(BUILD)/flops.tsv $(BUILD)/geometry.json $(BUILD)/chains.tcl $(BUILD)/chains.txt
 	STAGE_IN=$(BUILD)/place_first.odb CHAINS=$(BUILD)/chains.tcl STAGE_ODB=$@ STAGE_DEF=$(BUILD)/place.def \
 	  STAGE_NETLIST=$(BUILD)/place.v STAGE_REPORT=$(BUILD)/place.rpt \
-	  $(PNR_RUN) flow/stitch.tcl > $(LOGS)/stitch.log 2>&1 || (tail -20 $(LOGS)/stitch.log; false)
+	  $(PNR_RUN) $(FLOW_DIR)/stitch.tcl > $(LOGS)/stitch.log 2>&1 || (tail -20 $(LOGS)/stitch.log; false)
 	@cat $(BUILD)/place.rpt
 
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb ;
 
 picture: $(BUILD)/place.png
 
-$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+$(BUILD)/place.png: $(BUILD)/place.odb $(FLOW_DIR)/picture.tcl
 	STAGE_DEF=$(BUILD)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; false)
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; false)
 
 # trial global route of the placed design
 groute: $(BUILD)/groute.rpt
 
-$(BUILD)/groute.rpt: $(BUILD)/place.odb flow/groute.tcl
+$(BUILD)/groute.rpt: $(BUILD)/place.odb $(FLOW_DIR)/groute.tcl
 	STAGE_IN=$(BUILD)/place.odb STAGE_REPORT=$@ \
-	  $(PNR_RUN) flow/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
+	  $(PNR_RUN) $(FLOW_DIR)/groute.tcl > $(LOGS)/groute.log 2>&1 || (tail -20 $(LOGS)/groute.log; false)
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/groute.log >> $@
 	@cat $@
 
-# the flow as CI runs it: synthesis through global placement, then the checks
-ci-flow: place check-floorplan check-fails
+# the flow as CI runs it: synthesis through global placement, then its checks
+ci-flow: place
 	python3 scripts/check_flow.py --report $(BUILD)/place.rpt --setup $(BUILD)/place.rpt.setup \
 	  --logs $(LOGS)/floorplan.log $(LOGS)/place.log $(LOGS)/stitch.log
 
@@ -123,7 +122,40 @@ check-fails:
 	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out
 	@echo "both checks reject their bad cases"
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
+include tools/sim.mk
+include model/murphi/model.mk
+
+.PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
+CHECKS ?= build/checks
+
+# scan shift through every chain of the stitched netlist
+scan-shift: $(BUILD)/place.v
+	python3 scripts/scan_shift.py --netlist $(BUILD)/place.v --chains $(BUILD)/chains.txt \
+	  --work $(CHECKS)/scan_shift --sim "$(SIM_NETLIST_RUN)"
+
+# a copy with one stage of chain 5 bypassed must fail on that chain alone
+scan-shift-fails: $(BUILD)/place.v
+	! python3 scripts/scan_shift.py --netlist $(BUILD)/place.v --chains $(BUILD)/chains.txt \
+	  --work $(CHECKS)/scan_shift_bad --sim "$(SIM_NETLIST_RUN)" --break-chain 5 > $(CHECKS)/scan_shift_bad.out
+	grep -q "^chain 5: FAIL" $(CHECKS)/scan_shift_bad.out
+	test $$(grep -c "^chain .*, pass$$" $(CHECKS)/scan_shift_bad.out) -eq 16
+	@echo "the scan shift check rejects a broken chain"
+
+# no control output unknown after both resets, in four states
+xcheck:
+	python3 scripts/reset_xcheck.py --work $(CHECKS)/xcheck --sim "$(SIM_RUN)"
+
+# a copy without the reset of the skid-buffer count must fail on st_ready
+xcheck-fails:
+	! python3 scripts/reset_xcheck.py --work $(CHECKS)/xcheck_bad --sim "$(SIM_RUN)" \
+	  --drop-reset "rtl/wcb_store_buffer.sv:slot_count <= '0;" > $(CHECKS)/xcheck_bad.out
+	grep -q "control output st_ready is unknown" $(CHECKS)/xcheck_bad.out
+	@echo "the four-state check rejects a missing reset"
+
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -397,9 +397,9 @@ halos of 2 um. Positions are given from the west core edge.
    * - north edge, from 40 um
      - the 9 SB regfiles above banks 0 and 1, one alone with its pins facing
        the west end, then four mirrored pairs
-   * - north edge, from 233 um
-     - the 4 sector macros as two mirrored pairs above banks 2 and 3, then the
-       remap SRAM on its own channel
+   * - north edge, east end, 18 um short of the east core edge
+     - the 4 sector macros as two mirrored pairs, then the remap SRAM on its
+       own channel
    * - west end, 0 to 40 um
      - west port registers, skid buffer, SB CAM and store decision, probe
        pipeline
@@ -409,7 +409,11 @@ halos of 2 um. Positions are given from the west core edge.
      - east port registers
 
 The band is 189 − 84 − 46.8 = 58.2 um high under the packer and
-189 − 84 − 28 = 77 um under the regfiles.
+189 − 84 − 28 = 77 um under the regfiles. Between the regfiles and the packer
+the north row is open, so the band there reaches the north edge. The packer
+was first placed above banks 2 and 3, from 233 um, where it closed the north
+row over the middle of the die, and the global route overflowed there (see the
+run records).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -458,9 +462,10 @@ The long west-to-east buses run on M4 and M6 in the band and on M6 over both
 macro rows, with repeaters in the channels. The westward return from bank 3
 and from the packer is one common bus. Under the packer, the band offers
 58.2 / 0.048 = 1,212 M4 tracks and the full height 189 / 0.064 = 2,953 M6
-tracks, of which the M6 straps take about 14%, which leaves about 3,760. The
-2,760 bus wires that cross there take about 73% of them. The global route of
-the first floorplan is the check of this figure.
+tracks, of which the M6 straps take about 6%, which leaves about 3,990. The
+2,760 bus wires that cross there take about 69% of them. The global route of
+the first floorplan is the check of this figure. It found about 4,850 nets
+across the middle of the die, 1.8 times the estimate above.
 
 Pins
 ~~~~
@@ -508,7 +513,8 @@ Power grid
      - straps, 0.12 um wide at a 5.4 um pitch, and a macro grid across each
        SRAM's M4 supply pins
    * - M6
-     - straps, 0.288 um wide at a 5.4 um pitch
+     - straps, 0.288 um wide at a 12 um pitch, each under the M8 strap of
+       its net and joined to it along its length
    * - M8, M9
      - mesh, 1.6 um wide at a 12 um pitch, whose straps are the block's
        ``VDD`` and ``VSS`` pins

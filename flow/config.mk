@@ -18,6 +18,7 @@ export MACRO_HALO = 2
 export BANK_WEST_OFFSET = 40
 export BANK_CHANNEL = 30
 export PACKER_CHANNEL = 30
+export PACKER_EAST_GAP = 18
 export REGFILE_CHANNEL = 18
 export REMAP_CHANNEL = 18
 export MOUTH_DEPTH = 8

@@ -176,21 +176,25 @@ def main(inventory_path, tcl_path, json_path):
         entries.append((macro, "MY" if index % 2 == 0 else "R0", 0.0 if index % 2 == 0 else regfile_channel))
     north_west = place_row(entries, core[0], core[0])
 
-    # north row, east half: the sector SRAMs in pairs, then the remap SRAM on its own channel
+    # north row, east end: the sector SRAMs in pairs, then the remap SRAM on its own channel
     packer_channel = setting("PACKER_CHANNEL")
     entries = []
     for index, macro in enumerate(sectors):
         if index == 0:
-            entries.append((macro, "MY", bank_starts[2] - core[0]))
+            entries.append((macro, "MY", 0.0))
         else:
             entries.append((macro, "MY" if index % 2 == 0 else "R0", 0.0 if index % 2 == 0 else packer_channel))
     entries.append((remaps[0], "R0", setting("REMAP_CHANNEL")))
     north_east = place_row(entries, core[0], core[0])
-    overflow = north_east[-1]["x"] + north_east[-1]["width"] - core[2]
+    # The packer group sits at the east end, PACKER_EAST_GAP short of the edge, where its lines leave. Above banks 2 and 3
+    # it closed the north row over the middle of the die, where the west-east buses cross and had only M6 left.
+    end = core[2] - setting("PACKER_EAST_GAP")
+    first = entries[0]
+    entries[0] = (first[0], first[1], snap_down(end - north_east[-1]["x"] - north_east[-1]["width"], SITE_WIDTH))
+    north_east = place_row(entries, core[0], core[0])
+    overflow = north_east[-1]["x"] + north_east[-1]["width"] - end
     if overflow > 0:
-        # a small core moves the packer group west of bank 2, up to the east edge
-        first = entries[0]
-        entries[0] = (first[0], first[1], first[2] - overflow - SITE_WIDTH)
+        entries[0] = (first[0], first[1], entries[0][2] - snap_up(overflow, SITE_WIDTH))
         north_east = place_row(entries, core[0], core[0])
     north = north_west + north_east
     for macro in north:

@@ -9,7 +9,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Each M6 strap lies under the M8 strap of its net and joins it along its length. M6 is the only horizontal layer over the macro rows, and the stock 5.4 um pitch took 14% of its tracks there.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 12.0 -offset 3.656
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}

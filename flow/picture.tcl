@@ -8,5 +8,10 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x6
 }
 read_def $::env(STAGE_DEF)
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} $::env(PICTURE)
+# cell density in 5 um bins, so that the picture stays small at 0.5 um a pixel
+gui::set_heatmap Placement GridX 5
+gui::set_heatmap Placement GridY 5
+gui::set_heatmap Placement rebuild
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} -display_option {Layers/V8 false} \
+    -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE)

@@ -1,0 +1,132 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a
+record of its cause and fix. Figures are from the flow's own reports:
+placement is judged after scan stitching, spare cells and repair, and routing
+by the trial global route of that placement (25% of every layer held back).
+Setup slack is at SS with ideal clocks and wires estimated from placement.
+Hold, detailed routing and DRC were not run in any of these. The SRAM views
+are typical only, so every slack through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Change
+     - Stage reached
+     - Cells after synthesis
+     - Placed cells
+     - Cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - Record
+   * - ``first``
+     - full, ``SB_ENTRIES`` = 64
+     - none, first run on the real RTL
+     - trial global route, equivalence without a verdict
+     - 117,027
+     - 137,705
+     - 21,864
+     - −79.1
+     - −33,703
+     - not run
+     - 23,914
+     - ``first.rst``, ``equivalence.rst``
+   * - ``base``
+     - commit 9b6a4e9, ``SB_ENTRIES`` = 64
+     - none; equivalence with x of the reference free
+     - trial global route, equivalence passed
+     - 115,811
+     - 137,817
+     - 21,803
+     - −60.2
+     - −22,455
+     - not run
+     - 33,161
+     - ``base.rst``, ``equivalence.rst``
+   * - ``grid``
+     - as ``base``
+     - M6 straps at 12 um, under M8
+     - trial global route
+     - 115,811
+     - 137,041
+     - 21,736
+     - −80.8
+     - −29,867
+     - not run
+     - 31,356
+     - ``grid.rst``
+   * - ``packer``
+     - as ``base``
+     - and the packer at the east end
+     - trial global route
+     - 115,811
+     - 137,555
+     - 21,698
+     - −73.4
+     - −17,303
+     - not run
+     - 16,695
+     - ``packer.rst``
+   * - ``fence`` (failed)
+     - as ``base``
+     - and bank registers fenced to their channels
+     - trial global route
+     - 115,811
+     - 143,186
+     - 22,247
+     - −61.1
+     - −331
+     - not run
+     - 333,769
+     - ``fence.rst``
+   * - ``fence-band`` (failed)
+     - as ``base``
+     - and the fences widened over the band
+     - trial global route
+     - 115,811
+     - 140,836
+     - 22,113
+     - −119.5
+     - −7,174
+     - not run
+     - 313,457
+     - ``fence.rst``
+   * - ``fence-sram`` (failed)
+     - as ``base``
+     - and only the SRAM-side registers fenced to the channels
+     - trial global route
+     - 115,811
+     - 146,126
+     - 22,517
+     - −93.4
+     - −9,194
+     - not run
+     - 106,468
+     - ``fence.rst``
+   * - ``rtl40``
+     - ``SB_ENTRIES`` = 40 and cell reductions, uncommitted (83e630f29ee2)
+     - the flow of ``packer``
+     - trial global route, equivalence passed
+     - 97,433
+     - 117,974
+     - 18,170
+     - −3.9
+     - −3.9
+     - not run
+     - 37,002
+     - ``rtl40.rst``
+
+No run has been routed in detail, so there is no DRC count yet. The wall time
+of the CI run is in ``ci.rst``.
+
+.. figure:: place.png
+
+   Cell density of run ``rtl40`` after placement (5 um bins, red dense). The
+   hot-page SRAMs form the south row, the store buffer's regfiles and the
+   packer's SRAMs the north row. Only bank 1's channel is full: the registers
+   of the other banks sit near it.

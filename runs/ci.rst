@@ -1,0 +1,41 @@
+Wall time of the CI run
+=======================
+
+Run ``ci1``: ``make ci`` (``scripts/ci.sh``) on the RTL of run ``base``, with
+the flow of run ``packer``, while other jobs ran on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - function (lock, design, bench, mutants)
+     - fail: ``test=packed_repeat`` fails on the RTL as it stood, so the
+       mutants stopped at their first run
+     - 240 s
+   * - flow (synthesis through placement, and its checks)
+     - pass, WNS −73.4 ps
+     - 196 s
+   * - equivalence
+     - fail: the candidate was refused, because repair had put a buffer on
+       ``scan_out[16]``, which the scan-output filter did not take off
+     - 5 s
+   * - early sign-off on the placed DEF
+     - pass (partial, as an early run is)
+     - 557 s
+   * - floorplan and scan targets
+     - pass
+     - 52 s
+   * - bad inputs of both checks
+     - pass
+     - 1 s
+   * - whole run
+     - 4 passed, 2 failed
+     - 1,051 s (17.5 min)
+
+The filter now disconnects any cell pin on a scan output. The equivalence of
+the same netlist then passed in 71 s, so a run with every step passing comes
+to about 19 minutes, of which the early sign-off is half. The mutants were not
+timed in full, because the bench did not pass. Their time adds to this once
+it does, and may take the run past the 20 minutes aimed at.

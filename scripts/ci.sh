@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# each step runs even when an earlier one failed, apart from those that need its output
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+        return 0
+    fi
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    return 1
+}
+
+step function signoff run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+if step flow make ci-flow; then
+    step equivalence make equivalence
+    step early signoff run signoff/wcb.toml --early build/wcb/place.def --out build/signoff/ci-early
+    step floorplan make check-floorplan
+fi
+step bad-inputs make check-fails
+
+echo
+[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
