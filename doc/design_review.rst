@@ -5,7 +5,8 @@ Each row is a concrete case in which the design, as first specified, fails.
 The fixes are rules of ``doc/specification.rst``. Bench runs are named by
 their ``test=`` argument, the Murphi models lie in ``model/murphi/`` and run
 with ``make model``, and layout runs are recorded in ``runs/``. "Planned"
-marks a test or run that is named but has not yet been run.
+marks a test or run that is named but has not yet been run, and a commit
+names the RTL on which a run passed.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ marks a test or run that is named but has not yet been run.
      - A line whose older copy is still packed may only follow it into the
        packer, and only when full. Otherwise another entry is evicted, and the
        fill timeout bounds the wait.
-     - ``test=packed_repeat``, ``wcb_messages.m`` (planned)
+     - ``test=packed_repeat`` (passes at ``aa12289``), ``wcb_messages.m`` (no error)
    * - DR-2
      - serious
      - Page E reaches the promotion count while the set's LRU way demotes
@@ -36,7 +37,7 @@ marks a test or run that is named but has not yet been run.
        for the frame. Before the frame is taken, the slot CAM is searched for
        the page, the open sector is closed early if it holds any of its lines,
        and the promotion waits until they have left.
-     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+     - ``test=promote_backpressure`` (passes at ``aa12289``), ``wcb_messages.m`` (no error)
    * - DR-3
      - serious
      - The single-port remap SRAM limits the packer to one line every two
@@ -45,7 +46,7 @@ marks a test or run that is named but has not yet been run.
      - Packing is opportunistic. A full cold line that the packer cannot take
        goes east alone, so acceptance never waits on the packer. Remap writes
        use idle port cycles.
-     - ``test=workload``, ``test=cold_stream`` (planned)
+     - ``test=workload`` and ``test=cold_stream`` (passes at ``aa12289``: 57.606 and 54.514 GB/s)
    * - DR-4
      - serious
      - Partial stores every cycle to one dirty hot line, or to lines 0, 4, 8
@@ -57,7 +58,7 @@ marks a test or run that is named but has not yet been run.
        index bits 1:0 XOR 3:2 XOR 5:4. Partial stores to different dirty lines
        of one bank stay at half rate, a stated limit of single-port macros
        without a write mask.
-     - ``test=partial_bank`` (planned)
+     - ``test=partial_bank`` (passes at ``aa12289``: 1.000 stores per cycle to one line and to lines 4 apart, 0.504 to one bank; 0.847 to lines 4 apart at ``c0343b4``)
    * - DR-5
      - serious
      - Entry e (line L) starts its eviction read in the cycle in which a store
@@ -66,7 +67,7 @@ marks a test or run that is named but has not yet been run.
      - The leaving entry is chosen one cycle before its read and drops out of
        the store match then, so the store allocates a new entry. For a hot
        line, the frame's dirty bit is set in that cycle.
-     - ``wcb_store_pipeline.m``, ``test=watermark`` (planned)
+     - ``wcb_store_pipeline.m`` (no error; counterexample with the rule off), ``test=watermark`` (passes at ``aa12289``)
    * - DR-6
      - serious
      - With the allocation hold, ``SB_ENTRIES`` = 64 and the watermark at 62,
@@ -75,7 +76,7 @@ marks a test or run that is named but has not yet been run.
      - The SB evicts while its occupancy is at or above the smaller of the
        watermark and ``SB_ENTRIES`` − 4, and whenever a store waits for an
        entry.
-     - ``test=watermark`` with the watermark at its maximum (planned)
+     - ``test=watermark`` with the watermark at its maximum (passes at ``aa12289``)
    * - DR-7
      - serious
      - A probe every cycle to a line in the SB holds the regfile's only read
@@ -84,7 +85,7 @@ marks a test or run that is named but has not yet been run.
      - A background access that has waited 4 cycles for a port held by probes
        lowers ``pq_ready`` for one cycle, decided a cycle ahead. This counts
        as contention.
-     - ``test=probe_storm`` (planned)
+     - ``test=probe_storm`` (passes at ``aa12289``)
    * - DR-8
      - serious
      - Configuration carried by a bare toggle is lost when a fabric reset
@@ -96,8 +97,8 @@ marks a test or run that is named but has not yet been run.
        sent again after either reset ends. The register block captures the
        address phase during its synchronized reset and holds
        ``ahb_readyout`` low until that reset has ended.
-     - ``test=core_reset``, ``test=fabric_reset``, ``test=registers``
-       (planned)
+     - ``test=core_reset``, ``test=fabric_reset`` and ``test=registers``
+       (passes at ``aa12289``)
    * - DR-9
      - serious
      - With the banks in a middle zone of 240 um, four pairs with 30 um
@@ -108,8 +109,9 @@ marks a test or run that is named but has not yet been run.
        regfiles above banks 0 and 1 and the packer above banks 2 and 3. Long
        buses also run on M6 over both rows, since the macros obstruct M1 to M4
        only, with repeaters in the channels.
-     - placement and global route of the first floorplan, ``runs/``
-       (planned)
+     - placement and global route, ``runs/``: the rows fit, but the trial
+       global route still overflows over the bank row (37,002 gcells in run
+       ``rtl40``), so this stays open
    * - DR-10
      - serious
      - The cell limit of 100,000 lets a netlist of 150,000 logic cells pass
@@ -118,7 +120,7 @@ marks a test or run that is named but has not yet been run.
        twice the estimate because synthesis settings alone move the count by
        half. The 50,000 is pursued through ``SB_ENTRIES`` and measured as the
        placed count.
-     - placed cell count in the README's table of targets (planned)
+     - placed cell count in the README's table of targets (run ``rtl40`` in ``runs/``)
    * - DR-11
      - minor
      - The first size estimate left out about 4,500 hold buffers on SRAM
@@ -126,7 +128,7 @@ marks a test or run that is named but has not yet been run.
        the flops named.
      - The size budget includes them, the outline is set from the synthesized
        area, and ``SB_ENTRIES`` from the placed count.
-     - first synthesis and placement, ``runs/`` (planned)
+     - first synthesis and placement, ``runs/`` (runs ``first`` and ``rtl40``)
    * - DR-12
      - minor
      - With ``scan_en`` held at 1 in the flow, the integrated clock gates pass
@@ -134,7 +136,7 @@ marks a test or run that is named but has not yet been run.
        repair and fail at sign-off.
      - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes
        hold it.
-     - sign-off in the ``shift`` mode (planned)
+     - sign-off in the ``shift`` mode (planned, not yet run)
    * - DR-13
      - serious
      - Page A demotes while a partial store to its dirty line L waits in the
@@ -145,7 +147,7 @@ marks a test or run that is named but has not yet been run.
        takes the merge register's contents when it holds the line. The frame
        is released only when no bank queue or merge register holds anything
        of it.
-     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+     - ``test=promote_backpressure`` (passes at ``aa12289``); ``wcb_messages.m`` has one frame, so it shows only the one-frame form
    * - DR-14
      - serious
      - A probe to L misses in every holder just after L's entry was chosen to
@@ -156,7 +158,7 @@ marks a test or run that is named but has not yet been run.
        cycle in which it leaves the store match, and fills it later. A miss
        request waits for a snapshot of the reservation count taken at its
        lookup.
-     - ``test=probes``, ``wcb_messages.m`` (planned)
+     - ``test=probe_storm`` and ``test=probes`` (passes at ``aa12289``), ``wcb_messages.m`` (no error; counterexample with the rule off)
    * - DR-15
      - serious
      - Page P is demoting from frame F1 with dirty lines left when it reaches
@@ -164,7 +166,8 @@ marks a test or run that is named but has not yet been run.
        carry its tag, a probe can match both, and a line of F2 can leave east
        before the older copy in F1.
      - No page is promoted while any frame carries its tag, hot or demoting.
-     - ``test=promote_backpressure``, ``wcb_messages.m`` (planned)
+     - ``test=promote_backpressure`` (passes at ``aa12289``); ``wcb_messages.m`` has one
+       frame, so it shows only the one-frame form of the case
    * - DR-16
      - serious
      - A store waits for an entry while every entry is either a partial line
@@ -174,8 +177,10 @@ marks a test or run that is named but has not yet been run.
      - The open sector closes early when a store waits and every eligible
        entry waits on a packed copy. Full lines of a promoting page go east
        alone when a store waits and nothing else may leave.
-     - ``test=packed_repeat``, ``test=promote_backpressure``,
-       ``wcb_store_pipeline.m`` (planned)
+     - ``test=packed_repeat``, ``test=promote_backpressure`` and
+       ``test=watermark`` (passes at ``aa12289``); the models find no deadlock, but they close
+       sectors at any time, so the early-close rule itself is not checked
+       there
    * - DR-17
      - serious
      - Line L is packed into slot 3 of the open sector, and a newer full copy
@@ -184,7 +189,7 @@ marks a test or run that is named but has not yet been run.
      - When the newer slot becomes visible to probes, the older slot stops
        matching them in the same cycle. It still drains in slot order, and
        the back end applies slots in order.
-     - ``test=packed_repeat``, ``test=probes`` (planned)
+     - ``test=packed_repeat`` and ``test=probes`` (passes at ``aa12289``), ``wcb_messages.m`` (no error; counterexample with the rule off)
    * - DR-18
      - serious
      - A probe to L waits at its lookup for a store to L that is still in the
@@ -194,4 +199,4 @@ marks a test or run that is named but has not yet been run.
      - A probe waits only for stores accepted before it. The wait counts as
        contention and adds to the 7 cycles, and returns stay in order, each
        marked by ``pr_valid``.
-     - ``test=probes``, ``test=probe_storm``, ``test=random`` (planned)
+     - ``test=probes``, ``test=probe_storm`` and ``test=random`` (passes at ``aa12289``), ``wcb_store_pipeline.m`` (no error; counterexample with the rule off)

@@ -28,8 +28,12 @@ if step flow make ci-flow; then
     step equivalence make equivalence
     step early signoff run signoff/wcb.toml --early build/wcb/place.def --out build/signoff/ci-early
     step floorplan make check-floorplan
+    step scan-shift make scan-shift
+    step scan-shift-bad-input make scan-shift-fails
 fi
 step bad-inputs make check-fails
+step reset-xcheck make xcheck
+step reset-xcheck-bad-input make xcheck-fails
 
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
