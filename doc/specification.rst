@@ -122,7 +122,7 @@ There are two modes. ``func`` is the functional mode at the periods above.
 Store buffer
 ------------
 
-The SB holds ``SB_ENTRIES`` lines (40 to 64, planned at 64). Its tags sit in a
+The SB holds ``SB_ENTRIES`` lines (40 to 64, set to 40, see the size budget). Its tags sit in a
 flop CAM, with a free list and an age order. Line data sits in eight
 ``fakeregfile_64x64`` lanes and the byte-valid masks in a ninth. Stores enter
 through a two-entry skid buffer, which takes the store accepted in the cycle
@@ -604,35 +604,57 @@ SLVT cells are at most 35% of all cells.
 Size budget
 -----------
 
+The plan estimated 64,500 placed cells at 64 entries and aimed at 50,000.
+The first synthesis of the full RTL (run ``first`` in ``runs/``) gave
+117,027 cells and 137,705 placed, so ``SB_ENTRIES`` was set to 40, the lowest
+setting, and the units were reduced where the function stays the same (the
+read registers behind the hot-page and regfile macros, one bank queue entry,
+a byte-masked merge register). The planned size is corrected to the measured
+one below, since no setting of ``SB_ENTRIES`` reaches 50,000.
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Estimated cells
-   * - store buffer with 64 entries
+     - Plan (64 entries)
+     - Measured (40 entries)
+   * - store buffer
      - 14,000
+     - 18,637
    * - packer with slot CAM
      - 12,000
+     - 23,783
    * - hot pages with bank datapaths and merge registers
      - 13,000
-   * - ingress, probe, egress
-     - 9,000
+     - 32,745
+   * - probe
+     - 9,000 with ingress and egress
+     - 5,253
+   * - egress
+     -
+     - 14,139
    * - promotion, registers, crossings
      - 3,000
-   * - hold buffers on SRAM inputs
-     - 4,500
-   * - bus repeaters and clock tree
-     - 9,000
-   * - total placed
+     - 2,405
+   * - whole block at synthesis
+     - 51,000
+     - 97,433
+   * - placed, with scan, taps excluded, and repair buffers
+     -
+     - 117,974
+   * - hold buffers on SRAM inputs, clock tree
+     - 13,500
+     - not yet built
+   * - planned placed size
      - 64,500
+     - about 125,000
 
-The count is taken at the first synthesis, which is at full size.
-``SB_ENTRIES`` is then set within 40 to 64 so that the placed count, with hold
-buffers, repeaters and the clock tree, comes nearest 50,000. The SB scales
-with its entries, so 40 entries save about 14,000 × 24 / 64 = 5,250 cells and
-the estimate at 40 is still about 59,000. If the measured count stays above
-50,000 at 40 entries, the planned size is corrected rather than any function
-cut.
+The unit figures come from synthesis of each unit alone at SS, and the block
+figures from runs ``first`` and ``rtl40``. The largest costs are the 512-bit
+datapaths of the four banks, the slot CAM's three compare ports (probe,
+eviction search and page query over 128 addresses), and the six-entry east
+line queue. The hold buffers and clock tree are the plan's estimate until the
+clock tree is built.
 
 Scan
 ----
