@@ -11,8 +11,8 @@ in ``doc/interface.rst`` and its floorplan, clocking and budgets in
 Views
 -----
 
-``make views`` builds every view of both revisions from a clean checkout and
-writes them to ``build/wcb/views/`` and ``build/wcb_eco/views/``.
+The block is handed over as the views below, for each revision. None has been
+built yet, because no run has reached detailed routing (see ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +45,22 @@ writes them to ``build/wcb/views/`` and ``build/wcb_eco/views/``.
      - ``wcb_func.sdc``, ``wcb_shift.sdc``
      - one file for each mode
 
-Each Liberty view is written for one corner in a session of its own, from an
-SDC without driving cells on the ports, so that the clock port's driver is not
-counted into every arc. The SRAM macros are the platform's abstract macros,
-which have typical views only and no layout. They appear in the GDS as empty
-cells at their placed positions, and every timing figure through them
-is an estimate. Hold inside the block reads a few picoseconds worse in flat timing
-than in the block's own views, so final timing of the chip should read the
-netlist and SPEF flat.
+Each Liberty view is to be written for one corner in a session of its own,
+from an SDC without driving cells on the ports, so that the clock port's
+driver is not counted into every arc. The SRAM macros are the platform's
+abstract macros, which have typical views only and no layout. They appear in
+the GDS as empty cells at their placed positions, and every timing figure
+through them is an estimate. Hold inside the block reads a few picoseconds
+worse in flat timing than in the block's own views, so final timing of the
+chip should read the netlist and SPEF flat.
+
+Outline
+-------
+
+The die is 515.4 by 209.5 um, a core of 511.1 by 205.2 um with a margin of
+2.16 um on each side (run ``rtl40``, with ``SB_ENTRIES`` = 40). The outline
+is set again from each synthesis, so it can move by a few rows or sites until
+the netlist is frozen.
 
 Pins
 ----
@@ -109,10 +117,16 @@ Its clock tree is built to a skew of 30 ps, and the port budgets below count
 from the mean clock arrival at its port registers. The chip's clock at the
 block's pins must therefore be balanced against the registers at the other
 end of each port, with the block's insertion delay taken from its views.
+The only tree built so far (run ``cts-6``, on a 64-entry placement) put the
+mean ``clk`` register arrival at about 449 ps at SS and the ``hclk`` registers
+at 173 to 180 ps. These figures are estimates from placement and will move.
 
 At a core reset, a transfer already offered on ``ln_`` or ``mq_`` is
 withdrawn, which the back end must tolerate. After either reset ends, the
 block sends its configuration into the core again before it accepts a store.
+The event counters are kept in the core, so a core reset clears them and a
+fabric reset does not. After a fabric reset the status and counter registers
+read zero until the next status word arrives, a few ``hclk`` cycles later.
 
 Port timing
 -----------
@@ -147,7 +161,12 @@ Port timing
 
 The delays are the share of the period taken outside the block, and every
 minimum delay is 0. Every port is registered next to its pin inside the
-block. ``st_ready`` and ``pq_ready`` are driven by flops.
+block. ``st_ready`` and ``pq_ready`` are driven by flops. ``ln_ready`` and
+``mq_ready`` only enable the load of the east output registers and move their
+queue pointers (23 and 16 register and clock-gate inputs in unit synthesis).
+In run ``cts-6`` the path from ``ln_ready`` to the enables of the egress
+clock gates still missed setup by 115.7 ps (estimate), because the input
+travels about 280 um from its pin.
 
 Scan
 ----

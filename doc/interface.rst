@@ -299,6 +299,9 @@ for the next store, which happens in these cases:
 * the hot-page bank of a store that goes to a hot page has a full request
   queue, as happens with partial stores to different dirty lines of one bank,
   which run at one store every two cycles;
+* a probe waits at its lookup and the store is to its line, or more than one
+  probe waits, since a store accepted after a probe must not land before the
+  probe has read the line it waited for;
 * the core is in reset, or the ``enable`` bit is clear.
 
 A store offered while ``st_ready`` is low is not taken, and the host keeps
@@ -319,6 +322,8 @@ order in which the probes were accepted.
   store pipeline or in a hot-page bank queue waits until those stores, and
   only those, have landed. A later probe waits behind it, because returns stay
   in order. The return of a waiting probe is marked by ``pr_valid`` as usual.
+* ``pq_ready`` is low while the miss-request queue has fewer than eight free
+  entries, as happens when ``mq_ready`` stays low. This is contention too.
 * ``pq_ready`` is low for one cycle when a background operation (an eviction
   read, a promotion move, a demotion read or a bank write) has waited 4
   cycles for a port that probes hold. This is also contention.

@@ -35,7 +35,7 @@ Data flow
      - full lines of hot pages, and promotion moves
    * - SB
      - packer
-     - full lines of cold pages, at most one every two cycles
+     - full lines of cold pages, at most one in five cycles
    * - SB
      - east line queue
      - partial lines, and full lines that the packer cannot take
@@ -100,20 +100,24 @@ with 5% OCV on cells and nets. The SRAM views are typical only, so their cells
 get a 10% derate, and every figure below that rests on them is an estimate.
 
 A core reset alone discards every buffered line, every hot page and all page
-state. The synchronized core reset clears ``st_ready`` and ``pq_ready``, and
+state, and clears the status and the event counters, which are kept in
+``clk``. The synchronized core reset clears ``st_ready`` and ``pq_ready``, and
 both stay low until it has ended, so no store or probe is accepted by logic in
 reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
 ``clk`` edge at which the synchronized reset is seen, so no east transfer
 starts during it. The register block keeps its configuration and sends it into
-the core again once the core reset has ended, before the first store is
-accepted.
+the core again once the core reset has ended. Until that word arrives the
+core holds ``enable`` low, so no store is accepted before it.
 
-A fabric reset alone returns the registers to their reset values, clears the
-event counters and sends the reset values into the core, where traffic
-continues. The register block captures an address phase even while its
-synchronized reset is asserted, and holds ``ahb_readyout`` low in that data
-phase until the reset has ended. The first transfer after ``hresetn`` rises is
-therefore neither lost nor completed by logic in reset.
+A fabric reset alone returns the configuration registers to their reset
+values and sends those into the core, where traffic continues. The event
+counters run on in the core and are not cleared. The register block's copy
+of status and counters is cleared, so those registers read zero until the
+next status word arrives, a few ``hclk`` cycles after the reset ends. The
+register block captures an address phase even while its synchronized reset is
+asserted, and holds ``ahb_readyout`` low in that data phase until the reset
+has ended. The first transfer after ``hresetn`` rises is therefore neither
+lost nor completed by logic in reset.
 
 There are two modes. ``func`` is the functional mode at the periods above.
 ``shift`` is scan shift, with ``scan_en`` held at 1 and both clocks pulsed at
@@ -122,41 +126,88 @@ There are two modes. ``func`` is the functional mode at the periods above.
 Store buffer
 ------------
 
-The SB holds ``SB_ENTRIES`` lines (40 to 64, set to 40, see the size budget). Its tags sit in a
-flop CAM, with a free list and an age order. Line data sits in eight
-``fakeregfile_64x64`` lanes and the byte-valid masks in a ninth. Stores enter
-through a two-entry skid buffer, which takes the store accepted in the cycle
-in which ``st_ready`` falls.
+The SB holds ``SB_ENTRIES`` lines (40 to 64, set to 40, see the size budget).
+Its tags sit in a flop CAM, with a free list and an age order. Line data sits
+in eight ``fakeregfile_64x64`` lanes and the byte-valid masks in a ninth.
 
-Each store is decided in one cycle from flops. The inputs are the SB CAM
-match, the hot-page tag and dirty-bit lookup, the state of the store's page
-and of any page being promoted or demoted, and a free entry chosen one cycle
-ahead. The same cycle writes the new tag, updates the free count and sets the
-``st_ready`` flop for the next cycle. The outcome follows these rules in
-order.
+Store path
+~~~~~~~~~~
+
+A store is accepted into the west input register, which gives it a 4-bit
+store number, and moves into one of two skid slots as soon as one is free.
+Its data is set to zero outside its byte enables on the way. The oldest slot
+is copied into a head register, so that the CAM match starts at a flop.
+``st_ready`` is set for the next cycle while at most two stores will wait for
+a decision.
+
+Each store is decided in one cycle (*D*) from the head register. The inputs
+are the SB CAM match, the hot-page tag and dirty-bit lookup, the state of the
+store's page and of any page being promoted or demoted, and a free entry
+chosen one cycle ahead. The loop ends at ``st_ready``, the head register's
+clock gate, the skid pointers, the chosen entry and the valid bits, and the
+match only gates its last step. The outcome follows these rules in order.
 
 #. A store whose line is in the SB merges there.
 #. Otherwise, a store to a hot page goes to its bank when the line is dirty in
-   the frame (a partial store is merged by read-modify-write) or when the
-   store is a full line.
+   the frame or when the store is a full line.
 #. Otherwise the store allocates a new entry. A partial store to a clean line
    of a hot page is one of these, and so is a store whose line has an older
    copy in the packer.
-#. With no free entry, the store waits in the skid buffer and ``st_ready``
-   falls.
+#. With no free entry, the store waits in the skid and ``st_ready`` falls.
 
-The data lanes are written under the regfile's bit mask, so a merge needs no
-read. The mask regfile is written with the byte enables on allocation and with
-ones under the byte enables on a merge.
+A store with no byte enable leaves the skid without effect. In *D* + 1 the
+lanes and the mask regfile are written from the slot. The lanes are written
+under the regfile's bit mask, so a merge needs no read. An allocation writes
+the whole line, zero outside the enables. The mask regfile is written with the
+byte enables on allocation and with ones under the byte enables on a merge.
+An entry counts as full once a full store has allocated it or merged into it,
+so a line completed by partial stores stays a partial line with a full mask.
 
-The SB evicts its oldest eligible entry while its occupancy is at or above the
-smaller of ``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, and whenever a store waits
-for an entry. The leaving entry is chosen one cycle before its regfile read
-(cycle *C*) and drops out of the store match in that cycle, so a store to its
-line allocates a new entry instead of merging into data that is already on its
-way. In the same cycle it reserves its place at the destination, and its data
-follows in reservation order. It stays visible to probes until its data has
-been written at the destination.
+While a probe is at its lookup, a later store to its line is not decided, so
+a probe never sees a store accepted after it. While more probes wait behind
+it, no later store is decided at all. Both stalls can lower ``st_ready``.
+
+Eviction
+~~~~~~~~
+
+The SB evicts while its occupancy is at or above the smaller of
+``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, during a flush, and whenever a store
+waits for an entry. Eviction is a pipeline of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *C* − 2
+     - an entry is picked, and its tag and full bit are registered
+   * - *C* − 1
+     - the picked line is searched in the slot CAM, and the result is
+       registered
+   * - *C*
+     - the destination is chosen, its place is reserved, and the entry leaves
+       the store match
+   * - *R* (*C* + 1 or later)
+     - regfile read, in the first cycle without a probe read
+   * - *R* + 1
+     - the data is written at the destination straight from the regfile
+       outputs, and the entry is freed
+
+The entry drops out of the store match in the cycle in which it is chosen, so
+a store to its line allocates a new entry instead of merging into data that
+is already on its way. A store decided on the candidate's line in that cycle
+holds the eviction back, and the store merges first. The reservation takes
+the next place in the line's bank queue for a frame, the next slot of the
+open sector for the packer, or an east line queue entry for a single line.
+An entry whose destination has no free place is not chosen, and the data
+follows in reservation order.
+
+The pick order is a move of the promoting page, the oldest eligible entry, a
+marked entry due for a new search, and, while a store waits, a full line of
+the promoting page. While eviction is wanted, every second cycle puts the
+marked entries ahead of the oldest entry and the oldest entry ahead of a
+move, so that neither a burst of searches nor a move that waits for its bank
+stops eviction.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +215,11 @@ been written at the destination.
    * - Leaving line
      - Destination
    * - line with an older copy in the packer
-     - the packer only, and only when the line is full and the packer can
-       take it
+     - the packer only, and only when the line is full, not of the promoting
+       page, and the packer can take it. Otherwise the entry is marked and
+       passed over.
    * - full line of a promoting page
-     - none, it waits for the frame
+     - none, it waits for the promotion's move into the frame
    * - full line of a hot page
      - its frame, whose dirty bit is set at *C*
    * - full line of a cold page
@@ -176,67 +228,123 @@ been written at the destination.
    * - partial line
      - east alone with its mask
 
-The first row keeps a line from overtaking its own packed copy. An entry that
-may not leave is passed over for the next oldest. Two cases would otherwise
-stop acceptance while a store waits for an entry.
+The first row keeps a line from overtaking its own packed copy. The search
+compares line address bits 15:0 only, so it may report a packed copy that
+does not exist. Such a false hit only holds the entry back or sends a full
+line into the packer, and neither can lose or reorder data. Marked entries
+are searched again after a sector has drained, and every mark is cleared when
+nothing else may leave. Two cases would otherwise stop acceptance while a
+store waits for an entry.
 
-* When every eligible entry waits on a packed copy, the open sector is closed
-  early, so that the packed copies drain and the entries may leave east.
+* When a store waits, or a flush is emptying the SB, and every entry that
+  could leave is barred by a packed copy, the open sector is closed at once,
+  so that the packed copies drain and the entries may follow them.
 * When nothing else may leave, full lines of a promoting page go east alone.
   They then leave ahead of anything that the frame will later send east.
+
+The regfiles' one read port serves probe reads first. An eviction read that
+has waited 4 cycles behind probe reads lowers ``pq_ready`` for one cycle.
 
 Hot pages
 ---------
 
 The hot-page store holds sixteen 4 KiB frames as 4 sets of 4 ways. Page tags,
-per-line dirty bits, the LRU order and the frame states sit in flops. The data
-sits in four banks, each a pair of ``fakeram7_256x256`` macros that hold the
-two halves of a line. The macros are single-port and have no write mask.
+frame valid bits, per-line dirty bits and pseudo-LRU bits sit in flops. The
+data sits in four banks, each a pair of ``fakeram7_256x256`` macros that hold
+the two halves of a line. The macros are single-port, have no write mask and
+hold their read data until the next read, so a bank needs no read register.
 
-Each bank has an in-order request queue and a merge register that holds one
-line. A partial store to a dirty line reads the line into the merge register,
-and further partial stores to that line merge there at one per cycle. A full
-store or a line move writes the merge register in full. The register is
-written back when it is needed for another line, or when the bank has no
-request and no probe. Probe reads have priority at the SRAM, so that the probe
-latency stays fixed, and a probe of the line in the merge register reads the
-register. A stream of partial stores to different dirty lines of one bank runs
-at one store every two cycles, because each needs a read and a write of a
-single-port macro. ``st_ready`` falls when the bank queue is full.
+The store decision compares all 16 tags and selects every frame's dirty bit
+by the line index in parallel. A store that goes to a bank sets the line's
+dirty bit at the end of *D*, and its request enters the bank from a register
+in *D* + 1, with its data and byte enables from the skid slot.
+
+Each bank holds a store queue of one entry, the row of one move that waits
+for its fill, and a merge register of one line with a byte mask. It serves a
+waiting move first, then its queued store, then the store that arrives from
+the request register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Work at the bank
+   * - store to the line in the merge register
+     - merged at the head of the queue, one per cycle, also while the read of
+       that line is outstanding
+   * - full store, or move with its fill
+     - loads the merge register in full once the register is free (empty,
+       clean, or written back in the same cycle)
+   * - partial store to another line
+     - loads its bytes and their mask into the free merge register, and the
+       line is read from the macros. When the read data arrives, the bytes
+       outside the mask are filled in and the merged line is written, and the
+       next store may load the register in that cycle.
+   * - demotion read
+     - waits while a queued or arriving request, or a probe between its
+       lookup and its data read, holds its line. A modified copy in the merge
+       register is taken without a macro access, otherwise the macros are
+       read, and the merge register drops the line either way.
+   * - no request
+     - a modified merge register is written back and kept as a clean copy
+
+The macros do one access a cycle, chosen from flops in this order: a probe
+read, the write of a line whose read data has just arrived, a demotion read,
+a read for the merge register, and the write-back of the merge register. A
+stream of partial stores to different dirty lines of one bank therefore runs
+at one store every two cycles. A bank offers a place to the store decision
+only when the queue will have room whatever probes and demotion reads do
+meanwhile, and ``st_ready`` falls while a store to a full bank waits. A move
+is reserved only into an idle bank with a clean merge register, so that its
+fill loads the register in its own cycle. An access that probes have cancelled
+in 4 cycles running lowers ``pq_ready`` for one cycle.
 
 Promotion and demotion
 ----------------------
 
 A page is promoted when a store allocates an SB entry for it and the number of
-its lines in the SB reaches ``PROMO_COUNT``. From that decision the page
-counts as promoting. A page is not promoted while any frame carries its tag,
-whether the frame is hot or demoting. One promotion runs at a time.
+its lines in the SB, the new one included, reaches ``PROMO_COUNT``. Promotions
+run one at a time. A request made while another promotion runs waits in a
+two-entry queue and starts when that one ends. Until it starts the page is
+cold, so its full lines may be packed, and the slot-CAM query below, made
+before the frame is taken, catches them. A page is not promoted while
+any frame carries its tag, whether the frame is hot or demoting, so a page
+whose old frame still demotes cannot be promoted into another frame.
 
-#. The promotion takes an invalid way of the set, or else the least recently
-   used way that is not demoting. If that frame is valid, its demotion starts.
-#. The slot CAM is searched for the promoting page. If the packer holds any of
-   its lines, the open sector is closed early and the promotion waits until
-   they have left, because a later demotion could otherwise overtake the
-   older packed copy.
-#. Once the frame is free, it takes the page's tag with every line clean.
+#. The promotion takes an invalid way of the set, or else the pseudo-LRU way.
+   If that frame is valid, its demotion starts, and the promotion waits
+   until the frame is released.
+#. The slot CAM is queried for the promoting page. If the packer may hold any
+   of its lines, reserved slots included, the open sector is closed early and
+   the query is repeated until it finds none, because a later demotion could
+   otherwise overtake the older packed copy.
+#. The frame takes the page's tag with every line clean.
 #. Every full SB line of the page moves into the frame and its entry is
    freed. Partial lines stay in the SB.
 
-Until the frame is free, stores to the promoting page use the SB.
+The page counts as promoting from the start of the promotion. Until the
+frame is taken, stores to the page use the SB and its full lines wait for the
+move. The SB marks the page's entries for the move through its probe compare,
+in a cycle without a probe lookup, or after 4 cycles by lowering ``pq_ready``
+for one cycle. The page query compares page bits 11:0 only, so a false hit
+closes the sector early and delays the promotion, and loses nothing.
 
 The demotion reads each dirty line of the old frame in index order and sends
 it east as kind 3, while stores to both pages keep arriving. Each line
-reserves its place in the east line queue before its read, and from that
-reservation it counts as streamed. A store to a line that has not been
-streamed merges into the frame, and one to a streamed line is handled as a
-cold store. A demotion read enters the bank queue behind the stores already
-queued for its line. If the merge register holds the line, the read takes the
-register's contents and clears it. The frame is released only when every
-dirty line has been read and no bank queue or merge register holds anything
-of it, so that no late write-back can reach the next page in that frame.
+reserves its place in the east line queue with its read, and from that
+reservation it counts as streamed. A store to a line that is still dirty in
+the frame merges into the frame, and every other store to the demoting page,
+full ones included, is handled as a cold store. The line at the scan pointer
+is still dirty in the cycle of its read, so a store decided in that cycle
+lands in the bank ahead of the read. The frame is released only when every
+dirty line has been read and no bank queue, waiting move, merge register or
+arriving store holds anything of it, so that no late write-back can reach the
+next page in that frame.
 
-A flush evicts every SB entry, closes the open sector and demotes every valid
-frame, one after the other.
+A flush waits for a running promotion to end and takes no promotion request
+until it has ended. It evicts every SB entry that was valid at its start,
+closes the open sector, demotes every valid frame in frame order, and ends
+when the packer and the east line queue are empty.
 
 Packer
 ------
@@ -244,35 +352,58 @@ Packer
 The packer fills one 4 KiB sector of 64 slots while the other drains. The
 sectors are double-buffered in four ``fakeram7_64x256`` macros, a pair for
 each sector. Each slot's line address is kept in a slot CAM in flops for
-searches, and in the ``fakeram7_128x64`` remap SRAM as the sector header.
+searches and probes, and in the ``fakeram7_128x64`` remap SRAM as the sector
+header.
 
 Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
 acceptance never waits on the packer. The remap SRAM is single-port, and each
-packed line costs a write and, at drain, a header read. The packer therefore
-takes at most one line every two cycles, and its remap writes are taken from
-the slot CAM in cycles when the header is not being read.
+packed line costs a write and, at drain, a header read, so the packer never
+takes lines in two cycles running. It also takes none while a reserved line
+waits for its fill or its SRAM write. With a fill three cycles after the
+reservation, it takes at most one line in five cycles.
 
-A sector is closed when it is full, when ``FILL_TIMEOUT`` expires after its
-first line, or early as stated above. It leaves as 8 header beats (kind 1),
-each with eight 64-bit entries, and then one line beat (kind 2) for each
-filled slot in slot order. A sector starts only after every line reserved in
-the east line queue before it was closed has left. A slot stays visible in
-the CAM until its beat has left the block.
+.. list-table::
+   :header-rows: 1
 
-A line can be packed into two slots, in one sector or in both. When the newer
-slot becomes visible to probes, the older slot stops matching probes in the
-same cycle, so a probe matches at most one slot. The older slot still drains
-in slot order, and the back end applies the slots in order.
+   * - Cycle
+     - Step
+   * - *C*
+     - the SB reserves the next slot of the open sector
+   * - *C* + 1
+     - the slot's header entry is written into the remap SRAM and its address
+       into the slot CAM, where searches and page queries see it
+   * - *F*
+     - the line is loaded into the fill register, and the slot answers probes
+       from *F* + 1
+   * - *F* + 1 or later
+     - the fill register is written into the sector SRAM, in the first cycle
+       in which no probe reads that sector
+
+A sector is closed when it is full, when ``FILL_TIMEOUT`` cycles have passed
+since its first reservation, or early as stated above. A request to close
+early is kept while the other sector still drains, and a sector that holds no
+line is never closed. It leaves as 8 header beats (kind 1), each assembled
+from eight remap reads, with zero entries for unfilled slots, and then one
+line beat (kind 2) for each filled slot in slot order. A line beat can leave
+every fourth cycle and a header beat about every eleventh. A sector starts
+only after every line reserved in the east line queue before it was closed
+has left. A slot stays in the CAM until its beat has left the block, and the
+sector becomes free with its last beat.
+
+A line can be packed into two slots, in one sector or in both. A probe reads
+the newest filled slot of its line, a slot of the open sector before one of
+the draining sector and a higher slot before a lower one. The older slot
+still drains in slot order, and the back end applies the slots in order.
 
 Probes
 ------
 
-A probe is looked up, in the cycle after acceptance (*P1*), in the SB CAM, the
-hot-page tags and dirty bits, the bank merge registers and the slot CAM. Its
-data is read from the one holder, or from the SB and the packer together when
-a newer partial SB line covers an older packed line, in which case the SB
-bytes win.
+A probe is accepted into the west input register with the store number of
+the last store accepted in or before its cycle, so a store accepted with it is
+ordered first. Behind the input register, two skid slots hold waiting probes.
+The head probe is looked up in every holder in the cycle after acceptance
+(*P1*).
 
 .. list-table::
    :header-rows: 1
@@ -282,26 +413,44 @@ bytes win.
    * - *t*
      - probe accepted into the west input register
    * - *P1* (*t* + 1)
-     - lookup in every holder
+     - lookup in the SB CAM, the hot-page tags and dirty bits, the bank merge
+       registers and the slot CAM. A dirty hot line is the only copy, so it
+       wins over an SB or packer hit.
    * - *P2*
-     - read at the SRAM port, with priority over background accesses
+     - hot-page and packer reads issued from flops, and the packer reads its
+       sector SRAM
    * - *P3*
-     - read data registered at the holder
+     - the bank reads its macros, or takes its merge register when that holds
+       the whole line, and the SB reads its regfiles
    * - *P4*
-     - flight to the probe unit at the west end
-   * - *P5*, *P6*
-     - merge, mask, and return register next to the west pins
+     - the data reach the probe unit at the west end and are merged, SB bytes
+       over packed bytes, into the first return register
+   * - *P5*
+     - miss request to the egress when the mask is not full, second return
+       register
+   * - *P6*
+     - return register next to the west pins
    * - *t* + 7
      - ``pr_*`` driven
 
-A probe whose line has a store accepted before it that is still in the store
-pipeline or in a bank queue waits at *P1* until those stores, and only those,
-have landed. Later probes wait behind it, because returns stay in order. A
-background access (an eviction read, a promotion move, a demotion read or a
-bank write) that has waited 4 cycles for a port held by probes lowers
-``pq_ready`` for one cycle, decided a cycle ahead. Both waits count as
-contention and add to the 7 cycles, and each return is marked by
-``pr_valid``.
+Probe reads have priority at every SRAM port. The SB and packer data are read
+together when a newer partial SB line covers an older packed line, and the SB
+bytes win. The SB's regfile outputs, which hold until the next read, serve as
+its read data register, so it reads one cycle after the other holders.
+
+A probe waits at *P1* while a store accepted before it, or in its cycle, is
+still in the skid, the decision register or a bank queue, until those stores,
+and only those, have landed. An SB entry chosen for eviction stays visible to
+probes until its data has been written into its destination, which becomes
+visible in the same cycle, so a probe reads exactly one holder; a probe waits
+only while its line has a move into a frame that still waits for its data.
+The pipeline model checks the other form of this rule, in which a probe waits
+for every eviction of its line between choice and delivery, so the form that
+is built rests on the bench alone. Later probes wait behind it, because returns
+stay in order. ``pq_ready`` is low for one cycle after a background access
+has waited 4 cycles for a port held by probes, and low while the miss queue
+has fewer than eight free entries. All of these count as contention, add to
+the 7 cycles, and each return is marked by ``pr_valid``.
 
 A probe whose return mask is not full sends a miss request to the egress at
 *P5*, with a snapshot of the east line queue's reservation count taken at
@@ -310,29 +459,111 @@ A probe whose return mask is not full sends a miss request to the egress at
 Egress
 ------
 
-The egress arbiter keeps one east line queue in reservation order, fed by
-the SB's single-line evictions and the demotion stream. The SB wins a cycle in
-which both reserve. Sector beats come from the packer and are placed between
-queued lines under the sector rule above.
+The east line queue has six entries in reservation order, fed by the SB's
+single-line evictions and the demotion stream. When both reserve in one
+cycle, both take an entry and the SB's is ordered first, so the queue offers a
+place only while it has room for two. A reservation writes the entry's address
+and kind, and the fill writes its data and mask straight from the regfile or
+macro outputs. An SB line holds its entry for three or four cycles, so six
+entries keep one line a cycle moving. With five, the ``workload`` run measured
+57.58 GB/s, below its limit of 57.6.
 
-A miss request is released on ``mq_`` only after every line counted in its
-snapshot has left on ``ln_``, so the back end never answers a probe with data
-older than the block had accepted. Because a leaving line reserves its place
-in the cycle in which it leaves the store match, no miss request can overtake
-a line that it must follow. Miss requests leave in probe order. Without
-contention, a miss request is offered within 8 cycles of the probe's
-acceptance.
+The ``ln_`` register next to the east pins is loaded when it is empty or its
+beat leaves. It takes the filled queue head or the packer's next sector beat,
+and turns between the two when both wait. The choice is made from flops, and
+``ln_ready`` only enables the load and moves the queue head. When a sector
+closes, the egress counts the lines in the queue, reserved ones included, and
+the sector's first beat waits until that many have been loaded into the
+``ln_`` register.
+
+Miss requests wait in a queue of 16. Each is released to the ``mq_`` register
+once every line counted in its snapshot has left on ``ln_``, so the back end
+never answers a probe with data older than the block had accepted. Lines that
+leave are counted one cycle late, which keeps ``ln_ready`` off the counters
+and can only delay a request. A request that finds the queue empty and nothing
+to wait for goes to the ``mq_`` register at once and is offered in *P6*
+(*t* + 6). Miss requests leave in probe order, and without contention one is
+offered within 8 cycles of the probe's acceptance.
+
+Rules checked by the protocol models
+------------------------------------
+
+The message order and the store decision pipeline were checked in two Murphi
+models (``doc/models.rst``) before the RTL of those units was relied on. The
+design must keep every rule below. Each rule with a switch in the models was
+needed to remove a counterexample, and each counterexample is a directed
+bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Section
+   * - The entry chosen for eviction drops out of the store match in the
+       cycle in which it is chosen.
+     - Eviction
+   * - An eviction takes its place in its destination's order when it is
+       chosen, and the place is filled when the regfile read returns. An
+       unfilled bank queue entry or east queue head waits for its data. Miss
+       requests count reserved east entries as older beats.
+     - Eviction, Egress
+   * - A probe waits at its lookup while its line has an eviction between
+       choice and delivery.
+     - Probes
+   * - A probe waits only for the stores to its line that were accepted
+       before it or in its cycle.
+     - Probes
+   * - A demotion read is a bank operation in the order of the requests for
+       its line, takes the merge register's copy and empties it, and the
+       frame is released only when no bank queue or merge register holds any
+       of it.
+     - Hot pages, Promotion and demotion
+   * - A demotion read of a line waits while a probe of that line is between
+       its lookup and its data read.
+     - Hot pages
+   * - A demoting frame takes only stores to its lines that are dirty and not
+       yet streamed.
+     - Promotion and demotion
+   * - A probe of a line packed in several slots returns the newest slot.
+     - Packer
+   * - Promotions run one at a time, a page that reaches the count during
+       another promotion is promoted at a later allocation, and a frame is
+       taken only after its demotion has ended. The RTL queues such a request
+       instead, which the model does not hold.
+     - Promotion and demotion
+   * - The promotion takes the frame only when the packer holds no line of the
+       page, reserved slots included.
+     - Promotion and demotion
+   * - An SB line over an older packed copy may leave only into a later slot
+       of the packer.
+     - Eviction
+
+The models are small. The message model has 2 lines in 2 pages, 1 frame,
+2 SB entries, 2 sectors of 1 slot, an east queue of 2 and 2 stores per line.
+It leaves out the header beats, the remap SRAM, the probe latency, the
+register block and the SB's part of the flush, and holds at most one eviction
+between choice and delivery, one probe and one miss request. The pipeline
+model has one hot and one cold line and no promotion or demotion, does not
+hold the return to 7 cycles and leaves out the lowering of ``pq_ready`` for
+starved accesses. A second way of a set taken while the first still streams
+the same page is not modelled and rests on the one-at-a-time rule. The models
+close sectors at any time, so they neither confirm nor refute the early close
+of a sector when a store waits and no entry may leave. The approximate slot
+CAM compares, the probe fence on later stores and the 4-bit store numbers are
+in neither model.
 
 Registers
 ---------
 
 The AHB-Lite subordinate on ``hclk`` holds ``CTRL`` (enable, flush),
-``PROMO_COUNT``, ``SB_WATERMARK``, ``FILL_TIMEOUT``, ``STATUS`` and the event
-counters. The configuration crosses into ``clk`` as held data with a request
-and acknowledge handshake, and status and a snapshot of the counters cross
-back the same way. After either reset ends, the whole configuration is sent
-again. Control bit 4 is reserved for the promotion fence and reads as zero in
-the base revision.
+``PROMO_COUNT``, ``SB_WATERMARK``, ``FILL_TIMEOUT``, ``STATUS``, the event
+counters and ``CONFIG``. The configuration crosses into ``clk`` as one word
+with a four-phase request and acknowledge handshake that runs all the time,
+so the whole word is sent again as soon as the last transfer has ended, and
+after either reset. A flush rides on the next configuration word. The event
+counters count in ``clk`` and are cleared by the core reset only. Status and
+a snapshot of the counters cross back the same way. Control bit 4 is
+reserved for the promotion fence and reads as zero in the base revision.
 
 Floorplan
 ---------
@@ -373,18 +604,22 @@ from their LEF sizes.
      - 2,107
      - 208
 
-With about 10,000 um² of cells, the core is (10,000 + 31,036) / 0.46 =
-89,209 um². Its height is √(89,209 / 2.5) = 188.9 um and its width 2.5 × 188.9
-= 472.2 um, so the core is about 472 by 189 um. The floorplan script rounds
-these to whole rows and tracks and sizes the core again from the synthesized
-area with taps.
+The floorplan script sizes the core from the synthesized area. For run
+``rtl40`` (40 entries) that is 14,842 um² of cells, 1,845 um² added by scan
+and about 497 um² of taps, so the core is
+(14,842 + 1,845 + 497 + 31,036) / 0.46 = 104,827 um². Its height is
+√(104,827 / 2.5) = 204.8 um, rounded to whole rows and M4 tracks (steps of
+2.16 um), which gives 205.2 um. Its width is 104,827 / 205.2 = 510.9 um,
+rounded to whole sites and M5 tracks (steps of 0.432 um), which gives
+511.1 um. The die adds a margin of 2.16 um on each side.
 
 Macro rows
 ~~~~~~~~~~
 
 Every macro has its signal pins on M4 along one long edge, and obstructs M1 to
 M4 only. Macros are placed flush with a core edge, in R0 or MY only, with
-halos of 2 um. Positions are given from the west core edge.
+halos of 2 um. Positions are from the west core edge, as placed in run
+``rtl40``.
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +629,24 @@ halos of 2 um. Positions are given from the west core edge.
    * - south edge, 40 to 426 um
      - the 8 hot-page macros, bank 0 in the west, as four mirrored pairs
        (96.5 um each) that abut back to back
-   * - north edge, from 40 um
-     - the 9 SB regfiles above banks 0 and 1, one alone with its pins facing
-       the west end, then four mirrored pairs
-   * - north edge, east end, 18 um short of the east core edge
+   * - north edge, 40 to 187 um
+     - the 9 SB regfiles above banks 0 and 1, the mask regfile alone with its
+       pins facing the west end, then four mirrored pairs
+   * - north edge, 265 to 493 um
      - the 4 sector macros as two mirrored pairs, then the remap SRAM on its
-       own channel
+       own channel, 18 um short of the east core edge
    * - west end, 0 to 40 um
-     - west port registers, skid buffer, SB CAM and store decision, probe
-       pipeline
+     - west port registers, skid, SB CAM and store decision, probe pipeline
    * - band between the rows
      - promotion, egress, bank-side control, bus repeaters
-   * - east end, 426 to 472 um
+   * - east end, 426 to 511 um
      - east port registers
 
-The band is 189 − 84 − 46.8 = 58.2 um high under the packer and
-189 − 84 − 28 = 77 um under the regfiles. Between the regfiles and the packer
-the north row is open, so the band there reaches the north edge. The packer
-was first placed above banks 2 and 3, from 233 um, where it closed the north
-row over the middle of the die, and the global route overflowed there (see the
-run records).
+The band is 205.2 − 84 − 46.8 = 74.4 um high under the packer and
+205.2 − 84 − 28 = 93.2 um under the regfiles. From 187 to 265 um the north
+row is open, so the band there reaches the north edge. The packer was first
+placed above banks 2 and 3, where it closed the north row over the middle of
+the die, and the global route overflowed there (run ``packer``).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -460,12 +693,13 @@ Buses
 
 The long west-to-east buses run on M4 and M6 in the band and on M6 over both
 macro rows, with repeaters in the channels. The westward return from bank 3
-and from the packer is one common bus. Under the packer, the band offers
-58.2 / 0.048 = 1,212 M4 tracks and the full height 189 / 0.064 = 2,953 M6
-tracks, of which the M6 straps take about 6%, which leaves about 3,990. The
-2,760 bus wires that cross there take about 69% of them. The global route of
-the first floorplan is the check of this figure. It found about 4,850 nets
-across the middle of the die, 1.8 times the estimate above.
+and from the packer is one common bus. Where the north row is open, the band
+is 205.2 − 84 = 121.2 um high and offers 121.2 / 0.048 = 2,525 M4 tracks, and
+the full height offers 205.2 / 0.064 = 3,206 M6 tracks, of which the M6
+straps take about 6%. The 2,760 bus wires of the plan take about half of the
+5,540 tracks left there. The trial global route of run ``rtl40`` still
+overflows (37,002), on M6 over bank 1 in the south row, because the placer
+draws the data registers of all four banks towards bank 1's channel.
 
 Pins
 ~~~~
@@ -496,8 +730,8 @@ Pins
 
 Pins alternate between their two layers. Data bits are interleaved with their
 byte enable or mask bit, lane by lane, so that each byte lane meets its enable
-at one place. The densest edge is the west south half at 6.7 pins per um,
-which uses about one in five of the M4 and M6 tracks there.
+at one place. The densest edge is the west south half at 6.1 pins per um,
+which uses about one in six of the M4 and M6 tracks there.
 
 Power grid
 ~~~~~~~~~~
@@ -519,14 +753,16 @@ Power grid
      - mesh, 1.6 um wide at a 12 um pitch, whose straps are the block's
        ``VDD`` and ``VSS`` pins
 
-Signals use M2 to M7. M8 and M9 carry only the supply.
+Signals use M2 to M7. M8 and M9 carry only the supply. The M6 straps were
+moved under M8 in run ``grid``, which cut their share of the M6 tracks from
+14% to about 6% at the cost of about 10% of the M7 resource.
 
 The static IR drop is at most 3% per rail, which is 21 mV of the 0.7 V typical
 supply at which power is analysed. Each 256x256 macro is taken at 8 mW and
 every other macro at 3 mW on top of its Liberty power, so the macros draw
 8 × 8 + 14 × 3 = 106 mW, or 151 mA (estimate). The hot-page row draws 64 mW of
 this along the south edge. Cell power comes from the activity of the
-``workload`` run.
+``workload`` run. The IR drop of this grid has not been analysed yet.
 
 Clocking
 --------
@@ -534,10 +770,13 @@ Clocking
 ``clk`` enters on the north edge. Its trunk runs west to east in the band
 between the macro rows, and branches run along the pin channels, so no clock
 wire crosses a macro. The 31 SRAM clock pins (one on each RAM and two on each
-regfile) are kept off the tree while it is built and are then hung on the
-register tree, on the leaf buffers that clock the registers of their channel.
-A separate macro tree would clock the SRAMs far from their registers and
-multiply the hold buffers.
+regfile) are kept off the tree while it is built. Each SRAM then gets a clock
+buffer of its own beside its pins, the size of the root buffer, fed from the
+input net of the nearest ungated leaf. A regfile buffer is fed instead from
+the tree buffer, at any level, whose arrival and distance promise the mean
+arrival of the registers, because every register near the regfiles is behind
+a clock gate. A separate macro tree would clock the SRAMs far from their
+registers and multiply the hold buffers.
 
 The tree is built with a skew bound of 30 ps, because every register on a
 port path must stay within 30 ps of the mean clock arrival, and port budgets
@@ -546,8 +785,25 @@ count from that mean. Clock pins have a slew of at most 60 ps at typical.
 Clock nets are routed on M4 to M7, and their wire estimate is taken from M5.
 The platform's layer table gives M5 19.3 ohm/um, against the 51.4 ohm/um that
 the platform assumes for clock wires, which is close to the mean of M1 to M3.
-The insertion delay that follows from this is an estimate until it is
-measured on the first built tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run ``cts-6`` (placement of run ``packer``, 64 entries)
+     - Value (estimate)
+   * - skew of the ``clk`` tree before the SRAMs were joined
+     - 26.4 ps
+   * - ``clk`` register latency at SS
+     - 429 to 495 ps, mean 449 ps
+   * - ``clk`` SRAM latency at SS
+     - 386 to 483 ps, mean 443 ps
+   * - ``hclk`` register latency at SS
+     - 173 to 180 ps
+   * - clock buffers
+     - 3,068, of which 22 for the SRAMs
+
+These figures rest on wires estimated from placement and on the typical-only
+SRAM views. The tree has not been built on the 40-entry RTL.
 
 ``hclk`` enters beside ``clk`` and clocks only the register block and its end
 of the crossings, which sit near the north pins.
@@ -598,6 +854,12 @@ from bank 3 and from the packer is registered in its channel and again at the
 west end, and gets the whole of *P4* for its flight. The pin channels leave
 room for up to five hold buffers an SRAM input, which the size budget does
 not count.
+
+After placement, run ``rtl40`` misses the period at one endpoint,
+``u_store_buffer.next_addr[17]`` in the eviction pick, by 3.9 ps (SS, ideal
+clocks, wires estimated from placement). The run records do not give the
+slack of the store decision loop by itself, so its 111 ps reserve is not yet
+confirmed.
 
 SLVT cells are at most 35% of all cells.
 
