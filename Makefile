@@ -125,6 +125,7 @@ check-fails:
 include tools/equivalence.mk
 include tools/sim.mk
 include model/murphi/model.mk
+include flow/backend.mk
 
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
 CHECKS ?= build/checks

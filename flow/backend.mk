@@ -1,0 +1,102 @@
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# clock tree
+export CTS_MAX_SKEW = 30
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTED_REPAIR_ROUNDS = 2
+
+# fill and stream
+# Each threshold flavour has its own implant layers, so the gaps beside its cells need its own fillers.
+FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,$(SYNTH_VT),$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(vt)))
+GDS_ALLOW_EMPTY = fake.*
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LAYOUT_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE
+CTS_SETTINGS = $(LAYOUT_SETTINGS) MACRO_HALO CTS_MAX_SKEW CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
+GLOBAL_ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTED_REPAIR_ROUNDS
+FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
+GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
+
+.PHONY: cts global-route route finish gds
+
+# clock tree, with timing repair at both corners
+cts: $(BUILD)/cts.odb
+
+CTS_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/cts.tcl flow/report_clock.tcl
+
+$(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) $(BUILD)/place.odb $(CTS_SCRIPTS) $(SDC_FILE)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/place.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/cts.def STAGE_REPORT=$(BUILD)/cts.rpt \
+	  $(PNR_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; false)
+
+$(BUILD)/cts.def: $(BUILD)/cts.odb ;
+
+# global route, repair on its estimate
+global-route: $(BUILD)/global_route.odb
+
+GLOBAL_ROUTE_SCRIPTS = flow/corners.tcl flow/rc.tcl flow/global_route.tcl flow/report_clock.tcl
+
+$(BUILD)/global_route.sha: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(call settings,$(GLOBAL_ROUTE_SETTINGS)) $(BUILD)/cts.odb $(GLOBAL_ROUTE_SCRIPTS) $(SDC_FILE)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/cts.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/global_route.def STAGE_REPORT=$(BUILD)/global_route.rpt \
+	  $(PNR_RUN) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; false)
+
+$(BUILD)/global_route.def: $(BUILD)/global_route.odb ;
+
+# detailed route, repair on extracted wires
+route: $(BUILD)/route.odb
+
+ROUTE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/route.tcl flow/report_clock.tcl
+
+$(BUILD)/route.sha: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) $(BUILD)/global_route.odb $(ROUTE_SCRIPTS) $(SDC_FILE)
+
+$(BUILD)/route.odb: $(BUILD)/route.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/global_route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/route.def STAGE_REPORT=$(BUILD)/route.rpt \
+	  $(PNR_RUN) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; false)
+
+$(BUILD)/route.def: $(BUILD)/route.odb ;
+
+# fill, the final database and the routed netlist
+finish: $(BUILD)/final.odb
+
+$(BUILD)/finish.sha: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/route.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
+
+$(BUILD)/final.odb: $(BUILD)/finish.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
+	  STAGE_REPORT=$(BUILD)/final.rpt \
+	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+
+# GDS merge, with the SRAMs as black boxes because the platform has no layout for them
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.sha: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ $(call settings,$(GDS_SETTINGS)) $(BUILD)/final.def flow/stream.py
+
+$(BUILD)/final.gds: $(BUILD)/gds.sha
+	@mkdir -p $(LOGS)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd layout_def=$(BUILD)/final.def -rd out=$@ \
+	  -r flow/stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
+	@grep "^stream:" $(LOGS)/gds.log

@@ -1,0 +1,72 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(STAGE_IN)
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+
+# layers and capacity
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# route
+set congestion $::env(STAGE_REPORT).congestion
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+
+# overflow
+# The congestion report is written only where gcells exceed their adjusted capacity, and each entry is one gcell.
+proc overflow_gcells {congestion} {
+    set overflow 0
+    if {[file exists $congestion]} {
+        set listing [open $congestion]
+        while {[gets $listing line] >= 0} {
+            if {[string match "violation type:*" $line]} { incr overflow }
+        }
+        close $listing
+    }
+    return $overflow
+}
+
+set overflow [overflow_gcells $congestion]
+if {$overflow > 0} {
+    estimate_parasitics -global_routing
+    set report [open $::env(STAGE_REPORT) w]
+    puts $report "overflow_gcells $overflow"
+    foreach corner {slow fast} {
+        puts $report [format "setup_wns_ps_$corner %.1f" [sta::worst_slack -max -corner $corner]]
+        puts $report [format "setup_tns_ps_$corner %.1f" [sta::total_negative_slack -max -corner $corner]]
+    }
+    close $report
+    error "global_route: $overflow gcells over capacity, see $congestion"
+}
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental
+check_placement
+set overflow [overflow_gcells $congestion]
+if {$overflow > 0} {
+    error "global_route: $overflow gcells over capacity after repair, see $congestion"
+}
+
+# antennas
+# The kit's technology LEF has no antenna rules, so the check is kept only to show that nothing is found.
+if {[check_antennas -report_file $::env(STAGE_REPORT).antenna] > 0} {
+    error "global_route: antenna violations on the global routes, see $::env(STAGE_REPORT).antenna"
+}
+
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_clock.tcl
+set report [open $::env(STAGE_REPORT) a]
+puts $report "overflow_gcells $overflow"
+close $report
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(STAGE_IN)
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# detailed route
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+
+# repair on extracted wires, which routes the changed nets again
+repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
+
+# checks
+set markers [count_route_violations $::env(STAGE_REPORT).drc]
+set faults [count_wiring_faults]
+set antennas [check_antennas -report_file $::env(STAGE_REPORT).antenna]
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+extract_parasitics -ext_model_file $rules -for_timing
+source $::env(FLOW_DIR)/report_clock.tcl
+set report [open $::env(STAGE_REPORT) a]
+puts $report "router_violations $markers"
+puts $report "wiring_faults $faults"
+puts $report "antenna_violations $antennas"
+close $report
+# a failed route is kept for inspection under another name, so that make does not take it for done
+if {$markers > 0 || $faults > 0 || $antennas > 0} {
+    file rename -force $::env(STAGE_ODB) $::env(STAGE_ODB).failed
+    error "route: $markers router violations, $faults wiring faults, $antennas antenna violations"
+}
