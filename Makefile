@@ -21,7 +21,7 @@ RTL_FILES ?= $(or $(DESIGN_FILES),rtl/wcb_pkg.sv $(filter-out rtl/wcb_pkg.sv,$(s
 export RTL_FILES
 export RTL_DIR ?= rtl
 
-.PHONY: all synth floorplan place groute picture ci-flow check-floorplan check-fails equivalence ci clean FORCE
+.PHONY: all synth floorplan place groute picture ci-flow check-floorplan check-fails equivalence ci signoff clean FORCE
 all: place
 
 # synthesis
@@ -154,6 +154,12 @@ xcheck-fails:
 	grep -q "control output st_ready is unknown" $(CHECKS)/xcheck_bad.out
 	@echo "the four-state check rejects a missing reset"
 
+
+# the whole sign-off of the base revision: every stage to GDS, the sign-off
+# command, then the project's own checks; outside CI
+signoff: $(BUILD)/final.gds
+	signoff run signoff/wcb.toml -j 4 --out build/signoff/wcb
+	$(MAKE) check-floorplan scan-shift xcheck
 
 ci:
 	scripts/ci.sh
