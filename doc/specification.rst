@@ -638,7 +638,8 @@ halos of 2 um. Positions are from the west core edge, as placed in run
    * - west end, 0 to 40 um
      - west port registers, skid, SB CAM and store decision, probe pipeline
    * - band between the rows
-     - promotion, egress, bank-side control, bus repeaters
+     - promotion, egress, the hot-page bank registers and read return, bus
+       repeaters
    * - east end, 426 to 511 um
      - east port registers
 
@@ -651,10 +652,9 @@ the die, and the global route overflowed there (run ``packer``).
 Pin channels
 ~~~~~~~~~~~~
 
-The two macros of a pair face one vertical channel, which holds the pair's
-address, write, merge and read registers, the hold buffers for their inputs
-and the repeaters of the buses that pass. The channel carries every pin's wire
-along its length on the vertical layers, M3, M5 and M7, which offer
+The two macros of a pair face one vertical channel. The channel carries
+every pin's wire along its length on the vertical layers, M3, M5 and M7,
+which offer
 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um (technology LEF pitches).
 About 55% of them are counted as usable, because the power straps, the pin
 escapes and the channel's own cells take the rest. The width is therefore the
@@ -688,6 +688,14 @@ Rows narrower than 14 um beside a macro get no taps, so the regfile and remap
 channels are widened to 14 um of rows between two 2 um halos. Soft blockages
 keep the channel mouths clear for the wires that leave them.
 
+Below their mouths, the hot-page bank channels are held to 10% cell density
+by a placement blockage, which leaves room for hold buffers and repeaters. The
+bank registers and the read-return gates therefore stand in the band, so that
+the SRAM wires rise in the channels and the buses between the banks run in
+the band. Left free, the placer filled the channels of banks 1 and 2 with
+that logic, and the buses between the banks then ran over the south row,
+where only M6 runs west to east (run ``channels``).
+
 Buses
 ~~~~~
 
@@ -697,9 +705,13 @@ and from the packer is one common bus. Where the north row is open, the band
 is 205.2 − 84 = 121.2 um high and offers 121.2 / 0.048 = 2,525 M4 tracks, and
 the full height offers 205.2 / 0.064 = 3,206 M6 tracks, of which the M6
 straps take about 6%. The 2,760 bus wires of the plan take about half of the
-5,540 tracks left there. The trial global route of run ``rtl40`` still
-overflows (37,002), on M6 over bank 1 in the south row, because the placer
-draws the data registers of all four banks towards bank 1's channel.
+5,540 tracks left there. In the placement of run ``channels`` about 4,600
+nets cross the die there, and they fill M2, M4 and M6 in the band and M6 over
+the south row to 84 to 115% of the 75% of their tracks that global routing
+counts. The band is therefore only just tall enough, and the placement
+density is held at 0.45 to spread the logic along it. The trial global route
+of run ``channels`` still overflows by 14,175, mostly on M6 between x = 200
+and 300 um.
 
 Pins
 ~~~~

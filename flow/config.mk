@@ -22,6 +22,7 @@ export PACKER_EAST_GAP = 18
 export REGFILE_CHANNEL = 18
 export REMAP_CHANNEL = 18
 export MOUTH_DEPTH = 8
+export CHANNEL_DENSITY = 10
 export TAP_DISTANCE = 25
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
@@ -31,7 +32,7 @@ export SCAN_CHAINS_CORE = 16
 export SCAN_CHAINS_FABRIC = 1
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export PLACE_SEED = 1
 
 # trial global route

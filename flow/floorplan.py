@@ -220,6 +220,11 @@ def main(inventory_path, tcl_path, json_path):
     remap = north_east[-1]
     mouths.append((remap["x"] - setting("REMAP_CHANNEL"), remap["y"] - depth, remap["x"], remap["y"]))
 
+    # Bank channels are kept nearly empty below their mouths, so that the bank registers and the read-return gates
+    # stand in the band. Cells in the channel drew the buses between the banks down over the south row, where only M6
+    # runs west to east.
+    bank_channels = channels(south, core[1], core[1] + south[0]["height"])
+
     # pins: host ports west, back-end ports east, the rest north
     ports = inventory["ports"]
     west_store = group(ports, ("st_valid", "st_ready", "st_addr")) + byte_lanes(ports, "st_data", "st_be")
@@ -250,6 +255,7 @@ def main(inventory_path, tcl_path, json_path):
         "utilization": setting("CORE_UTILIZATION"), "halo": halo,
         "macros": [{k: m[k] for k in ("name", "master", "x", "y", "orient", "width", "height")} for m in placed],
         "blockages": mouths,
+        "channel_blockages": bank_channels,
         "pins": [{"port": p, "layer": layer, "x": x, "y": y} for p, layer, x, y in pins],
     }
     json.dump(result, open(json_path, "w"), indent=1)
@@ -265,6 +271,10 @@ def main(inventory_path, tcl_path, json_path):
         tcl.write("set mouth_blockages {\n")
         for box in mouths:
             tcl.write("    {%.3f %.3f %.3f %.3f}\n" % box)
+        tcl.write("}\n")
+        tcl.write("set channel_blockages {\n")
+        for x_low, x_high, y_low, y_high in bank_channels:
+            tcl.write("    {%.3f %.3f %.3f %.3f}\n" % (x_low, y_low, x_high, y_high))
         tcl.write("}\n")
         tcl.write("set pin_places {\n")
         for port, layer, x, y in pins:

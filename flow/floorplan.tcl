@@ -35,6 +35,13 @@ foreach box $mouth_blockages {
     $blockage setSoft
 }
 
+# bank channels, below the mouths
+foreach box $channel_blockages {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
+
 # pins
 foreach place $pin_places {
     lassign $place port layer x y

@@ -4,7 +4,8 @@ Runs
 Every run that decided something is listed here, failed ones too, with a
 record of its cause and fix. Figures are from the flow's own reports:
 placement is judged after scan stitching, spare cells and repair, and routing
-by the trial global route of that placement (25% of every layer held back).
+by the trial global route of that placement (25% of every layer held back,
+but for M6 and M7 in runs ``reserve-15`` and ``reserve-10``).
 Setup slack is at SS with ideal clocks and wires estimated from placement.
 Hold, detailed routing and DRC were not run in any of these. The SRAM views
 are typical only, so every slack through them is an estimate.
@@ -120,13 +121,121 @@ are typical only, so every slack through them is an estimate.
      - not run
      - 37,002
      - ``rtl40.rst``
+   * - ``weights-6`` (failed)
+     - as ``rtl40``
+     - and the nets of the hot-page SRAM pins weighted 6 in placement
+     - trial global route
+     - 97,433
+     - 120,620
+     - 18,422
+     - +5.7
+     - 0
+     - not run
+     - 247,474
+     - ``channels.rst``
+   * - ``weights-10`` (failed)
+     - as ``rtl40``
+     - and those nets weighted 10
+     - trial global route
+     - 97,433
+     - 121,625
+     - 18,573
+     - +26.3
+     - 0
+     - not run
+     - 300,106
+     - ``channels.rst``
+   * - ``placer-reserve`` (failed)
+     - as ``rtl40``
+     - and the placer given the 25% routing reserve
+     - trial global route
+     - 97,433
+     - 118,230
+     - 18,268
+     - +0.1
+     - 0
+     - not run
+     - 53,565
+     - ``channels.rst``
+   * - ``blockage``
+     - as ``rtl40``
+     - and the bank channels held to 10% cell density
+     - trial global route
+     - 97,433
+     - 118,407
+     - 18,290
+     - −26.3
+     - −46.5
+     - not run
+     - 38,363
+     - ``channels.rst``
+   * - ``density``
+     - as ``rtl40``
+     - and a placement density of 0.45
+     - trial global route
+     - 97,433
+     - 119,720
+     - 18,445
+     - −16.5
+     - −36.0
+     - not run
+     - 24,126
+     - ``channels.rst``
+   * - ``density-35``
+     - as ``rtl40``
+     - and a placement density of 0.35
+     - trial global route
+     - 97,433
+     - 124,083
+     - 18,747
+     - +10.3
+     - 0
+     - not run
+     - 23,984
+     - ``channels.rst``
+   * - ``channels``
+     - as ``rtl40``
+     - both the channel blockages and the density of 0.45
+     - trial global route
+     - 97,433
+     - 120,442
+     - 18,735
+     - −3.6
+     - −6.8
+     - not run
+     - 14,175
+     - ``channels.rst``
+   * - ``reserve-15``
+     - as ``rtl40``
+     - the placement of ``channels``, 15% reserve on M6 and M7
+     - trial global route
+     - 97,433
+     - 120,442
+     - 18,735
+     - −3.6
+     - −6.8
+     - not run
+     - 3,837
+     - ``channels.rst``
+   * - ``reserve-10``
+     - as ``rtl40``
+     - the placement of ``channels``, 10% reserve on M6 and M7
+     - trial global route
+     - 97,433
+     - 120,442
+     - 18,735
+     - −3.6
+     - −6.8
+     - not run
+     - 280
+     - ``channels.rst``
 
 No run has been routed in detail, so there is no DRC count yet. The wall time
 of the CI run is in ``ci.rst``.
 
 .. figure:: place.png
 
-   Cell density of run ``rtl40`` after placement (5 um bins, red dense). The
-   hot-page SRAMs form the south row, the store buffer's regfiles and the
-   packer's SRAMs the north row. Only bank 1's channel is full: the registers
-   of the other banks sit near it.
+   Cell density of run ``channels`` after placement (5 um bins, red dense).
+   The hot-page SRAMs form the south row, the store buffer's regfiles and the
+   packer's SRAMs the north row. The bank channels between the SRAM pairs are
+   held to 10% cell density, so the logic spreads along the band.
