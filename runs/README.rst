@@ -229,6 +229,31 @@ are typical only, so every slack through them is an estimate.
      - not run
      - 280
      - ``channels.rst``
+   * - ``cts-6``
+     - as ``base``
+     - clock tree with the SRAM clock pins on the register tree, repair at SS
+       and FF with a 10 ps hold margin
+     - global route, stopped on overflow
+     - 115,811
+     - 163,701
+     - 24,414
+     - −115.7
+     - −36,763
+     - +10.0 at FF
+     - 23,199
+     - ``cts-1.rst``, ``global-route-1.rst``
+   * - ``cts-7``
+     - ``SB_ENTRIES`` = 40, the placement of 12:44 (before ``channels``)
+     - as ``cts-6``
+     - global route, stopped by the router on congestion
+     - 97,433
+     - 133,109
+     - 19,727
+     - −3.1
+     - −19.3
+     - +10.0 at FF
+     - 23,182
+     - ``cts-1.rst``, ``global-route-1.rst``
 
 No run has been routed in detail, so there is no DRC count yet. The wall time
 of the CI run is in ``ci.rst``.

@@ -9,7 +9,7 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes will be `wcb_eco`.
 
-![Cell density after placement, run rtl40](runs/place.png)
+![Cell density after placement, run channels](runs/place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,22 +24,23 @@ what has been measured so far.
 | Store rate | at least 57.6 GB/s | 57.606 GB/s | bench `test=workload`, `aa12289` | met in RTL simulation |
 | Probe latency, no contention | at most 8 cycles | 7 cycles | bench, every run that prints it, `aa12289` | met in RTL simulation |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench`, `aa12289` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS −3.9 ps after placement, ideal clocks | `rtl40`, [runs/](runs/README.rst) | open: not routed |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | −3.9 ps | `rtl40` | met |
-| Global route | no overflow | 37,002 gcells | `rtl40` | open |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS −3.1 ps after the clock tree and repair, wires estimated | `cts-7`, [runs/](runs/README.rst) | open: not routed |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | −3.6 ps | `channels`, `b5d56ed` | met |
+| Global route | no overflow | 14,175 gcells (280 with a 10% reserve on M6 and M7) | `channels`, `reserve-10` | open |
 | Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um (2.49:1), 45.84% | `rtl40` | met |
-| Placed cells | about 50,000 (plan) | 117,974 | `rtl40` | planned size to be corrected, see the specification's size budget |
+| Placed cells | about 50,000 (plan) | 120,442 placed, 133,109 with the clock tree and 13,746 hold buffers | `channels`, `cts-7` | planned size corrected to about 125,000 before the tree, see the specification's size budget |
 | SLVT share | at most 35% of cells | 6.8% | `rtl40` | met at placement |
 | Equivalence, placed netlist against RTL | proved | passed, 78 s | `rtl40`, [runs/equivalence.rst](runs/equivalence.rst) | met |
 | Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift, lengths checked | `make scan-shift` on the netlist of `d7de627` | met on an older netlist |
 | Reset in four states | no control output unknown | none unknown | `make xcheck` on `aa12289` | met |
-| Hold at FF | no negative slack | not run | | open |
+| Hold at FF | no negative slack | +10.0 ps after repair, wires estimated | `cts-7` | met before routing, not signed off |
 | Static IR drop | at most 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
-| Mutants, coverage | sign-off bars | not yet measured in full | | open |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | `signoff run --only mutants`, `aa12289` | met; survivors get better tests |
+| Coverage | 90% of lines and branches | not run | | open, from RTL freeze |
 
-Open items that the sign-off command would report stand in
-[signoff/pending](signoff/pending), each with its figure and cause.
+Open items stand in [signoff/pending](signoff/pending), each with its figure
+and cause.
 
 ## Building and testing
 
