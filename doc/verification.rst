@@ -20,8 +20,9 @@ The back end's ``ln_ready`` and ``mq_ready`` are either always high, random in
 every cycle, held low, or low for stretches of 50 to 300 cycles with short
 ready gaps. The AHB-Lite manager issues one transfer at a time and drives and
 samples at the falling edge of ``hclk``. The bench's HREADY follows
-HREADYOUT in the subordinate's data phase and is high otherwise, as the
-interconnect's HREADY multiplexer does.
+HREADYOUT in the subordinate's data phase, as the interconnect's HREADY
+multiplexer does. A second subordinate, with its own address range, can hold
+HREADY low in its data phase, and HREADY is high otherwise.
 
 Reference model
 ---------------
@@ -58,6 +59,8 @@ Any mismatch is printed with its cycle and counted, and the run then ends with
        once. Bytes outside the mask are zero. ``pr_mask`` is zero when
        ``pr_hit`` is low, and not zero when it is high. A return comes 7 or
        more cycles after acceptance, and exactly 7 for an uncontended probe.
+       A probe that a directed case gives a return limit must return within
+       it.
    * - ``mq_``
      - A miss request is sent for exactly the returns whose ``pr_mask`` is not
        all ones, in probe order, with the probe's address and tag. When it
@@ -85,7 +88,9 @@ Any mismatch is printed with its cycle and counted, and the run then ends with
    * - ``ahb_``
      - Reset values, field widths, reserved bits, read-only registers,
        zero wait states, and the two-cycle ERROR response for every size but
-       2 and for unmapped or unaligned addresses, with no effect.
+       2 and for unmapped or unaligned addresses, with no effect. HREADYOUT
+       stays high while another subordinate holds HREADY low, and a transfer
+       addressed in those cycles takes effect once, at its own register.
    * - end of run
      - ``CTRL.flush`` is set and read until it clears, the east port is left
        quiet for 200 cycles, and the back end's image must then equal the host
@@ -126,12 +131,23 @@ Runs
        never stored, a packed line, a line packed twice, a partial line over a
        packed one, dirty lines of a hot frame in every bank, a line in a bank
        merge register, a clean line of a hot page, and a burst over all of
-       them. Two probes meet a store to their line.
+       them. Two probes meet a store to their line. Then, with the watermark
+       at 0, three probes of a full cold line in the cycles around its
+       eviction, and a probe of a partial line whose eviction east is held
+       by ``ln_ready``. With ``FILL_TIMEOUT`` at 0 and the east port held,
+       two full stores to one line 0 to 7 cycles apart and a probe of it.
+       Last, a probe of a line whose store is still in the skid, followed by
+       200 stores to that line, one in every cycle.
      - ``probe_cycles``
    * - ``test=partial_bank``
      - Two pages are made hot and fully dirty. Then 400 partial stores each go
        to one line, to lines 0, 4, 8 and onward of both pages, and to the
-       sixteen lines of bank 0.
+       sixteen lines of bank 0. After a flush, four pages are promoted into
+       every set, each with 32 full lines in the store buffer: those whose
+       index bit 2 is 0 in ways 0 and 1, and those whose bit 2 is 1 in ways 2
+       and 3. Full, partial and merged stores go to the other half, full and
+       partial stores go to cold pages whose tag differs from a hot one only
+       in line address bit 22, and every line of every hot page is probed.
      - rates
    * - ``test=packed_repeat``
      - Six rounds of full and partial stores to eight lines that are packed,
@@ -144,7 +160,8 @@ Runs
        port stalls for long stretches. Stores continue to the promoting page,
        partial stores go to lines of the demoting page not yet seen east, and
        full stores to its lines already demoted, so that it reaches the
-       promotion count again.
+       promotion count again. The flush cases below follow, each on a newly
+       promoted page.
      - ``probe_cycles``
    * - ``test=watermark``
      - ``SB_WATERMARK`` at 127 with the east port held until stores wait.
@@ -154,9 +171,12 @@ Runs
        stores to one page in every cycle.
      - ``probe_cycles``
    * - ``test=probe_storm``
-     - A store and a probe in every cycle over 96 lines with the watermark at
-       4, half of the probes to the line just stored, under east stalls,
-       random ``ln_ready`` and random ``mq_ready``.
+     - 80 full cold lines are packed with the east port held. Once the full
+       sector's header has left, 300 probes go to its last eight slots, one
+       offered in every cycle. Then a store and a probe in every cycle over
+       96 lines with the watermark at 4, half of the probes to the line just
+       stored, under east stalls, random ``ln_ready`` and random
+       ``mq_ready``.
      -
    * - ``test=core_reset``
      - ``rst_n`` alone is pulsed for 30 cycles in mid-traffic. A store and a
@@ -168,27 +188,103 @@ Runs
    * - ``test=fabric_reset``
      - ``hresetn`` alone is pulsed in mid-traffic, and stores must still be
        accepted during it. A write has its address phase at the first
-       ``hclk`` edge after ``hresetn`` rises and must take effect. The other
-       registers read their reset values, and ``STORE_COUNT`` restarts.
+       ``hclk`` edge after ``hresetn`` rises, while the synchronized reset is
+       still asserted, so it must see at least one wait state. The next
+       write is addressed in that wait and held there. Both must take effect
+       at their own registers, the other registers read their reset values,
+       and ``STORE_COUNT`` keeps counting.
      -
    * - ``test=registers``
      - Reset values, writes of all ones and of patterns, writes to read-only
        registers, ERROR responses, IDLE, BUSY and unselected transfers,
-       ``CTRL.enable`` clear, ``STATUS`` occupancy, and a flush after which
-       every stored byte must already have left east.
+       writes addressed while another subordinate holds HREADY low for 1 to
+       3 cycles, ``CTRL.enable`` clear, ``STATUS`` occupancy, and a flush
+       after which every stored byte must already have left east.
      - ``probe_cycles``
-   * - ``test=random,seed=1``
+   * - ``test=random,seed=7``
      - Eight epochs of 500 cycles with random watermark, promotion count,
        fill timeout and east readiness, stores to eight pages with 10% empty
        masks, probes in 30% of cycles, and a flush in mid-run.
      - ``probe_cycles``
 
+The flush cases of ``promote_backpressure`` run with ``PROMO_COUNT`` at 1 and
+the watermark at 1, except where noted:
+
+* a partial and then a full store to a clean hot line, with the flush write
+  started 0 to 19 cycles before them;
+* a partial line of a hot page evicted east alone, followed 0 to 5 cycles
+  later by a full store to it and a flush;
+* a full store and a probe of a hot line, with the flush write started 0 to
+  19 cycles before them;
+* four rounds of a partial store to a dirty line of a full set, followed in
+  the next cycle by a store that promotes another page of the set, with
+  probes of every page of the set after each round;
+* with ``PROMO_COUNT`` at 2 and the watermark at 127, a page promoted with a
+  partial line, which a full store then makes full in the store buffer,
+  followed by a flush and a full store to that line 0 to 27 cycles apart.
+
+A flush reaches the core a few ``hclk`` and ``clk`` cycles after its write,
+so these cases sweep the stores across that delay instead of aiming at one
+cycle. The bench reads nothing inside the design, so it does not confirm
+which offset met the window of each trace below.
+
 The ``partial_bank`` run requires at least 0.95 stores per cycle to one line
 and to lines 4 apart, and at least 0.45 to different lines of one bank. The
 ``watermark`` run requires that ``st_ready`` falls with the east port held.
+In ``probe_storm``, at least 16 sector lines must leave during the 300
+probes of the draining sector, and ``pq_ready`` must fall at least once while
+a probe is offered, because a background read that waits 4 cycles for probes
+lowers it. In ``probes``, the probe with a store in the skid must return
+within 40 cycles, and at least one of the eight pairs of full stores must be
+seen as two sector line beats of its line, which shows that the line was
+packed in both sectors.
 The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
 the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
 by the window's length at ``period_ns``.
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the Murphi models (``doc/models.rst``) has a directed
+case in one of the runs. The phase names are those that the bench prints in
+its watchdog message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Switch off
+     - Run
+     - Phase
+   * - ``DEMOTION_IN_BANK_ORDER``
+     - ``promote_backpressure``
+     - line made full by a merge, then a flush as it leaves for the frame;
+       partial store to a dirty line, then a promotion in its set
+   * - ``EVICTION_PLACE_AT_CHOICE`` (message)
+     - ``probes``
+     - miss request behind a held partial line
+   * - ``EVICTION_PLACE_AT_CHOICE`` (pipeline)
+     - ``promote_backpressure``
+     - line made full by a merge, then a flush as it leaves for the frame;
+       partial line leaving east, then a full store and a flush
+   * - ``PROBE_NEWEST_SLOT``
+     - ``probes``
+     - one line packed in both sectors
+   * - ``DEMOTING_FRAME_TAKES_DIRTY_ONLY``
+     - ``promote_backpressure``
+     - promoted with a partial line, made full, then a flush and a full store
+   * - ``DROP_AT_CHOICE``
+     - ``watermark``
+     - store to the oldest line as eviction starts
+   * - ``PROBE_WAITS_FOR_EVICTION``
+     - ``probes``
+     - probes in the cycles around an eviction
+   * - ``PROBE_WAITS_FOR_OLDER_ONLY``
+     - ``probes``
+     - probe with a store in the skid, then a store every cycle
+   * - ``DEMOTION_WAITS_FOR_PROBE``
+     - ``promote_backpressure``
+     - probe of a line in the merge register as a flush starts
 
 Results
 -------
@@ -197,61 +293,148 @@ Every check was first seen to fail on a planted fault in a behavioural model
 of the ports (stale probe data, an early miss request, a late return, a lost
 line, a packed line overtaken by a newer partial one, sector lines out of slot
 order, outputs that change under backpressure, ready in reset, an AHB wait
-state and a wrong probe mask). That model is not kept.
+state and a wrong probe mask). That model is not kept. The checks added with
+the directed cases were seen to fail as follows. The drain and ``pq_ready``
+checks of ``probe_storm`` failed on the mutant that holds the packer's
+starvation flag at 0 (1 sector line in 300 probes, and ``pq_ready`` never
+low). The fabric reset's second write failed on the mutant that takes the
+register word while HREADY is low (``SB_WATERMARK`` read 0x20). The probes of
+every frame failed on the three hot-page mutants listed below. In a copy of
+the bench, the return limit failed at 8 cycles (the probe returns after 9),
+the packing check failed when two packed pairs were required, the wait-state
+check failed with the address phase four cycles after ``hresetn`` rose, and
+the HREADY check failed when the other subordinate inserted no wait state.
+The check that HREADYOUT stays high in another subordinate's wait states has
+not been seen to fail.
 
-On the RTL, built with Verilator and run at ``period_ns`` 1.111, the twelve
-runs take about 10 seconds together.
+The runs below were made on the RTL of commit ``1a49d97`` with
+``signoff run signoff/wcb.toml --only bench,mutants``, which builds the bench
+with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
+9.2 seconds of simulation together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 24 12 12 52
 
    * - Run
      - Result
-     - Figures and misses
+     - Wall time
+     - Figures
    * - ``test=workload``
      - pass
+     - 2.8 s
      - ``store_gbps`` 57.606
    * - ``test=cold_stream``
      - pass
-     - ``cold_gbps`` 55.647
+     - 0.6 s
+     - ``cold_gbps`` 54.514
    * - ``test=probes``
      - pass
-     - ``probe_cycles`` 7
+     - 0.4 s
+     - ``probe_cycles`` 7. The line was packed in both sectors in 1 of 8
+       tries, and the probe behind the store in the skid returned after 9
+       cycles.
    * - ``test=partial_bank``
-     - fail
-     - 0.995 stores per cycle to one line, 0.502 to one bank, but 0.847 to
-       lines 4 apart
+     - pass
+     - 0.7 s
+     - 1.000 stores per cycle to one line, 1.000 to lines 4 apart, 0.504 to
+       one bank
    * - ``test=packed_repeat``
      - pass
+     - 0.4 s
      - ``probe_cycles`` 7
    * - ``test=promote_backpressure``
      - pass
+     - 2.0 s
      - ``probe_cycles`` 7
    * - ``test=watermark``
      - pass
+     - 0.3 s
      - ``probe_cycles`` 7
    * - ``test=probe_storm``
      - pass
-     -
+     - 1.4 s
+     - 38 sector lines left during the 300 probes, and ``pq_ready`` was low
+       in 37 cycles with a probe offered
    * - ``test=core_reset``
      - pass
+     - 0.2 s
      -
    * - ``test=fabric_reset``
      - pass
-     -
+     - 0.2 s
+     - 1 wait state in the first transfer after the reset
    * - ``test=registers``
      - pass
+     - 0.1 s
      - ``probe_cycles`` 7
-   * - ``test=random,seed=1``
+   * - ``test=random,seed=7``
      - pass
+     - 1.3 s
      -
+
+No directed case failed on the RTL.
 
 In the four-state simulator the ``registers``, ``probes``, ``core_reset`` and
 ``fabric_reset`` runs pass their own checks, but assertions in the hot-page
 store fail at the first ``clk`` edge, while the synchronized core reset is
 still unknown, so the simulator reports a failure. The other runs have not
 been run in four states.
+Those four-state runs used the bench before the directed cases above were
+added, and have not been repeated with it.
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+With the bench of commit ``fec249b`` it caught 26 of 30 and 18 of 20. With the
+directed cases above it catches 29 of 30 and 20 of 20, from the same draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 14 36
+
+   * - Mutant
+     - Change
+     - Now
+     - Caught by
+   * - 0
+     - ``wcb_store_buffer.sv`` line 523, ``!write_alloc`` stuck at 1 in the
+       entry-full update
+     - survives
+     - none, see below
+   * - 5
+     - ``wcb_hot_pages.sv`` line 260, store index compare inverted for line
+       51 of frame 6
+     - caught
+     - ``partial_bank``, probe of a clean line that came back dirty
+   * - 24
+     - ``wcb_hot_pages.sv`` line 102, line address bit 22 held at 0 in the
+       store lookup of frame 1
+     - caught
+     - ``partial_bank``, probes of hot lines overwritten by a cold page
+   * - 26
+     - ``wcb_hot_pages.sv`` line 260, bit 2 of the move index compare for
+       line 28 of frame 15
+     - caught
+     - ``partial_bank``, a moved line lost and its miss request answered
+       from old data
+   * - 96
+     - ``wcb_regs.sv`` line 82, register word taken while HREADY is low
+     - caught
+     - ``fabric_reset``, write behind a waited transfer
+   * - 102
+     - ``wcb_packer.sv`` line 489, packer starvation flag held at 0
+     - caught
+     - ``probe_storm``, probes held on the draining sector
+
+Mutant 0 changes the copy of the update for entry 8 alone. The store match is
+empty in every cycle that allocates an entry, so the registered match index
+is 0 whenever ``write_alloc`` is set, and the changed term can never select
+entry 8. The mutant is therefore equivalent to the design, but the proof did
+not finish in its time, so it is reported as a survivor. The directed cases
+that make a line full through merges (``promote_backpressure``, and the
+merged stores of ``partial_bank``) exercise the term that it leaves intact.
 
 Scan shift
 ----------

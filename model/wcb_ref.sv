@@ -51,6 +51,7 @@ package wcb_ref;
     bit east_busy;
     logic hit;
     logic [63:0] mask;
+    int return_limit;
   endclass
 
   class miss_event;

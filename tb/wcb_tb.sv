@@ -71,14 +71,20 @@ module wcb_tb;
   wcb dut (.*);
 
   // bus HREADY follows the subordinate only in its data phase, as the
-  // interconnect's HREADY multiplexer does, and is high otherwise
+  // interconnect's HREADY multiplexer does. A second subordinate, addressed
+  // with other_selected, can insert wait states through other_ready.
   logic bus_data_phase = 1'b0;
+  logic other_data_phase = 1'b0;
+  bit other_selected = 1'b0;
+  logic other_ready = 1'b1;
 
   always @(posedge hclk)
-    if (ahb_ready === 1'b1)
+    if (ahb_ready === 1'b1) begin
       bus_data_phase <= ahb_sel === 1'b1 && ahb_trans[1] === 1'b1;
+      other_data_phase <= other_selected && ahb_trans[1] === 1'b1;
+    end
 
-  assign ahb_ready = bus_data_phase ? ahb_readyout : 1'b1;
+  assign ahb_ready = bus_data_phase ? ahb_readyout : other_data_phase ? other_ready : 1'b1;
 
   // run settings
   string test_name = "workload";
@@ -124,6 +130,7 @@ module wcb_tb;
   typedef struct {
     line_address_t address;
     logic [7:0] tag;
+    int return_limit;
   } probe_item_t;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
@@ -135,6 +142,7 @@ module wcb_tb;
   int ln_stretch = 0;
   int mq_stretch = 0;
   logic [7:0] next_tag = '0;
+  probe_item_t offered_probe;
 
   // observed state
   longint cycle_count = 0;
@@ -167,6 +175,7 @@ module wcb_tb;
   probe_record miss_waiting [$];
   miss_event miss_events [$];
   bit demoted_lines [line_address_t];
+  int sector_beats [line_address_t];
 
   int core_low_edges = 0;
   int core_high_edges = 1000;
@@ -354,6 +363,7 @@ module wcb_tb;
       probe.view = view_of(pq_addr);
       probe.quiet = quiet_now();
       probe.east_busy = 1'b0;
+      probe.return_limit = offered_probe.return_limit;
       if (!probe.quiet)
         contended_pending++;
       pending_returns.push_back(probe);
@@ -383,6 +393,11 @@ module wcb_tb;
           fail($sformatf("uncontended probe of line %h returned %0d cycles after acceptance", probe.address, latency));
         if (latency > max_probe_cycles)
           max_probe_cycles = latency;
+      end
+      if (probe.return_limit > 0) begin
+        $display("probe of line %h with a return limit of %0d cycles returned after %0d", probe.address, probe.return_limit, latency);
+        if (latency > probe.return_limit)
+          fail($sformatf("probe of line %h returned %0d cycles after acceptance, later than %0d", probe.address, latency, probe.return_limit));
       end
       check_return(probe, pr_hit, pr_mask, pr_data);
       probe.hit = pr_hit;
@@ -462,6 +477,8 @@ module wcb_tb;
         east_beat(ln_kind, ln_addr, ln_mask, ln_data);
         if (ln_kind == 2'd3)
           demoted_lines[ln_addr] = 1'b1;
+        if (ln_kind == 2'd2)
+          sector_beats[ln_addr] = sector_beats.exists(ln_addr) ? sector_beats[ln_addr] + 1 : 1;
       end
     end
     ln_hold_due = ln_valid === 1'b1 && ln_ready !== 1'b1;
@@ -488,6 +505,7 @@ module wcb_tb;
       if (probe_queue.size() != 0) begin
         probe_item_t item;
         item = probe_queue.pop_front();
+        offered_probe = item;
         pq_valid <= 1'b1;
         pq_addr <= item.address;
         pq_tag <= item.tag;
@@ -535,10 +553,11 @@ module wcb_tb;
     store_queue.push_back(item);
   endtask
 
-  task automatic probe(line_address_t address);
+  task automatic probe(line_address_t address, int return_limit = 0);
     probe_item_t item;
     item.address = address;
     item.tag = next_tag;
+    item.return_limit = return_limit;
     next_tag++;
     probe_queue.push_back(item);
   endtask
@@ -799,6 +818,307 @@ module wcb_tb;
     end
   endtask
 
+  bit flush_running = 1'b0;
+
+  task automatic start_flush();
+    flush_running = 1'b1;
+    fork
+      begin
+        flush();
+        flush_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_flush();
+    while (flush_running)
+      step();
+  endtask
+
+  // a promotion count of 1 promotes the page of the first store that allocates
+  task automatic make_hot(int unsigned page, int unsigned index);
+    store(line_at(page, index), '1);
+    wait_inputs_taken();
+    wait_promotions();
+  endtask
+
+  task automatic probe_eviction_windows();
+    line_address_t line;
+    int packed_twice_count;
+
+    phase = "probes in the cycles around an eviction";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 0);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    for (int offset = -1; offset < 6; offset++) begin
+      line = new_cold_line();
+      store(line, '1);
+      if (offset >= 0) begin
+        wait_inputs_taken();
+        step(offset);
+      end
+      repeat (3)
+        probe(line);
+      wait_inputs_taken();
+      wait_quiet(20);
+    end
+
+    phase = "miss request behind a held partial line";
+    for (int offset = -1; offset < 6; offset++) begin
+      line = new_cold_line();
+      ln_ready_mode = READY_LOW;
+      store(line, stimulus.partial_mask());
+      if (offset >= 0) begin
+        wait_inputs_taken();
+        step(offset);
+      end
+      probe(line);
+      step(40);
+      ln_ready_mode = READY_ALWAYS;
+      wait_inputs_taken();
+      wait_quiet(20);
+    end
+
+    // Packing is opportunistic, so the gap between the two stores is swept
+    // and the sector beats show which tries packed the line twice.
+    phase = "one line packed in both sectors";
+    configure(FILL_TIMEOUT, 0);
+    packed_twice_count = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      line = new_cold_line();
+      ln_ready_mode = READY_LOW;
+      store(line, '1);
+      wait_inputs_taken();
+      step(gap);
+      store(line, '1);
+      wait_inputs_taken();
+      step(20);
+      probe(line);
+      step(30);
+      ln_ready_mode = READY_ALWAYS;
+      wait_inputs_taken();
+      wait_quiet(20);
+      if (sector_beats.exists(line) && sector_beats[line] == 2)
+        packed_twice_count++;
+    end
+    $display("one line packed in both sectors in %0d of 8 tries", packed_twice_count);
+    if (packed_twice_count == 0)
+      fail("no try packed the line into both sectors");
+
+    // The probe waits for the store taken with it, and must not wait for the
+    // stream behind it. The bound leaves room for the store to land.
+    phase = "probe with a store in the skid, then a store every cycle";
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    line = new_cold_line();
+    store(line, stimulus.partial_mask());
+    probe(line, 40);
+    for (int n = 0; n < 200; n++)
+      store(line, stimulus.partial_mask());
+    wait_inputs_taken();
+    probe_when_quiet('{line});
+  endtask
+
+  // Every frame is promoted with half of its page moved in from the store
+  // buffer, the lines whose index bit 2 is 0 in ways 0 and 1 and 1 in ways 2
+  // and 3, so that every moved line has a clean neighbour.
+  task automatic every_frame();
+    int unsigned pages [16];
+    line_address_t sample [$];
+
+    phase = "every frame, half of each page moved in from the store buffer";
+    flush();
+    wait_quiet(40);
+    configure(SB_WATERMARK, 127);
+    configure(PROMO_COUNT, 32);
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 4; set++) begin
+        pages[4 * set + way] = 32'h0D00_0000 + set + 4 * way;
+        for (int i = 0; i < 64; i++)
+          if (i[2] == (way >= 2))
+            store(line_at(pages[4 * set + way], i), '1);
+        wait_inputs_taken();
+        wait_promotions();
+      end
+    expect_frames_at_least(16, "after sixteen promotions");
+
+    phase = "stores to the clean half of every frame";
+    foreach (pages[f]) begin
+      int unsigned clean;
+      clean = f % 4 >= 2 ? 0 : 4;
+      store(line_at(pages[f], clean + 1), '1);
+      store(line_at(pages[f], clean + 33), '1);
+      store(line_at(pages[f], clean + 1), stimulus.partial_mask());
+      store(line_at(pages[f], clean + 42), stimulus.partial_mask());
+      store(line_at(pages[f], clean + 42), '1);
+    end
+    wait_inputs_taken();
+
+    // pages whose tags differ from the hot ones in line address bit 22 alone
+    phase = "cold pages beside hot tags";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 8);
+    foreach (pages[f]) begin
+      int unsigned twin;
+      twin = pages[f] ^ 32'h0001_0000;
+      store(line_at(twin, 48), '1);
+      store(line_at(twin, 3), '1);
+      store(line_at(twin, 51), '1);
+      store(line_at(twin, 52), stimulus.partial_mask());
+    end
+    wait_inputs_taken();
+    foreach (pages[f]) begin
+      for (int i = 0; i < 64; i++)
+        sample.push_back(line_at(pages[f], i));
+      sample.push_back(line_at(pages[f] ^ 32'h0001_0000, 48));
+      sample.push_back(line_at(pages[f] ^ 32'h0001_0000, 52));
+    end
+    probe_when_quiet(sample);
+  endtask
+
+  task automatic flush_windows();
+    int unsigned page;
+    int unsigned set_pages [$];
+    line_address_t line;
+    page = 32'h0E00_0000;
+
+    phase = "line made full by a merge, then a flush as it leaves for the frame";
+    flush();
+    wait_quiet(40);
+    configure(PROMO_COUNT, 1);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 64);
+    for (int offset = 0; offset < 20; offset++) begin
+      page++;
+      make_hot(page, 1);
+      line = line_at(page, 9);
+      start_flush();
+      step(offset);
+      store(line, stimulus.partial_mask());
+      store(line, '1);
+      wait_flush();
+      probe_when_quiet('{line, line_at(page, 1)});
+    end
+
+    phase = "partial line leaving east, then a full store and a flush";
+    for (int gap = 0; gap < 6; gap++) begin
+      page++;
+      make_hot(page, 1);
+      line = line_at(page, 10);
+      store(line, stimulus.partial_mask());
+      wait_inputs_taken();
+      step(gap);
+      store(line, '1);
+      flush();
+      probe_when_quiet('{line});
+    end
+
+    phase = "probe of a line in the merge register as a flush starts";
+    for (int offset = 0; offset < 20; offset++) begin
+      page++;
+      make_hot(page, 1);
+      line = line_at(page, 6);
+      start_flush();
+      step(offset);
+      store(line, '1);
+      probe(line);
+      wait_flush();
+      probe_when_quiet('{line});
+    end
+
+    phase = "partial store to a dirty line, then a promotion in its set";
+    flush();
+    wait_quiet(40);
+    for (int way = 0; way < 4; way++) begin
+      set_pages.push_back(32'h0E10_0002 + 4 * way);
+      make_hot(set_pages[way], 5);
+    end
+    for (int round = 0; round < 4; round++) begin
+      int unsigned target;
+      int unsigned newcomer;
+      line_address_t sample [$];
+      target = set_pages[0];
+      foreach (set_pages[k])
+        if (!demoted_lines.exists(line_at(set_pages[k], 5)))
+          target = set_pages[k];
+      sample.delete();
+      newcomer = 32'h0E10_0012 + 4 * round;
+      store(line_at(target, 5), stimulus.partial_mask());
+      store(line_at(newcomer, 5), '1);
+      wait_inputs_taken();
+      wait_promotions();
+      set_pages.push_back(newcomer);
+      foreach (set_pages[k])
+        sample.push_back(line_at(set_pages[k], 5));
+      probe_when_quiet(sample);
+    end
+
+    phase = "promoted with a partial line, made full, then a flush and a full store";
+    configure(PROMO_COUNT, 2);
+    configure(SB_WATERMARK, 127);
+    for (int delay = 0; delay < 30; delay += 3) begin
+      page++;
+      line = line_at(page, 17);
+      store(line, stimulus.partial_mask());
+      store(line_at(page, 18), '1);
+      wait_inputs_taken();
+      wait_promotions();
+      store(line, '1);
+      wait_inputs_taken();
+      start_flush();
+      step(delay);
+      store(line, '1);
+      wait_flush();
+      probe_when_quiet('{line, line_at(page, 18)});
+    end
+  endtask
+
+  // Probes held on the last slots of a full sector while it drains. The
+  // drain must still make progress, because a starved read lowers pq_ready.
+  task automatic probes_on_draining_sector();
+    line_address_t tail [$];
+    longint line_beats_before;
+    longint blocks_before;
+    int waited;
+
+    phase = "probes held on a draining sector";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    ln_ready_mode = READY_LOW;
+    for (int n = 0; n < 80; n++)
+      store(new_cold_line(), '1);
+    wait_inputs_taken();
+    step(200);
+    ln_ready_mode = READY_ALWAYS;
+    waited = 0;
+    while (sector_lines.size() < 16 && waited < 400) begin
+      step();
+      waited++;
+    end
+    if (sector_lines.size() < 16) begin
+      fail("no full sector was announced after 80 full cold lines with the east port held");
+      return;
+    end
+    for (int k = 0; k < 8; k++)
+      tail.push_back(sector_lines[sector_lines.size() - 1 - k]);
+    line_beats_before = beats_by_kind[2];
+    blocks_before = probe_block_cycles;
+    for (int n = 0; n < 300; n++) begin
+      probe(tail[n % 8]);
+      while (probe_queue.size() >= 2)
+        step();
+    end
+    wait_inputs_taken();
+    $display("probes on a draining sector: %0d sector lines left, pq_ready low in %0d cycles with a probe offered",
+             beats_by_kind[2] - line_beats_before, probe_block_cycles - blocks_before);
+    if (beats_by_kind[2] - line_beats_before < 16)
+      fail($sformatf("only %0d sector lines left during 300 probes of the draining sector", beats_by_kind[2] - line_beats_before));
+    if (probe_block_cycles == blocks_before)
+      fail("pq_ready never fell while probes held the draining sector");
+    wait_quiet(40);
+  endtask
+
   task automatic run_workload();
     int unsigned hot_pages [8];
     line_address_t recent [$];
@@ -958,6 +1278,8 @@ module wcb_tb;
     phase = "uncontended burst over every holder";
     probe_when_quiet('{line_at(page, 3), packed_under, sb_full, line_at(page, 12), never_stored,
                    packed_twice, line_at(page, 7), sb_partial});
+
+    probe_eviction_windows();
   endtask
 
   task automatic run_partial_bank();
@@ -1016,6 +1338,8 @@ module wcb_tb;
       fail($sformatf("partial stores to lines 4 apart of dirty hot pages ran at %.3f per cycle", rate_spread));
     if (rate_bank < 0.45)
       fail($sformatf("partial stores to different dirty lines of one bank ran at %.3f per cycle", rate_bank));
+
+    every_frame();
   endtask
 
   task automatic run_packed_repeat();
@@ -1145,6 +1469,8 @@ module wcb_tb;
     register_read(PROMOTE_COUNT, value);
     if (value < 5)
       fail($sformatf("PROMOTE_COUNT reads %0d after at least five promotions", value));
+
+    flush_windows();
   endtask
 
   task automatic run_watermark();
@@ -1209,6 +1535,9 @@ module wcb_tb;
   task automatic run_probe_storm();
     line_address_t pool [$];
     watchdog_cycles = 20000;
+    probes_on_draining_sector();
+
+    phase = "store and probe every cycle";
     configure(SB_WATERMARK, 4);
     configure(PROMO_COUNT, 8);
     configure(FILL_TIMEOUT, 64);
@@ -1295,6 +1624,7 @@ module wcb_tb;
 
   task automatic run_fabric_reset();
     longint accepted_at_reset;
+    int waits;
     logic [31:0] rdata;
     logic [31:0] count;
     logic error;
@@ -1329,13 +1659,31 @@ module wcb_tb;
     #1.3 hresetn = 1'b1;
     if (ahb_readyout !== 1'b1)
       fail("HREADYOUT not high at the first hclk edge after hresetn rose");
-    ahb_data_phase(1'b1, 32'd9, 1'b1, rdata, error);
+
+    // the next transfer's address phase is driven in the waited data phase
+    // and held, so it must be taken only at the edge that ends the wait
+    @(negedge hclk);
+    ahb_wdata = 32'd9;
+    ahb_addr = FILL_TIMEOUT;
+    waits = 0;
+    while (ahb_readyout !== 1'b1 && waits < 50) begin
+      if (ahb_resp === 1'b1)
+        fail("the first transfer after the fabric reset got an ERROR response");
+      waits++;
+      @(negedge hclk);
+    end
+    $display("first transfer after the fabric reset: %0d wait states", waits);
+    if (waits == 0)
+      fail("the first transfer after the fabric reset had no wait state, though its address phase came in the synchronized reset");
+    if (waits >= 50)
+      fail("the first transfer after the fabric reset never completed");
+    ahb_data_phase(1'b1, 32'h2345, 1'b0, rdata, error);
     if (error)
-      fail("the first transfer after the fabric reset got an ERROR response");
+      fail("the transfer behind the first one after the fabric reset got an ERROR response");
     expect_register(SB_WATERMARK, 32'd9, "first write after fabric reset");
     expect_register(CTRL, 32'h1, "after fabric reset");
     expect_register(PROMO_COUNT, 32'd16, "after fabric reset");
-    expect_register(FILL_TIMEOUT, 32'd1024, "after fabric reset");
+    expect_register(FILL_TIMEOUT, 32'h2345, "second write after fabric reset");
     repeat (8) @(posedge hclk);
     // the counters live in the core, so a fabric reset leaves them running
     register_read(STORE_COUNT, count);
@@ -1425,6 +1773,38 @@ module wcb_tb;
     expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
     expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
     expect_register(CTRL, 32'h1, "after refused transfers");
+
+    // A write is addressed here while another subordinate holds HREADY low.
+    // Its address phase counts only at the edge where HREADY is high.
+    phase = "wait states of another subordinate";
+    for (int waits = 1; waits < 4; waits++) begin
+      @(negedge hclk);
+      ahb_sel = 1'b0;
+      other_selected = 1'b1;
+      other_ready = 1'b0;
+      ahb_trans = 2'b10;
+      ahb_addr = 12'h040;
+      ahb_write = 1'b1;
+      ahb_size = 3'd2;
+      @(negedge hclk);
+      other_selected = 1'b0;
+      ahb_sel = 1'b1;
+      ahb_addr = waits == 2 ? SB_WATERMARK : PROMO_COUNT;
+      repeat (waits) begin
+        if (ahb_ready !== 1'b0)
+          fail("HREADY is not low in the other subordinate's wait state");
+        if (ahb_readyout !== 1'b1)
+          fail("HREADYOUT low while the other subordinate is in its data phase");
+        @(negedge hclk);
+      end
+      other_ready = 1'b1;
+      ahb_data_phase(1'b1, 32'h30 + 32'(waits), 1'b0, rdata, error);
+      if (error)
+        fail("write after another subordinate's wait states got an ERROR response");
+    end
+    expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
+    expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
+    expect_register(CTRL, 32'h1, "after another subordinate's wait states");
 
     phase = "enable clear stops acceptance";
     configure(PROMO_COUNT, 0);
