@@ -23,7 +23,7 @@ what has been measured so far.
 |---|---|---|---|---|
 | Store rate | at least 57.6 GB/s | 57.606 GB/s | bench `test=workload`, `aa12289` | met in RTL simulation |
 | Probe latency, no contention | at most 8 cycles | 7 cycles | bench, every run that prints it, `aa12289` | met in RTL simulation |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, `aa12289` | met |
+| Bench runs | all pass | 12 of 12, 9.2 s together | `signoff run --only bench`, `81153c6` | met |
 | Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS −3.1 ps after the clock tree and repair, wires estimated | `cts-7`, [runs/](runs/README.rst) | open: not routed |
 | Placed timing at the trial netlist | WNS no worse than −55 ps | −3.6 ps | `channels`, `b5d56ed` | met |
 | Global route | no overflow | 14,175 gcells (280 with a 10% reserve on M6 and M7) | `channels`, `reserve-10` | open |
@@ -36,7 +36,7 @@ what has been measured so far.
 | Hold at FF | no negative slack | +10.0 ps after repair, wires estimated | `cts-7` | met before routing, not signed off |
 | Static IR drop | at most 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors | `signoff run --only mutants`, `aa12289` | met; survivors get better tests |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the one survivor is equivalent to the design by reasoning, and its proof timed out | `signoff run --only bench,mutants`, `81153c6` | met |
 | Coverage | 90% of lines and branches | not run | | open, from RTL freeze |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
