@@ -39,3 +39,45 @@ the same netlist then passed in 71 s, so a run with every step passing comes
 to about 19 minutes, of which the early sign-off is half. The mutants were not
 timed in full, because the bench did not pass. Their time adds to this once
 it does, and may take the run past the 20 minutes aimed at.
+
+Run ``ci3``
+-----------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``81153c6``, with no other job on the machine but one placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - function (lock, design, bench, mutants)
+     - pass: bench 16 of 16 items, mutants 2 of 2
+     - 361 s
+   * - flow (synthesis through placement, and its checks)
+     - pass
+     - 160 s
+   * - equivalence
+     - pass
+     - 79 s
+   * - early sign-off on the placed DEF
+     - pass: placement, exceptions (3 items), constrained (19), sdc (23)
+     - 554 s
+   * - floorplan and scan targets
+     - pass
+     - 39 s
+   * - scan shift, and its broken-chain copy
+     - pass, and fails as intended
+     - 12 s
+   * - bad inputs of the floorplan and flow checks
+     - pass
+     - 1 s
+   * - four-state reset check, and its copy without a reset
+     - pass, and fails as intended
+     - 2 s
+   * - whole run
+     - 10 passed, 0 failed
+     - about 1,210 s (20 min)
+
+The early sign-off is still the longest step, at nearly half of the run.
