@@ -16,6 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::scan_en_free] || !$::scan_en_free} {
     # functional mode, scan shift off
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # With scan_en free, its setup paths would be timed at the core period and take repair. They exist only in
+    # shift, where sign-off times them at the tester period (shift mode), and in the functional mode sign-off holds
+    # scan_en at 0, so here only their hold is kept.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

@@ -34,6 +34,9 @@ export SCAN_CHAINS_FABRIC = 1
 # placement
 export PLACE_DENSITY = 0.45
 export PLACE_SEED = 1
+# The specification's size budget corrects the plan's size to this count of placed cells.
+export PLANNED_CELLS = 125000
 
-# trial global route
-export ROUTING_ADJUSTMENT = 0.25
+# global route
+# M6 and M7 hold no cell or SRAM pins, so they keep a smaller share of their tracks back for pin access.
+export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.10 M7:0.10

@@ -10,6 +10,15 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# bank channel blockages off
+# They only steer global placement. Taps and end caps stand under them, which the placement check takes for
+# illegal, and hold buffers for the SRAM inputs belong next to the pins in the channels.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from their registers, so their
 # pins are taken off while it runs and hung on the register tree afterwards.

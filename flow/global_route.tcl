@@ -7,7 +7,10 @@ source $::env(FLOW_DIR)/rc.tcl
 
 # layers and capacity
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach setting $::env(ROUTING_ADJUSTMENT) {
+    lassign [split $setting :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # route
 set congestion $::env(STAGE_REPORT).congestion

@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/rc.tcl
 
 # trial global route of the placed cells, as they stand
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach setting $::env(ROUTING_ADJUSTMENT) {
+    lassign [split $setting :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $::env(STAGE_REPORT).congestion -verbose
 
 estimate_parasitics -global_routing
