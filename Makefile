@@ -100,7 +100,19 @@ check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --floorplan-def $(BUILD)/floorplan.def --def $(BUILD)/place.def \
 	  --chains $(BUILD)/chains.txt --config flow/config.mk --lef $(CHECK_LEFS)
 
-# both checks must reject their bad cases, each for the faults that the case holds
+.PHONY: check-cells check-clock
+
+# placed size and SLVT share
+check-cells: $(BUILD)/place.odb
+	python3 scripts/check_cells.py --placed $(BUILD)/place.def $(if $(wildcard $(BUILD)/final.def),--final $(BUILD)/final.def) \
+	  --config flow/config.mk --lef $(CHECK_LEFS)
+
+# clock arrival at registers and SRAMs
+# The routed report is read because the final stage writes no clock lines.
+check-clock: $(BUILD)/route.odb
+	python3 scripts/check_clock.py --max-skew $(CTS_MAX_SKEW) $(BUILD)/route.rpt
+
+# every check must reject its bad cases, each for the faults that the case holds
 BAD = tests/cases
 check-fails:
 	@mkdir -p $(BUILD)
@@ -119,8 +131,20 @@ check-fails:
 	grep -q "FAIL.*unconnected supply" $(BUILD)/bad_flow.out
 	grep -q "FAIL.*unconstrained endpoints" $(BUILD)/bad_flow.out
 	grep -q "FAIL.*not found" $(BUILD)/bad_flow.out
-	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out
-	@echo "both checks reject their bad cases"
+	! python3 scripts/check_cells.py --placed $(BAD)/bad_cells/place.def --final $(BAD)/bad_cells/final.def \
+	  --config $(BAD)/bad_cells/config.mk --lef $(CHECK_LEFS) > $(BUILD)/bad_cells.out
+	grep -q "FAIL.*place.def: placed cells 12 lie +20.0% from the planned 10" $(BUILD)/bad_cells.out
+	grep -q "FAIL.*final.def: SLVT share 40.0%" $(BUILD)/bad_cells.out
+	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/spread.rpt > $(BUILD)/bad_clock.out
+	grep -q "FAIL clk register spread 72.5 ps" $(BUILD)/bad_clock.out
+	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/sram.rpt > $(BUILD)/bad_clock.out
+	grep -q "FAIL clk SRAM max latency 488.3 ps" $(BUILD)/bad_clock.out
+	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/missing.rpt > $(BUILD)/bad_clock.out
+	grep -q "FAIL.*no hclk register latency line" $(BUILD)/bad_clock.out
+	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/garbled.rpt > $(BUILD)/bad_clock.out
+	grep -q "FAIL.*line 10 is not understood" $(BUILD)/bad_clock.out
+	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out $(BUILD)/bad_cells.out $(BUILD)/bad_clock.out
+	@echo "every check rejects its bad cases"
 
 include tools/equivalence.mk
 include tools/sim.mk
@@ -159,7 +183,7 @@ xcheck-fails:
 # command, then the project's own checks; outside CI
 signoff: $(BUILD)/final.gds
 	signoff run signoff/wcb.toml -j 4 --out build/signoff/wcb
-	$(MAKE) check-floorplan scan-shift xcheck
+	$(MAKE) check-floorplan scan-shift xcheck check-cells check-clock
 
 ci:
 	scripts/ci.sh

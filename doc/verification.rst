@@ -559,3 +559,61 @@ or a start from random register values, and it does not run the netlist.
 Each run takes about 2 s. The same result, without the store-buffer
 assertion, was seen on the working copy of the RTL that followed commit
 ``9b6a4e9``.
+
+Cell count and clock latency
+----------------------------
+
+``scripts/check_cells.py`` counts the standard cells of a DEF, leaving out
+taps, fill and decap cells (LEF classes ``CORE WELLTAP`` and ``CORE SPACER``)
+and the 22 macros. SLVT cells (masters ending in ``_SL``) must be at most 35%
+of the cells counted, in ``build/wcb/place.def`` and, once it exists, in
+``build/wcb/final.def``. The count in ``place.def``, before the clock tree,
+must lie within 10% of ``PLANNED_CELLS`` in ``flow/config.mk``, which holds
+the planned size of the size budget in the specification. The count in
+``final.def`` is printed for information only. A master without a LEF class,
+an unplaced cell or a ``COMPONENTS`` section that does not read completely
+fails the check.
+
+``scripts/check_clock.py`` reads the latency lines of a stage report, at SS,
+and requires lines for the ``clk`` registers, the ``clk`` SRAMs and the
+``hclk`` registers. The register arrivals of each clock must span at most
+twice ``CTS_MAX_SKEW`` (60 ps), and the earliest and latest SRAM arrival must
+lie within ``CTS_MAX_SKEW`` of its clock's register range. ``make check-clock``
+reads ``build/wcb/route.rpt``, because the final stage writes no latency
+lines. A missing or unreadable line fails the check.
+
+.. code-block:: sh
+
+   make check-cells    # place.def, and final.def when it exists
+   make check-clock    # route.rpt
+   make check-fails    # the cases in tests/cases/bad_cells and bad_clock
+
+``make signoff`` runs both targets after the final DEF is built. The runs
+below read the stage files directly, without the make targets, which would
+have redone the stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Result
+     - Figures
+   * - ``check_cells.py`` on ``place.def`` (SHA-256 ``de81e34e75f14759``)
+     - pass
+     - 120,693 cells, 10.1% SLVT, 3.4% under 125,000, with 11,788 taps and
+       22 macros left out
+   * - ``check_clock.py`` on ``cts.rpt`` (SHA-256 ``f85e5069286a0de1``)
+     - pass
+     - ``clk`` registers 390.6 to 446.5 ps (55.9 ps), SRAMs 384.2 to
+       449.9 ps against 360.6 to 476.5 ps allowed, ``hclk`` registers 240.0
+       to 244.9 ps
+   * - ``make check-fails``
+     - fails as intended
+     - a placed count 20% over plan, an SLVT share of 40% with fill left
+       out, a register spread of 72.5 ps, an SRAM latency of 488.3 ps, a
+       missing ``hclk`` line and an unreadable ``clk`` SRAM line
+
+The ``cts.rpt`` was made from the placement before that ``place.def``. Neither
+check has been run on a routed or filled database of the current design,
+because none has been built yet.

@@ -1,0 +1,1 @@
+export PLANNED_CELLS = 10
