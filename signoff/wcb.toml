@@ -1,6 +1,9 @@
 include = "signoff/wcb.limits.toml"
 design = "design.json"
 
+# about 140,000 cells after the clock tree: the tools get three times their time
+patience = 3
+
 [files]
 synth = "build/wcb/synth.v"
 def = "build/wcb/final.def"
@@ -36,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# activity from the sustained store stream; the grid is fed over the block's M9 supply pins
+[power]
+mode = "func"
+workload = "test=workload"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -52,3 +60,19 @@ reason = "request and acknowledge of the two four-phase handshakes, each through
 scheme = "qualified"
 from = ["u_regs.config_shadow*", "u_regs.status_snapshot*"]
 reason = "held data, taken only after the request has passed its synchronizer and stable until the acknowledge returns"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "wcb_promotion"
+text = ["default: begin"]
+reason = "the state register is only ever loaded with the thirteen named states, each of which has its own case item, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "wcb_regs"
+text = ["reset_hold == 2'd3"]
+reason = "AHB-Lite keeps HTRANS at IDLE while hresetn is low, so a data phase meets at most the two cycles of the synchronizer's tail, and only a power-up value of the unreset data phase flag lasts three"
+
+[[coverage.exclude]]
+module = "wcb_store_buffer"
+text = ["starve_count == 3'd7"]
+reason = "a count of 3 stops the probe pipeline's advance in the next cycle, which removes the probe read two cycles later, so the count never exceeds 6 while a probe read holds the port and the hold at 7 is never reached"
