@@ -256,26 +256,30 @@ module wcb_egress
   end
 
   // ln_ register next to the east edge
+  // The gate opens on an offer alone and ln_ready selects the load at the register, because the gate is
+  // clocked early in the tree and a port input cannot reach its enable in time.
   logic line_out_clk;
 
   wcb_clock_gate u_line_out_gate (
     .clk         (clk),
-    .enable      (load && (sector_offer || queue_offer)),
+    .enable      (sector_offer || queue_offer),
     .test_enable (scan_en),
     .gated_clk   (line_out_clk)
   );
 
   always_ff @(posedge line_out_clk) begin
-    if (choose_sector) begin
-      ln_kind <= pk_eg_kind;
-      ln_addr <= pk_eg_addr;
-      ln_mask <= '1;
-      ln_data <= pk_eg_data;
-    end else begin
-      ln_kind <= entry_demote[line_head] ? KIND_DEMOTE : KIND_SINGLE;
-      ln_addr <= entry_addr[line_head];
-      ln_mask <= entry_mask[line_head];
-      ln_data <= entry_data[line_head];
+    if (load) begin
+      if (choose_sector) begin
+        ln_kind <= pk_eg_kind;
+        ln_addr <= pk_eg_addr;
+        ln_mask <= '1;
+        ln_data <= pk_eg_data;
+      end else begin
+        ln_kind <= entry_demote[line_head] ? KIND_DEMOTE : KIND_SINGLE;
+        ln_addr <= entry_addr[line_head];
+        ln_mask <= entry_mask[line_head];
+        ln_data <= entry_data[line_head];
+      end
     end
   end
 
