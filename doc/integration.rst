@@ -164,9 +164,10 @@ minimum delay is 0. Every port is registered next to its pin inside the
 block. ``st_ready`` and ``pq_ready`` are driven by flops. ``ln_ready`` and
 ``mq_ready`` only enable the load of the east output registers and move their
 queue pointers (23 and 16 register and clock-gate inputs in unit synthesis).
-In run ``cts-6`` the path from ``ln_ready`` to the enables of the egress
-clock gates still missed setup by 115.7 ps (estimate), because the input
-travels about 280 um from its pin.
+The clock gate of the ``ln_`` register opens on an offer alone, and
+``ln_ready`` selects load or hold at the register itself, because the gate is
+clocked about 200 ps before the registers and the input could not reach its
+enable in time (run ``cts-9``).
 
 Scan
 ----

@@ -471,7 +471,9 @@ entries keep one line a cycle moving. With five, the ``workload`` run measured
 The ``ln_`` register next to the east pins is loaded when it is empty or its
 beat leaves. It takes the filled queue head or the packer's next sector beat,
 and turns between the two when both wait. The choice is made from flops, and
-``ln_ready`` only enables the load and moves the queue head. When a sector
+``ln_ready`` only selects the load at the register and moves the queue head.
+The register's clock gate opens on an offer alone, so that the port input
+never reaches a gate's enable. When a sector
 closes, the egress counts the lines in the queue, reserved ones included, and
 the sector's first beat waits until that many have been loaded into the
 ``ln_`` register.

@@ -697,7 +697,8 @@ its limit of 57.6.
 The ``ln_`` register is loaded when it is empty or its beat leaves. It takes
 the queue head once that entry is filled, or the packer's beat, and turns
 between the two when both wait. The choice is made from flops alone, and
-``ln_ready`` only enables the load through one gate and moves the queue head.
+``ln_ready`` only selects load or hold at the register, whose clock gate
+opens on an offer alone, and moves the queue head.
 In unit synthesis the late input reaches 23 register and clock-gate inputs,
 and none in the packer, because ``eg_pk_ready`` comes from a flop. At ``pk_eg_close`` the egress counts the lines in the queue,
 reserved ones included, and the sector's first beat waits until that many
