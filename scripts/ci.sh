@@ -23,7 +23,7 @@ step() {
     return 1
 }
 
-step function signoff run signoff/wcb.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/wcb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 if step flow make ci-flow; then
     step equivalence make equivalence
     step early signoff run signoff/wcb.toml --early build/wcb/place.def --out build/signoff/ci-early

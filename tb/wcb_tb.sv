@@ -1395,6 +1395,37 @@ module wcb_tb;
     ln_ready_mode = READY_ALWAYS;
     wait_inputs_taken();
     probe_when_quiet('{all_lines[0], all_lines[sb_entries], all_lines[2 * sb_entries - 1]});
+
+    // A full sector waits for the east port while the other one fills. By
+    // the release the filling sector has held its lines for longer than the
+    // largest FILL_TIMEOUT, so it must close once the full one has drained.
+    phase = "sector held past the longest fill timeout";
+    flush();
+    wait_quiet(40);
+    watchdog_cycles = cycle_count + 80000;
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    begin
+      int sectors_before;
+      int waited;
+
+      ln_ready_mode = READY_LOW;
+      for (int n = 0; n < 100; n++)
+        store(new_cold_line(), '1);
+      wait_inputs_taken();
+      step(66000);
+
+      sectors_before = sectors_seen;
+      ln_ready_mode = READY_ALWAYS;
+      waited = 0;
+      while (sectors_seen < sectors_before + 2 && waited < 4000) begin
+        step();
+        waited++;
+      end
+      $display("after a stall of 66000 cycles, %0d sectors left in %0d cycles", sectors_seen - sectors_before, waited);
+      if (sectors_seen < sectors_before + 2)
+        fail("the sector held past the fill timeout did not follow the full one within 4000 cycles");
+      wait_quiet(40);
+    end
   endtask
 
   task automatic run_promote_backpressure();
