@@ -151,13 +151,18 @@ include tools/sim.mk
 include model/murphi/model.mk
 include flow/backend.mk
 
-.PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
+.PHONY: scan-shift scan-shift-final scan-shift-fails xcheck xcheck-fails
 CHECKS ?= build/checks
 
 # scan shift through every chain of the stitched netlist
 scan-shift: $(BUILD)/place.v
 	python3 scripts/scan_shift.py --netlist $(BUILD)/place.v --chains $(BUILD)/chains.txt \
 	  --work $(CHECKS)/scan_shift --sim "$(SIM_NETLIST_RUN)"
+
+# the same on the routed netlist, whose chains the clock-tree stage ordered by clock leaf
+scan-shift-final: $(BUILD)/final.v
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/cts_chains.txt \
+	  --work $(CHECKS)/scan_shift_final --sim "$(SIM_NETLIST_RUN)"
 
 # a copy with one stage of chain 5 bypassed must fail on that chain alone
 scan-shift-fails: $(BUILD)/place.v
@@ -182,8 +187,8 @@ xcheck-fails:
 # the whole sign-off of the base revision: every stage to GDS, the sign-off
 # command, then the project's own checks; outside CI
 signoff: $(BUILD)/final.gds
-	signoff run signoff/wcb.toml -j 4 --out build/signoff/wcb
-	$(MAKE) check-floorplan scan-shift xcheck check-cells check-clock
+	signoff run signoff/wcb.toml -j 2 --record --out build/signoff/wcb
+	$(MAKE) check-floorplan scan-shift-final xcheck check-cells check-clock
 
 ci:
 	scripts/ci.sh

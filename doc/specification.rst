@@ -939,8 +939,13 @@ Scan uses mux-D scan flops. There are 16 chains in ``clk`` (``scan_in[15:0]``
 to ``scan_out[15:0]``) and one in ``hclk`` (``scan_in[16]`` to
 ``scan_out[16]``). Chains stay within one clock domain, so they need no
 lockup latches. They are stitched by location after a first global placement
-and balanced in length. A chain never ends on the first stage of a
-synchronizer. Every clock gate has its test enable on ``scan_en``, which gets
+and balanced in length. Once the clock tree is built, each chain keeps its
+flops, head and tail, and is ordered again so that it visits the flops of one
+clock leaf in a row, the leaves in the order in which the chain first reached
+them. Neighbours on different leaves are clocked up to 35 ps apart at FF and
+then need hold buffers in front of ``SI``, so this halves the hold buffers
+(13,958 to 6,396 on the same placement, run ``cts-12``). A chain never ends on
+the first stage of a synchronizer. Every clock gate has its test enable on ``scan_en``, which gets
 its own buffer tree.
 
 The flow's SDC leaves ``scan_en`` free, so that shift paths through gated

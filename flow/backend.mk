@@ -22,7 +22,7 @@ STREAM_GDS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 
 LAYOUT_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE
 CTS_SETTINGS = $(LAYOUT_SETTINGS) MACRO_HALO CTS_MAX_SKEW CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
-GLOBAL_ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+GLOBAL_ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT ROUTING_ROUNDS SETUP_MARGIN
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTED_REPAIR_ROUNDS
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
@@ -32,7 +32,7 @@ GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
 
-CTS_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/cts.tcl flow/report_clock.tcl
+CTS_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/cts.tcl flow/restitch.tcl flow/report_clock.tcl
 
 $(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) $(BUILD)/place.odb $(CTS_SCRIPTS) $(SDC_FILE)
@@ -40,9 +40,9 @@ $(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(BUILD)/place.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/cts.def STAGE_REPORT=$(BUILD)/cts.rpt \
-	  $(PNR_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; false)
+	  STAGE_CHAINS=$(BUILD)/cts_chains.txt $(PNR_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; false)
 
-$(BUILD)/cts.def: $(BUILD)/cts.odb ;
+$(BUILD)/cts.def $(BUILD)/cts_chains.txt: $(BUILD)/cts.odb ;
 
 # global route, repair on its estimate
 global-route: $(BUILD)/global_route.odb

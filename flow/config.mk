@@ -38,5 +38,8 @@ export PLACE_SEED = 1
 export PLANNED_CELLS = 125000
 
 # global route
-# M6 and M7 hold no cell or SRAM pins, so they keep a smaller share of their tracks back for pin access.
-export ROUTING_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.25 M6:0.10 M7:0.10
+# M6 and M7 hold no cell or SRAM pins, so they keep a smaller share of their tracks back for pin access. The
+# horizontal M2 and M4 keep 20%: with 25% the router left 296 tracks of overflow, and detailed routing of that
+# route ended clean.
+export ROUTING_ADJUSTMENT = M2:0.20 M3:0.25 M4:0.20 M5:0.25 M6:0.10 M7:0.10
+export ROUTING_ROUNDS = 200

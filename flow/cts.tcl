@@ -39,6 +39,7 @@ estimate_parasitics -placement
 build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/restitch.tcl
 
 # SRAM clock pins onto the register tree
 # An SRAM clock pin loads 25 fF, as much as some fifty flops, so each SRAM gets a buffer of the root's size beside

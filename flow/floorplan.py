@@ -12,7 +12,10 @@ HEIGHT_STEP = 2.16
 # core width steps hold whole sites and whole M5 tracks (0.054 and 0.048)
 WIDTH_STEP = 0.432
 TAP_ROW_MINIMUM = 14.0
-ABUTTED = 0.06
+ABUTTED = 0.13
+# Abutted macros keep this much between their obstructions, the spacing that M4 asks beside wide metal. The site
+# grid alone left 10 nm, and 64 nm still broke it.
+OBSTRUCTION_SPACING = 0.072
 
 TRACKS = {
     "M4": (0.012, 0.048),
@@ -75,7 +78,7 @@ def place_row(entries, start, core_lx):
     placed = []
     x = start
     for macro, orientation, gap in entries:
-        x = snap_up(x + gap, SITE_WIDTH, core_lx)
+        x = snap_up(x + max(gap, OBSTRUCTION_SPACING), SITE_WIDTH, core_lx)
         placed.append({**macro, "x": x, "orient": orientation})
         x += macro["width"]
     return placed

@@ -13,9 +13,11 @@ foreach setting $::env(ROUTING_ADJUSTMENT) {
 }
 
 # route
+# Overflow does not stop the stage. It is reported and recorded, and detailed routing, which fails on any
+# marker, decides whether the tracks suffice.
 set congestion $::env(STAGE_REPORT).congestion
 file delete -force $congestion
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations $::env(ROUTING_ROUNDS) -allow_congestion -verbose
 
 # overflow
 # The congestion report is written only where gcells exceed their adjusted capacity, and each entry is one gcell.
@@ -31,33 +33,21 @@ proc overflow_gcells {congestion} {
     return $overflow
 }
 
-set overflow [overflow_gcells $congestion]
-if {$overflow > 0} {
-    estimate_parasitics -global_routing
-    set report [open $::env(STAGE_REPORT) w]
-    puts $report "overflow_gcells $overflow"
-    foreach corner {slow fast} {
-        puts $report [format "setup_wns_ps_$corner %.1f" [sta::worst_slack -max -corner $corner]]
-        puts $report [format "setup_tns_ps_$corner %.1f" [sta::total_negative_slack -max -corner $corner]]
-    }
-    close $report
-    error "global_route: $overflow gcells over capacity, see $congestion"
-}
+set routed_overflow [overflow_gcells $congestion]
+file copy -force $congestion $congestion.before_repair
 
-# repair on the routed estimate
+# setup repair on the routed estimate
+# Hold is left to the clock-tree stage and to extracted wires: this estimate put the spread of the register
+# clocks at 142 ps where extraction of the same tree found 67 ps, and hold repair on it added 5,600 buffers.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental
 check_placement
 set overflow [overflow_gcells $congestion]
-if {$overflow > 0} {
-    error "global_route: $overflow gcells over capacity after repair, see $congestion"
-}
 
 # antennas
 # The kit's technology LEF has no antenna rules, so the check is kept only to show that nothing is found.
@@ -68,6 +58,7 @@ if {[check_antennas -report_file $::env(STAGE_REPORT).antenna] > 0} {
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_clock.tcl
 set report [open $::env(STAGE_REPORT) a]
+puts $report "overflow_gcells_before_repair $routed_overflow"
 puts $report "overflow_gcells $overflow"
 close $report
 
