@@ -153,7 +153,10 @@ Runs
      - Six rounds of full and partial stores to eight lines that are packed,
        with the watermark at 1 and east stalls in every other round, then
        probes. Then twice ``SB_ENTRIES`` lines are packed and a partial store
-       to each waits on its packed copy while the east port is held.
+       to each waits on its packed copy while the east port is held. Last,
+       after a flush and with ``FILL_TIMEOUT`` at 0xFFFF, 100 full cold
+       lines are stored with the east port held, which stays held for
+       66,000 more cycles while one sector is full and the other fills.
      - ``probe_cycles``
    * - ``test=promote_backpressure``
      - Four dirty pages fill set 1, and a fifth is promoted while the east
@@ -237,7 +240,10 @@ a probe is offered, because a background read that waits 4 cycles for probes
 lowers it. In ``probes``, the probe with a store in the skid must return
 within 40 cycles, and at least one of the eight pairs of full stores must be
 seen as two sector line beats of its line, which shows that the line was
-packed in both sectors.
+packed in both sectors. In ``packed_repeat``, both sectors must have left
+within 4,000 cycles of the release of the 66,000-cycle stall, because the
+filling sector has by then held its lines for longer than the largest
+``FILL_TIMEOUT``.
 The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
 the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
 by the window's length at ``period_ns``.
@@ -305,12 +311,16 @@ the packing check failed when two packed pairs were required, the wait-state
 check failed with the address phase four cycles after ``hresetn`` rose, and
 the HREADY check failed when the other subordinate inserted no wait state.
 The check that HREADYOUT stays high in another subordinate's wait states has
-not been seen to fail.
+not been seen to fail. The check after the 66,000-cycle stall of
+``packed_repeat`` failed on a copy of the RTL whose fill timer wraps instead
+of stopping at its top value (one sector in 4,000 cycles).
 
 The runs below were made on the RTL of commit ``1a49d97`` with
 ``signoff run signoff/wcb.toml --only bench,mutants``, which builds the bench
 with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
-9.2 seconds of simulation together.
+9.2 seconds of simulation together. The ``packed_repeat`` row was measured
+again with ``--only bench`` after its last phase was added, and the twelve
+runs then took 10.8 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +351,9 @@ with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
        one bank
    * - ``test=packed_repeat``
      - pass
-     - 0.4 s
-     - ``probe_cycles`` 7
+     - 3.3 s
+     - ``probe_cycles`` 7. Both sectors left 433 cycles after the long
+       stall.
    * - ``test=promote_backpressure``
      - pass
      - 2.0 s
@@ -375,13 +386,10 @@ with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
 
 No directed case failed on the RTL.
 
-In the four-state simulator the ``registers``, ``probes``, ``core_reset`` and
-``fabric_reset`` runs pass their own checks, but assertions in the hot-page
-store fail at the first ``clk`` edge, while the synchronized core reset is
-still unknown, so the simulator reports a failure. The other runs have not
-been run in four states.
-Those four-state runs used the bench before the directed cases above were
-added, and have not been repeated with it.
+All twelve runs also pass in the four-state simulator, each with
+``BENCH PASS``, exit status 0 and no failed assertion, on the bench with the
+last phase of ``packed_repeat``. They took 45 s together there, 7 s of it
+for ``packed_repeat``.
 
 Mutants
 -------
@@ -435,6 +443,18 @@ entry 8. The mutant is therefore equivalent to the design, but the proof did
 not finish in its time, so it is reported as a survivor. The directed cases
 that make a line full through merges (``promote_backpressure``, and the
 merged stores of ``partial_bank``) exercise the term that it leaves intact.
+
+Coverage
+--------
+
+The coverage check of the sign-off command counts lines and branches over the
+twelve runs together. With the runs above and three exclusions in
+``signoff/wcb.toml`` it measures 100% of 1,162 lines and of 436 branches. The
+exclusions cover the default arm of the promotion state case, the clearing of
+an AHB data phase held through three cycles of fabric reset, and the hold of
+the store buffer's probe starvation count at 7, none of which an input can
+reach. ``runs/coverage.rst`` gives the reasons and the figures before the
+last phase of ``packed_repeat`` was added.
 
 Scan shift
 ----------

@@ -27,7 +27,7 @@ ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 
-.PHONY: cts global-route route finish gds
+.PHONY: cts global-route route finish gds picture-route
 
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
@@ -100,3 +100,10 @@ $(BUILD)/final.gds: $(BUILD)/gds.sha
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd layout_def=$(BUILD)/final.def -rd out=$@ \
 	  -r flow/stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
 	@grep "^stream:" $(LOGS)/gds.log
+
+# picture of the routed layout
+picture-route: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture_route.tcl
+	STAGE_DEF=$(BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1 || (tail -20 $(LOGS)/picture_route.log; false)

@@ -7,7 +7,7 @@ placement is judged after scan stitching, spare cells and repair, and routing
 by the trial global route of that placement (25% of every layer held back,
 but for M6 and M7 in runs ``reserve-15`` and ``reserve-10``).
 Setup slack is at SS with ideal clocks and wires estimated from placement.
-Hold, detailed routing and DRC were not run in any of these. The SRAM views
+Hold, detailed routing and DRC were not run before run ``cts-1``. The SRAM views
 are typical only, so every slack through them is an estimate.
 
 .. list-table::
@@ -254,9 +254,95 @@ are typical only, so every slack through them is an estimate.
      - +10.0 at FF
      - 23,182
      - ``cts-1.rst``, ``global-route-1.rst``
+   * - ``cts-8``
+     - 40 entries, placement of ``channels``
+     - clock tree on the committed placement
+     - clock tree, stopped: taps under the channel blockages
+     - 97,433
+     - 120,442
+     - 18,734.7
+     - 
+     - 
+     - 
+     - 
+     - ``route.rst``
+   * - ``cts-9``
+     - as ``cts-8``
+     - channel blockages removed at the clock tree
+     - clock tree; trial global route
+     - 97,433
+     - 136,552
+     - 
+     - −92.9
+     - −15,305
+     - +10.0 at FF
+     - 352 gcells (493 tracks), 10% reserve on M6 and M7
+     - ``route.rst``
+   * - ``cts-10``
+     - ``ln_`` register under eight gates (not kept)
+     - ``scan_en`` setup left to shift
+     - clock tree
+     - 98,001
+     - 137,307
+     - 20,117.3
+     - −31.0
+     - −134.8
+     - +3.2 at FF
+     - 
+     - ``route.rst``
+   * - ``cts-11``
+     - ``ln_ready`` selects the load at the register
+     - as ``cts-10``
+     - clock tree; global routes 4 to 7
+     - 97,433
+     - 139,904
+     - 20,243.3
+     - +21.2
+     - 0
+     - +10.0 at FF
+     - 551 gcells (652 tracks) in ``global-route-4``, 75 gcells (81 tracks) in ``global-route-7``
+     - ``route.rst``
+   * - ``route-1``
+     - as ``cts-11``
+     - global route of ``global-route-5`` with its overflow, hold repair on it
+     - detailed route, 28 markers between regfiles
+     - 97,433
+     - 157,116
+     - 21,908.4
+     - +14.3 extracted
+     - 0
+     - +7.7 at FF, extracted
+     - 394 gcells after repair
+     - ``route.rst``
+   * - ``cts-12``
+     - as ``cts-11``
+     - chains ordered by clock leaf after the tree
+     - clock tree
+     - 97,433
+     - 132,404
+     - 
+     - +31.0
+     - 0
+     - +10.0 at FF
+     - 
+     - ``route.rst``
+   * - ``route-2``
+     - as ``cts-11``, commit ``bf3a1ea``
+     - macros 72 nm apart, chains by leaf, global route repairs setup alone
+     - GDS, 0 router markers
+     - 97,433
+     - 134,734
+     - 19,942.1
+     - +5.8 extracted
+     - 0
+     - +10.1 at FF, extracted
+     - 258 gcells after repair
+     - ``route.rst``, ``signoff-1.rst``
 
-No run has been routed in detail, so there is no DRC count yet. The wall time
-of the CI run is in ``ci.rst``.
+Runs ``route-1`` and ``route-2`` were routed in detail, and their slacks are
+the layout tool's on its own extraction. The router's marker count is the
+DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
+time of the CI run is in ``ci.rst``.
 
 .. figure:: place.png
 

@@ -44,6 +44,12 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 mode = "func"
 workload = "test=workload"
 
+# inputs that the registers do not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which a single-beat register slave treats alike, and no register field lies above bit 15 of HWDATA"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
