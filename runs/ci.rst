@@ -81,3 +81,44 @@ commit ``81153c6``, with no other job on the machine but one placement.
      - about 1,210 s (20 min)
 
 The early sign-off is still the longest step, at nearly half of the run.
+
+Run ``ci4``
+-----------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``cdc0479``, beside a whole sign-off run on 6 cores. The function step
+now includes coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - function (lock, design, bench, coverage, mutants)
+     - pass
+     - 369 s
+   * - flow (synthesis through placement, and its checks)
+     - pass
+     - 144 s
+   * - equivalence
+     - pass
+     - 60 s
+   * - early sign-off on the placed DEF
+     - pass
+     - 502 s
+   * - floorplan and scan targets
+     - pass
+     - 43 s
+   * - scan shift, and its broken-chain copy
+     - pass, and fails as intended
+     - 12 s
+   * - bad inputs of every own check
+     - pass
+     - 2 s
+   * - four-state reset check, and its copy without a reset
+     - pass, and fails as intended
+     - 2 s
+   * - whole run
+     - 10 passed, 0 failed
+     - 1,132 s (19 min)
