@@ -187,7 +187,7 @@ xcheck-fails:
 # the whole sign-off of the base revision: every stage to GDS, the sign-off
 # command, then the project's own checks; outside CI
 signoff: $(BUILD)/final.gds
-	signoff run signoff/wcb.toml -j 6 --record --out build/signoff/wcb
+	signoff run signoff/wcb.toml -j 12 --record --out build/signoff/wcb
 	$(MAKE) check-floorplan scan-shift-final xcheck check-cells check-clock
 
 ci:

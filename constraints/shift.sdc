@@ -56,10 +56,14 @@ set_output_delay {*}$fabric -max [expr {0.4 * $hclk_period}] $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # crossings
-# The clocks are asynchronous. In shift only scan_en, which is timed on the core clock, reaches the fabric clock's registers, so that path is bounded to one core period and hold is not checked.
+# The clocks are asynchronous in shift too. Each chain stays within one clock and every flop takes SI, so the
+# crossings through D pins capture nothing; scan_en, timed on the core clock, reaches the fabric clock's
+# registers. Both directions are bounded to one core period and hold is not checked.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# no hold from the core clock into the fabric clock
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# no hold between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
 # both resets stay released while the chains shift

@@ -109,9 +109,10 @@ names the RTL on which a run passed.
        regfiles above banks 0 and 1 and the packer above banks 2 and 3. Long
        buses also run on M6 over both rows, since the macros obstruct M1 to M4
        only, with repeaters in the channels.
-     - placement and global route, ``runs/``: the rows fit, but the trial
-       global route still overflows over the bank row (37,002 gcells in run
-       ``rtl40``), so this stays open
+     - placement, global and detailed route (``runs/route.rst``): the rows
+       fit and run ``route-2`` routes in detail without a marker, but its
+       global route still overflows by 258 gcells over bank 2, so this stays
+       open
    * - DR-10
      - serious
      - The cell limit of 100,000 lets a netlist of 150,000 logic cells pass

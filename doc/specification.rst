@@ -711,9 +711,11 @@ straps take about 6%. The 2,760 bus wires of the plan take about half of the
 nets cross the die there, and they fill M2, M4 and M6 in the band and M6 over
 the south row to 84 to 115% of the 75% of their tracks that global routing
 counts. The band is therefore only just tall enough, and the placement
-density is held at 0.45 to spread the logic along it. The trial global route
-of run ``channels`` still overflows by 14,175, mostly on M6 between x = 200
-and 300 um.
+density is held at 0.45 to spread the logic along it. Global routing keeps 20% of
+the tracks of M2 and M4 back, 25% of M3 and M5 and 10% of M6 and M7, which
+carry no pins. It still leaves 258 gcells one or two tracks over in the
+columns of the M5 straps around bank 2 (run ``route-2``), which detailed
+routing completes without a marker.
 
 Pins
 ~~~~

@@ -10,6 +10,9 @@ export HOLD_MARGIN = 10
 # routing
 export ROUTED_REPAIR_ROUNDS = 2
 
+# port buffers of the ECO stage
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+
 # fill and stream
 # Each threshold flavour has its own implant layers, so the gaps beside its cells need its own fillers.
 FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
@@ -24,10 +27,11 @@ LAYOUT_SETTINGS = DESIGN MACROS SYNTH_VT PNR_DONT_USE SDC_FILE
 CTS_SETTINGS = $(LAYOUT_SETTINGS) MACRO_HALO CTS_MAX_SKEW CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 GLOBAL_ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_ADJUSTMENT ROUTING_ROUNDS SETUP_MARGIN
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTED_REPAIR_ROUNDS
+ECO_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER SETUP_MARGIN HOLD_MARGIN
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 
-.PHONY: cts global-route route finish gds picture-route
+.PHONY: cts global-route route eco finish gds picture-route
 
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
@@ -74,15 +78,27 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 
 $(BUILD)/route.def: $(BUILD)/route.odb ;
 
+# ECO on the routed database: buffers on the ports that meet logic
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(BUILD)/route.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl \
+	  flow/eco.tcl flow/report_clock.tcl $(SDC_FILE)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/eco.def STAGE_REPORT=$(BUILD)/eco.rpt \
+	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+
 # fill, the final database and the routed netlist
 finish: $(BUILD)/final.odb
 
-$(BUILD)/finish.sha: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/route.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
+$(BUILD)/finish.sha: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/eco.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
 	@mkdir -p $(LOGS)
-	STAGE_IN=$(BUILD)/route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
+	STAGE_IN=$(BUILD)/eco.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	  STAGE_REPORT=$(BUILD)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
 

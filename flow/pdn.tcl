@@ -9,20 +9,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Each M6 strap lies under the M8 strap of its net and joins it along its length. M6 is the only horizontal layer over the macro rows, and the stock 5.4 um pitch took 14% of its tracks there.
+# Each M6 strap lies under the M8 strap of its net, and each M7 strap under the M9 strap of its net. M6 is the only
+# horizontal layer over the macro rows, and the stock 5.4 um pitch took 14% of its tracks there.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 12.0 -offset 3.656
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 3.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays break the cut spacing above M6, so the cut pitches are set.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# M6 joins M8 through M7 straps at their crossings: a stack along the whole overlap of M6 and M8 left M7 shapes
+# wider than the layer allows (M7.W.2). The default via arrays break the cut spacing above M6 (V6.S.1-2-3), so the
+# cut pitches are set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins
+# At twice the core's density: at a 5.4 um pitch an 8.4 um regfile met two straps of each net, and its ground
+# dropped 5.2% of the supply.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACROS) -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

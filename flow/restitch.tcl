@@ -8,13 +8,13 @@ proc reached_loads {net} {
     set loads {}
     set nets [list $net]
     set seen 0
-    while {[llength $nets] && [incr seen] < 64} {
+    while {[llength $nets] && [incr seen] < 4096} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } else {
                 lappend loads $iterm
@@ -112,7 +112,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
         if {[llength [$output getBTerms]] > 0} continue

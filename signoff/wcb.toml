@@ -4,10 +4,14 @@ design = "design.json"
 # about 140,000 cells after the clock tree: the tools get three times their time
 patience = 3
 
+# the build folder of the layout under judgement
+[vars]
+layout = "build/wcb"
+
 [files]
-synth = "build/wcb/synth.v"
-def = "build/wcb/final.def"
-gds = "build/wcb/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(STAGE_IN)
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/rc.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# port buffers
+# Every switching port must meet a buffer or an inverter, not logic. Repair buffered most of them for their
+# wires, and the rest (inputs into nearby gates and registers, outputs from a gate) get a buffer beside the pin.
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+set clock_ports {clk hclk}
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {![llength $cells]} continue
+    set logic [lmap cell $cells { expr {[is_buffer $cell] ? [continue] : $cell} }]
+    if {![llength $logic]} continue
+    lappend buffered [$bterm getName]
+}
+set inputs [lmap name $buffered { expr {[[$block findBTerm $name] getIoType] eq "INPUT" ? $name : [continue]} }]
+puts "eco: [llength $buffered] ports without a buffer of their own, [llength $inputs] of them inputs: $inputs"
+
+global_route -start_incremental
+foreach name $buffered {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
+        -buffer_name port_buffer -net_name port_net
+}
+detailed_placement
+check_placement
+
+# new and changed nets are routed again around the standing wires
+foreach inst [$block getInsts] {
+    if {![string match port_buffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+
+# timing on extracted wires, with the port buffers kept
+# A buffer behind an input adds some 20 ps, which the paths from mq_ready and ln_ready did not have in hand.
+set_dont_touch [get_cells port_buffer*]
+repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# checks
+set markers [count_route_violations $::env(STAGE_REPORT).drc]
+set faults [count_wiring_faults]
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source $::env(FLOW_DIR)/report_clock.tcl
+set report [open $::env(STAGE_REPORT) a]
+puts $report "port_buffers [llength $buffered]"
+puts $report "router_violations $markers"
+puts $report "wiring_faults $faults"
+close $report
+if {$markers > 0 || $faults > 0} {
+    file rename -force $::env(STAGE_ODB) $::env(STAGE_ODB).failed
+    error "eco: $markers router violations, $faults wiring faults"
+}
