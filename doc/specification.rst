@@ -760,25 +760,32 @@ Power grid
    * - M1, M2
      - followpin rails on every row
    * - M5
-     - straps, 0.12 um wide at a 5.4 um pitch, and a macro grid across each
-       SRAM's M4 supply pins
+     - straps, 0.12 um wide at a 5.4 um pitch, and a macro grid at a 2.7 um
+       pitch across each SRAM's M4 supply pins
    * - M6
      - straps, 0.288 um wide at a 12 um pitch, each under the M8 strap of
-       its net and joined to it along its length
+       its net
+   * - M7
+     - straps, 0.544 um wide at a 12 um pitch, each under the M9 strap of
+       its net, joining M6 to M8 at their crossings
    * - M8, M9
      - mesh, 1.6 um wide at a 12 um pitch, whose straps are the block's
        ``VDD`` and ``VSS`` pins
 
 Signals use M2 to M7. M8 and M9 carry only the supply. The M6 straps were
 moved under M8 in run ``grid``, which cut their share of the M6 tracks from
-14% to about 6% at the cost of about 10% of the M7 resource.
+14% to about 6%. A via stack along the whole overlap of M6 and M8 left M7
+shapes wider than the layer allows, so M6 now reaches M8 through the M7
+straps, which take about 9% of the M7 tracks.
 
 The static IR drop is at most 3% per rail, which is 21 mV of the 0.7 V typical
 supply at which power is analysed. Each 256x256 macro is taken at 8 mW and
 every other macro at 3 mW on top of its Liberty power, so the macros draw
 8 × 8 + 14 × 3 = 106 mW, or 151 mA (estimate). The hot-page row draws 64 mW of
-this along the south edge. Cell power comes from the activity of the
-``workload`` run. The IR drop of this grid has not been analysed yet.
+this along the south edge. In run ``signoff-1`` the ground of the regfiles
+dropped 5.2% and their supply 2.3%, because each regfile met only two M5
+straps of each net, so the macro grid's strap pitch was halved. Cell power comes from the activity of the
+``workload`` run. 
 
 Clocking
 --------
@@ -953,6 +960,14 @@ its own buffer tree.
 The flow's SDC leaves ``scan_en`` free, so that shift paths through gated
 clocks get hold repair. Only the sign-off modes hold it, at 0 in ``func`` and
 at 1 in ``shift``. The scan ports are timed against 40% of the clock period.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``711644a``, whose last change opened the ``ln_``
+register's clock gate on an offer alone (run ``cts-11``). Coverage of the
+bench called for no RTL change. A later change of the RTL needs a reason from
+a report, a review or a failing test, and is made as a late change below.
 
 Late changes
 ------------
