@@ -338,9 +338,33 @@ are typical only, so every slack through them is an estimate.
      - +10.1 at FF, extracted
      - 258 gcells after repair
      - ``route.rst``, ``signoff-1.rst``
+   * - ``signoff-1``
+     - as ``route-2``
+     - whole sign-off of ``route-2``
+     - sign-off, SIGNOFF FAIL on DRC, IR, port buffers and shift hold
+     - 97,433
+     - 134,734
+     - 19,942.1
+     - +6.3 at SS (``func``)
+     - 0
+     - +1.7 at FF (``func``), −151.6 (``shift``)
+     - 
+     - ``signoff-1.rst``
+   * - ``route-3``
+     - as ``cts-11``, commit ``feb0772``
+     - grid with M7 straps, SRAM straps doubled, port buffers by ECO
+     - GDS, 0 router markers
+     - 97,433
+     - 137,270
+     - 
+     - +1.5 extracted
+     - 0
+     - +9.9 at FF, extracted
+     - 220 gcells after repair
+     - ``route.rst``
 
-Runs ``route-1`` and ``route-2`` were routed in detail, and their slacks are
-the layout tool's on its own extraction. The router's marker count is the
+Runs ``route-1`` to ``route-3`` were routed in detail, and their slacks are
+the layout tool's on its own extraction, but for ``signoff-1``. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
 time of the CI run is in ``ci.rst``.
 

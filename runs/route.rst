@@ -211,6 +211,23 @@ IR drop had not been analysed. The remaining columns above bank 2 are the
 crossing point of the band, and ``route-2`` routed them in detail without a
 marker.
 
+Route-3
+-------
+
+``route-3`` is ``make gds`` at commit ``feb0772``, which answers the failures
+of the whole sign-off of ``route-2`` (``signoff-1.rst``): M6 joins M8 through
+M7 straps, the SRAM grid has M5 straps at 2.7 um, shift bounds both crossing
+directions, and a new ECO stage on the routed database buffers the ports that
+meet a gate or a register. The first ECO left ``mq_ready`` 6.4 ps short after
+its buffer, so the stage now keeps the port buffers and repairs timing once
+on extracted wires. Stage reports of ``route-3``::
+
+    place          wns_ps 50.4   placed_cells 123914
+    global route   overflow_gcells_before_repair 202   overflow_gcells 220
+    route          setup_wns_ps_slow 19.6   hold_wns_ps_fast 9.9   router_violations 0
+    eco            port_buffers 33   setup_wns_ps_slow 1.5   hold_wns_ps_fast 9.9
+                   placed_cells 137270   router_violations 0   wiring_faults 0
+
 Not checked
 -----------
 
