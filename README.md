@@ -9,38 +9,50 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes will be `wcb_eco`.
 
-![Cell density after placement, run channels](runs/place.png)
+![Signal wires on M5 to M7 of run route-2](runs/route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The design is placed, not yet routed, and no
-whole sign-off run has been made. The table below gives each target against
-what has been measured so far.
+**Status: not signed off.** The block is routed and streamed to GDS, and one
+whole sign-off run has been made on it (run `signoff-1` on the layout of run
+`route-2`, [runs/signoff-1.rst](runs/signoff-1.rst)). It ended in SIGNOFF FAIL
+on five items: two DRC rules in the power grid's upper vias, the static IR
+drop of the regfiles' ground, 36 ports without a buffer, and hold in the
+`shift` mode on the crossings. Commit `feb0772` answers each of them, and its
+layout (run `route-3`) routes clean, but it has not been signed off yet.
+
+**RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
+reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | bench `test=workload`, `aa12289` | met in RTL simulation |
-| Probe latency, no contention | at most 8 cycles | 7 cycles | bench, every run that prints it, `aa12289` | met in RTL simulation |
-| Bench runs | all pass | 12 of 12, 9.2 s together | `signoff run --only bench`, `81153c6` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS −3.1 ps after the clock tree and repair, wires estimated | `cts-7`, [runs/](runs/README.rst) | open: not routed |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | −3.6 ps | `channels`, `b5d56ed` | met |
-| Global route | no overflow | 14,175 gcells (280 with a 10% reserve on M6 and M7) | `channels`, `reserve-10` | open |
-| Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um (2.49:1), 45.84% | `rtl40` | met |
-| Placed cells | about 50,000 (plan) | 120,442 placed, 133,109 with the clock tree and 13,746 hold buffers | `channels`, `cts-7` | planned size corrected to about 125,000 before the tree, see the specification's size budget |
-| SLVT share | at most 35% of cells | 6.8% | `rtl40` | met at placement |
-| Equivalence, placed netlist against RTL | proved | passed, 78 s | `rtl40`, [runs/equivalence.rst](runs/equivalence.rst) | met |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift, lengths checked | `make scan-shift` on the netlist of `d7de627` | met on an older netlist |
-| Reset in four states | no control output unknown | none unknown | `make xcheck` on `aa12289` | met |
-| Hold at FF | no negative slack | +10.0 ps after repair, wires estimated | `cts-7` | met before routing, not signed off |
-| Static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the one survivor is equivalent to the design by reasoning, and its proof timed out | `signoff run --only bench,mutants`, `81153c6` | met |
-| Coverage | 90% of lines and branches | not run | | open, from RTL freeze |
+| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-1` bench, `cdc0479` | met in RTL simulation |
+| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-1` bench, `cdc0479` | met in RTL simulation |
+| Bench runs, and on both netlists | all pass | 12 of 12; gatesim 24 of 24 items | `signoff-1` | met |
+| Coverage | 90% of lines and branches | 100% and 100%, three unreachable arms excluded with their reasons | `signoff-1` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | `signoff-1` | met |
+| Equivalence, final netlist | proved against synthesis and RTL | both pass (59 of 81,771 RTL points on random cycles) | `signoff-1` | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +6.3 ps (`func`), +889 ps (`shift`) | `signoff-1`, layout `bf3a1ea` | met |
+| Hold at FF | no negative slack | +1.7 ps (`func`); −151.6 ps (`shift`, crossings) | `signoff-1` | open: shift bounds added in `feb0772` |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | +32.6 ps | placement of `route-2` | met |
+| Global route | no overflow | 258 gcells (220 in `route-3`) | `route-2`, [runs/route.rst](runs/route.rst) | open |
+| Detailed route | no marker, open or short | none | `signoff-1` routing | met |
+| DRC | no rule beyond a stock block's | M7.W.2 (34), V6.S.1-2-3 (43,982) | `signoff-1` | open: grid changed in `feb0772` |
+| LVS | clean | clean (metal traced to every pin) | `signoff-1` | met |
+| Static IR drop | at most 3% per rail | VDD 2.31%, VSS 5.20% | `signoff-1` | open: SRAM straps doubled in `feb0772` |
+| Port buffers | a buffer at each switching port | 36 ports without one | `signoff-1` | open: ECO stage in `feb0772` |
+| Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-2` | met |
+| Placed cells | about 50,000 (plan) | 124,291 placed, 134,734 routed | `check-cells`, `route-2` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 12.8% routed | `check-cells`, `route-2` | met |
+| Clock insertion at SS | registers within 60 ps | registers 444.7 to 509.1 ps (64.4 ps), SRAMs 456.4 to 502.0 ps | `check-clock`, `route-2` | open |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-2` | met |
+| Reset in four states | no control output unknown | none unknown | `make xcheck`, CI run `ci4` | met |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
-and cause.
+and cause. The SRAM views are typical only, so every slack, power and drop
+figure through them is an estimate.
 
 ## Building and testing
 
@@ -48,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/wcb.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/wcb.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies), the
 equivalence of the placed netlist with the RTL, the early sign-off on the
@@ -56,9 +68,13 @@ placed DEF, and the floorplan and scan checks, and ends with a line
 `N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `groute` (trial global
-route), `equivalence`, `check-floorplan`, `scan-shift`, `xcheck`, and
-`model` (the Murphi models, outside CI). Each stage saves its database and is
-redone only when the content of its inputs changes.
+route), `cts`, `global-route`, `route`, `eco` (port buffers on the routed
+database), `finish` (fill), `gds`, `picture-route`, `equivalence`,
+`check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
+`scan-shift-final`, `xcheck`, and `model` (the Murphi models, outside CI).
+Each stage saves its database and is redone only when the content of its
+inputs changes. `make signoff` builds the block from a clean checkout to GDS
+and runs the sign-off command and the project's own checks, outside CI.
 
 ## Tools
 
