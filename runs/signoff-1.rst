@@ -39,13 +39,27 @@ the reports show:
      - −210.1, −172.0, −151.6 ps, 33 to 34 ends
      - the crossings from ``hclk`` to ``clk`` were left unbounded in the shift
        constraints, so the timer held them as synchronous
+   * - ``exceptions``, ``paths``
+     - 2 of 15 exceptions
+     - the bound and the hold exception from ``clk`` to ``hclk`` in the shift
+       constraints match no path, because ``scan_en`` is held at 1 there
 
-Everything else passed: lock, size, design, structure (with the unread inputs
-listed), bench (16 items), coverage, mutants, gatesim (24 items on the
-synthesized and the final netlist), equiv, rtl, crossings, placement, macros,
-grid, routing (no marker, open or short), parasitics, corners, power and lvs.
-Setup passed in both modes at every corner, with 6.3 ps to spare at SS in
-``func``, and hold in ``func`` with 1.7 ps at FF.
+Everything else passed, 23 checks: lock, size, design, structure (with the
+unread inputs listed), bench (16 items), coverage, mutants, gatesim (24 items
+on the synthesized and the final netlist), equiv, rtl, crossings, placement,
+macros, grid, routing (no marker, open or short), parasitics, corners, power,
+lvs, constrained, clocks (slew and port-register skew), sdc and goals. Setup
+passed in both modes at every corner, with 6.3 ps to spare at SS in
+``func``, and hold in ``func`` with 1.7 ps at FF. The run took about two hours on
+12 cores, most of it in the audit of the exceptions (7,029 s) and in DRC.
+
+The figures that ``--record`` wrote to ``runs/signoff.csv``::
+
+    bench_store_gbps=57.606 bench_cold_gbps=54.514 bench_probe_cycles=7 synth_cells=1.0002e+05
+    die_area_um2=1.0843e+05 core_area_um2=1.0531e+05 cell_area_um2=19942 wire_length_um=2.8574e+06
+    power_mw=219.75 period_ns=1.111 setup_slack_ns=0.006299 hold_slack_ns=-0.21009
+    timed_endpoints=1.1327e+05
+    SIGNOFF FAIL wcb (not signed off): 23 passed; failed: ir, drc, slack, electrical, exceptions
 
 From the log::
 
@@ -69,8 +83,10 @@ Commit ``feb0772`` answers each failure: M6 now joins M8 through M7 straps at
 their crossings with the V6 cut pitch that the deck asks, the SRAM grid has
 M5 straps at 2.7 um, a scripted ECO stage on the routed database buffers every
 port whose net meets a gate or a register and repairs timing once, and the
-shift constraints bound both directions of the crossings. Run ``route-3`` is
-that flow from the floorplan. Its sign-off is run ``signoff-2``.
+shift constraints bound the crossings from ``hclk`` to ``clk``; a later commit
+takes out the two exceptions that matched nothing. Run ``route-3`` is that
+flow from the floorplan. It has not had a whole sign-off run; see the README
+for the checks that were run on it.
 
 Notes of the run
 ----------------

@@ -17,11 +17,13 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 **Status: not signed off.** The block is routed and streamed to GDS, and one
 whole sign-off run has been made on it (run `signoff-1` on the layout of run
-`route-2`, [runs/signoff-1.rst](runs/signoff-1.rst)). It ended in SIGNOFF FAIL
-on five items: two DRC rules in the power grid's upper vias, the static IR
-drop of the regfiles' ground, 36 ports without a buffer, and hold in the
-`shift` mode on the crossings. Commit `feb0772` answers each of them, and its
-layout (run `route-3`) routes clean, but it has not been signed off yet.
+`route-2`, [runs/signoff-1.rst](runs/signoff-1.rst)). It ended in SIGNOFF FAIL:
+23 checks passed, and five failed, on two DRC rules in the power grid's upper
+vias, the static IR drop of the regfiles' ground, 36 ports without a buffer,
+hold in the `shift` mode on the crossings, and two shift exceptions that
+matched no path. Commit `feb0772` and the constraint change after it answer
+each of them, and the layout of that flow (run `route-3`) routes clean, but it
+has not had a whole sign-off run yet.
 
 **RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
 reason from a report, a review or a failing test.
@@ -43,6 +45,8 @@ reason from a report, a review or a failing test.
 | LVS | clean | clean (metal traced to every pin) | `signoff-1` | met |
 | Static IR drop | at most 3% per rail | VDD 2.31%, VSS 5.20% | `signoff-1` | open: SRAM straps doubled in `feb0772` |
 | Port buffers | a buffer at each switching port | 36 ports without one | `signoff-1` | open: ECO stage in `feb0772` |
+| Constraints | every exception matches a path | 2 of 15 shift exceptions match none | `signoff-1` | open: removed after `feb0772` |
+| Power at TT, `workload` | figure only | 219.75 mW | `signoff-1` | measured |
 | Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-2` | met |
 | Placed cells | about 50,000 (plan) | 124,291 placed, 134,734 routed | `check-cells`, `route-2` | planned size corrected to 125,000, see the specification's size budget |
 | SLVT share | at most 35% of cells | 12.8% routed | `check-cells`, `route-2` | met |
