@@ -363,6 +363,9 @@ are typical only, so every slack through them is an estimate.
      - 220 gcells after repair
      - ``route.rst``
 
+``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
+command's ``--record``, here from run ``signoff-1``.
+
 Runs ``route-1`` to ``route-3`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but for ``signoff-1``. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
