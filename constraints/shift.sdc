@@ -57,12 +57,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # crossings
 # The clocks are asynchronous in shift too. Each chain stays within one clock and every flop takes SI, so the
-# crossings through D pins capture nothing; scan_en, timed on the core clock, reaches the fabric clock's
-# registers. Both directions are bounded to one core period and hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# crossings from the fabric clock through D pins capture nothing; they are bounded to one core period and hold is
+# not checked. With scan_en held at 1, no path runs from the core clock into the fabric clock's registers.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# no hold between the asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# no hold from the fabric clock into the core clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
