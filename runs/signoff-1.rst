@@ -84,7 +84,7 @@ their crossings with the V6 cut pitch that the deck asks, the SRAM grid has
 M5 straps at 2.7 um, a scripted ECO stage on the routed database buffers every
 port whose net meets a gate or a register and repairs timing once, and the
 shift constraints bound the crossings from ``hclk`` to ``clk``; a later commit
-takes out the two exceptions that matched nothing. Run ``route-3`` is that
+(``f96bc07``) takes out the two exceptions that matched nothing. Run ``route-3`` is that
 flow from the floorplan. It has not had a whole sign-off run; see the README
 for the checks that were run on it.
 

@@ -21,7 +21,7 @@ whole sign-off run has been made on it (run `signoff-1` on the layout of run
 23 checks passed, and five failed, on two DRC rules in the power grid's upper
 vias, the static IR drop of the regfiles' ground, 36 ports without a buffer,
 hold in the `shift` mode on the crossings, and two shift exceptions that
-matched no path. Commit `feb0772` and the constraint change after it answer
+matched no path. Commits `feb0772` and `f96bc07` answer
 each of them, and the layout of that flow (run `route-3`) routes clean, but it
 has not had a whole sign-off run yet.
 
@@ -45,7 +45,7 @@ reason from a report, a review or a failing test.
 | LVS | clean | clean (metal traced to every pin) | `signoff-1` | met |
 | Static IR drop | at most 3% per rail | VDD 2.31%, VSS 5.20% | `signoff-1` | open: SRAM straps doubled in `feb0772` |
 | Port buffers | a buffer at each switching port | 36 ports without one | `signoff-1` | open: ECO stage in `feb0772` |
-| Constraints | every exception matches a path | 2 of 15 shift exceptions match none | `signoff-1` | open: removed after `feb0772` |
+| Constraints | every exception matches a path | 2 of 15 shift exceptions match none | `signoff-1` | open: removed in `f96bc07` |
 | Power at TT, `workload` | figure only | 219.75 mW | `signoff-1` | measured |
 | Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-2` | met |
 | Placed cells | about 50,000 (plan) | 124,291 placed, 134,734 routed | `check-cells`, `route-2` | planned size corrected to 125,000, see the specification's size budget |
