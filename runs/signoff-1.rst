@@ -96,3 +96,35 @@ rested 59 of 81,771 compare points on random cycles. The SRAM views are
 typical only, so slacks through them, their power and the IR drop are
 estimates. DRC checked 219 of the 1,092 windows of 10 um, as the command does
 on a die of this size.
+
+Checks on route-3
+-----------------
+
+Run ``signoff-r3``: ``signoff run signoff/wcb.toml -D layout=build/r3 --only
+parasitics,slack,electrical -j 4`` on the database of ``route-3``, with the
+shift constraints of commit ``f96bc07``. DRC, IR drop and the other checks
+were not run on it. From its timing reports, read before the run ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup slack
+     - Worst hold slack
+   * - ``func`` SS
+     - −12.1 ps, ``mq_ready`` to ``u_egress.eg_miss_ready``
+     - +16.2 ps
+   * - ``func`` TT
+     - +108.2 ps
+     - +15.3 ps
+   * - ``func`` FF
+     - +132.5 ps
+     - +5.2 ps
+   * - ``shift`` SS
+     - +643.8 ps
+     - +16.2 ps
+
+The shift hold misses of ``signoff-1`` are gone. The port buffer that the ECO
+stage put behind ``mq_ready`` costs its paths more than the flow's own
+extraction showed (+1.5 ps there), so ``func`` setup at SS now misses by
+12.1 ps on three ends of that input.

@@ -23,7 +23,9 @@ vias, the static IR drop of the regfiles' ground, 36 ports without a buffer,
 hold in the `shift` mode on the crossings, and two shift exceptions that
 matched no path. Commits `feb0772` and `f96bc07` answer
 each of them, and the layout of that flow (run `route-3`) routes clean, but it
-has not had a whole sign-off run yet.
+has not had a whole sign-off run yet. Its timing alone (run `signoff-r3`)
+shows the shift hold misses gone, and a new setup miss of 12.1 ps at SS from
+`mq_ready` through the port buffer that the ECO stage adds.
 
 **RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
 reason from a report, a review or a failing test.
@@ -38,6 +40,7 @@ reason from a report, a review or a failing test.
 | Equivalence, final netlist | proved against synthesis and RTL | both pass (59 of 81,771 RTL points on random cycles) | `signoff-1` | met |
 | Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +6.3 ps (`func`), +889 ps (`shift`) | `signoff-1`, layout `bf3a1ea` | met |
 | Hold at FF | no negative slack | +1.7 ps (`func`); −151.6 ps (`shift`, crossings) | `signoff-1` | open: shift bounds added in `feb0772` |
+| Timing of `route-3` | no negative slack | setup −12.1 ps at SS (`func`, `mq_ready`); hold +5.2 ps at FF (`func`), +16.2 ps at SS (`shift`) | `signoff-r3`, timing only, `f96bc07` | open |
 | Placed timing at the trial netlist | WNS no worse than −55 ps | +32.6 ps | placement of `route-2` | met |
 | Global route | no overflow | 258 gcells (220 in `route-3`) | `route-2`, [runs/route.rst](runs/route.rst) | open |
 | Detailed route | no marker, open or short | none | `signoff-1` routing | met |
