@@ -103,7 +103,7 @@ Checks on route-3
 Run ``signoff-r3``: ``signoff run signoff/wcb.toml -D layout=build/r3 --only
 parasitics,slack,electrical -j 4`` on the database of ``route-3``, with the
 shift constraints of commit ``f96bc07``. DRC, IR drop and the other checks
-were not run on it. From its timing reports, read before the run ended:
+were not run on it. From its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,10 @@ were not run on it. From its timing reports, read before the run ended:
      - +643.8 ps
      - +16.2 ps
 
-The shift hold misses of ``signoff-1`` are gone. The port buffer that the ECO
+The run ended in SIGNOFF FAIL on slack alone among its checks: electrical
+passed with every port buffered, and the pending rows of the shift hold and
+the port buffers had nothing left under them, so they were removed. The shift
+hold misses of ``signoff-1`` are gone. The port buffer that the ECO
 stage put behind ``mq_ready`` costs its paths more than the flow's own
 extraction showed (+1.5 ps there), so ``func`` setup at SS now misses by
 12.1 ps on three ends of that input.
