@@ -124,9 +124,10 @@ were not run on it. From its timing reports:
      - +643.8 ps
      - +16.2 ps
 
-The run ended in SIGNOFF FAIL on slack alone among its checks: electrical
-passed with every port buffered, and the pending rows of the shift hold and
-the port buffers had nothing left under them, so they were removed. The shift
+The run ended in SIGNOFF FAIL: slack failed on the setup miss below, and
+slack and electrical each failed on a pending row with nothing left under it
+(shift hold, port buffers), since every port is buffered and shift hold is
+met. Those rows were removed. The shift
 hold misses of ``signoff-1`` are gone. The port buffer that the ECO
 stage put behind ``mq_ready`` costs its paths more than the flow's own
 extraction showed (+1.5 ps there), so ``func`` setup at SS now misses by
