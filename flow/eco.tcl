@@ -1,10 +1,16 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/rc.tcl
+
+# The port budgets count from the register whose clock arrival lies nearest the mean (at_mean_arrival), which is
+# chosen when the constraints are read: the wires are extracted first, so that it is chosen as sign-off chooses it.
+# Read before extraction, the choice fell on a register clocked 6 ps early, and mq_ready met here by 1.5 ps while
+# sign-off found it 12.1 ps short.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/rc.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

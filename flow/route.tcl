@@ -1,15 +1,19 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
-set ::scan_en_free 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/rc.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # detailed route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+
+# The port budgets count from the register whose clock arrival lies nearest the mean (at_mean_arrival), chosen
+# when the constraints are read, so they are read on extracted wires, as sign-off reads them.
+extract_parasitics -ext_model_file $rules -for_timing
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # repair on extracted wires, which routes the changed nets again
 repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
