@@ -45,7 +45,8 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 file delete -force $congestion
-global_route -end_incremental
+# the repair's update gets as many rounds as the first route (50 by default)
+global_route -end_incremental -congestion_iterations $::env(ROUTING_ROUNDS)
 check_placement
 set overflow [overflow_gcells $congestion]
 

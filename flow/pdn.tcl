@@ -8,7 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The VDD and VSS straps on M5 stand half a pitch apart. Each strap drops a via stack to every rail of its net,
+# whose M3 and M4 pads take horizontal tracks in its column; side by side, the two stacks took up to a third of a
+# routing cell's horizontal tracks in one column, and the global route overflowed along the columns at the mouth of
+# the band east of bank 2 (202 cells in route-3, 27 with the straps apart, on the same netlist).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 # Each M6 strap lies under the M8 strap of its net, and each M7 strap under the M9 strap of its net. M6 is the only
 # horizontal layer over the macro rows, and the stock 5.4 um pitch took 14% of its tracks there.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 12.0 -offset 3.656
