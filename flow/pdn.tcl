@@ -32,9 +32,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMs: M5 straps across their M4 supply pins
 # At twice the core's density: at a 5.4 um pitch an 8.4 um regfile met two straps of each net, and its ground
 # dropped 5.2% of the supply.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACROS) -halo {1 1 1 1}
+set regfiles [lsearch -all -inline $::env(MACROS) fakeregfile*]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -not $::env(MACROS) fakeregfile*] \
+    -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Regfiles draw some 8 mW each on 234 um2, and their M5 straps carry it up to 9 um to the nearest M6 strap of their
+# net. At a 2.7 um pitch these straps held most of the regfiles' drop (VSS 4.19%, VDD 3.35% in signoff-r3), so over
+# regfiles they stand at 0.48 um, with the same width: a wider M5 strap would need V4 cuts as wide as itself.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfiles -halo {1 1 1 1}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.12 -pitch 0.48 -offset 0.8
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
