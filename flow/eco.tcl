@@ -35,11 +35,28 @@ foreach bterm [$block getBTerms] {
 set inputs [lmap name $buffered { expr {[[$block findBTerm $name] getIoType] eq "INPUT" ? $name : [continue]} }]
 puts "eco: [llength $buffered] ports without a buffer of their own, [llength $inputs] of them inputs: $inputs"
 
+# An input's buffer stands at its pin. An output's buffer stands beside the gate that drives it, so that the
+# buffer, not the gate, drives the wire to the pin: at the pin, the wire of ahb_rdata[9] from its gate reached
+# 0.339 ns of slew at the buffer's input (route-4, limit 0.32 ns).
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} { return [list $x $y] }
+        }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
 global_route -start_incremental
 foreach name $buffered {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
-    lassign [$bterm getFirstPinLocation] found x y
+    if {[$bterm getIoType] eq "INPUT"} {
+        lassign [$bterm getFirstPinLocation] found x y
+    } else {
+        lassign [driver_location $net] x y
+    }
     set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
         -buffer_name port_buffer -net_name port_net
