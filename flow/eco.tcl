@@ -83,6 +83,57 @@ detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
 set_dont_touch [get_cells port_buffer*]
 repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# clock delay at registers that an input reaches late
+# The input budgets count from the mean clock arrival, and the tree clocks some registers up to 90 ps before it. Where
+# a path from an input port still misses setup after repair, the register at its end gets delay buffers on its clock
+# pin, one for each SKEW_BUFFER_PS of the miss (at most SKEW_BUFFERS_MOST), if the paths that it launches have twice
+# that in hand; hold is repaired after. Sign-off also holds registers on port paths near the mean arrival.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set skewed {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] || [get_property $start direction] ne "input"} continue
+    set end [get_property $path endpoint]
+    set register [get_property $end instance]
+    if {[get_property $register is_macro] || [llength [get_pins -quiet -of_objects $register -filter "is_clock"]] != 1} continue
+    set miss [expr {-[get_property $path slack]}]
+    set count [expr {int(ceil(($miss + $::env(SKEW_MARGIN_PS)) / $::env(SKEW_BUFFER_PS)))}]
+    set delay [expr {$count * $::env(SKEW_BUFFER_PS)}]
+    set launched [get_property [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0] slack]
+    if {$count > $::env(SKEW_BUFFERS_MOST) || $launched < 2 * $delay} {
+        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: launched paths $launched ps"
+        continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+    set place [[[ord::get_db_block] findInst [get_full_name $register]] getLocation]
+    set location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list [get_full_name $clock_pin]] -location $location \
+            -buffer_name skew_buffer -net_name skew_net
+    }
+    lappend skewed [list [get_full_name $register] $count $miss]
+    puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start]: $count delay buffers on its clock"
+}
+if {[llength $skewed]} {
+    global_route -start_incremental
+    detailed_placement
+    check_placement
+    foreach inst [$block getInsts] {
+        if {![string match skew_buffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+    set_dont_touch [get_cells skew_buffer*]
+    repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
 # checks
 set markers [count_route_violations $::env(STAGE_REPORT).drc]
 set faults [count_wiring_faults]
@@ -93,6 +144,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 source $::env(FLOW_DIR)/report_clock.tcl
 set report [open $::env(STAGE_REPORT) a]
 puts $report "port_buffers [llength $buffered]"
+puts $report "skewed_registers [llength $skewed]"
 puts $report "router_violations $markers"
 puts $report "wiring_faults $faults"
 close $report
