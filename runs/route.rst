@@ -228,6 +228,160 @@ on extracted wires. Stage reports of ``route-3``::
     eco            port_buffers 33   setup_wns_ps_slow 1.5   hold_wns_ps_fast 9.9
                    placed_cells 137270   router_violations 0   wiring_faults 0
 
+Sign-off checks on route-3
+--------------------------
+
+Run ``signoff-r3-drc-ir`` is ``signoff run --only drc,ir`` on the layout of
+``route-3``. DRC passed on its 219 windows: the M7 width and V6 spacing
+markers of ``signoff-1`` are gone with the grid of commit ``feb0772``. IR
+drop failed at the store buffer's regfiles::
+
+    fail drop/VDD: 3.3484 % (at most 3), 23.4 mV at u_store_buffer.g_lane[2].u_lane.u_macro (89.716, 193.248)
+    fail drop/VSS: 4.19 % (at most 3), 29.3 mV at u_store_buffer.u_mask.u_macro (46.354, 193.248)
+
+Each regfile draws about 8 mW on 234 um2 (sign-off's power figures for the
+instances). Over regfile ``g_lane[0]`` the grid had three VDD and two VSS M5
+straps (0.12 um at 2.7 um), which carry the current to the M6 straps of their
+net at 12 um; the last VSS M6 strap under the core's top edge lies 9.4 um below
+the regfiles' top. Cells beside the regfiles dropped about 10 mV, so most of
+the drop lay in the regfiles' own straps. Trials ``ir1`` to ``ir4`` each built
+the floorplan with another regfile grid and ran a static drop analysis with
+the macros' power alone (a relative estimate: it read VSS 8.6% where sign-off
+read 4.19% on the same grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - M5 straps over the regfiles
+     - VSS, VDD drop (estimate)
+   * - ``r3`` (route-3's floorplan)
+     - 0.12 um at 2.7 um
+     - 8.6%, 4.0%
+   * - ``ir1``
+     - 0.504 um at 2.7 um
+     - 3.6%, 2.6%
+   * - ``ir3``
+     - 0.12 um at 0.96 um
+     - 4.7%, 2.9%
+   * - ``ir4``
+     - 0.12 um at 0.48 um
+     - 3.7%, 2.4%
+
+``ir1`` is not legal: the kit's rules ask V4 cuts as wide as the M5 above
+them (V4.M5.AUX.2) and M5 at most 0.48 um wide (M5.W.2). Commit ``1b97c85``
+gives the regfiles the grid of ``ir4``. A trial with M6 straps over the
+regfiles (``ir2``) left them unconnected and was not pursued.
+
+Overflow at the mouths of the band
+----------------------------------
+
+The overflow of ``route-3`` lay in single columns of routing cells at the
+core's M5 straps near the pin edges of banks 1 and 2, from the SRAM row up to
+y = 150 um, each one to three tracks over. Side trials on the clock-tree
+database of ``route-3``, global route only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against ``route-3``
+     - Overflow before, after repair (gcells)
+   * - ``route-3``
+     - none
+     - 202, 220
+   * - ``h1``
+     - the core's M5 straps at x = 202.2 and 267.0 um, with their vias, removed
+       above the SRAM row
+     - 47, not repaired
+   * - ``h2``
+     - the via stacks to the rails removed from every core M5 strap within
+       4 um of a macro's pin edge
+     - 19, 23
+
+So the straps' via stacks to the rails caused it: each stack's M3 and M4 pads
+take horizontal tracks in the strap's column, and the VDD and VSS straps stood
+side by side, so that one column of routing cells lost up to a third of its
+horizontal tracks. Removing them only moved the overflow to the next strap
+column (x = 261.6 um in ``h2``), since this is where the west-east traffic
+enters the band east of bank 2, below the north-east SRAM row. Trial ``t1``
+(commit ``c9e34a4``) keeps every strap and via but stands the VSS and VDD
+straps 2.7 um apart, and built the floorplan, placement and tree anew; further
+trials ran global route on its clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against ``t1``
+     - Overflow before, after repair (gcells)
+   * - ``t1``
+     - none (straps apart)
+     - 27, 75
+   * - ``t2``
+     - a full second route after the repair
+     - 27, 56, with setup at −99.1 ps after it
+   * - ``t3``
+     - 200 rounds for the route's update after repair, in place of 50
+     - 27, 70
+   * - ``t4``
+     - as ``t3``, 5% of M6 held back in place of 10%
+     - 38, 82
+   * - ``t8``
+     - as ``t3``, 15% of M4 held back in place of 20%
+     - 39, 207
+
+``t3`` was kept (commit ``c9e34a4``); ``t2`` undid the repair's timing and
+``t4`` and ``t8`` made it worse. The router reports every edge over its
+adjusted capacity in ``t3`` as having free tracks (GRT-9010), so the overflow
+lies within the reserve. The rest lies in three places:
+the columns of M6 (the only horizontal layer over an SRAM) at the pin edge of
+bank 2's high SRAM and the west edge of the north-east SRAM row (x = 267.9 to
+269.6 um, capacity 8, usage 9), the strap columns at the mouth of the band
+(x = 266 to 267 um, y = 88 to 152 um), and the east end of the regfile row
+with the die's top margin (x = 185 to 190 um), where the north pins next to the
+macro corners run.
+
+The repair at global route adds about 4,400 hold buffers, mostly at SRAM data
+inputs, on the route's estimate of the clock (hold −115.7 ps before it), and
+they raise the overflow from 27 to 70. The setup repair adds them even with
+``-hold_margin -200``, ``-skip_last_gasp``, ``-skip_cell_moves`` or
+``-max_iterations 0`` (trials ``t5``, ``t6``, ``t7``, ``t9``: 67 to 71 after
+repair). Whether the route stage would have needed them on extracted wires
+was not tried.
+
+Route-4
+-------
+
+``route-4`` is ``make gds`` at commit ``c9e34a4``, with the constraints read
+on extracted wires in the route and ECO stages (commit ``41e21a1``). Before
+that change the ECO stage chose the reference register of the port budgets
+before extraction, one clocked about 6 ps early; on the routed database of
+``route-3`` the changed stage (trial ``eco4``) repaired the three ``mq_ready``
+ends and closed at +4.8 ps at SS. Stage reports of ``route-4``::
+
+    place          wns_ps 47.4   placed_cells 124037
+    global route   overflow_gcells_before_repair 27   overflow_gcells 70
+    route          setup_wns_ps_slow -1.6   router_violations 0
+    eco            port_buffers 36   setup_wns_ps_slow 1.1   hold_wns_ps_fast 10.1
+                   clk_register_latency_ps pins 25059 min 425.8 mean 469.8 max 524.3
+                   placed_cells 139016   router_violations 0   wiring_faults 0
+
+``signoff-r4`` (``--only slack,electrical``) found setup met by 17.8 ps and
+hold by 1.3 ps, both modes and all corners, and one slew miss: 0.339 ns at the
+input of the port buffer of ``ahb_rdata[9]``, which stood at the north pin
+while its gate stood far inside. The ECO stage now puts an output's buffer
+beside its driving gate (commit ``0a6b9e6``); on the routed database of
+``route-4`` (trial ``eco5``) the largest slew at a port buffer input fell from
+310 ps to 49 ps on the flow's extraction, at the same slack.
+
+The registers' clock arrivals of ``route-4`` spread over 98.5 ps, against the
+60 ps that ``check_clock`` allows: 79 registers arrive after 520 ps, behind
+one gated branch (34 registers on one buffer after its clock gate) and four
+leaves of the main tree. ``repair_clock_tree`` on the routed tree of
+``route-3`` (trial ``ct1``) undid its only round, which cost hold, and left the
+skew as it was.
+
 Not checked
 -----------
 
