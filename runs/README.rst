@@ -362,12 +362,48 @@ are typical only, so every slack through them is an estimate.
      - +9.9 at FF, extracted
      - 220 gcells after repair
      - ``route.rst``
+   * - ``route-4``
+     - as ``cts-11``, commit ``c9e34a4``
+     - M5 straps of the two nets apart, route update with 200 rounds, constraints read on extracted wires
+     - GDS, 0 router markers; slack and electrical in sign-off (``signoff-r4``)
+     - 97,433
+     - 139,016
+     - 20,410.9
+     - +1.1 extracted; +17.8 in sign-off
+     - 0
+     - +10.1 at FF, extracted; +1.3 in sign-off
+     - 27 gcells before repair, 70 after
+     - ``route.rst``
+   * - ``route-5``
+     - as ``cts-11``, commit ``0a6b9e6``
+     - regfile grid with M5 straps at 0.48 um, output port buffers beside their gates
+     - GDS, 0 router markers
+     - 97,433
+     - 138,872
+     - 20,483.9
+     - −23.0 extracted (``mq_ready``)
+     - −23.0
+     - +9.7 at FF, extracted
+     - 100 gcells before repair, 102 after
+     - ``route.rst``
+   * - ``route-6``
+     - as ``route-5``, ECO stage of commit ``5da63b4``
+     - two delay buffers on the clock of ``u_egress.eg_miss_ready``
+     - GDS, 0 router markers; whole sign-off ``signoff-2``
+     - 97,433
+     - 138,881
+     - 20,484.5
+     - +0.6 extracted
+     - 0
+     - +10.0 at FF, extracted
+     - as ``route-5``
+     - ``route.rst``, ``signoff-2.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-1``.
 
-Runs ``route-1`` to ``route-3`` were routed in detail, and their slacks are
-the layout tool's on its own extraction, but for ``signoff-1``. The router's marker count is the
+Runs ``route-1`` to ``route-6`` were routed in detail, and their slacks are
+the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
 time of the CI run is in ``ci.rst``.
 

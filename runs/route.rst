@@ -162,10 +162,8 @@ ports: the placer puts much of that register between its sources in the
 middle of the die, up to 450 um from the east pins. Extraction after detailed
 routing took them back to a positive slack.
 
-.. figure:: route.png
-
-   Run ``route-2``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
-   M6), supplies left out.
+The picture of the routed layout (``route.png``) shows ``route-6`` now; see
+the end of this record.
 
 Overflow left after ``route-2``
 -------------------------------
@@ -381,6 +379,42 @@ one gated branch (34 registers on one buffer after its clock gate) and four
 leaves of the main tree. ``repair_clock_tree`` on the routed tree of
 ``route-3`` (trial ``ct1``) undid its only round, which cost hold, and left the
 skew as it was.
+
+Route-5 and route-6
+-------------------
+
+``route-5`` is ``make gds`` at commit ``0a6b9e6``: the regfile grid of
+``ir4`` and output port buffers beside their gates. The new grid changed the
+placement, and the global route overflowed in more cells than in ``route-4``,
+nearly all of them at the same mouth of the band (x = 266 to 270 um). The ECO
+stage closed 23.0 ps short on ``mq_ready`` to ``u_egress.eg_miss_ready``: the
+tree clocked that register about 30 ps before the mean arrival from which the
+input's budget counts, and repair found no move on the routed path (its
+launched paths had 213 ps in hand). Stage reports::
+
+    place          wns_ps 61.6   placed_cells 124135
+    global route   overflow_gcells_before_repair 100   overflow_gcells 102
+    route          setup_wns_ps_slow -11.2   hold_wns_ps_fast 8.3   router_violations 0
+    eco            port_buffers 38   setup_wns_ps_slow -23.0   hold_wns_ps_fast 9.7
+                   placed_cells 138872   router_violations 0   wiring_faults 0
+
+The ECO stage of commit ``5da63b4`` puts delay buffers on the clock pin of a
+register at the end of an input path that still misses after repair, where
+its launched paths have twice the delay in hand, and routes and repairs again.
+``route-6`` is that stage, and fill and stream, on the routed database of
+``route-5``::
+
+    eco            eco: u_egress.eg_miss_ready$_DFF_P_ misses by 23.030517 ps from mq_ready: 2 delay buffers on its clock
+                   port_buffers 38   skewed_registers 1   setup_wns_ps_slow 0.6   hold_wns_ps_fast 10.0
+                   clk_register_latency_ps pins 25059 min 486.0 mean 527.1 max 573.6
+                   placed_cells 138881   router_violations 0   wiring_faults 0
+
+``route-6`` had the whole sign-off run ``signoff-2`` (``signoff-2.rst``).
+
+.. figure:: route.png
+
+   Run ``route-6``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
+   M6), supplies left out.
 
 Not checked
 -----------
