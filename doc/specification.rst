@@ -713,9 +713,12 @@ the south row to 84 to 115% of the 75% of their tracks that global routing
 counts. The band is therefore only just tall enough, and the placement
 density is held at 0.45 to spread the logic along it. Global routing keeps 20% of
 the tracks of M2 and M4 back, 25% of M3 and M5 and 10% of M6 and M7, which
-carry no pins. It still leaves 258 gcells one or two tracks over in the
-columns of the M5 straps around bank 2 (run ``route-2``), which detailed
-routing completes without a marker.
+carry no pins. The VDD and VSS straps on M5 stand half a pitch apart, so that
+one column of routing cells meets the rail vias of one net only. Global
+routing still leaves cells one to three tracks over where the west-east
+traffic enters the band east of bank 2, below the west end of the north-east
+SRAM row (27 to 102 gcells in runs ``route-4`` and ``route-5``), which
+detailed routing completes without a marker.
 
 Pins
 ~~~~
@@ -760,8 +763,9 @@ Power grid
    * - M1, M2
      - followpin rails on every row
    * - M5
-     - straps, 0.12 um wide at a 5.4 um pitch, and a macro grid at a 2.7 um
-       pitch across each SRAM's M4 supply pins
+     - straps, 0.12 um wide at a 5.4 um pitch, the VSS straps 2.7 um from the
+       VDD straps; a macro grid at a 2.7 um pitch across each SRAM's M4
+       supply pins, and at a 0.48 um pitch across each regfile's
    * - M6
      - straps, 0.288 um wide at a 12 um pitch, each under the M8 strap of
        its net
@@ -784,7 +788,11 @@ every other macro at 3 mW on top of its Liberty power, so the macros draw
 8 × 8 + 14 × 3 = 106 mW, or 151 mA (estimate). The hot-page row draws 64 mW of
 this along the south edge. In run ``signoff-1`` the ground of the regfiles
 dropped 5.2% and their supply 2.3%, because each regfile met only two M5
-straps of each net, so the macro grid's strap pitch was halved. Cell power comes from the activity of the
+straps of each net, so the macro grid's strap pitch was halved. At 2.7 um
+(run ``route-3``) the regfiles still dropped 4.19% on the ground and 3.35% on
+the supply: each draws about 8 mW on 234 um2, which its M5 straps carry up to
+9 um to the nearest M6 strap of the net. Their own grid has M5 straps at
+0.48 um. Cell power comes from the activity of the
 ``workload`` run. 
 
 Clocking
