@@ -134,6 +134,55 @@ if {[llength $skewed]} {
     repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+# hold at SRAM inputs
+# Sign-off's fast corner found SRAM data inputs up to 14 ps shorter of hold than this stage's timing (signoff-2:
+# -2.3 ps at a regfile input that the stage had at +11.6 ps). Each SRAM input with less than SRAM_HOLD_MARGIN of hold
+# at FF gets a delay buffer at its pin, where its setup at SS has twice SRAM_HOLD_SETUP_PS in hand.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set delayed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set hold_paths [find_timing_paths -to [get_pins $name] -path_delay min -corner fast]
+        if {![llength $hold_paths] || [get_property [lindex $hold_paths 0] slack] >= $::env(SRAM_HOLD_MARGIN)} continue
+        set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0] slack]
+        if {$setup < 2 * $::env(SRAM_HOLD_SETUP_PS)} {
+            puts "eco: $name has [get_property [lindex $hold_paths 0] slack] ps of hold and only $setup ps of setup, left"
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend delayed [list $name [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    }
+}
+foreach entry $delayed {
+    lassign $entry name location
+    insert_buffer -buffer_cell $::env(SRAM_HOLD_BUFFER) -load_pins [list $name] -location $location \
+        -buffer_name sram_hold_buffer -net_name sram_hold_net
+}
+puts "eco: [llength $delayed] SRAM inputs get a delay buffer"
+if {[llength $delayed]} {
+    global_route -start_incremental
+    detailed_placement
+    check_placement
+    foreach inst [$block getInsts] {
+        if {![string match sram_hold_buffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+    set_dont_touch [get_cells sram_hold_buffer*]
+}
+
 # checks
 set markers [count_route_violations $::env(STAGE_REPORT).drc]
 set faults [count_wiring_faults]
@@ -145,6 +194,7 @@ source $::env(FLOW_DIR)/report_clock.tcl
 set report [open $::env(STAGE_REPORT) a]
 puts $report "port_buffers [llength $buffered]"
 puts $report "skewed_registers [llength $skewed]"
+puts $report "sram_hold_buffers [llength $delayed]"
 puts $report "router_violations $markers"
 puts $report "wiring_faults $faults"
 close $report
