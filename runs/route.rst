@@ -416,6 +416,43 @@ its launched paths have twice the delay in hand, and routes and repairs again.
    Run ``route-6``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
    M6), supplies left out.
 
+Route-7 and trials for the next layout
+--------------------------------------
+
+``route-7`` is the ECO stage of commit ``73afbb4``, and fill and stream, on
+the routed database of ``route-5``: as ``route-6``, and 162 SRAM inputs with
+less than 20 ps of hold at FF by the stage's timing got a BUFx2 at the pin
+(``signoff-2.rst``)::
+
+    eco            port_buffers 38   skewed_registers 1   sram_hold_buffers 162
+                   setup_wns_ps_slow 0.6   hold_wns_ps_fast 10.0
+                   placed_cells 139043   router_violations 0   wiring_faults 0
+
+``route-7`` had the whole sign-off run ``signoff-3``.
+
+Two trials point at the next layout; neither is in the committed flow.
+
+``t10`` is ``make gds`` with ``PACKER_CHANNEL`` at 20 um in place of 30 (on
+the flow of commit ``5da63b4``, 4 threads), which moves the north-east SRAM
+row 20 um east, so that the band narrows away from the pin edge of bank 2's
+high SRAM. Its global route overflowed in 9 cells before repair and 7 after
+(100 and 102 in ``route-5``, whose floorplan differs only in that channel),
+at x = 268 (M6 over bank 2), 258 and 342 um (the mouth of the first packer
+channel). It also placed about 5,000 fewer cells after the global route's
+repair, and closed with better timing::
+
+    global route   setup_wns_ps_slow 4.1   overflow_gcells_before_repair 9   overflow_gcells 7
+                   placed_cells 133731
+    route          setup_wns_ps_slow 0.9   hold_wns_ps_fast 10.1   router_violations 0
+    eco            port_buffers 44   skewed_registers 0   setup_wns_ps_slow 1.3   placed_cells 134012
+
+``ir5`` adds M7 straps (0.544 um at 2.688 um, joined to M6 and M8) to the
+regfile grid, which shortens the M6 paths from the regfiles to the M7 straps
+of the core (12 um apart). On the floorplan with the macros' power alone (the
+estimate of ``ir1`` to ``ir4``) the worst VSS drop fell from 3.7% to 2.8%,
+and that of the regfiles from 25.4 to 12.8 mV; the worst is then the remap
+SRAM (19.4 mV), which has the 2.7 um grid of the other SRAMs.
+
 Not checked
 -----------
 
