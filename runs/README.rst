@@ -398,11 +398,47 @@ are typical only, so every slack through them is an estimate.
      - +10.0 at FF, extracted
      - as ``route-5``
      - ``route.rst``, ``signoff-2.rst``
+   * - ``signoff-2``
+     - as ``route-6``
+     - whole sign-off of ``route-6``, stopped after IR drop
+     - sign-off, hold and IR drop failed; 21 checks passed, 7 not run
+     - 97,433
+     - 138,881
+     - 20,484.5
+     - +6.0 at SS (``func``)
+     - 0
+     - −2.3 at FF (``func``, ``shift``), 2 ends
+     - 
+     - ``signoff-2.rst``
+   * - ``route-7``
+     - as ``route-5``, ECO stage of commit ``73afbb4``
+     - and delay buffers at 162 SRAM inputs short of 20 ps of hold
+     - GDS, 0 router markers; whole sign-off ``signoff-3``
+     - 97,433
+     - 139,043
+     - 20,496.3
+     - +0.6 extracted
+     - 0
+     - +10.0 at FF, extracted
+     - as ``route-5``
+     - ``route.rst``
+   * - ``t10``
+     - as ``route-6``, ``PACKER_CHANNEL`` 20 um (trial, not committed)
+     - north-east SRAM row 20 um further east
+     - GDS, 0 router markers
+     - 97,433
+     - 134,012
+     - 20,005.3
+     - +1.3 extracted
+     - 0
+     - +10.1 at FF, extracted (route stage)
+     - 9 gcells before repair, 7 after
+     - ``route.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-1``.
 
-Runs ``route-1`` to ``route-6`` were routed in detail, and their slacks are
+Runs ``route-1`` to ``route-7`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
 time of the CI run is in ``ci.rst``.
