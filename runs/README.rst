@@ -422,6 +422,18 @@ are typical only, so every slack through them is an estimate.
      - +10.0 at FF, extracted
      - as ``route-5``
      - ``route.rst``
+   * - ``signoff-3``
+     - as ``route-7``
+     - whole sign-off of ``route-7``
+     - sign-off, SIGNOFF OPEN: 27 checks pass, VSS drop 3.26% open
+     - 97,433
+     - 139,043
+     - 20,496.3
+     - +5.3 at SS (``func``)
+     - 0
+     - +2.8 at FF (``func``, ``shift``)
+     - 
+     - ``signoff-3.rst``
    * - ``t10``
      - as ``route-6``, ``PACKER_CHANNEL`` 20 um (trial, not committed)
      - north-east SRAM row 20 um further east
@@ -436,7 +448,7 @@ are typical only, so every slack through them is an estimate.
      - ``route.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from run ``signoff-1``.
+command's ``--record``, here from run ``signoff-3``.
 
 Runs ``route-1`` to ``route-7`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
