@@ -6,8 +6,8 @@ commit ``73afbb4``, RTL of commit ``711644a``), that is ``signoff run
 signoff/wcb.toml -j 12 --record --out build/signoff/wcb`` followed by the
 project's own checks, with the open items of commit ``e008116``. Every check
 ran in the ``func`` and ``shift`` modes at SS, TT and FF. The sign-off
-command took 6,914 s on 12 cores, 4,000 of them in the audit of the
-exceptions, and wrote ``runs/signoff.csv``.
+command took 6,914 s on 12 cores; the last check to end was the audit of the
+exceptions, at 6,907 s. It wrote ``runs/signoff.csv``.
 
 Verdict
 -------
@@ -28,8 +28,8 @@ electrical (every switching port buffered; slew and capacitance), parasitics,
 slack (36 items), corners, power, DRC (219 windows; no rule beyond those that
 stock blocks break), routing (no marker, open or short), exceptions,
 clocks (tree, clock slew and the registers on port paths near the mean
-arrival), constrained, sdc and goals. VDD dropped 2.51% (signoff-2's figure;
-this run printed only the failing item).
+arrival), constrained, sdc and goals. VDD dropped 2.51% (from the analysis
+log of this run; the check prints only the failing item).
 
 Timing
 ------
