@@ -15,47 +15,46 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The block is routed and streamed to GDS, and one
-whole sign-off run has been made on it (run `signoff-1` on the layout of run
-`route-2`, [runs/signoff-1.rst](runs/signoff-1.rst)). It ended in SIGNOFF FAIL:
-23 checks passed, and five failed, on two DRC rules in the power grid's upper
-vias, the static IR drop of the regfiles' ground, 36 ports without a buffer,
-hold in the `shift` mode on the crossings, and two shift exceptions that
-matched no path. Commits `feb0772` and `f96bc07` answer
-each of them, and the layout of that flow (run `route-3`) routes clean, but it
-has not had a whole sign-off run yet. On it, run `signoff-r3` (parasitics,
-slack and electrical only) passes the port buffers and shift hold, but finds
-a new setup miss of 12.1 ps at SS from `mq_ready` through the port buffer
-that the ECO stage adds.
+**Status: not signed off (SIGNOFF OPEN).** The block is routed and streamed
+to GDS. The whole sign-off run `signoff-3` on the layout of run `route-7`
+([runs/signoff-3.rst](runs/signoff-3.rst)) passes 27 checks, among them
+bench, gatesim, coverage, mutants, equivalence, crossings, slack in both modes
+at every corner, electrical, clocks, power, DRC, LVS, routing, exceptions and
+sdc, and leaves one item open: the static IR drop of the regfiles' ground,
+3.26% against 3% (the supply passes at 2.51%). The project's own checks pass
+but for the clock spread (87.8 ps against 60 ps), and the global route still
+overflows (102 routing cells in run `route-5`, whose route `route-7` keeps);
+both are open items. Trials for the next layout are in
+[runs/route.rst](runs/route.rst): a narrower packer channel (overflow 9 and 7)
+and M7 straps over the regfiles (a lower drop estimate), neither in the flow yet.
 
 **RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
 reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-1` bench, `cdc0479` | met in RTL simulation |
-| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-1` bench, `cdc0479` | met in RTL simulation |
-| Bench runs, and on both netlists | all pass | 12 of 12; gatesim 24 of 24 items | `signoff-1` | met |
-| Coverage | 90% of lines and branches | 100% and 100%, three unreachable arms excluded with their reasons | `signoff-1` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | `signoff-1` | met |
-| Equivalence, final netlist | proved against synthesis and RTL | both pass (59 of 81,771 RTL points on random cycles) | `signoff-1` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +6.3 ps (`func`), +889 ps (`shift`) | `signoff-1`, layout `bf3a1ea` | met |
-| Hold at FF | no negative slack | +1.7 ps (`func`); −151.6 ps (`shift`, crossings) | `signoff-1` | met on `route-3` (`signoff-r3`) |
-| Timing of `route-3` | no negative slack | setup −12.1 ps at SS (`func`, `mq_ready`, 3 ends); hold +5.2 ps at FF (`func`), +16.2 ps at SS (`shift`) | `signoff-r3`, `f96bc07` | open |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | +32.6 ps | placement of `route-2` | met |
-| Global route | no overflow | 258 gcells (220 in `route-3`) | `route-2`, [runs/route.rst](runs/route.rst) | open |
-| Detailed route | no marker, open or short | none | `signoff-1` routing | met |
-| DRC | no rule beyond a stock block's | M7.W.2 (34), V6.S.1-2-3 (43,982) | `signoff-1` | open: grid changed in `feb0772` |
-| LVS | clean | clean (metal traced to every pin) | `signoff-1` | met |
-| Static IR drop | at most 3% per rail | VDD 2.31%, VSS 5.20% | `signoff-1` | open: SRAM straps doubled in `feb0772` |
-| Port buffers | a buffer at each switching port | 36 ports without one; none on `route-3` | `signoff-1`, `signoff-r3` | met on `route-3` |
-| Constraints | every exception matches a path | 2 of 15 shift exceptions matched none; removed in `f96bc07`, after which the early sign-off passes exceptions | `signoff-1`, early run | met |
-| Power at TT, `workload` | figure only | 219.75 mW | `signoff-1` | measured |
-| Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-2` | met |
-| Placed cells | about 50,000 (plan) | 124,291 placed, 134,734 routed | `check-cells`, `route-2` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 12.8% routed | `check-cells`, `route-2` | met |
-| Clock insertion at SS | registers within 60 ps | registers 444.7 to 509.1 ps (64.4 ps), SRAMs 456.4 to 502.0 ps | `check-clock`, `route-2` | open |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-2` | met |
+| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-3` bench | met in RTL simulation |
+| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-3` bench | met in RTL simulation |
+| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-3` | met |
+| Coverage | 90% of lines and branches | 100% (1,162 lines) and 100% (436 branches), three unreachable arms excluded with their reasons | `signoff-3` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by reasoning, its proof unfinished (doc/verification.rst) | `signoff-3` | met |
+| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-3` | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +5.3 ps (`func`), +612.7 ps (`shift`) | `signoff-3`, layout of `73afbb4` | met |
+| Hold at FF | no negative slack | +2.8 ps (`func` and `shift`) | `signoff-3` | met |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | +61.6 ps | placement of `route-5` | met |
+| Global route | no overflow | 102 gcells after repair (100 before) | `route-5`, [runs/route.rst](runs/route.rst) | open; 7 in trial `t10` |
+| Detailed route | no marker, open or short | none | `signoff-3` routing | met |
+| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-3` | met |
+| LVS | clean | clean (metal traced to every pin) | `signoff-3` | met |
+| Static IR drop | at most 3% per rail | VDD 2.51%, VSS 3.26% | `signoff-3` | open (was 5.20% in `signoff-1`) |
+| Port buffers | a buffer at each switching port | every port | `signoff-3` electrical | met |
+| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-3` exceptions | met |
+| Power at TT, `workload` | figure only | 220.88 mW | `signoff-3` | measured |
+| Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-7` | met |
+| Placed cells | about 50,000 (plan) | 124,135 placed, 139,043 routed | `check-cells`, `route-7` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 13.5% routed | `check-cells`, `route-7` | met |
+| Clock insertion at SS | registers within 60 ps | registers 485.9 to 573.7 ps (87.8 ps), SRAMs 523.8 to 573.5 ps | `check-clock`, `route-7` | open |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-7` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck`, CI run `ci4` | met |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
