@@ -75,7 +75,8 @@ placed DEF, and the floorplan and scan checks, and ends with a line
 `N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `groute` (trial global
-route), `cts`, `global-route`, `route`, `eco` (port buffers on the routed
+route), `cts`, `global-route`, `route`, `eco` (port buffers, clock delay at
+late input registers and delay at SRAM inputs short of hold, on the routed
 database), `finish` (fill), `gds`, `picture-route`, `equivalence`,
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
 `scan-shift-final`, `xcheck`, and `model` (the Murphi models, outside CI).
