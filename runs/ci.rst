@@ -122,3 +122,15 @@ now includes coverage.
    * - whole run
      - 10 passed, 0 failed
      - 1,132 s (19 min)
+
+Runs ``ci6`` and ``ci7``
+------------------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, each on a fresh clone:
+``ci6`` of commit ``0a6b9e6`` beside a layout run, ``ci7`` of commit
+``7d18eec`` with the machine otherwise idle. Both ended with 10 passed, 0
+failed. ``ci6`` took 1,070 s (about 18 minutes). The steps of ``ci7``:
+function 318 s, flow 160 s, equivalence 57 s, early sign-off 491 s, floorplan
+39 s, scan shift and its bad input 10 s, bad inputs 2 s, four-state reset
+check and its bad input 2 s; about 18 minutes in all. The commits after
+``7d18eec`` change records and the README only.
