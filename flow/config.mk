@@ -17,7 +17,9 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 2
 export BANK_WEST_OFFSET = 40
 export BANK_CHANNEL = 30
-export PACKER_CHANNEL = 30
+# 20 um in place of 30 moves the north-east SRAM row east, so that the band below it narrows away from the pin edge
+# of bank 2's high SRAM: trial t10 overflowed in 9 global-route cells against 100, with 5,000 fewer cells.
+export PACKER_CHANNEL = 20
 export PACKER_EAST_GAP = 18
 export REGFILE_CHANNEL = 18
 export REMAP_CHANNEL = 18

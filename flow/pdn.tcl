@@ -33,7 +33,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # At twice the core's density: at a 5.4 um pitch an 8.4 um regfile met two straps of each net, and its ground
 # dropped 5.2% of the supply.
 set regfiles [lsearch -all -inline $::env(MACROS) fakeregfile*]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -not $::env(MACROS) fakeregfile*] \
+set dense [concat $regfiles [lsearch -all -inline $::env(MACROS) fakeram7_128x64]]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -not -regexp $::env(MACROS) {fakeregfile|fakeram7_128x64}] \
     -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
@@ -42,9 +43,16 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # Regfiles draw some 8 mW each on 234 um2, and their M5 straps carry it up to 9 um to the nearest M6 strap of their
 # net. At a 2.7 um pitch these straps held most of the regfiles' drop (VSS 4.19%, VDD 3.35% in signoff-r3), so over
 # regfiles they stand at 0.48 um, with the same width: a wider M5 strap would need V4 cuts as wide as itself.
-define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfiles -halo {1 1 1 1}
+# That left VSS at 3.26% in signoff-3: the M6 straps then carried the current up to 6 um to the core's M7 straps,
+# 12 um apart. M7 straps at 2.688 um over the regfiles join their M6 straps to the M8 straps at once; on the
+# floorplan with the macros' power alone (trial ir5) this halved the regfiles' estimated drop. The remap SRAM, the
+# worst macro after that estimate, gets the same grid.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $dense -halo {1 1 1 1}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.12 -pitch 0.48 -offset 0.8
+add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.8 -pitch 2.688 -offset 0.6
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
