@@ -676,7 +676,7 @@ pin count / 35.3 per um.
    * - sector pair
      - 2 × 521 = 1,042
      - 29.5 um
-     - 30 um
+     - 20 um
    * - regfile pair
      - 2 × 208 = 416
      - 11.8 um
@@ -687,7 +687,12 @@ pin count / 35.3 per um.
      - 18 um
 
 Rows narrower than 14 um beside a macro get no taps, so the regfile and remap
-channels are widened to 14 um of rows between two 2 um halos. Soft blockages
+channels are widened to 14 um of rows between two 2 um halos. The sector
+pairs' channels are 20 um, narrower than their track count asks: at 30 um the
+north-east SRAM row reached west over the pin edge of bank 2's high SRAM,
+where the west-east traffic enters the band, and global routing overflowed in
+100 gcells there (run ``route-5``); at 20 um it overflowed in 9 (trial
+``t10``), and the channels' own mouths took some of the rest. Soft blockages
 keep the channel mouths clear for the wires that leave them.
 
 Below their mouths, the hot-page bank channels are held to 10% cell density
@@ -771,7 +776,8 @@ Power grid
        its net
    * - M7
      - straps, 0.544 um wide at a 12 um pitch, each under the M9 strap of
-       its net, joining M6 to M8 at their crossings
+       its net, joining M6 to M8 at their crossings; over the regfiles and
+       the remap SRAM also at a 2.688 um pitch
    * - M8, M9
      - mesh, 1.6 um wide at a 12 um pitch, whose straps are the block's
        ``VDD`` and ``VSS`` pins
@@ -792,7 +798,10 @@ straps of each net, so the macro grid's strap pitch was halved. At 2.7 um
 (run ``route-3``) the regfiles still dropped 4.19% on the ground and 3.35% on
 the supply: each draws about 8 mW on 234 um2, which its M5 straps carry up to
 9 um to the nearest M6 strap of the net. Their own grid has M5 straps at
-0.48 um. Cell power comes from the activity of the
+0.48 um. With it the ground of the regfiles still dropped 3.26% in run
+``signoff-3``, as their M6 straps carried the current up to 6 um to the M7
+straps of the core, 12 um apart; their grid, which the remap SRAM shares,
+therefore has M7 straps at 2.688 um too, joined to M6 and M8. Cell power comes from the activity of the
 ``workload`` run. 
 
 Clocking

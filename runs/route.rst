@@ -162,7 +162,7 @@ ports: the placer puts much of that register between its sources in the
 middle of the die, up to 450 um from the east pins. Extraction after detailed
 routing took them back to a positive slack.
 
-The picture of the routed layout (``route.png``) shows ``route-6`` now; see
+The picture of the routed layout (``route.png``) shows ``route-8`` now; see
 the end of this record.
 
 Overflow left after ``route-2``
@@ -411,11 +411,6 @@ its launched paths have twice the delay in hand, and routes and repairs again.
 
 ``route-6`` had the whole sign-off run ``signoff-2`` (``signoff-2.rst``).
 
-.. figure:: route.png
-
-   Run ``route-6``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
-   M6), supplies left out.
-
 Route-7 and trials for the next layout
 --------------------------------------
 
@@ -452,6 +447,95 @@ of the core (12 um apart). On the floorplan with the macros' power alone (the
 estimate of ``ir1`` to ``ir4``) the worst VSS drop fell from 3.7% to 2.8%,
 and that of the regfiles from 25.4 to 12.8 mV; the worst is then the remap
 SRAM (19.4 mV), which has the 2.7 um grid of the other SRAMs.
+
+Route-8 and the last overflow trials
+------------------------------------
+
+``route-8`` is ``make gds`` at commit ``4ed192b`` (8 threads): the packer
+channel of ``t10`` and the M7 straps of ``ir5`` over the regfiles, which the
+remap SRAM now shares. Trial ``a1`` ran the same flow from a copy of the
+scripts and gave the same figures; ``make signoff`` then rebuilt it in the
+project's build folder::
+
+    global route   setup_wns_ps_slow 2.5   overflow_gcells_before_repair 19   overflow_gcells 18
+    route          setup_wns_ps_slow 3.2   hold_wns_ps_fast 9.7   router_violations 0
+                   clk_register_latency_ps pins 25059 min 445.5 mean 480.6 max 523.0
+    eco            port_buffers 39   skewed_registers 0   sram_hold_buffers 143
+                   setup_wns_ps_slow 3.1   hold_wns_ps_fast 10.0
+                   placed_cells 132785   router_violations 0   wiring_faults 0
+
+The new straps changed the placement, and its global route overflowed in 19
+cells before repair and 18 after, against 9 and 7 in ``t10``: one track over
+in each, in the middle band between x = 201 and 270 um, at the pin edge of
+bank 2's high SRAM (x = 267.9 um) and at the mouth and the west pin edge of
+the first packer channel (x = 323 to 343 um). Four trials looked for a cause
+that a setting of the router or placer could remove. Each ran on the clock-tree
+database of ``t10`` or ``route-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow before, after repair (gcells)
+     - Setup at SS after repair (ps)
+   * - ``g1``
+     - ``t10``, 1,000 rounds in place of 200
+     - 9, 7 (as ``t10``)
+     - as ``t10``
+   * - ``g2``
+     - ``t10``, the reserve held only over the rows, through region
+       adjustments, and none over macros and their keep-outs
+     - 696, 736
+     - not judged
+   * - ``p1``
+     - ``route-8``'s floorplan, routability-driven placement with the
+       router's reserve
+     - 12, 20
+     - −8.6
+   * - ``g3``
+     - ``route-8``, the route without timing weights on nets
+     - 9, 30
+     - −63.2
+
+``g1`` shows that the router ends its rounds by itself, about 94 of them,
+whatever the limit: the overflow of the last rounds fell from 25 to 9 tracks
+and then stood. The region adjustments of ``g2`` cut capacity well below
+what the layer adjustments had left (the worst cell: 4 tracks for a demand of
+18), so that overflow rose across the bank channels and the band.
+Routability-driven placement (``p1``) lowered the placer's own estimate (the
+top 5% of horizontal demand from 1.21 to 1.11 of the target) but not the
+router's overflow, and cost setup; routing without timing weights (``g3``)
+moved the overflow into the repair. Every overflowed edge of these runs lies
+within the reserve (the router reports free tracks on each), and detailed
+routing of ``route-4`` to ``route-8`` completed them without a marker. The
+overflow stays open in ``signoff/pending`` with the best figure of a routed
+layout, 9 and 7 cells of ``t10``, and 19 and 18 of ``route-8``.
+
+.. figure:: route.png
+
+   Run ``route-8``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
+   M6), supplies left out.
+
+The registers' clock arrivals of ``route-8`` spread over 77.5 ps (98.5 in
+``route-4``, 87.8 in ``route-7``), against the 60 ps of ``check_clock``. The
+905 registers that arrive more than 60 ps after the earliest (505.5 ps, on
+the layout tool's extraction) nearly all hang below one branch of the root
+(889 below ``clkbuf_3_1__f_clk``): 577 below ``clkbuf_8_4_0_clk``, one BUFx12
+that drives 11 loads over 238 um of bounding box (311 um routed), so that its
+stage takes 89 ps, and 280 below ``clkbuf_8_2_0_clk``. On the placement
+estimate the tree builder had reported 25.7 ps of skew and 27.1 ps that
+routing may add (CTS-0912).
+
+Trial ``c1`` built the tree of ``route-8``'s placement again with
+``-distance_between_buffers 100`` (a tree cell at least every 100 um), so that
+no stage drives such a span alone. On the placement estimate the registers'
+arrivals then spread over 44.7 ps in place of 58.1, and on the global routes
+over 113.6 ps in place of 125.0 (the route's estimate of the clock runs far
+from extraction, see above); the global route overflowed in 31 and 28 cells.
+Its detailed route was not run, because the whole sign-off of ``route-8``
+held the machine's memory, so whether it closes the spread on extracted wires
+is open.
 
 Not checked
 -----------

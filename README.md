@@ -9,7 +9,7 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes will be `wcb_eco`.
 
-![Signal wires on M5 to M7 of run route-6](runs/route.png)
+![Signal wires on M5 to M7 of run route-8](runs/route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,9 +24,9 @@ sdc, and leaves one item open: the static IR drop of the regfiles' ground,
 3.26% against 3% (the supply passes at 2.51%). The project's own checks pass
 but for the clock spread (87.8 ps against 60 ps), and the global route still
 overflows (102 routing cells in run `route-5`, whose route `route-7` keeps);
-both are open items. Trials for the next layout are in
-[runs/route.rst](runs/route.rst): a narrower packer channel (overflow 9 and 7)
-and M7 straps over the regfiles (a lower drop estimate), neither in the flow yet.
+both are open items. The flow now builds run `route-8` (picture above), with
+a narrower packer channel and M7 straps over the regfiles and the remap SRAM
+([runs/route.rst](runs/route.rst)); its whole sign-off is the next record.
 
 **RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
 reason from a report, a review or a failing test.
