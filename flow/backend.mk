@@ -24,6 +24,13 @@ export SRAM_HOLD_MARGIN = 20
 export SRAM_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export SRAM_HOLD_SETUP_PS = 28
 
+# hold stage, on OpenROAD's extraction (ps): a BUFx2 gives about 12 ps at FF and costs about 28 ps at SS
+export HOLD_ECO_MARGIN = 3
+export HOLD_ECO_BUFFER = BUFx2_ASAP7_75t_R
+export HOLD_ECO_BUFFER_FAST_PS = 12
+export HOLD_ECO_BUFFER_SLOW_PS = 28
+export HOLD_ECO_SETUP_KEEP = 15
+
 # fill and stream
 # Each threshold flavour has its own implant layers, so the gaps beside its cells need its own fillers.
 FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
@@ -40,10 +47,12 @@ GLOBAL_ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTING_AD
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTED_REPAIR_ROUNDS
 ECO_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER SKEW_BUFFER SKEW_BUFFER_PS SKEW_BUFFERS_MOST \
 	SKEW_MARGIN_PS SRAM_HOLD_MARGIN SRAM_HOLD_BUFFER SRAM_HOLD_SETUP_PS SETUP_MARGIN HOLD_MARGIN
+HOLD_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS HOLD_ECO_MARGIN HOLD_ECO_BUFFER HOLD_ECO_BUFFER_FAST_PS \
+	HOLD_ECO_BUFFER_SLOW_PS HOLD_ECO_SETUP_KEEP
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 
-.PHONY: cts global-route route eco finish gds picture-route
+.PHONY: cts global-route route eco hold finish gds picture-route
 
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
@@ -102,15 +111,38 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	STAGE_IN=$(BUILD)/route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/eco.def STAGE_REPORT=$(BUILD)/eco.rpt \
 	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
 
+# hold at FF on OpenROAD's extraction: delay buffers on the short paths, then the result extracted and timed again
+hold: $(BUILD)/hold.odb
+
+$(BUILD)/hold.sha: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(call settings,$(HOLD_SETTINGS)) $(BUILD)/eco.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl \
+	  flow/extract.tcl flow/hold.tcl flow/report_extracted.tcl $(SDC_FILE)
+
+$(BUILD)/hold.odb: $(BUILD)/hold.sha
+	@mkdir -p $(LOGS)
+	STAGE_DEF=$(BUILD)/eco.def STAGE_SPEF=$(BUILD)/eco.spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_eco.log; false)
+	STAGE_IN=$(BUILD)/eco.odb STAGE_SPEF=$(BUILD)/eco.spef STAGE_ODB=$@ STAGE_DEF=$(BUILD)/hold.def \
+	  STAGE_REPORT=$(BUILD)/hold.rpt $(PNR_RUN) flow/hold.tcl > $(LOGS)/hold.log 2>&1 || (tail -20 $(LOGS)/hold.log; false)
+	STAGE_DEF=$(BUILD)/hold.def STAGE_SPEF=$(BUILD)/hold.spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_hold.log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_hold.log; false)
+	STAGE_IN=$@ STAGE_SPEF=$(BUILD)/hold.spef STAGE_REPORT=$(BUILD)/hold.rpt \
+	  $(PNR_RUN) flow/report_extracted.tcl > $(LOGS)/report_hold.log 2>&1 || (tail -20 $(LOGS)/report_hold.log; false)
+	@grep -E "^(extracted_|hold_eco)" $(BUILD)/hold.rpt
+
+$(BUILD)/hold.def: $(BUILD)/hold.odb ;
+
 # fill, the final database and the routed netlist
 finish: $(BUILD)/final.odb
 
-$(BUILD)/finish.sha: $(BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/eco.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
+$(BUILD)/finish.sha: $(BUILD)/hold.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
 	@mkdir -p $(LOGS)
-	STAGE_IN=$(BUILD)/eco.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
+	STAGE_IN=$(BUILD)/hold.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	  STAGE_REPORT=$(BUILD)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
 
