@@ -98,6 +98,11 @@ flops have no asynchronous reset. Datapath registers are not reset.
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), both
 with 5% OCV on cells and nets. The SRAM views are typical only, so their cells
 get a 10% derate, and every figure below that rests on them is an estimate.
+The layout stages repair hold with a margin of 10 ps on the layout tool's own
+extraction; a last stage on the routed database times hold on OpenROAD's
+extraction, which sign-off uses, and delays every input with less than 3 ps
+at FF, because the long wires of the clock tree came out up to 12 ps a stage
+slower there (run ``signoff-4``).
 
 A core reset alone discards every buffered line, every hot page and all page
 state, and clears the status and the event counters, which are kept in
@@ -723,7 +728,9 @@ one column of routing cells meets the rail vias of one net only. Global
 routing still leaves cells one to three tracks over where the west-east
 traffic enters the band east of bank 2, below the west end of the north-east
 SRAM row (27 to 102 gcells in runs ``route-4`` and ``route-5``), which
-detailed routing completes without a marker.
+detailed routing completes without a marker. With the packer channels at
+20 um, run ``route-8`` left 18 cells one track over, in the band east of
+bank 2 and at the mouth of the first packer channel.
 
 Pins
 ~~~~

@@ -77,7 +77,8 @@ placed DEF, and the floorplan and scan checks, and ends with a line
 Other targets: `make synth`, `floorplan`, `place`, `groute` (trial global
 route), `cts`, `global-route`, `route`, `eco` (port buffers, clock delay at
 late input registers and delay at SRAM inputs short of hold, on the routed
-database), `finish` (fill), `gds`, `picture-route`, `equivalence`,
+database), `hold` (delay buffers on short paths, timed on OpenROAD's extraction
+of the routed database), `finish` (fill), `gds`, `picture-route`, `equivalence`,
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
 `scan-shift-final`, `xcheck`, and `model` (the Murphi models, outside CI).
 Each stage saves its database and is redone only when the content of its
@@ -90,7 +91,8 @@ The project needs the installed sign-off command `signoff`, which judges
 every check; the project writes none of its checks. Synthesis, layout,
 simulation and equivalence run on the tools that [tools/](tools/README.rst)
 names, with their versions and the step each runs. OpenROAD draws the
-pictures, and Verilator runs the bench for sign-off. The ASAP7 kit and its
+pictures and extracts the routed database for the hold stage, and Verilator
+runs the bench for sign-off. The ASAP7 kit and its
 platform files are read where they are installed; none is copied here.
 
 ## Layout of the repository
