@@ -446,11 +446,71 @@ are typical only, so every slack through them is an estimate.
      - +10.1 at FF, extracted (route stage)
      - 9 gcells before repair, 7 after
      - ``route.rst``
+   * - ``route-8``
+     - as ``route-7``, flow of commit ``4ed192b``
+     - packer channel 20 um, M7 straps over the regfiles and the remap SRAM
+     - GDS, 0 router markers
+     - 97,433
+     - 132,785
+     - 20,013.7
+     - +3.1 extracted
+     - 0
+     - +10.0 at FF, extracted
+     - 19 gcells before repair, 18 after
+     - ``route.rst``
+   * - ``g1``, ``g2``, ``g3``, ``p1``
+     - as ``t10`` and ``route-8``
+     - router rounds, reserve over rows only, no timing weights, routability-driven placement
+     - global route
+     - 97,433
+     - 
+     - 
+     - −63.2 to +4.1
+     - 
+     - 
+     - 9 to 696 before repair, 7 to 736 after
+     - ``route.rst``
+   * - ``c1``
+     - as ``route-8``
+     - a tree cell at least every 100 um
+     - global route
+     - 97,433
+     - 
+     - 
+     - +4.4
+     - 
+     - 
+     - 31 before repair, 28 after
+     - ``route.rst``
+   * - ``signoff-4``
+     - as ``route-8``
+     - whole sign-off of ``route-8``, stopped after 4,109 s
+     - sign-off, hold at FF failed, IR drop passed (VSS 1.35%)
+     - 97,433
+     - 132,785
+     - 
+     - +15.5 at SS (``func``)
+     - 0
+     - −11.0 at FF, 149 ends
+     - 
+     - ``signoff-4.rst``
+   * - ``h1`` to ``h3``
+     - as ``route-8``
+     - hold stage on OpenROAD's extraction
+     - hold stage, 0 router markers
+     - 97,433
+     - 
+     - 
+     - −5.8 on OpenROAD's extraction
+     - 
+     - +1.0, −3.5, +2.9 at FF on OpenROAD's extraction
+     - 
+     - ``signoff-4.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-3``.
 
-Runs ``route-1`` to ``route-7`` and ``t10`` were routed in detail, and their slacks are
+Runs ``route-1`` to ``route-8`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
 time of the CI run is in ``ci.rst``.
