@@ -134,3 +134,18 @@ function 318 s, flow 160 s, equivalence 57 s, early sign-off 491 s, floorplan
 39 s, scan shift and its bad input 10 s, bad inputs 2 s, four-state reset
 check and its bad input 2 s; about 18 minutes in all. The commits after
 ``7d18eec`` change records and the README only.
+
+Run ``ci8``
+-----------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``e6ab9ab`` (the floorplan of ``route-8``), beside a whole sign-off
+run. Its early sign-off was killed by hand after 461 s, together with that
+sign-off run, and so counts as failed: 9 passed, 1 failed (function 319 s,
+flow 104 s, equivalence 64 s, floorplan 40 s, scan shift and its bad input
+13 s, bad inputs 3 s, four-state reset check and its bad input 2 s). The
+early sign-off was then run alone on the same clone's placed DEF, with the
+command of ``.ci/run`` and ``-j 3``, beside the next whole sign-off run: it
+passed (lock, placement, exceptions 3 items, constrained 19, sdc 23) in
+934 s. The commits after ``e6ab9ab`` change the stages after routing, which
+CI does not run, and records.
