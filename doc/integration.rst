@@ -117,9 +117,12 @@ Its clock tree is built to a skew of 30 ps, and the port budgets below count
 from the mean clock arrival at its port registers. The chip's clock at the
 block's pins must therefore be balanced against the registers at the other
 end of each port, with the block's insertion delay taken from its views.
-The only tree built so far (run ``cts-6``, on a 64-entry placement) put the
-mean ``clk`` register arrival at about 449 ps at SS and the ``hclk`` registers
-at 173 to 180 ps. These figures are estimates from placement and will move.
+In the routed layout of run ``route-9`` (the tree of ``route-8``, which the
+later stages leave alone) the ``clk`` registers are clocked
+445.5 to 523.0 ps after the pin at SS (mean 480.6 ps), the SRAMs 455.0 to
+527.8 ps, and the ``hclk`` registers 232.3 to 245.6 ps, on the layout tool's
+extraction after detailed routing. These figures rest on the typical-only
+SRAM views and are estimates.
 
 At a core reset, a transfer already offered on ``ln_`` or ``mq_`` is
 withdrawn, which the back end must tolerate. After either reset ends, the

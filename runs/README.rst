@@ -506,11 +506,35 @@ are typical only, so every slack through them is an estimate.
      - +1.0, −3.5, +2.9 at FF on OpenROAD's extraction
      - 
      - ``signoff-4.rst``
+   * - ``route-9``
+     - as ``route-8``, hold stage of commit ``0d4f586``
+     - 257 delay buffers on short paths, timed on OpenROAD's extraction
+     - GDS, 0 router markers; whole sign-off ``signoff-5``
+     - 97,433
+     - 133,042
+     - 20,032
+     - −5.8 on OpenROAD's extraction (the layout tool's reading of the port budgets)
+     - 0
+     - +2.9 at FF on OpenROAD's extraction
+     - as ``route-8``
+     - ``signoff-4.rst``
+   * - ``signoff-5``
+     - as ``route-9``
+     - whole sign-off of ``route-9``
+     - sign-off, SIGNOFF PASS: 28 checks pass
+     - 97,433
+     - 133,042
+     - 20,032
+     - +15.3 at SS (``func``)
+     - 0
+     - +3.0 at FF (``func``, ``shift``)
+     - 
+     - ``signoff-5.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from run ``signoff-3``.
+command's ``--record``, here from run ``signoff-5``.
 
-Runs ``route-1`` to ``route-8`` and ``t10`` were routed in detail, and their slacks are
+Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
 DRC figure of the layout stage; the kit's DRC deck runs in sign-off. The wall
 time of the CI run is in ``ci.rst``.

@@ -162,7 +162,7 @@ ports: the placer puts much of that register between its sources in the
 middle of the die, up to 450 um from the east pins. Extraction after detailed
 routing took them back to a positive slack.
 
-The picture of the routed layout (``route.png``) shows ``route-8`` now; see
+The picture of the routed layout (``route.png``) shows ``route-9`` now; see
 the end of this record.
 
 Overflow left after ``route-2``
@@ -512,9 +512,14 @@ routing of ``route-4`` to ``route-8`` completed them without a marker. The
 overflow stays open in ``signoff/pending`` with the best figure of a routed
 layout, 9 and 7 cells of ``t10``, and 19 and 18 of ``route-8``.
 
+``route-9`` is the hold stage of commit ``0d4f586``, and fill and stream, on
+the ECO database of ``route-8``: 257 delay buffers on short paths, timed on
+OpenROAD's extraction (``signoff-4.rst``). It had the whole sign-off run
+``signoff-5`` (``signoff-5.rst``), which passed.
+
 .. figure:: route.png
 
-   Run ``route-8``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
+   Run ``route-9``: signal wires on M5 to M7 (vertical M5 and M7, horizontal
    M6), supplies left out.
 
 The registers' clock arrivals of ``route-8`` spread over 77.5 ps (98.5 in

@@ -15,47 +15,47 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off (SIGNOFF OPEN).** The block is routed and streamed
-to GDS. The whole sign-off run `signoff-3` on the layout of run `route-7`
-([runs/signoff-3.rst](runs/signoff-3.rst)) passes 27 checks, among them
-bench, gatesim, coverage, mutants, equivalence, crossings, slack in both modes
-at every corner, electrical, clocks, power, DRC, LVS, routing, exceptions and
-sdc, and leaves one item open: the static IR drop of the regfiles' ground,
-3.26% against 3% (the supply passes at 2.51%). The project's own checks pass
-but for the clock spread (87.8 ps against 60 ps), and the global route still
-overflows (102 routing cells in run `route-5`, whose route `route-7` keeps);
-both are open items. The flow now builds run `route-8` (picture above), with
-a narrower packer channel and M7 straps over the regfiles and the remap SRAM
-([runs/route.rst](runs/route.rst)); its whole sign-off is the next record.
+**Status: SIGNOFF PASS, not yet signed off.** The whole sign-off run
+`signoff-5` on the layout of run `route-9` (picture above;
+[runs/signoff-5.rst](runs/signoff-5.rst)) gives SIGNOFF PASS: all 28 checks
+pass, among them bench, gatesim, coverage, mutants, equivalence, crossings,
+slack in both modes at every corner (setup +15.3 ps at SS, hold +3.0 ps at
+FF), electrical, clocks, power, static IR drop (VSS 1.35%, VDD 1.15%), DRC,
+LVS, routing, exceptions and sdc. The project's own checks pass but one: the
+clock spread of the `clk` registers is 77.5 ps against the 60 ps that
+`check-clock` allows. The global route still overflows by one track in 18
+routing cells (run `route-8`, whose route `route-9` keeps), which detailed
+routing completes without a marker. Both stand in
+[signoff/pending](signoff/pending), so the block is not signed off.
 
 **RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
 reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-3` bench | met in RTL simulation |
-| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-3` bench | met in RTL simulation |
-| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-3` | met |
-| Coverage | 90% of lines and branches | 100% (1,162 lines) and 100% (436 branches), three unreachable arms excluded with their reasons | `signoff-3` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by reasoning, its proof unfinished (doc/verification.rst) | `signoff-3` | met |
-| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-3` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +5.3 ps (`func`), +612.7 ps (`shift`) | `signoff-3`, layout of `73afbb4` | met |
-| Hold at FF | no negative slack | +2.8 ps (`func` and `shift`) | `signoff-3` | met |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | +61.6 ps | placement of `route-5` | met |
-| Global route | no overflow | 102 gcells after repair (100 before) | `route-5`, [runs/route.rst](runs/route.rst) | open; 7 in trial `t10` |
-| Detailed route | no marker, open or short | none | `signoff-3` routing | met |
-| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-3` | met |
-| LVS | clean | clean (metal traced to every pin) | `signoff-3` | met |
-| Static IR drop | at most 3% per rail | VDD 2.51%, VSS 3.26% | `signoff-3` | open (was 5.20% in `signoff-1`) |
-| Port buffers | a buffer at each switching port | every port | `signoff-3` electrical | met |
-| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-3` exceptions | met |
-| Power at TT, `workload` | figure only | 220.88 mW | `signoff-3` | measured |
-| Outline | 2.5:1, 46% at the floorplan | 511.1 by 205.2 um, 45.84% | `check-floorplan`, `route-7` | met |
-| Placed cells | about 50,000 (plan) | 124,135 placed, 139,043 routed | `check-cells`, `route-7` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 13.5% routed | `check-cells`, `route-7` | met |
-| Clock insertion at SS | registers within 60 ps | registers 485.9 to 573.7 ps (87.8 ps), SRAMs 523.8 to 573.5 ps | `check-clock`, `route-7` | open |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-7` | met |
-| Reset in four states | no control output unknown | none unknown | `make xcheck`, CI run `ci4` | met |
+| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-5` bench | met in RTL simulation |
+| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-5` bench | met in RTL simulation |
+| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-5` | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches, three unreachable arms excluded with their reasons | `signoff-5` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by reasoning, its proof unfinished (doc/verification.rst) | `signoff-5` | met |
+| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-5` | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +15.3 ps (`func`), +680.1 ps (`shift`) | `signoff-5`, layout of `0d4f586` | met |
+| Hold at FF | no negative slack | +3.0 ps (`func` and `shift`) | `signoff-5` | met |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | +44.8 ps | placement of `route-8` | met |
+| Global route | no overflow | 18 gcells after repair (19 before) | `route-8`, [runs/route.rst](runs/route.rst) | open; 7 in trial `t10` |
+| Detailed route | no marker, open or short | none | `signoff-5` routing | met |
+| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-5` | met |
+| LVS | clean | clean (metal traced to every pin) | `signoff-5` | met |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.35% | `signoff-5` | met (was 3.26% in `signoff-3`) |
+| Port buffers | a buffer at each switching port | every port | `signoff-5` electrical | met |
+| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-5` exceptions | met |
+| Power at TT, `workload` | figure only | 220.33 mW | `signoff-5` | measured |
+| Outline | 2.5:1, 46% at the floorplan | core 513.2 by 205.2 um (2.50:1), 45.83% | `check-floorplan`, `route-9` | met |
+| Placed cells | about 50,000 (plan) | 122,861 placed, 133,042 routed | `check-cells`, `route-9` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 10.3% routed | `check-cells`, `route-9` | met |
+| Clock insertion at SS | registers within 60 ps | registers 445.5 to 523.0 ps (77.5 ps), SRAMs 455.0 to 527.8 ps | `check-clock`, `route-9` | open |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-9` | met |
+| Reset in four states | no control output unknown | none unknown | `make xcheck`, `signoff-5` | met |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
