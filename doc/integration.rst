@@ -204,7 +204,9 @@ chip's grid should meet strap for strap. The macros draw an estimated 106 mW
 fourteen), which is 151 mA at 0.7 V, on top of the cells' power.
 
 The block takes 3% of the supply (21 mV at 0.7 V) for its own static IR drop
-on each rail, measured from its supply pins. The drop of the chip's grid up
+on each rail, measured from its supply pins; run ``signoff-5`` found 9.5 mV
+(1.35%) on VSS and 8.0 mV (1.15%) on VDD, with 220.33 mW in all at TT in the
+``workload`` run (estimates, on the macros' configured power). The drop of the chip's grid up
 to those pins adds to this, so the chip must hold its own share within what
 is left of its limit.
 

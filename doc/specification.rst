@@ -808,7 +808,8 @@ the supply: each draws about 8 mW on 234 um2, which its M5 straps carry up to
 0.48 um. With it the ground of the regfiles still dropped 3.26% in run
 ``signoff-3``, as their M6 straps carried the current up to 6 um to the M7
 straps of the core, 12 um apart; their grid, which the remap SRAM shares,
-therefore has M7 straps at 2.688 um too, joined to M6 and M8. Cell power comes from the activity of the
+therefore has M7 straps at 2.688 um too, joined to M6 and M8. With them the
+block dropped 1.35% on VSS and 1.15% on VDD (run ``signoff-5``). Cell power comes from the activity of the
 ``workload`` run. 
 
 Clocking
