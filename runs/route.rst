@@ -538,9 +538,11 @@ no stage drives such a span alone. On the placement estimate the registers'
 arrivals then spread over 44.7 ps in place of 58.1, and on the global routes
 over 113.6 ps in place of 125.0 (the route's estimate of the clock runs far
 from extraction, see above); the global route overflowed in 31 and 28 cells.
-Its detailed route was not run, because the whole sign-off of ``route-8``
-held the machine's memory, so whether it closes the spread on extracted wires
-is open.
+Its detailed route (run after the sign-off runs, 6 threads) left the spread
+at 73.1 ps on the layout tool's extraction (453.6 to 526.7 ps), against 77.5
+in ``route-8``, with 1,542 tree cells in place of 2,440, setup +1.6 ps at SS,
+hold +10.1 ps at FF and no marker: the distance limit alone does not bring the
+spread under 60 ps, and it was not put in the flow.
 
 Not checked
 -----------
