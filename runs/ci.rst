@@ -149,3 +149,14 @@ command of ``.ci/run`` and ``-j 3``, beside the next whole sign-off run: it
 passed (lock, placement, exceptions 3 items, constrained 19, sdc 23) in
 934 s. The commits after ``e6ab9ab`` change the stages after routing, which
 CI does not run, and records.
+
+Run ``ci9``
+-----------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``c9fb369`` (the hold stage and the floorplan of ``route-8``), beside a
+trial detailed route on 6 threads: 10 passed, 0 failed, in about 17 minutes
+(function 324 s, flow 93 s, equivalence 57 s, early sign-off 507 s, floorplan
+33 s, scan shift and its bad input 10 s, bad inputs 2 s, four-state reset
+check and its bad input 2 s). The commits after ``c9fb369`` change records
+and documents only.
