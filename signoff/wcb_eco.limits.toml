@@ -90,3 +90,9 @@ min = 57.6
 [[goal]]
 figure = "bench_max_probe_cycles"
 max = 8
+
+# outline at RTL freeze: 46% starting utilization gives a 2.5:1 core of about
+# 513 by 205 um, 108,434 um2 with its margin; the bound allows for rounding to rows
+[[goal]]
+figure = "die_area_um2"
+max = 109000
