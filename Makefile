@@ -134,7 +134,8 @@ check-fails:
 	! python3 scripts/check_cells.py --placed $(BAD)/bad_cells/place.def --final $(BAD)/bad_cells/final.def \
 	  --config $(BAD)/bad_cells/config.mk --lef $(CHECK_LEFS) > $(BUILD)/bad_cells.out
 	grep -q "FAIL.*place.def: placed cells 12 lie +20.0% from the planned 10" $(BUILD)/bad_cells.out
-	grep -q "FAIL.*final.def: SLVT share 40.0%" $(BUILD)/bad_cells.out
+	grep -q "FAIL.*final.def: SLVT share 36.4%" $(BUILD)/bad_cells.out
+	grep -q "FAIL.*final.def: 1 cells of a master that a corner leaves untimed, such as u_egress.g302" $(BUILD)/bad_cells.out
 	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/spread.rpt > $(BUILD)/bad_clock.out
 	grep -q "FAIL clk register spread 72.5 ps" $(BUILD)/bad_clock.out
 	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/sram.rpt > $(BUILD)/bad_clock.out

@@ -3,12 +3,15 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export MACROS = fakeram7_256x256 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64
 export SDC_FILE = constraints/func.sdc
 
+# The FF libraries have no A to Y arc for these RVT cells, so an instance would go untimed for hold at FF.
+export UNTIMED_CELLS = XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
 # synthesis
 export SYNTH_VT = R L SL
-export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL* DLL*
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL* DLL* $(UNTIMED_CELLS)
 
 # layout: scan flops may be resized once they are in
-export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* $(UNTIMED_CELLS)
 
 # floorplan
 export CORE_UTILIZATION = 46

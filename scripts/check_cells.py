@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed design to its planned size and the SLVT share of its cells."""
+"""Holds the placed design to its planned size and the SLVT share of its cells, and finds cells that a corner leaves untimed."""
 import argparse
 import re
 import sys
@@ -66,13 +66,16 @@ def read_components(path, faults):
     return components
 
 
-def count_cells(path, classes, faults):
+def count_cells(path, classes, untimed, faults):
     cells = 0
     slvt = 0
     excluded = {"taps": 0, "fill and decap": 0, "macros": 0}
     unplaced = []
     unknown = set()
+    untimed_found = []
     for name, master, status in read_components(path, faults):
+        if master in untimed:
+            untimed_found.append(f"{name} ({master})")
         kind = classes.get(master)
         if kind is None:
             unknown.add(master)
@@ -96,6 +99,9 @@ def count_cells(path, classes, faults):
             slvt += 1
     if unknown:
         faults.append(f"{path}: no LEF class for {len(unknown)} masters, such as {', '.join(sorted(unknown)[:5])}")
+    if untimed_found:
+        faults.append(f"{path}: {len(untimed_found)} cells of a master that a corner leaves untimed, such as "
+                      f"{', '.join(untimed_found[:5])}")
     if unplaced:
         faults.append(f"{path}: {len(unplaced)} cells are not placed, such as {', '.join(unplaced[:5])}")
     share = 100.0 * slvt / cells if cells else 0.0
@@ -118,13 +124,17 @@ def main():
 
     faults = []
     classes = read_lef_classes(args.lef)
-    planned = read_config(args.config).get("PLANNED_CELLS", "")
+    settings = read_config(args.config)
+    untimed = set(settings.get("UNTIMED_CELLS", "").split())
+    if not untimed:
+        faults.append(f"{args.config} sets no UNTIMED_CELLS")
+    planned = settings.get("PLANNED_CELLS", "")
     planned = int(planned) if planned.isdigit() else 0
     if not planned:
         faults.append(f"{args.config} sets no PLANNED_CELLS")
 
     # size before the clock tree
-    placed = count_cells(args.placed, classes, faults)
+    placed = count_cells(args.placed, classes, untimed, faults)
     if planned:
         offset = 100.0 * (placed - planned) / planned
         print(f"placed cells {placed} against the planned {planned}: {offset:+.1f}%, limit {SIZE_TOLERANCE:.0f}%")
@@ -133,7 +143,7 @@ def main():
 
     # routed and filled
     if args.final:
-        final = count_cells(args.final, classes, faults)
+        final = count_cells(args.final, classes, untimed, faults)
         print(f"final cells {final}, {final - placed:+d} against placement")
     else:
         print("no final DEF given, so only the placed design was counted")
