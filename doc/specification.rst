@@ -98,6 +98,11 @@ flops have no asynchronous reset. Datapath registers are not reset.
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), both
 with 5% OCV on cells and nets. The SRAM views are typical only, so their cells
 get a 10% derate, and every figure below that rests on them is an estimate.
+The kit's FF libraries lack the A to Y arc of the RVT cells XOR2x1, XOR2x2,
+XNOR2x1 and XNOR2x2, so an instance of them would go untimed for hold at FF.
+This is a gap of the kit's libraries. Synthesis and every repair step are
+barred from those four cells, and ``check-cells`` fails on any instance of
+them in the placed or the final layout.
 The layout stages repair hold with a margin of 10 ps on the layout tool's own
 extraction; a last stage on the routed database times hold on OpenROAD's
 extraction, which sign-off uses, and delays every input with less than 3 ps
