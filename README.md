@@ -9,7 +9,7 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes will be `wcb_eco`.
 
-![Signal wires on M5 to M7 of run route-8](runs/route.png)
+![Routed layout of run route-9 (rebuilt), cell density under the SRAM rows, pin channels and the band; ports on the west, north and east edges](runs/route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
