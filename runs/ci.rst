@@ -160,3 +160,16 @@ trial detailed route on 6 threads: 10 passed, 0 failed, in about 17 minutes
 33 s, scan shift and its bad input 10 s, bad inputs 2 s, four-state reset
 check and its bad input 2 s). The commits after ``c9fb369`` change records
 and documents only.
+
+Run ``ci10``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``9034ac1`` (synthesis and repair barred from the four RVT XOR and
+XNOR cells that the FF libraries leave without an A to Y arc): 10 passed,
+0 failed, in about 18 minutes (function 374 s, flow 151 s, equivalence 43 s,
+early sign-off 462 s, floorplan 46 s, scan shift and its bad input 11 s, bad
+inputs 2 s, four-state reset check and its bad input 3 s). Its placed DEF
+holds none of those four cells, where the final DEF of ``route-9`` rebuilt
+from ``bc29d10`` holds 2,023 lines that name them. The later commits change
+the routed picture, its script and records.
