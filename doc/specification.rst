@@ -497,6 +497,27 @@ to wait for goes to the ``mq_`` register at once and is offered in *P6*
 (*t* + 6). Miss requests leave in probe order, and without contention one is
 offered within 8 cycles of the probe's acceptance.
 
+A request's wait is its snapshot less the queue lines counted as left, taken
+when the request arrives at *P5*, and it falls by one for every queue line
+that leaves after that. Lines leave in reservation order, so the lines that
+it waits for are exactly the first ones to leave. A line that is counted in a
+snapshot but not yet counted as left is either in the queue or in the ``ln_``
+register, because a line that leaves is subtracted from the next cycle on.
+The queue holds at most six lines and the register one, so at most seven
+lines are outstanding and a wait never exceeds 7. Lines reserved between
+*P1* and *P5* only lower the difference, and a negative difference gives a
+wait of 0. The wait is four bits wide and saturates at 15, so it holds every
+count up to twice the largest that can occur. An assertion in
+``wcb_egress.sv`` (``miss_wait_in_range``) fails any run in which a request
+arrives with a wait above 7.
+
+The largest wait needs six reserved lines in the queue and a queue line held
+in the ``ln_`` register by a low ``ln_ready`` at the probe's *P1*. A single
+source cannot fill the sixth entry, because the queue stops offering a place
+at five, so the sixth comes from an SB eviction and a demoted line reserved in
+the same cycle while four entries are in use. The request must then stay out
+of ``mq_`` until all seven lines have left on ``ln_``.
+
 Rules checked by the protocol models
 ------------------------------------
 
@@ -998,6 +1019,21 @@ The RTL is frozen at commit ``711644a``, whose last change opened the ``ln_``
 register's clock gate on an offer alone (run ``cts-11``). Coverage of the
 bench called for no RTL change. A later change of the RTL needs a reason from
 a report, a review or a failing test, and is made as a late change below.
+
+The RTL of the egress changed after the freeze. The equivalence proof had
+treated the reference's unknown values as don't care, because the egress read
+its six-entry arrays with an index that can reach 6 or 7, and the reference
+held selects with no matching branch. A proof on those terms can miss a real
+difference behind an unknown value, and simulation and netlist can disagree
+on such a read. The egress now reads its entry flags through a one-hot mask
+and its head entry through an and-or select, so an index past the last entry
+reads 0, and no reachable state behaves differently. The selects that were
+left in the reference are those of the promotion controller, whose open arm
+is never loaded because the register's enable requires one of the other
+arms. The saturating wait counter of the miss requests was checked at the
+same time, and the Egress section derives that it never saturates.
+Equivalence now runs with the reference's unknown values free, so the netlist
+must agree whatever value they take.
 
 Late changes
 ------------

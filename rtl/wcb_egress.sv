@@ -54,6 +54,12 @@ module wcb_egress
     return index == 3'(LINE_DEPTH - 1) ? 3'd0 : index + 3'd1;
   endfunction
 
+  // Flags are read through a one-hot mask, so that an index past the last
+  // entry reads as 0 rather than as an unknown value.
+  function automatic logic line_flag(input logic [LINE_DEPTH-1:0] flags, input logic [2:0] index);
+    return |(flags & (LINE_DEPTH'(1) << index));
+  endfunction
+
   // line queue entries
   logic [LINE_DEPTH-1:0] entry_valid;
   logic [LINE_DEPTH-1:0] entry_filled;
@@ -98,12 +104,12 @@ module wcb_egress
     hp_found = 1'b0;
     index = line_head;
     for (int offset = 0; offset < LINE_DEPTH; offset++) begin
-      if (entry_valid[index] && !entry_filled[index]) begin
-        if (!entry_demote[index] && !sb_found) begin
+      if (line_flag(entry_valid, index) && !line_flag(entry_filled, index)) begin
+        if (!line_flag(entry_demote, index) && !sb_found) begin
           sb_fill_index = index;
           sb_found = 1'b1;
         end
-        if (entry_demote[index] && !hp_found) begin
+        if (line_flag(entry_demote, index) && !hp_found) begin
           hp_fill_index = index;
           hp_found = 1'b1;
         end
@@ -158,7 +164,7 @@ module wcb_egress
   // The source of the next beat is chosen from flops alone, so that ln_ready
   // only gates the load and the few pointers behind it.
   assign load = ~ln_valid | ln_ready;
-  assign queue_offer = entry_valid[line_head] & entry_filled[line_head];
+  assign queue_offer = line_flag(entry_valid, line_head) & line_flag(entry_filled, line_head);
   assign sector_offer = pk_eg_valid & ~eg_pk_ready & sector_wait == 3'd0;
   assign choose_sector = sector_offer & (~queue_offer | ~last_was_sector);
   assign take_sector = load & choose_sector;
@@ -255,6 +261,22 @@ module wcb_egress
     end
   end
 
+  // head entry, and-or selected as the flags are
+  logic [33:0]  head_addr;
+  logic [63:0]  head_mask;
+  logic [511:0] head_data;
+
+  always_comb begin
+    head_addr = '0;
+    head_mask = '0;
+    head_data = '0;
+    for (int entry = 0; entry < LINE_DEPTH; entry++) begin
+      head_addr = head_addr | (entry_addr[entry] & {34{line_head == 3'(entry)}});
+      head_mask = head_mask | (entry_mask[entry] & {64{line_head == 3'(entry)}});
+      head_data = head_data | (entry_data[entry] & {512{line_head == 3'(entry)}});
+    end
+  end
+
   // ln_ register next to the east edge
   // The gate opens on an offer alone and ln_ready selects the load at the register, because the gate is
   // clocked early in the tree and a port input cannot reach its enable in time.
@@ -275,10 +297,10 @@ module wcb_egress
         ln_mask <= '1;
         ln_data <= pk_eg_data;
       end else begin
-        ln_kind <= entry_demote[line_head] ? KIND_DEMOTE : KIND_SINGLE;
-        ln_addr <= entry_addr[line_head];
-        ln_mask <= entry_mask[line_head];
-        ln_data <= entry_data[line_head];
+        ln_kind <= line_flag(entry_demote, line_head) ? KIND_DEMOTE : KIND_SINGLE;
+        ln_addr <= head_addr;
+        ln_mask <= head_mask;
+        ln_data <= head_data;
       end
     end
   end
@@ -398,6 +420,11 @@ module wcb_egress
     @(posedge clk) disable iff (core_rst !== 1'b0) pb_eg_miss |-> miss_used != 5'(MISS_DEPTH);
   endproperty
   assert property (miss_with_room);
+
+  property miss_wait_in_range;
+    @(posedge clk) disable iff (core_rst !== 1'b0) pb_eg_miss |-> miss_distance[7] || miss_distance <= 8'(LINE_DEPTH + 1);
+  endproperty
+  assert property (miss_wait_in_range);
 
   property line_held;
     @(posedge clk) disable iff (core_rst !== 1'b0) ln_valid && !ln_ready |=> ln_valid && $stable(ln_addr) && $stable(ln_data);

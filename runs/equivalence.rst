@@ -50,3 +50,11 @@ RTL to remove.
 
 The spare cells are in the netlist and need nothing of the job: their flops
 drive nothing, and the proof pairs registers by behaviour.
+
+In this record "x free" means that the netlist may choose the value of an
+unknown of the reference, and "x fixed" that it must agree for every value.
+The reads past the end of the egress arrays have since been removed from the
+RTL, and the job now asks the netlist to agree for every value (see the
+specification, RTL freeze). The promotion controller's frame and flush
+selects named above load their registers only under an enable that requires
+one of their arms, so their open arm is never taken.
