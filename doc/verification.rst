@@ -444,12 +444,20 @@ not finish in its time, so it is reported as a survivor. The directed cases
 that make a line full through merges (``promote_backpressure``, and the
 merged stores of ``partial_bank``) exercise the term that it leaves intact.
 
+On commit ``5f81c41``, whose egress reads its arrays through a one-hot mask,
+the draw moved. Mutant 26 is now a bit of that mask held at 1 in
+``wcb_egress.sv`` line 60, caught by ``registers``, and the hot-page change
+listed as 26 above is mutant 27, caught by ``partial_bank``. The check
+still catches 29 of 30 and 20 of 20 (``signoff run signoff/wcb.toml --only
+mutants``), and mutant 0 is again the only survivor.
+
 Coverage
 --------
 
 The coverage check of the sign-off command counts lines and branches over the
 twelve runs together. With the runs above and three exclusions in
-``signoff/wcb.toml`` it measures 100% of 1,162 lines and of 436 branches. The
+``signoff/wcb.toml`` it measures 100% of 1,162 lines and of 436 branches,
+and 100% of 1,172 lines and of 436 branches on commit ``5f81c41``. The
 exclusions cover the default arm of the promotion state case, the clearing of
 an AHB data phase held through three cycles of fabric reset, and the hold of
 the store buffer's probe starvation count at 7, none of which an input can
