@@ -1068,6 +1068,65 @@ register block, with flops in both clock domains next to the register block.
 If a change breaks LVS, shorts are cleared first, then opens, then device
 mismatches (LVS Debugging Methodology, section "Fix in the right order").
 
+Change plan
+~~~~~~~~~~~
+
+Both changes are patches to the frozen RTL, the reference model and the
+documents, kept in ``eco/`` and applied in order by ``make eco-sources`` to a
+copy of the sources in ``build/wcb_eco/src``. The layout change makes the same
+edits on the routed database of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - RTL edit
+     - New logic (estimate)
+     - New flops
+   * - allocation hold
+     - ``wcb_store_buffer``: a store that wants an entry takes one only while
+       ``room`` is high, which is ``chosen_valid`` gated off while fewer than
+       four entries are free and the page is not hot (``hp_sd_hot`` low).
+       ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
+       ``chosen_valid``.
+     - compares of ``sb_occupancy`` with ``SB_ENTRIES`` − 3, and with
+       ``SB_ENTRIES`` − 4 while ``write_alloc`` is high, and the gating of the
+       chosen entry, about 15 cells
+     - none
+   * - promotion fence
+     - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
+       word, its copy ``rg_fence`` in ``clk``, and bit 4 of the read data.
+       ``wcb_promotion``: a request leaves the queue only while ``rg_fence``
+       is low, and the queue is emptied while it is high. ``wcb``: the
+       ``rg_fence`` wire between them.
+     - the write enable and read-data bit in ``hclk``, and two gates in the
+       promotion controller, about 10 cells
+     - ``ctrl_fence`` and ``config_shadow[32]`` in ``hclk``, ``rg_fence`` in
+       ``clk``, all in ``u_regs``
+
+The allocation hold needs no flop, because the number of valid entries is
+already registered: it is ``sb_occupancy`` plus the allocation in the write
+stage (``write_alloc``), both flops of the store buffer. The new term
+therefore settles early in *D*, beside the hot-page lookup, and enters the
+loop on the leg of ``pop`` that the SB match selects. ``ready_next`` and the
+``st_ready`` flop are not changed, so ``st_ready`` stays a flop output and the
+match remains the last step of the loop. The term adds about two gate levels
+to the hot-page leg, which the 111 ps kept for it must cover (estimate).
+
+The fence crosses into ``clk`` as one more bit of the configuration word. It
+is loaded into the ``hclk`` shadow with the other fields and taken into
+``rg_fence`` by ``config_take`` once the request has passed its two-flop
+synchronizer, so it needs no synchronizer of its own and is held stable by
+the handshake like the rest of the shadow. The core reset clears
+``rg_fence`` with the other ``rg_*`` flops.
+
+Each new flop is placed on a spare flop of its own domain next to the register
+block and joins an existing leaf and scan chain of that domain. ``ctrl_fence``
+and ``config_shadow[32]`` join an ``hclk`` leaf of the register block and the
+``hclk`` chain (chain 16). ``rg_fence`` joins a ``clk`` leaf that clocks the
+other ``rg_*`` flops of the register block, and a ``clk`` chain that passes
+them. The allocation hold uses spare gates next to the store decision only.
+
 Verification
 ------------
 
