@@ -151,6 +151,7 @@ include tools/equivalence.mk
 include tools/sim.mk
 include model/murphi/model.mk
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: scan-shift scan-shift-final scan-shift-fails xcheck xcheck-fails
 CHECKS ?= build/checks

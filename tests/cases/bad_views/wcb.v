@@ -1,0 +1,3 @@
+module wcb (clk);
+  input clk;
+endmodule
