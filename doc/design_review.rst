@@ -201,3 +201,67 @@ names the RTL on which a run passed.
        contention and adds to the 7 cycles, and returns stay in order, each
        marked by ``pr_valid``.
      - ``test=probes``, ``test=probe_storm`` and ``test=random`` (passes at ``aa12289``), ``wcb_store_pipeline.m`` (no error; counterexample with the rule off)
+   * - DR-19
+     - serious
+     - The egress read its six-entry line-queue arrays with a 3-bit index
+       that can hold 6 or 7, and the promotion controller has select
+       defaults that assign an unknown value. Equivalence then had to take
+       the reference's unknown values as don't care, which can hide a real
+       difference, and simulation and netlist could disagree on such a read.
+     - The egress reads its flags through a one-hot mask and its head entry
+       through an and-or select, so an index past the last entry reads 0.
+       The six promotion defaults feed their registers only through muxes
+       whose enables exclude them, so they are never loaded. They are still
+       reported as x constants by the reference synthesis and are left in
+       the RTL, which is open.
+     - Equivalence with the reference's unknown values free passes on the
+       placed netlist (``make equivalence``, CI trial ``ci12``); a copy with
+       one gate changed does not pass. Not yet run on a final netlist.
+   * - DR-20
+     - moderate
+     - The miss-request wait counter saturates at 15, which would release a
+       miss request early if more lines than that were outstanding.
+     - At most seven lines can be outstanding ahead of a miss request (six
+       in the east line queue and one in the ``ln_`` register), as the
+       specification's egress section derives, so the counter never
+       saturates. The assertion ``miss_wait_in_range`` fails any run in which
+       a request waits on more than seven lines.
+     - The assertion, with its bound lowered to 0, fires in ``test=probes``
+       and ``test=probe_storm``. The bench reaches six outstanding lines at
+       most; a directed case at seven is open.
+   * - DR-21
+     - moderate
+     - The FF libraries lack the A to Y arc of the RVT cells XOR2x1, XOR2x2,
+       XNOR2x1 and XNOR2x2, so their instances are untimed for hold at FF
+       (2,023 lines of the final DEF of ``route-9`` name them).
+     - Synthesis and every repair step are barred from the four cells, and
+       ``check-cells`` fails on any instance of them.
+     - CI trial ``ci10``: the placed DEF holds none of them; ``make
+       check-fails`` shows ``check-cells`` rejecting one.
+   * - DR-22
+     - moderate
+     - The mutant ``!write_alloc`` stuck at 1 in ``wcb_store_buffer`` survives
+       every bench run.
+     - Open. It is argued equivalent in ``doc/verification.rst``, but no test
+       kills it and no equivalence proof of the mutant has been run.
+     - Planned: a proof of the mutant against the RTL.
+   * - DR-23
+     - serious
+     - The tree builder's single tree puts 889 of the 905 latest ``clk``
+       registers under one branch of the root, and the registers' arrivals
+       spread 77.5 ps at SS against the 60 ps of ``check-clock``, which costs
+       hold buffers and hold margin.
+     - Open. A trunk along the band with taps at equal wire length, each the
+       root of a local tree, is being tried (41.8 ps after the tree stage in
+       a trial, not yet routed).
+     - ``check-clock`` on a routed layout, planned.
+   * - DR-24
+     - moderate
+     - The route and ECO stages time on the layout tool's own extraction,
+       which reads long clock wires up to 12 ps a stage fast against
+       sign-off, and reads the path to ``ln_data[353]`` 5.8 ps short where
+       sign-off passes it.
+     - Open. Only the hold stage times on OpenROAD's extraction, which
+       sign-off's hold figure matched in ``signoff-5``.
+     - Planned: a correlation of the 20 worst setup and hold paths, flow
+       against sign-off.
