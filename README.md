@@ -28,8 +28,15 @@ routing cells (run `route-8`, whose route `route-9` keeps), which detailed
 routing completes without a marker. Both stand in
 [signoff/pending](signoff/pending), so the block is not signed off.
 
-**RTL freeze.** The RTL is frozen at commit `711644a`. A later change needs a
-reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit `711644a`. Commit `7e2ccdc`
+changed it after the freeze, so that the egress reads no entry past the end of
+its six-entry arrays and equivalence runs with the reference's unknown values
+free (see the specification's RTL freeze section). The sign-off run
+`signoff-5` and the layout `route-9` are of the RTL before that change, and
+the four RVT XOR and XNOR cells without an FF arc are now kept out of the
+netlist. No whole sign-off of the present RTL and netlist has been run yet:
+CI trial `ci12` ran the function checks, the flow to placement (WNS −15.4 ps
+in trial `ci11` of the same RTL) and equivalence on it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
