@@ -530,6 +530,30 @@ are typical only, so every slack through them is an estimate.
      - +3.0 at FF (``func``, ``shift``)
      - 
      - ``signoff-5.rst``
+   * - ``k1``
+     - as ``route-9``
+     - clock trunk along the band with eight taps, local trees below them
+     - hold stage, 0 router markers
+     - 97,433
+     - 
+     - 
+     - −34.4 on OpenROAD's extraction
+     - 
+     - +8.4 at FF on OpenROAD's extraction, no hold buffers
+     - 122 before repair, 116 after
+     - ``clock-tree.rst``
+   * - ``ci11``
+     - ``7e2ccdc`` (egress reads guarded), cells without an FF arc barred
+     - CI trial, flow to placement
+     - placement
+     - 
+     - 122,078
+     - 
+     - −15.4
+     - −24.9
+     - 
+     - 
+     - ``ci.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-5``.
