@@ -173,3 +173,19 @@ inputs 2 s, four-state reset check and its bad input 3 s). Its placed DEF
 holds none of those four cells, where the final DEF of ``route-9`` rebuilt
 from ``bc29d10`` holds 2,023 lines that name them. The later commits change
 the routed picture, its script and records.
+
+Runs ``ci11`` and ``ci12``
+--------------------------
+
+``ci11`` ran ``bash .ci/run`` with ``CI=true`` and an empty ``HOME`` on a
+fresh clone of ``fb6a8d4`` with the egress change (``7e2ccdc``) on top. It
+passed 10 of 10 in about 20 minutes (function 314 s, flow 179 s, equivalence
+83 s, early sign-off 552 s). Its placement gave WNS −15.4 ps and TNS −24.9 ps
+over 122,078 placed cells. ``ci12`` ran the same way on a fresh clone of
+``da5c890``, where equivalence takes the reference's unknown values as free
+and the hand-off view targets are in. It passed 10 of 10 in about 21 minutes
+(function 452 s, with bench 16 of 16, coverage 6 of 6 items and mutants 2 of
+2 items, flow 159 s, equivalence 58 s, early sign-off 517 s, floorplan 37 s,
+scan shift and its bad input 8 s, bad inputs 2 s, four-state reset check and
+its bad input 3 s). The commits after ``da5c890`` change documents and
+records only.
