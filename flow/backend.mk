@@ -25,6 +25,8 @@ export SRAM_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export SRAM_HOLD_SETUP_PS = 28
 
 # hold stage, on OpenROAD's extraction (ps): a BUFx2 gives about 12 ps at FF and costs about 28 ps at SS
+# At the 20 worst hold ends at FF the flow read at most 0.1 ps more than sign-off (runs/correlation.rst), so the
+# margin covers that and leaves the rest for the wires of the new buffers, which the stage times without them.
 export HOLD_ECO_MARGIN = 3
 export HOLD_ECO_BUFFER = BUFx2_ASAP7_75t_R
 export HOLD_ECO_BUFFER_FAST_PS = 12
@@ -87,7 +89,8 @@ $(BUILD)/global_route.def: $(BUILD)/global_route.odb ;
 # detailed route, repair on extracted wires
 route: $(BUILD)/route.odb
 
-ROUTE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/route.tcl flow/report_clock.tcl
+ROUTE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/route.tcl flow/extract.tcl flow/report_extracted.tcl \
+	flow/report_clock.tcl
 
 $(BUILD)/route.sha: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) $(BUILD)/global_route.odb $(ROUTE_SCRIPTS) $(SDC_FILE)
@@ -96,41 +99,47 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(BUILD)/global_route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/route.def STAGE_REPORT=$(BUILD)/route.rpt \
 	  $(PNR_RUN) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; false)
+	$(call extracted_timing,route)
 
-$(BUILD)/route.def: $(BUILD)/route.odb ;
+$(BUILD)/route.def $(BUILD)/route.spef: $(BUILD)/route.odb ;
+
+# OpenROAD's extraction of a stage's DEF, and the stage's timing report on it
+define extracted_timing
+	STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
+	  || (tail -20 $(LOGS)/extract_$(1).log; false)
+	STAGE_IN=$(BUILD)/$(1).odb STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt \
+	  $(PNR_RUN) flow/report_extracted.tcl > $(LOGS)/report_$(1).log 2>&1 || (tail -20 $(LOGS)/report_$(1).log; false)
+endef
 
 # ECO on the routed database: buffers on the ports that meet logic
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(BUILD)/route.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl \
-	  flow/eco.tcl flow/report_clock.tcl $(SDC_FILE)
+	  flow/eco.tcl flow/extract.tcl flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(BUILD)/route.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/eco.def STAGE_REPORT=$(BUILD)/eco.rpt \
 	  $(PNR_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+	$(call extracted_timing,eco)
+
+$(BUILD)/eco.def $(BUILD)/eco.spef: $(BUILD)/eco.odb ;
 
 # hold at FF on OpenROAD's extraction: delay buffers on the short paths, then the result extracted and timed again
 hold: $(BUILD)/hold.odb
 
 $(BUILD)/hold.sha: $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(call settings,$(HOLD_SETTINGS)) $(BUILD)/eco.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl \
-	  flow/extract.tcl flow/hold.tcl flow/report_extracted.tcl $(SDC_FILE)
+	  flow/extract.tcl flow/hold.tcl flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
 
 $(BUILD)/hold.odb: $(BUILD)/hold.sha
 	@mkdir -p $(LOGS)
-	STAGE_DEF=$(BUILD)/eco.def STAGE_SPEF=$(BUILD)/eco.spef \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_eco.log 2>&1 \
-	  || (tail -20 $(LOGS)/extract_eco.log; false)
 	STAGE_IN=$(BUILD)/eco.odb STAGE_SPEF=$(BUILD)/eco.spef STAGE_ODB=$@ STAGE_DEF=$(BUILD)/hold.def \
 	  STAGE_REPORT=$(BUILD)/hold.rpt $(PNR_RUN) flow/hold.tcl > $(LOGS)/hold.log 2>&1 || (tail -20 $(LOGS)/hold.log; false)
-	STAGE_DEF=$(BUILD)/hold.def STAGE_SPEF=$(BUILD)/hold.spef \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_hold.log 2>&1 \
-	  || (tail -20 $(LOGS)/extract_hold.log; false)
-	STAGE_IN=$@ STAGE_SPEF=$(BUILD)/hold.spef STAGE_REPORT=$(BUILD)/hold.rpt \
-	  $(PNR_RUN) flow/report_extracted.tcl > $(LOGS)/report_hold.log 2>&1 || (tail -20 $(LOGS)/report_hold.log; false)
-	@grep -E "^(extracted_|hold_eco)" $(BUILD)/hold.rpt
+	$(call extracted_timing,hold)
+	@grep -E "^(setup_wns|hold_wns|extracted_|hold_eco)" $(BUILD)/hold.rpt
 
 $(BUILD)/hold.def: $(BUILD)/hold.odb ;
 
@@ -138,15 +147,17 @@ $(BUILD)/hold.def: $(BUILD)/hold.odb ;
 finish: $(BUILD)/final.odb
 
 $(BUILD)/finish.sha: $(BUILD)/hold.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl \
+	  flow/rc.tcl flow/extract.tcl flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(BUILD)/hold.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	  STAGE_REPORT=$(BUILD)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
+	$(call extracted_timing,final)
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # GDS merge, with the SRAMs as black boxes because the platform has no layout for them
 gds: $(BUILD)/final.gds

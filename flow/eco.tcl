@@ -189,9 +189,8 @@ set faults [count_wiring_faults]
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-source $::env(FLOW_DIR)/report_clock.tcl
-set report [open $::env(STAGE_REPORT) a]
+# timing is reported on OpenROAD's extraction of the written DEF (flow/report_extracted.tcl)
+set report [open $::env(STAGE_REPORT) w]
 puts $report "port_buffers [llength $buffered]"
 puts $report "skewed_registers [llength $skewed]"
 puts $report "sram_hold_buffers [llength $delayed]"

@@ -27,9 +27,8 @@ set antennas [check_antennas -report_file $::env(STAGE_REPORT).antenna]
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
 
-extract_parasitics -ext_model_file $rules -for_timing
-source $::env(FLOW_DIR)/report_clock.tcl
-set report [open $::env(STAGE_REPORT) a]
+# timing is reported on OpenROAD's extraction of the written DEF (flow/report_extracted.tcl)
+set report [open $::env(STAGE_REPORT) w]
 puts $report "router_violations $markers"
 puts $report "wiring_faults $faults"
 puts $report "antenna_violations $antennas"
