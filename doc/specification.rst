@@ -103,11 +103,14 @@ XNOR2x1 and XNOR2x2, so an instance of them would go untimed for hold at FF.
 This is a gap of the kit's libraries. Synthesis and every repair step are
 barred from those four cells, and ``check-cells`` fails on any instance of
 them in the placed or the final layout.
-The layout stages repair hold with a margin of 10 ps on the layout tool's own
-extraction; a last stage on the routed database times hold on OpenROAD's
-extraction, which sign-off uses, and delays every input with less than 3 ps
-at FF, because the long wires of the clock tree came out up to 12 ps a stage
-slower there (run ``signoff-4``).
+The route and ECO stages repair on the layout tool's own extraction, with a
+hold margin of 10 ps. That extraction gives a net about 13% more capacitance
+than OpenROAD's, on which sign-off times, and read hold at FF up to 22 ps
+better and setup at SS up to 39 ps worse than sign-off (run ``correl-1``).
+Every routed stage therefore reports its timing on OpenROAD's extraction,
+which agreed with sign-off to 0.8 ps at its 20 worst setup and 20 worst hold
+ends. A last stage times hold there and delays every input with less than
+3 ps at FF.
 
 A core reset alone discards every buffered line, every hot page and all page
 state, and clears the status and the event counters, which are kept in

@@ -554,6 +554,30 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``ci.rst``
+   * - ``correl-1``
+     - commit ``bc29d10``
+     - sign-off's timing group alone on that commit's base layout; the flow timed on both extractions
+     - sign-off, slack passes (36 items)
+     - 
+     - 133,042
+     - 20,032
+     - +15.3 at SS (``func``)
+     - 0
+     - +3.0 at FF (``func``)
+     - 
+     - ``correlation.rst``
+   * - ``correl-2``
+     - as ``correl-1``
+     - route, ECO, hold and finish stages again, each reporting on OpenROAD's extraction
+     - fill, 0 router markers
+     - 
+     - 133,042
+     - 20,032
+     - −5.8 on OpenROAD's extraction (the layout tool's reading of the port budgets)
+     - 0
+     - +2.9 at FF on OpenROAD's extraction
+     - 
+     - ``correlation.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-5``.

@@ -84,8 +84,8 @@ placed DEF, and the floorplan and scan checks, and ends with a line
 Other targets: `make synth`, `floorplan`, `place`, `groute` (trial global
 route), `cts`, `global-route`, `route`, `eco` (port buffers, clock delay at
 late input registers and delay at SRAM inputs short of hold, on the routed
-database), `hold` (delay buffers on short paths, timed on OpenROAD's extraction
-of the routed database), `finish` (fill), `gds`, `picture-route`, `equivalence`,
+database), `hold` (delay buffers on short paths), `finish` (fill); the routed stages
+report their timing on OpenROAD's extraction of their database, `gds`, `picture-route`, `equivalence`,
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
 `scan-shift-final`, `xcheck`, and `model` (the Murphi models, outside CI).
 Each stage saves its database and is redone only when the content of its
