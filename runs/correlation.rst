@@ -321,7 +321,7 @@ extraction:
      - +2.9
 
 The setup figures at SS are the output port ``ln_data[353]`` above, where
-sign-off has +46.2 ps. Among register ends the flow's worst setup is +14.5 ps
-at ``u_egress.eg_miss_ready`` (sign-off +15.3 ps). Hold at FF after the route
+sign-off has +46.2 ps. At sign-off's worst register end,
+``u_egress.eg_miss_ready``, the flow reads +14.5 ps (sign-off +15.3 ps). Hold at FF after the route
 and ECO stages is the real shortfall that the hold stage then closes.
 Sign-off was not run again on ``correl-2``, since its layout did not change.
