@@ -5,62 +5,176 @@ Arnstadt-WCB is delivered as a hardened block for the ASAP7 kit, placed
 between the CXL.mem transaction layer on its west edge and the flash
 translation back end on its east edge. Its ports and registers are specified
 in ``doc/interface.rst`` and its floorplan, clocking and budgets in
-``doc/specification.rst``. Two revisions share one layout, ``wcb`` (base) and
-``wcb_eco`` (with the allocation hold and the promotion fence).
+``doc/specification.rst``. The block is flat, one cell named ``wcb``, in two
+revisions that share one layout: ``wcb`` (base) and ``wcb_eco`` (with the
+allocation hold and the promotion fence). Both revisions hand over the same
+cell name, so the chip's netlist does not change between them.
 
 Views
 -----
 
-The block is handed over as the views below, for each revision. None has been
-built yet, because no run has reached detailed routing (see ``runs/``).
+``make views`` builds the hand-off views from a finished layout and writes
+them to ``views/`` in the revision's build folder, ``build/wcb`` by default.
+``make views LAYOUT=build/wcb_eco`` builds those of the ECO revision from the
+same file names in its own folder. For the base, the target first brings the
+layout up to date, so that a clean checkout builds the GDS and then its views.
+``make check-views`` checks that the folder holds every view, non-empty, for
+the cell ``wcb`` and, in each Liberty file, the operating conditions of its
+corner. The views are built and never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Source
    * - layout
      - ``wcb.gds``
-     - standard cells merged in, pins labelled on M4 to M9
+     - copy of the final GDS: standard cells merged in, pins drawn and
+       labelled on M4 to M9
    * - abstract
      - ``wcb.lef``
-     - outline, pins, and obstructions on M1 to M7
+     - outline, pins, and M1 to M9 and the threshold implants blocked over
+       the whole cell
    * - timing, slow
      - ``wcb_ss.lib``
-     - SS, 0.63 V, 100 C
+     - SS libraries, 0.63 V, 100 C, SS parasitics
    * - timing, typical
      - ``wcb_tt.lib``
-     - TT, 0.7 V, 25 C, for power
+     - TT libraries, 0.7 V, 25 C, TT parasitics
    * - timing, fast
      - ``wcb_ff.lib``
-     - FF, 0.77 V, 0 C
+     - FF libraries, 0.77 V, 0 C, FF parasitics
    * - netlist
      - ``wcb.v``
-     - routed netlist with its scan chains, without fill and tap cells
+     - routed netlist with its scan chains, spare cells and tap cells,
+       without fill and decap cells
    * - parasitics
-     - ``wcb.spef``
-     - one extraction, since the kit has one RC set
+     - ``wcb_ss.spef``, ``wcb_tt.spef``, ``wcb_ff.spef``
+     - OpenROAD's extraction of the final DEF
    * - constraints
      - ``wcb_func.sdc``, ``wcb_shift.sdc``
-     - one file for each mode
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as sign-off
+       reads them, with propagated clocks, written out again after reading
 
-Each Liberty view is to be written for one corner in a session of its own,
-from an SDC without driving cells on the ports, so that the clock port's
-driver is not counted into every arc. The SRAM macros are the platform's
-abstract macros, which have typical views only and no layout. They appear in
-the GDS as empty cells at their placed positions, and every timing figure
-through them is an estimate. Hold inside the block reads a few picoseconds
-worse in flat timing than in the block's own views, so final timing of the
-chip should read the netlist and SPEF flat.
+The platform has one set of RC rules, so the three SPEF files hold the same
+extraction, and the TT view uses the RC of the slow and fast corners. The
+SRAMs have typical views only, which serve every corner, so each Liberty view
+rests on them as an estimate. They appear in the GDS as empty cells at their
+placed positions, because the platform has no layout for them.
+
+Each Liberty view is written in a session that has only its own corner's
+libraries loaded. With several corners loaded, the fast view would take the
+slow corner's clock-to-output and hide hold misses at the top. The views are
+written from a copy of ``constraints/func.sdc`` without its
+``set_driving_cell`` lines, which the build makes and checks (it fails when no
+line was dropped or a clock is gone), because the model would otherwise count
+the clock port's driver into every arc. ``scan_en`` is held at 0 as in
+sign-off's functional mode, so it has no arc in the Liberty views, and scan
+shift is timed at the chip with the netlist, the SPEF and ``wcb_shift.sdc``.
+
+The written SDC files set every port budget against a register clock pin
+(``-reference_pin``), which the source files choose while they are read. The
+pin names are flat names inside the block, so the files apply as they are to
+the block alone, and with the instance path in front of each name at the
+chip. The Liberty views carry no path inside the block, so final timing of
+the chip should read the netlist and SPEF flat.
+
+Run ``views-1`` (``runs/views-1.rst``) built every view in 312 s with two
+sessions at a time. The extraction took about four minutes of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+   * - ``wcb.gds``
+     - 262,072,732
+   * - ``wcb.lef``
+     - 313,821
+   * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib``
+     - 5,185,779, 5,122,170, 5,150,828
+   * - ``wcb.v``
+     - 18,056,964
+   * - each SPEF
+     - 354,744,806
+   * - ``wcb_func.sdc``, ``wcb_shift.sdc``
+     - 848,547, 849,564
+
+Timing views against the block
+------------------------------
+
+The table compares two ports of each Liberty view with the block's own timing
+of the same path on the final layout, with the SPEF and the libraries of the
+same corner and the constraints from which the views were written. For the
+block's own figure each port gets a budget of 0 against the clock at its pin.
+The Liberty figures are read from its tables at a clock and input transition
+of 0 ps and at the port's load (5 fF) plus the output pin's own wire
+(5.67 fF), taking the larger of the rise and fall values for the late arcs and
+checks and the smaller for the early arcs. The setup and hold path of ``st_valid`` ends at the ``st_ready``
+flop in every corner, and ``st_ready`` is driven by that flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (ps)
+     - SS, Liberty
+     - SS, block
+     - TT, Liberty
+     - TT, block
+     - FF, Liberty
+     - FF, block
+   * - ``st_valid`` setup to ``clk``
+     - 92.5
+     - 122.5
+     - 41.5
+     - 71.5
+     - 19.2
+     - 49.2
+   * - ``st_valid`` hold to ``clk``
+     - 248.9
+     - 256.9
+     - 204.1
+     - 212.1
+     - 183.7
+     - 191.7
+   * - ``clk`` to ``st_ready``, late
+     - 785.3
+     - 824.0
+     - 568.3
+     - 596.3
+     - 444.5
+     - 466.3
+   * - ``clk`` to ``st_ready``, early
+     - 750.6
+     - 713.0
+     - 547.3
+     - 520.0
+     - 430.7
+     - 409.2
+
+Two differences are systematic, and both are expected. The block's setup and
+hold figures include the clock uncertainty (30 ps and 8 ps), which the model
+leaves to the chip's own constraints. Taken off, the figures agree to 0.1 ps.
+The clock-to-output arcs are written without the 5% OCV derate of the block's
+constraints, while the setup and hold arcs carry it. The late arcs times 1.05
+and the early arcs times 0.95 agree with the block to within 0.6 ps, which is
+the interpolation of the tables. The chip must therefore apply its 5% cell
+delay derate to the block's arcs as it does to any cell, and no check derate,
+to read the block as sign-off does. Each view holds its own corner's
+clock-to-output: the fast view's late arc is 444.5 ps against 785.3 ps at SS.
+The model leaves out the constraint exceptions that name a destination clock.
+These are the bounds of the crossings between ``clk`` and ``hclk``, which
+apply to paths inside the block.
+
+The block's figures come from ``views_work/arcs_ss.rpt`` and its siblings,
+which ``make views`` writes beside the views.
 
 Outline
 -------
 
-The die is 515.4 by 209.5 um, a core of 511.1 by 205.2 um with a margin of
-2.16 um on each side (run ``rtl40``, with ``SB_ENTRIES`` = 40). The outline
-is set again from each synthesis, so it can move by a few rows or sites until
-the netlist is frozen.
+The cell is 517.536 by 209.52 um, a core of 513.2 by 205.2 um with a margin of
+2.16 um on each side (the LEF of run ``views-1``, layout of run ``route-9``).
 
 Pins
 ----
@@ -88,11 +202,11 @@ Pins
 The probe ports sit in the south half of the west edge and the store ports in
 the north half. Data bits are interleaved with their byte enable or mask bit,
 lane by lane. Exact pin positions are in the LEF. The block uses M2 to M7 for
-signals and M8 and M9 for its supply mesh, so no chip signal should be routed
-across it.
+signals and M8 and M9 for its supply mesh, and its abstract blocks every metal
+over the whole cell, so no chip signal may be routed across it.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -103,36 +217,44 @@ Clocks and resets
      - core clock, 900 MHz, for every port except ``ahb_*``
    * - ``hclk``
      - fabric clock, 250 MHz, asynchronous to ``clk``, for ``ahb_*``
-   * - ``rst_n``
-     - core reset, active low, asynchronous at the pin
-   * - ``hresetn``
-     - fabric reset, active low, asynchronous at the pin
 
-Both resets are synchronized inside the block by two flops in their own
-domain, and either can be asserted alone. The crossings between ``clk`` and
-``hclk`` are inside the block, through synchronizers and held-data
-handshakes, so the chip needs no constraint between the two clocks beyond
-treating them as asynchronous. The block generates and forwards no clock.
-Its clock tree is built to a skew of 30 ps, and the port budgets below count
-from the mean clock arrival at its port registers. The chip's clock at the
-block's pins must therefore be balanced against the registers at the other
-end of each port, with the block's insertion delay taken from its views.
+The crossings between ``clk`` and ``hclk`` are inside the block, through
+synchronizers and held-data handshakes, so the chip needs no constraint
+between the two clocks beyond treating them as asynchronous. The block
+generates and forwards no clock. Its clock tree is built to a skew of 30 ps.
+
 In the routed layout of run ``route-9`` (the tree of ``route-8``, which the
-later stages leave alone) the ``clk`` registers are clocked
-445.5 to 523.0 ps after the pin at SS (mean 480.6 ps), the SRAMs 455.0 to
-527.8 ps, and the ``hclk`` registers 232.3 to 245.6 ps, on the layout tool's
-extraction after detailed routing. These figures rest on the typical-only
-SRAM views and are estimates.
+later stages leave alone) the clocks arrive after the pin as below, on the
+layout tool's extraction after detailed routing. The late figures are at SS
+and the earliest at FF. They rest on the typical-only SRAM views and are
+estimates.
 
-At a core reset, a transfer already offered on ``ln_`` or ``mq_`` is
-withdrawn, which the back end must tolerate. After either reset ends, the
-block sends its configuration into the core again before it accepts a store.
-The event counters are kept in the core, so a core reset clears them and a
-fabric reset does not. After a fabric reset the status and counter registers
-read zero until the next status word arrives, a few ``hclk`` cycles later.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Sinks
+     - At SS (ps)
+     - Mean at SS (ps)
+     - Earliest at FF (ps)
+   * - ``clk`` registers
+     - 445.5 to 523.0
+     - 480.6
+     - 231.3
+   * - ``clk`` SRAMs
+     - 455.0 to 527.8
+     - 491.9
+     - 246.4
+   * - ``hclk`` registers
+     - 232.3 to 245.6
+     - 241.7
+     - 125.8
+
+The chip's clock at the block's pins must be balanced against the registers
+at the other end of each port, with this insertion delay taken from the
+Liberty views, whose arcs count from the clock pin.
+
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +279,67 @@ Port timing
      - ``clk`` or ``hclk``
      - 40% of the period
      - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``rst_n``, ``hresetn``
+     - ``clk``
+     - 40% of the core period, bounded to 1.111 ns as a crossing
+     - ``BUFx2_ASAP7_75t_R``
    * - ``clk``, ``hclk``
-     - 
-     - 
+     -
+     -
      - ``BUFx4_ASAP7_75t_R``
 
 The delays are the share of the period taken outside the block, and every
-minimum delay is 0. Every port is registered next to its pin inside the
-block. ``st_ready`` and ``pq_ready`` are driven by flops. ``ln_ready`` and
-``mq_ready`` only enable the load of the east output registers and move their
-queue pointers (23 and 16 register and clock-gate inputs in unit synthesis).
-The clock gate of the ``ln_`` register opens on an offer alone, and
-``ln_ready`` selects load or hold at the register itself, because the gate is
-clocked about 200 ps before the registers and the input could not reach its
-enable in time (run ``cts-9``).
+minimum delay is 0. They count from the clock arrival at the register whose
+arrival lies nearest the mean of its clock's registers, so that the chip's
+clock at that register, not at the pin, is the reference. Every port is
+registered next to its pin inside the block. ``st_ready`` and ``pq_ready`` are
+driven by flops. ``ln_ready`` and ``mq_ready`` only enable the load of the
+east output registers and move their queue pointers. The clock gate of the
+``ln_`` register opens on an offer alone, and ``ln_ready`` selects load or
+hold at the register itself, because the gate is clocked about 200 ps before
+the registers and the input could not reach its enable in time (run
+``cts-9``).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Function
+   * - ``rst_n``
+     - ``clk``
+     - core reset, active low, asynchronous at the pin
+   * - ``hresetn``
+     - ``hclk``
+     - fabric reset, active low, asynchronous at the pin
+
+Each reset is synchronized into its own domain by two flops, and the control
+registers behind it use synchronous reset. The domain's clock must therefore
+run while its reset is asserted, and a reset pulse that spans no rising edge
+of that clock is not seen. Either reset can be asserted alone.
+
+A core reset discards every buffered line, every hot page and all page state,
+and clears the status and the event counters, which are kept in the core.
+``st_ready`` and ``pq_ready`` may still be high at the first three ``clk``
+edges after ``rst_n`` falls, and a store or probe accepted there is discarded
+(such a probe gets no return). They then stay low until the synchronized reset
+has ended. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
+``clk`` edge at which the synchronized reset is seen, so a transfer already
+offered on ``ln_`` or ``mq_`` is withdrawn, which the back end must tolerate
+at a core reset. The configuration registers keep their values and are sent
+into the core again once the reset has ended, and no store is accepted before
+that.
+
+A fabric reset returns the configuration registers to their reset values and
+sends those into the core, where traffic continues without a pause. The event
+counters run on. The register block's copy of status and counters reads zero
+until the next status word arrives, a few ``hclk`` cycles after the reset
+ends. An address phase taken while the synchronized reset is asserted is held
+with ``ahb_readyout`` low until the reset has ended, so the first transfer
+after ``hresetn`` rises completes normally.
 
 Scan
 ----
@@ -181,34 +350,69 @@ Scan
    * - Chains
      - Clock
      - Ports
+     - Flops per chain
    * - 0 to 15
      - ``clk``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 1,565 (chains 0 to 4) or 1,566
    * - 16
      - ``hclk``
      - ``scan_in[16]``, ``scan_out[16]``
+     - 258
 
 Scan uses mux-D flops with ``scan_en`` as the shift enable, held at 0 in
-functional operation. Both clocks are pulsed at 100 MHz during shift. Each
-chain stays in one clock domain and has no lockup latch, and the chain order
-is the order in the delivered netlist. Every clock gate passes its clock while
-``scan_en`` is high.
+functional operation and at 1 in ``shift``, where both clocks are pulsed at
+100 MHz. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
+because the library's scan flop has no ``Q``, so the shifted value is
+inverted at every stage. Each chain stays in one clock domain and has no
+lockup latch, and the chain order is the order in the delivered netlist (run
+``route-9``; ``scan-shift-final`` shifted all 17 chains on it). Every clock
+gate passes its clock while ``scan_en`` is high.
+
+Spare cells
+-----------
+
+The base layout holds 60 spare cells for metal changes, in three groups of
+20, each with its own tie-low cell. Their inputs are tied low, the flops'
+clock pins join the clock of their group, and every spare but the flops is
+marked dont_touch. The spare flops are leaves of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock of the flops
+     - Place (um, lower left of the die)
+   * - ``spare_u_store_buffer_*``, next to the store decision
+     - ``clk``
+     - x 155.5 to 163.5, y 169.6 to 170.9
+   * - ``spare_u_promotion_*``, next to the promotion controller
+     - ``clk``
+     - x 293.2 to 301.3, y 142.6 to 143.9
+   * - ``spare_u_regs_*``, next to the register block
+     - ``hclk``
+     - x 130.9 to 131.4, y 189.5 to 193.6
+
+Each group holds four each of ``SDFHx1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``,
+``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``.
+The places are those of run ``route-9``.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.7 V
-nominal. Their pins are the straps of the block's M8 and M9 mesh, which the
-chip's grid should meet strap for strap. The macros draw an estimated 106 mW
-(8 mW for each of the eight 256x256 SRAMs and 3 mW for each of the other
-fourteen), which is 151 mA at 0.7 V, on top of the cells' power.
+nominal. Their pins are the straps of the block's M8 and M9 mesh, 1.6 um wide
+at a 12 um pitch, which the chip's grid should meet strap for strap. The
+whole sign-off run ``signoff-5`` found 220.33 mW at TT in the ``workload``
+run, of which the macros draw an estimated 106 mW (8 mW for each of the eight
+256x256 SRAMs and 3 mW for each of the other fourteen).
 
 The block takes 3% of the supply (21 mV at 0.7 V) for its own static IR drop
-on each rail, measured from its supply pins; run ``signoff-5`` found 9.5 mV
-(1.35%) on VSS and 8.0 mV (1.15%) on VDD, with 220.33 mW in all at TT in the
-``workload`` run (estimates, on the macros' configured power). The drop of the chip's grid up
-to those pins adds to this, so the chip must hold its own share within what
-is left of its limit.
+on each rail, measured from its supply pins. Run ``signoff-5`` found 8.0 mV
+(1.15%) on VDD and 9.5 mV (1.35%) on VSS. Both figures rest on the macros'
+configured power and are estimates. The drop of the chip's grid up to those
+pins adds to this, so the chip must hold its own share within what is left
+of its limit.
 
 Registers
 ---------
@@ -218,8 +422,46 @@ with registers at offsets 0x000 to 0x028. The chip's address map sets the
 window's base, and its interconnect drives ``ahb_sel`` for that window. Any
 other transfer in the window gets an ERROR response.
 
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - ``CTRL`` bit 4
+   * - ``wcb``
+     - base
+     - reserved, reads 0
+   * - ``wcb_eco``
+     - allocation hold and promotion fence
+     - promotion fence
+
+``wcb_eco`` is made from the routed database of ``wcb`` by two late changes,
+with the clock tree frozen, and keeps its outline, pins and supply. Its views
+are built with ``make views LAYOUT=build/wcb_eco``.
+
+With the allocation hold, a store that misses both the store buffer and the
+hot pages waits at the input while fewer than four store-buffer entries are
+free, and ``st_ready`` stays low until four are free. Stores that hit keep
+flowing. Eviction goes on while a store waits, so ``st_ready`` always rises
+again.
+
+The promotion fence is ``CTRL`` bit 4. It is carried into ``clk`` with the
+rest of the configuration, and while it is set no new page is promoted into
+the hot-page store. Demotions already under way finish. Firmware sets the bit
+before a maintenance window, so that the set of hot pages stops changing
+while stores go on, and waits until ``STATUS`` bit 17 (a promotion or
+demotion in progress) reads 0 before it relies on that set. It clears the
+bit when the window ends. In the base revision the bit reads 0 whatever is
+written.
+
 Status
 ------
 
 What is signed off and what is not is listed in the README's table of
-targets.
+targets. The views of run ``views-1`` were built from a layout whose flow
+predates the bar on the four RVT XOR and XNOR cells that the FF libraries
+leave untimed, and it holds 2,023 of them, so ``wcb_ff.lib`` does not time
+paths through those cells. A layout from the current flow has none.

@@ -578,6 +578,18 @@ are typical only, so every slack through them is an estimate.
      - +2.9 at FF on OpenROAD's extraction
      - 
      - ``correlation.rst``
+   * - ``views-1``
+     - as ``route-9``
+     - hand-off views at SS, TT and FF, both modes
+     - views, ``check-views`` passes
+     - 
+     - 133,042
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views-1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-5``.

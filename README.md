@@ -87,7 +87,9 @@ late input registers and delay at SRAM inputs short of hold, on the routed
 database), `hold` (delay buffers on short paths), `finish` (fill); the routed stages
 report their timing on OpenROAD's extraction of their database, `gds`, `picture-route`, `equivalence`,
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
-`scan-shift-final`, `xcheck`, and `model` (the Murphi models, outside CI).
+`scan-shift-final`, `xcheck`, `views` (the hand-off views of
+[doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
+revision), `check-views`, and `model` (the Murphi models, outside CI).
 Each stage saves its database and is redone only when the content of its
 inputs changes. `make signoff` builds the block from a clean checkout to GDS
 and runs the sign-off command and the project's own checks, outside CI.
