@@ -153,6 +153,30 @@ include model/murphi/model.mk
 include flow/backend.mk
 include flow/views.mk
 
+# the promotion controller after its flags lost their unknown defaults, against the frozen RTL
+FROZEN_RTL = 711644a
+PROOF = $(CHECKS)/promotion
+.PHONY: promotion-proof promotion-proof-fails
+promotion-proof:
+	@rm -rf $(PROOF) && mkdir -p $(PROOF)
+	git show $(FROZEN_RTL):rtl/wcb_promotion.sv | sed 's/^module wcb_promotion/module promotion_frozen/' > $(PROOF)/promotion_frozen.sv
+	sed 's/^module wcb_promotion/module promotion_present/' rtl/wcb_promotion.sv > $(PROOF)/promotion_present.sv
+	cp rtl/wcb_pkg.sv $(PROOF)/
+	cd $(PROOF) && yosys -q -l proof.log -s $(CURDIR)/scripts/promotion_proof.ys
+	@grep "Equivalence successfully proven" $(PROOF)/proof.log
+
+# a demotion that ends without its release must not be proven equal
+promotion-proof-fails:
+	@rm -rf $(PROOF)_bad && mkdir -p $(PROOF)_bad
+	git show $(FROZEN_RTL):rtl/wcb_promotion.sv | sed 's/^module wcb_promotion/module promotion_frozen/' > $(PROOF)_bad/promotion_frozen.sv
+	sed -e 's/^module wcb_promotion/module promotion_present/' -e 's/(state == DRAIN) & released;/(state == DRAIN);/' \
+	  rtl/wcb_promotion.sv > $(PROOF)_bad/promotion_present.sv
+	! grep -q "(state == DRAIN) & released" $(PROOF)_bad/promotion_present.sv
+	cp rtl/wcb_pkg.sv $(PROOF)_bad/
+	cd $(PROOF)_bad && ! yosys -q -l proof.log -s $(CURDIR)/scripts/promotion_proof.ys
+	grep -q "unproven \$$equiv cells" $(PROOF)_bad/proof.log
+	@echo "the promotion proof rejects a changed controller"
+
 .PHONY: scan-shift scan-shift-final scan-shift-fails xcheck xcheck-fails
 CHECKS ?= build/checks
 

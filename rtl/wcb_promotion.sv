@@ -97,11 +97,9 @@ module wcb_promotion (
     if (core_rst | rg_flush_start) begin
       queue_valid <= '0;
     end else begin
-      case ({push, pop})
-        2'b10: queue_valid <= {queue_valid[0], 1'b1};
-        2'b01: queue_valid <= {1'b0, queue_valid[1]};
-        default: queue_valid <= queue_valid;
-      endcase
+      if (push != pop) begin
+        queue_valid <= push ? {queue_valid[0], 1'b1} : {1'b0, queue_valid[1]};
+      end
     end
   end
 
@@ -147,11 +145,31 @@ module wcb_promotion (
   assign pm_sb_frame = frame;
   assign pm_busy = pm_promoting | demote;
 
+  // promotion and demotion flags, set and cleared by the state machine
+  logic promote_start;
+  logic promote_end;
+  logic demote_start;
+  logic demote_end;
+
+  assign promote_start = (state == START) & !hp_pm_held;
+  assign promote_end = ((state == MOVE) | (state == MOVE_WAIT)) & sb_pm_move_done;
+  assign demote_start = (promote_start & hp_pm_victim_valid)
+                      | ((state == FLUSH_FRAMES) & !flush_index[4] & hp_frame_valid[flush_index[3:0]]);
+  assign demote_end = (state == DRAIN) & released;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pm_promoting <= 1'b0;
+      demote <= 1'b0;
+    end else begin
+      pm_promoting <= promote_start | (pm_promoting & !promote_end);
+      demote <= demote_start | (demote & !demote_end);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       state <= IDLE;
-      demote <= 1'b0;
-      pm_promoting <= 1'b0;
       flush_busy <= 1'b0;
       ev_promote <= 1'b0;
     end else begin
@@ -174,9 +192,7 @@ module wcb_promotion (
           if (hp_pm_held) begin
             state <= IDLE;
           end else begin
-            pm_promoting <= 1'b1;
             if (hp_pm_victim_valid) begin
-              demote <= 1'b1;
               state <= SCAN;
             end else begin
               state <= QUERY;
@@ -192,7 +208,6 @@ module wcb_promotion (
 
         DRAIN: begin
           if (released) begin
-            demote <= 1'b0;
             state <= pm_promoting ? QUERY : FLUSH_FRAMES;
           end
         end
@@ -211,7 +226,6 @@ module wcb_promotion (
 
         MOVE, MOVE_WAIT: begin
           if (sb_pm_move_done) begin
-            pm_promoting <= 1'b0;
             ev_promote <= 1'b1;
             state <= IDLE;
           end else begin
@@ -233,7 +247,6 @@ module wcb_promotion (
           if (flush_index[4]) begin
             state <= FLUSH_DRAIN;
           end else if (hp_frame_valid[flush_index[3:0]]) begin
-            demote <= 1'b1;
             state <= SCAN;
           end
         end
@@ -256,10 +269,11 @@ module wcb_promotion (
   always_ff @(posedge clk) begin
     if (state == START) begin
       pm_promo_page <= queue_page[0];
-      frame <= {queue_page[0][1:0], hp_pm_victim_way};
       closed <= 1'b0;
-    end else if ((state == FLUSH_FRAMES) & !flush_index[4]) begin
-      frame <= flush_index[3:0];
+    end
+
+    if ((state == START) | ((state == FLUSH_FRAMES) & !flush_index[4])) begin
+      frame <= (state == START) ? {queue_page[0][1:0], hp_pm_victim_way} : flush_index[3:0];
     end
 
     if ((state == QUERY_WAIT) & pk_pm_hit) begin
@@ -268,15 +282,15 @@ module wcb_promotion (
 
     if ((state == START) | (state == FLUSH_FRAMES)) begin
       pointer <= '0;
-    end else if (scan_step) begin
-      pointer <= pointer + 7'd1;
+    end else begin
+      pointer <= pointer + 7'(scan_step);
     end
 
     if (state == FLUSH_CLOSE) begin
       flush_index <= '0;
-    end else if (((state == FLUSH_FRAMES) & !flush_index[4] & !hp_frame_valid[flush_index[3:0]])
-                 | (released & !pm_promoting)) begin
-      flush_index <= flush_index + 5'd1;
+    end else begin
+      flush_index <= flush_index + 5'(((state == FLUSH_FRAMES) & !flush_index[4] & !hp_frame_valid[flush_index[3:0]])
+                                      | (released & !pm_promoting));
     end
   end
 

@@ -32,6 +32,8 @@ if step flow make ci-flow; then
     step scan-shift-bad-input make scan-shift-fails
 fi
 step bad-inputs make check-fails
+step promotion-proof make promotion-proof
+step promotion-proof-bad-input make promotion-proof-fails
 step reset-xcheck make xcheck
 step reset-xcheck-bad-input make xcheck-fails
 
