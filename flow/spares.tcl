@@ -47,5 +47,24 @@ foreach {module clock} {u_store_buffer clk u_promotion clk u_regs hclk} {
         }
         incr row
     }
+
+    # the register block also gets core-clock flops, for a control bit carried into clk
+    if {$module eq "u_regs"} {
+        set master [$db findMaster SDFHx1_ASAP7_75t_R]
+        for {set index 0} {$index < 4} {incr index} {
+            set inst [odb::dbInst_create $block $master "spare_${module}_clk_sdfhx1_$index"]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    $iterm connect [[$block findBTerm clk] getNet]
+                } else {
+                    $iterm connect $low
+                }
+            }
+            $inst setLocation [expr {$origin_x + $index * 2 * [$master getWidth]}] [expr {$origin_y + $row * $row_height}]
+            $inst setPlacementStatus PLACED
+            incr spares
+        }
+    }
 }
 puts "spares: $spares cells"
