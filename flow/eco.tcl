@@ -104,15 +104,21 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
         puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: launched paths $launched ps"
         continue
     }
+    lappend skewed [list [get_full_name $register] $count $miss [get_full_name $start]]
+}
+
+# The buffers go in only once every path has been read, because an insertion leaves the path objects stale.
+foreach entry $skewed {
+    lassign $entry name count miss start
+    set register [get_cells $name]
     set clock_pin [get_pins -of_objects $register -filter "is_clock"]
-    set place [[[ord::get_db_block] findInst [get_full_name $register]] getLocation]
+    set place [[[ord::get_db_block] findInst $name] getLocation]
     set location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list [get_full_name $clock_pin]] -location $location \
             -buffer_name skew_buffer -net_name skew_net
     }
-    lappend skewed [list [get_full_name $register] $count $miss]
-    puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start]: $count delay buffers on its clock"
+    puts "eco: $name misses by $miss ps from $start: $count delay buffers on its clock"
 }
 if {[llength $skewed]} {
     global_route -start_incremental
