@@ -1,0 +1,95 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 6b10f2e..927f689 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -295,7 +295,9 @@ applied in the order of acceptance, byte by byte: a later store's enabled
+ bytes replace an earlier one's. ``st_ready`` falls when the block has no room
+ for the next store, which happens in these cases:
+ 
+-* the store buffer has no free entry for a store that needs one;
++* the store buffer has no free entry for a store that needs one, or fewer
++  than four free entries for a store that misses both the store buffer and
++  the hot pages (allocation hold), until four entries are free again;
+ * the hot-page bank of a store that goes to a hot page has a full request
+   queue, as happens with partial stores to different dirty lines of one bank,
+   which run at one store every two cycles;
+@@ -423,7 +425,8 @@ wait states, apart from the reset rule above.
+      - ``SB_WATERMARK``
+      - RW
+      - 32
+-     - bits 6:0, store-buffer occupancy at which eviction starts
++     - bits 6:0, store-buffer occupancy at which eviction starts. Values
++       above ``SB_ENTRIES`` − 12 act as ``SB_ENTRIES`` − 12.
+    * - 0x00C
+      - ``FILL_TIMEOUT``
+      - RW
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 277f696..ed63534 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
+    of a hot page is one of these, and so is a store whose line has an older
+    copy in the packer.
+ #. With no free entry, the store waits in the skid and ``st_ready`` falls.
++   While fewer than four entries are free, a store that reaches this rule
++   waits in the same way (allocation hold), unless its page is hot.
+ 
+ A store with no byte enable leaves the skid without effect. In *D* + 1 the
+ lanes and the mask regfile are written from the slot. The lanes are written
+@@ -184,9 +186,16 @@ Eviction
+ ~~~~~~~~
+ 
+ The SB evicts while its occupancy is at or above the smaller of
+-``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, during a flush, and whenever a store
++``SB_WATERMARK`` and ``SB_ENTRIES`` − 12, during a flush, and whenever a store
+ waits for an entry. Eviction is a pipeline of its own.
+ 
++The fixed level keeps the allocation hold out of normal traffic. An
++allocation reaches the eviction trigger three cycles later, and the first
++line picked then frees its entry five cycles after that, so up to seven more
++entries are allocated before the count falls. Eviction that starts with
++twelve entries free therefore leaves at least five free while it keeps pace
++with one allocation a cycle, and the hold begins only below four.
++
+ .. list-table::
+    :header-rows: 1
+ 
+@@ -1061,9 +1070,19 @@ New flops join existing clock leaves and scan chains.
+ 
+ The allocation hold adds one term to the store decision loop, which is why the
+ base keeps 10% of the period there as slack. It relies on the eviction rule,
+-which keeps evicting while a store waits and while fewer than five entries
+-are free, so ``st_ready`` always rises again. Control bit 4 is reserved and
+-reads as zero in the base revision.
++which keeps evicting while a store waits, so ``st_ready`` always rises again.
++Control bit 4 is reserved and reads as zero in the base revision.
++
++In the ``workload`` run eviction starts at the ``SB_WATERMARK`` reset value
++of 32, and the occupancy rises up to six entries above it before eviction
++catches up. With the base eviction levels, the hold alone therefore held
++stores in 142 cycles of the 20,000-cycle window and lowered the figure from
++57.606 to 57.197 GB/s. The ECO revision also lowers the fixed eviction level
++to ``SB_ENTRIES`` − 12, as the eviction rules describe, and the run then
++measures 57.606 GB/s with no held store in the window. With twelve other
++seeds of the same mix it measured 57.577 to 57.606 GB/s, against 57.597 to
++57.606 for the base, because a packer that cannot take lines still slows
++eviction now and then.
+ 
+ The base layout carries spare cells (flops, muxes, NAND and NOR gates and
+ inverters) next to the store decision logic, the promotion controller and the
+@@ -1091,10 +1110,12 @@ edits on the routed database of the base.
+        ``room`` is high, which is ``chosen_valid`` gated off while fewer than
+        four entries are free and the page is not hot (``hp_sd_hot`` low).
+        ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
+-       ``chosen_valid``.
++       ``chosen_valid``. ``evict_level`` compares ``sb_occupancy`` with
++       ``SB_ENTRIES`` − 12 in place of ``SB_ENTRIES`` − 4.
+      - compares of ``sb_occupancy`` with ``SB_ENTRIES`` − 3, and with
+-       ``SB_ENTRIES`` − 4 while ``write_alloc`` is high, and the gating of the
+-       chosen entry, about 15 cells
++       ``SB_ENTRIES`` − 4 while ``write_alloc`` is high, the gating of the
++       chosen entry, and the new constant of the eviction compare, about 20
++       cells
+      - none
+    * - promotion fence
+      - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
