@@ -1,0 +1,103 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 927f689..90d886c 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -66,10 +66,12 @@ Either reset can be asserted alone.
+   (the back end must tolerate a withdrawn ``ln_valid`` or ``mq_valid`` at a
+   core reset only). The configuration registers keep their values and are
+   sent into the core again after its reset ends, before the first store is
+-  accepted. Status and event counters are kept in the core, so a core reset
++  accepted. ``CTRL.fence`` therefore keeps its value and still blocks
++  promotions after the reset. Status and event counters are kept in the core, so a core reset
+   clears them.
+ * Fabric reset alone returns the configuration registers to their reset
+-  values and sends those into the core. The event counters, which are kept in
++  values and sends those into the core. ``CTRL.fence`` reads 0, and
++  promotions may start again once that value has reached the core. The event counters, which are kept in
+   the core, are not cleared, and their snapshot is sent again. Core traffic
+   continues without a pause.
+ * The register block takes the address phase of a transfer even while its
+@@ -413,8 +415,9 @@ wait states, apart from the reset rule above.
+      - 0x1
+      - bit 0 ``enable``: stores and probes are accepted. Bit 1 ``flush``:
+        writing 1 starts a flush, and the bit reads 1 until the flush has
+-       ended (writing 0 has no effect). Bit 4 is reserved for a later
+-       revision and reads 0.
++       ended (writing 0 has no effect). Bit 4 ``fence``: while it is 1, no
++       new promotion starts, and promotion requests are dropped. A promotion
++       or demotion under way finishes.
+    * - 0x004
+      - ``PROMO_COUNT``
+      - RW
+@@ -509,3 +512,6 @@ Where requests meet
+        against stores in flight is free
+    * - flush and new stores
+      - stores accepted after the flush starts may stay buffered
++   * - ``fence`` written to 1 and a page reaching ``PROMO_COUNT``
++     - a promotion that starts before the new value reaches the core runs to
++       its end. No promotion starts after that while the bit is 1.
+diff --git a/doc/specification.rst b/doc/specification.rst
+index ed63534..59a3a3e 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
+ ``clk`` edge at which the synchronized reset is seen, so no east transfer
+ starts during it. The register block keeps its configuration and sends it into
+ the core again once the core reset has ended. Until that word arrives the
+-core holds ``enable`` low, so no store is accepted before it.
++core holds ``enable`` low, so no store is accepted before it. The core reset
++also clears the core's copy of the promotion fence (``rg_fence``), and that
++word sets it again from ``CTRL`` bit 4. No promotion can be requested before
++the first store is accepted, so a fence that was set stays in force across a
++core reset.
+ 
+ A fabric reset alone returns the configuration registers to their reset
+-values and sends those into the core, where traffic continues. The event
++values and sends those into the core, where traffic continues. The promotion
++fence is cleared with them, and promotions start again once that word has
++reached the core. The event
+ counters run on in the core and are not cleared. The register block's copy
+ of status and counters is cleared, so those registers read zero until the
+ next status word arrives, a few ``hclk`` cycles after the reset ends. The
+@@ -363,6 +369,12 @@ dirty line has been read and no bank queue, waiting move, merge register or
+ arriving store holds anything of it, so that no late write-back can reach the
+ next page in that frame.
+ 
++While the promotion fence (``CTRL`` bit 4) is set in the core, no request
++leaves the queue and the queue is emptied, so requests made meanwhile are
++dropped. A promotion that has left the queue runs to its end, its demotion
++included, and so does a flush. A page whose request was dropped asks again
++with its next allocation after the fence has been cleared.
++
+ A flush waits for a running promotion to end and takes no promotion request
+ until it has ended. It evicts every SB entry that was valid at its start,
+ closes the open sector, demotes every valid frame in frame order, and ends
+@@ -600,15 +612,15 @@ in neither model.
+ Registers
+ ---------
+ 
+-The AHB-Lite subordinate on ``hclk`` holds ``CTRL`` (enable, flush),
++The AHB-Lite subordinate on ``hclk`` holds ``CTRL`` (enable, flush, fence),
+ ``PROMO_COUNT``, ``SB_WATERMARK``, ``FILL_TIMEOUT``, ``STATUS``, the event
+ counters and ``CONFIG``. The configuration crosses into ``clk`` as one word
+ with a four-phase request and acknowledge handshake that runs all the time,
+ so the whole word is sent again as soon as the last transfer has ended, and
+ after either reset. A flush rides on the next configuration word. The event
+ counters count in ``clk`` and are cleared by the core reset only. Status and
+-a snapshot of the counters cross back the same way. Control bit 4 is
+-reserved for the promotion fence and reads as zero in the base revision.
++a snapshot of the counters cross back the same way. Control bit 4, the
++promotion fence, is bit 32 of the configuration word.
+ 
+ Floorplan
+ ---------
+@@ -1071,7 +1083,8 @@ New flops join existing clock leaves and scan chains.
+ The allocation hold adds one term to the store decision loop, which is why the
+ base keeps 10% of the period there as slack. It relies on the eviction rule,
+ which keeps evicting while a store waits, so ``st_ready`` always rises again.
+-Control bit 4 is reserved and reads as zero in the base revision.
++Control bit 4 is reserved and reads as zero in the base revision, and is the
++promotion fence in the ECO revision.
+ 
+ In the ``workload`` run eviction starts at the ``SB_WATERMARK`` reset value
+ of 32, and the occupancy rises up to six entries above it before eviction
