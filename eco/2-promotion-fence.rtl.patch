@@ -27,7 +27,7 @@ index d3bf1ea..35b3e97 100644
      .sb_occupancy    (sb_occupancy),
      .hp_valid_frames (hp_valid_frames),
 diff --git a/rtl/wcb_promotion.sv b/rtl/wcb_promotion.sv
-index 28addbc..8e030e1 100644
+index 7b3f016..2bdd71b 100644
 --- a/rtl/wcb_promotion.sv
 +++ b/rtl/wcb_promotion.sv
 @@ -49,6 +49,7 @@ module wcb_promotion (
@@ -53,8 +53,17 @@ index 28addbc..8e030e1 100644
 +    if (core_rst | rg_flush_start | rg_fence) begin
        queue_valid <= '0;
      end else begin
-       case ({push, pop})
-@@ -165,7 +167,7 @@ module wcb_promotion (
+       if (push != pop) begin
+@@ -151,7 +153,7 @@ module wcb_promotion (
+   logic demote_start;
+   logic demote_end;
+ 
+-  assign promote_start = (state == START) & !hp_pm_held;
++  assign promote_start = (state == START) & !hp_pm_held & !rg_fence;
+   assign promote_end = ((state == MOVE) | (state == MOVE_WAIT)) & sb_pm_move_done;
+   assign demote_start = (promote_start & hp_pm_victim_valid)
+                       | ((state == FLUSH_FRAMES) & !flush_index[4] & hp_frame_valid[flush_index[3:0]]);
+@@ -183,13 +185,13 @@ module wcb_promotion (
          IDLE: begin
            if (flush_busy) begin
              state <= FLUSH_STORES;
@@ -63,6 +72,13 @@ index 28addbc..8e030e1 100644
              state <= START;
            end
          end
+ 
+         START: begin
+-          if (hp_pm_held) begin
++          if (hp_pm_held | rg_fence) begin
+             state <= IDLE;
+           end else begin
+             if (hp_pm_victim_valid) begin
 diff --git a/rtl/wcb_regs.sv b/rtl/wcb_regs.sv
 index c01083d..084195a 100644
 --- a/rtl/wcb_regs.sv
