@@ -210,13 +210,14 @@ names the RTL on which a run passed.
        difference, and simulation and netlist could disagree on such a read.
      - The egress reads its flags through a one-hot mask and its head entry
        through an and-or select, so an index past the last entry reads 0.
-       The six promotion defaults feed their registers only through muxes
-       whose enables exclude them, so they are never loaded. They are still
-       reported as x constants by the reference synthesis and are left in
-       the RTL, which is open.
-     - Equivalence with the reference's unknown values free passes on the
-       placed netlist (``make equivalence``, CI trial ``ci12``); a copy with
-       one gate changed does not pass. Not yet run on a final netlist.
+       The promotion controller's flags, frame, scan pointer, flush position
+       and queue flags each get one enable and a plain next value, so the
+       reference synthesis reports no unknown constant.
+     - ``make promotion-proof`` proves the rewritten controller equal to the
+       frozen one, and rejects a copy whose demotion ends without its
+       release. Equivalence with the reference's unknown values free passes
+       on the placed netlist (``make equivalence``, CI trial ``ci12``); a
+       copy with one gate changed does not pass.
    * - DR-20
      - moderate
      - The miss-request wait counter saturates at 15, which would release a
@@ -251,9 +252,11 @@ names the RTL on which a run passed.
        registers under one branch of the root, and the registers' arrivals
        spread 77.5 ps at SS against the 60 ps of ``check-clock``, which costs
        hold buffers and hold margin.
-     - Open. A trunk along the band with taps at equal wire length, each the
-       root of a local tree, is being tried (41.8 ps after the tree stage in
-       a trial, not yet routed).
+     - Open. Trial ``k1`` put a trunk along the band with eight taps at
+       equal wire length, each the root of a local tree. The spread fell to
+       63.1 ps after routing, but the global route overflowed in 116 cells
+       and setup missed by 34.4 ps, so the flow keeps the tree builder's
+       tree (``runs/clock-tree.rst``).
      - ``check-clock`` on a routed layout, planned.
    * - DR-24
      - moderate
@@ -261,7 +264,88 @@ names the RTL on which a run passed.
        which reads long clock wires up to 12 ps a stage fast against
        sign-off, and reads the path to ``ln_data[353]`` 5.8 ps short where
        sign-off passes it.
-     - Open. Only the hold stage times on OpenROAD's extraction, which
-       sign-off's hold figure matched in ``signoff-5``.
-     - Planned: a correlation of the 20 worst setup and hold paths, flow
-       against sign-off.
+     - The route, ECO, hold and finish stages report timing on OpenROAD's
+       extraction, read per corner. The flow takes the reference register's
+       early clock at ``ln_data[353]``, where sign-off takes the late one,
+       and is pessimistic there by about 50 ps. The repair inside the route
+       and ECO stages still extracts changed nets with the layout tool's own
+       engine, which is open.
+     - Runs ``correl-1`` and ``correl-2`` (``runs/correlation.rst``): the
+       flow agrees with sign-off within 0.8 ps at the 20 worst setup and 20
+       worst hold ends.
+   * - DR-25
+     - serious
+     - Late change, allocation hold. In ``test=workload`` the SB occupancy
+       swings up to six entries past the watermark of 32 before eviction
+       frees one, so with the hold a cold store waited in 151 cycles and
+       the run gave 57.197 GB/s against 57.6.
+     - In the ECO revision the fixed eviction level drops from
+       ``SB_ENTRIES`` − 4 to ``SB_ENTRIES`` − 12, one constant compare and
+       no flop. A watermark above 28 then acts as 28, which the ECO
+       revision's interface states.
+     - ``test=workload`` on the ECO sources (``runs/allocation-hold.rst``,
+       57.606 GB/s)
+   * - DR-26
+     - moderate
+     - Late change, promotion fence. Firmware writes ``CTRL`` bit 4 and then
+       reads ``STATUS`` bit 17 to learn that no promotion runs. The bit
+       reaches the core about 35 ``clk`` cycles after the write, and the
+       status snapshot read can be older still, so a promotion can start
+       after firmware has read "none running".
+     - The ECO revision's interface gives the wait after the write before
+       bit 17 may be trusted, derived from the two handshake rounds. A
+       status bit carrying ``rg_fence`` back was not added, since it costs
+       two more flops and the requirement does not ask for it.
+     - Planned: a directed case that polls after the stated wait.
+   * - DR-27
+     - moderate
+     - Late change, promotion fence. The fence is set while a promotion is
+       demoting its victim with ``ln_ready`` low. Once ``ln_ready`` returns
+       the promotion goes on and ``PROMOTE_COUNT`` rises while the fence is
+       set.
+     - Kept, and stated: a promotion that has left the queue before the
+       fence is seen runs to its end with its demotion, as the requirement
+       lets demotions under way finish.
+     - The fence case set during a promotion, in the ECO bench
+   * - DR-28
+     - minor
+     - Late change, promotion fence. ``rg_fence`` rises in the cycle in
+       which the controller leaves ``IDLE`` for ``START``, and the
+       promotion starts one cycle into the fence.
+     - In ``START`` the fence sends the controller back to ``IDLE`` as a
+       held page does, so no promotion starts while the core's copy is set.
+     - The fence cases of the ECO bench
+   * - DR-29
+     - minor
+     - Late change, promotion fence. The plan places ``rg_fence`` on a
+       core-clock spare flop beside the register block, but the base had
+       only fabric-clock spare flops there.
+     - Four core-clock spare flops are placed beside the register block.
+     - The ECO's layout stage, and ``scan-shift`` on its netlist
+   * - DR-30
+     - minor
+     - Late change, allocation hold. A cold allocation needs at least four
+       free entries, so a page can gather at most 37 lines and a
+       ``PROMO_COUNT`` of 38 to 40 never promotes, which the register table
+       still allows.
+     - The ECO revision's interface states that counts above
+       ``SB_ENTRIES`` − 3 never promote.
+     - None; a documented limit
+   * - DR-31
+     - minor
+     - Late change, allocation hold. With ``ln_ready`` low and 37 partial
+       cold lines buffered, a cold store still undecided when a flush
+       starts allocates after the marked entries leave, and stays buffered
+       once ``flush`` reads 0. The base has the case only with the SB full.
+     - The ECO revision's interface states that a store still undecided
+       when the flush starts counts as accepted after it.
+     - None; a documented rule
+   * - DR-32
+     - minor
+     - Late change, allocation hold. The plan does not say which stores the
+       hold applies to: a partial store to a clean line of a hot page still
+       allocates, and up to two more stores are accepted after a held one
+       before ``st_ready`` falls.
+     - The ECO revision's interface states both.
+     - The hold cases of the ECO bench (a hot-page store while the hold is
+       on)

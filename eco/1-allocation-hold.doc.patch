@@ -1,19 +1,31 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6b10f2e..927f689 100644
+index 6b10f2e..0a2f981 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -295,7 +295,9 @@ applied in the order of acceptance, byte by byte: a later store's enabled
+@@ -295,7 +295,13 @@ applied in the order of acceptance, byte by byte: a later store's enabled
  bytes replace an earlier one's. ``st_ready`` falls when the block has no room
  for the next store, which happens in these cases:
  
 -* the store buffer has no free entry for a store that needs one;
 +* the store buffer has no free entry for a store that needs one, or fewer
 +  than four free entries for a store that misses both the store buffer and
-+  the hot pages (allocation hold), until four entries are free again;
++  the hot pages (allocation hold), until four entries are free again. The
++  hold is decided per line: a partial store to a clean line of a hot page
++  still takes an entry, and a store to a line of a page being demoted is
++  held. ``st_ready`` falls once three stores wait undecided, so up to two
++  more stores are accepted after a held one;
  * the hot-page bank of a store that goes to a hot page has a full request
    queue, as happens with partial stores to different dirty lines of one bank,
    which run at one store every two cycles;
-@@ -423,7 +425,8 @@ wait states, apart from the reset rule above.
+@@ -418,12 +424,15 @@ wait states, apart from the reset rule above.
+      - RW
+      - 16
+      - bits 6:0, lines of a page in the store buffer that promote it. 0 turns
+-       promotion off. Values above 64 act as 64.
++       promotion off. Values above 64 act as 64. Under the allocation hold a
++       page gathers at most ``SB_ENTRIES`` − 3 lines, so larger values never
++       promote.
+    * - 0x008
       - ``SB_WATERMARK``
       - RW
       - 32
@@ -23,6 +35,14 @@ index 6b10f2e..927f689 100644
     * - 0x00C
       - ``FILL_TIMEOUT``
       - RW
+@@ -505,4 +514,6 @@ Where requests meet
+      - the new value applies from some cycle after the write, and the order
+        against stores in flight is free
+    * - flush and new stores
+-     - stores accepted after the flush starts may stay buffered
++     - stores accepted after the flush starts may stay buffered, and so may
++       a store that was accepted before it but still waited for an entry
++       when it started
 diff --git a/doc/specification.rst b/doc/specification.rst
 index 277f696..ed63534 100644
 --- a/doc/specification.rst

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 927f689..90d886c 100644
+index 0a2f981..462bedc 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -66,10 +66,12 @@ Either reset can be asserted alone.
@@ -17,7 +17,7 @@ index 927f689..90d886c 100644
    the core, are not cleared, and their snapshot is sent again. Core traffic
    continues without a pause.
  * The register block takes the address phase of a transfer even while its
-@@ -413,8 +415,9 @@ wait states, apart from the reset rule above.
+@@ -417,8 +419,9 @@ wait states, apart from the reset rule above.
       - 0x1
       - bit 0 ``enable``: stores and probes are accepted. Bit 1 ``flush``:
         writing 1 starts a flush, and the bit reads 1 until the flush has
@@ -29,13 +29,18 @@ index 927f689..90d886c 100644
     * - 0x004
       - ``PROMO_COUNT``
       - RW
-@@ -509,3 +512,6 @@ Where requests meet
-        against stores in flight is free
-    * - flush and new stores
-      - stores accepted after the flush starts may stay buffered
+@@ -517,3 +520,11 @@ Where requests meet
+      - stores accepted after the flush starts may stay buffered, and so may
+        a store that was accepted before it but still waited for an entry
+        when it started
 +   * - ``fence`` written to 1 and a page reaching ``PROMO_COUNT``
 +     - a promotion that starts before the new value reaches the core runs to
-+       its end. No promotion starts after that while the bit is 1.
++       its end. No promotion starts after that while the bit is 1. The new
++       value reaches the core within two rounds of the configuration
++       handshake, and a ``STATUS`` read returns a snapshot taken up to two
++       rounds of the status handshake earlier, so ``STATUS`` bit 17 shows
++       the fence in force only when read 40 ``hclk`` cycles or more after
++       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
 index ed63534..59a3a3e 100644
 --- a/doc/specification.rst
