@@ -49,3 +49,56 @@ the flow's tree. The spread is still above the 60 ps of ``check-clock``, and
 the row ``clock_spread`` in ``signoff/pending`` stands. Not run on the trial:
 sign-off, equivalence of its netlist, the scan shift and the clock buffer
 count.
+
+Rebuilt base ``route-10`` and trial ``regions-1``
+-------------------------------------------------
+
+``route-10`` is the base rebuilt from commit ``3954893`` at 8 threads, with
+the promotion controller's rewrite, the cells without an FF arc barred and
+four core-clock spare flops beside the register block. ``check-clock`` now
+reads arrivals on OpenROAD's extraction, and on that reading the tree
+builder's tree spreads the ``clk`` registers over 62.5 ps after routing. The
+spread is broad rather than set by a few registers: the 1% and 99% points
+lie at 428.6 and 479.7 ps. The latest leaf (19 registers) arrives at
+487.3 ps, and 32 registers arrive more than 58 ps after the earliest.
+
+The tree stage balances on clock wires estimated on M5, while the routed
+leaf nets run 43% of their length on M2 and M3, which have about twice M5's
+resistance, and the trunk nets run mostly on M6 and M7 at double width. The
+spread that the tree stage reports therefore grows by some 15 ps in routing.
+
+Trial ``regions-1`` cloned each wide clock gate once for every 100 um region
+that holds 32 or more of its registers (71 clones), so that each clone heads
+a short local tree. It ran on the placement of ``route-10`` through detailed
+routing at 4 threads, with the clone script not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-10``
+     - trial ``regions-1``
+   * - ``clk`` register spread at SS, after the tree stage
+     - 47.9 ps
+     - 36.9 ps
+   * - ``clk`` registers at SS, after detailed routing
+     - 424.8 to 487.3 ps (62.5 ps)
+     - 410.4 to 472.6 ps (62.2 ps)
+   * - Global-route overflow, before and after repair
+     - 5 and 18 gcells
+     - 20 and 20 gcells
+   * - Worst setup at SS after detailed routing, OpenROAD extraction
+     - −48.7 ps
+     - −3.6 ps
+   * - Worst hold at FF after detailed routing
+     - +1.1 ps
+     - −0.4 ps
+   * - Clock buffers
+     - 1,716
+     - 1,785
+
+The clones shorten the trees below the gates and gain 45 ps of setup before
+the ECO stage, but the spread after routing stays at 62 ps, so the trial is
+not taken into the flow. The ``clock_spread`` row of ``signoff/pending``
+stands with the figure of ``route-10``. ``route-10`` used 10,666 hold
+buffers in all its stages, against 6,919 in ``route-9``.
