@@ -100,5 +100,6 @@ routing at 4 threads, with the clone script not committed.
 The clones shorten the trees below the gates and gain 45 ps of setup before
 the ECO stage, but the spread after routing stays at 62 ps, so the trial is
 not taken into the flow. The ``clock_spread`` row of ``signoff/pending``
-stands with the figure of ``route-10``. ``route-10`` used 10,666 hold
-buffers in all its stages, against 6,919 in ``route-9``.
+stands with the figure of ``route-10``. The final DEF of ``route-10`` holds
+10,666 hold buffers from all its stages. The count of ``route-9`` was not
+taken again.
