@@ -919,6 +919,89 @@ module wcb_tb;
     probe_when_quiet('{line});
   endtask
 
+  // The east queue offers no place at five lines, so it holds six only when a
+  // store-buffer eviction and a demoted line are reserved in one cycle with
+  // four in use. The cycle at which ln_ready falls is swept to meet that, and
+  // ln_ready then rises for one cycle at a time, so the lines that leave
+  // before the miss request are exactly those that it waited for.
+  task automatic miss_behind_full_queue();
+    int unsigned pages [4];
+    int unsigned promoting;
+    int peak;
+    int peak_tries;
+
+    phase = "four dirty pages in set 0";
+    configure(SB_WATERMARK, 127);
+    configure(PROMO_COUNT, 1);
+    foreach (pages[k]) begin
+      pages[k] = 32'h0C00_0000 + 4 * k;
+      for (int i = 0; i < 64; i++) begin
+        keep_offering();
+        store(line_at(pages[k], i), '1);
+      end
+    end
+    wait_inputs_taken();
+    wait_promotions();
+    expect_frames_at_least(4, "before the demotion");
+    wait_quiet(40);
+
+    phase = "miss request behind a full east queue";
+    configure(PROMO_COUNT, 2);
+    ln_ready_mode = READY_LOW;
+    for (int n = 0; n < 40; n++)
+      store(new_cold_line(), stimulus.partial_mask());
+    promoting = 32'h0C00_0010;
+    store(line_at(promoting, 0), stimulus.partial_mask());
+    store(line_at(promoting, 1), stimulus.partial_mask());
+    wait_inputs_taken();
+    configure(SB_WATERMARK, 0);
+    for (int n = 0; n < 200; n++)
+      store(new_cold_line(), stimulus.partial_mask());
+
+    peak = 0;
+    peak_tries = 0;
+    for (int gap = 1; gap <= 12; gap++) begin
+      longint beats_before;
+      longint released_before;
+      int outstanding;
+
+      ln_ready_mode = READY_ALWAYS;
+      step(gap);
+      ln_ready_mode = READY_LOW;
+      step(16);
+      probe(line_at(32'h0C00_0100 + gap, 0));
+      while (probe_queue.size() != 0 || pq_valid === 1'b1)
+        step();
+      step(12);
+
+      beats_before = beats_by_kind[0] + beats_by_kind[3];
+      released_before = misses_released;
+      for (int pulse = 0; pulse < 12 && misses_released == released_before; pulse++) begin
+        ln_ready_mode = READY_ALWAYS;
+        step();
+        ln_ready_mode = READY_LOW;
+        step(6);
+      end
+      outstanding = int'(beats_by_kind[0] + beats_by_kind[3] - beats_before);
+      if (misses_released == released_before)
+        fail($sformatf("miss request of try %0d still held after 12 east beats", gap));
+      else if (outstanding > 7)
+        fail($sformatf("miss request of try %0d left after %0d east lines, more than the 7 that can be ahead of it", gap, outstanding));
+      if (outstanding > peak) begin
+        peak = outstanding;
+        peak_tries = 0;
+      end
+      if (outstanding == peak)
+        peak_tries++;
+    end
+    ln_ready_mode = READY_ALWAYS;
+    wait_inputs_taken();
+    wait_quiet(20);
+    $display("miss request behind a full east queue: at most %0d lines outstanding, in %0d of 12 tries", peak, peak_tries);
+    if (peak != 7)
+      fail($sformatf("no try held 7 lines ahead of a miss request, at most %0d", peak));
+  endtask
+
   // Every frame is promoted with half of its page moved in from the store
   // buffer, the lines whose index bit 2 is 0 in ways 0 and 1 and 1 in ways 2
   // and 3, so that every moved line has a clean neighbour.
@@ -1280,6 +1363,7 @@ module wcb_tb;
                    packed_twice, line_at(page, 7), sb_partial});
 
     probe_eviction_windows();
+    miss_behind_full_queue();
   endtask
 
   task automatic run_partial_bank();
