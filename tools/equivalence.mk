@@ -16,3 +16,42 @@ equivalence: $(BUILD)/place.v $(BUILD)/synth.v tools/equivalence.yaml tools/stri
 	  -e 's|@THREADS@|$(NUM_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equivalence.yaml > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml > $$logs/equivalence.log 2>&1; \
 	status=$$?; tail -3 $$logs/equivalence.log; echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+# The surviving mutant holds '!write_alloc' at 1 in the entry-full update of store-buffer entry MUTANT_ENTRY.
+# The store buffer and a copy with the mutant are each synthesized and proved against their own RTL, and the
+# two netlists, whose registers pair by name, are then proved equal to each other.
+MUTANT_ENTRY ?= 8
+MUTANT_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MUTANT_FILES = rtl/wcb_pkg.sv rtl/wcb_clock_gate.sv rtl/wcb_sram_rf64x64.sv
+MUTANT_BUDGET ?= 900
+
+.PHONY: mutant-proof
+mutant-proof: rtl/wcb_store_buffer.sv tools/mutant_proof.yaml
+	@mkdir -p $(LOGS)
+	@dir=$$(realpath -m $(BUILD))/mutant_proof; logs=$$(realpath -m $(LOGS)); \
+	rm -rf $$dir && mkdir -p $$dir/in $$dir/mutant && \
+	sed 's/write_valid & !write_alloc & (merge_entry/write_valid \& (!write_alloc | (e == $(MUTANT_ENTRY))) \& (merge_entry/' \
+	  rtl/wcb_store_buffer.sv > $$dir/mutant/wcb_store_buffer.sv && \
+	test "$$(diff rtl/wcb_store_buffer.sv $$dir/mutant/wcb_store_buffer.sv | grep -c '^>')" = 1 || \
+	  { echo "mutant-proof: the entry-full update was not found exactly once"; exit 1; }; \
+	for design in rtl mutant; do \
+	  source=$$( [ $$design = rtl ] && echo rtl/wcb_store_buffer.sv || echo $$dir/mutant/wcb_store_buffer.sv ); \
+	  $(SYNTH) ref --top wcb_store_buffer $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) -o $$dir/in/$${design}_ref.v \
+	    --findings $$dir/in/$${design}_ref.found $(MUTANT_FILES) $$source > $$logs/mutant_$${design}_ref.log 2>&1 && \
+	  $(SYNTH) --top wcb_store_buffer $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --threads $(NUM_THREADS) --same-polarity \
+	    --registers keep --stages $$dir/in/$${design}_stages -o $$dir/in/$${design}_net.v $(MUTANT_FILES) $$source \
+	    > $$logs/mutant_$${design}_synth.log 2>&1 || { tail -5 $$logs/mutant_$${design}_synth.log; exit 1; }; \
+	done; \
+	job() { sed -e "s|@GOLDEN@|$$2|" -e "s|@CANDIDATE@|$$3|" -e "s|@COARSE@|$$4|" -e "s|@HINTS@|$$5|" \
+	  -e 's|@LIBS@|$(foreach lib,$(MUTANT_LIBS),"$(lib)",)|' -e 's|,\]|]|' \
+	  -e 's|@THREADS@|$(NUM_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' -e '/hints: \[\]/d' \
+	  tools/mutant_proof.yaml > $$dir/$$1.yaml; }; \
+	job rtl "'in/rtl_ref.v', 'in/rtl_ref.v.boxes'" "'in/rtl_net.v', 'in/rtl_ref.v.boxes'" true "'in/rtl_stages'"; \
+	job mutant "'in/mutant_ref.v', 'in/mutant_ref.v.boxes'" "'in/mutant_net.v', 'in/mutant_ref.v.boxes'" true "'in/mutant_stages'"; \
+	job netlists "'in/rtl_net.v'" "'in/mutant_net.v'" false ""; \
+	cd $$dir && for step in rtl mutant netlists; do \
+	  start=$$(date +%s); $(EQUIV) --config $$step.yaml > $$logs/mutant_$$step.log 2>&1; status=$$?; \
+	  echo "mutant-proof $$step: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$logs/mutant_$$step.log) after $$(($$(date +%s) - start)) s"; \
+	  [ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT' $$logs/mutant_$$step.log || exit 1; \
+	done
