@@ -228,8 +228,9 @@ names the RTL on which a run passed.
        saturates. The assertion ``miss_wait_in_range`` fails any run in which
        a request waits on more than seven lines.
      - The assertion, with its bound lowered to 0, fires in ``test=probes``
-       and ``test=probe_storm``. The bench reaches six outstanding lines at
-       most; a directed case at seven is open.
+       and ``test=probe_storm``. The last case of ``test=probes`` holds seven
+       lines ahead of a miss request, and the assertion with its bound
+       lowered to 6 fires there.
    * - DR-21
      - moderate
      - The FF libraries lack the A to Y arc of the RVT cells XOR2x1, XOR2x2,

@@ -136,9 +136,15 @@ Runs
        eviction, and a probe of a partial line whose eviction east is held
        by ``ln_ready``. With ``FILL_TIMEOUT`` at 0 and the east port held,
        two full stores to one line 0 to 7 cycles apart and a probe of it.
-       Last, a probe of a line whose store is still in the skid, followed by
-       200 stores to that line, one in every cycle.
-     - ``probe_cycles``
+       Then a probe of a line whose store is still in the skid, followed by
+       200 stores to that line, one in every cycle. Last, four dirty pages
+       fill set 0 and a fifth is promoted with the east port held, so that
+       store-buffer evictions under a watermark of 0 and the demotion stream
+       reserve east entries together. In each of 12 tries ``ln_ready`` is
+       raised for 1 to 12 cycles and held low again, a line never stored is
+       probed, and ``ln_ready`` then rises for one cycle at a time until the
+       miss request leaves.
+     - ``probe_cycles``, lines outstanding ahead of a miss request
    * - ``test=partial_bank``
      - Two pages are made hot and fully dirty. Then 400 partial stores each go
        to one line, to lines 0, 4, 8 and onward of both pages, and to the
@@ -240,7 +246,11 @@ a probe is offered, because a background read that waits 4 cycles for probes
 lowers it. In ``probes``, the probe with a store in the skid must return
 within 40 cycles, and at least one of the eight pairs of full stores must be
 seen as two sector line beats of its line, which shows that the line was
-packed in both sectors. In ``packed_repeat``, both sectors must have left
+packed in both sectors. The east beats of kind 0 or 3 that leave before
+each try's miss request are the lines that it waited for. There must be at
+most 7 in every try, and exactly 7 in at least one, which is the largest
+number that the specification allows ahead of a miss request. In
+``packed_repeat``, both sectors must have left
 within 4,000 cycles of the release of the 66,000-cycle stall, because the
 filling sector has by then held its lines for longer than the largest
 ``FILL_TIMEOUT``.
@@ -315,12 +325,23 @@ not been seen to fail. The check after the 66,000-cycle stall of
 ``packed_repeat`` failed on a copy of the RTL whose fill timer wraps instead
 of stopping at its top value (one sector in 4,000 cycles).
 
+The case with seven outstanding lines was run in the four-state simulator on
+copies of the RTL. With the bound of ``miss_wait_in_range`` lowered from 7 to
+6, the assertion failed five times, once in each try that held seven lines,
+and the bench of commit ``9b8b0e4``, which lacks the case, passes on that
+copy. With a five-entry east queue the case failed with at most 6 lines
+outstanding. With a miss request that waits for one line more than its
+snapshot whenever the snapshot is above 5, it failed with 8 lines in six
+tries.
+
 The runs below were made on the RTL of commit ``1a49d97`` with
 ``signoff run signoff/wcb.toml --only bench,mutants``, which builds the bench
 with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
 9.2 seconds of simulation together. The ``packed_repeat`` row was measured
 again with ``--only bench`` after its last phase was added, and the twelve
-runs then took 10.8 seconds.
+runs then took 10.8 seconds. The ``probes`` row was measured again in the same
+way after its case with seven outstanding lines was added, and the twelve runs
+then took 7.4 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +361,11 @@ runs then took 10.8 seconds.
      - ``cold_gbps`` 54.514
    * - ``test=probes``
      - pass
-     - 0.4 s
+     - 0.3 s
      - ``probe_cycles`` 7. The line was packed in both sectors in 1 of 8
        tries, and the probe behind the store in the skid returned after 9
-       cycles.
+       cycles. At most 7 lines were outstanding ahead of a miss request, in
+       5 of 12 tries.
    * - ``test=partial_bank``
      - pass
      - 0.7 s
@@ -389,7 +411,8 @@ No directed case failed on the RTL.
 All twelve runs also pass in the four-state simulator, each with
 ``BENCH PASS``, exit status 0 and no failed assertion, on the bench with the
 last phase of ``packed_repeat``. They took 45 s together there, 7 s of it
-for ``packed_repeat``.
+for ``packed_repeat``. ``probes`` passes there again with its case of seven
+outstanding lines, in about 1 s, and reaches 7 lines in the same 5 tries.
 
 Mutants
 -------
@@ -439,10 +462,10 @@ directed cases above it catches 29 of 30 and 20 of 20, from the same draw.
 Mutant 0 changes the copy of the update for entry 8 alone. The store match is
 empty in every cycle that allocates an entry, so the registered match index
 is 0 whenever ``write_alloc`` is set, and the changed term can never select
-entry 8. The mutant is therefore equivalent to the design, but the proof did
-not finish in its time, so it is reported as a survivor. The directed cases
-that make a line full through merges (``promote_backpressure``, and the
-merged stores of ``partial_bank``) exercise the term that it leaves intact.
+entry 8. The sign-off command's own proof does not finish in its time, so its
+check still counts the mutant as a survivor. The directed cases that make a
+line full through merges (``promote_backpressure``, and the merged stores of
+``partial_bank``) exercise the term that it leaves intact.
 
 On commit ``5f81c41``, whose egress reads its arrays through a one-hot mask,
 the draw moved. Mutant 26 is now a bit of that mask held at 1 in
@@ -450,6 +473,37 @@ the draw moved. Mutant 26 is now a bit of that mask held at 1 in
 listed as 26 above is mutant 27, caught by ``partial_bank``. The check
 still catches 29 of 30 and 20 of 20 (``signoff run signoff/wcb.toml --only
 mutants``), and mutant 0 is again the only survivor.
+With the case of seven outstanding lines added to ``probes``, the same
+command with ``-j 4`` again catches 29 of 30 and 20 of 20 in 347 s, and
+mutant 0 is the only survivor. Mutant 26 is now first caught by
+``fabric_reset``.
+
+``make mutant-proof`` proves the mutant equivalent with the equivalence tool.
+A copy of ``rtl/wcb_store_buffer.sv`` with the mutant is made in the build
+folder. The module and the copy are each synthesized with their registers
+kept and proved equal to their own RTL, and the two netlists are then proved
+equal to each other, from two cycles of ``core_rst`` and with the registers
+that have no reset free after it. The proof takes the store buffer alone with
+its inputs free, so it holds for whatever the rest of the block drives. A
+direct proof of the mutant's netlist against the RTL gave no verdict within
+its 900 s budget, because it needs the invariant above and the registers of
+the two sides do not pair by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make mutant-proof NUM_THREADS=4``
+     - all three steps ``EQUIVALENT`` with exit 0, after 4 s, 4 s and 97 s
+   * - ``make mutant-proof NUM_THREADS=4 MUTANT_ENTRY=0``
+     - the netlist step ends ``NOT-EQUIVALENT`` with exit 1, since the match
+       index does reach entry 0 (``sb_pk_reserve`` differs)
+
+The mutant is not listed under ``mutants.keep`` in ``signoff/wcb.toml``,
+because that setting takes every mutant of a module out of the draw, and the
+store buffer holds most of the control logic.
 
 Coverage
 --------
