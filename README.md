@@ -44,7 +44,7 @@ in trial `ci11` of the same RTL) and equivalence on it.
 | Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-5` bench | met in RTL simulation |
 | Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-5` | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches, three unreachable arms excluded with their reasons | `signoff-5` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is equivalent by reasoning, its proof unfinished (doc/verification.rst) | `signoff-5` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | `signoff-5` | met |
 | Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-5` | met |
 | Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +15.3 ps (`func`), +680.1 ps (`shift`) | `signoff-5`, layout of `0d4f586` | met |
 | Hold at FF | no negative slack | +3.0 ps (`func` and `shift`) | `signoff-5` | met |
