@@ -244,9 +244,15 @@ names the RTL on which a run passed.
      - moderate
      - The mutant ``!write_alloc`` stuck at 1 in ``wcb_store_buffer`` survives
        every bench run.
-     - Open. It is argued equivalent in ``doc/verification.rst``, but no test
-       kills it and no equivalence proof of the mutant has been run.
-     - Planned: a proof of the mutant against the RTL.
+     - None needed: the mutant is equivalent. With the write stage's
+       allocation flag high the entry's merge branch is never reached, so
+       holding the term at 1 changes no output. It is not listed under
+       ``mutants.keep``, which takes a whole module and would leave every
+       mutant of the store buffer out of the draw.
+     - ``make mutant-proof``: the equivalence tool proves the mutated store
+       buffer equal to the RTL in three steps through both synthesized
+       netlists, and reports the copy with the mutant in entry 0, which
+       changes the function, as not equal.
    * - DR-23
      - serious
      - The tree builder's single tree puts 889 of the 905 latest ``clk``
