@@ -244,9 +244,9 @@ names the RTL on which a run passed.
      - moderate
      - The mutant ``!write_alloc`` stuck at 1 in ``wcb_store_buffer`` survives
        every bench run.
-     - None needed: the mutant is equivalent. With the write stage's
-       allocation flag high the entry's merge branch is never reached, so
-       holding the term at 1 changes no output. It is not listed under
+     - None needed: the mutant is equivalent. It changes entry 8's copy
+       alone, and the registered match index is 0 in every cycle that
+       allocates an entry, so the changed term never selects entry 8. It is not listed under
        ``mutants.keep``, which takes a whole module and would leave every
        mutant of the store buffer out of the draw.
      - ``make mutant-proof``: the equivalence tool proves the mutated store

@@ -223,11 +223,11 @@ synchronizers and held-data handshakes, so the chip needs no constraint
 between the two clocks beyond treating them as asynchronous. The block
 generates and forwards no clock. Its clock tree is built to a skew of 30 ps.
 
-In the routed layout of run ``route-9`` (the tree of ``route-8``, which the
-later stages leave alone) the clocks arrive after the pin as below, on the
-layout tool's extraction after detailed routing. The late figures are at SS
-and the earliest at FF. They rest on the typical-only SRAM views and are
-estimates.
+In the routed layout of run ``route-10`` the clocks arrive after the pin as
+below, on OpenROAD's extraction after detailed routing. The late figures are
+at SS and the earliest at FF. The ECO stage later puts delay buffers on the
+clock pins of three registers that inputs reach late, which arrive up to
+515.7 ps. The figures rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +237,17 @@ estimates.
      - Mean at SS (ps)
      - Earliest at FF (ps)
    * - ``clk`` registers
-     - 445.5 to 523.0
-     - 480.6
-     - 231.3
+     - 424.8 to 487.3
+     - 450.1
+     - 222.9
    * - ``clk`` SRAMs
-     - 455.0 to 527.8
-     - 491.9
-     - 246.4
+     - 422.8 to 475.4
+     - 453.4
+     - 232.7
    * - ``hclk`` registers
-     - 232.3 to 245.6
-     - 241.7
-     - 125.8
+     - 237.2 to 252.7
+     - 246.4
+     - 129.6
 
 The chip's clock at the block's pins must be balanced against the registers
 at the other end of each port, with this insertion delay taken from the
@@ -372,10 +372,11 @@ gate passes its clock while ``scan_en`` is high.
 Spare cells
 -----------
 
-The base layout holds 60 spare cells for metal changes, in three groups of
-20, each with its own tie-low cell. Their inputs are tied low, the flops'
-clock pins join the clock of their group, and every spare but the flops is
-marked dont_touch. The spare flops are leaves of the clock tree.
+The base layout holds 64 spare cells for metal changes, in three groups of
+20, each with its own tie-low cell, and four more flops on ``clk`` beside the
+register block. Their inputs are tied low, the flops' clock pins join the
+clock of their group, and every spare but the flops is marked dont_touch.
+The spare flops are leaves of the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +386,18 @@ marked dont_touch. The spare flops are leaves of the clock tree.
      - Place (um, lower left of the die)
    * - ``spare_u_store_buffer_*``, next to the store decision
      - ``clk``
-     - x 155.5 to 163.5, y 169.6 to 170.9
+     - x 116.6 to 124.1, y 160.4 to 162.0
    * - ``spare_u_promotion_*``, next to the promotion controller
      - ``clk``
-     - x 293.2 to 301.3, y 142.6 to 143.9
+     - x 264.7 to 272.9, y 167.4 to 169.0
    * - ``spare_u_regs_*``, next to the register block
-     - ``hclk``
-     - x 130.9 to 131.4, y 189.5 to 193.6
+     - ``hclk``, and ``clk`` for ``spare_u_regs_clk_*``
+     - x 108.1 to 132.0, y 190.6 to 194.9
 
 Each group holds four each of ``SDFHx1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``,
-``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``.
-The places are those of run ``route-9``.
+``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``,
+and ``spare_u_regs_clk_*`` holds four ``SDFHx1_ASAP7_75t_R``. The places are
+those of run ``route-10``.
 
 Power
 -----
