@@ -83,12 +83,44 @@ detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
 set_dont_touch [get_cells port_buffer*]
 repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# weak drivers on late input paths
+# Repair left an AOI21x1 driving 18 fF of wire at a 190 ps slew on the path from ln_ready to ln_data[77] (route-10),
+# and the clock delay that made up for it put that register 63 ps after the mean arrival, past sign-off's port skew
+# bound. A gate on a missing path from an input port whose output slew exceeds ECO_SLEW_PS therefore gets a buffer
+# beside it first, which drives the wire in its place.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set weak {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port] || [get_property $start direction] ne "input"} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] > $::env(ECO_SLEW_PS)} { lappend weak [get_full_name $pin] }
+    }
+}
+foreach name [lsort -unique $weak] {
+    set pin [get_pins $name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set place [[sta::sta_to_db_inst [get_property $pin instance]] getLocation]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [lmap load $loads { get_full_name $load }] \
+        -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
+        -buffer_name slew_buffer -net_name slew_net
+    puts "eco: $name drives its wire at [get_property $pin slew_max] ps of slew: a buffer beside it"
+}
+
 # clock delay at registers that an input reaches late
 # The input budgets count from the mean clock arrival, and the tree clocks some registers up to 90 ps before it. Where
 # a path from an input port still misses setup after repair, the register at its end gets delay buffers on its clock
 # pin, one for each SKEW_BUFFER_PS of the miss (at most SKEW_BUFFERS_MOST), if the paths that it launches have twice
-# that in hand; hold is repaired after. Sign-off also holds registers on port paths near the mean arrival.
+# that in hand; hold is repaired after. Sign-off holds registers on port paths within 5% of the period of the mean
+# arrival, read midway between early and late, so no register is delayed past that bound less SKEW_MARGIN_PS.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set arrivals [dict get [::clock_arrival::sinks clk] slow]
+set mean_arrival [::clock_arrival::mean $arrivals]
+set arrival_of {}
+dict for {pin time} $arrivals { dict set arrival_of [get_full_name $pin] $time }
+set latest [expr {$mean_arrival + 0.05 * [get_property [get_clocks clk] period] - $::env(SKEW_MARGIN_PS)}]
 set skewed {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set start [get_property $path startpoint]
@@ -98,6 +130,13 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     if {[get_property $register is_macro] || [llength [get_pins -quiet -of_objects $register -filter "is_clock"]] != 1} continue
     set miss [expr {-[get_property $path slack]}]
     set count [expr {int(ceil(($miss + $::env(SKEW_MARGIN_PS)) / $::env(SKEW_BUFFER_PS)))}]
+    set clock_name [get_full_name [get_pins -of_objects $register -filter "is_clock"]]
+    if {![dict exists $arrival_of $clock_name]} continue
+    set room [expr {int(floor(($latest - [dict get $arrival_of $clock_name]) / $::env(SKEW_BUFFER_PS)))}]
+    if {$count > $room} {
+        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: $room delay buffers fit in the port skew bound"
+        continue
+    }
     set delay [expr {$count * $::env(SKEW_BUFFER_PS)}]
     set launched [get_property [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0] slack]
     if {$count > $::env(SKEW_BUFFERS_MOST) || $launched < 2 * $delay} {
@@ -120,12 +159,12 @@ foreach entry $skewed {
     }
     puts "eco: $name misses by $miss ps from $start: $count delay buffers on its clock"
 }
-if {[llength $skewed]} {
+if {[llength $skewed] || [llength $weak]} {
     global_route -start_incremental
     detailed_placement
     check_placement
     foreach inst [$block getInsts] {
-        if {![string match skew_buffer* [$inst getName]]} continue
+        if {![string match skew_buffer* [$inst getName]] && ![string match slew_buffer* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -136,7 +175,7 @@ if {[llength $skewed]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
-    set_dont_touch [get_cells skew_buffer*]
+    set_dont_touch [get_cells -quiet {skew_buffer* slew_buffer*}]
     repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
