@@ -96,17 +96,18 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-        if {[get_property $pin slew_max] > $::env(ECO_SLEW_PS)} { lappend weak [get_full_name $pin] }
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(ECO_SLEW_PS)} { dict set weak [get_full_name $pin] $slew }
     }
 }
-foreach name [lsort -unique $weak] {
+dict for {name slew} $weak {
     set pin [get_pins $name]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     set place [[sta::sta_to_db_inst [get_property $pin instance]] getLocation]
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [lmap load $loads { get_full_name $load }] \
         -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
         -buffer_name slew_buffer -net_name slew_net
-    puts "eco: $name drives its wire at [get_property $pin slew_max] ps of slew: a buffer beside it"
+    puts "eco: $name drives its wire at $slew ps of slew: a buffer beside it"
 }
 
 # clock delay at registers that an input reaches late
@@ -159,7 +160,7 @@ foreach entry $skewed {
     }
     puts "eco: $name misses by $miss ps from $start: $count delay buffers on its clock"
 }
-if {[llength $skewed] || [llength $weak]} {
+if {[llength $skewed] || [dict size $weak]} {
     global_route -start_incremental
     detailed_placement
     check_placement
