@@ -590,6 +590,54 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``views-1.rst``
+   * - ``route-10``
+     - commit ``63c0a17`` (promotion controller rewritten), flow of ``3954893``
+     - four core-clock spare flops beside the register block; the ECO stage reads every late input path first
+     - GDS, 0 router markers
+     - 97,061
+     - 120,273 placed, 134,077 routed
+     - 20,298
+     - −4.8 on OpenROAD's extraction (the port budgets as the flow reads them)
+     - −5.4
+     - +3.0 at FF on OpenROAD's extraction
+     - 5 before repair, 18 after
+     - ``clock-tree.rst``, ``signoff-6.rst``
+   * - ``regions-1``
+     - as ``route-10``
+     - wide clock gates cloned by 100 um region ahead of the tree
+     - detailed route, 0 router markers
+     - 97,061
+     - 
+     - 
+     - −3.6 on OpenROAD's extraction, before the ECO stage
+     - −5.2
+     - −0.4 at FF, before the hold stage
+     - 20 before repair, 20 after
+     - ``clock-tree.rst``
+   * - ``views-2``
+     - as ``route-10``
+     - hand-off views at SS, TT and FF, both modes
+     - views, ``check-views`` passes
+     - 
+     - 134,077
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views-2.rst``
+   * - ``signoff-6``
+     - as ``route-10``, commit ``c0179c3``
+     - whole sign-off of ``route-10``
+     - sign-off, SIGNOFF FAIL: 27 checks pass, port skew fails at one register
+     - 97,039
+     - 134,077
+     - 20,298
+     - +12.3 at SS (``func``)
+     - 0
+     - +3.0 at FF (``func``, ``shift``)
+     - 
+     - ``signoff-6.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-5``.
