@@ -1,0 +1,657 @@
+diff --git a/design.json b/design.json
+index 588896f..cddd0cf 100644
+--- a/design.json
++++ b/design.json
+@@ -59,10 +59,10 @@
+       "+test=partial_bank",
+       "+test=packed_repeat",
+       "+test=promote_backpressure",
+-      "+test=watermark",
++      "+test=watermark,allocation_hold",
+       "+test=probe_storm",
+-      "+test=core_reset",
+-      "+test=fabric_reset",
++      "+test=core_reset,hold_core_reset",
++      "+test=fabric_reset,hold_fabric_reset",
+       "+test=registers",
+       "+test=random +seed=7"
+     ]
+diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
+index f775798..fe627a1 100644
+--- a/model/wcb_ref.sv
++++ b/model/wcb_ref.sv
+@@ -347,6 +347,99 @@ package wcb_ref;
+     sector_lines.delete();
+   endfunction
+ 
++  // store decision, as the port sees it, for runs that hold the east port
++  // so that the block's occupancy only changes with its own allocations
++  localparam int HOLD_FREE_ENTRIES = 4;
++
++  typedef enum int {STORE_IGNORED, STORE_MERGES, STORE_TO_BANK, STORE_ALLOCATES, STORE_WAITS} decision_t;
++
++  class store_buffer_model;
++    int entries;
++    line_address_t resident [$];
++    bit hot_pages [logic [27:0]];
++    bit dirty_lines [line_address_t];
++    int waiting;
++
++    function new(int entries_in);
++      entries = entries_in;
++      waiting = 0;
++    endfunction
++
++    function void clear();
++      resident.delete();
++      hot_pages.delete();
++      dirty_lines.delete();
++      waiting = 0;
++    endfunction
++
++    function int occupancy();
++      return resident.size();
++    endfunction
++
++    function bit holds(line_address_t address);
++      foreach (resident[i])
++        if (resident[i] == address)
++          return 1'b1;
++      return 1'b0;
++    endfunction
++
++    function void make_hot(logic [27:0] page, int unsigned dirty_index);
++      hot_pages[page] = 1'b1;
++      dirty_lines[{page, 6'(dirty_index)}] = 1'b1;
++    endfunction
++
++    // a missing store takes an entry only while four are free, and a store
++    // to a hot page while any is free
++    function bit may_allocate(int occupied, bit hot_page);
++      if (occupied >= entries)
++        return 1'b0;
++      return hot_page || entries - occupied >= HOLD_FREE_ENTRIES;
++    endfunction
++
++    function decision_t decide(line_address_t address, logic [63:0] enables);
++      bit hot_page;
++      if (waiting != 0)
++        return STORE_WAITS;
++      if (enables == '0)
++        return STORE_IGNORED;
++      if (holds(address))
++        return STORE_MERGES;
++      hot_page = hot_pages.exists(address[33:6]);
++      if (hot_page && (dirty_lines.exists(address) || enables == '1))
++        return STORE_TO_BANK;
++      if (!may_allocate(resident.size(), hot_page))
++        return STORE_WAITS;
++      return STORE_ALLOCATES;
++    endfunction
++
++    function decision_t apply(line_address_t address, logic [63:0] enables);
++      decision_t decision;
++      decision = decide(address, enables);
++      case (decision)
++        STORE_TO_BANK: dirty_lines[address] = 1'b1;
++        STORE_ALLOCATES: resident.push_back(address);
++        STORE_WAITS: waiting++;
++        default: ;
++      endcase
++      return decision;
++    endfunction
++
++    // lines leave in age order, which the block reports only as a count
++    function void evicted_down_to(int occupied);
++      while (resident.size() > occupied)
++        void'(resident.pop_front());
++    endfunction
++
++    // the waiting store has been decided, after evictions that took the
++    // buffer down to the given occupancy
++    function void waiting_landed(line_address_t address, int occupied);
++      evicted_down_to(occupied);
++      resident.push_back(address);
++      if (waiting > 0)
++        waiting--;
++    endfunction
++  endclass
++
+   function automatic int compare_images();
+     int bytes_checked;
+     bytes_checked = 0;
+diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
+index 70d96b0..f34b1c8 100644
+--- a/tb/wcb_tb.sv
++++ b/tb/wcb_tb.sv
+@@ -133,13 +133,14 @@ module wcb_tb;
+     int return_limit;
+   } probe_item_t;
+ 
+-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
++  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_COUNTED} ready_mode_t;
+ 
+   store_item_t store_queue [$];
+   probe_item_t probe_queue [$];
+   ready_mode_t ln_ready_mode = READY_ALWAYS;
+   ready_mode_t mq_ready_mode = READY_ALWAYS;
+   int ln_stretch = 0;
++  int ln_beats_left = 0;
+   int mq_stretch = 0;
+   logic [7:0] next_tag = '0;
+   probe_item_t offered_probe;
+@@ -215,6 +216,7 @@ module wcb_tb;
+       READY_ALWAYS: level = 1'b1;
+       READY_RANDOM: level = 1'(readiness.below(2));
+       READY_LOW: level = 1'b0;
++      READY_COUNTED: level = ln_beats_left > 0;
+       default: begin
+         level = ln_ready;
+         if (ln_stretch > 0) begin
+@@ -475,6 +477,8 @@ module wcb_tb;
+       last_east_cycle = cycle_count;
+       if (ln_ready === 1'b1) begin
+         east_beat(ln_kind, ln_addr, ln_mask, ln_data);
++        if (ln_beats_left > 0)
++          ln_beats_left--;
+         if (ln_kind == 2'd3)
+           demoted_lines[ln_addr] = 1'b1;
+         if (ln_kind == 2'd2)
+@@ -545,6 +549,11 @@ module wcb_tb;
+     repeat (cycles) @(negedge clk);
+   endtask
+ 
++  // several runs can share one simulation, so each gets its own budget
++  function automatic void allow_cycles(longint cycles);
++    watchdog_cycles = cycle_count + cycles;
++  endfunction
++
+   task automatic store(line_address_t address, logic [63:0] enables);
+     store_item_t item;
+     item.address = address;
+@@ -1128,7 +1137,7 @@ module wcb_tb;
+     longint cold;
+     longint last_probe;
+     real gbps;
+-    watchdog_cycles = 32000;
++    allow_cycles(32000);
+     cold_in_page = 0;
+     merges = 0;
+     hot = 0;
+@@ -1192,7 +1201,7 @@ module wcb_tb;
+ 
+   task automatic run_cold_stream();
+     real gbps;
+-    watchdog_cycles = 12000;
++    allow_cycles(12000);
+     for (int n = 0; n < 3600; n++) begin
+       keep_offering();
+       store(new_cold_line(), any_mask(75));
+@@ -1218,7 +1227,7 @@ module wcb_tb;
+     line_address_t packed_twice;
+     line_address_t packed_under;
+     int unsigned page;
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+ 
+     phase = "store buffer";
+     configure(PROMO_COUNT, 0);
+@@ -1289,7 +1298,7 @@ module wcb_tb;
+     real rate_spread;
+     real rate_bank;
+     int bank_zero [$];
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+     configure(PROMO_COUNT, 4);
+     page_a = 32'h0600_0000;
+     page_b = 32'h0600_0001;
+@@ -1345,7 +1354,7 @@ module wcb_tb;
+   task automatic run_packed_repeat();
+     line_address_t repeated [8];
+     line_address_t all_lines [$];
+-    watchdog_cycles = 30000;
++    allow_cycles(30000);
+     configure(PROMO_COUNT, 0);
+     configure(SB_WATERMARK, 1);
+     configure(FILL_TIMEOUT, 300);
+@@ -1402,7 +1411,7 @@ module wcb_tb;
+     phase = "sector held past the longest fill timeout";
+     flush();
+     wait_quiet(40);
+-    watchdog_cycles = cycle_count + 80000;
++    allow_cycles(80000);
+     configure(FILL_TIMEOUT, 32'hFFFF);
+     begin
+       int sectors_before;
+@@ -1433,7 +1442,7 @@ module wcb_tb;
+     int unsigned incoming;
+     logic [31:0] value;
+     line_address_t sample [$];
+-    watchdog_cycles = 40000;
++    allow_cycles(40000);
+     configure(PROMO_COUNT, 4);
+     foreach (resident[k])
+       resident[k] = 32'h0800_0001 + 4 * k;
+@@ -1509,7 +1518,7 @@ module wcb_tb;
+     longint accepted_before;
+     line_address_t oldest;
+     int unsigned page;
+-    watchdog_cycles = 30000;
++    allow_cycles(30000);
+     configure(PROMO_COUNT, 0);
+     configure(SB_WATERMARK, 127);
+ 
+@@ -1565,7 +1574,7 @@ module wcb_tb;
+ 
+   task automatic run_probe_storm();
+     line_address_t pool [$];
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+     probes_on_draining_sector();
+ 
+     phase = "store and probe every cycle";
+@@ -1602,7 +1611,7 @@ module wcb_tb;
+     longint stores_before;
+     longint probes_before;
+     longint waited;
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+     counters_valid = 1'b0;
+     configure(SB_WATERMARK, 1);
+     configure(PROMO_COUNT, 4);
+@@ -1659,7 +1668,7 @@ module wcb_tb;
+     logic [31:0] rdata;
+     logic [31:0] count;
+     logic error;
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+     counters_valid = 1'b0;
+     configure(PROMO_COUNT, 5);
+     configure(SB_WATERMARK, 20);
+@@ -1733,7 +1742,7 @@ module wcb_tb;
+     line_address_t line;
+     longint stores_before;
+     longint probes_before;
+-    watchdog_cycles = 20000;
++    allow_cycles(20000);
+ 
+     phase = "reset values";
+     expect_register(CTRL, 32'h1, "reset value");
+@@ -1872,7 +1881,7 @@ module wcb_tb;
+ 
+   task automatic run_random();
+     int unsigned pages [8];
+-    watchdog_cycles = 30000;
++    allow_cycles(30000);
+     foreach (pages[k])
+       pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
+     for (int epoch = 0; epoch < 8; epoch++) begin
+@@ -1909,6 +1918,316 @@ module wcb_tb;
+     wait_inputs_taken();
+   endtask
+ 
++  store_buffer_model store_buffer;
++
++  // status lags the core by a few cycles, so it is read until two reads agree
++  task automatic read_occupancy(output int occupancy);
++    logic [31:0] value;
++    int last;
++    last = -1;
++    occupancy = -1;
++    repeat (16) @(posedge hclk);
++    for (int tries = 0; tries < 8; tries++) begin
++      register_read(STATUS, value);
++      if (int'(value[6:0]) == last) begin
++        occupancy = last;
++        return;
++      end
++      last = int'(value[6:0]);
++      repeat (8) @(posedge hclk);
++    end
++    fail("STATUS occupancy never settled");
++  endtask
++
++  task automatic expect_occupancy(int expected, string label);
++    int occupancy;
++    read_occupancy(occupancy);
++    if (occupancy != expected)
++      fail($sformatf("%s: STATUS occupancy %0d, expected %0d", label, occupancy, expected));
++  endtask
++
++  function automatic bit probe_returned(logic [7:0] tag);
++    foreach (pending_returns[i])
++      if (pending_returns[i].tag == tag)
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // a probe returns only once every store to its line accepted before it
++  // has landed, so its return shows that a store has been decided
++  task automatic wait_returned(logic [7:0] tag, int limit, output bit returned);
++    int waited;
++    waited = 0;
++    while (!probe_returned(tag) && waited < limit) begin
++      step();
++      waited++;
++    end
++    returned = probe_returned(tag);
++  endtask
++
++  task automatic hold_store(line_address_t address, logic [63:0] enables, decision_t intended, string label);
++    decision_t decision;
++    decision = store_buffer.apply(address, enables);
++    if (decision != intended)
++      fail($sformatf("%s: the model decides %s where the case wants %s", label, decision.name(), intended.name()));
++    store(address, enables);
++  endtask
++
++  // Partial cold lines can only leave east, so with the east port held the
++  // queue fills and the occupancy then changes only by allocation.
++  task automatic fill_east_queue();
++    int occupancy;
++    ln_ready_mode = READY_LOW;
++    configure(SB_WATERMARK, 1);
++    for (int n = 0; n < 12; n++)
++      hold_store(new_cold_line(), stimulus.partial_mask(), STORE_ALLOCATES, "east queue fill");
++    wait_inputs_taken();
++    step(100);
++    read_occupancy(occupancy);
++    if (occupancy >= 12 || occupancy < 12 - 7)
++      fail($sformatf("%0d of 12 lines left with the east port held, where the east queue and register take 1 to 7", 12 - occupancy));
++    store_buffer.evicted_down_to(occupancy);
++    configure(SB_WATERMARK, 127);
++  endtask
++
++  task automatic run_allocation_hold();
++    int unsigned hot_page;
++    line_address_t held;
++    line_address_t hits [$];
++    logic [7:0] tags [$];
++    logic [7:0] held_tag;
++    logic [63:0] enables;
++    int occupancy;
++    int previous;
++    bit returned;
++    longint waits_before;
++    allow_cycles(30000);
++    store_buffer = new(sb_entries);
++
++    phase = "allocation hold: one hot page, empty buffer";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 1);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 32'hFFFF);
++    hot_page = 32'h0F00_0001;
++    make_hot(hot_page, 0);
++    configure(PROMO_COUNT, 0);
++    wait_quiet(40);
++    store_buffer.make_hot(28'(hot_page), 0);
++    expect_occupancy(0, "hot page made");
++
++    phase = "allocation hold: east queue filled";
++    fill_east_queue();
++
++    phase = "allocation hold: five, four and three entries free";
++    while (store_buffer.occupancy() < sb_entries - 5)
++      hold_store(new_cold_line(), stimulus.partial_mask(), STORE_ALLOCATES, "filling to five free");
++    wait_inputs_taken();
++    expect_occupancy(sb_entries - 5, "five entries free");
++    for (int free_entries = 5; free_entries >= 4; free_entries--) begin
++      held = new_cold_line();
++      hold_store(held, stimulus.partial_mask(), STORE_ALLOCATES, $sformatf("%0d entries free", free_entries));
++      held_tag = next_tag;
++      probe(held);
++      wait_inputs_taken();
++      wait_returned(held_tag, 200, returned);
++      if (!returned)
++        fail($sformatf("a missing store with %0d entries free did not land", free_entries));
++      expect_occupancy(store_buffer.occupancy(), $sformatf("store taken with %0d entries free", free_entries));
++    end
++
++    phase = "allocation hold: hits with three entries free";
++    hits = '{store_buffer.resident[store_buffer.resident.size() - 1], line_at(hot_page, 0), line_at(hot_page, 5), line_at(hot_page, 9)};
++    hold_store(hits[0], stimulus.partial_mask(), STORE_MERGES, "store buffer hit");
++    hold_store(hits[1], stimulus.partial_mask(), STORE_TO_BANK, "dirty hot line");
++    hold_store(hits[2], '1, STORE_TO_BANK, "full store to a hot page");
++    hold_store(hits[3], stimulus.partial_mask(), STORE_ALLOCATES, "partial store to a clean hot line");
++    foreach (hits[i]) begin
++      tags.push_back(next_tag);
++      probe(hits[i]);
++    end
++    wait_inputs_taken();
++    foreach (tags[i]) begin
++      wait_returned(tags[i], 200, returned);
++      if (!returned)
++        fail($sformatf("the store to line %h, which hits, did not land with the hold on", hits[i]));
++    end
++    expect_occupancy(store_buffer.occupancy(), "after the hits");
++
++    phase = "allocation hold: a missing store waits, east released one beat at a time";
++    held = new_cold_line();
++    enables = stimulus.partial_mask();
++    hold_store(held, enables, STORE_WAITS, $sformatf("%0d entries free", sb_entries - store_buffer.occupancy()));
++    held_tag = next_tag;
++    probe(held);
++    wait_inputs_taken();
++    step(200);
++    if (probe_returned(held_tag))
++      fail($sformatf("a missing store landed with %0d entries free", sb_entries - store_buffer.occupancy()));
++    expect_occupancy(store_buffer.occupancy(), "missing store held");
++    previous = store_buffer.occupancy();
++    returned = 1'b0;
++    for (int beat = 1; beat <= 6 && !returned; beat++) begin
++      ln_beats_left = 1;
++      ln_ready_mode = READY_COUNTED;
++      step(100);
++      read_occupancy(occupancy);
++      returned = probe_returned(held_tag);
++      $display("allocation hold: %0d east beats released, occupancy %0d, held store %0s", beat, occupancy, returned ? "landed" : "waiting");
++      if (returned && !store_buffer.may_allocate(occupancy - 1, 1'b0))
++        fail($sformatf("the held store landed with %0d entries free", sb_entries - (occupancy - 1)));
++      if (!returned && store_buffer.may_allocate(occupancy, 1'b0))
++        fail($sformatf("the held store still waits with %0d entries free", sb_entries - occupancy));
++      if (occupancy > previous)
++        fail($sformatf("occupancy rose from %0d to %0d while the only store waiting was held", previous, occupancy));
++      previous = occupancy;
++    end
++    if (!returned)
++      fail("the held store never landed as the east port was released");
++    else
++      store_buffer.waiting_landed(held, occupancy - 1);
++
++    phase = "allocation hold: st_ready stays low";
++    ln_ready_mode = READY_LOW;
++    waits_before = store_wait_cycles;
++    for (int n = 0; n < 6; n++)
++      hold_store(new_cold_line(), stimulus.partial_mask(), n == 0 && store_buffer.occupancy() < sb_entries - 3 ? STORE_ALLOCATES : STORE_WAITS,
++                 "stores behind the hold");
++    step(300);
++    expect_occupancy(sb_entries - 3, "stores held behind the hold");
++    if (st_ready !== 1'b0 || store_wait_cycles - waits_before < 200)
++      fail($sformatf("st_ready did not stay low with stores held (%0d cycles waited)", store_wait_cycles - waits_before));
++
++    phase = "allocation hold: east released";
++    ln_ready_mode = READY_ALWAYS;
++    wait_inputs_taken();
++    wait_quiet(40);
++    store_buffer.clear();
++    hits.push_back(held);
++    probe_when_quiet(hits);
++  endtask
++
++  // Cold partial stores, each to a new page, so no page reaches a
++  // promotion count and the buffer fills while the east port is held.
++  task automatic cold_traffic(int probe_percent);
++    while (traffic_on) begin
++      line_address_t address;
++      address = new_cold_line();
++      store(address, stimulus.partial_mask());
++      if (stimulus.below(100) < probe_percent && probe_queue.size() < 2)
++        probe(address);
++      keep_offering(3);
++    end
++  endtask
++
++  task automatic run_hold_core_reset();
++    longint rise_cycle;
++    longint stores_before;
++    longint waited;
++    allow_cycles(20000);
++    counters_valid = 1'b0;
++
++    phase = "allocation hold on before a core reset";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 0);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 32'hFFFF);
++    ln_ready_mode = READY_LOW;
++    traffic_on = 1'b1;
++    fork
++      cold_traffic(2);
++    join_none
++    step(400);
++    expect_occupancy(sb_entries - 3, "hold on before the core reset");
++    if (st_ready !== 1'b0)
++      fail("st_ready high with the hold on before the core reset");
++
++    phase = "core reset with the hold on";
++    #0.3 rst_n = 1'b0;
++    step(30);
++    #0.23 rst_n = 1'b1;
++    rise_cycle = cycle_count;
++    stores_before = stores_accepted;
++    waited = 0;
++    while (stores_accepted == stores_before && waited < 400) begin
++      step();
++      waited++;
++    end
++    if (stores_accepted == stores_before)
++      fail("no store accepted within 400 cycles after the core reset");
++    else
++      $display("first store after the core reset taken %0d cycles after rst_n rose", cycle_count - rise_cycle);
++
++    phase = "buffer refilled after the core reset";
++    step(400);
++    expect_occupancy(sb_entries - 3, "hold on again after the core reset");
++    traffic_on = 1'b0;
++    ln_ready_mode = READY_ALWAYS;
++    wait_inputs_taken();
++    wait_quiet(40);
++  endtask
++
++  task automatic run_hold_fabric_reset();
++    longint accepted_before;
++    logic [31:0] rdata;
++    logic error;
++    int waits;
++    allow_cycles(20000);
++    counters_valid = 1'b0;
++
++    phase = "allocation hold on before a fabric reset";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 0);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 32'hFFFF);
++    ln_ready_mode = READY_LOW;
++    for (int n = 0; n < sb_entries + 20; n++)
++      store(new_cold_line(), stimulus.partial_mask());
++    step(400);
++    expect_occupancy(sb_entries - 3, "hold on before the fabric reset");
++    accepted_before = stores_accepted;
++
++    phase = "fabric reset with the hold on";
++    @(posedge hclk);
++    #0.7 hresetn = 1'b0;
++    repeat (10) @(posedge hclk);
++    @(negedge hclk);
++    ahb_sel = 1'b1;
++    ahb_trans = 2'b10;
++    ahb_addr = SB_WATERMARK;
++    ahb_write = 1'b1;
++    ahb_size = 3'd2;
++    #1.3 hresetn = 1'b1;
++    @(negedge hclk);
++    ahb_sel = 1'b0;
++    ahb_trans = 2'b00;
++    ahb_wdata = 32'd127;
++    waits = 0;
++    while (ahb_readyout !== 1'b1 && waits < 50) begin
++      waits++;
++      @(negedge hclk);
++    end
++    if (waits >= 50 || ahb_resp === 1'b1)
++      fail("the first transfer after the fabric reset did not complete");
++    if (waits == 0)
++      fail("the first transfer after the fabric reset had no wait state, though its address phase came in the synchronized reset");
++    expect_register(SB_WATERMARK, 32'd127, "first write after the fabric reset");
++    expect_register(PROMO_COUNT, 32'd16, "after the fabric reset");
++    configure(PROMO_COUNT, 0);
++    step(200);
++    expect_occupancy(sb_entries - 3, "hold on after the fabric reset");
++    if (stores_accepted != accepted_before)
++      fail($sformatf("%0d stores taken across the fabric reset with the hold on and the east port held", stores_accepted - accepted_before));
++
++    phase = "east released after the fabric reset";
++    ln_ready_mode = READY_ALWAYS;
++    wait_inputs_taken();
++    wait_quiet(40);
++  endtask
++
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+@@ -1940,21 +2259,36 @@ module wcb_tb;
+       sb_entries = int'(value[6:0]);
+     end
+ 
+-    case (test_name)
+-      "workload": run_workload();
+-      "cold_stream": run_cold_stream();
+-      "probes": run_probes();
+-      "partial_bank": run_partial_bank();
+-      "packed_repeat": run_packed_repeat();
+-      "promote_backpressure": run_promote_backpressure();
+-      "watermark": run_watermark();
+-      "probe_storm": run_probe_storm();
+-      "core_reset": run_core_reset();
+-      "fabric_reset": run_fabric_reset();
+-      "registers": run_registers();
+-      "random": run_random();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    // +test= takes a comma-separated list, run in order in one simulation
++    begin
++      string names [$];
++      int start;
++      start = 0;
++      for (int i = 0; i <= test_name.len(); i++)
++        if (i == test_name.len() || test_name[i] == ",") begin
++          names.push_back(test_name.substr(start, i - 1));
++          start = i + 1;
++        end
++      foreach (names[i])
++        case (names[i])
++          "workload": run_workload();
++          "cold_stream": run_cold_stream();
++          "probes": run_probes();
++          "partial_bank": run_partial_bank();
++          "packed_repeat": run_packed_repeat();
++          "promote_backpressure": run_promote_backpressure();
++          "watermark": run_watermark();
++          "probe_storm": run_probe_storm();
++          "core_reset": run_core_reset();
++          "fabric_reset": run_fabric_reset();
++          "registers": run_registers();
++          "random": run_random();
++          "allocation_hold": run_allocation_hold();
++          "hold_core_reset": run_hold_core_reset();
++          "hold_fabric_reset": run_hold_fabric_reset();
++          default: fail($sformatf("unknown test %s", names[i]));
++        endcase
++    end
+ 
+     finish_run();
+     if (max_probe_cycles >= 0 && quiet_probes > 0)
