@@ -1,0 +1,466 @@
+diff --git a/design.json b/design.json
+index cddd0cf..f3f499e 100644
+--- a/design.json
++++ b/design.json
+@@ -58,11 +58,11 @@
+       "+test=probes",
+       "+test=partial_bank",
+       "+test=packed_repeat",
+-      "+test=promote_backpressure",
++      "+test=promote_backpressure,promotion_fence",
+       "+test=watermark,allocation_hold",
+       "+test=probe_storm",
+-      "+test=core_reset,hold_core_reset",
+-      "+test=fabric_reset,hold_fabric_reset",
++      "+test=core_reset,hold_core_reset,fence_core_reset",
++      "+test=fabric_reset,hold_fabric_reset,fence_fabric_reset",
+       "+test=registers",
+       "+test=random +seed=7"
+     ]
+diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
+index fe627a1..c25fe0c 100644
+--- a/model/wcb_ref.sv
++++ b/model/wcb_ref.sv
+@@ -440,6 +440,94 @@ package wcb_ref;
+     endfunction
+   endclass
+ 
++  // promotion requests and the fence: one promotion runs, two requests wait,
++  // and while the fence is set no request starts and the queue is emptied
++  class promotion_model;
++    int count_limit;
++    bit fence;
++    logic [27:0] running [$];
++    logic [27:0] queued [$];
++    int lines_buffered [logic [27:0]];
++    bit hot_pages [logic [27:0]];
++    int promoted;
++    int dropped;
++
++    function new(int count_limit_in);
++      count_limit = count_limit_in;
++      fence = 1'b0;
++      promoted = 0;
++      dropped = 0;
++    endfunction
++
++    function bit busy(logic [27:0] page);
++      foreach (running[i])
++        if (running[i] == page)
++          return 1'b1;
++      foreach (queued[i])
++        if (queued[i] == page)
++          return 1'b1;
++      return 1'b0;
++    endfunction
++
++    function void request(logic [27:0] page);
++      if (fence) begin
++        dropped++;
++        return;
++      end
++      if (running.size() == 0)
++        running.push_back(page);
++      else if (queued.size() < 2)
++        queued.push_back(page);
++    endfunction
++
++    // a store that allocates an entry for a page that is not hot
++    function void allocated(logic [27:0] page);
++      if (hot_pages.exists(page))
++        return;
++      lines_buffered[page] = lines_buffered.exists(page) ? lines_buffered[page] + 1 : 1;
++      if (count_limit != 0 && lines_buffered[page] >= count_limit && !busy(page))
++        request(page);
++    endfunction
++
++    function void buffer_emptied();
++      lines_buffered.delete();
++    endfunction
++
++    function void set_fence(bit value);
++      fence = value;
++      if (fence) begin
++        dropped += queued.size();
++        queued.delete();
++      end
++    endfunction
++
++    // the running promotion ends, and the next request starts unless fenced
++    function void promotion_ended();
++      logic [27:0] page;
++      if (running.size() == 0)
++        return;
++      page = running.pop_front();
++      hot_pages[page] = 1'b1;
++      lines_buffered.delete(page);
++      promoted++;
++      if (!fence && queued.size() != 0)
++        running.push_back(queued.pop_front());
++    endfunction
++
++    function void settle();
++      while (running.size() != 0)
++        promotion_ended();
++    endfunction
++
++    function void demoted(logic [27:0] page);
++      hot_pages.delete(page);
++    endfunction
++
++    function int frames();
++      return hot_pages.num();
++    endfunction
++  endclass
++
+   function automatic int compare_images();
+     int bytes_checked;
+     bytes_checked = 0;
+diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
+index f34b1c8..bab3a53 100644
+--- a/tb/wcb_tb.sv
++++ b/tb/wcb_tb.sv
+@@ -696,10 +696,12 @@ module wcb_tb;
+     repeat (24) @(posedge hclk);
+   endtask
+ 
++  bit fence_on = 1'b0;
++
+   task automatic flush(int limit_cycles = 10000);
+     logic [31:0] value;
+     longint started;
+-    register_write(CTRL, 32'h3);
++    register_write(CTRL, {27'd0, fence_on, 4'h3});
+     started = cycle_count;
+     do begin
+       register_read(CTRL, value);
+@@ -1767,7 +1769,7 @@ module wcb_tb;
+     register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
+     expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
+     register_write(CTRL, 32'hFFFF_FFFD);
+-    expect_register(CTRL, 32'h1, "all ones but flush written");
++    expect_register(CTRL, 32'h11, "all ones but flush written");
+     register_write(PROMO_COUNT, 32'hA5A5_A555);
+     expect_register(PROMO_COUNT, 32'h55, "pattern written");
+     register_write(SB_WATERMARK, 32'h5A5A_5A2A);
+@@ -1812,7 +1814,7 @@ module wcb_tb;
+       fail("unselected transfer got an ERROR response");
+     expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
+     expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
+-    expect_register(CTRL, 32'h1, "after refused transfers");
++    expect_register(CTRL, 32'h11, "after refused transfers");
+ 
+     // A write is addressed here while another subordinate holds HREADY low.
+     // Its address phase counts only at the edge where HREADY is high.
+@@ -1844,7 +1846,12 @@ module wcb_tb;
+     end
+     expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
+     expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
+-    expect_register(CTRL, 32'h1, "after another subordinate's wait states");
++    expect_register(CTRL, 32'h11, "after another subordinate's wait states");
++    register_write(CTRL, 32'h1);
++    expect_register(CTRL, 32'h1, "fence cleared");
++    register_write(CTRL, 32'h10);
++    expect_register(CTRL, 32'h10, "fence alone written");
++    register_write(CTRL, 32'h1);
+ 
+     phase = "enable clear stops acceptance";
+     configure(PROMO_COUNT, 0);
+@@ -2228,6 +2235,287 @@ module wcb_tb;
+     wait_quiet(40);
+   endtask
+ 
++  promotion_model promotions;
++
++  // the core acts on a new fence value within two rounds of the
++  // configuration handshake, so the wait is longer than configure's
++  task automatic set_fence(bit value);
++    fence_on = value;
++    register_write(CTRL, {27'd0, value, 4'h1});
++    repeat (48) @(posedge hclk);
++    if (promotions != null)
++      promotions.set_fence(value);
++  endtask
++
++  // full stores to new lines, each allocating an entry unless its page is hot
++  task automatic fill_page(int unsigned page, int first, int count);
++    for (int i = first; i < first + count; i++) begin
++      store(line_at(page, i), '1);
++      promotions.allocated(28'(page));
++    end
++  endtask
++
++  task automatic expect_promotions(logic [31:0] count_before, string label);
++    logic [31:0] value;
++    repeat (16) @(posedge hclk);
++    register_read(PROMOTE_COUNT, value);
++    if (value !== count_before + 32'(promotions.promoted))
++      fail($sformatf("%s: PROMOTE_COUNT reads %0d, expected %0d", label, value, count_before + 32'(promotions.promoted)));
++    register_read(STATUS, value);
++    if (int'(value[12:8]) != promotions.frames())
++      fail($sformatf("%s: STATUS shows %0d valid hot-page frames, expected %0d", label, value[12:8], promotions.frames()));
++  endtask
++
++  task automatic expect_in_progress(string label);
++    logic [31:0] value;
++    repeat (16) @(posedge hclk);
++    register_read(STATUS, value);
++    if (value[17] !== 1'b1)
++      fail($sformatf("%s: STATUS shows no promotion or demotion in progress", label));
++  endtask
++
++  task automatic run_promotion_fence();
++    int unsigned set_two [4];
++    int unsigned victim;
++    int victims;
++    logic [31:0] count_before;
++    allow_cycles(30000);
++
++    phase = "promotion fence: four hot pages in set 2";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 4);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 32'hFFFF);
++    promotions = new(4);
++    repeat (16) @(posedge hclk);
++    register_read(PROMOTE_COUNT, count_before);
++    foreach (set_two[k]) begin
++      set_two[k] = 32'h0E20_0002 + 4 * k;
++      fill_page(set_two[k], 0, 16);
++      wait_inputs_taken();
++      wait_promotions();
++      promotions.settle();
++    end
++    expect_promotions(count_before, "four pages promoted");
++
++    // The fifth page of the set demotes a way, which the held east port keeps
++    // under way. A page of set 3 then waits in the queue behind it.
++    phase = "promotion fence set during a demotion";
++    ln_ready_mode = READY_LOW;
++    fill_page(32'h0E20_0012, 0, 4);
++    wait_inputs_taken();
++    step(100);
++    expect_in_progress("demotion held by the east port");
++    fill_page(32'h0E20_0003, 0, 4);
++    wait_inputs_taken();
++    step(20);
++    set_fence(1'b1);
++    expect_register(CTRL, 32'h11, "fence set");
++    fill_page(32'h0E20_0007, 0, 4);
++    wait_inputs_taken();
++    step(100);
++    ln_ready_mode = READY_ALWAYS;
++    wait_promotions();
++    promotions.settle();
++    victims = 0;
++    foreach (set_two[k])
++      if (demoted_lines.exists(line_at(set_two[k], 0))) begin
++        victim = set_two[k];
++        victims++;
++      end
++    if (victims != 1) begin
++      fail($sformatf("%0d pages of set 2 demoted for one promotion", victims));
++    end else begin
++      promotions.demoted(28'(victim));
++      for (int i = 0; i < 16; i++)
++        if (!demoted_lines.exists(line_at(victim, i)))
++          fail($sformatf("line %0d of the demoted page never left, so its demotion did not finish", i));
++    end
++    expect_promotions(count_before, "fence set during a demotion");
++
++    // Full lines of a cold page packed behind the held east port keep its
++    // promotion waiting on the slot query until the sector drains.
++    phase = "promotion fence set during a promotion";
++    set_fence(1'b0);
++    ln_ready_mode = READY_LOW;
++    configure(PROMO_COUNT, 0);
++    promotions.count_limit = 0;
++    configure(SB_WATERMARK, 1);
++    fill_page(32'h0E20_0000, 0, 4);
++    wait_inputs_taken();
++    step(200);
++    promotions.buffer_emptied();
++    configure(SB_WATERMARK, 127);
++    configure(PROMO_COUNT, 4);
++    promotions.count_limit = 4;
++    fill_page(32'h0E20_0000, 4, 4);
++    wait_inputs_taken();
++    step(100);
++    expect_in_progress("promotion held by packed lines");
++    set_fence(1'b1);
++    fill_page(32'h0E20_0004, 0, 4);
++    wait_inputs_taken();
++    step(100);
++    ln_ready_mode = READY_ALWAYS;
++    wait_promotions();
++    promotions.settle();
++    expect_promotions(count_before, "fence set during a promotion");
++
++    phase = "promotion fence cleared";
++    set_fence(1'b0);
++    expect_register(CTRL, 32'h1, "fence cleared");
++    fill_page(32'h0E20_0001, 0, 4);
++    wait_inputs_taken();
++    wait_promotions();
++    promotions.settle();
++    expect_promotions(count_before, "next qualifying page after the fence cleared");
++    $display("promotion fence: %0d promotions, %0d requests dropped", promotions.promoted, promotions.dropped);
++  endtask
++
++  // stores over a few pages, whose lines the bench does not count
++  task automatic page_traffic(int unsigned first_page, int pages, int lines);
++    while (traffic_on) begin
++      line_address_t address;
++      address = line_at(first_page + stimulus.below(pages), stimulus.below(lines));
++      store(address, any_mask(60));
++      if (stimulus.below(100) < 20 && probe_queue.size() < 2)
++        probe(address);
++      keep_offering(3);
++    end
++  endtask
++
++  task automatic run_fence_core_reset();
++    logic [31:0] count_before;
++    longint stores_before;
++    longint waited;
++    allow_cycles(20000);
++    counters_valid = 1'b0;
++
++    phase = "promotion fence set before a core reset";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 4);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 100);
++    promotions = new(4);
++    set_fence(1'b1);
++    repeat (16) @(posedge hclk);
++    register_read(PROMOTE_COUNT, count_before);
++    ln_ready_mode = READY_RANDOM;
++    traffic_on = 1'b1;
++    fork
++      page_traffic(32'h0B20_0000, 4, 64);
++    join_none
++    step(400);
++    expect_promotions(count_before, "traffic with the fence set");
++
++    phase = "core reset with the fence set";
++    #0.3 rst_n = 1'b0;
++    step(30);
++    #0.23 rst_n = 1'b1;
++    stores_before = stores_accepted;
++    waited = 0;
++    while (stores_accepted == stores_before && waited < 400) begin
++      step();
++      waited++;
++    end
++    if (stores_accepted == stores_before)
++      fail("no store accepted within 400 cycles after the core reset");
++    promotions = new(4);
++    promotions.set_fence(1'b1);
++    step(400);
++    expect_register(CTRL, 32'h11, "fence kept across the core reset");
++    expect_promotions(32'd0, "traffic after the core reset with the fence set");
++    traffic_on = 1'b0;
++    wait_inputs_taken();
++    ln_ready_mode = READY_ALWAYS;
++    wait_quiet(40);
++
++    phase = "promotion fence cleared after the core reset";
++    flush();
++    wait_quiet(40);
++    promotions.buffer_emptied();
++    set_fence(1'b0);
++    fill_page(32'h0B21_0001, 0, 4);
++    wait_inputs_taken();
++    wait_promotions();
++    promotions.settle();
++    expect_promotions(32'd0, "next qualifying page after the core reset");
++  endtask
++
++  task automatic run_fence_fabric_reset();
++    logic [31:0] count_before;
++    logic [31:0] rdata;
++    int waits;
++    allow_cycles(20000);
++    counters_valid = 1'b0;
++
++    phase = "promotion fence set before a fabric reset";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 4);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 100);
++    promotions = new(4);
++    set_fence(1'b1);
++    repeat (16) @(posedge hclk);
++    register_read(PROMOTE_COUNT, count_before);
++    ln_ready_mode = READY_RANDOM;
++    traffic_on = 1'b1;
++    // eight lines a page reach the count of 4 but never the reset value of 16
++    fork
++      page_traffic(32'h0B30_0000, 8, 8);
++    join_none
++    step(400);
++    expect_promotions(count_before, "traffic with the fence set");
++
++    phase = "fabric reset with the fence set";
++    @(posedge hclk);
++    #0.7 hresetn = 1'b0;
++    repeat (10) @(posedge hclk);
++    @(negedge hclk);
++    ahb_sel = 1'b1;
++    ahb_trans = 2'b10;
++    ahb_addr = CTRL;
++    ahb_write = 1'b0;
++    ahb_size = 3'd2;
++    #1.3 hresetn = 1'b1;
++    @(negedge hclk);
++    ahb_sel = 1'b0;
++    ahb_trans = 2'b00;
++    waits = 0;
++    while (ahb_readyout !== 1'b1 && waits < 50) begin
++      waits++;
++      @(negedge hclk);
++    end
++    rdata = ahb_rdata;
++    if (waits >= 50 || ahb_resp === 1'b1)
++      fail("the first transfer after the fabric reset did not complete");
++    if (rdata !== 32'h1)
++      fail($sformatf("first read after the fabric reset: CTRL reads %h, expected 1 with the fence cleared", rdata));
++    fence_on = 1'b0;
++    promotions.set_fence(1'b0);
++    promotions.count_limit = 16;
++    step(400);
++    expect_register(PROMO_COUNT, 32'd16, "after the fabric reset");
++    expect_promotions(count_before, "traffic after the fabric reset");
++    traffic_on = 1'b0;
++    wait_inputs_taken();
++    ln_ready_mode = READY_ALWAYS;
++    wait_quiet(40);
++
++    phase = "promotions after the fabric reset";
++    flush();
++    wait_quiet(40);
++    promotions.buffer_emptied();
++    fill_page(32'h0B31_0001, 0, 16);
++    wait_inputs_taken();
++    wait_promotions();
++    promotions.settle();
++    expect_promotions(count_before, "next qualifying page after the fabric reset");
++  endtask
++
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+@@ -2286,6 +2574,9 @@ module wcb_tb;
+           "allocation_hold": run_allocation_hold();
+           "hold_core_reset": run_hold_core_reset();
+           "hold_fabric_reset": run_hold_fabric_reset();
++          "promotion_fence": run_promotion_fence();
++          "fence_core_reset": run_fence_core_reset();
++          "fence_fabric_reset": run_fence_fabric_reset();
+           default: fail($sformatf("unknown test %s", names[i]));
+         endcase
+     end
