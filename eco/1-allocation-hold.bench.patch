@@ -121,7 +121,7 @@ index f775798..fe627a1 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 70d96b0..f34b1c8 100644
+index 70d96b0..81980f2 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -286,7 +286,7 @@ index 70d96b0..f34b1c8 100644
      foreach (pages[k])
        pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
      for (int epoch = 0; epoch < 8; epoch++) begin
-@@ -1909,6 +1918,316 @@ module wcb_tb;
+@@ -1909,6 +1918,319 @@ module wcb_tb;
      wait_inputs_taken();
    endtask
  
@@ -496,6 +496,7 @@ index 70d96b0..f34b1c8 100644
 +  task automatic run_hold_core_reset();
 +    longint rise_cycle;
 +    longint stores_before;
++    longint probes_before;
 +    longint waited;
 +    allow_cycles(20000);
 +    counters_valid = 1'b0;
@@ -519,18 +520,20 @@ index 70d96b0..f34b1c8 100644
 +    phase = "core reset with the hold on";
 +    #0.3 rst_n = 1'b0;
 +    step(30);
++    probe(new_cold_line());
 +    #0.23 rst_n = 1'b1;
 +    rise_cycle = cycle_count;
 +    stores_before = stores_accepted;
++    probes_before = probes_accepted;
 +    waited = 0;
-+    while (stores_accepted == stores_before && waited < 400) begin
++    while ((stores_accepted == stores_before || probes_accepted == probes_before) && waited < 400) begin
 +      step();
 +      waited++;
 +    end
-+    if (stores_accepted == stores_before)
-+      fail("no store accepted within 400 cycles after the core reset");
++    if (stores_accepted == stores_before || probes_accepted == probes_before)
++      fail("no store or probe accepted within 400 cycles after the core reset");
 +    else
-+      $display("first store after the core reset taken %0d cycles after rst_n rose", cycle_count - rise_cycle);
++      $display("first store and probe after the core reset taken %0d cycles after rst_n rose", cycle_count - rise_cycle);
 +
 +    phase = "buffer refilled after the core reset";
 +    step(400);
@@ -603,7 +606,7 @@ index 70d96b0..f34b1c8 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1940,21 +2259,36 @@ module wcb_tb;
+@@ -1940,21 +2262,36 @@ module wcb_tb;
        sb_entries = int'(value[6:0]);
      end
  

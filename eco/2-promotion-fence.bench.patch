@@ -117,7 +117,7 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index f34b1c8..bab3a53 100644
+index 81980f2..e21a54f 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -696,10 +696,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index f34b1c8..bab3a53 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2228,6 +2235,287 @@ module wcb_tb;
+@@ -2231,6 +2238,290 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -323,6 +323,7 @@ index f34b1c8..bab3a53 100644
 +  task automatic run_fence_core_reset();
 +    logic [31:0] count_before;
 +    longint stores_before;
++    longint probes_before;
 +    longint waited;
 +    allow_cycles(20000);
 +    counters_valid = 1'b0;
@@ -348,15 +349,17 @@ index f34b1c8..bab3a53 100644
 +    phase = "core reset with the fence set";
 +    #0.3 rst_n = 1'b0;
 +    step(30);
++    probe(line_at(32'h0B20_0000, 1));
 +    #0.23 rst_n = 1'b1;
 +    stores_before = stores_accepted;
++    probes_before = probes_accepted;
 +    waited = 0;
-+    while (stores_accepted == stores_before && waited < 400) begin
++    while ((stores_accepted == stores_before || probes_accepted == probes_before) && waited < 400) begin
 +      step();
 +      waited++;
 +    end
-+    if (stores_accepted == stores_before)
-+      fail("no store accepted within 400 cycles after the core reset");
++    if (stores_accepted == stores_before || probes_accepted == probes_before)
++      fail("no store or probe accepted within 400 cycles after the core reset");
 +    promotions = new(4);
 +    promotions.set_fence(1'b1);
 +    step(400);
@@ -454,7 +457,7 @@ index f34b1c8..bab3a53 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2286,6 +2574,9 @@ module wcb_tb;
+@@ -2289,6 +2580,9 @@ module wcb_tb;
            "allocation_hold": run_allocation_hold();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
