@@ -121,7 +121,7 @@ index f775798..fe627a1 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 70d96b0..81980f2 100644
+index a910a95..263e160 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -169,7 +169,7 @@ index 70d96b0..81980f2 100644
    task automatic store(line_address_t address, logic [63:0] enables);
      store_item_t item;
      item.address = address;
-@@ -1128,7 +1137,7 @@ module wcb_tb;
+@@ -1211,7 +1220,7 @@ module wcb_tb;
      longint cold;
      longint last_probe;
      real gbps;
@@ -178,7 +178,7 @@ index 70d96b0..81980f2 100644
      cold_in_page = 0;
      merges = 0;
      hot = 0;
-@@ -1192,7 +1201,7 @@ module wcb_tb;
+@@ -1275,7 +1284,7 @@ module wcb_tb;
  
    task automatic run_cold_stream();
      real gbps;
@@ -187,7 +187,7 @@ index 70d96b0..81980f2 100644
      for (int n = 0; n < 3600; n++) begin
        keep_offering();
        store(new_cold_line(), any_mask(75));
-@@ -1218,7 +1227,7 @@ module wcb_tb;
+@@ -1301,7 +1310,7 @@ module wcb_tb;
      line_address_t packed_twice;
      line_address_t packed_under;
      int unsigned page;
@@ -196,7 +196,7 @@ index 70d96b0..81980f2 100644
  
      phase = "store buffer";
      configure(PROMO_COUNT, 0);
-@@ -1289,7 +1298,7 @@ module wcb_tb;
+@@ -1373,7 +1382,7 @@ module wcb_tb;
      real rate_spread;
      real rate_bank;
      int bank_zero [$];
@@ -205,7 +205,7 @@ index 70d96b0..81980f2 100644
      configure(PROMO_COUNT, 4);
      page_a = 32'h0600_0000;
      page_b = 32'h0600_0001;
-@@ -1345,7 +1354,7 @@ module wcb_tb;
+@@ -1429,7 +1438,7 @@ module wcb_tb;
    task automatic run_packed_repeat();
      line_address_t repeated [8];
      line_address_t all_lines [$];
@@ -214,7 +214,7 @@ index 70d96b0..81980f2 100644
      configure(PROMO_COUNT, 0);
      configure(SB_WATERMARK, 1);
      configure(FILL_TIMEOUT, 300);
-@@ -1402,7 +1411,7 @@ module wcb_tb;
+@@ -1486,7 +1495,7 @@ module wcb_tb;
      phase = "sector held past the longest fill timeout";
      flush();
      wait_quiet(40);
@@ -223,7 +223,7 @@ index 70d96b0..81980f2 100644
      configure(FILL_TIMEOUT, 32'hFFFF);
      begin
        int sectors_before;
-@@ -1433,7 +1442,7 @@ module wcb_tb;
+@@ -1517,7 +1526,7 @@ module wcb_tb;
      int unsigned incoming;
      logic [31:0] value;
      line_address_t sample [$];
@@ -232,7 +232,7 @@ index 70d96b0..81980f2 100644
      configure(PROMO_COUNT, 4);
      foreach (resident[k])
        resident[k] = 32'h0800_0001 + 4 * k;
-@@ -1509,7 +1518,7 @@ module wcb_tb;
+@@ -1593,7 +1602,7 @@ module wcb_tb;
      longint accepted_before;
      line_address_t oldest;
      int unsigned page;
@@ -241,7 +241,7 @@ index 70d96b0..81980f2 100644
      configure(PROMO_COUNT, 0);
      configure(SB_WATERMARK, 127);
  
-@@ -1565,7 +1574,7 @@ module wcb_tb;
+@@ -1649,7 +1658,7 @@ module wcb_tb;
  
    task automatic run_probe_storm();
      line_address_t pool [$];
@@ -250,7 +250,7 @@ index 70d96b0..81980f2 100644
      probes_on_draining_sector();
  
      phase = "store and probe every cycle";
-@@ -1602,7 +1611,7 @@ module wcb_tb;
+@@ -1686,7 +1695,7 @@ module wcb_tb;
      longint stores_before;
      longint probes_before;
      longint waited;
@@ -259,7 +259,7 @@ index 70d96b0..81980f2 100644
      counters_valid = 1'b0;
      configure(SB_WATERMARK, 1);
      configure(PROMO_COUNT, 4);
-@@ -1659,7 +1668,7 @@ module wcb_tb;
+@@ -1743,7 +1752,7 @@ module wcb_tb;
      logic [31:0] rdata;
      logic [31:0] count;
      logic error;
@@ -268,7 +268,7 @@ index 70d96b0..81980f2 100644
      counters_valid = 1'b0;
      configure(PROMO_COUNT, 5);
      configure(SB_WATERMARK, 20);
-@@ -1733,7 +1742,7 @@ module wcb_tb;
+@@ -1817,7 +1826,7 @@ module wcb_tb;
      line_address_t line;
      longint stores_before;
      longint probes_before;
@@ -277,7 +277,7 @@ index 70d96b0..81980f2 100644
  
      phase = "reset values";
      expect_register(CTRL, 32'h1, "reset value");
-@@ -1872,7 +1881,7 @@ module wcb_tb;
+@@ -1956,7 +1965,7 @@ module wcb_tb;
  
    task automatic run_random();
      int unsigned pages [8];
@@ -286,7 +286,7 @@ index 70d96b0..81980f2 100644
      foreach (pages[k])
        pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
      for (int epoch = 0; epoch < 8; epoch++) begin
-@@ -1909,6 +1918,319 @@ module wcb_tb;
+@@ -1993,6 +2002,319 @@ module wcb_tb;
      wait_inputs_taken();
    endtask
  
@@ -606,7 +606,7 @@ index 70d96b0..81980f2 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1940,21 +2262,36 @@ module wcb_tb;
+@@ -2024,21 +2346,36 @@ module wcb_tb;
        sb_entries = int'(value[6:0]);
      end
  

@@ -117,7 +117,7 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 81980f2..e21a54f 100644
+index 263e160..fd7aa12 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -696,10 +696,12 @@ module wcb_tb;
@@ -134,7 +134,7 @@ index 81980f2..e21a54f 100644
      started = cycle_count;
      do begin
        register_read(CTRL, value);
-@@ -1767,7 +1769,7 @@ module wcb_tb;
+@@ -1851,7 +1853,7 @@ module wcb_tb;
      register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
      expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
      register_write(CTRL, 32'hFFFF_FFFD);
@@ -143,7 +143,7 @@ index 81980f2..e21a54f 100644
      register_write(PROMO_COUNT, 32'hA5A5_A555);
      expect_register(PROMO_COUNT, 32'h55, "pattern written");
      register_write(SB_WATERMARK, 32'h5A5A_5A2A);
-@@ -1812,7 +1814,7 @@ module wcb_tb;
+@@ -1896,7 +1898,7 @@ module wcb_tb;
        fail("unselected transfer got an ERROR response");
      expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
      expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
@@ -152,7 +152,7 @@ index 81980f2..e21a54f 100644
  
      // A write is addressed here while another subordinate holds HREADY low.
      // Its address phase counts only at the edge where HREADY is high.
-@@ -1844,7 +1846,12 @@ module wcb_tb;
+@@ -1928,7 +1930,12 @@ module wcb_tb;
      end
      expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
      expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
@@ -166,7 +166,7 @@ index 81980f2..e21a54f 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2231,6 +2238,290 @@ module wcb_tb;
+@@ -2315,6 +2322,290 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -457,7 +457,7 @@ index 81980f2..e21a54f 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2289,6 +2580,9 @@ module wcb_tb;
+@@ -2373,6 +2664,9 @@ module wcb_tb;
            "allocation_hold": run_allocation_hold();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
