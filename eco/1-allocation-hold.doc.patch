@@ -113,3 +113,17 @@ index 277f696..ed63534 100644
       - none
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
+diff --git a/doc/verification.rst b/doc/verification.rst
+index 6bec081..43b4d9f 100644
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -9,7 +9,8 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
+ the Arnstadt-WCB interface document and the specification, not from the RTL,
+ and it reads nothing inside the design. Its reference model is the package
+ ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
+-and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
++or by a list of names separated by commas that run one after the other in
++one simulation, each with its own watchdog, and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
+ 4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
+ ``clk``. ``scan_en`` and ``scan_in`` are held at 0.
+ 

@@ -42,7 +42,7 @@ index 0a2f981..462bedc 100644
 +       the fence in force only when read 40 ``hclk`` cycles or more after
 +       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ed63534..59a3a3e 100644
+index ed63534..d81c4c3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
@@ -64,20 +64,22 @@ index ed63534..59a3a3e 100644
  counters run on in the core and are not cleared. The register block's copy
  of status and counters is cleared, so those registers read zero until the
  next status word arrives, a few ``hclk`` cycles after the reset ends. The
-@@ -363,6 +369,12 @@ dirty line has been read and no bank queue, waiting move, merge register or
+@@ -363,6 +369,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
  arriving store holds anything of it, so that no late write-back can reach the
  next page in that frame.
  
 +While the promotion fence (``CTRL`` bit 4) is set in the core, no request
 +leaves the queue and the queue is emptied, so requests made meanwhile are
-+dropped. A promotion that has left the queue runs to its end, its demotion
-+included, and so does a flush. A page whose request was dropped asks again
++dropped. A request that the controller takes from the queue in the cycle in
++which the fence reaches the core is dropped too, as a request for a held page
++is. A promotion that has started runs to its end, its demotion included, and
++so does a flush. A page whose request was dropped asks again
 +with its next allocation after the fence has been cleared.
 +
  A flush waits for a running promotion to end and takes no promotion request
  until it has ended. It evicts every SB entry that was valid at its start,
  closes the open sector, demotes every valid frame in frame order, and ends
-@@ -600,15 +612,15 @@ in neither model.
+@@ -600,15 +614,15 @@ in neither model.
  Registers
  ---------
  
@@ -96,7 +98,7 @@ index ed63534..59a3a3e 100644
  
  Floorplan
  ---------
-@@ -1071,7 +1083,8 @@ New flops join existing clock leaves and scan chains.
+@@ -1071,7 +1085,8 @@ New flops join existing clock leaves and scan chains.
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
  which keeps evicting while a store waits, so ``st_ready`` always rises again.
