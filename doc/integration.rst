@@ -80,8 +80,9 @@ the block alone, and with the instance path in front of each name at the
 chip. The Liberty views carry no path inside the block, so final timing of
 the chip should read the netlist and SPEF flat.
 
-Run ``views-1`` (``runs/views-1.rst``) built every view in 312 s with two
-sessions at a time. The extraction took about four minutes of it.
+Run ``views-2`` (``runs/views-2.rst``) built every view of the layout of run
+``route-10``. Run ``views-1`` had built those of ``route-9`` in 312 s with two
+sessions at a time, about four minutes of it in the extraction.
 
 .. list-table::
    :header-rows: 1
@@ -89,17 +90,17 @@ sessions at a time. The extraction took about four minutes of it.
    * - File
      - Size (bytes)
    * - ``wcb.gds``
-     - 262,072,732
+     - 271,970,206
    * - ``wcb.lef``
-     - 313,821
+     - 312,760
    * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib``
-     - 5,185,779, 5,122,170, 5,150,828
+     - 5,123,717, 5,116,511, 5,037,850
    * - ``wcb.v``
-     - 18,056,964
+     - 18,014,612
    * - each SPEF
-     - 354,744,806
+     - 374,316,517
    * - ``wcb_func.sdc``, ``wcb_shift.sdc``
-     - 848,547, 849,564
+     - 898,857, 899,822
 
 Timing views against the block
 ------------------------------
@@ -173,8 +174,8 @@ which ``make views`` writes beside the views.
 Outline
 -------
 
-The cell is 517.536 by 209.52 um, a core of 513.2 by 205.2 um with a margin of
-2.16 um on each side (the LEF of run ``views-1``, layout of run ``route-9``).
+The cell is 516.24 by 209.52 um, a core of 511.92 by 205.2 um with a margin of
+2.16 um on each side (the LEF of run ``views-2``, layout of run ``route-10``).
 
 Pins
 ----
@@ -448,22 +449,28 @@ With the allocation hold, a store that misses both the store buffer and the
 hot pages waits at the input while fewer than four store-buffer entries are
 free, and ``st_ready`` stays low until four are free. Stores that hit keep
 flowing. Eviction goes on while a store waits, so ``st_ready`` always rises
-again.
+again. The ECO revision starts eviction at ``SB_ENTRIES`` − 12 at the latest,
+so an ``SB_WATERMARK`` above 28 acts as 28, and a ``PROMO_COUNT`` above 37
+never promotes.
 
 The promotion fence is ``CTRL`` bit 4. It is carried into ``clk`` with the
 rest of the configuration, and while it is set no new page is promoted into
 the hot-page store. Demotions already under way finish. Firmware sets the bit
 before a maintenance window, so that the set of hot pages stops changing
 while stores go on, and waits until ``STATUS`` bit 17 (a promotion or
-demotion in progress) reads 0 before it relies on that set. It clears the
-bit when the window ends. In the base revision the bit reads 0 whatever is
+demotion in progress) reads 0 before it relies on that set. A ``STATUS`` read
+shows the fence in force only when it is made 40 ``hclk`` cycles or more
+after the write, since the bit crosses with the configuration handshake and
+the status snapshot crosses back with its own. It clears the bit when the
+window ends. After a fabric reset alone the bit reads 0 and promotions resume
+once that value has crossed. A core reset alone keeps it. In the base revision the bit reads 0 whatever is
 written.
 
 Status
 ------
 
 What is signed off and what is not is listed in the README's table of
-targets. The views of run ``views-1`` were built from a layout whose flow
-predates the bar on the four RVT XOR and XNOR cells that the FF libraries
-leave untimed, and it holds 2,023 of them, so ``wcb_ff.lib`` does not time
-paths through those cells. A layout from the current flow has none.
+targets. The views of run ``views-2`` were built from the layout of run
+``route-10``, which holds none of the four RVT XOR and XNOR cells that the FF
+libraries leave untimed. The Liberty comparison above is that of run
+``views-1``, whose layout still held 2,023 of them.
