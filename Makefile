@@ -153,6 +153,7 @@ include model/murphi/model.mk
 include flow/backend.mk
 include flow/views.mk
 include eco/sources.mk
+include flow/changes.mk
 
 # the promotion controller after its flags lost their unknown defaults, against the frozen RTL
 FROZEN_RTL = 711644a

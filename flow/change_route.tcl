@@ -1,0 +1,243 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/rc.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# registers by their RTL name, which the database keeps ahead of the flop's suffix with its brackets escaped
+array set registers {}
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { lappend spares $inst }
+    if {![[$inst getMaster] isSequential]} continue
+    set registers([string map {\\ {}} [lindex [split [$inst getName] \$] 0]]) $inst
+}
+set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
+
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc register {name} {
+    if {![info exists ::registers($name)]} { error "change: no register $name" }
+    return $::registers($name)
+}
+
+proc pin_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+proc location {inst} {
+    return [$inst getLocation]
+}
+
+# every net whose pins change is routed again
+set changed_nets {}
+set new_cells {}
+set used_spares {}
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend ::changed_nets $old
+    }
+    $iterm connect $net
+    lappend ::changed_nets $net
+}
+
+# A free spare of the same master in the module's group serves before a new cell. A spare is free while its output
+# drives nothing. Its tied inputs are left tied unless the change connects them.
+proc take_cell {master_name module name place} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} { error "change: no master $master_name" }
+    foreach inst $::spares {
+        if {[$inst getMaster] ne $master || ![string match "spare_${module}_*" [$inst getName]]} continue
+        if {[string match "spare_${module}_clk_*" [$inst getName]] || $inst in $::used_spares} continue
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set free 0 }
+        }
+        if {!$free} continue
+        $inst setDoNotTouch 0
+        lappend ::used_spares $inst
+        puts "change: $name on spare [$inst getName]"
+        return $inst
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    lassign $place x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::new_cells $inst
+    return $inst
+}
+
+# a gate of the change, its output on a new net of the same name
+proc gate {master module name place inputs {output Y}} {
+    set inst [take_cell $master $module $name $place]
+    foreach {pin net} $inputs {
+        connect $inst $pin $net
+    }
+    set net [odb::dbNet_create $::block $name]
+    connect $inst $output $net
+    return $net
+}
+
+# The new flop takes the place of a spare flop of its domain, or of a new one beside the register block, and the
+# clock leaf of its nearest register of that domain in the module.
+proc place_register {name module spares neighbours} {
+    set inst ""
+    foreach candidate $::spares {
+        if {![string match $spares [$candidate getName]] || $candidate in $::used_spares} continue
+        if {[[$candidate findITerm QN] getNet] ne "NULL"} continue
+        set inst $candidate
+        break
+    }
+    if {$inst eq ""} {
+        set anchor [register [lindex $neighbours 0]]
+        set inst [odb::dbInst_create $::block [$anchor getMaster] [escaped $name]]
+        lassign [location $anchor] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend ::new_cells $inst
+        puts "change: $name is a new flop, no free spare matches $spares"
+    } else {
+        puts "change: $name on spare [$inst getName]"
+        lappend ::used_spares $inst
+        $inst rename [escaped $name]
+    }
+
+    lassign [location $inst] x y
+    set nearest ""
+    set best 0
+    foreach register_name $neighbours {
+        set other [register $register_name]
+        lassign [location $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $other
+            set best $distance
+        }
+    }
+    connect $inst CLK [pin_net $nearest CLK]
+    connect $inst SE [pin_net $nearest SE]
+    puts "change: $name clocked from [[pin_net $nearest CLK] getName] with [$nearest getName], [expr {$best / 1000.0}] um away"
+    return $inst
+}
+
+# scan chains as listed: one line for each chain, then its order
+set chain_heads {}
+set chain_orders {}
+set listing [open $::env(CHAINS_IN)]
+while {[gets $listing line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "chain"} {
+        dict set chain_heads [lindex $words 1] [lindex $words 2]
+    } elseif {[lindex $words 0] eq "order"} {
+        dict set chain_orders [lindex $words 1] [lrange $words 2 end]
+    }
+}
+close $listing
+
+# The new flop follows the member of the chain nearest to it that has a follower, and takes over that
+# follower's scan input.
+proc stitch {inst chains} {
+    lassign [location $inst] x y
+    set best ""
+    foreach chain $chains {
+        set order [dict get $::chain_orders $chain]
+        for {set index 0} {$index < [llength $order] - 1} {incr index} {
+            set member [$::block findInst [lindex $order $index]]
+            lassign [location $member] mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq "" || $distance < [lindex $best 2]} {
+                set best [list $chain $index $distance]
+            }
+        }
+    }
+    lassign $best chain index distance
+    set order [dict get $::chain_orders $chain]
+    set follower [$::block findInst [lindex $order [expr {$index + 1}]]]
+    connect $inst SI [pin_net $follower SI]
+    set output [pin_net $inst QN]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $::block "[$inst getName]_scan"]
+        connect $inst QN $output
+    }
+    connect $follower SI $output
+    dict set ::chain_orders $chain [linsert $order [expr {$index + 1}] [$inst getName]]
+    puts "change: [$inst getName] joins chain $chain after [lindex $order $index], [expr {$distance / 1000.0}] um away"
+}
+
+proc chains_of {pattern} {
+    set found {}
+    dict for {chain order} $::chain_orders {
+        foreach name $order {
+            if {[string match $pattern $name]} {
+                lappend found $chain
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# the change
+remove_fillers
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+source $::env(CHANGE_SCRIPT)
+
+# Only new cells move: every other placed cell is held while they are legalized.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set rerouted [lsort -unique $changed_nets]
+foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
+
+# checks
+set markers [count_route_violations $::env(STAGE_REPORT).drc]
+set faults [count_wiring_faults]
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
+
+set listing [open $::env(CHAINS_OUT) w]
+dict for {chain order} $chain_orders {
+    puts $listing "chain $chain [dict get $chain_heads $chain] [llength $order] [lindex $order 0] [lindex $order end]"
+}
+dict for {chain order} $chain_orders {
+    puts $listing "order $chain [join $order]"
+}
+close $listing
+
+set report [open $::env(STAGE_REPORT) w]
+puts $report "change [file rootname [file tail $::env(CHANGE_SCRIPT)]]"
+puts $report "cells_added [llength $new_cells]"
+puts $report "spares_used [llength $used_spares]"
+puts $report "nets_rerouted [llength $rerouted]"
+puts $report "router_violations $markers"
+puts $report "wiring_faults $faults"
+close $report
+puts "change: [llength $new_cells] cells added, [llength $used_spares] spares used, [llength $rerouted] nets rerouted"
+if {$markers > 0 || $faults > 0} {
+    file rename -force $::env(STAGE_ODB) $::env(STAGE_ODB).failed
+    error "change: $markers router violations, $faults wiring faults"
+}

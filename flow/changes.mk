@@ -1,0 +1,73 @@
+# The two late changes, each a stage on the routed database of the frozen base, then fill and GDS.
+ECO = build/$(DESIGN)_eco
+ECO_BASE ?= build/$(DESIGN)
+ECO_LOGS = $(ECO)/logs
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join('$(ECO_SRC)/' + name for name in \
+	json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
+POINT_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
+CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.tcl
+
+.PHONY: eco-synth eco-layout check-eco-size scan-shift-eco
+
+# synthesis of the patched sources, which sign-off compares the changed netlist with
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL_DIR=$(ECO_SRC)/rtl RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-layout: $(ECO)/final.gds $(ECO)/final.spef
+
+# the hot-page lookup's net in the base netlist
+$(ECO)/points.tcl: $(ECO_BASE)/final.v scripts/eco_points.py
+	@mkdir -p $(ECO_LOGS)
+	python3 scripts/eco_points.py --netlist $(ECO_BASE)/final.v --lib $(POINT_LIBS) --target hp_sd_hot --out $@
+
+# allocation hold
+$(ECO)/hold_change.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/cts_chains.txt $(ECO)/points.tcl $(CHANGE_SCRIPTS) \
+		flow/change_allocation_hold.tcl
+	@mkdir -p $(ECO_LOGS)
+	STAGE_IN=$(ECO_BASE)/final.odb CHANGE_SCRIPT=flow/change_allocation_hold.tcl ECO_POINTS=$(ECO)/points.tcl \
+	  CHAINS_IN=$(ECO_BASE)/cts_chains.txt CHAINS_OUT=$(ECO)/hold_chains.txt STAGE_ODB=$@ \
+	  STAGE_DEF=$(ECO)/hold_change.def STAGE_REPORT=$(ECO)/hold_change.rpt \
+	  $(PNR_RUN) flow/change_route.tcl > $(ECO_LOGS)/hold_change.log 2>&1 || (tail -20 $(ECO_LOGS)/hold_change.log; false)
+	@cat $(ECO)/hold_change.rpt
+
+$(ECO)/hold_chains.txt: $(ECO)/hold_change.odb ;
+
+# promotion fence
+$(ECO)/fence_change.odb: $(ECO)/hold_change.odb $(ECO)/hold_chains.txt $(CHANGE_SCRIPTS) flow/change_promotion_fence.tcl
+	STAGE_IN=$(ECO)/hold_change.odb CHANGE_SCRIPT=flow/change_promotion_fence.tcl \
+	  CHAINS_IN=$(ECO)/hold_chains.txt CHAINS_OUT=$(ECO)/chains.txt STAGE_ODB=$@ \
+	  STAGE_DEF=$(ECO)/fence_change.def STAGE_REPORT=$(ECO)/fence_change.rpt \
+	  $(PNR_RUN) flow/change_route.tcl > $(ECO_LOGS)/fence_change.log 2>&1 || (tail -20 $(ECO_LOGS)/fence_change.log; false)
+	@cat $(ECO)/fence_change.rpt
+
+$(ECO)/chains.txt: $(ECO)/fence_change.odb ;
+
+# fill, the final database and netlist, and their timing on OpenROAD's extraction
+$(ECO)/final.odb: $(ECO)/fence_change.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl flow/extract.tcl \
+		flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
+	STAGE_IN=$(ECO)/fence_change.odb STAGE_ODB=$@ STAGE_DEF=$(ECO)/final.def STAGE_NETLIST=$(ECO)/final.v \
+	  STAGE_REPORT=$(ECO)/final.rpt \
+	  $(PNR_RUN) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; false)
+	STAGE_DEF=$(ECO)/final.def STAGE_SPEF=$(ECO)/final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(ECO_LOGS)/extract_final.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/extract_final.log; false)
+	STAGE_IN=$@ STAGE_SPEF=$(ECO)/final.spef STAGE_REPORT=$(ECO)/final.rpt \
+	  $(PNR_RUN) flow/report_extracted.tcl > $(ECO_LOGS)/report_final.log 2>&1 || (tail -20 $(ECO_LOGS)/report_final.log; false)
+	@grep -E "^(setup_wns|hold_wns|extracted_)" $(ECO)/final.rpt || true
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
+
+$(ECO)/final.gds: $(ECO)/final.def flow/stream.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd layout_def=$(ECO)/final.def -rd out=$@ \
+	  -r flow/stream.py > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; false)
+	@grep "^stream:" $(ECO_LOGS)/gds.log
+
+# size of the change against the base
+check-eco-size: $(ECO)/final.def
+	python3 scripts/check_eco_size.py --base $(ECO_BASE)/final.def --changed $(ECO)/final.def
+
+scan-shift-eco: $(ECO)/final.v $(ECO)/chains.txt
+	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/chains.txt \
+	  --work $(CHECKS)/scan_shift_eco --sim "$(SIM_NETLIST_RUN)"

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+"""Find the nets of a routed netlist that carry a signal of the RTL which synthesis left without a name."""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+
+PATTERNS = 4096
+SB_ENTRIES = 40
+TAG_BITS = 26
+FRAMES = 16
+LINES = 64
+
+
+def fail(message):
+    print(f"POINTS FAIL: {message}")
+    sys.exit(1)
+
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as library:
+            cell = None
+            pin = None
+            for line in library:
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and cell and pin:
+                    functions.setdefault(cell, {})[pin] = found.group(1)
+    return functions
+
+
+def compile_function(text, inputs):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    for name in sorted(inputs, key=len, reverse=True):
+        expression = re.sub(rf"\b{name}\b", f"v['{name}']", expression)
+    return eval(f"lambda v, mask: ({expression}) & mask")
+
+
+def read_netlist(path):
+    with open(path) as source:
+        text = source.read()
+    body = re.search(r"^module\s+\w+\s*\(.*?\);(.*)^endmodule", text, re.S | re.M).group(1)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    cells = []
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for master, name, connections in statement.findall(body):
+        if master in ("input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
+            pins[pin] = net.strip().lstrip("\\")
+        cells.append((master, name.lstrip("\\"), pins))
+    return ports, cells
+
+
+def register_name(instance):
+    return instance.split("$")[0]
+
+
+class Patterns:
+    """Register values for every pattern, with the store decision's lookup made to hit a frame in most of them."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.values = {}
+        self.words = {}
+
+    def bits(self, name):
+        if name not in self.values:
+            self.values[name] = [self.random.getrandbits(1) for _ in range(PATTERNS)]
+        return self.values[name]
+
+    def hot_lookup(self):
+        for pattern in range(PATTERNS):
+            if pattern % 4 == 0:
+                continue
+            frame = self.random.randrange(FRAMES)
+            for bit in range(2):
+                self.bits(f"u_store_buffer.head_addr[{6 + bit}]")[pattern] = (frame >> (2 + bit)) & 1
+            for bit in range(TAG_BITS):
+                value = self.bits(f"u_store_buffer.head_addr[{8 + bit}]")[pattern]
+                self.bits(f"u_hot_pages.frame_tag[{frame * TAG_BITS + bit}]")[pattern] = value
+            self.bits(f"u_hot_pages.frame_valid[{frame}]")[pattern] = int(self.random.random() < 0.8)
+            if self.random.random() < 0.5:
+                for bit in range(4):
+                    self.bits(f"u_promotion.frame[{bit}]")[pattern] = (frame >> bit) & 1
+
+    def word(self, name):
+        if name not in self.words:
+            if name in self.values:
+                self.words[name] = int("".join(str(bit) for bit in reversed(self.values[name])), 2)
+            else:
+                self.words[name] = self.random.getrandbits(PATTERNS)
+        return self.words[name]
+
+
+def hp_sd_hot(patterns):
+    """hp_sd_hot of the hot-page store, per pattern."""
+    value = 0
+    address = lambda bit, pattern: patterns.bits(f"u_store_buffer.head_addr[{bit}]")[pattern]
+    for pattern in range(PATTERNS):
+        set_index = address(6, pattern) | address(7, pattern) << 1
+        index = sum(address(bit, pattern) << bit for bit in range(6))
+        demote = patterns.bits("u_promotion.demote")[pattern]
+        demoting_frame = sum(patterns.bits(f"u_promotion.frame[{bit}]")[pattern] << bit for bit in range(4))
+        hot = 0
+        for frame in range(FRAMES):
+            if not patterns.bits(f"u_hot_pages.frame_valid[{frame}]")[pattern] or frame >> 2 != set_index:
+                continue
+            if any(patterns.bits(f"u_hot_pages.frame_tag[{frame * TAG_BITS + bit}]")[pattern] != address(8 + bit, pattern)
+                   for bit in range(TAG_BITS)):
+                continue
+            dirty = patterns.bits(f"u_hot_pages.dirty[{frame * LINES + index}]")[pattern]
+            demoting = demote and demoting_frame == frame
+            hot |= int(not demoting or dirty)
+        value |= hot << pattern
+    return value
+
+
+TARGETS = {"hp_sd_hot": (Patterns.hot_lookup, hp_sd_hot)}
+
+
+def simulate(ports, cells, functions, patterns):
+    mask = (1 << PATTERNS) - 1
+    values = {}
+    for name, direction in ports.items():
+        if direction == "input":
+            values[name] = patterns.word(name)
+    gates = []
+    for master, name, pins in cells:
+        if master.startswith("SDF") or master.startswith("DFF"):
+            if "QN" in pins:
+                values[pins["QN"]] = ~patterns.word(register_name(name)) & mask
+            if "Q" in pins:
+                values[pins["Q"]] = patterns.word(register_name(name))
+        elif master.startswith("TIEHI"):
+            values[pins.get("H", "")] = mask
+        elif master.startswith("TIELO"):
+            values[pins.get("L", "")] = 0
+        elif master in functions and not master.startswith("ICG"):
+            gates.append((master, name, pins))
+    # every net that no gate drives reads a random value
+    driven = set()
+    compiled = {}
+    values.pop("", None)
+    for master, name, pins in gates:
+        for pin in functions[master]:
+            if pin in pins:
+                driven.add(pins[pin])
+    for master, name, pins in cells:
+        for net in pins.values():
+            if net not in values and net not in driven:
+                values[net] = patterns.random.getrandbits(PATTERNS)
+
+    # gates in order of their inputs
+    waiting = {}
+    ready = []
+    for index, (master, name, pins) in enumerate(gates):
+        outputs = set(functions[master])
+        missing = {net for pin, net in pins.items() if pin not in outputs and net not in values}
+        if missing:
+            for net in missing:
+                waiting.setdefault(net, []).append(index)
+        else:
+            ready.append(index)
+        gates[index] = (master, name, pins, len(missing))
+    remaining = [gate[3] for gate in gates]
+    while ready:
+        index = ready.pop()
+        master, name, pins, _ = gates[index]
+        for pin, text in functions[master].items():
+            if pin not in pins:
+                continue
+            key = (master, pin)
+            if key not in compiled:
+                inputs = [input_pin for input_pin in pins if input_pin not in functions[master]]
+                compiled[key] = compile_function(text, inputs)
+            inputs = {input_pin: values[net] for input_pin, net in pins.items() if input_pin not in functions[master]}
+            net = pins[pin]
+            values[net] = compiled[key](inputs, mask)
+            for follower in waiting.pop(net, []):
+                remaining[follower] -= 1
+                if remaining[follower] == 0:
+                    ready.append(follower)
+    unsettled = sum(1 for count in remaining if count)
+    if unsettled:
+        fail(f"{unsettled} gates lie on a combinational loop or read an unknown net")
+    return values, {pins[pin]: name for master, name, pins, _ in gates for pin in functions[master] if pin in pins}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--target", choices=sorted(TARGETS), required=True)
+    parser.add_argument("--out", required=True, help="Tcl file that sets eco_point(TARGET)")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    functions = read_functions(arguments.lib)
+    ports, cells = read_netlist(arguments.netlist)
+    bias, reference = TARGETS[arguments.target]
+    patterns = Patterns(arguments.seed)
+    bias(patterns)
+    target = reference(patterns)
+    mask = (1 << PATTERNS) - 1
+    ones = bin(target).count("1")
+    if ones < PATTERNS // 8 or ones > PATTERNS - PATTERNS // 8:
+        fail(f"{arguments.target} is 1 in {ones} of {PATTERNS} patterns, too few to tell nets apart")
+    values, drivers = simulate(ports, cells, functions, patterns)
+
+    same = sorted(net for net, value in values.items() if net in drivers and value == target)
+    inverted = sorted(net for net, value in values.items() if net in drivers and value == ~target & mask)
+    print(f"{arguments.target}: 1 in {ones} of {PATTERNS} patterns, {len(same)} nets carry it, {len(inverted)} its complement")
+    for net in same[:5]:
+        print(f"  {net} from {drivers[net]}")
+    for net in inverted[:5]:
+        print(f"  ~{net} from {drivers[net]}")
+    if not same and not inverted:
+        fail(f"no net carries {arguments.target}")
+    net, polarity = (same[0], 0) if same else (inverted[0], 1)
+    with open(arguments.out, "w") as out:
+        out.write(f"set eco_point({arguments.target}) [list {{{net}}} {polarity}]\n")
+
+
+if __name__ == "__main__":
+    main()
