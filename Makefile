@@ -144,7 +144,11 @@ check-fails:
 	grep -q "FAIL.*no hclk register latency line" $(BUILD)/bad_clock.out
 	! python3 scripts/check_clock.py --max-skew 30 $(BAD)/bad_clock/garbled.rpt > $(BUILD)/bad_clock.out
 	grep -q "FAIL.*line 10 is not understood" $(BUILD)/bad_clock.out
-	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out $(BUILD)/bad_cells.out $(BUILD)/bad_clock.out
+	! python3 scripts/check_eco_size.py --base $(BAD)/bad_eco/base.def --changed $(BAD)/bad_eco/changed.def \
+	  > $(BUILD)/bad_eco.out
+	grep -q "FAIL 301 cells added, more than 300" $(BUILD)/bad_eco.out
+	grep -q "FAIL 3.00% of the base's instances moved or removed" $(BUILD)/bad_eco.out
+	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out $(BUILD)/bad_cells.out $(BUILD)/bad_clock.out $(BUILD)/bad_eco.out
 	@echo "every check rejects its bad cases"
 
 include tools/equivalence.mk

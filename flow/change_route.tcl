@@ -37,6 +37,8 @@ proc location {inst} {
 set changed_nets {}
 set new_cells {}
 set used_spares {}
+set repair_cells {}
+set resized {}
 
 proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
@@ -187,14 +189,42 @@ proc chains_of {pattern} {
 
 # the change
 remove_fillers
-set cells_before [llength [$block getInsts]]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getId] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 source $::env(CHANGE_SCRIPT)
 
-# Only new cells move: every other placed cell is held while they are legalized.
+# slew, load and fanout of the new nets, on placement estimates
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+
+# Only new and resized cells move: every other placed cell is held while they are legalized.
+set moving {}
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![dict exists $masters $id]} {
+        if {$inst ni $new_cells} { lappend repair_cells $inst }
+        lappend moving $inst
+    } elseif {[dict get $masters $id] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+        lappend moving $inst
+    }
+}
+foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+            lappend changed_nets [$iterm getNet]
+        }
+    }
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -231,12 +261,15 @@ close $listing
 set report [open $::env(STAGE_REPORT) w]
 puts $report "change [file rootname [file tail $::env(CHANGE_SCRIPT)]]"
 puts $report "cells_added [llength $new_cells]"
+puts $report "repair_buffers [llength $repair_cells]"
+puts $report "cells_resized [llength $resized]"
 puts $report "spares_used [llength $used_spares]"
 puts $report "nets_rerouted [llength $rerouted]"
 puts $report "router_violations $markers"
 puts $report "wiring_faults $faults"
 close $report
-puts "change: [llength $new_cells] cells added, [llength $used_spares] spares used, [llength $rerouted] nets rerouted"
+puts "change: [llength $new_cells] cells added, [llength $repair_cells] repair buffers, [llength $resized] cells resized,\
+    [llength $used_spares] spares used, [llength $rerouted] nets rerouted"
 if {$markers > 0 || $faults > 0} {
     file rename -force $::env(STAGE_ODB) $::env(STAGE_ODB).failed
     error "change: $markers router violations, $faults wiring faults"

@@ -8,7 +8,7 @@ POINT_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.tcl
 
-.PHONY: eco-synth eco-layout check-eco-size scan-shift-eco
+.PHONY: eco-synth eco-layout check-eco-size scan-shift-eco equivalence-eco
 
 # synthesis of the patched sources, which sign-off compares the changed netlist with
 eco-synth: eco-sources
@@ -43,10 +43,20 @@ $(ECO)/fence_change.odb: $(ECO)/hold_change.odb $(ECO)/hold_chains.txt $(CHANGE_
 
 $(ECO)/chains.txt: $(ECO)/fence_change.odb ;
 
+# hold at FF for the new paths, by the base flow's hold stage on OpenROAD's extraction
+$(ECO)/hold.odb: $(ECO)/fence_change.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/extract.tcl flow/hold.tcl \
+		$(SDC_FILE)
+	STAGE_DEF=$(ECO)/fence_change.def STAGE_SPEF=$(ECO)/fence_change.spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(ECO_LOGS)/extract_fence.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/extract_fence.log; false)
+	STAGE_IN=$(ECO)/fence_change.odb STAGE_SPEF=$(ECO)/fence_change.spef STAGE_ODB=$@ STAGE_DEF=$(ECO)/hold.def \
+	  STAGE_REPORT=$(ECO)/hold.rpt $(PNR_RUN) flow/hold.tcl > $(ECO_LOGS)/hold.log 2>&1 || (tail -20 $(ECO_LOGS)/hold.log; false)
+	@grep -E "^(extracted_|hold_eco)" $(ECO)/hold.rpt
+
 # fill, the final database and netlist, and their timing on OpenROAD's extraction
-$(ECO)/final.odb: $(ECO)/fence_change.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl flow/extract.tcl \
+$(ECO)/final.odb: $(ECO)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl flow/extract.tcl \
 		flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
-	STAGE_IN=$(ECO)/fence_change.odb STAGE_ODB=$@ STAGE_DEF=$(ECO)/final.def STAGE_NETLIST=$(ECO)/final.v \
+	STAGE_IN=$(ECO)/hold.odb STAGE_ODB=$@ STAGE_DEF=$(ECO)/final.def STAGE_NETLIST=$(ECO)/final.v \
 	  STAGE_REPORT=$(ECO)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; false)
 	STAGE_DEF=$(ECO)/final.def STAGE_SPEF=$(ECO)/final.spef \
