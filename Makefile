@@ -158,6 +158,7 @@ include flow/backend.mk
 include flow/views.mk
 include eco/sources.mk
 include flow/changes.mk
+include tools/equivalence_eco.mk
 
 # the promotion controller after its flags lost their unknown defaults, against the frozen RTL
 FROZEN_RTL = 711644a
