@@ -11,45 +11,71 @@ set module u_store_buffer
 if {$hot_inverted} {
     set not_hot $hot
 } else {
-    set not_hot [gate INVx1_ASAP7_75t_R $module hold_not_hot $near [list A $hot]]
+    foreach iterm [$hot getITerms] {
+        if {[$iterm isOutputSignal]} { set source [location [$iterm getInst]] }
+    }
+    set not_hot [gate INVx2_ASAP7_75t_SL $module allocation_not_hot $source [list A $hot]]
 }
 
-# fewer than four entries free, counting the allocation in the write stage
+# fewer than four entries free, counting the allocation in the write stage, beside the occupancy count
 for {set bit 0} {$bit < 7} {incr bit} {
     set free_bit($bit) [pin_net [register u_store_buffer.sb_occupancy\[$bit\]] QN]
 }
+set near [location [register u_store_buffer.sb_occupancy\[5\]]]
 set write_alloc_low [pin_net [register u_store_buffer.write_alloc] QN]
-set below_one [gate AND3x1_ASAP7_75t_R $module hold_below_one $near \
+set below_one [gate AND3x1_ASAP7_75t_R $module allocation_below_one $near \
     [list A $write_alloc_low B $free_bit(1) C $free_bit(0)]]
-set below_four [gate OR2x2_ASAP7_75t_R $module hold_below_four $near [list A $free_bit(2) B $below_one]]
-set below_low [gate AND3x1_ASAP7_75t_R $module hold_below_low $near \
+set below_four [gate OR2x2_ASAP7_75t_R $module allocation_below_four $near [list A $free_bit(2) B $below_one]]
+set below_low [gate AND3x1_ASAP7_75t_R $module allocation_below_low $near \
     [list A $free_bit(4) B $free_bit(3) C $below_four]]
-set short [gate OAI21x1_ASAP7_75t_R $module hold_short $near [list A1 $free_bit(5) A2 $below_low B $free_bit(6)]]
+set short [gate OAI21x1_ASAP7_75t_R $module allocation_short $near [list A1 $free_bit(5) A2 $below_low B $free_bit(6)]]
 
 # room replaces chosen_valid in alloc, pop and store_wait
-# Every load of the flop's output moves to the inverted room but the scan path.
+# A net of chosen_valid's fan-out that is constant once chosen_valid reads 0 takes that constant while room is
+# gated off (chosen_valid set, short of entries, page not hot), at the loads that lead on to other registers.
+# scripts/eco_points.py finds the last such nets of each path, so that the late lookup joins near the path's end.
+# The lookup arrives late from the hot-page store, 250 um east of the store decision, so each forced net gets
+# its own gating beside the load that it feeds, and only the lookup's net crosses. These gates are SLVT.
 set chosen_low [pin_net $chosen QN]
-set loads {}
-foreach iterm [$chosen_low getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
+set index 0
+foreach point $eco_point(chosen_valid) {
+    lassign $point net_name constant loads
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "change: no net $net_name" }
+    set first [$block findInst [escaped [lindex $loads 0 0]]]
+    if {$first eq "NULL"} { error "change: no cell [lindex $loads 0 0]" }
+    set place [location $first]
+    set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_$index $place [list A $short B $not_hot]]
+    if {$constant} {
+        set gated [gate NOR2x2_ASAP7_75t_SL $module allocation_gated_$index $place [list A $chosen_low B $blocked]]
+        set forced [gate OR2x2_ASAP7_75t_SL $module allocation_room_$index $place [list A $net B $gated]]
+    } else {
+        set forced [gate OA21x2_ASAP7_75t_SL $module allocation_room_$index $place \
+            [list A1 $chosen_low A2 $blocked B $net]]
+    }
+    foreach load $loads {
+        lassign $load inst_name pin
+        set inst [$block findInst [escaped $inst_name]]
+        if {$inst eq "NULL"} { error "change: no cell $inst_name" }
+        connect $inst $pin $forced
+    }
+    incr index
 }
-set no_room [gate AO21x1_ASAP7_75t_R $module hold_no_room $near [list A1 $short A2 $not_hot B $chosen_low]]
-foreach iterm $loads {
-    connect [$iterm getInst] [[$iterm getMTerm] getName] $no_room
-}
-puts "change: [llength $loads] loads of chosen_valid take room"
+puts "change: $index nets of chosen_valid's fan-out follow room"
 
-# The chosen entry registers load on alloc or while chosen_valid is low. With room in place of chosen_valid they
-# would also load while room alone is gated off, so each holds its value then, unless the core reset clears it.
-set blocked [gate NAND2x1_ASAP7_75t_R $module hold_blocked $near [list A $short B $not_hot]]
+# The chosen entry registers load on alloc or while chosen_valid is low, so they hold while room is gated off,
+# unless the core reset clears them.
 set core_reset [pin_net [register u_core_reset_sync.q] QN]
-set keep [gate NOR3x1_ASAP7_75t_R $module hold_keep $near [list A $chosen_low B $blocked C $core_reset]]
+set near [location $chosen]
+set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_keep $near [list A $short B $not_hot]]
+set keep [gate NOR3x1_ASAP7_75t_SL $module allocation_keep $near [list A $chosen_low B $blocked C $core_reset]]
 set kept 0
 foreach name [lsort [array names registers u_store_buffer.chosen_*]] {
     set flop [register $name]
     set place [location $flop]
-    set keep_low [gate NAND2x1_ASAP7_75t_R $module hold_keep_low_$kept $place [list A $keep B [pin_net $flop QN]]]
-    set next [gate OA21x2_ASAP7_75t_R $module hold_next_$kept $place \
+    set keep_low [gate NAND2x1_ASAP7_75t_R $module allocation_keep_low_$kept $place \
+        [list A $keep B [pin_net $flop QN]]]
+    set next [gate OA21x2_ASAP7_75t_R $module allocation_next_$kept $place \
         [list A1 [pin_net $flop D] A2 $keep B $keep_low]]
     connect $flop D $next
     incr kept

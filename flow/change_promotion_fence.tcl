@@ -67,15 +67,28 @@ set rg_low [gate NOR2x1_ASAP7_75t_R $module fence_rg_low $near [list A $taken B 
 set rg_next [gate NOR2x1_ASAP7_75t_R $module fence_rg_next $near [list A $rg_low B $core_reset]]
 connect $rg_fence D $rg_next
 
-# CTRL reads ctrl_fence at bit 4, ahead of the buffer or inverter that drives the port
+# CTRL reads ctrl_fence at bit 4
+# The bit joins ahead of the buffers and inverters that lead to the port, so that it passes the hold buffers
+# that the base put there: joined at the port's own inverter, its path was 5.2 ps short of hold at FF.
 set output [$block findBTerm ahb_rdata\[4\]]
 set driver ""
 foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
 }
-if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-    error "change: ahb_rdata\[4\] has no buffer or inverter of its own"
+set inverted 0
+while {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set input [pin_net $driver A]
+    set source ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "" || [llength [$input getITerms]] != 2 || ![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
+        break
+    }
+    set driver $source
 }
+if {$driver eq ""} { error "change: ahb_rdata\[4\] has no driving cell" }
 set near [location $driver]
 set writing [gate INVx1_ASAP7_75t_R $module fence_read_write $near [list A [pin_net [register u_regs.data_write] QN]]]
 set read_phase [gate NOR2x1_ASAP7_75t_R $module fence_read_phase $near \
@@ -83,7 +96,7 @@ set read_phase [gate NOR2x1_ASAP7_75t_R $module fence_read_phase $near \
 set fence_value [gate INVx1_ASAP7_75t_R $module fence_read_fence $near [list A [pin_net $ctrl_fence QN]]]
 set read_ctrl [gate AND4x1_ASAP7_75t_R $module fence_read_ctrl $near \
     [list A $word_ctrl B [pin_net [register u_regs.data_error] QN] C $fence_value D $read_phase]]
-if {[string match INV* [[$driver getMaster] getName]]} {
+if {$inverted} {
     set read_low [gate INVx1_ASAP7_75t_R $module fence_read_low $near [list A $read_ctrl]]
     set read_value [gate AND2x2_ASAP7_75t_R $module fence_read_value $near [list A [pin_net $driver A] B $read_low]]
 } else {

@@ -51,14 +51,19 @@ proc connect {inst pin net} {
     lappend ::changed_nets $net
 }
 
-# A free spare of the same master in the module's group serves before a new cell. A spare is free while its output
-# drives nothing. Its tied inputs are left tied unless the change connects them.
+# A free spare of the same master in the module's group serves before a new cell, if it stands within SPARE_REACH
+# of the place that the gate wants. A spare is free while its output drives nothing. Its tied inputs are left tied
+# unless the change connects them.
 proc take_cell {master_name module name place} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} { error "change: no master $master_name" }
+    lassign $place x y
+    set reach [expr {$::env(SPARE_REACH) * [$::block getDbUnitsPerMicron]}]
     foreach inst $::spares {
         if {[$inst getMaster] ne $master || ![string match "spare_${module}_*" [$inst getName]]} continue
         if {[string match "spare_${module}_clk_*" [$inst getName]] || $inst in $::used_spares} continue
+        lassign [location $inst] spare_x spare_y
+        if {abs($spare_x - $x) + abs($spare_y - $y) > $reach} continue
         set free 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set free 0 }
@@ -70,7 +75,6 @@ proc take_cell {master_name module name place} {
         return $inst
     }
     set inst [odb::dbInst_create $::block $master $name]
-    lassign $place x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend ::new_cells $inst
@@ -196,19 +200,49 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source $::env(CHANGE_SCRIPT)
 
-# slew, load and fanout of the new nets, on placement estimates
+# Slew, load and fanout of the changed nets are repaired on placement estimates, with the base's cells held at
+# their size and its other nets as they are, so that the change buffers only its own nets.
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set own {}
+foreach inst [concat $new_cells $used_spares] {
+    dict set own [$inst getId] 1
+}
+set held_size {}
+foreach inst [$block getInsts] {
+    if {[dict exists $own [$inst getId]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_size $inst
+}
+set changed_ids {}
+foreach net $changed_nets {
+    dict set changed_ids [$net getId] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $changed_ids [$net getId]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 estimate_parasitics -placement
 repair_design
+foreach inst $held_size {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Only new and resized cells move: every other placed cell is held while they are legalized.
 set moving {}
 foreach inst [$block getInsts] {
     set id [$inst getId]
     if {![dict exists $masters $id]} {
-        if {$inst ni $new_cells} { lappend repair_cells $inst }
+        if {![dict exists $own $id]} {
+            $inst rename "$::env(CHANGE_NAME)_buffer_[llength $repair_cells]"
+            lappend repair_cells $inst
+        }
         lappend moving $inst
     } elseif {[dict get $masters $id] ne [[$inst getMaster] getName]} {
         lappend resized $inst
@@ -222,9 +256,13 @@ foreach inst $moving {
         }
     }
 }
+set moving_ids {}
+foreach inst $moving {
+    dict set moving_ids [$inst getId] 1
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving_ids [$inst getId]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -259,7 +297,7 @@ dict for {chain order} $chain_orders {
 close $listing
 
 set report [open $::env(STAGE_REPORT) w]
-puts $report "change [file rootname [file tail $::env(CHANGE_SCRIPT)]]"
+puts $report "change $::env(CHANGE_NAME)"
 puts $report "cells_added [llength $new_cells]"
 puts $report "repair_buffers [llength $repair_cells]"
 puts $report "cells_resized [llength $resized]"

@@ -8,6 +8,10 @@ POINT_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.tcl
 
+# A spare cell serves a gate of a change only within this distance (um) of the gate's place: the store decision's
+# spares stand 30 um from its gates, and a spare NAND there cost the allocation hold about 150 ps of wire.
+export SPARE_REACH = 20
+
 .PHONY: eco-synth eco-layout check-eco-size scan-shift-eco equivalence-eco
 
 # synthesis of the patched sources, which sign-off compares the changed netlist with
@@ -16,16 +20,16 @@ eco-synth: eco-sources
 
 eco-layout: $(ECO)/final.gds $(ECO)/final.spef
 
-# the hot-page lookup's net in the base netlist
+# nets of the base netlist that the allocation hold joins
 $(ECO)/points.tcl: $(ECO_BASE)/final.v scripts/eco_points.py
 	@mkdir -p $(ECO_LOGS)
-	python3 scripts/eco_points.py --netlist $(ECO_BASE)/final.v --lib $(POINT_LIBS) --target hp_sd_hot --out $@
+	python3 scripts/eco_points.py --netlist $(ECO_BASE)/final.v --lib $(POINT_LIBS) --out $@
 
 # allocation hold
 $(ECO)/hold_change.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/cts_chains.txt $(ECO)/points.tcl $(CHANGE_SCRIPTS) \
 		flow/change_allocation_hold.tcl
 	@mkdir -p $(ECO_LOGS)
-	STAGE_IN=$(ECO_BASE)/final.odb CHANGE_SCRIPT=flow/change_allocation_hold.tcl ECO_POINTS=$(ECO)/points.tcl \
+	STAGE_IN=$(ECO_BASE)/final.odb CHANGE_NAME=allocation CHANGE_SCRIPT=flow/change_allocation_hold.tcl ECO_POINTS=$(ECO)/points.tcl \
 	  CHAINS_IN=$(ECO_BASE)/cts_chains.txt CHAINS_OUT=$(ECO)/hold_chains.txt STAGE_ODB=$@ \
 	  STAGE_DEF=$(ECO)/hold_change.def STAGE_REPORT=$(ECO)/hold_change.rpt \
 	  $(PNR_RUN) flow/change_route.tcl > $(ECO_LOGS)/hold_change.log 2>&1 || (tail -20 $(ECO_LOGS)/hold_change.log; false)
@@ -35,7 +39,7 @@ $(ECO)/hold_chains.txt: $(ECO)/hold_change.odb ;
 
 # promotion fence
 $(ECO)/fence_change.odb: $(ECO)/hold_change.odb $(ECO)/hold_chains.txt $(CHANGE_SCRIPTS) flow/change_promotion_fence.tcl
-	STAGE_IN=$(ECO)/hold_change.odb CHANGE_SCRIPT=flow/change_promotion_fence.tcl \
+	STAGE_IN=$(ECO)/hold_change.odb CHANGE_NAME=fence CHANGE_SCRIPT=flow/change_promotion_fence.tcl \
 	  CHAINS_IN=$(ECO)/hold_chains.txt CHAINS_OUT=$(ECO)/chains.txt STAGE_ODB=$@ \
 	  STAGE_DEF=$(ECO)/fence_change.def STAGE_REPORT=$(ECO)/fence_change.rpt \
 	  $(PNR_RUN) flow/change_route.tcl > $(ECO_LOGS)/fence_change.log 2>&1 || (tail -20 $(ECO_LOGS)/fence_change.log; false)

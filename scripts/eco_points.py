@@ -106,6 +106,17 @@ class Patterns:
                 for bit in range(4):
                     self.bits(f"u_promotion.frame[{bit}]")[pattern] = (frame >> bit) & 1
 
+    def store_hit(self):
+        for pattern in range(PATTERNS):
+            if pattern % 2 == 0:
+                continue
+            entry = self.random.randrange(SB_ENTRIES)
+            self.bits(f"u_store_buffer.entry_valid[{entry}]")[pattern] = 1
+            self.bits(f"u_store_buffer.entry_leaving[{entry}]")[pattern] = 0
+            for bit in range(34):
+                value = self.bits(f"u_store_buffer.head_addr[{bit}]")[pattern]
+                self.bits(f"u_store_buffer.g_tag[{entry}].tag_q[{bit}]")[pattern] = value
+
     def word(self, name):
         if name not in self.words:
             if name in self.values:
@@ -138,9 +149,6 @@ def hp_sd_hot(patterns):
     return value
 
 
-TARGETS = {"hp_sd_hot": (Patterns.hot_lookup, hp_sd_hot)}
-
-
 def simulate(ports, cells, functions, patterns):
     mask = (1 << PATTERNS) - 1
     values = {}
@@ -171,7 +179,7 @@ def simulate(ports, cells, functions, patterns):
     for master, name, pins in cells:
         for net in pins.values():
             if net not in values and net not in driven:
-                values[net] = patterns.random.getrandbits(PATTERNS)
+                values[net] = patterns.word(f"net {net}")
 
     # gates in order of their inputs
     waiting = {}
@@ -209,39 +217,137 @@ def simulate(ports, cells, functions, patterns):
     return values, {pins[pin]: name for master, name, pins, _ in gates for pin in functions[master] if pin in pins}
 
 
+# The registers whose value a combinational cell's output can be read from stop a cone.
+def is_register(master):
+    return master.startswith(("SDF", "DFF", "ICG")) or not master.endswith(("_R", "_L", "_SL"))
+
+
+def cut_points(register, held, ports, cells, functions, patterns, values):
+    """Nets where a late condition can take the place of a register's value for every load.
+
+    The nets of the register's combinational fan-out whose value is a constant once the register reads 0 are
+    found by simulating the netlist again with the register held at 0. Of those, the nets that drive a register,
+    a port or a gate whose output is not such a constant are the last on each path: forcing each of them to its
+    constant while the condition holds acts as if the register read 0 there, and leaves them late in the path.
+    """
+    mask = (1 << PATTERNS) - 1
+    outputs_of = {}
+    loads = {}
+    source = None
+    for master, name, pins in cells:
+        if register_name(name) == register and "QN" in pins:
+            source = pins["QN"]
+        outputs = set(functions.get(master, {}))
+        for pin, net in pins.items():
+            if pin in outputs or (is_register(master) and pin in ("QN", "Q")):
+                continue
+            loads.setdefault(net, []).append((master, name, pin, pins))
+        if not is_register(master):
+            outputs_of[name] = [pins[pin] for pin in outputs if pin in pins]
+    if source is None:
+        fail(f"no register {register} with an inverted output")
+
+    cone = {source}
+    ends = set()
+    waiting = [source]
+    while waiting:
+        net = waiting.pop()
+        if net in ports:
+            ends.add(net)
+        for master, name, pin, pins in loads.get(net, []):
+            if pin == "SI":
+                continue
+            if is_register(master):
+                ends.add(net)
+                continue
+            for output in outputs_of[name]:
+                if output not in cone:
+                    cone.add(output)
+                    waiting.append(output)
+
+    # nets that reach a register other than the held ones
+    relevant = {}
+
+    def reaches(net):
+        if net not in relevant:
+            relevant[net] = False
+            found = net in ports
+            for master, name, pin, pins in loads.get(net, []):
+                if pin == "SI":
+                    continue
+                if is_register(master):
+                    found = found or not name.startswith(held)
+                else:
+                    found = any([reaches(output) for output in outputs_of[name]]) or found
+            relevant[net] = found
+        return relevant[net]
+
+    sys.setrecursionlimit(100000)
+    for net in cone:
+        reaches(net)
+
+    patterns.words[register] = 0
+    cleared, _ = simulate(ports, cells, functions, patterns)
+    constant = {net: (0 if cleared[net] == 0 else 1) for net in cone if cleared[net] in (0, mask)}
+    points = []
+    for net in sorted(constant):
+        moved = []
+        for master, name, pin, pins in loads.get(net, []):
+            if pin == "SI" or (is_register(master) and name.startswith(held)):
+                continue
+            if is_register(master) or any(relevant[output] and output not in constant for output in outputs_of[name]):
+                moved.append((name, pin))
+        if moved:
+            points.append((net, constant[net], moved))
+    print(f"{register}: {len(cone)} nets in its fan-out, {len(constant)} constant once it reads 0, "
+          f"{len(points)} of them last on their paths")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--target", choices=sorted(TARGETS), required=True)
-    parser.add_argument("--out", required=True, help="Tcl file that sets eco_point(TARGET)")
+    parser.add_argument("--out", required=True, help="Tcl file that sets eco_point(NAME)")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.lib)
     ports, cells = read_netlist(arguments.netlist)
-    bias, reference = TARGETS[arguments.target]
     patterns = Patterns(arguments.seed)
-    bias(patterns)
-    target = reference(patterns)
+    patterns.hot_lookup()
+    patterns.store_hit()
+
+    # the hot-page lookup, taken before the simulation, which fixes every register that it has not read
+    target = hp_sd_hot(patterns)
+    values, drivers = simulate(ports, cells, functions, patterns)
     mask = (1 << PATTERNS) - 1
     ones = bin(target).count("1")
     if ones < PATTERNS // 8 or ones > PATTERNS - PATTERNS // 8:
-        fail(f"{arguments.target} is 1 in {ones} of {PATTERNS} patterns, too few to tell nets apart")
-    values, drivers = simulate(ports, cells, functions, patterns)
-
+        fail(f"hp_sd_hot is 1 in {ones} of {PATTERNS} patterns, too few to tell nets apart")
     same = sorted(net for net, value in values.items() if net in drivers and value == target)
     inverted = sorted(net for net, value in values.items() if net in drivers and value == ~target & mask)
-    print(f"{arguments.target}: 1 in {ones} of {PATTERNS} patterns, {len(same)} nets carry it, {len(inverted)} its complement")
+    print(f"hp_sd_hot: 1 in {ones} of {PATTERNS} patterns, {len(same)} nets carry it, {len(inverted)} its complement")
     for net in same[:5]:
         print(f"  {net} from {drivers[net]}")
     for net in inverted[:5]:
         print(f"  ~{net} from {drivers[net]}")
     if not same and not inverted:
-        fail(f"no net carries {arguments.target}")
+        fail("no net carries hp_sd_hot")
     net, polarity = (same[0], 0) if same else (inverted[0], 1)
+
+    # where room takes the place of chosen_valid
+    points = cut_points("u_store_buffer.chosen_valid", "u_store_buffer.chosen_", ports, cells, functions, patterns,
+                        values)
+    for point, value, moved in points:
+        print(f"  {point} from {drivers.get(point, 'the register')} is {value} for {len(moved)} loads")
     with open(arguments.out, "w") as out:
-        out.write(f"set eco_point({arguments.target}) [list {{{net}}} {polarity}]\n")
+        out.write(f"set eco_point(hp_sd_hot) [list {{{net}}} {polarity}]\n")
+        out.write("set eco_point(chosen_valid) [list")
+        for point, value, moved in points:
+            listed = " ".join(f"[list {{{name}}} {pin}]" for name, pin in moved)
+            out.write(f" \\\n    [list {{{point}}} {value} [list {listed}]]")
+        out.write("]\n")
 
 
 if __name__ == "__main__":
