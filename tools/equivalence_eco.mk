@@ -6,7 +6,7 @@ equivalence-eco: $(ECO)/final.v tools/equivalence.yaml tools/strip_port.py
 	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $$dir/in/ref.v --findings $$dir/in/ref.found $(ECO_RTL_FILES) > $$logs/equivalence_ref.log 2>&1 && \
 	python3 tools/strip_port.py scan_out < $(ECO)/final.v > $$dir/in/net.v && \
-	cp -r $(ECO_BASE)/stages $$dir/in/stages && \
+	cp -rL $(ECO_BASE)/stages $$dir/in/stages && \
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' \
 	  -e 's|@THREADS@|$(NUM_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equivalence.yaml > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml > $$logs/equivalence.log 2>&1; \
