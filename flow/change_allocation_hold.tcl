@@ -1,5 +1,6 @@
 # Synthesis left the hot-page lookup (hp_sd_hot) without a name, so scripts/eco_points.py finds its net by
-# simulating the base netlist against the lookup's definition.
+# simulating the base netlist against the lookup's definition. Where synthesis folded it into to_bank_line, the
+# gates between head_full and that net are copied with head_full tied to 1, which leaves the lookup.
 source $::env(ECO_POINTS)
 lassign $eco_point(hp_sd_hot) hot_name hot_inverted
 set hot [$block findNet $hot_name]
@@ -8,6 +9,30 @@ if {$hot eq "NULL"} { error "change: no net $hot_name" }
 set chosen [register u_store_buffer.chosen_valid]
 set near [location $chosen]
 set module u_store_buffer
+if {[llength $eco_point(hp_sd_hot_copy)]} {
+    set full_low [pin_net [register u_store_buffer.head_full] QN]
+    set tied [$block findNet spare_${module}_low]
+    set copies [dict create [$full_low getName] $tied]
+    set index 0
+    foreach name $eco_point(hp_sd_hot_copy) {
+        set original [$block findInst [escaped $name]]
+        if {$original eq "NULL"} { error "change: no cell $name" }
+        set inputs {}
+        foreach iterm [$original getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {[dict exists $copies [$net getName]]} { set net [dict get $copies [$net getName]] }
+            lappend inputs [[$iterm getMTerm] getName] $net
+        }
+        set copy [gate [[$original getMaster] getName] $module allocation_hot_$index [location $original] $inputs \
+            [[$output getMTerm] getName]]
+        dict set copies [[$output getNet] getName] $copy
+        incr index
+    }
+    set hot [dict get $copies $hot_name]
+    puts "change: hp_sd_hot from a copy of $index gates with head_full tied"
+}
 if {$hot_inverted} {
     set not_hot $hot
 } else {

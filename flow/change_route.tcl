@@ -40,15 +40,16 @@ set used_spares {}
 set repair_cells {}
 set resized {}
 
+# Nets are kept by name, since a repair may remove one.
 proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $iterm disconnect
-        lappend ::changed_nets $old
+        lappend ::changed_nets [$old getName]
     }
     $iterm connect $net
-    lappend ::changed_nets $net
+    lappend ::changed_nets [$net getName]
 }
 
 # A free spare of the same master in the module's group serves before a new cell, if it stands within SPARE_REACH
@@ -81,13 +82,14 @@ proc take_cell {master_name module name place} {
     return $inst
 }
 
-# a gate of the change, its output on a new net of the same name
+# a gate of the change, its output on a new net named after it
+# The net's name differs from the cell's, because a netlist reader may hold both in one name space.
 proc gate {master module name place inputs {output Y}} {
     set inst [take_cell $master $module $name $place]
     foreach {pin net} $inputs {
         connect $inst $pin $net
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     connect $inst $output $net
     return $net
 }
@@ -132,6 +134,31 @@ proc place_register {name module spares neighbours} {
     connect $inst SE [pin_net $nearest SE]
     puts "change: $name clocked from [[pin_net $nearest CLK] getName] with [$nearest getName], [expr {$best / 1000.0}] um away"
     return $inst
+}
+
+# the clock port that a net is buffered from, or nothing behind a clock gate
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# registers of a pattern whose clock comes from the port through buffers alone
+proc registers_on {pattern clock} {
+    set found {}
+    foreach name [lsort [array names ::registers $pattern]] {
+        set pin [$::registers($name) findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[clock_source [$pin getNet]] eq $clock} { lappend found $name }
+    }
+    return $found
 }
 
 # scan chains as listed: one line for each chain, then its order
@@ -216,8 +243,8 @@ foreach inst [$block getInsts] {
     lappend held_size $inst
 }
 set changed_ids {}
-foreach net $changed_nets {
-    dict set changed_ids [$net getId] 1
+foreach name $changed_nets {
+    dict set changed_ids [[$block findNet $name] getId] 1
 }
 set held_nets {}
 foreach net [$block getNets] {
@@ -225,8 +252,14 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held_nets $net
 }
+# The late lookup crosses 250 um of the core, so the buffers are SLVT: a setup repair of the change's own cells
+# gained nothing that it did not take back for hold.
+set slow_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+set_dont_use $slow_buffers
 estimate_parasitics -placement
 repair_design
+unset_dont_use $slow_buffers
+set_dont_use $::env(PNR_DONT_USE)
 foreach inst $held_size {
     $inst setDoNotTouch 0
 }
@@ -252,7 +285,7 @@ foreach inst [$block getInsts] {
 foreach inst $moving {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-            lappend changed_nets [$iterm getNet]
+            lappend changed_nets [[$iterm getNet] getName]
         }
     }
 }
@@ -273,8 +306,11 @@ foreach inst $held {
 }
 check_placement
 
-set rerouted [lsort -unique $changed_nets]
-foreach net $rerouted {
+set rerouted {}
+foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend rerouted $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

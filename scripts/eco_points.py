@@ -222,15 +222,9 @@ def is_register(master):
     return master.startswith(("SDF", "DFF", "ICG")) or not master.endswith(("_R", "_L", "_SL"))
 
 
-def cut_points(register, held, ports, cells, functions, patterns, values):
-    """Nets where a late condition can take the place of a register's value for every load.
-
-    The nets of the register's combinational fan-out whose value is a constant once the register reads 0 are
-    found by simulating the netlist again with the register held at 0. Of those, the nets that drive a register,
-    a port or a gate whose output is not such a constant are the last on each path: forcing each of them to its
-    constant while the condition holds acts as if the register read 0 there, and leaves them late in the path.
-    """
-    mask = (1 << PATTERNS) - 1
+def fan_out(register, cells, functions, ports):
+    """The combinational fan-out of a register's inverted output: its nets, the loads of every net, and the outputs
+    of every gate."""
     outputs_of = {}
     loads = {}
     source = None
@@ -246,7 +240,6 @@ def cut_points(register, held, ports, cells, functions, patterns, values):
             outputs_of[name] = [pins[pin] for pin in outputs if pin in pins]
     if source is None:
         fail(f"no register {register} with an inverted output")
-
     cone = {source}
     ends = set()
     waiting = [source]
@@ -264,6 +257,62 @@ def cut_points(register, held, ports, cells, functions, patterns, values):
                 if output not in cone:
                     cone.add(output)
                     waiting.append(output)
+    return source, cone, ends, loads, outputs_of
+
+
+def cofactor_copy(register, target, ports, cells, functions, patterns, drivers):
+    """A net that carries the target once the register reads 1, and the gates between the two, which a copy with
+    the register's output tied to 1 turns into the target."""
+    mask = (1 << PATTERNS) - 1
+    source, cone, ends, loads, outputs_of = fan_out(register, cells, functions, ports)
+    kept = patterns.words.get(register)
+    patterns.words[register] = mask
+    values, _ = simulate(ports, cells, functions, patterns)
+    patterns.words[register] = kept
+    inputs_of = {}
+    for net in cone:
+        for master, name, pin, pins in loads.get(net, []):
+            if name in outputs_of:
+                inputs_of.setdefault(name, set()).add(net)
+    best = None
+    for net in cone:
+        if values[net] not in (target, ~target & mask) or net not in drivers:
+            continue
+        gates = []
+        waiting = [drivers[net]]
+        while waiting:
+            gate = waiting.pop()
+            if gate in gates:
+                continue
+            gates.append(gate)
+            waiting.extend(drivers[input_net] for input_net in inputs_of.get(gate, ()) if input_net != source)
+        if best is None or len(gates) < len(best[2]):
+            best = (net, 0 if values[net] == target else 1, gates)
+    if best is None:
+        return None
+    net, polarity, gates = best
+    # in order of their inputs
+    order = []
+    while gates:
+        for gate in gates:
+            if all(input_net == source or drivers[input_net] in order or drivers[input_net] not in gates
+                   for input_net in inputs_of.get(gate, ())):
+                order.append(gate)
+                gates.remove(gate)
+                break
+    return net, polarity, order
+
+
+def cut_points(register, held, ports, cells, functions, patterns, values):
+    """Nets where a late condition can take the place of a register's value for every load.
+
+    The nets of the register's combinational fan-out whose value is a constant once the register reads 0 are
+    found by simulating the netlist again with the register held at 0. Of those, the nets that drive a register,
+    a port or a gate whose output is not such a constant are the last on each path: forcing each of them to its
+    constant while the condition holds acts as if the register read 0 there, and leaves them late in the path.
+    """
+    mask = (1 << PATTERNS) - 1
+    source, cone, ends, loads, outputs_of = fan_out(register, cells, functions, ports)
 
     # nets that reach a register other than the held ones
     relevant = {}
@@ -332,9 +381,18 @@ def main():
         print(f"  {net} from {drivers[net]}")
     for net in inverted[:5]:
         print(f"  ~{net} from {drivers[net]}")
-    if not same and not inverted:
-        fail("no net carries hp_sd_hot")
-    net, polarity = (same[0], 0) if same else (inverted[0], 1)
+    copy = []
+    if same or inverted:
+        net, polarity = (same[0], 0) if same else (inverted[0], 1)
+    else:
+        # Synthesis may fold the lookup into to_bank_line (hp_sd_hot & (hp_sd_dirty | head_full)), which is the
+        # lookup once head_full reads 1.
+        found = cofactor_copy("u_store_buffer.head_full", target, ports, cells, functions, patterns, drivers)
+        if found is None:
+            fail("no net carries hp_sd_hot, nor does one once head_full reads 1")
+        net, polarity, copy = found
+        print(f"  ~{net} once head_full reads 1, through {len(copy)} gates: {' '.join(copy)}" if polarity else
+              f"  {net} once head_full reads 1, through {len(copy)} gates: {' '.join(copy)}")
 
     # where room takes the place of chosen_valid
     points = cut_points("u_store_buffer.chosen_valid", "u_store_buffer.chosen_", ports, cells, functions, patterns,
@@ -343,6 +401,7 @@ def main():
         print(f"  {point} from {drivers.get(point, 'the register')} is {value} for {len(moved)} loads")
     with open(arguments.out, "w") as out:
         out.write(f"set eco_point(hp_sd_hot) [list {{{net}}} {polarity}]\n")
+        out.write(f"set eco_point(hp_sd_hot_copy) [list {' '.join('{' + gate + '}' for gate in copy)}]\n")
         out.write("set eco_point(chosen_valid) [list")
         for point, value, moved in points:
             listed = " ".join(f"[list {{{name}}} {pin}]" for name, pin in moved)
