@@ -260,11 +260,56 @@ estimate_parasitics -placement
 repair_design
 unset_dont_use $slow_buffers
 set_dont_use $::env(PNR_DONT_USE)
+
+# Hold at FF of the register and clock gate inputs that the change reached, as the hold stage repairs it: delay
+# buffers at the input, one for each HOLD_ECO_BUFFER_FAST_PS short of HOLD_ECO_MARGIN, where setup keeps
+# HOLD_ECO_SETUP_KEEP. New flops on the hclk tree miss by some 60 ps, since that clock's hold uncertainty is 100 ps.
+# The buffers go in here, before legalization, so that no cell of the base moves for them.
+set ends {}
+foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || !([$master isSequential] || [$master isBlock])} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        lappend ends "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set hold_buffers 0
+set delayed {}
+foreach end [lsort -unique $ends] {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} continue
+    set paths [find_timing_paths -to $pin -path_delay min -corner fast]
+    if {![llength $paths]} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack >= $::env(HOLD_ECO_MARGIN)} continue
+    set count [expr {int(ceil(($::env(HOLD_ECO_MARGIN) - $slack) / $::env(HOLD_ECO_BUFFER_FAST_PS)))}]
+    set setup [get_property $pin slack_max]
+    if {$setup < $count * $::env(HOLD_ECO_BUFFER_SLOW_PS) + $::env(HOLD_ECO_SETUP_KEEP)} {
+        puts "change: $end has $slack ps of hold at FF and $setup ps of setup at SS, left to the hold stage"
+        continue
+    }
+    lappend delayed [list $end $count $slack]
+}
 foreach inst $held_size {
     $inst setDoNotTouch 0
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+foreach entry $delayed {
+    lassign $entry end count slack
+    lassign [split $end /] inst_name pin_name
+    lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins [list $end] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $::env(CHANGE_NAME)_hold \
+            -net_name $::env(CHANGE_NAME)_hold_net
+        incr hold_buffers
+    }
+    puts "change: $end has $slack ps of hold at FF: $count delay buffers"
 }
 
 # Only new and resized cells move: every other placed cell is held while they are legalized.
@@ -336,6 +381,7 @@ set report [open $::env(STAGE_REPORT) w]
 puts $report "change $::env(CHANGE_NAME)"
 puts $report "cells_added [llength $new_cells]"
 puts $report "repair_buffers [llength $repair_cells]"
+puts $report "hold_buffers $hold_buffers"
 puts $report "cells_resized [llength $resized]"
 puts $report "spares_used [llength $used_spares]"
 puts $report "nets_rerouted [llength $rerouted]"

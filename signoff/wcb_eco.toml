@@ -44,14 +44,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, and the late changes stitch their new flops into chains of their domain"
 
-# Both changes are scripts on the routed base with its clock tree frozen. The cells that they add or take from
-# the spares, the new flops on the clock tree, and the buffers of their own nets and of the hold stage differ from
-# the base, and nothing else may.
+# Both changes are scripts on the routed base with its clock tree frozen. Their new cells are no change to the
+# kept items. Three spare flops of the register block become the new registers, which counts as a removal from the
+# placement and, with the flops on their leaves, as a change to the clock tree.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["allocation_*", "evict_*", "fence_*", "spare_u_store_buffer_*", "spare_u_promotion_*", "spare_u_regs_*", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "hold_eco_buffer*"]
-reason = "the allocation hold and the promotion fence add logic, new flops and their buffers on the frozen layout; spare cells are taken for them and renamed where they become registers"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
