@@ -18,6 +18,12 @@ export SPARE_REACH = 20
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL_DIR=$(ECO_SRC)/rtl RTL_FILES="$(ECO_RTL_FILES)"
 
+# in a make of its own, which takes the patched copy for the sources
+ifneq ($(BUILD),$(ECO))
+$(ECO)/synth.v:
+	$(MAKE) --no-print-directory eco-synth
+endif
+
 eco-layout: $(ECO)/final.gds $(ECO)/final.spef
 
 # nets of the base netlist that the allocation hold joins
