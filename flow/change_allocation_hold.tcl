@@ -53,7 +53,12 @@ set below_one [gate AND3x1_ASAP7_75t_R $module allocation_below_one $near \
 set below_four [gate OR2x2_ASAP7_75t_R $module allocation_below_four $near [list A $free_bit(2) B $below_one]]
 set below_low [gate AND3x1_ASAP7_75t_R $module allocation_below_low $near \
     [list A $free_bit(4) B $free_bit(3) C $below_four]]
-set short [gate OAI21x1_ASAP7_75t_R $module allocation_short $near [list A1 $free_bit(5) A2 $below_low B $free_bit(6)]]
+set not_short [gate OA21x2_ASAP7_75t_R $module allocation_not_short $near \
+    [list A1 $free_bit(5) A2 $below_low B $free_bit(6)]]
+
+# chosen_valid set while short of entries, so that only the lookup remains to join late
+set chosen_low [pin_net $chosen QN]
+set armed [gate NOR2x1_ASAP7_75t_R $module allocation_armed $near [list A $chosen_low B $not_short]]
 
 # room replaces chosen_valid in alloc, pop and store_wait
 # A net of chosen_valid's fan-out that is constant once chosen_valid reads 0 takes that constant while room is
@@ -61,7 +66,6 @@ set short [gate OAI21x1_ASAP7_75t_R $module allocation_short $near [list A1 $fre
 # scripts/eco_points.py finds the last such nets of each path, so that the late lookup joins near the path's end.
 # The lookup arrives late from the hot-page store, 250 um east of the store decision, so each forced net gets
 # its own gating beside the load that it feeds, and only the lookup's net crosses. These gates are SLVT.
-set chosen_low [pin_net $chosen QN]
 set index 0
 foreach point $eco_point(chosen_valid) {
     lassign $point net_name constant loads
@@ -70,13 +74,12 @@ foreach point $eco_point(chosen_valid) {
     set first [$block findInst [escaped [lindex $loads 0 0]]]
     if {$first eq "NULL"} { error "change: no cell [lindex $loads 0 0]" }
     set place [location $first]
-    set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_$index $place [list A $short B $not_hot]]
     if {$constant} {
-        set gated [gate NOR2x2_ASAP7_75t_SL $module allocation_gated_$index $place [list A $chosen_low B $blocked]]
-        set forced [gate OR2x2_ASAP7_75t_SL $module allocation_room_$index $place [list A $net B $gated]]
+        set forced [gate AO21x2_ASAP7_75t_SL $module allocation_room_$index $place \
+            [list A1 $armed A2 $not_hot B $net]]
     } else {
-        set forced [gate OA21x2_ASAP7_75t_SL $module allocation_room_$index $place \
-            [list A1 $chosen_low A2 $blocked B $net]]
+        set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_$index $place [list A $armed B $not_hot]]
+        set forced [gate AND2x2_ASAP7_75t_SL $module allocation_room_$index $place [list A $net B $blocked]]
     }
     foreach load $loads {
         lassign $load inst_name pin
@@ -92,8 +95,8 @@ puts "change: $index nets of chosen_valid's fan-out follow room"
 # unless the core reset clears them.
 set core_reset [pin_net [register u_core_reset_sync.q] QN]
 set near [location $chosen]
-set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_keep $near [list A $short B $not_hot]]
-set keep [gate NOR3x1_ASAP7_75t_SL $module allocation_keep $near [list A $chosen_low B $blocked C $core_reset]]
+set blocked [gate NAND2x2_ASAP7_75t_SL $module allocation_blocked_keep $near [list A $armed B $not_hot]]
+set keep [gate NOR2x2_ASAP7_75t_SL $module allocation_keep $near [list A $blocked B $core_reset]]
 set kept 0
 foreach name [lsort [array names registers u_store_buffer.chosen_*]] {
     set flop [register $name]

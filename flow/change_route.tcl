@@ -262,8 +262,8 @@ unset_dont_use $slow_buffers
 set_dont_use $::env(PNR_DONT_USE)
 
 # Hold at FF of the register and clock gate inputs that the change reached, as the hold stage repairs it: delay
-# buffers at the input, one for each HOLD_ECO_BUFFER_FAST_PS short of HOLD_ECO_MARGIN, where setup keeps
-# HOLD_ECO_SETUP_KEEP. New flops on the hclk tree miss by some 60 ps, since that clock's hold uncertainty is 100 ps.
+# buffers at the input, one for each HOLD_ECO_BUFFER_FAST_PS short of HOLD_ECO_MARGIN and CHANGE_HOLD_MARGIN, where
+# setup keeps HOLD_ECO_SETUP_KEEP. New flops on the hclk tree miss by some 60 ps, since that clock's hold uncertainty is 100 ps.
 # The buffers go in here, before legalization, so that no cell of the base moves for them.
 set ends {}
 foreach name [lsort -unique $changed_nets] {
@@ -284,8 +284,9 @@ foreach end [lsort -unique $ends] {
     set paths [find_timing_paths -to $pin -path_delay min -corner fast]
     if {![llength $paths]} continue
     set slack [get_property [lindex $paths 0] slack]
-    if {$slack >= $::env(HOLD_ECO_MARGIN)} continue
-    set count [expr {int(ceil(($::env(HOLD_ECO_MARGIN) - $slack) / $::env(HOLD_ECO_BUFFER_FAST_PS)))}]
+    set margin [expr {$::env(HOLD_ECO_MARGIN) + $::env(CHANGE_HOLD_MARGIN)}]
+    if {$slack >= $margin} continue
+    set count [expr {int(ceil(($margin - $slack) / $::env(HOLD_ECO_BUFFER_FAST_PS)))}]
     set setup [get_property $pin slack_max]
     if {$setup < $count * $::env(HOLD_ECO_BUFFER_SLOW_PS) + $::env(HOLD_ECO_SETUP_KEEP)} {
         puts "change: $end has $slack ps of hold at FF and $setup ps of setup at SS, left to the hold stage"

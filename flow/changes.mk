@@ -12,6 +12,10 @@ CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.
 # spares stand 30 um from its gates, and a spare NAND there cost the allocation hold about 150 ps of wire.
 export SPARE_REACH = 20
 
+# Hold of the change's own paths is read on placement estimates, which read ctrl_fence's data input 7.2 ps short
+# where the routed wires needed two more buffers than the one that the estimate asked for (change-1).
+export CHANGE_HOLD_MARGIN = 20
+
 .PHONY: eco-synth eco-layout check-eco-size scan-shift-eco equivalence-eco
 
 # synthesis of the patched sources, which sign-off compares the changed netlist with

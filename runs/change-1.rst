@@ -26,10 +26,10 @@ Results
      - Both changes
    * - setup WNS at SS (ps)
      - -4.9
-     - -103.8
+     - -72.4
    * - setup TNS at SS (ps)
      - -5.6
-     - -1,901.3
+     - -1,241.0
    * - hold WNS at FF (ps)
      - +3.5
      - +3.4
@@ -38,19 +38,18 @@ Results
      - 0
    * - cells added, fill and taps left out
      -
-     - 186 (limit 300)
+     - 193 (limit 300)
    * - base cells moved or removed
      -
-     - 10 moved, 0 removed (0.007%, limit 1%)
+     - 3 moved, 0 removed (0.002%, limit 1%)
    * - spare cells taken
      -
      - 4 of the store decision, 12 of the register block and promotion
        controller, 3 of them flops
 
-The allocation hold stage added 125 cells and 12 buffers of its own nets and
-rerouted 261 nets. The promotion fence stage added 22 cells, 25 buffers and
-15 hold buffers and rerouted 90 nets. The base's hold stage then delayed one
-more input with 2 buffers.
+The allocation hold stage added 122 cells, 13 buffers of its own nets and one
+hold buffer. The promotion fence stage added 22 cells, 36 buffers and 26 hold
+buffers. The base's hold stage found no input under its margin after them.
 
 ::
 
@@ -62,8 +61,9 @@ more input with 2 buffers.
     SCAN PASS: 17 chains, 1662 shifts
 
 The changed netlist is equivalent to the patched sources, with the
-reference's unknown values free as for the base. The 10 moved cells are
-shifts of up to 0.5 um that the router made beside rerouted nets.
+reference's unknown values free as for the base (``make equivalence-eco``,
+exit 0 after 45 s). The 3 moved cells are shifts of up to 0.3 um that the
+router made beside rerouted nets.
 
 Causes and fixes
 ----------------
@@ -82,7 +82,9 @@ crossed the core twice on its way to it and back. Spares now serve only within
 ``SPARE_REACH`` (20 um) of the gate's place, each forced net has its own gating
 beside its load, and the repair buffers of the change's own nets are SLVT.
 Setup went from -535 to -198 ps on the older base and to -104 ps on the
-rebuilt one.
+rebuilt one. Taking ``chosen_valid`` and the occupancy compare together early
+(``allocation_armed``) left one gate after the crossing where three had been,
+and setup reached -72.4 ps.
 
 On the rebuilt base no net carries ``hp_sd_hot``: synthesis folded it into
 ``to_bank_line``, ``hp_sd_hot & (hp_sd_dirty | head_full)``. The stage copies
@@ -91,7 +93,10 @@ which leaves the lookup.
 
 The base's hold stage legalized its buffers with every cell free and moved
 45 to 61 base cells, so the change stage now delays its own hold paths before
-its legalization, in which only new cells move. A setup repair of the routed
+its legalization, in which only new cells move. The placement estimates read
+``ctrl_fence``'s data input 7.2 ps short, and the routed wires needed two more
+buffers than the estimate asked for, so the stage aims 20 ps further
+(``CHANGE_HOLD_MARGIN``), and the base's hold stage then has nothing left. A setup repair of the routed
 result after both changes (one round on extracted wires) gained nothing.
 
 Sign-off's netlist reader failed on a new cell and net of the same name
@@ -104,11 +109,11 @@ stages of the patched sources' synthesis it proved both changes in about
 Open
 ----
 
-Setup misses by 103.8 ps at the clock gate of the head registers
-(``u_store_buffer.u_head_gate``) and by up to 55 ps at ``slot_count``,
-``chosen_*`` and ``write_valid``, 10 ends in all. The path runs from the head
-address through the hot-page lookup's copy, 200 ps of buffered wire across
-the core, the gating and three gates of the base. The change's own cells were
+Setup misses by 72.4 ps at the clock gate of the head registers
+(``u_store_buffer.u_head_gate``) and by up to 37 ps at ``chosen_onehot``.
+The path runs from the head address through the hot-page lookup's copy
+(1,105 ps), 200 ps of buffered wire across the core, two gates of the change
+and three of the base, to 1,414 ps against 1,341 ps required. The change's own cells were
 not moved closer to the lookup, and no cell of the base was resized.
 
 ``make eco-sources`` fails on this branch, because the promotion controller
