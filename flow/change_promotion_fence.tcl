@@ -14,11 +14,10 @@ proc port_input {name} {
 
 # new flops
 set hclk_neighbours [registers_on u_regs.* hclk]
-set ctrl_fence [place_register u_regs.ctrl_fence\$_DFFE_PP_ $module spare_u_regs_sdfhx1_* $hclk_neighbours]
-set shadow_fence [place_register u_regs.config_shadow\[32\]\$_DFFE_PP_ $module spare_u_regs_sdfhx1_* \
-    $hclk_neighbours]
+set ctrl_fence [place_register u_regs.ctrl_fence\$_DFFE_PP_ spare_u_regs_sdfhx1_* $hclk_neighbours]
+set shadow_fence [place_register u_regs.config_shadow\[32\]\$_DFFE_PP_ spare_u_regs_sdfhx1_* $hclk_neighbours]
 set clk_neighbours [registers_on u_regs.rg_* clk]
-set rg_fence [place_register u_regs.rg_fence\$_DFFE_PP_ $module spare_u_regs_clk_sdfhx1_* $clk_neighbours]
+set rg_fence [place_register u_regs.rg_fence\$_DFFE_PP_ spare_u_regs_clk_sdfhx1_* $clk_neighbours]
 foreach flop [list $ctrl_fence $shadow_fence $rg_fence] output {fence_ctrl_q_low fence_shadow_q_low fence_rg_q_low} {
     if {[pin_net $flop QN] eq "NULL"} {
         connect $flop QN [odb::dbNet_create $block $output]

@@ -96,10 +96,10 @@ proc gate {master module name place inputs {output Y}} {
 
 # The new flop takes the place of a spare flop of its domain, or of a new one beside the register block, and the
 # clock leaf of its nearest register of that domain in the module.
-proc place_register {name module spares neighbours} {
+proc place_register {name pattern neighbours} {
     set inst ""
     foreach candidate $::spares {
-        if {![string match $spares [$candidate getName]] || $candidate in $::used_spares} continue
+        if {![string match $pattern [$candidate getName]] || $candidate in $::used_spares} continue
         if {[[$candidate findITerm QN] getNet] ne "NULL"} continue
         set inst $candidate
         break
@@ -111,7 +111,7 @@ proc place_register {name module spares neighbours} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         lappend ::new_cells $inst
-        puts "change: $name is a new flop, no free spare matches $spares"
+        puts "change: $name is a new flop, no free spare matches $pattern"
     } else {
         puts "change: $name on spare [$inst getName]"
         lappend ::used_spares $inst

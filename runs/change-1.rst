@@ -116,6 +116,12 @@ The path runs from the head address through the hot-page lookup's copy
 and three of the base, to 1,414 ps against 1,341 ps required. The change's own cells were
 not moved closer to the lookup, and no cell of the base was resized.
 
+Sign-off's ``frozen`` check (``--only frozen``) keeps ports, pins, pin order,
+outline and the clock tree, and fails on placement for three cells that the
+router shifted by 54 to 108 nm beside rerouted nets: ``_127210_``,
+``hold46660`` and ``spare_u_regs_ao22x1_0``. They are not listed under
+``except``, because their names follow the base's build.
+
 ``make eco-sources`` fails on this branch, because the promotion controller
 was rewritten after the fence patch was made. The sign-off runs of the changed
 layout were ``--only lock,design`` and ``--only frozen``; the rest of the
