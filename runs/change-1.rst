@@ -116,6 +116,10 @@ The path runs from the head address through the hot-page lookup's copy
 and three of the base, to 1,414 ps against 1,341 ps required. The change's own cells were
 not moved closer to the lookup, and no cell of the base was resized.
 
+Sign-off's ``equiv`` check (``--only equiv``) passed, 6 of 6 items in 84 s,
+comparing the changed netlist with the patched synthesis in functional mode.
+``--only lock,design`` passed as well.
+
 Sign-off's ``frozen`` check (``--only frozen``) keeps ports, pins, pin order,
 outline and the clock tree, and fails on placement for three cells that the
 router shifted by 54 to 108 nm beside rerouted nets: ``_127210_``,
@@ -124,5 +128,5 @@ router shifted by 54 to 108 nm beside rerouted nets: ``_127210_``,
 
 ``make eco-sources`` fails on this branch, because the promotion controller
 was rewritten after the fence patch was made. The sign-off runs of the changed
-layout were ``--only lock,design`` and ``--only frozen``; the rest of the
-sign-off was not run.
+layout were ``--only lock,design``, ``--only equiv`` and ``--only frozen``;
+the rest of the sign-off (timing, electrical, DRC, LVS among them) was not run.
