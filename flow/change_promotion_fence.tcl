@@ -129,3 +129,15 @@ set fenced [gate INVx1_ASAP7_75t_R $module fence_set $near [list A $fence_low]]
 set go [gate NAND2x1_ASAP7_75t_R $module fence_go $near [list A $idle B $fenced]]
 set next [gate AND2x2_ASAP7_75t_R $module fence_state_next $near [list A [pin_net $state0 D] B $go]]
 connect $state0 D $next
+
+# a request taken from the queue as rg_fence rises goes from START back to IDLE, as for a held page, and sets no flag
+set start_state [gate INVx1_ASAP7_75t_R $module fence_start_state $near [list A [pin_net $state0 QN]]]
+set start [gate AND4x1_ASAP7_75t_R $module fence_start $near [list \
+    A $start_state B [pin_net [register u_promotion.state\[1\]] QN] \
+    C [pin_net [register u_promotion.state\[2\]] QN] D [pin_net [register u_promotion.state\[3\]] QN]]]
+set stop_low [gate NAND2x1_ASAP7_75t_R $module fence_stop_low $near [list A $start B $fenced]]
+foreach name {state\[0\] state\[1\] state\[2\] state\[3\] pm_promoting demote} label {0 1 2 3 promoting demote} {
+    set flop [register u_promotion.$name]
+    set next [gate AND2x2_ASAP7_75t_R $module fence_stop_$label [location $flop] [list A [pin_net $flop D] B $stop_low]]
+    connect $flop D $next
+}
