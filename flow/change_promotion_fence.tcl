@@ -131,8 +131,8 @@ set next [gate AND2x2_ASAP7_75t_R $module fence_state_next $near [list A [pin_ne
 connect $state0 D $next
 
 # a request taken from the queue as rg_fence rises goes from START back to IDLE, as for a held page, and sets no flag
-set start_state [gate INVx1_ASAP7_75t_R $module fence_start_state $near [list A [pin_net $state0 QN]]]
-set start [gate AND4x1_ASAP7_75t_R $module fence_start $near [list \
+set start_state [gate INVx1_ASAP7_75t_R $module fence_start_bit $near [list A [pin_net $state0 QN]]]
+set start [gate AND4x1_ASAP7_75t_R $module fence_in_start $near [list \
     A $start_state B [pin_net [register u_promotion.state\[1\]] QN] \
     C [pin_net [register u_promotion.state\[2\]] QN] D [pin_net [register u_promotion.state\[3\]] QN]]]
 set stop_low [gate NAND2x1_ASAP7_75t_R $module fence_stop_low $near [list A $start B $fenced]]
