@@ -217,11 +217,30 @@ xcheck-fails:
 	@echo "the four-state check rejects a missing reset"
 
 
-# the whole sign-off of the base revision: every stage to GDS, the sign-off
-# command, then the project's own checks; outside CI
-signoff: $(BUILD)/final.gds
-	signoff run signoff/wcb.toml -j 12 --record --out build/signoff/wcb
-	$(MAKE) check-floorplan scan-shift-final xcheck check-cells check-clock
+# the whole sign-off of both revisions, outside CI: every stage of the base to
+# GDS, the sign-off command and the project's own checks, then the late changes
+# on its routed database and the same for the ECO revision. A failure of one
+# step does not stop the others, and the target fails if any failed.
+.PHONY: signoff-base signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/wcb.toml -j 12 --record --out build/signoff/wcb || status=1; \
+	$(MAKE) -k check-floorplan scan-shift-final xcheck check-cells check-clock || status=1; \
+	exit $$status
+
+signoff-eco: $(BUILD)/final.gds
+	$(MAKE) eco-sources
+	$(MAKE) eco-layout
+	@status=0; \
+	signoff run signoff/wcb_eco.toml -j 12 --record --out build/signoff/wcb_eco || status=1; \
+	$(MAKE) -k equivalence-eco scan-shift-eco check-eco-size || status=1; \
+	exit $$status
 
 ci:
 	scripts/ci.sh

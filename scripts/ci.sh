@@ -31,6 +31,13 @@ if step flow make ci-flow; then
     step scan-shift make scan-shift
     step scan-shift-bad-input make scan-shift-fails
 fi
+# the ECO revision: its patched sources, their bench, and its constraints on the patched synthesis
+if step eco-sources make eco-sources; then
+    step eco-function signoff run signoff/wcb_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
+    if step eco-synth make eco-synth; then
+        step eco-early signoff run signoff/wcb_eco.toml --early build/wcb_eco/synth.v --out build/signoff/ci-eco-early
+    fi
+fi
 step bad-inputs make check-fails
 step promotion-proof make promotion-proof
 step promotion-proof-bad-input make promotion-proof-fails
