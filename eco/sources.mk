@@ -38,6 +38,7 @@ eco-sources:
 	  done; \
 	done
 	@rm -f $(ECO_SRC)/patch.log
+	python3 scripts/eco_design.py $(ECO_SRC)
 
 # a damaged patch, a patch in the wrong part and a missing one must each fail
 # the target, on a copy of the patches

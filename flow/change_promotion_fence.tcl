@@ -136,8 +136,19 @@ set start [gate AND4x1_ASAP7_75t_R $module fence_in_start $near [list \
     A $start_state B [pin_net [register u_promotion.state\[1\]] QN] \
     C [pin_net [register u_promotion.state\[2\]] QN] D [pin_net [register u_promotion.state\[3\]] QN]]]
 set stop_low [gate NAND2x1_ASAP7_75t_R $module fence_stop_low $near [list A $start B $fenced]]
-foreach name {state\[0\] state\[1\] state\[2\] state\[3\] pm_promoting demote} label {0 1 2 3 promoting demote} {
+foreach name {state\[0\] state\[1\] state\[2\] state\[3\]} label {0 1 2 3} {
     set flop [register u_promotion.$name]
     set next [gate AND2x2_ASAP7_75t_R $module fence_stop_$label [location $flop] [list A [pin_net $flop D] B $stop_low]]
+    connect $flop D $next
+}
+
+# the two flags keep their value there, as the controller's START arm leaves them
+set stop [gate INVx1_ASAP7_75t_R $module fence_stop $near [list A $stop_low]]
+foreach name {pm_promoting demote} label {promoting demote} {
+    set flop [register u_promotion.$name]
+    set place [location $flop]
+    set value [gate INVx1_ASAP7_75t_R $module fence_${label}_value $place [list A [pin_net $flop QN]]]
+    set next [gate AO22x1_ASAP7_75t_R $module fence_stop_$label $place \
+        [list A1 [pin_net $flop D] A2 $stop_low B1 $value B2 $stop]]
     connect $flop D $next
 }

@@ -2,8 +2,7 @@
 ECO = build/$(DESIGN)_eco
 ECO_BASE ?= build/$(DESIGN)
 ECO_LOGS = $(ECO)/logs
-ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join('$(ECO_SRC)/' + name for name in \
-	json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
 POINT_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
 CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.tcl
