@@ -1030,10 +1030,14 @@ held selects with no matching branch. A proof on those terms can miss a real
 difference behind an unknown value, and simulation and netlist can disagree
 on such a read. The egress now reads its entry flags through a one-hot mask
 and its head entry through an and-or select, so an index past the last entry
-reads 0, and no reachable state behaves differently. The selects that were
-left in the reference are those of the promotion controller, whose open arm
-is never loaded because the register's enable requires one of the other
-arms. The saturating wait counter of the miss requests was checked at the
+reads 0, and no reachable state behaves differently. The promotion
+controller changed for the same finding. Six of its registers (the two
+flags, the frame, the scan pointer, the flush position and the queue flags)
+were held by an ``if`` chain or a ``case`` on one signal, and the reference
+wrote an unknown default for the select that only the enable kept from being
+loaded. Each now has one enable and a plain next value, so the reference
+holds no unknown value, and the controller is proven equal to the frozen one
+(``make promotion-proof``). The saturating wait counter of the miss requests was checked at the
 same time, and the Egress section derives that it never saturates.
 Equivalence now runs with the reference's unknown values free, so the netlist
 must agree whatever value they take.
