@@ -2,12 +2,21 @@ set module u_regs
 set fabric_reset [pin_net [register u_fabric_reset_sync.q] QN]
 set core_reset [pin_net [register u_core_reset_sync.q] QN]
 
-# An input port meets its buffer first, so new loads go on the buffer's output.
-proc port_input {name} {
-    set net [[$::block findBTerm $name] getNet]
+# An input port meets its buffer first, so new loads go on the buffer's output. A port that the base left unread
+# gets a buffer of its own beside its pin, since sign-off wants one at every port that switches.
+proc port_input {name label} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [pin_net [[lindex $loads 0] getInst] Y]
+    }
+    if {[llength $loads] == 0} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$::block getCoreArea]
+        set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+        return [gate $::env(PORT_BUFFER) u_regs fence_port_$label [list $x $y] [list A $net]]
     }
     return $net
 }
@@ -34,10 +43,10 @@ foreach bit {1 2 3} {
 set phase_running [gate NOR3x1_ASAP7_75t_R $module fence_write_phase $near \
     [list A [pin_net [register u_regs.data_phase] QN] B $fabric_reset C [pin_net [register u_regs.data_write] QN]]]
 set ctrl_write [gate AND4x1_ASAP7_75t_R $module fence_ctrl_write $near \
-    [list A $word_ctrl B $phase_running C [pin_net [register u_regs.data_error] QN] D [port_input ahb_ready]]]
+    [list A $word_ctrl B $phase_running C [pin_net [register u_regs.data_error] QN] D [port_input ahb_ready ready]]]
 
 # ctrl_fence takes HWDATA bit 4 on that write and clears in the fabric reset
-set fence_data [gate AND2x2_ASAP7_75t_R $module fence_ctrl_data $near [list A $ctrl_write B [port_input ahb_wdata\[4\]]]]
+set fence_data [gate AND2x2_ASAP7_75t_R $module fence_ctrl_data $near [list A $ctrl_write B [port_input ahb_wdata\[4\] data]]]
 set fence_kept [gate NOR2x1_ASAP7_75t_R $module fence_ctrl_kept $near [list A $ctrl_write B [pin_net $ctrl_fence QN]]]
 set fence_value_low [gate NOR2x1_ASAP7_75t_R $module fence_ctrl_low $near [list A $fence_data B $fence_kept]]
 set fence_next [gate NOR2x1_ASAP7_75t_R $module fence_ctrl_next $near [list A $fence_value_low B $fabric_reset]]
@@ -135,15 +144,16 @@ set start_state [gate INVx1_ASAP7_75t_R $module fence_start_bit $near [list A [p
 set start [gate AND4x1_ASAP7_75t_R $module fence_in_start $near [list \
     A $start_state B [pin_net [register u_promotion.state\[1\]] QN] \
     C [pin_net [register u_promotion.state\[2\]] QN] D [pin_net [register u_promotion.state\[3\]] QN]]]
-set stop_low [gate NAND2x1_ASAP7_75t_R $module fence_stop_low $near [list A $start B $fenced]]
+set core_running [gate INVx1_ASAP7_75t_R $module fence_core_running $near [list A $core_reset]]
+set stop [gate AND3x1_ASAP7_75t_R $module fence_stop $near [list A $start B $fenced C $core_running]]
+set stop_low [gate INVx1_ASAP7_75t_R $module fence_stop_low $near [list A $stop]]
 foreach name {state\[0\] state\[1\] state\[2\] state\[3\]} label {0 1 2 3} {
     set flop [register u_promotion.$name]
     set next [gate AND2x2_ASAP7_75t_R $module fence_stop_$label [location $flop] [list A [pin_net $flop D] B $stop_low]]
     connect $flop D $next
 }
 
-# the two flags keep their value there, as the controller's START arm leaves them
-set stop [gate INVx1_ASAP7_75t_R $module fence_stop $near [list A $stop_low]]
+# the two flags keep their value there, as the controller's START arm leaves them, but for the core reset
 foreach name {pm_promoting demote} label {promoting demote} {
     set flop [register u_promotion.$name]
     set place [location $flop]
