@@ -189,3 +189,17 @@ and the hand-off view targets are in. It passed 10 of 10 in about 21 minutes
 scan shift and its bad input 8 s, bad inputs 2 s, four-state reset check and
 its bad input 3 s). The commits after ``da5c890`` change documents and
 records only.
+
+Run ``ci13``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``1062d5d`` with an empty build folder: 16 passed, 0 failed, in 13 min
+40 s of wall time. The steps: function 246 s (lock, design, bench, coverage
+and mutants of ``wcb``), flow 48 s, equivalence 31 s, early sign-off 246 s,
+floorplan 22 s, scan shift and its bad input 5 s, the ECO revision's sources
+1 s, its lock, design and bench 88 s (16 of 16 items, ``store_gbps``
+57.606), its synthesis 16 s and its early sign-off on that netlist 108 s,
+bad inputs 4 s, the promotion proof and its bad input 3 s, and the four-state
+reset check and its bad input 1 s. The commits after ``1062d5d`` change the
+fence change's layout script, documents and records, which CI does not run.
