@@ -356,3 +356,16 @@ names the RTL on which a run passed.
      - The ECO revision's interface states both.
      - The hold cases of the ECO bench (a hot-page store while the hold is
        on)
+   * - DR-33
+     - serious
+     - Late change, allocation hold, against the timing budget. The plan
+       counts on 111 ps of slack kept on the hot-page leg of the store
+       decision, but no constraint of the base flow keeps it. In the routed
+       base the lookup reaches the decision about 1,030 ps after the clock
+       edge, and the hold's term misses setup at SS by 72.4 ps at the head
+       registers' clock gate.
+     - Open. The reserve would need a constraint on that leg in the base
+       flow, which is signed off without it, and the layout change cannot
+       move the base's cells.
+     - Run ``change-2`` and the ECO revision's sign-off
+       (``runs/change-2.rst``)

@@ -639,6 +639,54 @@ are typical only, so every slack through them is an estimate.
      - 
      - ``signoff-6.rst``
 
+   * - ``route-11``
+     - as ``route-10``, flow of ``007f4d1``
+     - ECO stage again: a buffer beside a weak driver on a late input path, clock delay kept within the port skew bound
+     - GDS, 0 router markers
+     - 97,061
+     - 120,273 placed, 134,079 routed
+     - 20,298
+     - −4.9 on OpenROAD's extraction (the port budgets as the flow reads them)
+     - −5.6
+     - +3.5 at FF on OpenROAD's extraction
+     - 5 before repair, 18 after
+     - ``signoff-6.rst``, ``signoff-7.rst``
+   * - ``signoff-7``
+     - as ``route-11``, commit ``622eeb0``
+     - whole sign-off of ``route-11``
+     - sign-off, SIGNOFF PASS: 28 checks pass; ``check-clock`` fails (62.5 ps)
+     - 97,039
+     - 134,079
+     - 20,298
+     - +10.2 at SS (``func``)
+     - 0
+     - +3.6 at FF (``func``, ``shift``)
+     - 
+     - ``signoff-7.rst``
+   * - ``change-1``
+     - patched sources, built by hand
+     - both late changes on a copy of the base of the time
+     - GDS, 0 router markers
+     - 
+     - 186 cells added
+     - 
+     - −103.8, later −72.4, on OpenROAD's extraction
+     - −1,901.3
+     - +3.4 at FF
+     - 
+     - ``change-1.rst``
+   * - ``change-2``
+     - ``make eco-sources`` at ``4a48de2``
+     - both late changes on ``route-11``
+     - GDS, 0 router markers
+     - 98,186 (patched synthesis)
+     - 205 cells added, 3 moved
+     - 
+     - −72.4 on OpenROAD's extraction
+     - −1,241.2
+     - +3.5 at FF
+     - 
+     - ``change-2.rst``
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from run ``signoff-5``.
 
