@@ -638,7 +638,6 @@ are typical only, so every slack through them is an estimate.
      - +3.0 at FF (``func``, ``shift``)
      - 
      - ``signoff-6.rst``
-
    * - ``route-11``
      - as ``route-10``, flow of ``007f4d1``
      - ECO stage again: a buffer beside a weak driver on a late input path, clock delay kept within the port skew bound
@@ -687,8 +686,9 @@ are typical only, so every slack through them is an estimate.
      - +3.5 at FF
      - 
      - ``change-2.rst``
+
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from run ``signoff-5``.
+command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-2``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

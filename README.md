@@ -7,62 +7,65 @@ buffer, promoted into sixteen 4 KiB hot pages, or packed into 4 KiB sectors,
 and everything leaves on the east edge one line per cycle. Read probes from
 the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
-revision with the two late changes will be `wcb_eco`.
+revision with the two late changes is `wcb_eco`.
 
-![Routed layout of run route-9 (rebuilt), cell density under the SRAM rows, pin channels and the band; ports on the west, north and east edges](runs/route.png)
+![Routed layout of run route-10: cell density under the SRAM rows, the pin channels and the band, and the port edges marked on the west, north and east](runs/route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status: SIGNOFF PASS, not yet signed off.** The whole sign-off run
-`signoff-5` on the layout of run `route-9` (picture above;
-[runs/signoff-5.rst](runs/signoff-5.rst)) gives SIGNOFF PASS: all 28 checks
-pass, among them bench, gatesim, coverage, mutants, equivalence, crossings,
-slack in both modes at every corner (setup +15.3 ps at SS, hold +3.0 ps at
-FF), electrical, clocks, power, static IR drop (VSS 1.35%, VDD 1.15%), DRC,
-LVS, routing, exceptions and sdc. The project's own checks pass but one: the
-clock spread of the `clk` registers is 77.5 ps against the 60 ps that
-`check-clock` allows. The global route still overflows by one track in 18
-routing cells (run `route-8`, whose route `route-9` keeps), which detailed
-routing completes without a marker. Both stand in
-[signoff/pending](signoff/pending), so the block is not signed off.
+**Status of `wcb`: SIGNOFF PASS, not signed off.** The whole sign-off run
+`signoff-7` ([runs/signoff-7.rst](runs/signoff-7.rst)) at commit `622eeb0`,
+on the layout of run `route-11`, gives SIGNOFF PASS: all 28 checks pass,
+among them bench, gatesim, coverage, mutants, equivalence, crossings, slack in
+both modes at every corner (setup +10.2 ps at SS, hold +3.6 ps at FF),
+electrical, clocks, power, static IR drop, DRC, LVS and routing. The project's
+own checks pass but one: the `clk` registers' clock arrivals spread 62.5 ps
+against the 60 ps that `check-clock` allows. The global route overflows by
+one track in 18 routing cells, which detailed routing completes without a
+marker. Both stand in [signoff/pending](signoff/pending), so the block is not
+signed off. The picture is of `route-10`, whose layout `route-11` keeps up to
+its ECO stage.
 
-**RTL freeze.** The RTL was frozen at commit `711644a`. Commit `7e2ccdc`
-changed it after the freeze, so that the egress reads no entry past the end of
-its six-entry arrays and equivalence runs with the reference's unknown values
-free (see the specification's RTL freeze section). The sign-off run
-`signoff-5` and the layout `route-9` are of the RTL before that change, and
-the four RVT XOR and XNOR cells without an FF arc are now kept out of the
-netlist. No whole sign-off of the present RTL and netlist has been run yet:
-CI trial `ci12` ran the function checks, the flow to placement (WNS −15.4 ps
-in trial `ci11` of the same RTL) and equivalence on it.
+ECO_STATUS_PLACEHOLDER
+
+**RTL freeze.** The RTL was frozen at commit `711644a`. Two changes followed
+it, each for a finding of the design review, and the specification's RTL
+freeze section gives their reasons: commit `7e2ccdc` reads no entry past the
+end of the egress's six-entry arrays, and commit `63c0a17` gives the promotion
+controller's registers plain next values, so that equivalence runs with the
+reference's unknown values free. `make promotion-proof` proves the rewritten
+controller equal to the frozen one.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-5` bench | met in RTL simulation |
-| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-5` bench | met in RTL simulation |
-| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-5` | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches, three unreachable arms excluded with their reasons | `signoff-5` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | `signoff-5` | met |
-| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-5` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +15.3 ps (`func`), +680.1 ps (`shift`) | `signoff-5`, layout of `0d4f586` | met |
-| Hold at FF | no negative slack | +3.0 ps (`func` and `shift`) | `signoff-5` | met |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | +44.8 ps | placement of `route-8` | met |
-| Global route | no overflow | 18 gcells after repair (19 before) | `route-8`, [runs/route.rst](runs/route.rst) | open; 7 in trial `t10` |
-| Detailed route | no marker, open or short | none | `signoff-5` routing | met |
-| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-5` | met |
-| LVS | clean | clean (metal traced to every pin) | `signoff-5` | met |
-| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.35% | `signoff-5` | met (was 3.26% in `signoff-3`) |
-| Port buffers | a buffer at each switching port | every port | `signoff-5` electrical | met |
-| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-5` exceptions | met |
-| Power at TT, `workload` | figure only | 220.33 mW | `signoff-5` | measured |
-| Outline | 2.5:1, 46% at the floorplan | core 513.2 by 205.2 um (2.50:1), 45.83% | `check-floorplan`, `route-9` | met |
-| Placed cells | about 50,000 (plan) | 122,861 placed, 133,042 routed | `check-cells`, `route-9` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 10.3% routed | `check-cells`, `route-9` | met |
-| Clock insertion at SS | registers within 60 ps | registers 445.5 to 523.0 ps (77.5 ps), SRAMs 455.0 to 527.8 ps | `check-clock`, `route-9` | open |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains shift on the routed netlist | `scan-shift-final`, `route-9` | met |
-| Reset in four states | no control output unknown | none unknown | `make xcheck`, `signoff-5` | met |
+| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-7` bench | met in RTL simulation |
+| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-7` bench | met in RTL simulation |
+| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-7` | met |
+| Coverage | 90% of lines and branches | 100% of 1,169 lines and 440 branches, three unreachable arms excluded with their reasons | `signoff-7` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | `signoff-7` | met |
+| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-7` | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +10.2 ps (`func`), +681.9 ps (`shift`) | `signoff-7`, layout of `007f4d1` | met |
+| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | `signoff-7` | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | `signoff-7` clocks | met (63.3 ps in `signoff-6`) |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | +54.4 ps | placement of `route-10` | met |
+| Global route | no overflow | 18 gcells after repair (5 before) | `route-10`, [runs/route.rst](runs/route.rst) | open |
+| Detailed route | no marker, open or short | none | `signoff-7` routing | met |
+| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-7` | met |
+| LVS | clean | clean (metal traced to every pin) | `signoff-7` | met |
+| Static IR drop | at most 3% per rail | VDD 1.10%, VSS 1.46% | `signoff-7` | met |
+| Port buffers | a buffer at each switching port | every port | `signoff-7` electrical | met |
+| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-7` exceptions | met |
+| Power at TT, `workload` | figure only | 222 mW | `signoff-7` | measured |
+| Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.86%; die 108,163 um2 | `check-floorplan`, `signoff-7` goals, `route-10` | met |
+| Placed cells | about 50,000 (plan) | 120,273 placed, 134,077 routed | `check-cells`, `route-10` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 13.4% routed | `check-cells`, `route-10` | met |
+| Clock insertion at SS | registers within 60 ps | registers 424.8 to 487.3 ps (62.5 ps), SRAMs 422.8 to 475.4 ps | `check-clock`, `route-10` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final`, `route-11` | met |
+| Reset in four states | no control output unknown | none unknown | `make xcheck`, `signoff-7` | met |
+
+ECO_TABLE_PLACEHOLDER
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
