@@ -69,11 +69,13 @@ reads the paths of ``design.json`` from the project's root;
 ``scripts/eco_design.py`` now points the patched ``design.json`` at the
 patched copy.
 
-``make equivalence-eco`` ended without a verdict (exit 2) after 700 s and,
-with ``EQUIV_BUDGET=1800``, after 1,278 s, on the layout with the flag fault
-above. It was not run again on this layout, so the project's own
-equivalence of the ECO netlist is open, and sign-off's ``equiv`` and ``rtl``
-checks stand for it.
+``make equivalence-eco`` had ended without a verdict (exit 2) after 700 s
+and, with ``EQUIV_BUDGET=1800``, after 1,278 s on the layout with the flag
+fault. On this layout ``make equivalence-eco NUM_THREADS=2`` proved the ECO
+netlist equal to the patched sources, with the reference's unknown values
+free, in 64 s::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset
 
 Setup
 -----
