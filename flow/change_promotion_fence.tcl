@@ -2,14 +2,19 @@ set module u_regs
 set fabric_reset [pin_net [register u_fabric_reset_sync.q] QN]
 set core_reset [pin_net [register u_core_reset_sync.q] QN]
 
-# An input port meets its buffer first, so new loads go on the buffer's output. A port that the base left unread
-# gets a buffer of its own beside its pin, since sign-off wants one at every port that switches.
+# An input port meets its buffer first, so new loads go on the buffer's output, or behind a second inverter where
+# the port's only load is an inverter. A port that the base left unread gets a buffer of its own beside its pin,
+# since sign-off wants one at every port that switches.
 proc port_input {name label} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [pin_net [[lindex $loads 0] getInst] Y]
+    }
+    if {[llength $loads] == 1 && [regexp {^INV} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set inverter [[lindex $loads 0] getInst]
+        return [gate INVx1_ASAP7_75t_R u_regs fence_port_$label [location $inverter] [list A [pin_net $inverter Y]]]
     }
     if {[llength $loads] == 0} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
