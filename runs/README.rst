@@ -688,7 +688,7 @@ are typical only, so every slack through them is an estimate.
      - ``change-2.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-2``.
+command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

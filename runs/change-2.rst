@@ -1,15 +1,16 @@
 Late changes on route-11
 ========================
 
-Run ``change-2``: ``make eco-layout NUM_THREADS=8`` at commit ``4a48de2``
-and its parent commits, on the final database of run ``route-11`` (the base
+Run ``change-2``: ``make eco-layout NUM_THREADS=8`` at commit ``4a48de2``,
+then again at its child commit that buffers ``ahb_wdata[4]`` behind its
+inverter, on the final database of run ``route-11`` (the base
 that ``signoff-7`` signed off), with the patched sources of ``make
 eco-sources``. It differs from ``change-1`` in the fence change: a request
 taken from the queue as ``rg_fence`` rises goes from ``START`` back to
 ``IDLE`` without starting a promotion, as the patched controller does, and
 ``ahb_wdata[4]``, which the base leaves unread, gets a port buffer beside its
 pin. ``make scan-shift-eco`` and ``make check-eco-size`` followed, then the
-whole sign-off of ``wcb_eco`` (``signoff-eco-2``).
+whole sign-off of ``wcb_eco`` (``signoff-eco-3``).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,13 @@ failed. Its ``rtl`` and ``equiv`` checks found the next state of
 patched RTL: the layout change held both flags in ``START`` while the fence
 was set, also under the core reset, which clears them in the RTL. Its
 ``electrical`` check found ``ahb_wdata[4]`` meeting logic with no port
-buffer. Both are fixed in the fence change. That run also found the bench
+buffer. Both are fixed in the fence change. The second run (``signoff-eco-2``, on
+the layout of ``4a48de2``) passed ``equiv``, ``rtl``, ``frozen``, ``bench``,
+``gatesim``, ``coverage`` and ``mutants``, but ``electrical`` still found
+``ahb_wdata[4]`` without a buffer: the base drives it into an inverter, which
+the fence's port buffer took for the port's buffer and tapped the port
+ahead of it. The fence now takes the port behind a second inverter, and that
+run was stopped before its layout checks. That run also found the bench
 run against the base bench and RTL in an earlier attempt, because sign-off
 reads the paths of ``design.json`` from the project's root;
 ``scripts/eco_design.py`` now points the patched ``design.json`` at the
@@ -71,8 +78,8 @@ patched copy.
 
 ``make equivalence-eco`` had ended without a verdict (exit 2) after 700 s
 and, with ``EQUIV_BUDGET=1800``, after 1,278 s on the layout with the flag
-fault. On this layout ``make equivalence-eco NUM_THREADS=2`` proved the ECO
-netlist equal to the patched sources, with the reference's unknown values
+fault. On the layout of ``4a48de2`` ``make equivalence-eco NUM_THREADS=2``
+proved the ECO netlist equal to the patched sources, with the reference's unknown values
 free, in 64 s::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset
