@@ -679,7 +679,7 @@ are typical only, so every slack through them is an estimate.
      - both late changes on ``route-11``
      - GDS, 0 router markers
      - 98,186 (patched synthesis)
-     - 205 cells added, 3 moved
+     - 207 cells added, 3 moved
      - 
      - −72.4 on OpenROAD's extraction
      - −1,241.2

@@ -29,7 +29,7 @@ whole sign-off of ``wcb_eco`` (``signoff-eco-3``).
      - 0 and 0
    * - Cells added, fill and taps left out
      -
-     - 205 (limit 300)
+     - 207 (limit 300)
    * - Base cells moved or removed
      -
      - 3 moved, 0 removed (0.002%, limit 1%)
@@ -47,7 +47,7 @@ whole sign-off of ``wcb_eco`` (``signoff-eco-3``).
     change: u_regs.ctrl_fence$_DFFE_PP_ joins chain 16 after u_regs.status_held\[58\]$_DFF_P_, 1.188 um away
     change: u_regs.rg_fence$_DFFE_PP_ joins chain 4 after u_regs.hit_count\[7\]$_DFF_P_, 4.266 um away
     SCAN PASS: 17 chains, 1662 shifts
-    PASS 205 cells added, 0.002% of instances moved or removed
+    PASS 207 cells added, 0.002% of instances moved or removed
 
 The three moved cells are ``_127210_``, ``hold46660`` and
 ``spare_u_regs_ao22x1_0``, shifted by 54 to 108 nm when the fence's new cells
