@@ -686,6 +686,42 @@ are typical only, so every slack through them is an estimate.
      - +3.5 at FF
      - 
      - ``change-2.rst``
+   * - ``signoff-eco-1``
+     - patched sources, layout of ``change-2`` before ``4a48de2``
+     - whole sign-off of ``wcb_eco``, stopped after its logic checks
+     - ``rtl`` and ``equiv`` fail at two flags, ``electrical`` at one port
+     - 98,186
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``change-2.rst``
+   * - ``signoff-eco-2``
+     - layout of ``4a48de2``
+     - whole sign-off of ``wcb_eco``, stopped before its layout checks
+     - logic checks pass, ``electrical`` fails at ``ahb_wdata[4]``
+     - 98,186
+     - 
+     - 
+     - −71.6 at SS
+     - 
+     - 
+     - 
+     - ``change-2.rst``
+   * - ``signoff-eco-3``
+     - layout of ``bd43b35`` (``change-2``)
+     - whole sign-off of ``wcb_eco``
+     - sign-off, SIGNOFF OPEN: 28 checks pass, slack open on its pending row
+     - 98,186
+     - 207 cells added, 3 moved
+     - 
+     - −71.6 at SS (``func``), 46 endpoints
+     - −1,220
+     - +3.6 at FF (``func``)
+     - 
+     - ``signoff-eco-3.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``.

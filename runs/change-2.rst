@@ -2,7 +2,7 @@ Late changes on route-11
 ========================
 
 Run ``change-2``: ``make eco-layout NUM_THREADS=8`` at commit ``4a48de2``,
-then again at its child commit that buffers ``ahb_wdata[4]`` behind its
+then again at commit ``bd43b35``, which takes ``ahb_wdata[4]`` behind its
 inverter, on the final database of run ``route-11`` (the base
 that ``signoff-7`` signed off), with the patched sources of ``make
 eco-sources``. It differs from ``change-1`` in the fence change: a request

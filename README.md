@@ -28,7 +28,18 @@ marker. Both stand in [signoff/pending](signoff/pending), so the block is not
 signed off. The picture is of `route-10`, whose layout `route-11` keeps up to
 its ECO stage.
 
-ECO_STATUS_PLACEHOLDER
+**Status of `wcb_eco`: not signed off.** The two late changes, the
+allocation hold and the promotion fence, are patches in [eco/](eco) and two
+scripted stages on the routed database of `route-11`
+([runs/change-2.rst](runs/change-2.rst)). Together they add 207 cells and
+shift 3 by one or two sites, and the scan shift passes through all 17 chains.
+The whole sign-off run `signoff-eco-3` gives SIGNOFF OPEN: 28 checks pass, among them frozen, equiv, rtl, bench, gatesim, electrical, clocks, DRC, LVS, IR drop and routing, and slack is open on its pending row. The allocation
+hold misses setup at SS by about 72 ps, because the hot-page lookup reaches
+the store decision about 1,030 ps after the clock edge in the base and the
+flow keeps no reserve on that leg; the miss stands in
+[signoff/pending](signoff/pending) and in the design review (DR-33).
+`make equivalence-eco` proves the ECO netlist equal to the patched RTL with
+the reference's unknown values free.
 
 **RTL freeze.** The RTL was frozen at commit `711644a`. Two changes followed
 it, each for a finding of the design review, and the specification's RTL
@@ -65,7 +76,20 @@ controller equal to the frozen one.
 | Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final`, `route-11` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck`, `signoff-7` | met |
 
-ECO_TABLE_PLACEHOLDER
+Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
+late changes' own):
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | `signoff-eco-3` bench | met in RTL simulation |
+| Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-eco-3` | met |
+| Cells added, instances moved | at most 300, at most 1% | 207 added, 3 moved (0.002%) | `check-eco-size`, `change-2` | met |
+| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization, listed with their reason | `signoff-eco-3` frozen | met |
+| Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | `signoff-eco-3` equiv and rtl; `make equivalence-eco`, `change-2` | met |
+| Core clock at SS | no negative slack | WNS −71.6 ps at SS (`func`), 46 endpoints | `signoff-eco-3`, layout of `change-2` | open, [signoff/pending](signoff/pending) |
+| Hold at FF | no negative slack | +3.6 ps (`func`) | `signoff-eco-3` | met |
+| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco`, `change-2` | met |
+| DRC, LVS, IR drop, routing | as for `wcb` | DRC, LVS, IR drop and routing pass | `signoff-eco-3` | met |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
@@ -81,8 +105,11 @@ It runs `signoff run signoff/wcb.toml --only lock,design,bench,coverage,mutants`
 flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies), the
 equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF, and the floorplan and scan checks, and ends with a line
-`N passed, N failed`.
+placed DEF, and the floorplan and scan checks. For the ECO revision it
+applies the patches, runs `signoff run signoff/wcb_eco.toml --only
+lock,design,bench` and the early sign-off on the patched synthesis. It also
+runs the bad inputs of the project's checks, the promotion controller's proof
+and the four-state reset check, and ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `groute` (trial global
 route), `cts`, `global-route`, `route`, `eco` (port buffers, clock delay at
@@ -92,10 +119,20 @@ report their timing on OpenROAD's extraction of their database, `gds`, `picture-
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
 `scan-shift-final`, `xcheck`, `views` (the hand-off views of
 [doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
-revision), `check-views`, and `model` (the Murphi models, outside CI).
+revision), `check-views`, `promotion-proof`, `mutant-proof`, and `model`
+(the Murphi models, outside CI). For the ECO revision: `eco-sources` (the
+patched copy in `build/wcb_eco/src`), `eco-synth`, `eco-layout` (both
+changes on the base's routed database, then fill and GDS),
+`equivalence-eco`, `scan-shift-eco` and `check-eco-size`.
 Each stage saves its database and is redone only when the content of its
-inputs changes. `make signoff` builds the block from a clean checkout to GDS
-and runs the sign-off command and the project's own checks, outside CI.
+inputs changes. `make signoff` builds the base from a clean checkout to GDS,
+runs the sign-off command and the project's own checks on it, then makes the
+late changes on its routed database and does the same for `wcb_eco`, outside
+CI (`signoff-base` and `signoff-eco` run one revision each).
+
+**Release.** No release has been made. `signoff run --release` bars every
+open item, and both revisions have items in
+[signoff/pending](signoff/pending), so the release 1.0 waits on them.
 
 ## Tools
 
@@ -115,7 +152,8 @@ platform files are read where they are installed; none is copied here.
 | `sim/` | simulation models of the four SRAM macros, from their Liberty and LEF pins |
 | `tb/`, `model/` | the self-checking testbench, its reference model, and the Murphi models |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement and later stages |
+| `flow/` | floorplan, power grid, scan, placement, later stages, and the late changes' layout stages |
+| `eco/` | the two late changes as patches of the RTL, documents and bench, applied by `make eco-sources` |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, unit interfaces, models, verification, design review, integration |
