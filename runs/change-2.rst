@@ -80,7 +80,8 @@ patched copy.
 and, with ``EQUIV_BUDGET=1800``, after 1,278 s on the layout with the flag
 fault. On the layout of ``4a48de2`` ``make equivalence-eco NUM_THREADS=2``
 proved the ECO netlist equal to the patched sources, with the reference's unknown values
-free, in 64 s::
+free, in 64 s, and on the final layout of ``bd43b35`` in 91 s
+(``signoff-eco-3.rst``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset
 

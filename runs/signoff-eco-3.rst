@@ -5,7 +5,9 @@ Run ``signoff-eco-3``: ``signoff run signoff/wcb_eco.toml -j 12 --record
 --out build/signoff/wcb_eco`` at commit ``bd43b35`` on the layout of run
 ``change-2`` (both late changes on the final database of ``route-11``), after
 ``make eco-layout``, ``make scan-shift-eco`` and ``make check-eco-size``, as
-the ``signoff-eco`` target runs them. It took 2,959 s. ``make equivalence-eco`` was queued after it. The
+the ``signoff-eco`` target runs them. It took 2,959 s. ``make equivalence-eco NUM_THREADS=4`` followed and ended
+``Verdict: EQUIVALENT (exit 0)`` after 91 s, with the reference's unknown
+values free. The
 patched sources are those of ``make eco-sources``, with the bench of both
 changes.
 
