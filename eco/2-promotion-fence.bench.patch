@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index cddd0cf..f3f499e 100644
+index cddd0cf..9b2f55e 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
@@ -7,7 +7,7 @@ index cddd0cf..f3f499e 100644
        "+test=partial_bank",
        "+test=packed_repeat",
 -      "+test=promote_backpressure",
-+      "+test=promote_backpressure,promotion_fence",
++      "+test=promote_backpressure,promotion_fence,fence_wait",
        "+test=watermark,allocation_hold",
        "+test=probe_storm",
 -      "+test=core_reset,hold_core_reset",
@@ -117,7 +117,7 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 263e160..fd7aa12 100644
+index 263e160..9a2afb0 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -696,10 +696,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index 263e160..fd7aa12 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2315,6 +2322,290 @@ module wcb_tb;
+@@ -2315,6 +2322,429 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -454,16 +454,156 @@ index 263e160..fd7aa12 100644
 +    expect_promotions(count_before, "next qualifying page after the fabric reset");
 +  endtask
 +
++  // a fresh page qualifies every few dozen cycles, so promotion requests keep
++  // arriving whatever the phase of a CTRL write
++  int unsigned fresh_page_next = 0;
++
++  task automatic qualifying_traffic();
++    while (traffic_on) begin
++      for (int i = 0; i < 4; i++)
++        store(line_at(32'h0B40_0000 + fresh_page_next, i), '1);
++      fresh_page_next++;
++      keep_offering(1);
++      step(30 + int'(stimulus.below(90)));
++    end
++  endtask
++
++  realtime port_closed_ns = 0.0;
++
++  always @(negedge st_ready)
++    port_closed_ns = $realtime;
++
++  // STATUS only shows the fence through the promotions that it stops. The
++  // fence and enable cross in one configuration word, so clearing enable in
++  // the same write closes the store port one clk cycle after the fence is in
++  // force, and the count to that edge is an upper bound.
++  task automatic measure_fence_arrival(output int cycles);
++    realtime written_ns;
++    int waited;
++    register_write(CTRL, 32'h10);
++    @(posedge hclk);
++    written_ns = $realtime;
++    waited = 0;
++    while (st_ready !== 1'b0 && waited < 400) begin
++      step();
++      waited++;
++    end
++    if (st_ready !== 1'b0) begin
++      fail("store port still open 400 cycles after enable was cleared");
++      cycles = 1000;
++    end else begin
++      cycles = int'($ceil((port_closed_ns - written_ns) / 4.0));
++    end
++    register_write(CTRL, 32'h1);
++    waited = 0;
++    while (st_ready !== 1'b1 && waited < 400) begin
++      step();
++      waited++;
++    end
++    if (st_ready !== 1'b1)
++      fail("store port still closed 400 cycles after enable was set");
++  endtask
++
++  localparam int FENCE_WAIT = 40;
++
++  task automatic run_fence_wait();
++    int cycles;
++    int worst;
++    string spread;
++    logic [31:0] value;
++    logic [31:0] count_before;
++    logic [31:0] count_fenced;
++    logic [31:0] count;
++    longint started;
++    allow_cycles(60000);
++
++    // each write is issued a different number of hclk cycles after the
++    // previous one reached the core, to step across the handshake round
++    phase = "fence arrival in the core";
++    flush();
++    wait_quiet(40);
++    worst = 0;
++    spread = "";
++    for (int k = 0; k < 16; k++) begin
++      repeat (k) @(negedge hclk);
++      measure_fence_arrival(cycles);
++      spread = {spread, $sformatf(" %0d", cycles)};
++      if (cycles > worst)
++        worst = cycles;
++    end
++    $display("fence wait: in force within%s hclk cycles of the CTRL write, issued 0 to 15 hclk cycles after the previous write arrived", spread);
++    $display("fence wait: worst case %0d hclk cycles, limit %0d", worst, FENCE_WAIT);
++    if (worst > FENCE_WAIT)
++      fail($sformatf("fence in force %0d hclk cycles after the CTRL write, later than %0d", worst, FENCE_WAIT));
++
++    phase = "fence wait under promotion traffic";
++    configure(PROMO_COUNT, 4);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 100);
++    ln_ready_mode = READY_RANDOM;
++    traffic_on = 1'b1;
++    fork
++      qualifying_traffic();
++    join_none
++    for (int k = 0; k < 12; k++) begin
++      fence_on = 1'b0;
++      register_write(CTRL, 32'h1);
++      repeat (24) @(posedge hclk);
++      register_read(PROMOTE_COUNT, count_before);
++      step(600);
++      register_read(PROMOTE_COUNT, value);
++      if (value == count_before)
++        fail($sformatf("write %0d: no promotion in 600 cycles with the fence cleared", k));
++
++      // a transfer ends at the second hclk edge after it is called, so the
++      // first STATUS read ends exactly FENCE_WAIT cycles after the write
++      repeat (k) @(negedge hclk);
++      fence_on = 1'b1;
++      register_write(CTRL, 32'h11);
++      repeat (FENCE_WAIT - 2) @(negedge hclk);
++      started = cycle_count;
++      do begin
++        register_read(STATUS, value);
++        if (cycle_count - started > 4000) begin
++          fail($sformatf("write %0d: STATUS still shows a promotion in progress after 4000 cycles", k));
++          break;
++        end
++      end while (value[17] !== 1'b0);
++      register_read(PROMOTE_COUNT, count_fenced);
++
++      started = cycle_count;
++      while (cycle_count - started < 3000) begin
++        repeat (8) @(posedge hclk);
++        register_read(STATUS, value);
++        register_read(PROMOTE_COUNT, count);
++        if (value[17] !== 1'b0 || count != count_fenced) begin
++          fail($sformatf("write %0d: %0d cycles after STATUS showed the fence in force, bit 17 reads %b and PROMOTE_COUNT %0d, where it read %0d",
++                         k, cycle_count - started, value[17], count, count_fenced));
++          break;
++        end
++      end
++    end
++
++    phase = "fence cleared after the wait runs";
++    traffic_on = 1'b0;
++    wait_inputs_taken();
++    ln_ready_mode = READY_ALWAYS;
++    fence_on = 1'b0;
++    register_write(CTRL, 32'h1);
++    wait_quiet(40);
++  endtask
++
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2373,6 +2664,9 @@ module wcb_tb;
+@@ -2373,6 +2803,10 @@ module wcb_tb;
            "allocation_hold": run_allocation_hold();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
 +          "promotion_fence": run_promotion_fence();
 +          "fence_core_reset": run_fence_core_reset();
 +          "fence_fabric_reset": run_fence_fabric_reset();
++          "fence_wait": run_fence_wait();
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
      end
