@@ -117,7 +117,7 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 263e160..9a2afb0 100644
+index 263e160..e8d9f65 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -696,10 +696,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index 263e160..9a2afb0 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2315,6 +2322,429 @@ module wcb_tb;
+@@ -2315,6 +2322,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -555,11 +555,12 @@ index 263e160..9a2afb0 100644
 +      if (value == count_before)
 +        fail($sformatf("write %0d: no promotion in 600 cycles with the fence cleared", k));
 +
-+      // a transfer ends at the second hclk edge after it is called, so the
-+      // first STATUS read ends exactly FENCE_WAIT cycles after the write
 +      repeat (k) @(negedge hclk);
 +      fence_on = 1'b1;
 +      register_write(CTRL, 32'h11);
++
++      // a transfer ends at the second hclk edge after it is called, so the
++      // first STATUS read ends exactly FENCE_WAIT cycles after the write
 +      repeat (FENCE_WAIT - 2) @(negedge hclk);
 +      started = cycle_count;
 +      do begin
@@ -569,7 +570,14 @@ index 263e160..9a2afb0 100644
 +          break;
 +        end
 +      end while (value[17] !== 1'b0);
++
++      // STATUS clears bit 17 one clk cycle before the ended promotion is
++      // counted, so the count is taken from a later snapshot
++      repeat (16) @(posedge hclk);
++      register_read(STATUS, value);
 +      register_read(PROMOTE_COUNT, count_fenced);
++      if (value[17] !== 1'b0)
++        fail($sformatf("write %0d: a promotion started after STATUS showed the fence in force", k));
 +
 +      started = cycle_count;
 +      while (cycle_count - started < 3000) begin
@@ -596,7 +604,7 @@ index 263e160..9a2afb0 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2373,6 +2803,10 @@ module wcb_tb;
+@@ -2373,6 +2811,10 @@ module wcb_tb;
            "allocation_hold": run_allocation_hold();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
