@@ -52,6 +52,18 @@ proc connect {inst pin net} {
     lappend ::changed_nets [$net getName]
 }
 
+# A base cell that a change replaces leaves its nets at once and the database once the change's cells are counted.
+set removed_cells {}
+proc remove_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        $iterm disconnect
+        lappend ::changed_nets [$net getName]
+    }
+    lappend ::removed_cells $inst
+}
+
 # A free spare of the same master in the module's group serves before a new cell, if it stands within SPARE_REACH
 # of the place that the gate wants. A spare is free while its output drives nothing. Its tied inputs are left tied
 # unless the change connects them.
@@ -335,6 +347,11 @@ foreach inst $moving {
         }
     }
 }
+set removed_names {}
+foreach inst $removed_cells {
+    lappend removed_names [$inst getName]
+    odb::dbInst_destroy $inst
+}
 set moving_ids {}
 foreach inst $moving {
     dict set moving_ids [$inst getId] 1
@@ -384,6 +401,7 @@ puts $report "cells_added [llength $new_cells]"
 puts $report "repair_buffers [llength $repair_cells]"
 puts $report "hold_buffers $hold_buffers"
 puts $report "cells_resized [llength $resized]"
+puts $report "cells_removed [llength $removed_names] [join $removed_names]"
 puts $report "spares_used [llength $used_spares]"
 puts $report "nets_rerouted [llength $rerouted]"
 puts $report "router_violations $markers"

@@ -11,6 +11,11 @@ CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.
 # spares stand 30 um from its gates, and a spare NAND there cost the allocation hold about 150 ps of wire.
 export SPARE_REACH = 20
 
+# The allocation hold's lookup crosses the core on inverters at most this far apart (um), as the base's repeaters on
+# that leg stand 30 to 37 um apart, and visits the gates that it joins in clusters of this radius (um).
+export REPEATER_SPAN = 40
+export JOIN_RADIUS = 25
+
 # Hold of the change's own paths is read on placement estimates, which read ctrl_fence's data input 7.2 ps short
 # where the routed wires needed two more buffers than the one that the estimate asked for (change-1).
 export CHANGE_HOLD_MARGIN = 20

@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "spare_u_regs_ao22x1_0", "_127210_", "hold46660"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the spare AO22 that the fence takes, and the base cells _127210_ and hold46660 beside the fence gates, were shifted by one or two sites (54 to 108 nm) when the new cells were legalized"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "spare_u_regs_ao22x1_0", "_127210_", "hold46660", "_170480_", "remap43308"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the spare AO22 that the fence takes, and the base cells _127210_ and hold46660 beside the fence gates, were shifted by one or two sites (54 to 108 nm) when the new cells were legalized; the allocation hold removes the OA21 _170480_ and the OAI21 remap43308 ahead of the head registers' clock gate, whose functions with the hold's gating folded in are each taken by AO221 or AOI221 cells in their place"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
