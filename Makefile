@@ -218,10 +218,13 @@ xcheck-fails:
 
 
 # the whole sign-off of both revisions, outside CI: every stage of the base to
-# GDS, the sign-off command and the project's own checks, then the late changes
-# on its routed database and the same for the ECO revision. A failure of one
-# step does not stop the others, and the target fails if any failed.
+# GDS, the sign-off command, the project's own checks and the hand-off views,
+# then the late changes on its routed database and the same for the ECO
+# revision. A failure of one step does not stop the others, and the target
+# fails if any failed.
+# RELEASE=1 makes each sign-off run a release run, which also bars open items.
 .PHONY: signoff-base signoff-eco
+SIGNOFF_FLAGS = -j 12 --record $(if $(RELEASE),--release)
 signoff:
 	@status=0; \
 	$(MAKE) signoff-base || status=1; \
@@ -230,16 +233,18 @@ signoff:
 
 signoff-base: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/wcb.toml -j 12 --record --out build/signoff/wcb || status=1; \
+	signoff run signoff/wcb.toml $(SIGNOFF_FLAGS) --out build/signoff/wcb || status=1; \
 	$(MAKE) -k check-floorplan scan-shift-final xcheck check-cells check-clock || status=1; \
+	$(MAKE) views && $(MAKE) check-views || status=1; \
 	exit $$status
 
 signoff-eco: $(BUILD)/final.gds
 	$(MAKE) eco-sources
 	$(MAKE) eco-layout
 	@status=0; \
-	signoff run signoff/wcb_eco.toml -j 12 --record --out build/signoff/wcb_eco || status=1; \
+	signoff run signoff/wcb_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/wcb_eco || status=1; \
 	$(MAKE) -k equivalence-eco scan-shift-eco check-eco-size || status=1; \
+	$(MAKE) views LAYOUT=build/wcb_eco && $(MAKE) check-views LAYOUT=build/wcb_eco || status=1; \
 	exit $$status
 
 ci:
