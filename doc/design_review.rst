@@ -303,7 +303,12 @@ names the RTL on which a run passed.
        bit 17 may be trusted, derived from the two handshake rounds. A
        status bit carrying ``rg_fence`` back was not added, since it costs
        two more flops and the requirement does not ask for it.
-     - Planned: a directed case that polls after the stated wait.
+     - ``test=fence_wait`` of the ECO bench: 12 fence writes under
+       promotion traffic, each read back in ``STATUS`` exactly 40 ``hclk``
+       cycles after the write and then polled, with no promotion starting in
+       the 3,000 cycles that follow. The fence was in force in the core
+       within 8 ``hclk`` cycles over 16 write phases. With the wait cut to
+       4 cycles the case fails.
    * - DR-27
      - moderate
      - Late change, promotion fence. The fence is set while a promotion is
@@ -364,8 +369,10 @@ names the RTL on which a run passed.
        base the lookup reaches the decision about 1,030 ps after the clock
        edge, and the hold's term misses setup at SS by 72.4 ps at the head
        registers' clock gate.
-     - Open. The reserve would need a constraint on that leg in the base
-       flow, which is signed off without it, and the layout change cannot
-       move the base's cells.
-     - Run ``change-2`` and the ECO revision's sign-off
-       (``runs/change-2.rst``)
+     - Fixed in the layout change. The lookup now crosses on a chain of
+       SLVT inverters about 40 um apart, as fast as the base's own crossing
+       of ``to_bank_line``, from a copy whose last gate is inverting. The two
+       gates ahead of the clock gate that take the hold are folded into one
+       AO221 or AOI221 each, and the clock gate's enable has its own driver.
+     - Runs ``change-2`` (−72.4 ps) and ``change-3`` (met on the flow's
+       reading), and the ECO revision's sign-off (``runs/change-3.rst``)
