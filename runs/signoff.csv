@@ -23,11 +23,11 @@ wcb_eco,core_area_um2,105046
 wcb_eco,die_area_um2,108163
 wcb_eco,excepted_endpoints,498
 wcb_eco,exceptions,11
-wcb_eco,hold_slack_ns,0.003564
+wcb_eco,hold_slack_ns,0.003494
 wcb_eco,max_delays_ns,1.111
 wcb_eco,period_ns,1.111
 wcb_eco,power_mw,221.877
-wcb_eco,setup_slack_ns,-0.071631
+wcb_eco,setup_slack_ns,0.001791
 wcb_eco,synth_cells,98164
 wcb_eco,timed_endpoints,113284
 wcb_eco,wire_length_um,2.92067e+06
