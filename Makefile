@@ -239,7 +239,7 @@ signoff-base: $(BUILD)/final.gds
 	exit $$status
 
 signoff-eco: $(BUILD)/final.gds
-	$(MAKE) eco-sources
+	$(MAKE) eco-synth
 	$(MAKE) eco-layout
 	@status=0; \
 	signoff run signoff/wcb_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/wcb_eco || status=1; \
