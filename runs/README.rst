@@ -722,9 +722,46 @@ are typical only, so every slack through them is an estimate.
      - +3.6 at FF (``func``)
      - 
      - ``signoff-eco-3.rst``
+   * - ``change-3``
+     - ``make eco-sources`` at ``78493d2``
+     - both late changes on ``route-11``, the allocation hold's crossing and join rebuilt
+     - GDS, 0 router markers
+     - 98,186 (patched synthesis)
+     - 223 cells added, 3 moved, 2 removed
+     - 20,318.6
+     - −4.9 on OpenROAD's extraction, on the base's output ports; +3.7 at the head registers' clock gate
+     - −5.6
+     - +3.4 at FF
+     - 
+     - ``change-3.rst``
+   * - ``signoff-eco-4``
+     - layout of ``change-3``, commit ``78493d2``
+     - ``--only frozen,slack,clocks,electrical,placement``, stopped while clocks ran
+     - frozen, placement and electrical pass; slack fails only on its stale pending row
+     - 
+     - 
+     - 
+     - +1.8 at SS (``func``)
+     - 0
+     - +3.5 at FF
+     - 
+     - ``change-3.rst``
+   * - ``signoff-eco-5``
+     - layout of ``change-3``, commit ``945525c``
+     - ``--only slack --record``, the pending row removed
+     - slack passes, 36 of 36 items
+     - 
+     - 
+     - 
+     - +1.8 at SS (``func``), ``chosen_index[0]``
+     - 0
+     - +3.5 at FF (``func``)
+     - 
+     - ``change-3.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``.
+command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the
+ECO revision's slack figures renewed by ``signoff-eco-5``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

@@ -203,3 +203,18 @@ floorplan 22 s, scan shift and its bad input 5 s, the ECO revision's sources
 bad inputs 4 s, the promotion proof and its bad input 3 s, and the four-state
 reset check and its bad input 1 s. The commits after ``1062d5d`` change the
 fence change's layout script, documents and records, which CI does not run.
+
+Run ``ci14``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``945525c`` with an empty build folder: 16 passed, 0 failed, in 13 min
+21 s of wall time, while sign-off run ``signoff-eco-5`` used 12 cores. The
+steps: function 220 s, flow 57 s, equivalence 34 s, early sign-off 261 s,
+floorplan 23 s, scan shift and its bad input 6 s, the ECO revision's sources
+1 s, its lock, design and bench 72 s (16 of 16 items, ``store_gbps`` 57.606,
+with the new ``fence_wait`` case), its synthesis 15 s and its early
+sign-off 104 s, bad inputs 3 s, the promotion proof and its bad input 3 s,
+and the four-state reset check under a second. The commits after
+``945525c`` change the ``make signoff`` recipe, documents and records, which
+CI does not run.
