@@ -31,15 +31,17 @@ its ECO stage.
 **Status of `wcb_eco`: not signed off.** The two late changes, the
 allocation hold and the promotion fence, are patches in [eco/](eco) and two
 scripted stages on the routed database of `route-11`
-([runs/change-2.rst](runs/change-2.rst)). Together they add 207 cells and
-shift 3 by one or two sites, and the scan shift passes through all 17 chains.
-The whole sign-off run `signoff-eco-3` gives SIGNOFF OPEN: 28 checks pass, among them frozen, equiv, rtl, bench, gatesim, electrical, clocks, DRC, LVS, IR drop and routing, and slack is open on its pending row. The allocation
-hold misses setup at SS by about 72 ps, because the hot-page lookup reaches
-the store decision about 1,030 ps after the clock edge in the base and the
-flow keeps no reserve on that leg; the miss stands in
-[signoff/pending](signoff/pending) and in the design review (DR-33).
-`make equivalence-eco` proves the ECO netlist equal to the patched RTL with
-the reference's unknown values free.
+([runs/change-3.rst](runs/change-3.rst)). Together they add 223 cells,
+remove 2 and shift 3 by one or two sites, and the scan shift passes through
+all 17 chains. The whole sign-off run `signoff-eco-3`, on the layout of
+`change-2`, gave SIGNOFF OPEN with 28 checks passing and setup at SS short by
+71.6 ps on the allocation hold's lookup. The layout change of `change-3`
+carries the lookup on an inverter chain and folds the hold into the gates
+ahead of the head registers' clock gate (the design review's DR-33), and
+sign-off run `signoff-eco-5` (slack alone) passes all 36 slack items on it,
+with setup +1.8 ps at SS and hold +3.5 ps at FF. `make equivalence-eco`
+proves the ECO netlist equal to the patched RTL with the reference's unknown
+values free.
 
 **RTL freeze.** The RTL was frozen at commit `711644a`. Two changes followed
 it, each for a finding of the design review, and the specification's RTL
@@ -83,13 +85,13 @@ late changes' own):
 |---|---|---|---|---|
 | Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | `signoff-eco-3` bench | met in RTL simulation |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-eco-3` | met |
-| Cells added, instances moved | at most 300, at most 1% | 207 added, 3 moved (0.002%) | `check-eco-size`, `change-2` | met |
-| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization, listed with their reason | `signoff-eco-3` frozen | met |
-| Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | `signoff-eco-3` equiv and rtl; `make equivalence-eco`, `change-2` | met |
-| Core clock at SS | no negative slack | WNS −71.6 ps at SS (`func`), 46 endpoints | `signoff-eco-3`, layout of `change-2` | open, [signoff/pending](signoff/pending) |
-| Hold at FF | no negative slack | +3.6 ps (`func`) | `signoff-eco-3` | met |
-| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco`, `change-2` | met |
-| DRC, LVS, IR drop, routing | as for `wcb` | DRC, LVS, IR drop and routing pass | `signoff-eco-3` | met |
+| Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size`, `change-3` | met |
+| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | `signoff-eco-4` frozen, layout of `change-3` | met |
+| Equivalence with the patched RTL | proved | equiv and rtl pass on `change-2`; the equivalence tool proves `change-3` with the reference's x free | `signoff-eco-3` equiv and rtl; `make equivalence-eco`, `change-3` | met |
+| Core clock at SS | no negative slack | WNS +1.8 ps at SS (`func`) | `signoff-eco-5`, layout of `change-3` | met |
+| Hold at FF | no negative slack | +3.5 ps (`func`) | `signoff-eco-5` | met |
+| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco`, `change-3` | met |
+| DRC, LVS, IR drop, routing | as for `wcb` | DRC, LVS, IR drop and routing pass on the layout of `change-2` | `signoff-eco-3` | met on `change-2`, not yet run on `change-3` |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
