@@ -269,10 +269,15 @@ def port(name, direction):
 for text in args.input:
     name, clock = request(text, "--input")
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    try:
+        pin = port(name, "input")
+    except Fault as error:
+        fail(error)
+        continue
     for check, timing_type in [("setup", "setup_rising"), ("hold", "hold_rising")]:
         where = f"{name} {check} {clock}"
         try:
-            found = arcs(port(name, "input"), clock, timing_type)
+            found = arcs(pin, clock, timing_type)
             if len(found) != 1:
                 raise Fault(f"{where}: pin {name} has {len(found) or 'no'} {timing_type} arc"
                             f"{'s' if found else ''} related to {clock}")
@@ -299,6 +304,8 @@ for text in args.output:
         found = arcs(pin, clock, "rising_edge")
         late = [timing for timing in found if "sdf_cond" not in timing.attributes]
         early = [timing for timing in found if "sdf_cond" in timing.attributes] or late
+        if not found:
+            raise Fault(f"{name} clock_to_output {clock}: pin {name} has no rising_edge arc related to {clock}")
         if len(late) != 1 or len(early) != 1:
             raise Fault(f"{name} clock_to_output {clock}: pin {name} has {len(late) or 'no'} late and "
                         f"{len(early) or 'no'} early rising_edge arcs related to {clock}, not one of each")
