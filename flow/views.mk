@@ -13,7 +13,7 @@ VIEW_OUTPUTS = st_ready clk ln_valid clk
 VIEW_FILES = $(addprefix $(VIEWS)/$(VIEW_CELL),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
 	$(VIEW_MODES:%=_%.sdc))
 
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-fails view-arcs-fails
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
@@ -83,3 +83,28 @@ check-views-fails:
 	grep -q "FAIL the copy creates no clock hclk" $(BUILD)/bad_views.out
 	@rm -f $(BUILD)/bad_views.out
 	@echo "the views check rejects its bad cases"
+
+# The good view is the SS view's st_valid and st_ready with times in ns and loads in pF, so it must give the SS
+# view's figures in ps. The bad view lacks st_ready's arcs, ln_ready and a readable hold table, and the cut view
+# ends inside a table.
+check-fails: view-arcs-fails
+
+view-arcs-fails:
+	@mkdir -p $(BUILD)
+	gzip -c $(BAD)/bad_arcs/good.lib > $(BUILD)/good_arcs.lib.gz
+	python3 scripts/view_arcs.py --lib $(BUILD)/good_arcs.lib.gz --input st_valid:clk --output st_ready:clk \
+	  --load 10.67 > $(BUILD)/view_arcs.out
+	grep -qx "st_valid setup clk 114.6" $(BUILD)/view_arcs.out
+	grep -qx "st_valid hold clk 191.3" $(BUILD)/view_arcs.out
+	grep -qx "st_ready clock_to_output_late clk 656.5" $(BUILD)/view_arcs.out
+	grep -qx "st_ready clock_to_output_early clk 640.0" $(BUILD)/view_arcs.out
+	! python3 scripts/view_arcs.py --lib $(BAD)/bad_arcs/bad.lib --input st_valid:clk --input ln_ready:clk \
+	  --output st_ready:clk --load 10.67 > $(BUILD)/view_arcs.out
+	grep -q "FAIL bad.lib line 66: the values of fall_constraint are not numbers" $(BUILD)/view_arcs.out
+	grep -q "FAIL bad.lib: cell wcb has no pin ln_ready" $(BUILD)/view_arcs.out
+	grep -q "FAIL st_ready clock_to_output clk: pin st_ready has no rising_edge arc related to clk" $(BUILD)/view_arcs.out
+	head -n 60 $(BAD)/bad_arcs/good.lib > $(BUILD)/cut_arcs.lib
+	! python3 scripts/view_arcs.py --lib $(BUILD)/cut_arcs.lib --input st_valid:clk > $(BUILD)/view_arcs.out
+	grep -q "FAIL cut_arcs.lib line 60: the list of values is not closed" $(BUILD)/view_arcs.out
+	@rm -f $(BUILD)/good_arcs.lib.gz $(BUILD)/cut_arcs.lib $(BUILD)/view_arcs.out
+	@echo "the view arcs reader gives the SS figures on the good view and rejects the bad ones"
