@@ -1,3 +1,4 @@
+/* two pins of the block's SS view, st_valid and st_ready, rescaled to ns and pF by hand for make view-arcs-fails */
 library (wcb_ss) {
   delay_model : table_lookup;
   capacitive_load_unit (1,pf);
