@@ -103,8 +103,8 @@ view-arcs-fails:
 	grep -q "FAIL bad.lib line 66: the values of fall_constraint are not numbers" $(BUILD)/view_arcs.out
 	grep -q "FAIL bad.lib: cell wcb has no pin ln_ready" $(BUILD)/view_arcs.out
 	grep -q "FAIL st_ready clock_to_output clk: pin st_ready has no rising_edge arc related to clk" $(BUILD)/view_arcs.out
-	head -n 60 $(BAD)/bad_arcs/good.lib > $(BUILD)/cut_arcs.lib
+	head -n 61 $(BAD)/bad_arcs/good.lib > $(BUILD)/cut_arcs.lib
 	! python3 scripts/view_arcs.py --lib $(BUILD)/cut_arcs.lib --input st_valid:clk > $(BUILD)/view_arcs.out
-	grep -q "FAIL cut_arcs.lib line 60: the list of values is not closed" $(BUILD)/view_arcs.out
+	grep -q "FAIL cut_arcs.lib line 61: the list of values is not closed" $(BUILD)/view_arcs.out
 	@rm -f $(BUILD)/good_arcs.lib.gz $(BUILD)/cut_arcs.lib $(BUILD)/view_arcs.out
 	@echo "the view arcs reader gives the SS figures on the good view and rejects the bad ones"
