@@ -224,11 +224,12 @@ synchronizers and held-data handshakes, so the chip needs no constraint
 between the two clocks beyond treating them as asynchronous. The block
 generates and forwards no clock. Its clock tree is built to a skew of 30 ps.
 
-In the routed layout of run ``route-10`` the clocks arrive after the pin as
+In the routed layout of run ``route-11`` the clocks arrive after the pin as
 below, on OpenROAD's extraction after detailed routing. The late figures are
-at SS and the earliest at FF. The ECO stage later puts delay buffers on the
-clock pins of three registers that inputs reach late, which arrive up to
-515.7 ps. The figures rest on the typical-only SRAM views and are estimates.
+at SS and the earliest at FF. They include the ECO stage's delay buffers on
+the clock pins of three registers that inputs reach late. The ECO revision's
+layout (run ``change-3``) differs by at most 1.8 ps. The figures rest on the
+typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +239,16 @@ clock pins of three registers that inputs reach late, which arrive up to
      - Mean at SS (ps)
      - Earliest at FF (ps)
    * - ``clk`` registers
-     - 424.8 to 487.3
-     - 450.1
-     - 222.9
+     - 424.8 to 491.1
+     - 450.0
+     - 222.5
    * - ``clk`` SRAMs
      - 422.8 to 475.4
      - 453.4
      - 232.7
    * - ``hclk`` registers
-     - 237.2 to 252.7
-     - 246.4
+     - 237.3 to 253.0
+     - 246.6
      - 129.6
 
 The chip's clock at the block's pins must be balanced against the registers
@@ -398,7 +399,13 @@ The spare flops are leaves of the clock tree.
 Each group holds four each of ``SDFHx1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``,
 ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``,
 and ``spare_u_regs_clk_*`` holds four ``SDFHx1_ASAP7_75t_R``. The places are
-those of run ``route-10``.
+those of run ``route-10``, which ``route-11`` keeps.
+
+The ECO revision takes 12 spares of the register block's group for the
+promotion fence: two ``hclk`` flops, one ``clk`` flop, three inverters, two
+NAND2 and four NOR2. The allocation hold takes none, because its gates on
+the late lookup are SLVT cells of other kinds than the spares, so 52 spares
+are left in ``wcb_eco``.
 
 Power
 -----
