@@ -222,9 +222,10 @@ xcheck-fails:
 # then the late changes on its routed database and the same for the ECO
 # revision. A failure of one step does not stop the others, and the target
 # fails if any failed.
-# RELEASE=1 makes each sign-off run a release run, which also bars open items.
+# RELEASE=1 makes each sign-off run a release run, which also bars open items
+# and compares the figures with runs/signoff.csv, which any other run writes.
 .PHONY: signoff-base signoff-eco
-SIGNOFF_FLAGS = -j 12 --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS = -j 12 $(if $(RELEASE),--release,--record)
 signoff:
 	@status=0; \
 	$(MAKE) signoff-base || status=1; \
