@@ -80,40 +80,51 @@ the block alone, and with the instance path in front of each name at the
 chip. The Liberty views carry no path inside the block, so final timing of
 the chip should read the netlist and SPEF flat.
 
-Run ``views-2`` (``runs/views-2.rst``) built every view of the layout of run
-``route-10``. Run ``views-1`` had built those of ``route-9`` in 312 s with two
-sessions at a time, about four minutes of it in the extraction.
+The release run (``runs/release-1.0.rst``) built every view of both
+revisions from a clean checkout, the base from the layout of ``route-11`` and
+the ECO revision from that of ``change-3``. Each set took about five minutes,
+most of it in the extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Size (bytes)
+     - ``wcb`` (bytes)
+     - ``wcb_eco`` (bytes)
    * - ``wcb.gds``
-     - 271,970,206
+     - 271,969,442
+     - 272,420,544
    * - ``wcb.lef``
      - 312,760
+     - 312,760
    * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib``
-     - 5,123,717, 5,116,511, 5,037,850
+     - 5,124,234, 5,116,162, 5,038,090
+     - 5,124,572, 5,118,789, 5,037,970
    * - ``wcb.v``
-     - 18,014,612
+     - 18,014,793
+     - 18,051,125
    * - each SPEF
-     - 374,316,517
+     - 374,307,741
+     - 375,079,259
    * - ``wcb_func.sdc``, ``wcb_shift.sdc``
      - 898,857, 899,822
+     - 898,681, 899,646
 
 Timing views against the block
 ------------------------------
 
-The table compares two ports of each Liberty view with the block's own timing
-of the same path on the final layout, with the SPEF and the libraries of the
-same corner and the constraints from which the views were written. For the
-block's own figure each port gets a budget of 0 against the clock at its pin.
-The Liberty figures are read from its tables at a clock and input transition
-of 0 ps and at the port's load (5 fF) plus the output pin's own wire
-(5.67 fF), taking the larger of the rise and fall values for the late arcs and
-checks and the smaller for the early arcs. The setup and hold path of ``st_valid`` ends at the ``st_ready``
-flop in every corner, and ``st_ready`` is driven by that flop.
+The table compares two ports of each Liberty view of ``wcb`` with the
+block's own timing of the same path on the final layout, with the SPEF and
+the libraries of the same corner and the constraints from which the views
+were written. For the block's own figure each port gets a budget of 0
+against the clock at its pin. ``scripts/view_arcs.py`` reads the Liberty
+figures from the tables at a clock and input transition of 0 ps and at the
+port's load (5 fF) plus the output pin's own capacitance, which the tables
+count in, taking the larger of the rise and fall values for the late arcs
+and checks and the smaller for the early arcs. The setup and hold path of
+``st_valid`` ends at the enable of the store input's clock gate, and
+``st_ready`` is driven by a flop. The views of ``wcb_eco`` give the same
+figures within 0.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -126,47 +137,58 @@ flop in every corner, and ``st_ready`` is driven by that flop.
      - FF, Liberty
      - FF, block
    * - ``st_valid`` setup to ``clk``
-     - 92.5
-     - 122.5
-     - 41.5
-     - 71.5
-     - 19.2
-     - 49.2
+     - 114.5
+     - 139.1
+     - 71.0
+     - 98.2
+     - 43.8
+     - 72.0
    * - ``st_valid`` hold to ``clk``
-     - 248.9
-     - 256.9
-     - 204.1
-     - 212.1
-     - 183.7
-     - 191.7
+     - 191.3
+     - 199.3
+     - 158.9
+     - 166.9
+     - 141.1
+     - 149.1
    * - ``clk`` to ``st_ready``, late
-     - 785.3
-     - 824.0
-     - 568.3
-     - 596.3
-     - 444.5
-     - 466.3
+     - 664.9
+     - 697.8
+     - 493.9
+     - 518.1
+     - 394.7
+     - 414.0
    * - ``clk`` to ``st_ready``, early
-     - 750.6
-     - 713.0
-     - 547.3
-     - 520.0
-     - 430.7
-     - 409.2
+     - 649.2
+     - 617.5
+     - 482.1
+     - 458.2
+     - 385.7
+     - 366.6
 
 Two differences are systematic, and both are expected. The block's setup and
 hold figures include the clock uncertainty (30 ps and 8 ps), which the model
-leaves to the chip's own constraints. Taken off, the figures agree to 0.1 ps.
-The clock-to-output arcs are written without the 5% OCV derate of the block's
-constraints, while the setup and hold arcs carry it. The late arcs times 1.05
-and the early arcs times 0.95 agree with the block to within 0.6 ps, which is
-the interpolation of the tables. The chip must therefore apply its 5% cell
-delay derate to the block's arcs as it does to any cell, and no check derate,
-to read the block as sign-off does. Each view holds its own corner's
-clock-to-output: the fast view's late arc is 444.5 ps against 785.3 ps at SS.
-The model leaves out the constraint exceptions that name a destination clock.
-These are the bounds of the crossings between ``clk`` and ``hclk``, which
-apply to paths inside the block.
+leaves to the chip's own constraints. Taken off, the hold figures agree
+exactly, as do those of ``ln_ready`` (setup 40.4 and hold 319.7 ps at SS).
+The clock-to-output arcs are written without the 5% OCV derate of the
+block's constraints, while the setup and hold arcs carry it. The late arcs
+times 1.05 and the early arcs times 0.95 agree with the block to within
+0.8 ps. The chip must therefore apply its 5% cell delay derate to the
+block's arcs as it does to any cell, and no check derate, to read the block
+as sign-off does. Each view holds its own corner's clock-to-output: the fast
+view's late arc is 394.7 ps against 664.9 ps at SS.
+
+The setup of ``st_valid`` in the views is 5.4, 2.8 and 1.8 ps above the
+block's own figure less the uncertainty at SS, TT and FF, which errs on the
+safe side. Its cause was not found. The clock reconvergence credit that the
+block's own path to the clock gate takes would fit the way it grows with the
+clock's delay, but that was not checked.
+
+The model leaves out the constraint exceptions that name a destination
+clock. These are the bounds of the crossings between ``clk`` and ``hclk``,
+which apply to paths inside the block. Each view's clock-to-output arcs
+stand twice: the group that carries an ``sdf_cond`` holds the early delays,
+so a reader that takes the first group of a pin must take the unmarked one
+for late timing.
 
 The block's figures come from ``views_work/arcs_ss.rpt`` and its siblings,
 which ``make views`` writes beside the views.
@@ -175,7 +197,7 @@ Outline
 -------
 
 The cell is 516.24 by 209.52 um, a core of 511.92 by 205.2 um with a margin of
-2.16 um on each side (the LEF of run ``views-2``, layout of run ``route-10``).
+2.16 um on each side (the LEF of the release run, for both revisions).
 
 Pins
 ----
