@@ -15,31 +15,38 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Status of `wcb`: SIGNOFF PASS, not signed off.** The whole sign-off run
-`signoff-7` ([runs/signoff-7.rst](runs/signoff-7.rst)) at commit `622eeb0`,
-on the layout of run `route-11`, gives SIGNOFF PASS: all 28 checks pass,
+**Release 1.0** is commit `8eae4e6`. From a clean checkout, `make signoff
+RELEASE=1` rebuilt both revisions to GDS, the late changes included, and the
+sign-off command's release runs give SIGNOFF PASS on both
+([runs/release-1.0.rst](runs/release-1.0.rst)). The ECO revision's bench
+leaves one control mutant alive, within the sign-off's bar, which stands as a
+miss. The project's own checks pass but one, which both revisions share, and
+two items of its own stay open in
+[signoff/pending](signoff/pending) with their figures and causes: the `clk`
+registers' clock arrivals spread 62.5 ps against the 60 ps that `check-clock`
+allows, and the global route overflows by one track in 18 routing cells,
+which detailed routing completes without a marker.
+
+**Status of `wcb`: SIGNOFF PASS in the release run.** All 29 checks pass,
 among them bench, gatesim, coverage, mutants, equivalence, crossings, slack in
 both modes at every corner (setup +10.2 ps at SS, hold +3.6 ps at FF),
-electrical, clocks, power, static IR drop, DRC, LVS and routing. The project's
-own checks pass but one: the `clk` registers' clock arrivals spread 62.5 ps
-against the 60 ps that `check-clock` allows. The global route overflows by
-one track in 18 routing cells, which detailed routing completes without a
-marker. Both stand in [signoff/pending](signoff/pending), so the block is not
-signed off. The picture is of `route-10`, whose layout `route-11` keeps up to
-its ECO stage.
+electrical, clocks, power, static IR drop, DRC, LVS, routing and the record.
+The layout is that of run `route-11`, which the release run rebuilt byte for
+byte. The picture is of `route-10`, whose layout `route-11` keeps up to its
+ECO stage.
 
-**Status of `wcb_eco`: not signed off.** The two late changes, the
-allocation hold and the promotion fence, are patches in [eco/](eco) and two
-scripted stages on the routed database of `route-11`
+**Status of `wcb_eco`: SIGNOFF PASS in the release run.** The two late
+changes, the allocation hold and the promotion fence, are patches in
+[eco/](eco) and two scripted stages on the routed database of `route-11`
 ([runs/change-3.rst](runs/change-3.rst)). Together they add 223 cells,
 remove 2 and shift 3 by one or two sites, and the scan shift passes through
-all 17 chains. The whole sign-off run `signoff-eco-3`, on the layout of
-`change-2`, gave SIGNOFF OPEN with 28 checks passing and setup at SS short by
-71.6 ps on the allocation hold's lookup. The layout change of `change-3`
-carries the lookup on an inverter chain and folds the hold into the gates
-ahead of the head registers' clock gate (the design review's DR-33), and
-sign-off run `signoff-eco-5` (slack alone) passes all 36 slack items on it,
-with setup +1.8 ps at SS and hold +3.5 ps at FF. `make equivalence-eco`
+all 17 chains. All 30 checks of its release run pass, the frozen base among
+them. The bench leaves one control mutant alive that the base's bench
+kills, in the store buffer's age order, which stands as a miss
+([runs/release-1.0.rst](runs/release-1.0.rst)). The allocation hold's lookup crosses the core on an
+inverter chain and is folded into the gates ahead of the head registers'
+clock gate, which closed a 71.6 ps miss of run `signoff-eco-3` (the design
+review's DR-33), and setup is met by +1.8 ps at SS. `make equivalence-eco`
 proves the ECO netlist equal to the patched RTL with the reference's unknown
 values free.
 
@@ -51,47 +58,54 @@ controller's registers plain next values, so that equivalence runs with the
 reference's unknown values free. `make promotion-proof` proves the rewritten
 controller equal to the frozen one.
 
-| Target | Specification | Measured | Run, commit | State |
+All figures of both tables are from run `release-1.0` at commit `8eae4e6`
+unless another run is named.
+
+| Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | `signoff-7` bench | met in RTL simulation |
-| Probe latency, no contention | at most 8 cycles | 7 cycles | `signoff-7` bench | met in RTL simulation |
-| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-7` | met |
-| Coverage | 90% of lines and branches | 100% of 1,169 lines and 440 branches, three unreachable arms excluded with their reasons | `signoff-7` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | `signoff-7` | met |
-| Equivalence, final netlist | proved against synthesis and RTL | both pass | `signoff-7` | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +10.2 ps (`func`), +681.9 ps (`shift`) | `signoff-7`, layout of `007f4d1` | met |
-| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | `signoff-7` | met |
-| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | `signoff-7` clocks | met (63.3 ps in `signoff-6`) |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | +54.4 ps | placement of `route-10` | met |
-| Global route | no overflow | 18 gcells after repair (5 before) | `route-10`, [runs/route.rst](runs/route.rst) | open |
-| Detailed route | no marker, open or short | none | `signoff-7` routing | met |
-| DRC | no rule beyond a stock block's | none judged broken, 219 windows | `signoff-7` | met |
-| LVS | clean | clean (metal traced to every pin) | `signoff-7` | met |
-| Static IR drop | at most 3% per rail | VDD 1.10%, VSS 1.46% | `signoff-7` | met |
-| Port buffers | a buffer at each switching port | every port | `signoff-7` electrical | met |
-| Constraints | every exception matches a path | 11 exceptions, all match | `signoff-7` exceptions | met |
-| Power at TT, `workload` | figure only | 222 mW | `signoff-7` | measured |
-| Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.86%; die 108,163 um2 | `check-floorplan`, `signoff-7` goals, `route-10` | met |
-| Placed cells | about 50,000 (plan) | 120,273 placed, 134,077 routed | `check-cells`, `route-10` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 13.4% routed | `check-cells`, `route-10` | met |
-| Clock insertion at SS | registers within 60 ps | registers 424.8 to 487.3 ps (62.5 ps), SRAMs 422.8 to 475.4 ps | `check-clock`, `route-10` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final`, `route-11` | met |
-| Reset in four states | no control output unknown | none unknown | `make xcheck`, `signoff-7` | met |
+| Store rate | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
+| Probe latency, no contention | at most 8 cycles | 7 cycles | bench | met in RTL simulation |
+| Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
+| Coverage | 90% of lines and branches | 100% of 1,169 lines and 440 branches, three unreachable arms excluded with their reasons | coverage | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | mutants | met |
+| Equivalence, final netlist | proved against synthesis and RTL | both pass | equiv, rtl | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +10.2 ps (`func`), +681.9 ps (`shift`) | slack | met |
+| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | clocks | met |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | +54.4 ps | placement stage report | met |
+| Global route | no overflow | 18 gcells after repair (5 before) | global-route stage report, [runs/route.rst](runs/route.rst) | open |
+| Detailed route | no marker, open or short | none | routing | met |
+| DRC | no rule beyond a stock block's | none judged broken, 219 windows | drc | met |
+| LVS | clean | clean (metal traced to every pin) | lvs | met |
+| Static IR drop | at most 3% per rail | worst rail 1.46% (10.2 mV) | ir | met |
+| Port buffers | a buffer at each switching port | every port | electrical | met |
+| Constraints | every exception matches a path | 11 exceptions, all match | exceptions | met |
+| Power at TT, `workload` | figure only | 222 mW | power | measured |
+| Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.86%; die 108,163 um2 | `check-floorplan`, goals | met |
+| Placed cells | about 50,000 (plan) | 120,273 placed, 134,079 routed | `check-cells` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 13.4% routed | `check-cells` | met |
+| Clock insertion at SS | registers within 60 ps | registers 424.8 to 487.3 ps (62.5 ps), SRAMs 422.8 to 475.4 ps | `check-clock` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final` | met |
+| Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
 Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
 late changes' own):
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | `signoff-eco-3` bench | met in RTL simulation |
-| Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | `signoff-eco-3` | met |
-| Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size`, `change-3` | met |
-| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | `signoff-eco-4` frozen, layout of `change-3` | met |
-| Equivalence with the patched RTL | proved | equiv and rtl pass on `change-2`; the equivalence tool proves `change-3` with the reference's x free | `signoff-eco-3` equiv and rtl; `make equivalence-eco`, `change-3` | met |
-| Core clock at SS | no negative slack | WNS +1.8 ps at SS (`func`) | `signoff-eco-5`, layout of `change-3` | met |
-| Hold at FF | no negative slack | +3.5 ps (`func`) | `signoff-eco-5` | met |
-| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco`, `change-3` | met |
-| DRC, LVS, IR drop, routing | as for `wcb` | DRC, LVS, IR drop and routing pass on the layout of `change-2` | `signoff-eco-3` | met on `change-2`, not yet run on `change-3` |
+| Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
+| Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
+| Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
+| Mutants | as for `wcb` | 29 of 30 and 19 of 20; a control mutant in the age order of entry 39 survives | mutants | met by the bar, the survivor open |
+| Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size` | met |
+| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | frozen | met |
+| Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
+| Core clock at SS | no negative slack | WNS +1.8 ps (`func`), +681.9 ps (`shift`) | slack | met |
+| Hold at FF | no negative slack | +3.5 ps (`func`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | clocks | met |
+| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco` | met |
+| DRC, LVS, IR drop, routing | as for `wcb` | DRC and LVS clean, worst rail 1.46% (10.2 mV), no marker | drc, lvs, ir, routing | met |
+| Power at TT, `workload` | figure only | 222 mW | power | measured |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
@@ -128,13 +142,12 @@ changes on the base's routed database, then fill and GDS),
 `equivalence-eco`, `scan-shift-eco` and `check-eco-size`.
 Each stage saves its database and is redone only when the content of its
 inputs changes. `make signoff` builds the base from a clean checkout to GDS,
-runs the sign-off command and the project's own checks on it, then makes the
-late changes on its routed database and does the same for `wcb_eco`, outside
-CI (`signoff-base` and `signoff-eco` run one revision each).
-
-**Release.** No release has been made. `signoff run --release` bars every
-open item, and both revisions have items in
-[signoff/pending](signoff/pending), so the release 1.0 waits on them.
+runs the sign-off command, the project's own checks and the hand-off views on
+it, then makes the late changes on its routed database and does the same for
+`wcb_eco`, outside CI (`signoff-base` and `signoff-eco` run one revision
+each). It writes `runs/signoff.csv` through the sign-off command's
+`--record`. `make signoff RELEASE=1` runs release runs instead, which bar
+every open item and compare the figures with that file.
 
 ## Tools
 
