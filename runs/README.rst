@@ -758,6 +758,18 @@ are typical only, so every slack through them is an estimate.
      - +3.5 at FF (``func``)
      - 
      - ``change-3.rst``
+   * - ``release-1.0``
+     - commit ``8eae4e6``, a clean checkout (layouts built at ``de31543``)
+     - ``make signoff RELEASE=1``: both revisions to GDS, release runs, own checks and views
+     - sign-off, SIGNOFF PASS on ``wcb`` (29 checks) and ``wcb_eco`` (30 checks); ``check-clock`` fails (62.5 ps)
+     - 97,039 and 98,164
+     - 134,079 and 134,300
+     - 20,297.9 and 20,318.6
+     - +10.2 and +1.8 at SS (``func``)
+     - 0
+     - +3.6 and +3.5 at FF (``func``)
+     - 5 before repair, 18 after
+     - ``release-1.0.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the
