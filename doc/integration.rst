@@ -435,13 +435,14 @@ Power
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.7 V
 nominal. Their pins are the straps of the block's M8 and M9 mesh, 1.6 um wide
 at a 12 um pitch, which the chip's grid should meet strap for strap. The
-whole sign-off run ``signoff-5`` found 220.33 mW at TT in the ``workload``
-run, of which the macros draw an estimated 106 mW (8 mW for each of the eight
-256x256 SRAMs and 3 mW for each of the other fourteen).
+release run found 222.0 mW at TT in the ``workload`` run for ``wcb`` and
+221.9 mW for ``wcb_eco``, of which the sign-off's power report puts
+185.6 mW in the macro group. The SRAMs have typical views only, so that share
+is an estimate.
 
 The block takes 3% of the supply (21 mV at 0.7 V) for its own static IR drop
-on each rail, measured from its supply pins. Run ``signoff-5`` found 8.0 mV
-(1.15%) on VDD and 9.5 mV (1.35%) on VSS. Both figures rest on the macros'
+on each rail, measured from its supply pins. The release run found 10.2 mV
+(1.46%) on the worse rail of each revision. Both figures rest on the macros'
 configured power and are estimates. The drop of the chip's grid up to those
 pins adds to this, so the chip must hold its own share within what is left
 of its limit.
@@ -498,8 +499,12 @@ written.
 Status
 ------
 
-What is signed off and what is not is listed in the README's table of
-targets. The views of run ``views-2`` were built from the layout of run
-``route-10``, which holds none of the four RVT XOR and XNOR cells that the FF
-libraries leave untimed. The Liberty comparison above is that of run
-``views-1``, whose layout still held 2,023 of them.
+Release 1.0 is commit ``8eae4e6``: both revisions, built from a clean
+checkout, give SIGNOFF PASS in the sign-off command's release runs
+(``runs/release-1.0.rst``), and the views above are that run's. What stays
+open is listed in the README's table of targets and in ``signoff/pending``:
+the ``clk`` registers' clock arrivals spread 62.5 ps against the project's
+60 ps, the global route overflows by one track in 18 routing cells, and one
+control mutant survives the ECO revision's bench. The ECO revision's setup
+margin at SS is +1.8 ps, on a path of the base through the gate that holds
+the chosen entry registers.
