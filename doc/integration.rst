@@ -389,8 +389,11 @@ functional operation and at 1 in ``shift``, where both clocks are pulsed at
 100 MHz. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
 because the library's scan flop has no ``Q``, so the shifted value is
 inverted at every stage. Each chain stays in one clock domain and has no
-lockup latch, and the chain order is the order in the delivered netlist (run
-``route-9``; ``scan-shift-final`` shifted all 17 chains on it). Every clock
+lockup latch, and the chain order is the order in the delivered netlist.
+In the release run ``scan-shift-final`` and ``scan-shift-eco`` shifted all 17
+chains of each revision's netlist. The ECO revision's three new registers
+join chain 4 (``rg_fence``, which makes it 1,566 flops long) and chain 16
+(``ctrl_fence`` and ``config_shadow[32]``, 260 flops). Every clock
 gate passes its clock while ``scan_en`` is high.
 
 Spare cells
