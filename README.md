@@ -135,7 +135,8 @@ report their timing on OpenROAD's extraction of their database, `gds`, `picture-
 `check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
 `scan-shift-final`, `xcheck`, `views` (the hand-off views of
 [doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
-revision), `check-views`, `promotion-proof`, `mutant-proof`, and `model`
+revision), `check-views` (and `scripts/view_arcs.py`, which reads a view's
+port arcs for the integration notes), `promotion-proof`, `mutant-proof`, and `model`
 (the Murphi models, outside CI). For the ECO revision: `eco-sources` (the
 patched copy in `build/wcb_eco/src`), `eco-synth`, `eco-layout` (both
 changes on the base's routed database, then fill and GDS),
