@@ -218,3 +218,12 @@ sign-off 104 s, bad inputs 3 s, the promotion proof and its bad input 3 s,
 and the four-state reset check under a second. The commits after
 ``945525c`` change the ``make signoff`` recipe, documents and records, which
 CI does not run.
+
+Run ``ci15``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``6b46721``, after the release run and with the arc reader's bad
+input among the bad inputs: 16 passed, 0 failed, in 11 min 8 s of wall time
+on an otherwise idle machine. The commits after ``6b46721`` change
+documents, records and ``signoff/pending`` only.
