@@ -18,14 +18,14 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 **Release 1.0** is commit `8eae4e6`. From a clean checkout, `make signoff
 RELEASE=1` rebuilt both revisions to GDS, the late changes included, and the
 sign-off command's release runs give SIGNOFF PASS on both
-([runs/release-1.0.rst](runs/release-1.0.rst)). The ECO revision's bench
-leaves one control mutant alive, within the sign-off's bar, which stands as a
-miss. The project's own checks pass but one, which both revisions share, and
-two items of its own stay open in
-[signoff/pending](signoff/pending) with their figures and causes: the `clk`
-registers' clock arrivals spread 62.5 ps against the 60 ps that `check-clock`
-allows, and the global route overflows by one track in 18 routing cells,
-which detailed routing completes without a marker.
+([runs/release-1.0.rst](runs/release-1.0.rst)). The project's own checks
+pass but `check-clock`, which both revisions share, and three items of the
+project's own stay open in [signoff/pending](signoff/pending) with their
+figures and causes: the `clk` registers' clock arrivals spread 62.5 ps
+against the 60 ps that `check-clock` allows, the global route overflows by
+one track in 18 routing cells, which detailed routing completes without a
+marker, and the ECO revision's bench leaves one control mutant alive, within
+the sign-off's bar.
 
 **Status of `wcb`: SIGNOFF PASS in the release run.** All 29 checks pass,
 among them bench, gatesim, coverage, mutants, equivalence, crossings, slack in
@@ -43,8 +43,8 @@ remove 2 and shift 3 by one or two sites, and the scan shift passes through
 all 17 chains. All 30 checks of its release run pass, the frozen base among
 them. The bench leaves one control mutant alive that the base's bench
 kills, in the store buffer's age order, which stands as a miss
-([runs/release-1.0.rst](runs/release-1.0.rst)). The allocation hold's lookup crosses the core on an
-inverter chain and is folded into the gates ahead of the head registers'
+([runs/release-1.0.rst](runs/release-1.0.rst)). The allocation hold's
+lookup crosses the core on an inverter chain and is folded into the gates ahead of the head registers'
 clock gate, which closed a 71.6 ps miss of run `signoff-eco-3` (the design
 review's DR-33), and setup is met by +1.8 ps at SS. `make equivalence-eco`
 proves the ECO netlist equal to the patched RTL with the reference's unknown
