@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 588896f..cddd0cf 100644
+index 588896f..18d1c5c 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,10 +59,10 @@
@@ -7,7 +7,7 @@ index 588896f..cddd0cf 100644
        "+test=packed_repeat",
        "+test=promote_backpressure",
 -      "+test=watermark",
-+      "+test=watermark,allocation_hold",
++      "+test=watermark,allocation_hold,hold_age_order",
        "+test=probe_storm",
 -      "+test=core_reset",
 -      "+test=fabric_reset",
@@ -121,7 +121,7 @@ index f775798..fe627a1 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index a910a95..263e160 100644
+index a910a95..ba2d4c2 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -286,7 +286,7 @@ index a910a95..263e160 100644
      foreach (pages[k])
        pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
      for (int epoch = 0; epoch < 8; epoch++) begin
-@@ -1993,6 +2002,319 @@ module wcb_tb;
+@@ -1993,6 +2002,377 @@ module wcb_tb;
      wait_inputs_taken();
    endtask
  
@@ -480,6 +480,64 @@ index a910a95..263e160 100644
 +    probe_when_quiet(hits);
 +  endtask
 +
++  // Cold lines stop at the hold, and partial stores to clean lines of a hot
++  // page take the last three entries, so every entry is filled. Eviction
++  // must then free the oldest lines first, with the youngest entry among them.
++  task automatic run_hold_age_order();
++    int unsigned hot_page;
++    int unsigned index;
++    int occupancy;
++    int leaving;
++    allow_cycles(20000);
++    store_buffer = new(sb_entries);
++
++    phase = "age order: one hot page, empty buffer";
++    flush();
++    wait_quiet(40);
++    configure(PROMO_COUNT, 1);
++    configure(SB_WATERMARK, 127);
++    configure(FILL_TIMEOUT, 32'hFFFF);
++    hot_page = 32'h0F00_0002;
++    make_hot(hot_page, 0);
++    configure(PROMO_COUNT, 0);
++    wait_quiet(40);
++    store_buffer.make_hot(28'(hot_page), 0);
++    expect_occupancy(0, "hot page made");
++
++    phase = "age order: east queue filled";
++    fill_east_queue();
++
++    phase = "age order: every entry taken";
++    while (store_buffer.occupancy() < sb_entries - 3)
++      hold_store(new_cold_line(), stimulus.partial_mask(), STORE_ALLOCATES, "cold lines up to the hold");
++    index = 1;
++    while (store_buffer.occupancy() < sb_entries) begin
++      hold_store(line_at(hot_page, index), stimulus.partial_mask(), STORE_ALLOCATES, "clean hot lines past the hold");
++      index++;
++    end
++    wait_inputs_taken();
++    expect_occupancy(sb_entries, "every entry taken");
++
++    phase = "age order: east released";
++    ln_ready_mode = READY_ALWAYS;
++    step(400);
++    read_occupancy(occupancy);
++    if (occupancy >= sb_entries - 12)
++      fail($sformatf("eviction stopped at an occupancy of %0d, above the threshold of %0d", occupancy, sb_entries - 12));
++    leaving = store_buffer.occupancy() - occupancy;
++    $display("age order: the oldest %0d of %0d lines left east, %0d stay", leaving, sb_entries, occupancy);
++    foreach (store_buffer.resident[i])
++      if (back_holds(store_buffer.resident[i], '1) != (i < leaving))
++        fail($sformatf("line %h, number %0d in age order, %0s east when the oldest %0d of %0d lines had left",
++                       store_buffer.resident[i], i, i < leaving ? "has not left" : "has left", leaving, sb_entries));
++    store_buffer.evicted_down_to(occupancy);
++
++    phase = "age order: buffer flushed";
++    flush();
++    wait_quiet(40);
++    store_buffer.clear();
++  endtask
++
 +  // Cold partial stores, each to a new page, so no page reaches a
 +  // promotion count and the buffer fills while the east port is held.
 +  task automatic cold_traffic(int probe_percent);
@@ -606,7 +664,7 @@ index a910a95..263e160 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2024,21 +2346,36 @@ module wcb_tb;
+@@ -2024,21 +2404,37 @@ module wcb_tb;
        sb_entries = int'(value[6:0]);
      end
  
@@ -650,6 +708,7 @@ index a910a95..263e160 100644
 +          "registers": run_registers();
 +          "random": run_random();
 +          "allocation_hold": run_allocation_hold();
++          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();
 +          "hold_fabric_reset": run_hold_fabric_reset();
 +          default: fail($sformatf("unknown test %s", names[i]));

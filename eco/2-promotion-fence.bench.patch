@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index cddd0cf..9b2f55e 100644
+index 18d1c5c..acf9784 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
@@ -8,7 +8,7 @@ index cddd0cf..9b2f55e 100644
        "+test=packed_repeat",
 -      "+test=promote_backpressure",
 +      "+test=promote_backpressure,promotion_fence,fence_wait",
-       "+test=watermark,allocation_hold",
+       "+test=watermark,allocation_hold,hold_age_order",
        "+test=probe_storm",
 -      "+test=core_reset,hold_core_reset",
 -      "+test=fabric_reset,hold_fabric_reset",
@@ -117,7 +117,7 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 263e160..e8d9f65 100644
+index ba2d4c2..2a22148 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -696,10 +696,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index 263e160..e8d9f65 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2315,6 +2322,437 @@ module wcb_tb;
+@@ -2373,6 +2380,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -604,8 +604,8 @@ index 263e160..e8d9f65 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2373,6 +2811,10 @@ module wcb_tb;
-           "allocation_hold": run_allocation_hold();
+@@ -2432,6 +2870,10 @@ module wcb_tb;
+           "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
 +          "promotion_fence": run_promotion_fence();
