@@ -507,7 +507,7 @@ checkout, give SIGNOFF PASS in the sign-off command's release runs
 (``runs/release-1.0.rst``), and the views above are that run's. What stays
 open is listed in the README's table of targets and in ``signoff/pending``:
 the ``clk`` registers' clock arrivals spread 62.5 ps against the project's
-60 ps, the global route overflows by one track in 18 routing cells, and one
-control mutant survives the ECO revision's bench. The ECO revision's setup
+60 ps, and the global route overflows by one track in 18 routing cells. The
+ECO revision's setup
 margin at SS is +1.8 ps, on a path of the base through the gate that holds
 the chosen entry registers.

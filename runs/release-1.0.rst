@@ -137,8 +137,18 @@ With the allocation hold a cold store needs four free entries, so the last
 store-buffer entries are reached only by the stores that the hold lets
 through. By that reasoning, which no trace has confirmed, the ECO bench
 never sets the age order of entries 9 and 39 while both hold lines. The
-mutant stands as a miss, within the bar of 70% for control mutants, until a
-directed case reaches that entry.
+mutant stood as a miss of the release, within the bar of 70% for control
+mutants.
+
+After the release, commit ``c9d9edf`` adds the case ``hold_age_order`` to the
+ECO bench: with the east port held, partial cold lines fill 37 entries, and
+partial stores to clean lines of a hot page take entries 37 to 39 through the
+hold; released, eviction must free exactly the oldest lines. Sign-off run
+``m104`` (``--only lock,design,bench,mutants`` on the patched sources) then
+passed the bench (16 of 16 items) and caught mutant 104 with that run, 49 of
+50 caught, mutant 0 the only survivor. With the mutant planted by hand, the
+age matrix holds a loop, eviction stops at an occupancy of 31 and the run
+fails. The release's own bench is that of ``8eae4e6``, without this case.
 
 Hand-off views
 --------------

@@ -19,13 +19,14 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 RELEASE=1` rebuilt both revisions to GDS, the late changes included, and the
 sign-off command's release runs give SIGNOFF PASS on both
 ([runs/release-1.0.rst](runs/release-1.0.rst)). The project's own checks
-pass but `check-clock`, which both revisions share, and three items of the
+pass but `check-clock`, which both revisions share, and two items of the
 project's own stay open in [signoff/pending](signoff/pending) with their
 figures and causes: the `clk` registers' clock arrivals spread 62.5 ps
-against the 60 ps that `check-clock` allows, the global route overflows by
-one track in 18 routing cells, which detailed routing completes without a
-marker, and the ECO revision's bench leaves one control mutant alive, within
-the sign-off's bar.
+against the 60 ps that `check-clock` allows, and the global route overflows
+by one track in 18 routing cells, which detailed routing completes without a
+marker. The ECO revision's bench of the release left one control mutant
+alive, within the sign-off's bar. A case added after the release (commit
+`c9d9edf`) catches it.
 
 **Status of `wcb`: SIGNOFF PASS in the release run.** All 29 checks pass,
 among them bench, gatesim, coverage, mutants, equivalence, crossings, slack in
@@ -41,8 +42,9 @@ changes, the allocation hold and the promotion fence, are patches in
 ([runs/change-3.rst](runs/change-3.rst)). Together they add 223 cells,
 remove 2 and shift 3 by one or two sites, and the scan shift passes through
 all 17 chains. All 30 checks of its release run pass, the frozen base among
-them. The bench leaves one control mutant alive that the base's bench
-kills, in the store buffer's age order, which stands as a miss
+them. Its bench left one control mutant alive that the base's bench
+kills, in the store buffer's age order. The case `hold_age_order`, added after
+the release, catches it in sign-off run `m104`
 ([runs/release-1.0.rst](runs/release-1.0.rst)). The allocation hold's
 lookup crosses the core on an inverter chain and is folded into the gates ahead of the head registers'
 clock gate, which closed a 71.6 ps miss of run `signoff-eco-3` (the design
@@ -96,7 +98,7 @@ late changes' own):
 | Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
-| Mutants | as for `wcb` | 29 of 30 and 19 of 20; a control mutant in the age order of entry 39 survives | mutants | met by the bar, the survivor open |
+| Mutants | as for `wcb` | 29 of 30 and 19 of 20 in the release; 49 of 50 with `hold_age_order` (`m104`, commit `c9d9edf`) | mutants | met |
 | Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size` | met |
 | Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | frozen | met |
 | Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
