@@ -227,3 +227,12 @@ commit ``6b46721``, after the release run and with the arc reader's bad
 input among the bad inputs: 16 passed, 0 failed, in 11 min 8 s of wall time
 on an otherwise idle machine. The commits after ``6b46721`` change
 documents, records and ``signoff/pending`` only.
+
+Run ``ci16``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``c9d9edf``, which adds the ECO bench's ``hold_age_order`` case:
+16 passed, 0 failed, in 11 min 21 s of wall time. The ECO revision's lock,
+design and bench took 59 s. The commits after ``c9d9edf`` change documents,
+records and ``signoff/pending`` only.
