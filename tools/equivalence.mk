@@ -26,17 +26,17 @@ MUTANT_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)
 MUTANT_FILES = rtl/wcb_pkg.sv rtl/wcb_clock_gate.sv rtl/wcb_sram_rf64x64.sv
 MUTANT_BUDGET ?= 900
 
-.PHONY: mutant-proof
-mutant-proof: rtl/wcb_store_buffer.sv tools/mutant_proof.yaml
-	@mkdir -p $(LOGS)
-	@dir=$$(realpath -m $(BUILD))/mutant_proof; logs=$$(realpath -m $(LOGS)); \
+# arguments: the store-buffer source, the build folder and the log folder
+define mutant_proof
+	@mkdir -p $(3)
+	@dir=$$(realpath -m $(2))/mutant_proof; logs=$$(realpath -m $(3)); \
 	rm -rf $$dir && mkdir -p $$dir/in $$dir/mutant && \
 	sed 's/write_valid & !write_alloc & (merge_entry/write_valid \& (!write_alloc | (e == $(MUTANT_ENTRY))) \& (merge_entry/' \
-	  rtl/wcb_store_buffer.sv > $$dir/mutant/wcb_store_buffer.sv && \
-	test "$$(diff rtl/wcb_store_buffer.sv $$dir/mutant/wcb_store_buffer.sv | grep -c '^>')" = 1 || \
-	  { echo "mutant-proof: the entry-full update was not found exactly once"; exit 1; }; \
+	  $(1) > $$dir/mutant/wcb_store_buffer.sv && \
+	test "$$(diff $(1) $$dir/mutant/wcb_store_buffer.sv | grep -c '^>')" = 1 || \
+	  { echo "$@: the entry-full update was not found exactly once"; exit 1; }; \
 	for design in rtl mutant; do \
-	  source=$$( [ $$design = rtl ] && echo rtl/wcb_store_buffer.sv || echo $$dir/mutant/wcb_store_buffer.sv ); \
+	  source=$$( [ $$design = rtl ] && echo $(1) || echo $$dir/mutant/wcb_store_buffer.sv ); \
 	  $(SYNTH) ref --top wcb_store_buffer $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) -o $$dir/in/$${design}_ref.v \
 	    --findings $$dir/in/$${design}_ref.found $(MUTANT_FILES) $$source > $$logs/mutant_$${design}_ref.log 2>&1 && \
 	  $(SYNTH) --top wcb_store_buffer $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --threads $(NUM_THREADS) --same-polarity \
@@ -52,6 +52,11 @@ mutant-proof: rtl/wcb_store_buffer.sv tools/mutant_proof.yaml
 	job netlists "'in/rtl_net.v'" "'in/mutant_net.v'" false ""; \
 	cd $$dir && for step in rtl mutant netlists; do \
 	  start=$$(date +%s); $(EQUIV) --config $$step.yaml > $$logs/mutant_$$step.log 2>&1; status=$$?; \
-	  echo "mutant-proof $$step: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$logs/mutant_$$step.log) after $$(($$(date +%s) - start)) s"; \
+	  echo "$@ $$step: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$logs/mutant_$$step.log) after $$(($$(date +%s) - start)) s"; \
 	  [ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT' $$logs/mutant_$$step.log || exit 1; \
 	done
+endef
+
+.PHONY: mutant-proof
+mutant-proof: rtl/wcb_store_buffer.sv tools/mutant_proof.yaml
+	$(call mutant_proof,rtl/wcb_store_buffer.sv,$(BUILD),$(LOGS))

@@ -13,3 +13,8 @@ equivalence-eco: $(ECO)/final.v $(ECO)/synth.v tools/equivalence.yaml tools/stri
 	  -e 's|@THREADS@|$(NUM_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equivalence.yaml > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml > $$logs/equivalence.log 2>&1; \
 	status=$$?; tail -3 $$logs/equivalence.log; echo "equivalence: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+# the surviving mutant on the patched store buffer, which the allocation hold changes
+.PHONY: mutant-proof-eco
+mutant-proof-eco: eco-sources tools/mutant_proof.yaml
+	$(call mutant_proof,$(ECO_SRC)/rtl/wcb_store_buffer.sv,$(ECO),$(ECO_LOGS))
