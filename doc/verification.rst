@@ -489,6 +489,15 @@ direct proof of the mutant's netlist against the RTL gave no verdict within
 its 900 s budget, because it needs the invariant above and the registers of
 the two sides do not pair by name.
 
+The allocation hold changes the store buffer, so the proof is repeated on the
+patched sources of the ECO revision. The ECO revision's mutant report in the
+release run names the same mutation as mutant 0 (``'!write_alloc'`` held at 1
+in the entry-full update of entry 8), at line 529 of the patched
+``wcb_store_buffer.sv`` where the base has it at line 523.
+``make mutant-proof-eco`` runs the three steps on the patched module and
+proves this mutant equivalent as well, and it fails with the mutant moved to
+entry 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -496,10 +505,15 @@ the two sides do not pair by name.
    * - Run
      - Result
    * - ``make mutant-proof NUM_THREADS=4``
-     - all three steps ``EQUIVALENT`` with exit 0, after 4 s, 4 s and 97 s
+     - all three steps ``EQUIVALENT`` with exit 0, after 2 s, 3 s and 78 s
    * - ``make mutant-proof NUM_THREADS=4 MUTANT_ENTRY=0``
      - the netlist step ends ``NOT-EQUIVALENT`` with exit 1, since the match
        index does reach entry 0 (``sb_pk_reserve`` differs)
+   * - ``make mutant-proof-eco NUM_THREADS=4``
+     - all three steps ``EQUIVALENT`` with exit 0, after 3 s, 2 s and 76 s
+   * - ``make mutant-proof-eco NUM_THREADS=4 MUTANT_ENTRY=0``
+     - the netlist step ends ``NOT-EQUIVALENT`` with exit 1
+       (``sb_eg_reserve`` differs)
 
 The mutant is not listed under ``mutants.keep`` in ``signoff/wcb.toml``,
 because that setting takes every mutant of a module out of the draw, and the
