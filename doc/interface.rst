@@ -471,6 +471,10 @@ Configuration written over AHB reaches the core a few ``hclk`` and ``clk``
 cycles after the write, and status and counters reach the registers a few
 cycles after they change. The counters count in the core and are sent as a
 snapshot. A core reset clears them, and a fabric reset does not.
+When a promotion ends, bit 17 of ``STATUS`` clears one ``clk`` cycle before
+``PROMOTE_COUNT`` counts the promotion. A snapshot taken in that cycle shows
+bit 17 clear and ``PROMOTE_COUNT`` without that promotion, and every later
+snapshot includes it.
 
 The flush evicts every store-buffer entry, closes the open sector, and
 demotes every valid hot page, so that once ``flush`` reads 0 again, every
