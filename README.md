@@ -98,7 +98,7 @@ late changes' own):
 | Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
-| Mutants | as for `wcb` | 29 of 30 and 19 of 20 in the release; 49 of 50 with `hold_age_order` (`m104`, commit `c9d9edf`) | mutants | met |
+| Mutants | as for `wcb` | 29 of 30 and 19 of 20 in the release; 49 of 50 with `hold_age_order` (`m104`, commit `c9d9edf`); the survivor is proved equivalent by `make mutant-proof-eco` | mutants | met |
 | Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size` | met |
 | Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | frozen | met |
 | Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
@@ -142,7 +142,7 @@ port arcs for the integration notes), `promotion-proof`, `mutant-proof`, and `mo
 (the Murphi models, outside CI). For the ECO revision: `eco-sources` (the
 patched copy in `build/wcb_eco/src`), `eco-synth`, `eco-layout` (both
 changes on the base's routed database, then fill and GDS),
-`equivalence-eco`, `scan-shift-eco` and `check-eco-size`.
+`equivalence-eco`, `mutant-proof-eco`, `scan-shift-eco` and `check-eco-size`.
 Each stage saves its database and is redone only when the content of its
 inputs changes. `make signoff` builds the base from a clean checkout to GDS,
 runs the sign-off command, the project's own checks and the hand-off views on
