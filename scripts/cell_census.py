@@ -14,7 +14,7 @@ NOT_COUNTED = {"CORE SPACER": "fill and decap", "CORE WELLTAP": "taps", "ENDCAP"
 # groups by instance name, first match wins
 GROUPS = {
     "floorplan": [("synthesis", "*")],
-    "place": [("spares", "spare_*"), ("repair", "*")],
+    "place": [("spares", "spare_*"), ("hold buffers", "hold*"), ("repair", "*")],
     "cts": [("clock buffers", "clkbuf*"), ("clock buffers", "sram_clock_*"), ("hold buffers", "hold*"),
             ("repair", "*")],
     "global_route": [("hold buffers", "hold*"), ("repair", "*")],
@@ -106,6 +106,25 @@ def reported_cells(path):
     return int(match.group(1))
 
 
+def stage_origins(build, classes):
+    """Counted cells of every stage DEF, and the stage from which each final cell stays in every later DEF."""
+    kept = {}
+    left_out = {}
+    for stage in STAGES:
+        kept[stage], left_out[stage] = counted(components(f"{build}/{stage}.def"), classes, stage)
+        if not kept[stage]:
+            raise SystemExit(f"cell_census: FAIL {stage}.def holds no counted cell")
+    origin = {}
+    for name in kept["final"]:
+        stage = "final"
+        for earlier in reversed(STAGES[:-1]):
+            if name not in kept[earlier]:
+                break
+            stage = earlier
+        origin[name] = stage
+    return kept, left_out, origin
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="folder with STAGE.def and STAGE.rpt of every stage")
@@ -113,24 +132,8 @@ def main():
     parser.add_argument("--out", required=True, help="output prefix, written as PREFIX.txt and PREFIX.json")
     args = parser.parse_args()
 
-    classes = lef_classes(args.lef)
-    kept = {}
-    left_out = {}
-    for stage in STAGES:
-        kept[stage], left_out[stage] = counted(components(f"{args.build}/{stage}.def"), classes, stage)
-        if not kept[stage]:
-            raise SystemExit(f"cell_census: FAIL {stage}.def holds no counted cell")
-
-    # stage of origin: the earliest stage from which the name stays in every later DEF, resized or not
+    kept, left_out, origin = stage_origins(args.build, lef_classes(args.lef))
     final = kept["final"]
-    origin = {}
-    for name in final:
-        stage = "final"
-        for earlier in reversed(STAGES[:-1]):
-            if name not in kept[earlier]:
-                break
-            stage = earlier
-        origin[name] = stage
 
     rows = []
     for index, stage in enumerate(STAGES):
