@@ -49,7 +49,11 @@ def components(path):
     declared = None
     statement = []
     found = {}
-    with open(path) as lines:
+    try:
+        lines = open(path)
+    except OSError as error:
+        raise SystemExit(f"cell_census: FAIL cannot read {path}: {error.strerror}")
+    with lines:
         for line in lines:
             if declared is None:
                 match = re.match(r"COMPONENTS\s+(\d+)\s*;", line)
