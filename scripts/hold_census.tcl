@@ -1,5 +1,3 @@
-# CENSUS_STAGE final walks the hold buffers of the final database and times each buffered end on its extraction.
-# CENSUS_STAGE cts or global_route times the same register pairs on the estimate with which that stage repaired.
 source $::env(FLOW_DIR)/corners.tcl
 set stage $::env(CENSUS_STAGE)
 set build $::env(CENSUS_BUILD)
@@ -10,7 +8,7 @@ proc fail {message} {
     exit 1
 }
 
-# database and wires, read as the stage read them
+# the final database on its extraction, or a stage's database on the estimate with which it repaired
 if {$stage eq "final"} {
     read_db $build/final.odb
     source $::env(FLOW_DIR)/rc.tcl
