@@ -156,6 +156,7 @@ include tools/sim.mk
 include model/murphi/model.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/census.mk
 include eco/sources.mk
 include flow/changes.mk
 include tools/equivalence_eco.mk
