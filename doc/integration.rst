@@ -179,9 +179,16 @@ view's late arc is 394.7 ps against 664.9 ps at SS.
 
 The setup of ``st_valid`` in the views is 5.4, 2.8 and 1.8 ps above the
 block's own figure less the uncertainty at SS, TT and FF, which errs on the
-safe side. Its cause was not found. The clock reconvergence credit that the
-block's own path to the clock gate takes would fit the way it grows with the
-clock's delay, but that was not checked.
+safe side. Its cause was not found. It is not a reconvergence credit,
+because the block's path from the port to the clock gate has none, and its
+slack is the same with the credit turned off. At SS the excess is the same
+to 0.1 ps over the whole table of clock and input transitions, and it stays
+when the view and the block are both timed without the derates (5.2 ps),
+without the uncertainty, with ideal clocks, with no load on the port, with a
+budget of 0 in place of the reference register's, or with another cell in
+place of the clock inverter on the path. Of eleven inputs compared at SS,
+only ``st_valid`` reads higher in its view. ``mq_ready`` reads 3.4 ps lower
+(34.3 against 37.7 ps), which errs on the unsafe side.
 
 The model leaves out the constraint exceptions that name a destination
 clock. These are the bounds of the crossings between ``clk`` and ``hclk``,
