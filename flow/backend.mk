@@ -107,13 +107,14 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 
 $(BUILD)/route.def $(BUILD)/route.spef: $(BUILD)/route.odb ;
 
-# OpenROAD's extraction of a stage's DEF, and the stage's timing report on it
+# OpenROAD's extraction of a stage's DEF, and the stage's timing report on it in OpenROAD's timer
 define extracted_timing
 	STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_$(1).log; false)
-	STAGE_IN=$(BUILD)/$(1).odb STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt \
-	  $(PNR_RUN) flow/report_extracted.tcl > $(LOGS)/report_$(1).log 2>&1 || (tail -20 $(LOGS)/report_$(1).log; false)
+	STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/report_extracted.tcl > $(LOGS)/report_$(1).log 2>&1 \
+	  || (tail -20 $(LOGS)/report_$(1).log; false)
 endef
 
 # ECO on the routed database: buffers on the ports that meet logic
