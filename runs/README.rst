@@ -770,6 +770,18 @@ are typical only, so every slack through them is an estimate.
      - +3.6 and +3.5 at FF (``func``)
      - 5 before repair, 18 after
      - ``release-1.0.rst``
+   * - ``correl-3``
+     - release-1.0 base layout, commit ``8eae4e6``
+     - the final database timed in both timers, with one or both corners, ``scan_en`` free or held and the SPEF read before or around the constraints, then the stage reports moved to OpenROAD's timer
+     - final stage report
+     - 
+     - 134,079
+     - 20,297.9
+     - −4.9 before, +7.8 after (sign-off +10.2 at SS, ``func``)
+     - −5.6 before, 0 after
+     - +3.5 before, +3.6 after at FF (sign-off +3.6)
+     - 
+     - ``correlation.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the

@@ -325,3 +325,151 @@ sign-off has +46.2 ps. At sign-off's worst register end,
 ``u_egress.eg_miss_ready``, the flow reads +14.5 ps (sign-off +15.3 ps). Hold at FF after the route
 and ECO stages is the real shortfall that the hold stage then closes.
 Sign-off was not run again on ``correl-2``, since its layout did not change.
+
+Final report against sign-off at release 1.0
+--------------------------------------------
+
+On the release-1.0 base layout (commit ``8eae4e6``) the final stage report
+read setup at SS as −4.9 ps, where sign-off reads +10.2 ps. The flow's worst
+path ended at the output port ``ln_data[120]``, which sign-off passes at
++42.5 ps. Sign-off's own worst end, ``u_egress.ln_mask[61]`` from
+``ln_ready``, read +7.9 ps in the flow.
+
+Run ``correl-3`` timed the final database of that layout on its own
+extraction (``final.spef``) in both timers, with the views, constraints and
+parasitics read in different ways. Sign-off reads one mode and one corner in
+each session, with ``scan_en`` held by case analysis, and reads the SPEF
+before and after the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Corners loaded
+     - ``scan_en``
+     - Order
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - layout tool (the final report)
+     - SS and FF
+     - free
+     - SPEF first
+     - −4.9
+     - +3.5
+   * - layout tool
+     - SS
+     - free
+     - SPEF first
+     - −5.7
+     - 
+   * - layout tool
+     - SS
+     - 0
+     - SPEF before and after
+     - −5.7
+     - 
+   * - layout tool
+     - SS and FF
+     - 0
+     - constraints first
+     - −18.8
+     - −0.6
+   * - OpenROAD
+     - SS and FF
+     - free
+     - SPEF first
+     - +7.8
+     - +3.6
+   * - OpenROAD
+     - SS and FF
+     - 0
+     - SPEF before and after
+     - +7.8
+     - +3.6
+   * - OpenROAD
+     - SS
+     - free
+     - SPEF first
+     - +10.2
+     - 
+   * - OpenROAD
+     - SS
+     - 0
+     - SPEF before and after
+     - +10.2
+     - 
+   * - sign-off, ``func``
+     - SS, then FF
+     - 0
+     - SPEF before and after
+     - +10.2
+     - +3.6
+
+Holding ``scan_en`` and reading the SPEF again after the constraints changed
+nothing in either timer. Reading the constraints before any SPEF chose the
+port budgets' reference register on unannotated wires and made both setup
+and hold worse, so the flow keeps the SPEF first.
+
+The main cause is the timer. The layout tool counts an output port's budget
+from the early clock arrival at the reference register, derated by 0.95,
+and adds a reconvergence credit. OpenROAD, which sign-off runs, counts it
+from the late arrival and gives no credit. At ``ln_data[120]`` the data
+arrives at 930.9 ps in both, and the required time differs:
+
+.. code-block:: text
+
+   layout tool  391.5 1502.5   clock network delay (propagated)
+                  8.5 1481.1   clock reconvergence pessimism
+                      1481.1 ^ u_probe.pr_data[496]$_DFF_P_/CLK
+               -555.0  926.1   output external delay
+                        -4.9   slack (VIOLATED)
+   OpenROAD       2.6 1560.8 ^ u_probe.pr_data[480]$_DFF_P_/CLK
+                  0.0 1530.8   clock reconvergence pessimism
+               -555.0  975.8   output external delay
+                        45.0   slack (MET)
+
+The remaining 2.4 ps at ``u_egress.ln_mask[61]`` come from loading both
+corners. The helper that sets the port budgets picks the register nearest
+the mean clock arrival at every loaded corner, which is
+``u_probe.pr_data[480]`` with SS and FF loaded and
+``u_hot_pages.dirty[397]`` with SS alone, as in sign-off. The earlier
+reading of ``ln_data[353]`` above has the same cause.
+
+The timing report of the route, ECO, hold and finish stages
+(``flow/report_extracted.tcl``) now runs in OpenROAD on the stage's DEF, with
+both corners in one session, because the clock lines need the early arrival
+at FF and the late one at SS together. The report of the final stage took
+6 min 23 s with three threads, against 9 s before. The ECO revision's final report (``flow/changes.mk``) still
+runs this script in the layout tool on the database and was not moved. Run
+that way on the base's final database, the script gives the release report,
+its clock report and its path report unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``final.rpt`` before
+     - ``final.rpt`` after
+     - Sign-off
+   * - Setup WNS at SS
+     - −4.9
+     - +7.8
+     - +10.2 (``func``), +681.9 (``shift``)
+   * - Hold WNS at SS
+     - +16.7
+     - +16.6
+     - +16.6
+   * - Setup WNS at FF
+     - +100.8
+     - +100.9
+     - +100.9 (``func``)
+   * - Hold WNS at FF
+     - +3.5
+     - +3.6
+     - +3.6
+
+The report now reads within 2.4 ps of sign-off, on the safe side. Only the
+final database was timed, and the stages were not rerun. The clock, tree and
+size lines are unchanged but for the smallest clock arrivals at SS, which
+move from 424.8 to 424.9 ps at the registers and from 422.8 to 423.4 ps at
+the SRAMs.
