@@ -439,10 +439,11 @@ The timing report of the route, ECO, hold and finish stages
 (``flow/report_extracted.tcl``) now runs in OpenROAD on the stage's DEF, with
 both corners in one session, because the clock lines need the early arrival
 at FF and the late one at SS together. The report of the final stage took
-6 min 23 s with three threads, against 9 s before. The ECO revision's final report (``flow/changes.mk``) still
-runs this script in the layout tool on the database and was not moved. Run
-that way on the base's final database, the script gives the release report,
-its clock report and its path report unchanged.
+6 min 23 s with three threads, against 26 s in the layout tool. The ECO
+revision's final report (``flow/changes.mk``) still runs this script in the
+layout tool on the database, so it keeps the old reading of the output
+ports. Run that way on the base's final database, the script gives the
+release report, its clock report and its path report unchanged.
 
 .. list-table::
    :header-rows: 1
