@@ -179,16 +179,16 @@ view's late arc is 394.7 ps against 664.9 ps at SS.
 
 The setup of ``st_valid`` in the views is 5.4, 2.8 and 1.8 ps above the
 block's own figure less the uncertainty at SS, TT and FF, which errs on the
-safe side. Its cause was not found. It is not a reconvergence credit,
-because the block's path from the port to the clock gate has none, and its
-slack is the same with the credit turned off. At SS the excess is the same
-to 0.1 ps over the whole table of clock and input transitions, and it stays
-when the view and the block are both timed without the derates (5.2 ps),
-without the uncertainty, with ideal clocks, with no load on the port, with a
-budget of 0 in place of the reference register's, or with another cell in
-place of the clock inverter on the path. Of eleven inputs compared at SS,
-only ``st_valid`` reads higher in its view. ``mq_ready`` reads 3.4 ps lower
-(34.3 against 37.7 ps), which errs on the unsafe side.
+safe side. The views' input checks are timed with ``st_ready`` loaded to its
+max_capacitance (184.32 fF with its own pin) in place of 5 fF, and
+``st_valid`` meets ``st_ready`` in an AND gate, whose output takes the slower
+transition of its two inputs. At SS the block gives the view's figures
+exactly (114.55 and 102.25 ps, rising and falling) with 174.22 fF on
+``st_ready``, and the two agree to 0.01 ps with the gate's ``st_ready`` arc
+disabled in both. A reconvergence credit is not the cause, since the
+block's path from the port has none. TT and FF were not checked. ``mq_ready`` reads 3.4 ps lower
+in the SS view than in the block (34.3 against 37.7 ps), which errs on the
+unsafe side, and its cause was not looked into.
 
 The model leaves out the constraint exceptions that name a destination
 clock. These are the bounds of the crossings between ``clk`` and ``hclk``,
