@@ -107,14 +107,17 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 
 $(BUILD)/route.def $(BUILD)/route.spef: $(BUILD)/route.odb ;
 
-# OpenROAD's extraction of a stage's DEF, and the stage's timing report on it in OpenROAD's timer
+# OpenROAD's extraction of a stage's DEF, and the stage's timing report on it
+# The routed stages are timed in the layout tool, in under a minute. The final report is timed in OpenROAD's timer,
+# as sign-off times it, which takes some five minutes (runs/correlation.rst).
 define extracted_timing
 	STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(LOGS)/extract_$(1).log 2>&1 \
 	  || (tail -20 $(LOGS)/extract_$(1).log; false)
-	STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/report_extracted.tcl > $(LOGS)/report_$(1).log 2>&1 \
-	  || (tail -20 $(LOGS)/report_$(1).log; false)
+	$(if $(2),STAGE_DEF=$(BUILD)/$(1).def STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/report_extracted.tcl,STAGE_IN=$(BUILD)/$(1).odb \
+	  STAGE_SPEF=$(BUILD)/$(1).spef STAGE_REPORT=$(BUILD)/$(1).rpt $(PNR_RUN) flow/report_extracted.tcl) \
+	  > $(LOGS)/report_$(1).log 2>&1 || (tail -20 $(LOGS)/report_$(1).log; false)
 endef
 
 # ECO on the routed database: buffers on the ports that meet logic
@@ -160,7 +163,7 @@ $(BUILD)/final.odb: $(BUILD)/finish.sha
 	STAGE_IN=$(BUILD)/hold.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	  STAGE_REPORT=$(BUILD)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
-	$(call extracted_timing,final)
+	$(call extracted_timing,final,openroad)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 

@@ -80,8 +80,9 @@ $(ECO)/final.odb: $(ECO)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.t
 	STAGE_DEF=$(ECO)/final.def STAGE_SPEF=$(ECO)/final.spef \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(ECO_LOGS)/extract_final.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/extract_final.log; false)
-	STAGE_IN=$@ STAGE_SPEF=$(ECO)/final.spef STAGE_REPORT=$(ECO)/final.rpt \
-	  $(PNR_RUN) flow/report_extracted.tcl > $(ECO_LOGS)/report_final.log 2>&1 || (tail -20 $(ECO_LOGS)/report_final.log; false)
+	STAGE_DEF=$(ECO)/final.def STAGE_SPEF=$(ECO)/final.spef STAGE_REPORT=$(ECO)/final.rpt \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/report_extracted.tcl > $(ECO_LOGS)/report_final.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/report_final.log; false)
 	@grep -E "^(setup_wns|hold_wns|extracted_)" $(ECO)/final.rpt || true
 
 $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
