@@ -196,9 +196,14 @@ balance_clock_tree $::env(CTS_MAX_SKEW)
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
+# timing repair, setup only
+# Hold waits for the routed clocks: 4,166 of the 5,388 hold buffers that repair put in at this stage fed only ends
+# with more than 15 ps in hand once routed (runs/cell-census.rst). Setup repair mends hold too, so hold is set aside
+# while it runs.
 repair_design
+set_false_path -hold -from [all_clocks] -to [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
 
 # repair cells out of the channel mouths
 # The soft blockages keep placement out of the mouths, but repair puts its buffers beside their loads, which are

@@ -81,6 +81,7 @@ detailed_route -output_drc $::env(STAGE_REPORT).drc -verbose 1
 # timing on extracted wires, with the port buffers kept
 # A buffer behind an input adds some 20 ps, which the paths from mq_ready and ln_ready did not have in hand.
 set_dont_touch [get_cells port_buffer*]
+unset_dont_use [get_lib_cells [lmap entry $::env(HOLD_DELAY_CELLS) { lindex [split $entry :] 0 }]]
 repair_routed 1 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # weak drivers on late input paths

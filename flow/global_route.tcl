@@ -37,12 +37,15 @@ set routed_overflow [overflow_gcells $congestion]
 file copy -force $congestion $congestion.before_repair
 
 # setup repair on the routed estimate
-# Hold is left to the clock-tree stage and to extracted wires: this estimate put the spread of the register
-# clocks at 142 ps where extraction of the same tree found 67 ps, and hold repair on it added 5,600 buffers.
+# Hold is left to extracted wires. On this estimate the capture clocks of the ends that setup repair held for hold
+# came a median 37 ps later against their launch than once routed, and the repair added 5,083 hold buffers
+# (runs/cell-census.rst), so hold is set aside while it runs.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+set_false_path -hold -from [all_clocks] -to [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
 detailed_placement
 file delete -force $congestion
 # the repair's update gets as many rounds as the first route (50 by default)

@@ -19,11 +19,38 @@ puts $report [format "extracted_setup_wns_ps_slow_before %.1f" [sta::worst_slack
 close $report
 
 # hold at FF
-# Each register or SRAM input with less than HOLD_ECO_MARGIN of hold at FF gets delay buffers, one for each
-# HOLD_ECO_BUFFER_FAST_PS of the shortfall, on its shortest path at the input pin nearest the end whose setup at SS
-# keeps HOLD_ECO_SETUP_KEEP after HOLD_ECO_BUFFER_SLOW_PS for each buffer: at the end itself where its setup allows,
-# else where the short path runs apart from the long one (the east line registers, whose enable comes late from
-# ln_ready, had 21 to 34 ps of setup at their data pins). An input without such a pin is left and reported.
+# Each register or SRAM input with less than HOLD_ECO_MARGIN of hold at FF gets delay cells from HOLD_DELAY_CELLS
+# (cell, its delay at FF and at SS in ps, longest first): the longest for as long as the shortfall exceeds it, then
+# the shortest that covers the rest. They go on its shortest path at the input pin nearest the end whose setup at SS
+# keeps HOLD_ECO_SETUP_KEEP after their delay at SS: at the end itself where its setup allows, else where the short
+# path runs apart from the long one (the east line registers, whose enable comes late from ln_ready, had 21 to 34 ps
+# of setup at their data pins). An input without such a pin is left and reported.
+set delay_cells [lmap entry $::env(HOLD_DELAY_CELLS) { split $entry : }]
+unset_dont_use [get_lib_cells [lmap entry $delay_cells { lindex $entry 0 }]]
+
+proc delay_cells {need} {
+    global delay_cells
+    set chosen {}
+    lassign [lindex $delay_cells 0] longest fast slow
+    while {$need > $fast} {
+        lappend chosen [lindex $delay_cells 0]
+        set need [expr {$need - $fast}]
+    }
+    if {$need > 0} {
+        foreach entry [lreverse $delay_cells] {
+            if {[lindex $entry 1] >= $need} {
+                lappend chosen $entry
+                break
+            }
+        }
+    }
+    return $chosen
+}
+
+proc setup_cost {cells} {
+    return [tcl::mathop::+ 0 {*}[lmap entry $cells { lindex $entry 2 }]]
+}
+
 proc hold_pin {path need} {
     set points [get_property $path points]
     for {set i [expr {[llength $points] - 1}]} {$i > 0} {incr i -1} {
@@ -52,28 +79,28 @@ foreach round {1 2 3 4} {
             lappend left [list [get_full_name $end] $slack port]
             continue
         }
-        set count [expr {int(ceil(($margin - $slack) / $::env(HOLD_ECO_BUFFER_FAST_PS)))}]
-        set pin [hold_pin $path [expr {$count * $::env(HOLD_ECO_BUFFER_SLOW_PS) + $::env(HOLD_ECO_SETUP_KEEP)}]]
+        set need [expr {$margin - $slack}]
+        set pin [hold_pin $path [expr {[setup_cost [delay_cells $need]] + $::env(HOLD_ECO_SETUP_KEEP)}]]
         if {$pin eq ""} {
             lappend left [list [get_full_name $end] $slack [get_property $end slack_max]]
             continue
         }
         set inst [$block findInst [get_full_name [get_property $pin instance]]]
         lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-        lappend delayed [list [get_full_name $pin] $count $slack [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+        lappend delayed [list [get_full_name $pin] $need $slack [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
     }
     # a pin shared by the short paths of several ends is delayed once, by the most that they need
     set most {}
     foreach entry $delayed {
-        lassign $entry name count slack location
-        if {![dict exists $most $name] || [lindex [dict get $most $name] 0] < $count} {
-            dict set most $name [list $count $slack $location]
+        lassign $entry name need slack location
+        if {![dict exists $most $name] || [lindex [dict get $most $name] 0] < $need} {
+            dict set most $name [list $need $slack $location]
         }
     }
     dict for {name entry} $most {
-        lassign $entry count slack location
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins [list $name] -location $location \
+        lassign $entry need slack location
+        foreach cell [delay_cells $need] {
+            insert_buffer -buffer_cell [lindex $cell 0] -load_pins [list $name] -location $location \
                 -buffer_name hold_eco_buffer -net_name hold_eco_net
             incr buffers
         }

@@ -1,7 +1,9 @@
 # scan chains by clock leaf
-# Chains stitched by location cross from one clock leaf to another every few flops, and neighbours on different
-# leaves are clocked far enough apart to need hold buffers in front of SI. Each chain keeps its flops, head and
-# tail, and visits the flops of one leaf in a row, the leaves in the order in which the chain first met them.
+# Chains stitched by location cross from one clock leaf to another every few flops, and a flop whose clock comes
+# later than its neighbour's needs hold delay in front of SI once the difference passes the neighbour's clock to
+# output time. Each chain keeps its flops, head and tail, and visits the flops of one leaf in a row. The leaves are
+# taken from the latest clock to the earliest in bands of SCAN_LEAF_BAND_PS at SS, nearest first within a band, so
+# that a link never runs to a clock more than one band later.
 
 # loads reached from a net through buffers and inverter pairs that the placement repair put in
 proc reached_loads {net} {
@@ -51,16 +53,22 @@ proc chain_members {block input} {
     return $members
 }
 
+proc clock_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
 proc leaf_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set chains_file [open $::env(STAGE_CHAINS) w]
 set orders {}
 set crossings_before 0
 set crossings_after 0
+set later_links 0
 foreach input [lsort -dictionary [lmap bterm [$block getBTerms] {
         expr {[string match "scan_in*" [$bterm getName]] ? $bterm : [continue]}
     }]] {
@@ -73,16 +81,54 @@ foreach input [lsort -dictionary [lmap bterm [$block getBTerms] {
         error "restitch: the chain of [$input getName] ends at [$tail getName], which does not reach scan_out\[$chain\]"
     }
 
-    # leaves in the order of first visit
+    # leaves by band of clock arrival, nearest first within a band
     set groups [dict create]
     foreach inst [lrange $members 1 end-1] {
         dict lappend groups [leaf_of $inst] $inst
     }
-    set ordered [list $head]
+    set latest -inf
+    set leaves {}
     dict for {leaf insts} $groups {
-        lappend ordered {*}$insts
+        set arrival [tcl::mathfunc::max {*}[lmap inst $insts { clock_arrival $inst }]]
+        set latest [expr {max($latest, $arrival)}]
+        lassign [[lindex $insts 0] getLocation] x y
+        lappend leaves [list $leaf $arrival $x $y]
+    }
+    set bands {}
+    foreach entry $leaves {
+        dict lappend bands [expr {int(($latest - [lindex $entry 1]) / $::env(SCAN_LEAF_BAND_PS))}] $entry
+    }
+    set ordered [list $head]
+    lassign [$head getLocation] at_x at_y
+    foreach band [lsort -integer [dict keys $bands]] {
+        set left [dict get $bands $band]
+        while {[llength $left]} {
+            set nearest 0
+            set best inf
+            for {set i 0} {$i < [llength $left]} {incr i} {
+                lassign [lindex $left $i] leaf arrival x y
+                set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $i
+                }
+            }
+            set insts [dict get $groups [lindex $left $nearest 0]]
+            lappend ordered {*}$insts
+            lassign [[lindex $insts end] getLocation] at_x at_y
+            set left [lreplace $left $nearest $nearest]
+        }
     }
     lappend ordered $tail
+
+    set previous ""
+    foreach inst $ordered {
+        if {$previous ne "" && [leaf_of $inst] ne [leaf_of $previous]} {
+            set rise [expr {[clock_arrival $inst] - [clock_arrival $previous]}]
+            if {$rise > $::env(SCAN_LEAF_BAND_PS)} { incr later_links }
+        }
+        set previous $inst
+    }
 
     foreach list [list $members $ordered] count {crossings_before crossings_after} {
         set previous ""
@@ -136,3 +182,4 @@ foreach chain [lsort -integer [dict keys $orders]] {
 }
 close $chains_file
 puts "restitch: $crossings_before leaf changes along the chains before, $crossings_after after"
+puts "restitch: $later_links links run to a clock more than $::env(SCAN_LEAF_BAND_PS) ps later"

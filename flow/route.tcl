@@ -16,6 +16,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # repair on extracted wires, which routes the changed nets again
+# Hold is first repaired here, on the routed clocks, with the stage's delay cells free for it.
+unset_dont_use [get_lib_cells [lmap entry $::env(HOLD_DELAY_CELLS) { lindex [split $entry :] 0 }]]
 repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
 
 # checks
