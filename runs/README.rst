@@ -782,6 +782,114 @@ are typical only, so every slack through them is an estimate.
      - +3.5 before, +3.6 after at FF (sign-off +3.6)
      - 
      - ``correlation.rst``
+   * - ``census-1``
+     - release-1.0 base layout, commit ``8eae4e6``
+     - ``make census``: the cells of every stage and what each hold buffer delays
+     - census of the final netlist
+     - 97,039
+     - 134,079
+     - 20,297.9
+     - 
+     - 
+     - 10,667 hold buffers in front of 3,843 ends
+     - 
+     - ``cell-census.rst``
+   * - ``hold-1``
+     - as ``release-1.0``
+     - no double-width rule on the clock nets; hold set aside during setup repair after global route
+     - final database
+     - 97,039
+     - 130,142
+     - 
+     - −5.6 at SS (layout tool's timer)
+     - 
+     - +3.1 at FF
+     - 77 before repair, 73 after
+     - ``clock-tree.rst``
+   * - ``hold-2``
+     - as ``release-1.0``
+     - as ``hold-1``, and no hold repair at the tree stage
+     - final database
+     - 97,039
+     - 128,875
+     - 
+     - +4.7 at SS (layout tool's timer)
+     - 
+     - +3.1 at FF
+     - 13 before repair, 13 after
+     - ``clock-tree.rst``
+   * - ``hold-3``
+     - as ``release-1.0``
+     - as ``hold-2``, with delay cells HB1 to HB4 for the routed repair and the hold stage
+     - final database
+     - 97,039
+     - 127,961
+     - 
+     - +4.9 at SS (layout tool's timer)
+     - 
+     - +4.9 at FF
+     - 13 before repair, 13 after
+     - ``clock-tree.rst``
+   * - ``tree-routed``
+     - as ``release-1.0``
+     - as ``hold-3``, and the routed tree evened out again by the router
+     - detailed route; the round was undone
+     - 97,039
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock-tree.rst``
+   * - ``tree-scale``
+     - as ``release-1.0``
+     - clock layers priced 1.25 times higher at the tree stage
+     - global route, stopped: 2,408 clock buffers
+     - 97,039
+     - 123,027
+     - 
+     - 
+     - 
+     - 
+     - 10 before repair, 10 after
+     - ``clock-tree.rst``
+   * - ``tree-distance``
+     - as ``release-1.0``
+     - at most 60 um between the tree's cells
+     - clock tree, stopped: 2,612 clock buffers
+     - 97,039
+     - 122,827
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock-tree.rst``
+   * - ``hold-4``
+     - as ``release-1.0``
+     - as ``hold-3``, delay cells also in the ECO stage, hold set aside during the tree stage's setup repair, scan links by clock arrival band
+     - final database
+     - 97,039
+     - 125,363
+     - 
+     - −1.2 at SS (layout tool's timer)
+     - 
+     - +3.1 at FF
+     - 19 before repair, 20 after
+     - ``clock-tree.rst``
+   * - ``hold-5``
+     - as ``release-1.0``
+     - as ``hold-4`` with the double-width rule of the clock nets kept
+     - final database
+     - 97,039
+     - 127,160
+     - 
+     - −4.5 at SS (layout tool's timer)
+     - 
+     - +3.3 at FF
+     - 6 before repair, 14 after
+     - ``clock-tree.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the

@@ -103,3 +103,75 @@ not taken into the flow. The ``clock_spread`` row of ``signoff/pending``
 stands with the figure of ``route-10``. The final DEF of ``route-10`` holds
 10,666 hold buffers from all its stages. The count of ``route-9`` was not
 taken again.
+
+Trials of release 1.1
+---------------------
+
+The census of release 1.0 (``cell-census.rst``) showed where the spread grows.
+Per register, the part of the arrival below the leaf buffer moved by 0.5 ps on
+average between the tree stage's estimate and routing, while the part above
+it grew by 27.6 ps (standard deviation 11.7 ps). Edge by edge, a trunk net's
+routed delay exceeded the estimate by about 0.04 ps per micron of its span,
+up to 18 ps on nets of 200 to 250 um. In the final DEF every clock wire on M4
+to M7 carries the default width (``TAPER``), although the nets hold the
+double-width rule that the tree stage assigns.
+
+All trials start from the placement of release 1.0 and were run at 4 or 7
+threads. Arrivals are of the ``clk`` registers at SS, on the tree stage's
+estimate and on OpenROAD's extraction after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Tree stage (ps)
+     - Routed (ps)
+     - Result
+   * - ``hold-2``
+     - no double-width rule on the clock nets, hold repaired after routing
+     - 407.6 to 453.7 (46.1)
+     - 416.8 to 489.1 (72.3)
+     - the estimate moves, the routed spread grows
+   * - ``hold-1``
+     - as ``hold-2``, hold repaired at the tree stage
+     - 407.6 to 453.7 (46.1)
+     - 417.4 to 485.1 (67.7)
+     - 130,142 cells, overflow 73 gcells
+   * - ``tree-routed``
+     - the tree evened out again on the routed clock nets
+     - as ``hold-2``
+     - as ``hold-2``
+     - the router's round was undone: 85.2 ps of skew before, 85.7 after, on its own extraction
+   * - ``tree-scale``
+     - clock layers priced 1.25 times higher at the tree stage
+     - 492.0 to 547.0 (55.0)
+     - not routed
+     - 2,408 clock buffers on 13 levels; stopped
+   * - ``tree-distance``
+     - at most 60 um between tree cells
+     - 541.2 to 584.4 (43.2)
+     - not routed
+     - 2,612 clock buffers on 16 levels; stopped
+   * - ``hold-4``
+     - as ``hold-2``, scan links by arrival band, delay cells for hold
+     - 407.6 to 453.5 (45.9)
+     - 421.6 to 489.9 (68.3)
+     - 125,363 cells, 2,973 hold cells
+   * - ``hold-5``
+     - as ``hold-4`` with the double-width rule kept
+     - 382.2 to 430.6 (48.4)
+     - 422.7 to 484.9 (62.2)
+     - 127,160 cells, 3,253 hold cells; taken into the flow
+
+Without the double-width rule the tree stage prices the trunks as they are
+routed, and its estimate rose by about 25 ps, but the routed spread grew to
+68 to 72 ps. Pricing the trunks longer, or cutting them shorter, made the tree
+builder add 700 to 900 clock buffers and three to six levels, and put the
+insertion 60 to 100 ps above release 1.0's before any routing, so neither
+trial was routed. The router's own repair of a routed tree made no round that
+it kept. The flow therefore keeps the tree stage of release 1.0, with its
+rule, and ``hold-5`` routes the registers' clocks over 62.2 ps with the
+latest at 484.9 ps. The ``clock_spread`` row of ``signoff/pending`` stands with
+the release run's figure. Not run on these trials: sign-off (but for the slack
+of ``hold-5``), equivalence and the scan shift.

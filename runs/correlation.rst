@@ -435,14 +435,14 @@ the mean clock arrival at every loaded corner, which is
 ``u_hot_pages.dirty[397]`` with SS alone, as in sign-off. The earlier
 reading of ``ln_data[353]`` above has the same cause.
 
-The timing report of the route, ECO, hold and finish stages
-(``flow/report_extracted.tcl``) now runs in OpenROAD on the stage's DEF, with
-both corners in one session, because the clock lines need the early arrival
-at FF and the late one at SS together. The report of the final stage took
-6 min 23 s with three threads, against 26 s in the layout tool. The ECO
-revision's final report (``flow/changes.mk``) still runs this script in the
-layout tool on the database, so it keeps the old reading of the output
-ports. Run that way on the base's final database, the script gives the
+The final timing report of both revisions (``flow/report_extracted.tcl``
+from the finish stage of ``flow/backend.mk`` and from ``flow/changes.mk``) now
+runs in OpenROAD on the final DEF, with both corners in one session, because
+the clock lines need the early arrival at FF and the late one at SS together.
+It took 6 min 23 s with three threads, against 26 s in the layout tool, so
+the route, ECO and hold stages keep the layout tool's timer on OpenROAD's
+extraction, and their setup at output ports errs on the safe side as before.
+Run in the layout tool on the base's final database, the script gives the
 release report, its clock report and its path report unchanged.
 
 .. list-table::
