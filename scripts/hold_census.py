@@ -150,7 +150,7 @@ def main():
                            "ends_shrunk": sum(1 for value in values if value > args.buffer_ps),
                            "ends_grown": sum(1 for value in values if value < -args.buffer_ps),
                            "buffers_on_shrunk_ends": len(shrunk[stage])})
-    if not all(row["compared"] for row in shift_rows):
+    if not all(row["compared"] for row in shift_rows if row["buffers"]):
         faults.append("a stage estimate gave no clock difference for its own buffers")
 
     # surplus: ends with hold to spare at FF, and the buffers whose every end has it
