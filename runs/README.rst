@@ -782,7 +782,7 @@ are typical only, so every slack through them is an estimate.
      - +3.5 before, +3.6 after at FF (sign-off +3.6)
      - 
      - ``correlation.rst``
-   * - ``census-1``
+   * - ``cell-census``
      - release-1.0 base layout, commit ``8eae4e6``
      - ``make census``: the cells of every stage and what each hold buffer delays
      - census of the final netlist
