@@ -190,23 +190,29 @@ proc polarity_of {wanted} {
     }
     return $polarity($wanted)
 }
-# A forced net whose only load is an OA21 or OAI21 on an A input, whose other A input comes late, is folded into
+# A load of a forced net that is an OA21 or OAI21 on an A input, whose other A input comes late, is folded into
 # that gate: one AO221 or AOI221 takes the late input and the lookup side by side, where the forced gate and the
 # load would put two gates after the lookup. The base's late input into the head registers' clock gate and the
-# lookup arrive within 10 ps of each other.
+# lookup arrive within 10 ps of each other. The first such load is folded, and the loads left are returned for
+# the forced gate.
 proc fold {net constant loads place} {
     upvar #0 armed armed armed_low armed_low module module index index
-    if {[llength $loads] != 1} { return 0 }
-    lassign [lindex $loads 0] inst_name pin
-    set load [$::block findInst [escaped $inst_name]]
-    set master [[$load getMaster] getName]
-    if {$pin ni {A1 A2}} { return 0 }
+    set load ""
+    foreach entry $loads {
+        lassign $entry inst_name pin
+        set candidate [$::block findInst [escaped $inst_name]]
+        set master [[$candidate getMaster] getName]
+        if {$pin in {A1 A2} && [regexp {^OAI?21x} $master]} {
+            set load $candidate
+            break
+        }
+    }
+    if {$load eq ""} { return $loads }
+    set rest [lsearch -all -inline -not -exact $loads $entry]
     if {[string match OA21x*_ASAP7_75t_* $master]} {
         set folded AO221x2_ASAP7_75t_SL
-    } elseif {[string match OAI21x*_ASAP7_75t_* $master]} {
-        set folded AOI221x1_ASAP7_75t_SL
     } else {
-        return 0
+        set folded AOI221x1_ASAP7_75t_SL
     }
     set late [pin_net $load [expr {$pin eq "A1" ? "A2" : "A1"}]]
     set side [pin_net $load B]
@@ -243,7 +249,7 @@ proc fold {net constant loads place} {
         incr copy
     }
     puts "change: $inst_name ($master) folded into $copy cells of $folded, one for each load"
-    return 1
+    return $rest
 }
 
 set here $source
@@ -284,7 +290,8 @@ while {[llength $clusters]} {
             lassign $data net_name constant loads
             set net [$block findNet $net_name]
             if {$net eq "NULL"} { error "change: no net $net_name" }
-            if {[fold $net $constant $loads $place]} {
+            set loads [fold $net $constant $loads $place]
+            if {![llength $loads]} {
                 incr index
                 continue
             }
