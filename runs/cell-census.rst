@@ -390,3 +390,125 @@ again, which likely accounts for it, so the census times the saved placement.
 removed, and neither setup at SS nor sign-off was run without them. Every
 figure at an SRAM input rests on the typical-only SRAM views and is an
 estimate.
+
+The base of release 1.1, class by class
+---------------------------------------
+
+``make census`` on the base of run ``signoff-8`` (commit ``1c65969`` of the
+flow, built from a clean checkout at 8 threads) answers the table above. No
+stage before detailed routing repairs hold any more, the routed repairs and
+the hold stage take the delay cells HB1 to HB4, and the scan chains visit
+their clock leaves from the latest arrival band to the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Group
+     - Release 1.0
+     - Release 1.1
+   * - place
+     - repair and spares
+     - 24,934
+     - 22,718
+   * - cts
+     - clock buffers
+     - 1,716
+     - 1,716
+   * - cts
+     - hold buffers
+     - 5,388
+     - 0
+   * - cts
+     - other repair
+     - 1,381
+     - 2,056
+   * - global_route
+     - hold buffers
+     - 5,083
+     - 0
+   * - global_route
+     - other repair
+     - 2,423
+     - 4,197
+   * - route
+     - hold buffers (delay cells)
+     - 190
+     - 2,759
+   * - eco
+     - port, clock-delay and slew buffers
+     - 45
+     - 34
+   * - eco
+     - SRAM hold buffers
+     - 59
+     - 478
+   * - eco and hold
+     - other hold buffers
+     - 5
+     - 16
+   * - final
+     - cells
+     - 134,079
+     - 127,160
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of delayed pin
+     - Ends, release 1.0
+     - Buffers, release 1.0
+     - Ends, release 1.1
+     - Buffers, release 1.1
+     - Answered by
+   * - scan input
+     - 1,009
+     - 2,233
+     - 755
+     - 1,002
+     - links by arrival band, delay cells, repair on routed clocks
+   * - register data
+     - 982
+     - 4,124
+     - 922
+     - 1,055
+     - repair on routed clocks, delay cells
+   * - SRAM input
+     - 1,090
+     - 2,547
+     - 637
+     - 637
+     - repair on routed clocks, one delay cell an input
+   * - clock-gate enable
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - output port
+     - 16
+     - 34
+     - 19
+     - 22
+     - repair on routed clocks
+   * - other logic pin
+     - 746
+     - 1,364
+     - 52
+     - 32
+     - no repair on estimated clocks
+   * - more than one class
+     - 
+     - 365
+     - 
+     - 27
+     - 
+
+The census counts 2,775 cells named ``hold*`` in front of 2,385 ends, and the
+ECO stage's 478 SRAM hold buffers (``sram_hold_buffer*``) come on top, so the
+final netlist holds 3,253 hold cells against 10,667. No stage estimate remains
+to compare: every hold cell was placed on extracted wires. 1,844 of the
+buffered ends still have more than 15 ps of hold at FF, and 2,090 route-stage
+cells feed only such ends. The route stage repairs on the layout tool's
+extraction, and its delay cells come in steps of 12 to 33 ps at FF, so part of
+that surplus is the step and part the extraction. It was not reduced further.
