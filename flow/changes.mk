@@ -5,6 +5,7 @@ ECO_LOGS = $(ECO)/logs
 ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
 POINT_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)))
+export CHANGE_HOOKS = tools/change_hooks.tcl
 CHANGE_SCRIPTS = $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_route.tcl
 
 # A spare cell serves a gate of a change only within this distance (um) of the gate's place: the store decision's
@@ -19,6 +20,10 @@ export JOIN_RADIUS = 25
 # Hold of the change's own paths is read on placement estimates, which read ctrl_fence's data input 7.2 ps short
 # where the routed wires needed two more buffers than the one that the estimate asked for (change-1).
 export CHANGE_HOLD_MARGIN = 20
+
+# setup repair of the changed design on the layout tool's extraction: its margin (ps) and rounds
+export CHANGE_SETUP_MARGIN = 10
+export CHANGE_SETUP_ROUNDS = 2
 
 .PHONY: eco-synth eco-layout check-eco-size scan-shift-eco equivalence-eco
 
@@ -61,13 +66,20 @@ $(ECO)/fence_change.odb: $(ECO)/hold_change.odb $(ECO)/hold_chains.txt $(CHANGE_
 
 $(ECO)/chains.txt: $(ECO)/fence_change.odb ;
 
-# hold at FF for the new paths, by the base flow's hold stage on OpenROAD's extraction
-$(ECO)/hold.odb: $(ECO)/fence_change.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/extract.tcl flow/hold.tcl \
+# setup of both changes on extracted wires, base cells included, without hold repair or clock tree changes
+$(ECO)/setup_change.odb: $(ECO)/fence_change.odb $(LAYOUT_HOOKS) $(CHANGE_HOOKS) flow/corners.tcl flow/rc.tcl flow/change_setup.tcl \
 		$(SDC_FILE)
-	STAGE_DEF=$(ECO)/fence_change.def STAGE_SPEF=$(ECO)/fence_change.spef \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(ECO_LOGS)/extract_fence.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/extract_fence.log; false)
-	STAGE_IN=$(ECO)/fence_change.odb STAGE_SPEF=$(ECO)/fence_change.spef STAGE_ODB=$@ STAGE_DEF=$(ECO)/hold.def \
+	STAGE_IN=$(ECO)/fence_change.odb STAGE_ODB=$@ STAGE_DEF=$(ECO)/setup_change.def STAGE_REPORT=$(ECO)/setup_change.rpt \
+	  $(PNR_RUN) flow/change_setup.tcl > $(ECO_LOGS)/setup_change.log 2>&1 || (tail -20 $(ECO_LOGS)/setup_change.log; false)
+	@cat $(ECO)/setup_change.rpt
+
+# hold at FF for the new paths, by the base flow's hold stage on OpenROAD's extraction
+$(ECO)/hold.odb: $(ECO)/setup_change.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl flow/extract.tcl flow/hold.tcl \
+		$(SDC_FILE)
+	STAGE_DEF=$(ECO)/setup_change.def STAGE_SPEF=$(ECO)/setup_change.spef \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/extract.tcl > $(ECO_LOGS)/extract_setup.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/extract_setup.log; false)
+	STAGE_IN=$(ECO)/setup_change.odb STAGE_SPEF=$(ECO)/setup_change.spef STAGE_ODB=$@ STAGE_DEF=$(ECO)/hold.def \
 	  STAGE_REPORT=$(ECO)/hold.rpt $(PNR_RUN) flow/hold.tcl > $(ECO_LOGS)/hold.log 2>&1 || (tail -20 $(ECO_LOGS)/hold.log; false)
 	@grep -E "^(extracted_|hold_eco)" $(ECO)/hold.rpt
 
