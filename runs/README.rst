@@ -890,6 +890,54 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 6 before repair, 14 after
      - ``clock-tree.rst``
+   * - ``signoff-8``
+     - commit ``0752bed`` of a clean checkout (layout built at ``1c65969``, 8 threads)
+     - ``make signoff-base``: the release 1.1 base to GDS, sign-off with ``--record``, own checks and views
+     - sign-off, SIGNOFF PASS (28 checks); ``check-clock`` fails (62.2 ps)
+     - 97,039
+     - 127,160
+     - 19,533.4
+     - +7.3 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 6 before repair, 14 after
+     - ``release-1.1.rst``
+   * - ``change-4``
+     - base of ``signoff-8``, both late changes at ``a11f04b``
+     - the allocation hold's scripts of release 1.0 with a fold for a forced net of several loads
+     - ECO layout
+     - 
+     - 127,375
+     - 
+     - −22.8 at SS (OpenROAD's timer), the head registers' clock gate
+     - 
+     - +3.3 at FF
+     - 
+     - ``release-1.1.rst``
+   * - ``change-5``
+     - as ``change-4``
+     - trials ``eco1`` to ``eco8``: larger or sparser repeaters, copies of the enable's inputs, an inverting twin of the lookup, an AO221 and inverter in place of the AOI221, base cells sized up by placement estimates
+     - ECO layout
+     - 
+     - 
+     - 
+     - −20.9 at best, −30.4 at worst
+     - 
+     - 
+     - 
+     - ``release-1.1.rst``
+   * - ``change-6``
+     - as ``change-4``, commit ``4c8072e``
+     - a setup stage after both changes repairs on extracted wires, base cells included, margin 10 ps on the layout tool's extraction (trial ``eco9``; 25 ps in ``eco10`` added 196 cells)
+     - ECO layout
+     - 
+     - 127,458
+     - 
+     - +2.9 at SS (OpenROAD's timer), the head registers' clock gate
+     - 0
+     - +3.3 at FF
+     - 
+     - ``release-1.1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the
