@@ -149,6 +149,7 @@ check-fails:
 	grep -q "FAIL 301 cells added, more than 300" $(BUILD)/bad_eco.out
 	grep -q "FAIL 3.00% of the base's instances moved or removed" $(BUILD)/bad_eco.out
 	@rm -f $(BUILD)/bad_floorplan.out $(BUILD)/bad_flow.out $(BUILD)/bad_cells.out $(BUILD)/bad_clock.out $(BUILD)/bad_eco.out
+	$(MAKE) --no-print-directory census-fails
 	@echo "every check rejects its bad cases"
 
 include tools/equivalence.mk
