@@ -236,3 +236,12 @@ commit ``c9d9edf``, which adds the ECO bench's ``hold_age_order`` case:
 16 passed, 0 failed, in 11 min 21 s of wall time. The ECO revision's lock,
 design and bench took 59 s. The commits after ``c9d9edf`` change documents,
 records and ``signoff/pending`` only.
+
+Run ``ci17``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``598ac78``, with the release 1.1 flow, the census's bad input among
+the bad inputs and the bench locked with the limits: 16 passed, 0 failed, in
+12 min 39 s of wall time, while a sign-off run and a layout stage shared the
+machine.
