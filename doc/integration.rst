@@ -80,10 +80,10 @@ the block alone, and with the instance path in front of each name at the
 chip. The Liberty views carry no path inside the block, so final timing of
 the chip should read the netlist and SPEF flat.
 
-The release run (``runs/release-1.0.rst``) built every view of both
-revisions from a clean checkout, the base from the layout of ``route-11`` and
-the ECO revision from that of ``change-3``. Each set took about five minutes,
-most of it in the extraction.
+The runs of release 1.1 (``runs/release-1.1.rst``) built every view of both
+revisions from one clean checkout, the base from the layout of ``signoff-8``
+and the ECO revision from that of ``change-6``. Each set took about five
+minutes, most of it in the extraction.
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +92,23 @@ most of it in the extraction.
      - ``wcb`` (bytes)
      - ``wcb_eco`` (bytes)
    * - ``wcb.gds``
-     - 271,969,442
-     - 272,420,544
+     - 260,105,476
+     - 260,662,944
    * - ``wcb.lef``
      - 312,760
      - 312,760
    * - ``wcb_ss.lib``, ``wcb_tt.lib``, ``wcb_ff.lib``
-     - 5,124,234, 5,116,162, 5,038,090
-     - 5,124,572, 5,118,789, 5,037,970
+     - 5,145,522, 5,152,903, 5,075,162
+     - 5,144,767, 5,145,459, 5,080,057
    * - ``wcb.v``
-     - 18,014,793
-     - 18,051,125
+     - 17,490,665
+     - 17,532,227
    * - each SPEF
-     - 374,307,741
-     - 375,079,259
+     - 356,218,945
+     - 357,143,693
    * - ``wcb_func.sdc``, ``wcb_shift.sdc``
+     - 899,209, 900,174
      - 898,857, 899,822
-     - 898,681, 899,646
 
 Timing views against the block
 ------------------------------
@@ -121,10 +121,9 @@ against the clock at its pin. ``scripts/view_arcs.py`` reads the Liberty
 figures from the tables at a clock and input transition of 0 ps and at the
 port's load (5 fF) plus the output pin's own capacitance, which the tables
 count in, taking the larger of the rise and fall values for the late arcs
-and checks and the smaller for the early arcs. The setup and hold path of
-``st_valid`` ends at the enable of the store input's clock gate, and
-``st_ready`` is driven by a flop. The views of ``wcb_eco`` give the same
-figures within 0.3 ps.
+and checks and the smaller for the early arcs. The setup path of ``st_valid``
+ends at the store count registers, and ``st_ready`` is driven by a flop. The
+views of ``wcb_eco`` give the same figures within 0.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -137,58 +136,62 @@ figures within 0.3 ps.
      - FF, Liberty
      - FF, block
    * - ``st_valid`` setup to ``clk``
-     - 114.5
-     - 139.1
-     - 71.0
-     - 98.2
+     - 74.0
+     - 95.9
      - 43.8
-     - 72.0
+     - 69.3
+     - 33.1
+     - 59.7
    * - ``st_valid`` hold to ``clk``
-     - 191.3
-     - 199.3
-     - 158.9
-     - 166.9
-     - 141.1
-     - 149.1
+     - 221.0
+     - 229.0
+     - 182.8
+     - 190.8
+     - 160.3
+     - 168.3
    * - ``clk`` to ``st_ready``, late
-     - 664.9
-     - 697.8
-     - 493.9
-     - 518.1
-     - 394.7
-     - 414.0
+     - 743.5
+     - 779.7
+     - 543.0
+     - 569.7
+     - 427.0
+     - 448.1
    * - ``clk`` to ``st_ready``, early
-     - 649.2
-     - 617.5
-     - 482.1
-     - 458.2
-     - 385.7
-     - 366.6
+     - 721.3
+     - 685.6
+     - 528.7
+     - 502.7
+     - 416.8
+     - 396.2
 
 Two differences are systematic, and both are expected. The block's setup and
 hold figures include the clock uncertainty (30 ps and 8 ps), which the model
 leaves to the chip's own constraints. Taken off, the hold figures agree
-exactly, as do those of ``ln_ready`` (setup 40.4 and hold 319.7 ps at SS).
+exactly, as do those of ``ln_ready`` (setup 47.5 and hold 286.0 ps at SS).
 The clock-to-output arcs are written without the 5% OCV derate of the
 block's constraints, while the setup and hold arcs carry it. The late arcs
 times 1.05 and the early arcs times 0.95 agree with the block to within
-0.8 ps. The chip must therefore apply its 5% cell delay derate to the
+1 ps. The chip must therefore apply its 5% cell delay derate to the
 block's arcs as it does to any cell, and no check derate, to read the block
 as sign-off does. Each view holds its own corner's clock-to-output: the fast
-view's late arc is 394.7 ps against 664.9 ps at SS.
+view's late arc is 427.0 ps against 743.5 ps at SS.
 
-The setup of ``st_valid`` in the views is 5.4, 2.8 and 1.8 ps above the
+The setup of ``st_valid`` in the views is 8.1, 4.5 and 3.4 ps above the
 block's own figure less the uncertainty at SS, TT and FF, which errs on the
-safe side. The views' input checks are timed with ``st_ready`` loaded to its
-max_capacitance (184.32 fF with its own pin) in place of 5 fF, and
-``st_valid`` meets ``st_ready`` in an AND gate, whose output takes the slower
-transition of its two inputs. At SS the block gives the view's figures
-exactly (114.55 and 102.25 ps, rising and falling) with 174.22 fF on
-``st_ready``, and the two agree to 0.01 ps with the gate's ``st_ready`` arc
-disabled in both. A reconvergence credit is not the cause, since the
-block's path from the port has none. TT and FF were not checked. ``mq_ready`` reads 3.4 ps lower
-in the SS view than in the block (34.3 against 37.7 ps), which errs on the
-unsafe side, and its cause was not looked into.
+safe side. On the layout of release 1.0, whose views read 5.4 ps above the
+block at SS, the cause was found: the views' input checks are timed with
+``st_ready`` loaded to its max_capacitance (184.32 fF with its own pin) in
+place of 5 fF, and ``st_valid`` meets ``st_ready`` in an AND gate, whose
+output takes the slower transition of its two inputs. There the block gave
+the view's figures exactly (114.55 and 102.25 ps, rising and falling) with
+174.22 fF on ``st_ready``, and the two agreed to 0.01 ps with the gate's
+``st_ready`` arc disabled in both. A reconvergence credit was not the cause,
+since the block's path from the port has none. On the layout of release 1.1
+the path ends at the store count registers, and the cause was not checked
+again there, nor at TT and FF. ``mq_ready`` read 3.4 ps lower in the SS view
+than in the block on release 1.0 (34.3 against 37.7 ps), which errs on the
+unsafe side; its cause was not looked into, and on release 1.1 its view
+reads 41.2 ps.
 
 The model leaves out the constraint exceptions that name a destination
 clock. These are the bounds of the crossings between ``clk`` and ``hclk``,
@@ -253,11 +256,11 @@ synchronizers and held-data handshakes, so the chip needs no constraint
 between the two clocks beyond treating them as asynchronous. The block
 generates and forwards no clock. Its clock tree is built to a skew of 30 ps.
 
-In the routed layout of run ``route-11`` the clocks arrive after the pin as
+In the routed layout of run ``signoff-8`` the clocks arrive after the pin as
 below, on OpenROAD's extraction after detailed routing. The late figures are
 at SS and the earliest at FF. They include the ECO stage's delay buffers on
-the clock pins of three registers that inputs reach late. The ECO revision's
-layout (run ``change-3``) differs by at most 1.8 ps. The figures rest on the
+the clock pins of registers that inputs reach late. The ECO revision's
+layout (run ``change-6``) differs by at most 0.2 ps at the registers. The figures rest on the
 typical-only SRAM views and are estimates.
 
 .. list-table::
@@ -268,17 +271,17 @@ typical-only SRAM views and are estimates.
      - Mean at SS (ps)
      - Earliest at FF (ps)
    * - ``clk`` registers
-     - 424.8 to 491.1
-     - 450.0
-     - 222.5
+     - 422.7 to 484.8
+     - 449.0
+     - 220.7
    * - ``clk`` SRAMs
-     - 422.8 to 475.4
-     - 453.4
-     - 232.7
+     - 423.0 to 482.0
+     - 453.3
+     - 230.4
    * - ``hclk`` registers
-     - 237.3 to 253.0
-     - 246.6
-     - 129.6
+     - 236.4 to 247.2
+     - 243.1
+     - 128.3
 
 The chip's clock at the block's pins must be balanced against the registers
 at the other end of each port, with this insertion delay taken from the
@@ -431,7 +434,7 @@ The spare flops are leaves of the clock tree.
 Each group holds four each of ``SDFHx1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``,
 ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``,
 and ``spare_u_regs_clk_*`` holds four ``SDFHx1_ASAP7_75t_R``. The places are
-those of run ``route-10``, which ``route-11`` keeps.
+those of run ``route-10``, which every later base keeps.
 
 The ECO revision takes 12 spares of the register block's group for the
 promotion fence: two ``hclk`` flops, one ``clk`` flop, three inverters, two
@@ -445,14 +448,14 @@ Power
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.7 V
 nominal. Their pins are the straps of the block's M8 and M9 mesh, 1.6 um wide
 at a 12 um pitch, which the chip's grid should meet strap for strap. The
-release run found 222.0 mW at TT in the ``workload`` run for ``wcb`` and
-221.9 mW for ``wcb_eco``, of which the sign-off's power report puts
-185.6 mW in the macro group. The SRAMs have typical views only, so that share
-is an estimate.
+runs of release 1.1 found 219.8 mW at TT in the ``workload`` run for ``wcb``
+and 219.8 mW for ``wcb_eco``. In release 1.0 the sign-off's power report put
+185.6 mW of 222.0 mW in the macro group; that share was not read again. The
+SRAMs have typical views only, so the figures are estimates.
 
 The block takes 3% of the supply (21 mV at 0.7 V) for its own static IR drop
-on each rail, measured from its supply pins. The release run found 10.2 mV
-(1.46%) on the worse rail of each revision. Both figures rest on the macros'
+on each rail, measured from its supply pins. The runs of release 1.1 found
+9.7 mV (1.38%) on the worse rail of ``wcb`` and 9.7 mV (1.38%) on that of ``wcb_eco``. Both figures rest on the macros'
 configured power and are estimates. The drop of the chip's grid up to those
 pins adds to this, so the chip must hold its own share within what is left
 of its limit.
@@ -509,12 +512,12 @@ written.
 Status
 ------
 
-Release 1.0 is commit ``8eae4e6``: both revisions, built from a clean
-checkout, give SIGNOFF PASS in the sign-off command's release runs
-(``runs/release-1.0.rst``), and the views above are that run's. What stays
-open is listed in the README's table of targets and in ``signoff/pending``:
-the ``clk`` registers' clock arrivals spread 62.5 ps against the project's
-60 ps, and the global route overflows by one track in 18 routing cells. The
-ECO revision's setup
-margin at SS is +1.8 ps, on a path of the base through the gate that holds
-the chosen entry registers.
+Release 1.1 is commit ``24fa230``: both revisions were built from one clean
+checkout, and the base gives SIGNOFF PASS in the sign-off command's release
+run and the ECO revision in its record run (``runs/release-1.1.rst``). The
+views above are those runs'. Release 1.0
+is commit ``8eae4e6``. What stays open is listed in the README's table of
+targets and in ``signoff/pending``: the ``clk`` registers' clock arrivals
+spread 62.2 ps against the project's 60 ps, and the global route overflows
+by one track in 14 routing cells. Setup at SS is met by +7.3 ps on the base
+and +2.9 ps on the ECO revision, at the head registers' clock gate.

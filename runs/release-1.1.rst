@@ -1,0 +1,132 @@
+Release 1.1
+===========
+
+Release 1.1 recovers power and area of both revisions. RTL, bench, reference
+model, function and limits are those of release 1.0. The layout changes, and
+its flow with it:
+
+- No hold repair before detailed routing. Setup repair mends hold as well, so
+  hold is set aside while the tree stage and the global-route stage repair
+  setup, and hold is first repaired by the route stage on extracted wires.
+- The routed repairs and the hold stage use the delay cells HB1 to HB4.
+- The scan chains visit their clock leaves from the latest arrival band
+  (8 ps at SS) to the earliest, so that no link runs to a clock more than one
+  band later (15 links of 25,544 do, at the tree stage).
+- The final reports of both revisions are timed in OpenROAD's timer.
+- The ECO revision gets a setup stage after both changes, on extracted wires.
+
+Runs
+----
+
+``signoff-8`` is ``make signoff-base`` on a clean checkout of commit
+``0752bed`` (the layout built at ``1c65969``) with an empty build folder, at
+8 threads, with the sign-off command's ``--record``. ``signoff-eco-6`` is
+``make signoff-eco`` in the same checkout at commit ``598ac78``.
+``release-1.1`` is the release runs there: ``make signoff-base RELEASE=1`` at
+commit ``0752bed``, and ``make signoff-eco RELEASE=1`` at commit
+``24fa230``, whose changes since ``0752bed`` touch no input of the base. The
+layouts are built once; make found them up to date in the later runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Placed cells, final (base and ECO revision)
+     - 134,079 and 134,300
+     - 127,160 and 127,458
+   * - Hold cells, base
+     - 10,667
+     - 3,253 (2,775 ``hold*`` and 478 SRAM hold buffers)
+   * - ``clk`` registers at SS, tree stage
+     - 382.6 to 430.5 ps
+     - 382.2 to 430.6 ps
+   * - ``clk`` registers at SS, routed
+     - 424.8 to 487.3 ps (62.5 ps)
+     - 422.7 to 484.9 ps (62.2 ps)
+   * - Global-route overflow, before and after repair
+     - 5 and 18 gcells
+     - 6 and 14 gcells
+   * - Setup at SS, sign-off (base, ECO revision)
+     - +10.2 and +1.8 ps
+     - +7.3 and +2.9 ps
+   * - Hold at FF, sign-off (base, ECO revision)
+     - +3.6 and +3.5 ps
+     - +3.3 and +3.3 ps
+   * - Power at TT, ``workload`` (base, ECO revision)
+     - 222.0 and 221.9 mW
+     - 219.8 and 219.8 mW
+   * - Final stage report, setup at SS (base)
+     - −4.9 ps
+     - +9.3 ps
+
+Sign-off
+--------
+
+From ``signoff-8``::
+
+    PASS  slack        36 of 36 items passed, 956 s
+    PASS  power        4 of 4 items passed, 1146 s
+    PASS  drc          3 of 3 items passed, 1316 s
+    figures: ... power_mw=219.84 period_ns=1.111 setup_slack_ns=0.007329 hold_slack_ns=0.003276
+    SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From ``signoff-eco-6``::
+
+    PASS  frozen       7 of 7 items passed, 486 s
+            note: placement: frozen.except allows 53 changes
+    PASS  slack        36 of 36 items passed, 970 s
+    figures: ... power_mw=219.79 period_ns=1.111 setup_slack_ns=0.00286 hold_slack_ns=0.003276
+    SIGNOFF PASS wcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    equivalence: exit 0 after 55 s
+    SCAN PASS: 17 chains, 1662 shifts
+    PASS 300 cells added, 0.039% of instances moved or removed
+
+From the base's release run (``release-1.1``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL clk register spread 62.2 ps is above 2 x 30 ps
+
+The ECO revision's release run was still running when this record was
+written.
+
+The ECO revision on the new base
+--------------------------------
+
+Both changes run with the scripts of release 1.0 on the new routed base. The
+allocation hold's fold needed one change: the forced net ahead of the head
+registers' clock gate now has two loads, and the OAI21 among them is folded
+while the other load takes the forced gate. Without the setup stage the
+change missed setup by 22.8 ps at the head registers' clock gate
+(``change-4``). The hot-page lookup arrives there 36 ps later than on the
+base of release 1.0, through the base's ten inverters from ``head_addr[4]``
+and its lookup gates, which the base had no reason to make fast. Trials
+``eco1`` to ``eco8`` (``change-5``) changed only the change's own cells or
+sized base cells by placement estimates, which read that path 65 ps better
+than its routed wires, and none did better than −20.9 ps. The setup stage
+(``flow/change_setup.tcl``) repairs the changed design on extracted wires
+after both changes. It added 83 cells, resized 52 and shifted 49, all listed
+under ``[frozen]`` with their reason, and the head registers' clock gate
+ends at +2.9 ps on OpenROAD's timer. A margin of 25 ps there added 196 cells,
+over the 300 that the change may add.
+
+Aims missed
+-----------
+
+- ``check-clock``: 62.2 ps against 60 ps. The tree stage's estimate does not
+  hold after routing (``clock-tree.rst``), and the ``clock_spread`` row stays.
+- Global-route overflow: 14 gcells after repair, one track each, which
+  detailed routing completes without a marker. The ``groute_overflow`` row
+  stays with the new figure.
+- Setup of the base at SS: +7.3 ps against the aim of +10 ps. The worst ends
+  are ``ln_data[424]`` from ``ln_ready`` (+7.3), ``ln_mask[58]`` (+8.4),
+  ``probe_read_index[0]`` (+9.3) and an egress entry's clock gate (+9.5).
+- Setup of the ECO revision at SS: +2.9 ps against the aim of +10 ps, at
+  the head registers' clock gate.
+- The tree stage's estimate and the routed insertion still differ by about
+  40 ps on average.
+
+Not run: gate-level simulation of the layouts beyond what sign-off runs, and
+any check at a corner that sign-off does not name.

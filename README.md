@@ -9,48 +9,51 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes is `wcb_eco`.
 
-![Routed layout of run route-10: cell density under the SRAM rows, the pin channels and the band, and the port edges marked on the west, north and east](runs/route.png)
+![Routed layout of the release 1.1 base (run signoff-8): cell density under the SRAM rows, the pin channels and the band, and the port edges marked on the west, north and east](runs/release-1.1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0** is commit `8eae4e6`. From a clean checkout, `make signoff
-RELEASE=1` rebuilt both revisions to GDS, the late changes included, and the
-sign-off command's release runs give SIGNOFF PASS on both
-([runs/release-1.0.rst](runs/release-1.0.rst)). The project's own checks
-pass but `check-clock`, which both revisions share, and two items of the
+**Release 1.1** is commit `24fa230`. It recovers power and area: RTL,
+bench, reference model, function and every limit are those of release 1.0,
+and the layout and its flow change ([runs/release-1.1.rst](runs/release-1.1.rst)).
+Hold is no longer repaired on estimated clocks before routing, the routed
+repairs use delay cells, and the scan chains link their clock leaves from
+late to early, so the base's hold cells fell from 10,667 to 3,253 and its
+cells from 134,079 to 127,160 ([runs/cell-census.rst](runs/cell-census.rst)).
+From one clean checkout, `make signoff` with `--record` (runs `signoff-8`
+and `signoff-eco-6`) and then the release runs (run `release-1.1`, the base's
+at commit `0752bed` and the ECO revision's at `24fa230`, whose changes since
+touch neither the base's inputs nor its figures) built both revisions once: the base's release run gave SIGNOFF PASS with 29 checks, the record among them, and the ECO revision's record run SIGNOFF PASS with 29 checks; the ECO revision's release run was still running when this was written. The
+project's own checks pass but `check-clock`, and the two items of the
 project's own stay open in [signoff/pending](signoff/pending) with their
-figures and causes: the `clk` registers' clock arrivals spread 62.5 ps
+figures and causes: the `clk` registers' clock arrivals spread 62.2 ps
 against the 60 ps that `check-clock` allows, and the global route overflows
-by one track in 18 routing cells, which detailed routing completes without a
-marker. The ECO revision's bench of the release left one control mutant
-alive, within the sign-off's bar. A case added after the release (commit
-`c9d9edf`) catches it.
+by one track in 14 routing cells, which detailed routing completes without a
+marker. Setup misses its aim of +10 ps on both revisions (+7.3 ps on the
+base, +2.9 ps on the ECO revision), though no path fails.
 
-**Status of `wcb`: SIGNOFF PASS in the release run.** All 29 checks pass,
-among them bench, gatesim, coverage, mutants, equivalence, crossings, slack in
-both modes at every corner (setup +10.2 ps at SS, hold +3.6 ps at FF),
-electrical, clocks, power, static IR drop, DRC, LVS, routing and the record.
-The layout is that of run `route-11`, which the release run rebuilt byte for
-byte. The picture is of `route-10`, whose layout `route-11` keeps up to its
-ECO stage.
+**Release 1.0** is commit `8eae4e6` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-**Status of `wcb_eco`: SIGNOFF PASS in the release run.** The two late
-changes, the allocation hold and the promotion fence, are patches in
-[eco/](eco) and two scripted stages on the routed database of `route-11`
-([runs/change-3.rst](runs/change-3.rst)). Together they add 223 cells,
-remove 2 and shift 3 by one or two sites, and the scan shift passes through
-all 17 chains. All 30 checks of its release run pass, the frozen base among
-them. Its bench left one control mutant alive that the base's bench
-kills, in the store buffer's age order. The case `hold_age_order`, added after
-the release, catches it in sign-off run `m104`
-([runs/release-1.0.rst](runs/release-1.0.rst)). The allocation hold's
-lookup crosses the core on an inverter chain and is folded into the gates ahead of the head registers'
-clock gate, which closed a 71.6 ps miss of run `signoff-eco-3` (the design
-review's DR-33), and setup is met by +1.8 ps at SS. `make equivalence-eco`
-proves the ECO netlist equal to the patched RTL with the reference's unknown
-values free.
+**Status of `wcb`: SIGNOFF PASS.** All 29 applicable checks of its release run pass, among them
+bench, gatesim, coverage, mutants, equivalence, crossings, slack in both modes
+at every corner (setup +7.3 ps at SS, hold +3.3 ps at FF), electrical,
+clocks, power, static IR drop, DRC, LVS, routing and the record. The testbench
+and reference model are locked with the limits.
+
+**Status of `wcb_eco`: SIGNOFF PASS in its record run (29 checks).** The two late changes, the allocation
+hold and the promotion fence, are patches in [eco/](eco) and scripted stages
+on the routed database of the base, followed by a setup stage on extracted
+wires. Together they add 300 cells, the most that a change may add, remove 2,
+resize 45 and shift 48 of the base's cells by a few sites, all listed under
+`[frozen]` with their reason, and the scan shift passes through all 17
+chains. The hot-page lookup reaches the head registers' clock gate 36 ps
+later on this base than on release 1.0's, and the setup stage takes that
+path from −22.8 ps to +2.9 ps. `make equivalence-eco` proves the ECO
+netlist equal to the patched RTL with the reference's unknown values free,
+and `make mutant-proof-eco` proves the ECO revision's surviving mutant
+equivalent.
 
 **RTL freeze.** The RTL was frozen at commit `711644a`. Two changes followed
 it, each for a finding of the design review, and the specification's RTL
@@ -60,8 +63,22 @@ controller's registers plain next values, so that equivalence runs with the
 reference's unknown values free. `make promotion-proof` proves the rewritten
 controller equal to the frozen one.
 
-All figures of both tables are from run `release-1.0` at commit `8eae4e6`
-unless another run is named.
+Release 1.0 and release 1.1 side by side (release 1.0 from run `release-1.0`
+at commit `8eae4e6`, release 1.1 from runs `signoff-8`, `signoff-eco-6` and
+`release-1.1`):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Placed cells, final (`wcb`, `wcb_eco`) | 134,079 and 134,300 | 127,160 and 127,458 |
+| Hold cells, `wcb` | 10,667 | 3,253 (2,775 `hold*`, 478 at SRAM inputs) |
+| `clk` register arrivals at SS, routed | 424.8 to 487.3 ps, spread 62.5 ps | 422.7 to 484.9 ps, spread 62.2 ps |
+| Clock insertion at SS, tree stage | 382.6 to 430.5 ps | 382.2 to 430.6 ps |
+| Global-route overflow, before and after repair | 5 and 18 gcells | 6 and 14 gcells |
+| Setup at SS (`wcb`, `wcb_eco`) | +10.2 and +1.8 ps | +7.3 and +2.9 ps |
+| Hold at FF (`wcb`, `wcb_eco`) | +3.6 and +3.5 ps | +3.3 and +3.3 ps |
+| Power at TT, `workload` (`wcb`, `wcb_eco`) | 222.0 and 221.9 mW | 219.8 and 219.8 mW |
+
+Targets of `wcb` in release 1.1 (run `release-1.1` unless another run is named):
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
@@ -71,43 +88,43 @@ unless another run is named.
 | Coverage | 90% of lines and branches | 100% of 1,169 lines and 440 branches, three unreachable arms excluded with their reasons | coverage | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | mutants | met |
 | Equivalence, final netlist | proved against synthesis and RTL | both pass | equiv, rtl | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +10.2 ps (`func`), +681.9 ps (`shift`) | slack | met |
-| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | slack | met |
-| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | clocks | met |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +7.3 ps (`func`, from `ln_ready`), +763.5 ps (`shift`) | slack | met; the release's aim of +10 ps is missed |
+| Hold at FF | no negative slack | +3.3 ps (`func` and `shift`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 35.4 ps, against 55.5 ps | clocks | met |
 | Placed timing at the trial netlist | WNS no worse than −55 ps | +54.4 ps | placement stage report | met |
-| Global route | no overflow | 18 gcells after repair (5 before) | global-route stage report, [runs/route.rst](runs/route.rst) | open |
+| Global route | no overflow | 14 gcells after repair (6 before) | global-route stage report, [runs/route.rst](runs/route.rst) | open |
 | Detailed route | no marker, open or short | none | routing | met |
 | DRC | no rule beyond a stock block's | none judged broken, 219 windows | drc | met |
 | LVS | clean | clean (metal traced to every pin) | lvs | met |
-| Static IR drop | at most 3% per rail | worst rail 1.46% (10.2 mV) | ir | met |
+| Static IR drop | at most 3% per rail | worst rail 1.38% (9.7 mV) | ir | met |
 | Port buffers | a buffer at each switching port | every port | electrical | met |
 | Constraints | every exception matches a path | 11 exceptions, all match | exceptions | met |
-| Power at TT, `workload` | figure only | 222 mW | power | measured |
+| Power at TT, `workload` | figure only | 219.8 mW | power | measured |
 | Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.86%; die 108,163 um2 | `check-floorplan`, goals | met |
-| Placed cells | about 50,000 (plan) | 120,273 placed, 134,079 routed | `check-cells` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 13.4% routed | `check-cells` | met |
-| Clock insertion at SS | registers within 60 ps | registers 424.8 to 487.3 ps (62.5 ps), SRAMs 422.8 to 475.4 ps | `check-clock` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
+| Placed cells | about 50,000 (plan) | 120,273 placed, 127,160 routed | `check-cells` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 13.3% routed | `check-cells` | met |
+| Clock insertion at SS | registers within 60 ps | registers 422.7 to 484.9 ps (62.2 ps), SRAMs 422.1 to 482.1 ps | `check-clock` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
 | Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
 Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
-late changes' own):
+late changes' own), from run `signoff-eco-6`:
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
 | Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
-| Mutants | as for `wcb` | 29 of 30 and 19 of 20 in the release; 49 of 50 with `hold_age_order` (`m104`, commit `c9d9edf`); the survivor is proved equivalent by `make mutant-proof-eco` | mutants | met |
-| Cells added, instances moved | at most 300, at most 1% | 223 added, 3 moved, 2 removed (0.004%) | `check-eco-size` | met |
-| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three cells shifted by one or two sites in legalization and two replaced by the hold's gates, listed with their reason | frozen | met |
+| Mutants | as for `wcb` | 49 of 50, the survivor proved equivalent by `make mutant-proof-eco` | mutants | met |
+| Cells added, instances moved | at most 300, at most 1% | 300 added, 48 moved, 2 removed (0.039%), 45 resized | `check-eco-size` | met, at the limit |
+| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; two gates replaced by the hold's folded gates, three spare flops taken, and the cells that the setup stage resizes or shifts, listed with their reason | frozen | met |
 | Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
-| Core clock at SS | no negative slack | WNS +1.8 ps (`func`), +681.9 ps (`shift`) | slack | met |
-| Hold at FF | no negative slack | +3.5 ps (`func`) | slack | met |
-| Port registers at SS | within 5% of the period of the mean arrival | 39.8 ps, against 55.5 ps | clocks | met |
+| Core clock at SS | no negative slack | WNS +2.9 ps (`func`, head registers' clock gate), +763.0 ps (`shift`) | slack | met; the release's aim of +10 ps is missed |
+| Hold at FF | no negative slack | +3.3 ps (`func` and `shift`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 35.2 ps, against 55.5 ps | clocks | met |
 | Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco` | met |
-| DRC, LVS, IR drop, routing | as for `wcb` | DRC and LVS clean, worst rail 1.46% (10.2 mV), no marker | drc, lvs, ir, routing | met |
-| Power at TT, `workload` | figure only | 222 mW | power | measured |
+| DRC, LVS, IR drop, routing | as for `wcb` | DRC and LVS clean, worst rail 1.38% (9.7 mV), no marker | drc, lvs, ir, routing | met |
+| Power at TT, `workload` | figure only | 219.8 mW | power | measured |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
@@ -138,10 +155,12 @@ report their timing on OpenROAD's extraction of their database, `gds`, `picture-
 `scan-shift-final`, `xcheck`, `views` (the hand-off views of
 [doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
 revision), `check-views` (and `scripts/view_arcs.py`, which reads a view's
-port arcs for the integration notes), `promotion-proof`, `mutant-proof`, and `model`
+port arcs for the integration notes), `census` (where the routed base's cells
+come from and what its hold cells delay), `promotion-proof`, `mutant-proof`, and `model`
 (the Murphi models, outside CI). For the ECO revision: `eco-sources` (the
 patched copy in `build/wcb_eco/src`), `eco-synth`, `eco-layout` (both
-changes on the base's routed database, then fill and GDS),
+changes on the base's routed database, a setup stage on extracted wires,
+then fill and GDS),
 `equivalence-eco`, `mutant-proof-eco`, `scan-shift-eco` and `check-eco-size`.
 Each stage saves its database and is redone only when the content of its
 inputs changes. `make signoff` builds the base from a clean checkout to GDS,
