@@ -938,10 +938,33 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``release-1.1.rst``
+   * - ``signoff-eco-6``
+     - commit ``598ac78`` of the same checkout (ECO layout of ``change-6``)
+     - ``make signoff-eco``: the ECO revision's sign-off with ``--record``, own checks and views
+     - sign-off, SIGNOFF PASS (29 checks, frozen 7 of 7)
+     - 98,164
+     - 127,458
+     - 19,563
+     - +2.9 at SS (``func``), head registers' clock gate
+     - 0
+     - +3.3 at FF
+     - 
+     - ``release-1.1.rst``
+   * - ``release-1.1``
+     - commits ``0752bed`` (base) and ``24fa230`` (ECO revision) of the same checkout
+     - ``make signoff-base RELEASE=1`` and ``make signoff-eco RELEASE=1``
+     - base: SIGNOFF PASS (29 checks, record 18 of 18); ``check-clock`` fails (62.2 ps)
+     - 97,039
+     - 127,160
+     - 19,533.4
+     - +7.3 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 6 before repair, 14 after
+     - ``release-1.1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-7`` and ``signoff-eco-3``, with the
-ECO revision's slack figures renewed by ``signoff-eco-5``.
+command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
