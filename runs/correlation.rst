@@ -474,3 +474,13 @@ final database was timed, and the stages were not rerun. The clock, tree and
 size lines are unchanged but for the smallest clock arrivals at SS, which
 move from 424.8 to 424.9 ps at the registers and from 422.8 to 423.4 ps at
 the SRAMs.
+
+Release 1.1
+-----------
+
+On the base of run ``signoff-8`` the final report, timed in OpenROAD with
+both corners loaded, reads setup +9.3 ps and hold +3.3 ps, where sign-off
+reads +7.3 ps (``ln_ready`` to ``ln_data[424]``) and +3.3 ps. On the ECO
+revision of ``signoff-eco-6`` it reads +2.9 ps and +3.3 ps, as sign-off does.
+The 2.0 ps at the base's port path come from the reference register of the
+port budgets, chosen over both corners, as described above.
