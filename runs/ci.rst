@@ -245,3 +245,15 @@ commit ``598ac78``, with the release 1.1 flow, the census's bad input among
 the bad inputs and the bench locked with the limits: 16 passed, 0 failed, in
 12 min 39 s of wall time, while a sign-off run and a layout stage shared the
 machine.
+
+Run ``ci18``
+------------
+
+``bash .ci/run`` with ``CI=true`` and an empty ``HOME``, on a fresh clone of
+commit ``db41625`` on a replaced machine, whose build folders started empty:
+16 passed, 0 failed, in 16 min 1 s of wall time, while the base's release run
+(sign-off with 12 jobs) shared the machine. The steps: function 313 s, flow
+90 s, equivalence 35 s, early sign-off 269 s, floorplan 24 s, scan shift and
+its bad input 6 s, ECO sources, function, synthesis and early sign-off 215 s,
+bad inputs 5 s, the promotion proof and the four-state check with their bad
+inputs 4 s.
