@@ -178,20 +178,23 @@ view's late arc is 427.0 ps against 743.5 ps at SS.
 
 The setup of ``st_valid`` in the views is 8.1, 4.5 and 3.4 ps above the
 block's own figure less the uncertainty at SS, TT and FF, which errs on the
-safe side. On the layout of release 1.0, whose views read 5.4 ps above the
-block at SS, the cause was found: the views' input checks are timed with
-``st_ready`` loaded to its max_capacitance (184.32 fF with its own pin) in
-place of 5 fF, and ``st_valid`` meets ``st_ready`` in an AND gate, whose
-output takes the slower transition of its two inputs. There the block gave
-the view's figures exactly (114.55 and 102.25 ps, rising and falling) with
-174.22 fF on ``st_ready``, and the two agreed to 0.01 ps with the gate's
-``st_ready`` arc disabled in both. A reconvergence credit was not the cause,
-since the block's path from the port has none. On the layout of release 1.1
-the path ends at the store count registers, and the cause was not checked
-again there, nor at TT and FF. ``mq_ready`` read 3.4 ps lower in the SS view
+safe side. The cause is the load on ``st_ready``: the views' input checks are
+timed with ``st_ready`` loaded to its max_capacitance (184.32 fF with its own
+pin) in place of 5 fF, and ``st_valid`` meets ``st_ready`` in an AND gate,
+whose output takes the slower transition of its two inputs. Run
+``view-probe-1`` (``make view-probe`` on the base's layout of release 1.1)
+gave, with ``st_ready`` at its max_capacitance, the block's figures 74.00,
+43.84 and 33.15 ps at SS, TT and FF, the views' figures to 0.05 ps, and with
+the gate's ``st_ready`` input disabled 65.38, 38.95 and 29.54 ps at either
+load. The same load was found on the layout of release 1.0, whose SS view
+read 5.4 ps above the block. ``mq_ready`` read 3.4 ps lower in the SS view
 than in the block on release 1.0 (34.3 against 37.7 ps), which errs on the
-unsafe side; its cause was not looked into, and on release 1.1 its view
-reads 41.2 ps.
+unsafe side, and its cause was not looked into there. On release 1.1 the
+same run gives ``mq_ready`` 41.19 ps in the block against 41.2 ps in the SS
+view, but 12.75 against 11.6 ps at TT and 0.48 against −0.5 ps at FF: the
+TT and FF views read about 1 ps low, on the unsafe side, and that cause was
+not looked into. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
+63.9 ps). The ECO revision's views were not probed.
 
 The model leaves out the constraint exceptions that name a destination
 clock. These are the bounds of the crossings between ``clk`` and ``hclk``,

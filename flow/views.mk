@@ -108,3 +108,27 @@ view-arcs-fails:
 	grep -q "FAIL cut_arcs.lib line 61: the list of values is not closed" $(BUILD)/view_arcs.out
 	@rm -f $(BUILD)/good_arcs.lib.gz $(BUILD)/cut_arcs.lib $(BUILD)/view_arcs.out
 	@echo "the view arcs reader gives the SS figures on the good view and rejects the bad ones"
+
+# A probe, not a check: the setup arcs of PROBE_INPUTS in each view beside the block's own figures with
+# PROBE_OUTPUT at its port load and at its max_capacitance, with and without the arcs through that output's
+# loads (flow/view_probe.tcl). The view's figures follow in the same report. One corner a session.
+PROBE_INPUTS = st_valid mq_ready ln_ready
+PROBE_OUTPUT = st_ready
+PROBE_PORT_LOAD = 5
+.PHONY: view-probe
+view-probe: $(VIEW_CORNERS:%=$(VIEWS_WORK)/probe_%.rpt)
+	@cat $^
+
+$(VIEWS_WORK)/probe_%.rpt: $(VIEWS)/$(VIEW_CELL)_%.lib $(VIEWS)/$(VIEW_CELL)_%.spef $(VIEWS_WORK)/model.sdc \
+	  flow/view_corner.tcl flow/view_probe.tcl scripts/view_arcs.py
+	@mkdir -p $(LAYOUT)/logs
+	lib=$(VIEWS)/$(VIEW_CELL)_$*.lib; \
+	maxcap=$$(awk '/pin\("$(PROBE_OUTPUT)"\)/ { f = 1 } f && /max_capacitance/ { sub(/;/, "", $$3); print $$3; exit }' $$lib); \
+	pincap=$$(awk '/pin\("$(PROBE_OUTPUT)"\)/ { f = 1 } f && /^ *capacitance/ { sub(/;/, "", $$3); print $$3; exit }' $$lib); \
+	test -n "$$maxcap" && test -n "$$pincap" || { echo "FAIL no max_capacitance or capacitance for $(PROBE_OUTPUT) in $$lib"; exit 1; }; \
+	VIEW_PROCESS=$$(echo $* | tr a-z A-Z) VIEW_ODB=$(LAYOUT)/final.odb VIEW_SPEF=$(VIEWS)/$(VIEW_CELL)_$*.spef \
+	  VIEW_SDC=$(VIEWS_WORK)/model.sdc PROBE_INPUTS="$(PROBE_INPUTS)" PROBE_OUTPUT=$(PROBE_OUTPUT) \
+	  PROBE_PORT_LOAD=$(PROBE_PORT_LOAD) PROBE_MAXCAP=$$maxcap PROBE_PIN_CAP=$$pincap PROBE_REPORT=$@.tmp \
+	  $(PNR_RUN) flow/view_probe.tcl > $(LAYOUT)/logs/view_probe_$*.log 2>&1 || (tail -20 $(LAYOUT)/logs/view_probe_$*.log; false)
+	python3 scripts/view_arcs.py --lib $(VIEWS)/$(VIEW_CELL)_$*.lib $(PROBE_INPUTS:%=--input %:clk) | sed 's/^/view /' >> $@.tmp
+	mv $@.tmp $@
