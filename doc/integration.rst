@@ -80,10 +80,11 @@ the block alone, and with the instance path in front of each name at the
 chip. The Liberty views carry no path inside the block, so final timing of
 the chip should read the netlist and SPEF flat.
 
-The runs of release 1.1 (``runs/release-1.1.rst``) built every view of both
-revisions from one clean checkout, the base from the layout of ``signoff-8``
-and the ECO revision from that of ``change-6``. Each set took about five
-minutes, most of it in the extraction.
+The release runs of release 1.1 (run ``release-1.1``, ``runs/release-1.1.rst``)
+built every view of both revisions from a fresh clone with an empty build
+folder, and ``check-views`` passed on both sets; the sizes below are theirs,
+and equal those of the record runs ``signoff-8`` and ``signoff-eco-6``. Each
+set took about five minutes, most of it in the extraction.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +516,11 @@ written.
 Status
 ------
 
-Release 1.1 is commit ``24fa230``: both revisions were built from one clean
-checkout, and the base gives SIGNOFF PASS in the sign-off command's release
-run and the ECO revision in its record run (``runs/release-1.1.rst``). The
-views above are those runs'. Release 1.0
+Release 1.1 is commit ``db41625``, whose sources and flow are those of
+commit ``24fa230``: both revisions were built from a fresh clone with an empty
+build folder, and both give SIGNOFF PASS in the sign-off command's release
+runs (run ``release-1.1``, ``runs/release-1.1.rst``). The views above are
+those runs'. Release 1.0
 is commit ``8eae4e6``. What stays open is listed in the README's table of
 targets and in ``signoff/pending``: the ``clk`` registers' clock arrivals
 spread 62.2 ps against the project's 60 ps, and the global route overflows

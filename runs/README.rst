@@ -950,10 +950,10 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``release-1.1.rst``
-   * - ``release-1.1``
+   * - ``release-1.1a``
      - commits ``0752bed`` (base) and ``24fa230`` (ECO revision) of the same checkout
      - ``make signoff-base RELEASE=1`` and ``make signoff-eco RELEASE=1``
-     - base: SIGNOFF PASS (29 checks, record 18 of 18); ``check-clock`` fails (62.2 ps)
+     - base: SIGNOFF PASS (29 checks, record 18 of 18); ``check-clock`` fails (62.2 ps). The ECO revision's run was cut off with the machine, which was replaced: no result
      - 97,039
      - 127,160
      - 19,533.4
@@ -962,6 +962,30 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 6 before repair, 14 after
      - ``release-1.1.rst``
+   * - ``release-1.1``
+     - commit ``db41625``, a fresh clone with an empty build folder on the replaced machine, 8 threads
+     - ``make signoff RELEASE=1``: both revisions to GDS, release runs, own checks and views
+     - base: SIGNOFF PASS (29 checks, record 18 of 18), ``check-clock`` fails (62.2 ps); ECO revision: SIGNOFF PASS (30 checks, frozen 7 of 7, record 18 of 18), equivalence, scan shift and ECO size pass
+     - 97,039 and 98,164
+     - 127,160 and 127,458
+     - 19,533.4 and 19,562.9
+     - +7.3 and +2.9 at SS (``func``)
+     - 0
+     - +3.3 and +3.3 at FF
+     - 6 before repair, 14 after (base)
+     - ``release-1.1.rst``
+   * - ``view-probe-1``
+     - base layout of ``release-1.1``, commit ``445545b``
+     - ``make view-probe``: the inputs' setup in the block with ``st_ready`` at 5 fF and at its max_capacitance, and with its load's arcs disabled, beside the views' figures, one corner a session
+     - probe of the timing views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``doc/integration.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.

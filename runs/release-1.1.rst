@@ -22,10 +22,17 @@ Runs
 ``0752bed`` (the layout built at ``1c65969``) with an empty build folder, at
 8 threads, with the sign-off command's ``--record``. ``signoff-eco-6`` is
 ``make signoff-eco`` in the same checkout at commit ``598ac78``.
-``release-1.1`` is the release runs there: ``make signoff-base RELEASE=1`` at
-commit ``0752bed``, and ``make signoff-eco RELEASE=1`` at commit
-``24fa230``, whose changes since ``0752bed`` touch no input of the base. The
-layouts are built once; make found them up to date in the later runs.
+``release-1.1a`` was the first attempt at the release runs there: ``make
+signoff-base RELEASE=1`` at commit ``0752bed`` gave SIGNOFF PASS, and ``make
+signoff-eco RELEASE=1`` at commit ``24fa230`` was cut off with the machine,
+which was replaced, so it left no result. ``release-1.1`` is ``make signoff
+RELEASE=1`` at 8 threads on a fresh clone of commit ``db41625``, whose
+changes since ``24fa230`` are records and documents, with an empty build
+folder on the new machine. It built both layouts again from the committed
+files, in about 20 minutes for the base and 15 for the ECO revision, with the
+same cell counts, slacks, power, drop and view sizes as ``signoff-8`` and
+``signoff-eco-6``, and ran both release runs, each revision's own checks and
+its views.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +92,25 @@ From ``signoff-eco-6``::
 
 From the base's release run (``release-1.1``)::
 
+    PASS  slack        36 of 36 items passed, 1252 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS wcb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SCAN PASS: 17 chains, 1662 shifts
+    XCHECK PASS
     FAIL clk register spread 62.2 ps is above 2 x 30 ps
+    check_views: every view of wcb in build/wcb/views
 
-The ECO revision's release run was still running when this record was
-written.
+From the ECO revision's release run (``release-1.1``)::
+
+    PASS  frozen       7 of 7 items passed, 736 s
+    PASS  slack        36 of 36 items passed, 1413 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=219.79 period_ns=1.111 setup_slack_ns=0.00286 hold_slack_ns=0.003276
+    SIGNOFF PASS wcb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    equivalence: exit 0 after 49 s
+    SCAN PASS: 17 chains, 1662 shifts
+    PASS 300 cells added, 0.039% of instances moved or removed
+    check_views: every view of wcb in build/wcb_eco/views
 
 The ECO revision on the new base
 --------------------------------
@@ -128,5 +148,6 @@ Aims missed
 - The tree stage's estimate and the routed insertion still differ by about
   40 ps on average.
 
-Not run: gate-level simulation of the layouts beyond what sign-off runs, and
-any check at a corner that sign-off does not name.
+Not run: gate-level simulation of the layouts beyond what sign-off runs,
+any check at a corner that sign-off does not name, and the view probe
+(``make view-probe``) on the ECO revision's views.

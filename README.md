@@ -15,7 +15,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
-**Release 1.1** is commit `24fa230`. It recovers power and area: RTL,
+**Release 1.1** is commit `db41625`, whose sources and flow are those of
+commit `24fa230`. It recovers power and area: RTL,
 bench, reference model, function and every limit are those of release 1.0,
 and the layout and its flow change ([runs/release-1.1.rst](runs/release-1.1.rst)).
 Hold is no longer repaired on estimated clocks before routing, the routed
@@ -23,9 +24,12 @@ repairs use delay cells, and the scan chains link their clock leaves from
 late to early, so the base's hold cells fell from 10,667 to 3,253 and its
 cells from 134,079 to 127,160 ([runs/cell-census.rst](runs/cell-census.rst)).
 From one clean checkout, `make signoff` with `--record` (runs `signoff-8`
-and `signoff-eco-6`) and then the release runs (run `release-1.1`, the base's
-at commit `0752bed` and the ECO revision's at `24fa230`, whose changes since
-touch neither the base's inputs nor its figures) built both revisions once: the base's release run gave SIGNOFF PASS with 29 checks, the record among them, and the ECO revision's record run SIGNOFF PASS with 29 checks; the ECO revision's release run was still running when this was written. The
+and `signoff-eco-6`) renewed [runs/signoff.csv](runs/signoff.csv). The release
+runs (run `release-1.1`) then ran `make signoff RELEASE=1` on a fresh clone
+of commit `db41625` with an empty build folder: both layouts were built again
+from the committed files, with the same figures, and both revisions give
+SIGNOFF PASS in the sign-off command's release run, the base with 29 checks
+and the ECO revision with 30, the record among them. The
 project's own checks pass but `check-clock`, and the two items of the
 project's own stay open in [signoff/pending](signoff/pending) with their
 figures and causes: the `clk` registers' clock arrivals spread 62.2 ps
@@ -42,7 +46,7 @@ at every corner (setup +7.3 ps at SS, hold +3.3 ps at FF), electrical,
 clocks, power, static IR drop, DRC, LVS, routing and the record. The testbench
 and reference model are locked with the limits.
 
-**Status of `wcb_eco`: SIGNOFF PASS in its record run (29 checks).** The two late changes, the allocation
+**Status of `wcb_eco`: SIGNOFF PASS.** All 30 applicable checks of its release run pass, `frozen` among them. The two late changes, the allocation
 hold and the promotion fence, are patches in [eco/](eco) and scripted stages
 on the routed database of the base, followed by a setup stage on extracted
 wires. Together they add 300 cells, the most that a change may add, remove 2,
@@ -108,14 +112,15 @@ Targets of `wcb` in release 1.1 (run `release-1.1` unless another run is named):
 | Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
 Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
-late changes' own), from run `signoff-eco-6`:
+late changes' own), from run `release-1.1` (the same figures as the record run
+`signoff-eco-6`):
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
 | Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
-| Mutants | as for `wcb` | 49 of 50, the survivor proved equivalent by `make mutant-proof-eco` | mutants | met |
+| Mutants | as for `wcb` | 29 of 30 and 20 of 20, the survivor proved equivalent by `make mutant-proof-eco` | mutants | met |
 | Cells added, instances moved | at most 300, at most 1% | 300 added, 48 moved, 2 removed (0.039%), 45 resized | `check-eco-size` | met, at the limit |
 | Frozen base | ports, clock tree, placement, pins and outline kept | all kept; two gates replaced by the hold's folded gates, three spare flops taken, and the cells that the setup stage resizes or shifts, listed with their reason | frozen | met |
 | Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
