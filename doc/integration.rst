@@ -195,7 +195,12 @@ same run gives ``mq_ready`` 41.19 ps in the block against 41.2 ps in the SS
 view, but 12.75 against 11.6 ps at TT and 0.48 against −0.5 ps at FF: the
 TT and FF views read about 1 ps low, on the unsafe side, and that cause was
 not looked into. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
-63.9 ps). The ECO revision's views were not probed.
+63.9 ps). On the ECO revision's views (run ``view-probe-2``) the same holds:
+``st_valid`` reads 74.51, 44.37 and 33.37 ps in the block with ``st_ready``
+at its max_capacitance against 74.5, 44.4 and 33.4 ps in the views,
+``ln_ready`` agrees at all three corners, and ``mq_ready`` agrees at SS
+(28.8 ps) and reads low in the TT and FF views by 1.1 and 0.9 ps (2.8
+against 3.91 ps, −6.5 against −5.59 ps).
 
 The model leaves out the constraint exceptions that name a destination
 clock. These are the bounds of the crossings between ``clk`` and ``hclk``,

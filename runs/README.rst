@@ -986,6 +986,18 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``doc/integration.rst``
+   * - ``view-probe-2``
+     - ECO layout of ``release-1.1``, commit ``292a9aa``
+     - ``make view-probe LAYOUT=build/wcb_eco``: the inputs' setup in the block with ``st_ready`` at 5 fF and at its max_capacitance, and with its load's arcs disabled, beside the views' figures, one corner a session
+     - probe of the timing views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``doc/integration.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.

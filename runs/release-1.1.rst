@@ -147,7 +147,10 @@ Aims missed
   the head registers' clock gate.
 - The tree stage's estimate and the routed insertion still differ by about
   40 ps on average.
+- Found by the view probe (runs ``view-probe-1`` and ``view-probe-2``): the
+  TT and FF views of both revisions give ``mq_ready`` a setup about 1 ps
+  below the block's own, on the unsafe side; the cause was not looked into.
+  The SS views agree to 0.1 ps.
 
-Not run: gate-level simulation of the layouts beyond what sign-off runs,
-any check at a corner that sign-off does not name, and the view probe
-(``make view-probe``) on the ECO revision's views.
+Not run: gate-level simulation of the layouts beyond what sign-off runs, and
+any check at a corner that sign-off does not name.
