@@ -193,8 +193,11 @@ than in the block on release 1.0 (34.3 against 37.7 ps), which errs on the
 unsafe side, and its cause was not looked into there. On release 1.1 the
 same run gives ``mq_ready`` 41.19 ps in the block against 41.2 ps in the SS
 view, but 12.75 against 11.6 ps at TT and 0.48 against −0.5 ps at FF: the
-TT and FF views read about 1 ps low, on the unsafe side, and that cause was
-not looked into. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
+TT and FF views read about 1 ps low, on the unsafe side. At TT the rising
+input agrees (2.70 ps in the block, 2.7 ps in the view's rise constraint)
+and the falling one is low (12.75 against 11.6 ps), on a path through
+three full adders to ``u_egress.eg_miss_ready``; an interactive session at
+TT on the base layout showed that much, and the cause was not found. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
 63.9 ps). On the ECO revision's views (run ``view-probe-2``) the same holds:
 ``st_valid`` reads 74.51, 44.37 and 33.37 ps in the block with ``st_ready``
 at its max_capacitance against 74.5, 44.4 and 33.4 ps in the views,

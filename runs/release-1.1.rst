@@ -149,7 +149,8 @@ Aims missed
   40 ps on average.
 - Found by the view probe (runs ``view-probe-1`` and ``view-probe-2``): the
   TT and FF views of both revisions give ``mq_ready`` a setup about 1 ps
-  below the block's own, on the unsafe side; the cause was not looked into.
+  below the block's own, on the unsafe side, in the falling input's
+  constraint; the cause was not found (``doc/integration.rst``).
   The SS views agree to 0.1 ps.
 
 Not run: gate-level simulation of the layouts beyond what sign-off runs, and
