@@ -196,8 +196,9 @@ view, but 12.75 against 11.6 ps at TT and 0.48 against −0.5 ps at FF: the
 TT and FF views read about 1 ps low, on the unsafe side. At TT the rising
 input agrees (2.70 ps in the block, 2.7 ps in the view's rise constraint)
 and the falling one is low (12.75 against 11.6 ps), on a path through
-three full adders to ``u_egress.eg_miss_ready``; an interactive session at
-TT on the base layout showed that much, and the cause was not found. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
+three full adders to ``u_egress.eg_miss_ready`` (the block's figures from
+run ``view-probe-1``, the view's from its rise and fall constraints at zero
+transitions). The cause was not found. ``ln_ready`` agrees at all three corners (47.5, 56.0 and
 63.9 ps). On the ECO revision's views (run ``view-probe-2``) the same holds:
 ``st_valid`` reads 74.51, 44.37 and 33.37 ps in the block with ``st_ready``
 at its max_capacitance against 74.5, 44.4 and 33.4 ps in the views,

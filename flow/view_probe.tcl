@@ -1,10 +1,10 @@
 # A probe of the timing views, not a check: why an input's setup arc in a view differs from the block's own.
 # The view's setup arcs were found to be timed with an output loaded to its max_capacitance, so here each input in
-# PROBE_INPUTS gets its setup figure (the period less the slack, less the clock uncertainty, the worse of a rising
-# and a falling input) with the output PROBE_OUTPUT at the port load of the functional constraints, at its
-# max_capacitance (PROBE_MAXCAP, the total that the view states, less the pin's own capacitance
-# PROBE_PIN_CAP), and both again with the arcs through the
-# output net's loads disabled. One corner a session, as the views are written.
+# PROBE_INPUTS gets its setup figure (the period less the slack, less the clock uncertainty; the worse of a rising
+# and a falling input, then each of the two) with the output PROBE_OUTPUT at the port load of the functional
+# constraints and at its max_capacitance (PROBE_MAXCAP, the total that the view states, less the pin's own
+# capacitance PROBE_PIN_CAP), and both again with the arcs through the output net's loads disabled. One corner a
+# session, as the views are written.
 source $::env(FLOW_DIR)/view_corner.tcl
 read_sdc $::env(VIEW_SDC)
 
@@ -12,18 +12,16 @@ set output [get_ports $::env(PROBE_OUTPUT)]
 set uncertainty 30.0
 proc setup_figure {port} {
     set period [get_property [get_clocks clk] period]
-    set worst ""
+    set figures {}
     foreach edge {-rise_from -fall_from} {
         set path [lindex [find_timing_paths -path_delay max $edge [get_ports $port]] 0]
         if {$path eq ""} {
             return "none"
         }
-        set figure [expr {$period - [get_property $path slack] - $::uncertainty}]
-        if {$worst eq "" || $figure > $worst} {
-            set worst $figure
-        }
+        lappend figures [expr {$period - [get_property $path slack] - $::uncertainty}]
     }
-    return [format "%.2f" $worst]
+    lassign $figures rise fall
+    return [format "%.2f rise_ps %.2f fall_ps %.2f" [expr {max($rise, $fall)}] $rise $fall]
 }
 foreach port $::env(PROBE_INPUTS) {
     set_input_delay 0 -clock clk [get_ports $port]
