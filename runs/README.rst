@@ -975,7 +975,7 @@ are typical only, so every slack through them is an estimate.
      - 6 before repair, 14 after (base)
      - ``release-1.1.rst``
    * - ``view-probe-1``
-     - base layout of ``release-1.1``, the probe of the commit after ``49fbc38``
+     - base layout of ``release-1.1``, probe of commit ``74e9534``
      - ``make view-probe``: the inputs' setup in the block, rising, falling and the worse, with ``st_ready`` at 5 fF and at its max_capacitance, and with its load's arcs disabled, beside the views' figures, one corner a session
      - probe of the timing views
      - 
@@ -987,7 +987,7 @@ are typical only, so every slack through them is an estimate.
      - 
      - ``doc/integration.rst``
    * - ``view-probe-2``
-     - ECO layout of ``release-1.1``, the probe of the commit after ``49fbc38``
+     - ECO layout of ``release-1.1``, probe of commit ``74e9534``
      - ``make view-probe LAYOUT=build/wcb_eco``: the inputs' setup in the block, rising, falling and the worse, with ``st_ready`` at 5 fF and at its max_capacitance, and with its load's arcs disabled, beside the views' figures, one corner a session
      - probe of the timing views
      - 
