@@ -257,3 +257,12 @@ commit ``db41625`` on a replaced machine, whose build folders started empty:
 its bad input 6 s, ECO sources, function, synthesis and early sign-off 215 s,
 bad inputs 5 s, the promotion proof and the four-state check with their bad
 inputs 4 s.
+
+Run ``ci19``
+------------
+
+The same on a fresh clone of commit ``292a9aa``, with the view probe's target
+in the flow, while the view probes ran beside it: 16 passed, 0 failed, in
+14 min 49 s of wall time (function 240 s, flow 54 s, equivalence 29 s, early
+sign-off 296 s, floorplan 27 s, ECO steps 227 s). The commits after
+``292a9aa`` change the view probe, which CI does not run, and documents.
