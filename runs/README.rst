@@ -998,6 +998,18 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``doc/integration.rst``
+   * - ``setup-path-1``
+     - base layout of ``release-1.1``
+     - a timer session at SS, one corner loaded (``flow/view_corner.tcl`` with the SPEF of the views and ``constraints/func.sdc``): ``report_checks -path_delay max -through [get_ports ln_ready]``
+     - path report
+     - 
+     - 
+     - 
+     - +8.9 at SS (flow's extraction)
+     - 
+     - 
+     - 
+     - ``release-1.1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.

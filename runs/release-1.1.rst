@@ -143,6 +143,12 @@ Aims missed
 - Setup of the base at SS: +7.3 ps against the aim of +10 ps. The worst ends
   are ``ln_data[424]`` from ``ln_ready`` (+7.3), ``ln_mask[58]`` (+8.4),
   ``probe_read_index[0]`` (+9.3) and an egress entry's clock gate (+9.5).
+  Run ``setup-path-1`` read the worst path at SS: from ``ln_ready`` through
+  twelve buffers and inverters of its fanout tree (about 310 ps) to an AND
+  and an OAI21 ahead of ``u_egress.ln_data[424]``, whose clock arrives
+  41.5 ps before that of the register that the port's budget refers to
+  (``u_egress.gen_entry[2].line_data[470]``). That session read +8.9 ps on
+  the flow's extraction, against sign-off's +7.3 ps on its own.
 - Setup of the ECO revision at SS: +2.9 ps against the aim of +10 ps, at
   the head registers' clock gate.
 - The tree stage's estimate and the routed insertion still differ by about
