@@ -160,7 +160,8 @@ report their timing on OpenROAD's extraction of their database, `gds`, `picture-
 `scan-shift-final`, `xcheck`, `views` (the hand-off views of
 [doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
 revision), `check-views` (and `scripts/view_arcs.py`, which reads a view's
-port arcs for the integration notes), `census` (where the routed base's cells
+port arcs for the integration notes), `view-probe` (the inputs' setup in
+the block beside the views', a probe and not a check), `census` (where the routed base's cells
 come from and what its hold cells delay), `promotion-proof`, `mutant-proof`, and `model`
 (the Murphi models, outside CI). For the ECO revision: `eco-sources` (the
 patched copy in `build/wcb_eco/src`), `eco-synth`, `eco-layout` (both
