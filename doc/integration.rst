@@ -533,5 +533,6 @@ those runs'. Release 1.0
 is commit ``8eae4e6``. What stays open is listed in the README's table of
 targets and in ``signoff/pending``: the ``clk`` registers' clock arrivals
 spread 62.2 ps against the project's 60 ps, and the global route overflows
-by one track in 14 routing cells. Setup at SS is met by +7.3 ps on the base
-and +2.9 ps on the ECO revision, at the head registers' clock gate.
+by one track in 14 routing cells, and setup at SS is met by only +7.3 ps on
+the base and +2.9 ps on the ECO revision, at the head registers' clock gate,
+against the release's aim of +10 ps.

@@ -30,13 +30,17 @@ of commit `db41625` with an empty build folder: both layouts were built again
 from the committed files, with the same figures, and both revisions give
 SIGNOFF PASS in the sign-off command's release run, the base with 29 checks
 and the ECO revision with 30, the record among them. The
-project's own checks pass but `check-clock`, and the two items of the
+project's own checks pass but `check-clock`, and three items of the
 project's own stay open in [signoff/pending](signoff/pending) with their
 figures and causes: the `clk` registers' clock arrivals spread 62.2 ps
-against the 60 ps that `check-clock` allows, and the global route overflows
+against the 60 ps that `check-clock` allows; the global route overflows
 by one track in 14 routing cells, which detailed routing completes without a
-marker. Setup misses its aim of +10 ps on both revisions (+7.3 ps on the
-base, +2.9 ps on the ECO revision), though no path fails.
+marker; and setup misses the release's aim of +10 ps on both revisions,
+though no path fails: +7.3 ps on the base, where `ln_ready`'s fanout tree of
+twelve stages meets a capture clock 41.5 ps earlier than its budget's
+reference register, and +2.9 ps on the ECO revision, at the head registers'
+clock gate, where more setup repair would take the change past its 300
+cells.
 
 **Release 1.0** is commit `8eae4e6` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
