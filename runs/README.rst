@@ -1010,6 +1010,18 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``release-1.1.rst``
+   * - ``margin-12``
+     - commit ``6c9075a`` of the working checkout, empty build folder, 8 threads
+     - ``make gds SETUP_MARGIN=12`` (setup repaired to a 12 ps margin at the tree, global-route and routed stages), then ``signoff run --only slack,clocks``
+     - GDS; partial sign-off, slack 36 of 36 and clocks 16 of 16 pass
+     - 97,039
+     - 126,154
+     - 19,571.4
+     - +13.5 at SS (sign-off, ``func``)
+     - 0
+     - +3.7 at FF
+     - 7 before repair, 12 after
+     - ``release-1.1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.

@@ -132,6 +132,57 @@ under ``[frozen]`` with their reason, and the head registers' clock gate
 ends at +2.9 ps on OpenROAD's timer. A margin of 25 ps there added 196 cells,
 over the 300 that the change may add.
 
+A setup margin after the release
+--------------------------------
+
+The layout stages of release 1.1 repair setup to a margin of 0 ps
+(``SETUP_MARGIN`` in ``flow/backend.mk``). Run ``margin-12`` built the base
+again from commit ``6c9075a`` with ``make gds SETUP_MARGIN=12`` at 8 threads
+(about 20 minutes) and ran ``signoff run signoff/wcb.toml --only slack,clocks``
+on it, a partial run that signs nothing off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``release-1.1``)
+     - ``margin-12``
+   * - Placed cells, final
+     - 127,160
+     - 126,154
+   * - Cells named ``hold*``
+     - 2,775
+     - 2,844
+   * - Setup at SS, sign-off (``func``)
+     - +7.3 ps
+     - +13.5 ps
+   * - Hold at FF, sign-off
+     - +3.3 ps
+     - +3.7 ps
+   * - Sign-off's ``clk`` skew figure
+     - 59.3 ps
+     - 56.9 ps
+   * - ``clk`` registers at SS, routed (``check-clock``, route stage)
+     - 422.7 to 484.9 ps
+     - 422.7 to 484.9 ps
+   * - ``clk`` registers at SS, final stage report
+     - 422.7 to 484.8 ps
+     - 429.0 to 488.8 ps
+   * - Global-route overflow, before and after repair
+     - 6 and 14 gcells
+     - 7 and 12 gcells
+   * - Final stage report, setup at SS
+     - +9.3 ps
+     - +14.0 ps
+
+The tree and the routed clock are those of release 1.1, so ``check-clock``
+still reads 62.2 ps; the hold stage's clock delay at late input registers
+moves the final arrivals by 4 to 6 ps. Not run on ``margin-12``: the rest of
+sign-off, power, the ECO revision on this base, and the project's own checks
+but ``check-clock``. The margin is not in the flow of release 1.1, whose
+release runs are those above; it is the first step for the ``setup_margin``
+row.
+
 Aims missed
 -----------
 
