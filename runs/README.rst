@@ -1022,6 +1022,18 @@ are typical only, so every slack through them is an estimate.
      - +3.7 at FF
      - 7 before repair, 12 after
      - ``release-1.1.rst``
+   * - ``margin-12-eco``
+     - base of ``margin-12``
+     - ``make eco-synth eco-layout SETUP_MARGIN=12``: both changes and the setup stage on that base
+     - ECO layout; ``check-eco-size`` passes (211 added)
+     - 98,186
+     - 126,363
+     - 
+     - +14.0 at SS (OpenROAD's timer)
+     - 0
+     - +3.7 at FF
+     - 
+     - ``release-1.1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.

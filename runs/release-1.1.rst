@@ -178,8 +178,17 @@ on it, a partial run that signs nothing off:
 The tree and the routed clock are those of release 1.1, so ``check-clock``
 still reads 62.2 ps; the hold stage's clock delay at late input registers
 moves the final arrivals by 4 to 6 ps. Not run on ``margin-12``: the rest of
-sign-off, power, the ECO revision on this base, and the project's own checks
-but ``check-clock``. The margin is not in the flow of release 1.1, whose
+sign-off, power, and the project's own checks but ``check-clock``.
+
+Run ``margin-12-eco`` then made both changes on that base with ``make
+eco-synth eco-layout SETUP_MARGIN=12``. Before its setup stage the changed
+design read −35.6 ps at SS; the stage resized 14 cells and moved 5, and the
+final stage report reads +14.0 ps at SS and +3.7 ps hold at FF on OpenROAD's
+timer, with 126,363 cells. ``check-eco-size`` passed: 211 cells added, 2
+removed, 4 moved, 12 resized (0.005% of instances), against 300 added on the
+release's base. Not run on it: sign-off, so neither the ``[frozen]`` check,
+whose except list names the release base's cells, nor slack in sign-off's
+timer; equivalence and the scan shift. The margin is not in the flow of release 1.1, whose
 release runs are those above; it is the first step for the ``setup_margin``
 row.
 
