@@ -1024,12 +1024,12 @@ are typical only, so every slack through them is an estimate.
      - ``release-1.1.rst``
    * - ``margin-12-eco``
      - base of ``margin-12``
-     - ``make eco-synth eco-layout SETUP_MARGIN=12``: both changes and the setup stage on that base
-     - ECO layout; ``check-eco-size`` passes (211 added)
+     - ``make eco-synth eco-layout SETUP_MARGIN=12``: both changes and the setup stage on that base, then ``signoff run --only slack,frozen,power``
+     - ECO layout; ``check-eco-size`` passes (211 added); sign-off FAIL on ``frozen`` alone (except list of the release's base), slack and power pass
      - 98,186
      - 126,363
      - 
-     - +14.0 at SS (OpenROAD's timer)
+     - +12.9 at SS (sign-off, ``func``; +14.0 on OpenROAD's timer)
      - 0
      - +3.7 at FF
      - 

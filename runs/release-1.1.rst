@@ -186,9 +186,19 @@ design read −35.6 ps at SS; the stage resized 14 cells and moved 5, and the
 final stage report reads +14.0 ps at SS and +3.7 ps hold at FF on OpenROAD's
 timer, with 126,363 cells. ``check-eco-size`` passed: 211 cells added, 2
 removed, 4 moved, 12 resized (0.005% of instances), against 300 added on the
-release's base. Not run on it: sign-off, so neither the ``[frozen]`` check,
-whose except list names the release base's cells, nor slack in sign-off's
-timer; equivalence and the scan shift. The margin is not in the flow of release 1.1, whose
+release's base. ``signoff run signoff/wcb_eco.toml --only
+slack,frozen,power`` on it read setup +12.9 ps at SS and hold +3.7 ps at FF
+(slack 36 of 36) and 219.8 mW (power 4 of 4). ``frozen`` failed, as it must
+until its except list is taken from this base: 5 of the changes are not
+listed, and 49 listed names match no change::
+
+    FAIL  frozen       5 of 7 items passed, 231 s
+            fail placement: 5 changes: _134855_ (was 402.732 118.53 R180, is 402.678 118.53 R180), ...
+            fail listed: 49 frozen.except names that match no change: remap43744, _107915_, ...
+    figures: power_mw=219.81 period_ns=1.111 setup_slack_ns=0.012853 hold_slack_ns=0.003707
+    SIGNOFF FAIL wcb_eco (not signed off): 2 passed; failed: frozen; ...
+
+Not run on it: the rest of sign-off, equivalence and the scan shift. The margin is not in the flow of release 1.1, whose
 release runs are those above; it is the first step for the ``setup_margin``
 row.
 

@@ -40,7 +40,12 @@ though no path fails: +7.3 ps on the base, where `ln_ready`'s fanout tree of
 twelve stages meets a capture clock 41.5 ps earlier than its budget's
 reference register, and +2.9 ps on the ECO revision, at the head registers'
 clock gate, where more setup repair would take the change past its 300
-cells.
+cells. After the release, trials `margin-12` and `margin-12-eco` repaired
+the base's setup to a margin of 12 ps: partial sign-off runs read +13.5 ps
+on the base, with 126,154 cells, and +12.9 ps on the ECO revision, whose
+changes then add 211 cells. They are not released: the ECO revision's
+`[frozen]` list is not yet taken from that base, and neither revision has
+a record or release run ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 **Release 1.0** is commit `8eae4e6` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
