@@ -266,3 +266,11 @@ in the flow, while the view probes ran beside it: 16 passed, 0 failed, in
 14 min 49 s of wall time (function 240 s, flow 54 s, equivalence 29 s, early
 sign-off 296 s, floorplan 27 s, ECO steps 227 s). The commits after
 ``292a9aa`` change the view probe, which CI does not run, and documents.
+
+Run ``ci20``
+------------
+
+The same on a fresh clone of commit ``cc888df``, with the open item
+``setup_margin`` in ``signoff/pending``, on an otherwise idle machine:
+16 passed, 0 failed, in 14 min 8 s of wall time (function 245 s, flow 73 s,
+equivalence 35 s, early sign-off 262 s, floorplan 24 s, ECO steps 196 s).
