@@ -87,6 +87,15 @@ load_ff = 5.0
 figure = "bench_store_gbps"
 min = 57.6
 
+# the store rate holds in every run that measures it, and for a stream that the buffer cannot absorb
+[[goal]]
+figure = "bench_min_store_gbps"
+min = 57.6
+
+[[goal]]
+figure = "bench_min_cold_gbps"
+min = 57.6
+
 [[goal]]
 figure = "bench_max_probe_cycles"
 max = 8
