@@ -343,7 +343,8 @@ requests leave in probe order, and each leaves only after every east beat
 that carries an older copy of data of any line, and that the block had
 committed to the east port before the probe's lookup, has left on ``ln_``.
 Without contention and with ``ln_ready`` and ``mq_ready`` high, a miss request
-leaves within 8 cycles of the probe's acceptance.
+leaves within 8 cycles of the probe's acceptance. The east beats that it must
+follow are contention and add to the 8 cycles.
 
 The probe latency figure ``probe_cycles`` is the largest number of cycles seen
 from a probe's acceptance to its return or, for a probe with a miss request,

@@ -498,7 +498,8 @@ leave are counted one cycle late, which keeps ``ln_ready`` off the counters
 and can only delay a request. A request that finds the queue empty and nothing
 to wait for goes to the ``mq_`` register at once and is offered in *P6*
 (*t* + 6). Miss requests leave in probe order, and without contention one is
-offered within 8 cycles of the probe's acceptance.
+offered within 8 cycles of the probe's acceptance. The east beats that a
+request must follow are contention and add to the 8 cycles.
 
 A request's wait is its snapshot less the queue lines counted as left, taken
 when the request arrives at *P5*, and it falls by one for every queue line
