@@ -35,7 +35,7 @@ Data flow
      - full lines of hot pages, and promotion moves
    * - SB
      - packer
-     - full lines of cold pages, at most one in five cycles
+     - full lines of cold pages, at most one in four cycles
    * - SB
      - east line queue
      - partial lines, and full lines that the packer cannot take
@@ -371,10 +371,12 @@ header.
 Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
 acceptance never waits on the packer. The remap SRAM is single-port, and each
-packed line costs a write and, at drain, a header read, so the packer never
-takes lines in two cycles running. It also takes none while a reserved line
-waits for its fill or its SRAM write. With a fill three cycles after the
-reservation, it takes at most one line in five cycles.
+packed line costs a write and, at drain, a header read, so the packer offers a
+place at most in every second cycle, also while it is idle. A full cold line
+whose eviction reaches *C* in the other cycle goes east alone. The packer also
+takes no line while a reserved line waits for its fill or its SRAM write. The
+fill comes at *C* + 2 at the earliest and the SRAM write a cycle later, so the
+packer takes at most one line in four cycles.
 
 .. list-table::
    :header-rows: 1
