@@ -185,7 +185,9 @@ Eviction
 
 The SB evicts while its occupancy is at or above the smaller of
 ``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, during a flush, and whenever a store
-waits for an entry. Eviction is a pipeline of its own.
+waits for an entry. Eviction is a pipeline of its own. Entries that it has
+already picked when the occupancy falls below the level still leave, so
+eviction can end some entries below the level, and how far below is free.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6b10f2e..0a2f981 100644
+index cdfff38..33c5cbb 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -295,7 +295,13 @@ applied in the order of acceptance, byte by byte: a later store's enabled
@@ -17,7 +17,7 @@ index 6b10f2e..0a2f981 100644
  * the hot-page bank of a store that goes to a hot page has a full request
    queue, as happens with partial stores to different dirty lines of one bank,
    which run at one store every two cycles;
-@@ -418,12 +424,15 @@ wait states, apart from the reset rule above.
+@@ -419,12 +425,15 @@ wait states, apart from the reset rule above.
       - RW
       - 16
       - bits 6:0, lines of a page in the store buffer that promote it. 0 turns
@@ -35,7 +35,7 @@ index 6b10f2e..0a2f981 100644
     * - 0x00C
       - ``FILL_TIMEOUT``
       - RW
-@@ -505,4 +514,6 @@ Where requests meet
+@@ -510,4 +519,6 @@ Where requests meet
       - the new value applies from some cycle after the write, and the order
         against stores in flight is free
     * - flush and new stores
@@ -44,7 +44,7 @@ index 6b10f2e..0a2f981 100644
 +       a store that was accepted before it but still waited for an entry
 +       when it started
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 277f696..ed63534 100644
+index 1a735f8..8f49983 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
@@ -56,13 +56,15 @@ index 277f696..ed63534 100644
  
  A store with no byte enable leaves the skid without effect. In *D* + 1 the
  lanes and the mask regfile are written from the slot. The lanes are written
-@@ -184,9 +186,16 @@ Eviction
+@@ -184,11 +186,18 @@ Eviction
  ~~~~~~~~
  
  The SB evicts while its occupancy is at or above the smaller of
 -``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, during a flush, and whenever a store
 +``SB_WATERMARK`` and ``SB_ENTRIES`` − 12, during a flush, and whenever a store
- waits for an entry. Eviction is a pipeline of its own.
+ waits for an entry. Eviction is a pipeline of its own. Entries that it has
+ already picked when the occupancy falls below the level still leave, so
+ eviction can end some entries below the level, and how far below is free.
  
 +The fixed level keeps the allocation hold out of normal traffic. An
 +allocation reaches the eviction trigger three cycles later, and the first
@@ -74,7 +76,7 @@ index 277f696..ed63534 100644
  .. list-table::
     :header-rows: 1
  
-@@ -1061,9 +1070,19 @@ New flops join existing clock leaves and scan chains.
+@@ -1070,9 +1079,19 @@ New flops join existing clock leaves and scan chains.
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -97,7 +99,7 @@ index 277f696..ed63534 100644
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1091,10 +1110,12 @@ edits on the routed database of the base.
+@@ -1100,10 +1119,12 @@ edits on the routed database of the base.
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
@@ -114,7 +116,7 @@ index 277f696..ed63534 100644
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6bec081..43b4d9f 100644
+index 3f6ef34..22ea0af 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -9,7 +9,8 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
