@@ -67,11 +67,16 @@ Either reset can be asserted alone.
   core reset only). The configuration registers keep their values and are
   sent into the core again after its reset ends, before the first store is
   accepted. Status and event counters are kept in the core, so a core reset
-  clears them.
+  clears them. A core reset ends a flush in progress, or drops one not yet
+  started, along with the data that it discards. ``CTRL.flush`` reads 0 once
+  the next two status snapshots show no flush.
 * Fabric reset alone returns the configuration registers to their reset
   values and sends those into the core. The event counters, which are kept in
   the core, are not cleared, and their snapshot is sent again. Core traffic
-  continues without a pause.
+  continues without a pause, and so does a flush that the core runs.
+  ``CTRL.flush`` then reads 0 until the next status snapshot arrives, and 1
+  from then until that flush ends. A flush written but not yet sent into the
+  core is dropped.
 * The register block takes the address phase of a transfer even while its
   synchronized reset is asserted, and holds ``ahb_readyout`` low in that
   data phase until the reset has ended. The first transfer after ``hresetn``

@@ -1,23 +1,25 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0a2f981..462bedc 100644
+index 7d4653b..13cf496 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -66,10 +66,12 @@ Either reset can be asserted alone.
+@@ -66,12 +66,14 @@ Either reset can be asserted alone.
    (the back end must tolerate a withdrawn ``ln_valid`` or ``mq_valid`` at a
    core reset only). The configuration registers keep their values and are
    sent into the core again after its reset ends, before the first store is
 -  accepted. Status and event counters are kept in the core, so a core reset
 +  accepted. ``CTRL.fence`` therefore keeps its value and still blocks
 +  promotions after the reset. Status and event counters are kept in the core, so a core reset
-   clears them.
+   clears them. A core reset ends a flush in progress, or drops one not yet
+   started, along with the data that it discards. ``CTRL.flush`` reads 0 once
+   the next two status snapshots show no flush.
  * Fabric reset alone returns the configuration registers to their reset
 -  values and sends those into the core. The event counters, which are kept in
 +  values and sends those into the core. ``CTRL.fence`` reads 0, and
 +  promotions may start again once that value has reached the core. The event counters, which are kept in
    the core, are not cleared, and their snapshot is sent again. Core traffic
-   continues without a pause.
- * The register block takes the address phase of a transfer even while its
-@@ -417,8 +419,9 @@ wait states, apart from the reset rule above.
+   continues without a pause, and so does a flush that the core runs.
+   ``CTRL.flush`` then reads 0 until the next status snapshot arrives, and 1
+@@ -423,8 +425,9 @@ wait states, apart from the reset rule above.
       - 0x1
       - bit 0 ``enable``: stores and probes are accepted. Bit 1 ``flush``:
         writing 1 starts a flush, and the bit reads 1 until the flush has
@@ -29,7 +31,7 @@ index 0a2f981..462bedc 100644
     * - 0x004
       - ``PROMO_COUNT``
       - RW
-@@ -517,3 +520,11 @@ Where requests meet
+@@ -527,3 +530,11 @@ Where requests meet
       - stores accepted after the flush starts may stay buffered, and so may
         a store that was accepted before it but still waited for an entry
         when it started
@@ -42,7 +44,7 @@ index 0a2f981..462bedc 100644
 +       the fence in force only when read 40 ``hclk`` cycles or more after
 +       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ed63534..d81c4c3 100644
+index 8f49983..d6efbd3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
@@ -64,7 +66,7 @@ index ed63534..d81c4c3 100644
  counters run on in the core and are not cleared. The register block's copy
  of status and counters is cleared, so those registers read zero until the
  next status word arrives, a few ``hclk`` cycles after the reset ends. The
-@@ -363,6 +369,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
+@@ -365,6 +371,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
  arriving store holds anything of it, so that no late write-back can reach the
  next page in that frame.
  
@@ -79,7 +81,7 @@ index ed63534..d81c4c3 100644
  A flush waits for a running promotion to end and takes no promotion request
  until it has ended. It evicts every SB entry that was valid at its start,
  closes the open sector, demotes every valid frame in frame order, and ends
-@@ -600,15 +614,15 @@ in neither model.
+@@ -605,15 +619,15 @@ in neither model.
  Registers
  ---------
  
@@ -98,7 +100,7 @@ index ed63534..d81c4c3 100644
  
  Floorplan
  ---------
-@@ -1071,7 +1085,8 @@ New flops join existing clock leaves and scan chains.
+@@ -1080,7 +1094,8 @@ New flops join existing clock leaves and scan chains.
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
  which keeps evicting while a store waits, so ``st_ready`` always rises again.
