@@ -399,7 +399,9 @@ Registers
 The registers are 32 bits wide and are reached through the AHB-Lite
 subordinate port on ``hclk``. Only word transfers (``ahb_size`` = 2) to the
 addresses below are accepted. Any other transfer gets the two-cycle ERROR
-response and has no effect. Reserved bits read as zero and ignore writes.
+response and has no effect. A word write to ``STATUS``, a counter or
+``CONFIG`` gets the OKAY response and has no effect. Reserved bits read as
+zero and ignore writes.
 Write data is taken in the data phase with zero wait states. A read has zero
 wait states, apart from the reset rule above.
 
