@@ -476,9 +476,11 @@ wait states, apart from the reset rule above.
      - bits 6:0 store-buffer entries of this build
 
 Configuration written over AHB reaches the core a few ``hclk`` and ``clk``
-cycles after the write, and status and counters reach the registers a few
-cycles after they change. The counters count in the core and are sent as a
-snapshot. A core reset clears them, and a fabric reset does not.
+cycles after the write. The counters count in the core and are sent with the
+status as one snapshot. A core reset clears them, and a fabric reset does
+not. At the rated clocks a new snapshot arrives every 6 ``hclk`` cycles, and
+a ``STATUS`` or counter read returns one taken at most 9 ``hclk`` cycles
+before its data phase ends.
 When a promotion ends, bit 17 of ``STATUS`` clears one ``clk`` cycle before
 ``PROMOTE_COUNT`` counts the promotion. A snapshot taken in that cycle shows
 bit 17 clear and ``PROMOTE_COUNT`` without that promotion, and every later
