@@ -328,7 +328,10 @@ order in which the probes were accepted.
   only those, have landed. A later probe waits behind it, because returns stay
   in order. The return of a waiting probe is marked by ``pr_valid`` as usual.
 * ``pq_ready`` is low while the miss-request queue has fewer than eight free
-  entries, as happens when ``mq_ready`` stays low. This is contention too.
+  entries, as happens when ``mq_ready`` stays low. The probe at its lookup
+  then waits too, so a low ``mq_ready`` also delays the returns of probes
+  already accepted, and once two of them wait, later stores stall. This is
+  contention too.
 * ``pq_ready`` is low for one cycle when a background operation (an eviction
   read, a promotion move, a demotion read or a bank write) has waited 4
   cycles for a port that probes hold. This is also contention.
