@@ -269,6 +269,12 @@ synchronizers and held-data handshakes, so the chip needs no constraint
 between the two clocks beyond treating them as asynchronous. The block
 generates and forwards no clock. Its clock tree is built to a skew of 30 ps.
 
+``hclk`` may stop while the core runs, outside the fabric reset. The core
+keeps the last configuration word that it received, and traffic goes on.
+Status and counters read over AHB are not updated until ``hclk`` runs again,
+and the first status snapshot that arrives after it restarts may be one taken
+before it stopped.
+
 In the routed layout of run ``signoff-8`` the clocks arrive after the pin as
 below, on OpenROAD's extraction after detailed routing. The late figures are
 at SS and the earliest at FF. They include the ECO stage's delay buffers on
