@@ -67,11 +67,16 @@ Either reset can be asserted alone.
   core reset only). The configuration registers keep their values and are
   sent into the core again after its reset ends, before the first store is
   accepted. Status and event counters are kept in the core, so a core reset
-  clears them.
+  clears them. A core reset ends a flush in progress, or drops one not yet
+  started, along with the data that it discards. ``CTRL.flush`` reads 0 once
+  the next two status snapshots show no flush.
 * Fabric reset alone returns the configuration registers to their reset
   values and sends those into the core. The event counters, which are kept in
   the core, are not cleared, and their snapshot is sent again. Core traffic
-  continues without a pause.
+  continues without a pause, and so does a flush that the core runs.
+  ``CTRL.flush`` then reads 0 until the next status snapshot arrives, and 1
+  from then until that flush ends. A flush written but not yet sent into the
+  core is dropped.
 * The register block takes the address phase of a transfer even while its
   synchronized reset is asserted, and holds ``ahb_readyout`` low in that
   data phase until the reset has ended. The first transfer after ``hresetn``
@@ -323,7 +328,10 @@ order in which the probes were accepted.
   only those, have landed. A later probe waits behind it, because returns stay
   in order. The return of a waiting probe is marked by ``pr_valid`` as usual.
 * ``pq_ready`` is low while the miss-request queue has fewer than eight free
-  entries, as happens when ``mq_ready`` stays low. This is contention too.
+  entries, as happens when ``mq_ready`` stays low. The probe at its lookup
+  then waits too, so a low ``mq_ready`` also delays the returns of probes
+  already accepted, and once two of them wait, later stores stall. This is
+  contention too.
 * ``pq_ready`` is low for one cycle when a background operation (an eviction
   read, a promotion move, a demotion read or a bank write) has waited 4
   cycles for a port that probes hold. This is also contention.
@@ -343,7 +351,8 @@ requests leave in probe order, and each leaves only after every east beat
 that carries an older copy of data of any line, and that the block had
 committed to the east port before the probe's lookup, has left on ``ln_``.
 Without contention and with ``ln_ready`` and ``mq_ready`` high, a miss request
-leaves within 8 cycles of the probe's acceptance.
+leaves within 8 cycles of the probe's acceptance. The east beats that it must
+follow are contention and add to the 8 cycles.
 
 The probe latency figure ``probe_cycles`` is the largest number of cycles seen
 from a probe's acceptance to its return or, for a probe with a miss request,
@@ -393,7 +402,9 @@ Registers
 The registers are 32 bits wide and are reached through the AHB-Lite
 subordinate port on ``hclk``. Only word transfers (``ahb_size`` = 2) to the
 addresses below are accepted. Any other transfer gets the two-cycle ERROR
-response and has no effect. Reserved bits read as zero and ignore writes.
+response and has no effect. A word write to ``STATUS``, a counter or
+``CONFIG`` gets the OKAY response and has no effect. Reserved bits read as
+zero and ignore writes.
 Write data is taken in the data phase with zero wait states. A read has zero
 wait states, apart from the reset rule above.
 
@@ -468,9 +479,11 @@ wait states, apart from the reset rule above.
      - bits 6:0 store-buffer entries of this build
 
 Configuration written over AHB reaches the core a few ``hclk`` and ``clk``
-cycles after the write, and status and counters reach the registers a few
-cycles after they change. The counters count in the core and are sent as a
-snapshot. A core reset clears them, and a fabric reset does not.
+cycles after the write. The counters count in the core and are sent with the
+status as one snapshot. A core reset clears them, and a fabric reset does
+not. At the rated clocks a new snapshot arrives every 6 ``hclk`` cycles, and
+a ``STATUS`` or counter read returns one taken at most 9 ``hclk`` cycles
+before its data phase ends.
 When a promotion ends, bit 17 of ``STATUS`` clears one ``clk`` cycle before
 ``PROMOTE_COUNT`` counts the promotion. A snapshot taken in that cycle shows
 bit 17 clear and ``PROMOTE_COUNT`` without that promotion, and every later

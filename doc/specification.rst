@@ -35,7 +35,7 @@ Data flow
      - full lines of hot pages, and promotion moves
    * - SB
      - packer
-     - full lines of cold pages, at most one in five cycles
+     - full lines of cold pages, at most one in four cycles
    * - SB
      - east line queue
      - partial lines, and full lines that the packer cannot take
@@ -185,7 +185,9 @@ Eviction
 
 The SB evicts while its occupancy is at or above the smaller of
 ``SB_WATERMARK`` and ``SB_ENTRIES`` − 4, during a flush, and whenever a store
-waits for an entry. Eviction is a pipeline of its own.
+waits for an entry. Eviction is a pipeline of its own. Entries that it has
+already picked when the occupancy falls below the level still leave, so
+eviction can end some entries below the level, and how far below is free.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +373,12 @@ header.
 Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
 acceptance never waits on the packer. The remap SRAM is single-port, and each
-packed line costs a write and, at drain, a header read, so the packer never
-takes lines in two cycles running. It also takes none while a reserved line
-waits for its fill or its SRAM write. With a fill three cycles after the
-reservation, it takes at most one line in five cycles.
+packed line costs a write and, at drain, a header read, so the packer offers a
+place at most in every second cycle, also while it is idle. A full cold line
+whose eviction reaches *C* in the other cycle goes east alone. The packer also
+takes no line while a reserved line waits for its fill or its SRAM write. The
+fill comes at *C* + 2 at the earliest and the SRAM write a cycle later, so the
+packer takes at most one line in four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +502,8 @@ leave are counted one cycle late, which keeps ``ln_ready`` off the counters
 and can only delay a request. A request that finds the queue empty and nothing
 to wait for goes to the ``mq_`` register at once and is offered in *P6*
 (*t* + 6). Miss requests leave in probe order, and without contention one is
-offered within 8 cycles of the probe's acceptance.
+offered within 8 cycles of the probe's acceptance. The east beats that a
+request must follow are contention and add to the 8 cycles.
 
 A request's wait is its snapshot less the queue lines counted as left, taken
 when the request arrives at *P5*, and it falls by one for every queue line
