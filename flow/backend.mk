@@ -6,7 +6,8 @@ export CTS_MAX_SKEW = 30
 export SCAN_LEAF_BAND_PS = 8
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L
-export SETUP_MARGIN = 0
+# setup repair keeps 12 ps in hand, which sign-off read as +13.5 ps at SS where 0 gave +7.3 ps (run margin-12)
+export SETUP_MARGIN = 12
 export HOLD_MARGIN = 10
 
 # routing
