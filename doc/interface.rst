@@ -302,6 +302,8 @@ for the next store, which happens in these cases:
 * a probe waits at its lookup and the store is to its line, or more than one
   probe waits, since a store accepted after a probe must not land before the
   probe has read the line it waited for;
+* a probe waits at its lookup and six stores have been accepted after it, so
+  that at most seven are accepted behind a waiting probe;
 * the core is in reset, or the ``enable`` bit is clear.
 
 A store offered while ``st_ready`` is low is not taken, and the host keeps

@@ -179,6 +179,12 @@ so a line completed by partial stores stays a partial line with a full mask.
 While a probe is at its lookup, a later store to its line is not decided, so
 a probe never sees a store accepted after it. While more probes wait behind
 it, no later store is decided at all. Both stalls can lower ``st_ready``.
+Once six stores have been accepted after the probe at its lookup,
+``st_ready`` is low from the next cycle, so at most seven are numbered after
+it. A store that waits for a decision is one of the last three accepted, so
+its number then lies between two below and seven above the probe's, and the
+fence and the probe's pending check, which compare 4-bit numbers modulo 16
+with the split at 8, find the true order however long the probe waits.
 
 Eviction
 ~~~~~~~~

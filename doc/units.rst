@@ -511,7 +511,10 @@ starts at a flop. The register loads from the other slot or the input
 register whenever the head leaves or is empty, through a clock gate, so the
 decision drives only the gate's enable. ``st_ready`` is high in
 the next cycle while at most two stores (input register and slots) will wait
-for a decision, which is the loop through the CAM match.
+for a decision, which is the loop through the CAM match, and while fewer than
+six stores have been accepted after the probe at *P1*. The input register
+keeps the number of the last accepted store, so that count is ``in_seq`` less
+``pb_seq``, taken from flops.
 
 The loop ends at ``st_ready``, the head register's clock gate, the skid
 pointers, the chosen free entry and the valid bits, and the match only gates

@@ -215,6 +215,8 @@ module wcb_store_buffer #(
   logic                  store_wait;
   logic [2:0]            undecided_base;
   logic                  ready_next;
+  logic                  seq_known;
+  logic                  seq_limit;
 
   // write stage
   logic                  write_valid;
@@ -416,15 +418,22 @@ module wcb_store_buffer #(
 
   assign ready_next = pop ? (undecided_base <= 3'd3) : (undecided_base <= 3'd2);
 
+  // The input register keeps the number of the last accepted store. No store
+  // is numbered more than seven past the probe at P1, so that the 4-bit
+  // numbers in the fence and the pending checks never wrap onto it.
+  assign seq_limit = pb_valid & seq_known & (4'(in_seq - pb_seq) >= 4'd6);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       st_ready <= 1'b0;
+      seq_known <= 1'b0;
       slot_head <= '0;
       slot_tail <= '0;
       slot_count <= '0;
       ev_store <= 1'b0;
     end else begin
-      st_ready <= ready_next & rg_enable;
+      st_ready <= ready_next & rg_enable & !seq_limit;
+      seq_known <= seq_known | (st_valid & st_ready);
       slot_head <= slot_head ^ pop;
       slot_tail <= slot_tail ^ slot_load;
       slot_count <= slot_count + 2'(slot_load) - 2'(pop);
