@@ -233,27 +233,31 @@ stops eviction.
 
    * - Leaving line
      - Destination
+   * - full line of a hot page
+     - its frame, whose dirty bit is set at *C*
    * - line with an older copy in the packer
      - the packer only, and only when the line is full, not of the promoting
        page, and the packer can take it. Otherwise the entry is marked and
        passed over.
    * - full line of a promoting page
      - none, it waits for the promotion's move into the frame
-   * - full line of a hot page
-     - its frame, whose dirty bit is set at *C*
    * - full line of a cold page
      - the packer when it can take a line that cycle, else east alone with a
        full mask
    * - partial line
      - east alone with its mask
 
-The first row keeps a line from overtaking its own packed copy. The search
+The first row does not use the search, because the packer never holds a
+copy of a line that a frame can still send east. A frame is taken only once
+the packer holds no line of its page, no line of a hot page is packed, and a
+demoting frame takes stores only to the lines that it still holds dirty. The
+second row keeps a line from overtaking its own packed copy. The search
 compares line address bits 15:0 only, so it may report a packed copy that
 does not exist. Such a false hit only holds the entry back or sends a full
-line into the packer, and neither can lose or reorder data. Marked entries
-are searched again after a sector has drained, and every mark is cleared when
-nothing else may leave. Two cases would otherwise stop acceptance while a
-store waits for an entry.
+line of a cold page into the packer, and neither can lose or reorder data.
+Marked entries are searched again after a sector has drained, and every mark
+is cleared when nothing else may leave. Two cases would otherwise stop
+acceptance while a store waits for an entry.
 
 * When a store waits, or a flush is emptying the SB, and every entry that
   could leave is barred by a packed copy, the open sector is closed at once,

@@ -576,10 +576,11 @@ waits for its bank stops eviction.
        into it. A line completed by partial stores leaves as a partial line
        with a full mask
    * - packed copy
-     - a candidate that hits in the slot CAM and cannot go to the packer is
-       marked and skipped. When a sector has drained (``ev_sector``), every
-       marked entry is due for a new search. The marks are cleared when
-       nothing else may leave and are then searched again
+     - a full line of a hot page goes to its frame whatever the slot CAM
+       answers. Any other candidate that hits in the slot CAM and cannot go
+       to the packer is marked and skipped. When a sector has drained
+       (``ev_sector``), every marked entry is due for a new search. The marks
+       are cleared when nothing else may leave and are then searched again
    * - promoting page
      - a candidate of the promoting page is checked against ``pm_promo_page``
        in *C*, so it is never packed. The page's entries are marked for the

@@ -1,5 +1,5 @@
 diff --git a/rtl/wcb_store_buffer.sv b/rtl/wcb_store_buffer.sv
-index 0f423ec..6a0c7a3 100644
+index 2f99d16..2fd7c20 100644
 --- a/rtl/wcb_store_buffer.sv
 +++ b/rtl/wcb_store_buffer.sv
 @@ -210,6 +210,8 @@ module wcb_store_buffer #(

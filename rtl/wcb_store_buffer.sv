@@ -781,13 +781,13 @@ module wcb_store_buffer #(
     if (cand_kind == KIND_MOVE) begin
       dest = DEST_FRAME;
       dest_ok = hp_hm_ready[cand_bank];
+    end else if (hp_ev_hot & cand_full & (cand_kind == KIND_EVICT)) begin
+      dest = DEST_FRAME;
+      dest_ok = hp_hm_ready[cand_bank];
     end else if (pk_sb_search_hit) begin
       dest = DEST_PACKER;
       dest_ok = (cand_kind == KIND_EVICT) & cand_full & !cand_promoting & pk_take_ready;
       mark_packed = !dest_ok;
-    end else if (hp_ev_hot & cand_full & (cand_kind == KIND_EVICT)) begin
-      dest = DEST_FRAME;
-      dest_ok = hp_hm_ready[cand_bank];
     end else if (cand_promoting & cand_full & (cand_kind == KIND_EVICT)) begin
       dest_ok = 1'b0;
     end else if (!hp_ev_hot & cand_full & (cand_kind == KIND_EVICT) & pk_take_ready) begin
