@@ -1,5 +1,5 @@
 diff --git a/rtl/wcb_store_buffer.sv b/rtl/wcb_store_buffer.sv
-index 2f99d16..2fd7c20 100644
+index 492b563..f29c4bd 100644
 --- a/rtl/wcb_store_buffer.sv
 +++ b/rtl/wcb_store_buffer.sv
 @@ -210,6 +210,8 @@ module wcb_store_buffer #(
@@ -29,7 +29,7 @@ index 2f99d16..2fd7c20 100644
  
    // st_ready for the next cycle, with room for every store still arriving
    always_comb begin
-@@ -671,6 +677,9 @@ module wcb_store_buffer #(
+@@ -673,6 +679,9 @@ module wcb_store_buffer #(
    assign sb_pm_move_done = move_done;
  
    // occupancy and the eviction trigger
@@ -39,7 +39,7 @@ index 2f99d16..2fd7c20 100644
    always_ff @(posedge clk) begin
      if (core_rst) begin
        sb_occupancy <= '0;
-@@ -679,7 +688,7 @@ module wcb_store_buffer #(
+@@ -681,7 +690,7 @@ module wcb_store_buffer #(
        sb_flush_busy <= 1'b0;
      end else begin
        sb_occupancy <= sb_occupancy + 7'(write_alloc) - 7'(fill_valid);

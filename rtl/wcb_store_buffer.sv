@@ -533,11 +533,13 @@ module wcb_store_buffer #(
           entry_full[e] <= 1'b1;
         end
 
+        // The clear waits for picked entries to reach C, so that every barred
+        // entry stands marked in one cycle and sb_pk_blocked can rise.
         if (chosen_onehot[e]) begin
           entry_packed[e] <= 1'b0;
         end else if (mark_packed & cand_onehot[e]) begin
           entry_packed[e] <= 1'b1;
-        end else if (evict_want & !pick_valid & any_packed) begin
+        end else if (evict_want & !pick_valid & any_packed & !next_valid & !cand_valid) begin
           entry_packed[e] <= 1'b0;
         end
 
