@@ -256,14 +256,14 @@ compares line address bits 15:0 only, so it may report a packed copy that
 does not exist. Such a false hit only holds the entry back or sends a full
 line of a cold page into the packer, and neither can lose or reorder data.
 Marked entries are searched again after a sector has drained, and every mark
-is cleared when nothing else may leave and no picked entry is still on its
-way to *C*, so that all barred entries stand marked together, as the first
-case below needs. Two cases would otherwise stop acceptance while a store
-waits for an entry.
+is cleared when nothing else may leave. Two cases would otherwise stop
+acceptance while a store waits for an entry.
 
 * When a store waits, or a flush is emptying the SB, and every entry that
   could leave is barred by a packed copy, the open sector is closed at once,
-  so that the packed copies drain and the entries may follow them.
+  so that the packed copies drain and the entries may follow them. The test
+  leaves out the two entries between their pick and *C*, because the marks
+  may be cleared while those are on their way.
 * When nothing else may leave, full lines of a promoting page go east alone.
   They then leave ahead of anything that the frame will later send east.
 

@@ -580,9 +580,10 @@ waits for its bank stops eviction.
        answers. Any other candidate that hits in the slot CAM and cannot go
        to the packer is marked and skipped. When a sector has drained
        (``ev_sector``), every marked entry is due for a new search. The marks
-       are cleared when nothing else may leave and neither ``next_valid`` nor
-       ``cand_valid`` is set, so that every barred entry stands marked in one
-       cycle for ``sb_pk_blocked``, and are then searched again
+       are cleared when nothing else may leave and are then searched again.
+       ``sb_pk_blocked`` is raised while a store waits or ``sb_flush_busy`` is
+       high, some entry is marked, and every entry that is not between its
+       pick and *C* is marked or a full line of the promoting page
    * - promoting page
      - a candidate of the promoting page is checked against ``pm_promo_page``
        in *C*, so it is never packed. The page's entries are marked for the

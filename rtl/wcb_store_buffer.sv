@@ -251,7 +251,6 @@ module wcb_store_buffer #(
   logic                  store_wait_q;
   logic [SB_ENTRIES-1:0] base_eligible;
   logic [SB_ENTRIES-1:0] in_flight;
-  logic [SB_ENTRIES-1:0] leave_eligible;
   logic [SB_ENTRIES-1:0] move_eligible;
   logic [SB_ENTRIES-1:0] evict_eligible;
   logic [SB_ENTRIES-1:0] relief_eligible;
@@ -533,13 +532,11 @@ module wcb_store_buffer #(
           entry_full[e] <= 1'b1;
         end
 
-        // The clear waits for picked entries to reach C, so that every barred
-        // entry stands marked in one cycle and sb_pk_blocked can rise.
         if (chosen_onehot[e]) begin
           entry_packed[e] <= 1'b0;
         end else if (mark_packed & cand_onehot[e]) begin
           entry_packed[e] <= 1'b1;
-        end else if (evict_want & !pick_valid & any_packed & !next_valid & !cand_valid) begin
+        end else if (evict_want & !pick_valid & any_packed) begin
           entry_packed[e] <= 1'b0;
         end
 
@@ -691,7 +688,6 @@ module wcb_store_buffer #(
 
   // eviction and move choice, two cycles ahead of C
   assign in_flight = (next_onehot & {SB_ENTRIES{next_valid}}) | (cand_onehot & {SB_ENTRIES{cand_valid}});
-  assign leave_eligible = entry_valid & ~entry_leaving & ~entry_packed & ~(entry_promoting & entry_full);
   assign base_eligible = entry_valid & ~entry_leaving & ~in_flight;
   assign move_eligible = base_eligible & entry_promoting & entry_full & {SB_ENTRIES{move_active}};
   assign evict_eligible = base_eligible & ~entry_packed & ~(entry_promoting & entry_full);
@@ -749,7 +745,9 @@ module wcb_store_buffer #(
       cand_onehot <= next_onehot;
       store_wait_q <= store_wait;
       second_turn <= !second_turn;
-      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|leave_eligible) & any_packed;
+      // Entries between their pick and C are left out, because the marks
+      // may be cleared while those are on their way.
+      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|evict_eligible) & any_packed;
     end
   end
 
