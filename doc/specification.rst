@@ -179,12 +179,13 @@ so a line completed by partial stores stays a partial line with a full mask.
 While a probe is at its lookup, a later store to its line is not decided, so
 a probe never sees a store accepted after it. While more probes wait behind
 it, no later store is decided at all. Both stalls can lower ``st_ready``.
-Once six stores have been accepted after the probe at its lookup,
-``st_ready`` is low from the next cycle, so at most seven are numbered after
-it. A store that waits for a decision is one of the last three accepted, so
-its number then lies between two below and seven above the probe's, and the
-fence and the probe's pending check, which compare 4-bit numbers modulo 16
-with the split at 8, find the true order however long the probe waits.
+``st_ready`` is also low from the second cycle after the sixth store
+accepted behind the probe at its lookup, for as long as that probe waits, so
+at most seven stores are numbered after it. A store that waits for a
+decision is one of the last three accepted, so its number then lies between
+two below and seven above the probe's, and the fence and the probe's pending
+check, which compare 4-bit numbers modulo 16 with the split at 8, find the
+true order however long the probe waits.
 
 Eviction
 ~~~~~~~~
@@ -262,8 +263,8 @@ acceptance while a store waits for an entry.
 * When a store waits, or a flush is emptying the SB, and every entry that
   could leave is barred by a packed copy, the open sector is closed at once,
   so that the packed copies drain and the entries may follow them. The test
-  leaves out the two entries between their pick and *C*, because the marks
-  may be cleared while those are on their way.
+  leaves out the entries between their pick and *C*, at most two, because
+  the marks may be cleared while those are on their way.
 * When nothing else may leave, full lines of a promoting page go east alone.
   They then leave ahead of anything that the frame will later send east.
 
