@@ -511,7 +511,10 @@ starts at a flop. The register loads from the other slot or the input
 register whenever the head leaves or is empty, through a clock gate, so the
 decision drives only the gate's enable. ``st_ready`` is high in
 the next cycle while at most two stores (input register and slots) will wait
-for a decision, which is the loop through the CAM match.
+for a decision, which is the loop through the CAM match, and while fewer than
+six stores have been accepted after the probe at *P1*. The input register
+keeps the number of the last accepted store, so that count is ``in_seq`` less
+``pb_seq``, taken from flops.
 
 The loop ends at ``st_ready``, the head register's clock gate, the skid
 pointers, the chosen free entry and the valid bits, and the match only gates
@@ -573,10 +576,14 @@ waits for its bank stops eviction.
        into it. A line completed by partial stores leaves as a partial line
        with a full mask
    * - packed copy
-     - a candidate that hits in the slot CAM and cannot go to the packer is
-       marked and skipped. When a sector has drained (``ev_sector``), every
-       marked entry is due for a new search. The marks are cleared when
-       nothing else may leave and are then searched again
+     - a full line of a hot page goes to its frame whatever the slot CAM
+       answers. Any other candidate that hits in the slot CAM and cannot go
+       to the packer is marked and skipped. When a sector has drained
+       (``ev_sector``), every marked entry is due for a new search. The marks
+       are cleared when nothing else may leave and are then searched again.
+       ``sb_pk_blocked`` is raised while a store waits or ``sb_flush_busy`` is
+       high, some entry is marked, and every entry that is not between its
+       pick and *C* is marked or a full line of the promoting page
    * - promoting page
      - a candidate of the promoting page is checked against ``pm_promo_page``
        in *C*, so it is never packed. The page's entries are marked for the

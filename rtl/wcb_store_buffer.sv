@@ -215,6 +215,8 @@ module wcb_store_buffer #(
   logic                  store_wait;
   logic [2:0]            undecided_base;
   logic                  ready_next;
+  logic                  seq_known;
+  logic                  seq_limit;
 
   // write stage
   logic                  write_valid;
@@ -249,7 +251,6 @@ module wcb_store_buffer #(
   logic                  store_wait_q;
   logic [SB_ENTRIES-1:0] base_eligible;
   logic [SB_ENTRIES-1:0] in_flight;
-  logic [SB_ENTRIES-1:0] leave_eligible;
   logic [SB_ENTRIES-1:0] move_eligible;
   logic [SB_ENTRIES-1:0] evict_eligible;
   logic [SB_ENTRIES-1:0] relief_eligible;
@@ -416,15 +417,22 @@ module wcb_store_buffer #(
 
   assign ready_next = pop ? (undecided_base <= 3'd3) : (undecided_base <= 3'd2);
 
+  // The input register keeps the number of the last accepted store. No store
+  // is numbered more than seven past the probe at P1, so that the 4-bit
+  // numbers in the fence and the pending checks never wrap onto it.
+  assign seq_limit = pb_valid & seq_known & (4'(in_seq - pb_seq) >= 4'd6);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       st_ready <= 1'b0;
+      seq_known <= 1'b0;
       slot_head <= '0;
       slot_tail <= '0;
       slot_count <= '0;
       ev_store <= 1'b0;
     end else begin
-      st_ready <= ready_next & rg_enable;
+      st_ready <= ready_next & rg_enable & !seq_limit;
+      seq_known <= seq_known | (st_valid & st_ready);
       slot_head <= slot_head ^ pop;
       slot_tail <= slot_tail ^ slot_load;
       slot_count <= slot_count + 2'(slot_load) - 2'(pop);
@@ -680,7 +688,6 @@ module wcb_store_buffer #(
 
   // eviction and move choice, two cycles ahead of C
   assign in_flight = (next_onehot & {SB_ENTRIES{next_valid}}) | (cand_onehot & {SB_ENTRIES{cand_valid}});
-  assign leave_eligible = entry_valid & ~entry_leaving & ~entry_packed & ~(entry_promoting & entry_full);
   assign base_eligible = entry_valid & ~entry_leaving & ~in_flight;
   assign move_eligible = base_eligible & entry_promoting & entry_full & {SB_ENTRIES{move_active}};
   assign evict_eligible = base_eligible & ~entry_packed & ~(entry_promoting & entry_full);
@@ -738,7 +745,9 @@ module wcb_store_buffer #(
       cand_onehot <= next_onehot;
       store_wait_q <= store_wait;
       second_turn <= !second_turn;
-      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|leave_eligible) & any_packed;
+      // Entries between their pick and C are left out, because the marks
+      // may be cleared while those are on their way.
+      sb_pk_blocked <= (store_wait_q | sb_flush_busy) & !(|evict_eligible) & any_packed;
     end
   end
 
@@ -772,13 +781,13 @@ module wcb_store_buffer #(
     if (cand_kind == KIND_MOVE) begin
       dest = DEST_FRAME;
       dest_ok = hp_hm_ready[cand_bank];
+    end else if (hp_ev_hot & cand_full & (cand_kind == KIND_EVICT)) begin
+      dest = DEST_FRAME;
+      dest_ok = hp_hm_ready[cand_bank];
     end else if (pk_sb_search_hit) begin
       dest = DEST_PACKER;
       dest_ok = (cand_kind == KIND_EVICT) & cand_full & !cand_promoting & pk_take_ready;
       mark_packed = !dest_ok;
-    end else if (hp_ev_hot & cand_full & (cand_kind == KIND_EVICT)) begin
-      dest = DEST_FRAME;
-      dest_ok = hp_hm_ready[cand_bank];
     end else if (cand_promoting & cand_full & (cand_kind == KIND_EVICT)) begin
       dest_ok = 1'b0;
     end else if (!hp_ev_hot & cand_full & (cand_kind == KIND_EVICT) & pk_take_ready) begin
