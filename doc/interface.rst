@@ -479,8 +479,8 @@ snapshot includes it.
 The flush evicts every store-buffer entry, closes the open sector, and
 demotes every valid hot page, so that once ``flush`` reads 0 again, every
 byte that was stored before the flush started has left on ``ln_``. Stores and
-probes may continue during a flush. A store accepted during a flush may
-remain buffered.
+probes may continue during a flush, which ends while they continue. A store
+accepted during a flush may remain buffered.
 
 Where requests meet
 -------------------
@@ -510,3 +510,6 @@ Where requests meet
        against stores in flight is free
    * - flush and new stores
      - stores accepted after the flush starts may stay buffered
+   * - flush written while a flush runs
+     - the running flush is extended, and ``flush`` reads 1 until every byte
+       stored before the last write has left on ``ln_``

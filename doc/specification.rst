@@ -356,8 +356,14 @@ next page in that frame.
 
 A flush waits for a running promotion to end and takes no promotion request
 until it has ended. It evicts every SB entry that was valid at its start,
-closes the open sector, demotes every valid frame in frame order, and ends
-when the packer and the east line queue are empty.
+closes the open sector and demotes every valid frame in frame order. It then
+waits only for what it sent. Every sector that held a line when it closed the
+open one must have drained, and every line reserved in the east line queue
+before its last frame must have left on ``ln_``, counted as a miss request
+counts them. Later stores cannot hold the flush, so it also ends while stores
+continue. A flush written while one runs extends it. Once past its last
+frame, the running flush repeats every step from the eviction, so it ends
+only when all that was stored before the last write has left.
 
 Packer
 ------

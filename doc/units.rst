@@ -403,10 +403,17 @@ them.
 A flush raises ``flush_busy`` in the cycle after ``rg_flush_start``. Once the
 running promotion has ended, the controller waits until ``sb_flush_busy`` is
 low, which it first samples two cycles after ``rg_flush_start``, then gives
-``pm_pk_close`` for one cycle, demotes every valid frame in frame order with
-the scan and drain above, and ends when ``pk_empty`` and ``eg_empty`` are both
-high. ``rg_flush_start`` during a flush has no further effect. ``pm_busy`` is
-high while a promotion or a demotion runs.
+``pm_pk_close`` for one cycle and demotes every valid frame in frame order
+with the scan and drain above. In the cycle of ``pm_pk_close`` it counts the
+sectors that hold a line (``pk_draining`` and ``pk_open_used``), and every
+later ``ev_sector`` counts one of them down. After the last frame it takes
+``eg_line_count`` as its target. The flush ends once no sector is left to
+count and ``eg_left_count`` has reached the target. Both counts stop at what
+the flush sent, so later stores cannot hold it. An ``rg_flush_start`` during
+a flush is kept, and after the last frame the controller starts again at the
+wait for ``sb_flush_busy``, which the store buffer has raised again for every
+entry valid at that write. ``pm_busy`` is high while a promotion or a
+demotion runs.
 
 Store buffer, packer and egress
 -------------------------------
@@ -485,15 +492,18 @@ The remaining signals of these ports:
    * - ``sb_eg_fill``, ``sb_eg_fill_data[511:0]``, ``sb_eg_fill_mask[63:0]``
      - any later cycle, from the regfile outputs
      - data of the oldest store-buffer reservation not yet filled
-   * - ``pk_empty``, ``eg_empty``
-     - from flops
-     - the packer holds no slot; the line queue and the ``ln_`` register are
-       empty. A flush has ended when both are high after the last eviction
-       and demotion have been reserved.
+   * - ``pk_draining``, ``pk_open_used``
+     - from state flops
+     - the draining sector still has beats to send, and the open sector
+       holds a line
+   * - ``eg_left_count[7:0]``
+     - from a flop
+     - queue lines that have left on ``ln_``, modulo 256, counted one cycle
+       late as for the miss requests
    * - ``ev_sector``
      - from a flop, one cycle
      - the last beat of a sector has left on ``ln_``. The store buffer
-       searches its marked entries again after it
+       searches its marked entries again after it, and a flush counts it
 
 Fill data is written into the line queue without a register of its own, so
 both sources must drive it from flops or macro outputs.

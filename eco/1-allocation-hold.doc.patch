@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6b10f2e..0a2f981 100644
+index c329099..f99f5ea 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -295,7 +295,13 @@ applied in the order of acceptance, byte by byte: a later store's enabled
@@ -35,7 +35,7 @@ index 6b10f2e..0a2f981 100644
     * - 0x00C
       - ``FILL_TIMEOUT``
       - RW
-@@ -505,4 +514,6 @@ Where requests meet
+@@ -509,7 +518,9 @@ Where requests meet
       - the new value applies from some cycle after the write, and the order
         against stores in flight is free
     * - flush and new stores
@@ -43,8 +43,11 @@ index 6b10f2e..0a2f981 100644
 +     - stores accepted after the flush starts may stay buffered, and so may
 +       a store that was accepted before it but still waited for an entry
 +       when it started
+    * - flush written while a flush runs
+      - the running flush is extended, and ``flush`` reads 1 until every byte
+        stored before the last write has left on ``ln_``
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 277f696..ed63534 100644
+index 1d74f14..6eeac56 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
@@ -74,7 +77,7 @@ index 277f696..ed63534 100644
  .. list-table::
     :header-rows: 1
  
-@@ -1061,9 +1070,19 @@ New flops join existing clock leaves and scan chains.
+@@ -1071,9 +1080,19 @@ New flops join existing clock leaves and scan chains.
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -97,7 +100,7 @@ index 277f696..ed63534 100644
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1091,10 +1110,12 @@ edits on the routed database of the base.
+@@ -1101,10 +1120,12 @@ edits on the routed database of the base.
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
@@ -114,7 +117,7 @@ index 277f696..ed63534 100644
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 6bec081..43b4d9f 100644
+index 3f6ef34..22ea0af 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -9,7 +9,8 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as

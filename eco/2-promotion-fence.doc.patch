@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0a2f981..462bedc 100644
+index f99f5ea..39870c9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -66,10 +66,12 @@ Either reset can be asserted alone.
@@ -29,10 +29,10 @@ index 0a2f981..462bedc 100644
     * - 0x004
       - ``PROMO_COUNT``
       - RW
-@@ -517,3 +520,11 @@ Where requests meet
-      - stores accepted after the flush starts may stay buffered, and so may
-        a store that was accepted before it but still waited for an entry
-        when it started
+@@ -524,3 +527,11 @@ Where requests meet
+    * - flush written while a flush runs
+      - the running flush is extended, and ``flush`` reads 1 until every byte
+        stored before the last write has left on ``ln_``
 +   * - ``fence`` written to 1 and a page reaching ``PROMO_COUNT``
 +     - a promotion that starts before the new value reaches the core runs to
 +       its end. No promotion starts after that while the bit is 1. The new
@@ -42,7 +42,7 @@ index 0a2f981..462bedc 100644
 +       the fence in force only when read 40 ``hclk`` cycles or more after
 +       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ed63534..d81c4c3 100644
+index 6eeac56..3315258 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
@@ -78,8 +78,8 @@ index ed63534..d81c4c3 100644
 +
  A flush waits for a running promotion to end and takes no promotion request
  until it has ended. It evicts every SB entry that was valid at its start,
- closes the open sector, demotes every valid frame in frame order, and ends
-@@ -600,15 +614,15 @@ in neither model.
+ closes the open sector and demotes every valid frame in frame order. It then
+@@ -606,15 +620,15 @@ in neither model.
  Registers
  ---------
  
@@ -98,7 +98,7 @@ index ed63534..d81c4c3 100644
  
  Floorplan
  ---------
-@@ -1071,7 +1085,8 @@ New flops join existing clock leaves and scan chains.
+@@ -1081,7 +1095,8 @@ New flops join existing clock leaves and scan chains.
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
  which keeps evicting while a store waits, so ``st_ready`` always rises again.

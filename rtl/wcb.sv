@@ -178,8 +178,9 @@ module wcb #(
   logic [511:0] pk_eg_data;
   logic         pk_eg_close;
   logic         eg_pk_left;
-  logic         pk_empty;
-  logic         eg_empty;
+  logic         pk_draining;
+  logic         pk_open_used;
+  logic [7:0]   eg_left_count;
 
   // probes
   logic         pb_valid;
@@ -429,12 +430,15 @@ module wcb #(
     .eg_line_ready      (eg_line_ready),
     .pm_eg_reserve      (pm_eg_reserve),
     .pm_eg_addr         (pm_eg_addr),
-    .eg_empty           (eg_empty),
+    .eg_line_count      (eg_line_count),
+    .eg_left_count      (eg_left_count),
     .pm_pk_query        (pm_pk_query),
     .pm_pk_page         (pm_pk_page),
     .pk_pm_hit          (pk_pm_hit),
     .pm_pk_close        (pm_pk_close),
-    .pk_empty           (pk_empty),
+    .pk_draining        (pk_draining),
+    .pk_open_used       (pk_open_used),
+    .ev_sector          (ev_sector),
     .pm_sb_move         (pm_sb_move),
     .pm_sb_frame        (pm_sb_frame),
     .sb_pm_move_done    (sb_pm_move_done),
@@ -474,7 +478,8 @@ module wcb #(
     .pk_eg_data        (pk_eg_data),
     .pk_eg_close       (pk_eg_close),
     .eg_pk_left        (eg_pk_left),
-    .pk_empty          (pk_empty),
+    .pk_draining       (pk_draining),
+    .pk_open_used      (pk_open_used),
     .ev_sector         (ev_sector)
   );
 
@@ -563,7 +568,7 @@ module wcb #(
     .mq_ready        (mq_ready),
     .mq_addr         (mq_addr),
     .mq_tag          (mq_tag),
-    .eg_empty        (eg_empty)
+    .eg_left_count   (eg_left_count)
   );
 
   wcb_regs #(

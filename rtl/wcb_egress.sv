@@ -43,7 +43,7 @@ module wcb_egress
   output logic [33:0]  mq_addr,
   output logic [7:0]   mq_tag,
 
-  output logic         eg_empty
+  output logic [7:0]   eg_left_count
 );
 
   localparam int LINE_DEPTH = 6;
@@ -194,7 +194,6 @@ module wcb_egress
       out_from_sector <= 1'b0;
       eg_pk_ready <= 1'b0;
       eg_pk_left <= 1'b0;
-      eg_empty <= 1'b1;
     end else begin
 
       // reservations, the store buffer first
@@ -257,7 +256,6 @@ module wcb_egress
         line_left_count <= line_left_count + 8'd1;
       end
       eg_pk_left <= ln_valid & ln_ready & out_from_sector;
-      eg_empty <= line_used_next == 3'd0 & ~((ln_valid & ~ln_ready) | take_sector | take_queue);
     end
   end
 
@@ -324,6 +322,7 @@ module wcb_egress
 
   // the snapshot is at most a few lines ahead of or behind the lines left
   assign miss_distance = pb_eg_count - line_left_count - 8'(queue_left);
+  assign eg_left_count = line_left_count;
   assign miss_wait_new = miss_distance[7] ? 4'd0 : (|miss_distance[6:4] ? 4'd15 : miss_distance[3:0]);
 
   // as for ln_, the choice comes from flops and mq_ready only gates the load

@@ -39,7 +39,8 @@ module wcb_packer
   output logic         pk_eg_close,
   input  logic         eg_pk_left,
 
-  output logic         pk_empty,
+  output logic         pk_draining,
+  output logic         pk_open_used,
   output logic         ev_sector
 );
 
@@ -267,6 +268,8 @@ module wcb_packer
 
   assign open_sector_used = sector_count[open_sector] != 7'd0;
   assign open_sector_full = sector_count[open_sector][6];
+  assign pk_draining = draining;
+  assign pk_open_used = open_sector_used;
   assign fill_timeout_reached = fill_timer >= rg_fill_timeout;
   assign close_now = ~draining & open_sector_used
                    & (open_sector_full | fill_timeout_reached | close_request | pm_pk_close | sb_pk_blocked);
@@ -338,7 +341,6 @@ module wcb_packer
       beat_valid <= 1'b0;
       pk_take_ready <= 1'b0;
       pk_eg_close <= 1'b0;
-      pk_empty <= 1'b1;
       ev_sector <= 1'b0;
     end else begin
 
@@ -442,7 +444,6 @@ module wcb_packer
       end
 
       pk_take_ready <= ~pk_take_ready & ~reserved_waiting & ~fill_pending_next & (close_now | ~open_sector_full);
-      pk_empty <= ~draining & ~open_sector_used & ~reserve & ~reserved_waiting & ~fill_pending_next;
     end
   end
 

@@ -32,14 +32,17 @@ module wcb_promotion (
   input  logic         eg_line_ready,
   output logic         pm_eg_reserve,
   output logic [33:0]  pm_eg_addr,
-  input  logic         eg_empty,
+  input  logic [7:0]   eg_line_count,
+  input  logic [7:0]   eg_left_count,
 
   // packer
   output logic         pm_pk_query,
   output logic [27:0]  pm_pk_page,
   input  logic         pk_pm_hit,
   output logic         pm_pk_close,
-  input  logic         pk_empty,
+  input  logic         pk_draining,
+  input  logic         pk_open_used,
+  input  logic         ev_sector,
 
   // store buffer
   output logic         pm_sb_move,
@@ -144,6 +147,47 @@ module wcb_promotion (
   assign pm_sb_move = (state == MOVE);
   assign pm_sb_frame = frame;
   assign pm_busy = pm_promoting | demote;
+
+  // flush tracking. A pass waits for the sectors that held a line at its
+  // close and the east lines reserved before its last frame, and a write
+  // during a pass makes the controller run another.
+  logic       flush_again;
+  logic       pass_start;
+  logic [1:0] sector_wait;
+  logic [7:0] east_target;
+  logic       east_left;
+  logic       flush_drained;
+
+  assign pass_start = ((state == IDLE) & flush_busy) | ((state == FLUSH_DRAIN) & flush_again);
+  assign flush_drained = (sector_wait == 2'd0) & (east_left | (eg_left_count == east_target));
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      flush_again <= 1'b0;
+    end else begin
+      flush_again <= rg_flush_start | (flush_again & !pass_start);
+    end
+  end
+
+  // a sector that finishes in the cycle of the close is already free then
+  always_ff @(posedge clk) begin
+    if (state == FLUSH_CLOSE) begin
+      sector_wait <= 2'(pk_draining) + 2'(pk_open_used);
+    end else if (ev_sector & (sector_wait != 2'd0)) begin
+      sector_wait <= sector_wait - 2'd1;
+    end
+  end
+
+  // lines leave in reservation order and are counted one at a time, so the
+  // count of lines left meets the target before it can pass it
+  always_ff @(posedge clk) begin
+    if (state == FLUSH_FRAMES) begin
+      east_target <= eg_line_count;
+      east_left <= 1'b0;
+    end else if (eg_left_count == east_target) begin
+      east_left <= 1'b1;
+    end
+  end
 
   // promotion and demotion flags, set and cleared by the state machine
   logic promote_start;
@@ -252,7 +296,9 @@ module wcb_promotion (
         end
 
         FLUSH_DRAIN: begin
-          if (pk_empty & eg_empty) begin
+          if (flush_again) begin
+            state <= FLUSH_STORES;
+          end else if (flush_drained) begin
             flush_busy <= 1'b0;
             state <= IDLE;
           end
