@@ -127,10 +127,13 @@ values and sends those into the core, where traffic continues. The event
 counters run on in the core and are not cleared. The register block's copy
 of status and counters is cleared, so those registers read zero until the
 next status word arrives, a few ``hclk`` cycles after the reset ends. The
-register block captures an address phase even while its synchronized reset is
-asserted, and holds ``ahb_readyout`` low in that data phase until the reset
-has ended. The first transfer after ``hresetn`` rises is therefore neither
-lost nor completed by logic in reset.
+reset drops a status word that was requested before it, so that word is a
+snapshot taken after the reset has ended. After both resets the registers
+therefore never show status or counts from before the core reset, in either
+order of release. The register block captures an address phase even while
+its synchronized reset is asserted, and holds ``ahb_readyout`` low in that
+data phase until the reset has ended. The first transfer after ``hresetn``
+rises is therefore neither lost nor completed by logic in reset.
 
 There are two modes. ``func`` is the functional mode at the periods above.
 ``shift`` is scan shift, with ``scan_en`` held at 1 and both clocks pulsed at

@@ -105,8 +105,10 @@ while no data phase is in progress.
 Configuration and status cross with four-phase handshakes that run all the
 time, so each side sends its whole word again as soon as the last transfer
 has ended. Neither handshake is reset by the core reset. The fabric reset
-resets the request of the configuration handshake and the acknowledge of the
-status handshake.
+holds the request of the configuration handshake low, and the acknowledge of
+the status handshake and its synchronized request high. A status word that
+was requested before the fabric reset is therefore never taken, and the first
+word after it is a snapshot taken once it has ended.
 
 .. list-table::
    :header-rows: 1

@@ -47,10 +47,10 @@ index c329099..f99f5ea 100644
       - the running flush is extended, and ``flush`` reads 1 until every byte
         stored before the last write has left on ``ln_``
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1d74f14..6eeac56 100644
+index 058c9bb..5d0cdf2 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
+@@ -170,6 +170,8 @@ match only gates its last step. The outcome follows these rules in order.
     of a hot page is one of these, and so is a store whose line has an older
     copy in the packer.
  #. With no free entry, the store waits in the skid and ``st_ready`` falls.
@@ -59,7 +59,7 @@ index 1d74f14..6eeac56 100644
  
  A store with no byte enable leaves the skid without effect. In *D* + 1 the
  lanes and the mask regfile are written from the slot. The lanes are written
-@@ -184,9 +186,16 @@ Eviction
+@@ -187,9 +189,16 @@ Eviction
  ~~~~~~~~
  
  The SB evicts while its occupancy is at or above the smaller of
@@ -77,7 +77,7 @@ index 1d74f14..6eeac56 100644
  .. list-table::
     :header-rows: 1
  
-@@ -1071,9 +1080,19 @@ New flops join existing clock leaves and scan chains.
+@@ -1074,9 +1083,19 @@ New flops join existing clock leaves and scan chains.
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -100,7 +100,7 @@ index 1d74f14..6eeac56 100644
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1101,10 +1120,12 @@ edits on the routed database of the base.
+@@ -1104,10 +1123,12 @@ edits on the routed database of the base.
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of

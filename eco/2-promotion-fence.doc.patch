@@ -42,7 +42,7 @@ index f99f5ea..39870c9 100644
 +       the fence in force only when read 40 ``hclk`` cycles or more after
 +       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 6eeac56..3315258 100644
+index 5d0cdf2..38d63c0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
@@ -64,7 +64,7 @@ index 6eeac56..3315258 100644
  counters run on in the core and are not cleared. The register block's copy
  of status and counters is cleared, so those registers read zero until the
  next status word arrives, a few ``hclk`` cycles after the reset ends. The
-@@ -363,6 +369,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
+@@ -366,6 +372,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
  arriving store holds anything of it, so that no late write-back can reach the
  next page in that frame.
  
@@ -79,7 +79,7 @@ index 6eeac56..3315258 100644
  A flush waits for a running promotion to end and takes no promotion request
  until it has ended. It evicts every SB entry that was valid at its start,
  closes the open sector and demotes every valid frame in frame order. It then
-@@ -606,15 +620,15 @@ in neither model.
+@@ -609,15 +623,15 @@ in neither model.
  Registers
  ---------
  
@@ -98,7 +98,7 @@ index 6eeac56..3315258 100644
  
  Floorplan
  ---------
-@@ -1081,7 +1095,8 @@ New flops join existing clock leaves and scan chains.
+@@ -1084,7 +1098,8 @@ New flops join existing clock leaves and scan chains.
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
  which keeps evicting while a store waits, so ``st_ready`` always rises again.

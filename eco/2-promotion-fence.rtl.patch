@@ -80,7 +80,7 @@ index c1aa752..f581783 100644
            end else begin
              if (hp_pm_victim_valid) begin
 diff --git a/rtl/wcb_regs.sv b/rtl/wcb_regs.sv
-index c01083d..084195a 100644
+index becde15..d85b22a 100644
 --- a/rtl/wcb_regs.sv
 +++ b/rtl/wcb_regs.sv
 @@ -26,6 +26,7 @@ module wcb_regs #(
@@ -108,7 +108,7 @@ index c01083d..084195a 100644
    logic [6:0]  promo_count;
    logic [6:0]  watermark;
    logic [15:0] fill_timeout;
-@@ -134,6 +136,7 @@ module wcb_regs #(
+@@ -136,6 +138,7 @@ module wcb_regs #(
    always_ff @(posedge hclk) begin
      if (fabric_rst) begin
        ctrl_enable <= 1'b1;
@@ -116,7 +116,7 @@ index c01083d..084195a 100644
        promo_count <= 7'd16;
        watermark <= 7'd32;
        fill_timeout <= 16'd1024;
-@@ -146,6 +149,7 @@ module wcb_regs #(
+@@ -148,6 +151,7 @@ module wcb_regs #(
        // ahb writes
        if (register_write && data_word == WORD_CTRL[3:0]) begin
          ctrl_enable <= ahb_wdata[0];
@@ -124,7 +124,7 @@ index c01083d..084195a 100644
        end
        if (register_write && data_word == WORD_PROMO_COUNT[3:0]) begin
          promo_count <= ahb_wdata[6:0];
-@@ -179,7 +183,7 @@ module wcb_regs #(
+@@ -181,7 +185,7 @@ module wcb_regs #(
  
    always_ff @(posedge hclk) begin
      if (config_start) begin
@@ -133,7 +133,7 @@ index c01083d..084195a 100644
      end
    end
  
-@@ -209,7 +213,7 @@ module wcb_regs #(
+@@ -211,7 +215,7 @@ module wcb_regs #(
  
    always_comb begin
      case (data_word)
@@ -142,7 +142,7 @@ index c01083d..084195a 100644
        WORD_PROMO_COUNT[3:0]:   read_value = {25'd0, promo_count};
        WORD_SB_WATERMARK[3:0]:  read_value = {25'd0, watermark};
        WORD_FILL_TIMEOUT[3:0]:  read_value = {16'd0, fill_timeout};
-@@ -280,6 +284,7 @@ module wcb_regs #(
+@@ -282,6 +286,7 @@ module wcb_regs #(
        rg_watermark <= 7'd32;
        rg_fill_timeout <= 16'd1024;
        rg_flush_start <= 1'b0;
@@ -150,7 +150,7 @@ index c01083d..084195a 100644
      end else begin
        rg_flush_start <= 1'b0;
        if (config_take) begin
-@@ -288,6 +293,7 @@ module wcb_regs #(
+@@ -290,6 +295,7 @@ module wcb_regs #(
          rg_watermark <= config_shadow[14:8];
          rg_fill_timeout <= config_shadow[30:15];
          rg_flush_start <= config_shadow[31];

@@ -122,7 +122,9 @@ module wcb_regs #(
   assign config_start = ~config_request & ~config_ack_sync;
   assign config_finish = config_request & config_ack_sync;
 
-  // status handshake, hclk side
+  // status handshake, hclk side. The fabric reset holds the acknowledge and
+  // the synchronized request high, so a word requested before the reset is
+  // never taken, and the first word after it is a snapshot taken after it.
   logic                    status_request_sync;
   logic                    status_ack;
   logic                    status_take;
@@ -140,7 +142,7 @@ module wcb_regs #(
       flush_pending <= 1'b0;
       flush_settle <= '0;
       config_request <= 1'b0;
-      status_ack <= 1'b0;
+      status_ack <= 1'b1;
     end else begin
 
       // ahb writes
@@ -251,7 +253,7 @@ module wcb_regs #(
   wcb_sync u_status_request_sync (
     .clk         (hclk),
     .rst         (fabric_rst),
-    .reset_value (1'b0),
+    .reset_value (1'b1),
     .d           (status_request),
     .q           (status_request_sync)
   );
