@@ -162,14 +162,17 @@ include eco/sources.mk
 include flow/changes.mk
 include tools/equivalence_eco.mk
 
-# the promotion controller after its flags lost their unknown defaults, against the frozen RTL
+# the promotion controller as rewritten without unknown defaults, against the
+# frozen RTL. The flush changed in function after the rewrite, so the proof
+# reads the rewrite from its own commit.
 FROZEN_RTL = 711644a
+REWRITE_RTL = 63c0a17
 PROOF = $(CHECKS)/promotion
 .PHONY: promotion-proof promotion-proof-fails
 promotion-proof:
 	@rm -rf $(PROOF) && mkdir -p $(PROOF)
 	git show $(FROZEN_RTL):rtl/wcb_promotion.sv | sed 's/^module wcb_promotion/module promotion_frozen/' > $(PROOF)/promotion_frozen.sv
-	sed 's/^module wcb_promotion/module promotion_present/' rtl/wcb_promotion.sv > $(PROOF)/promotion_present.sv
+	git show $(REWRITE_RTL):rtl/wcb_promotion.sv | sed 's/^module wcb_promotion/module promotion_present/' > $(PROOF)/promotion_present.sv
 	cp rtl/wcb_pkg.sv $(PROOF)/
 	cd $(PROOF) && yosys -q -l proof.log -s $(CURDIR)/scripts/promotion_proof.ys
 	@grep "Equivalence successfully proven" $(PROOF)/proof.log
@@ -178,8 +181,8 @@ promotion-proof:
 promotion-proof-fails:
 	@rm -rf $(PROOF)_bad && mkdir -p $(PROOF)_bad
 	git show $(FROZEN_RTL):rtl/wcb_promotion.sv | sed 's/^module wcb_promotion/module promotion_frozen/' > $(PROOF)_bad/promotion_frozen.sv
-	sed -e 's/^module wcb_promotion/module promotion_present/' -e 's/(state == DRAIN) & released;/(state == DRAIN);/' \
-	  rtl/wcb_promotion.sv > $(PROOF)_bad/promotion_present.sv
+	git show $(REWRITE_RTL):rtl/wcb_promotion.sv | sed -e 's/^module wcb_promotion/module promotion_present/' \
+	  -e 's/(state == DRAIN) & released;/(state == DRAIN);/' > $(PROOF)_bad/promotion_present.sv
 	! grep -q "(state == DRAIN) & released" $(PROOF)_bad/promotion_present.sv
 	cp rtl/wcb_pkg.sv $(PROOF)_bad/
 	cd $(PROOF)_bad && ! yosys -q -l proof.log -s $(CURDIR)/scripts/promotion_proof.ys

@@ -1045,8 +1045,10 @@ flags, the frame, the scan pointer, the flush position and the queue flags)
 were held by an ``if`` chain or a ``case`` on one signal, and the reference
 wrote an unknown default for the select that only the enable kept from being
 loaded. Each now has one enable and a plain next value, so the reference
-holds no unknown value, and the controller is proven equal to the frozen one
-(``make promotion-proof``). The saturating wait counter of the miss requests was checked at the
+holds no unknown value, and that rewrite, as committed at ``63c0a17``, is
+proven equal to the frozen controller (``make promotion-proof``). The flush
+has changed in function since, so the proof reads the rewrite from that
+commit. The saturating wait counter of the miss requests was checked at the
 same time, and the Egress section derives that it never saturates.
 Equivalence now runs with the reference's unknown values free, so the netlist
 must agree whatever value they take.
