@@ -127,10 +127,13 @@ values and sends those into the core, where traffic continues. The event
 counters run on in the core and are not cleared. The register block's copy
 of status and counters is cleared, so those registers read zero until the
 next status word arrives, a few ``hclk`` cycles after the reset ends. The
-register block captures an address phase even while its synchronized reset is
-asserted, and holds ``ahb_readyout`` low in that data phase until the reset
-has ended. The first transfer after ``hresetn`` rises is therefore neither
-lost nor completed by logic in reset.
+reset drops a status word that was requested before it, so that word is a
+snapshot taken after the reset has ended. After both resets the registers
+therefore never show status or counts from before the core reset, in either
+order of release. The register block captures an address phase even while
+its synchronized reset is asserted, and holds ``ahb_readyout`` low in that
+data phase until the reset has ended. The first transfer after ``hresetn``
+rises is therefore neither lost nor completed by logic in reset.
 
 There are two modes. ``func`` is the functional mode at the periods above.
 ``shift`` is scan shift, with ``scan_en`` held at 1 and both clocks pulsed at
@@ -371,8 +374,14 @@ next page in that frame.
 
 A flush waits for a running promotion to end and takes no promotion request
 until it has ended. It evicts every SB entry that was valid at its start,
-closes the open sector, demotes every valid frame in frame order, and ends
-when the packer and the east line queue are empty.
+closes the open sector and demotes every valid frame in frame order. It then
+waits only for what it sent. Every sector that held a line when it closed the
+open one must have drained, and every line reserved in the east line queue
+before its last frame must have left on ``ln_``, counted as a miss request
+counts them. Later stores cannot hold the flush, so it also ends while stores
+continue. A flush written while one runs extends it. Once past its last
+frame, the running flush repeats every step from the eviction, so it ends
+only when all that was stored before the last write has left.
 
 Packer
 ------
@@ -1054,8 +1063,10 @@ flags, the frame, the scan pointer, the flush position and the queue flags)
 were held by an ``if`` chain or a ``case`` on one signal, and the reference
 wrote an unknown default for the select that only the enable kept from being
 loaded. Each now has one enable and a plain next value, so the reference
-holds no unknown value, and the controller is proven equal to the frozen one
-(``make promotion-proof``). The saturating wait counter of the miss requests was checked at the
+holds no unknown value, and that rewrite, as committed at ``63c0a17``, is
+proven equal to the frozen controller (``make promotion-proof``). The flush
+has changed in function since, so the proof reads the rewrite from that
+commit. The saturating wait counter of the miss requests was checked at the
 same time, and the Egress section derives that it never saturates.
 Equivalence now runs with the reference's unknown values free, so the netlist
 must agree whatever value they take.

@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index cdfff38..33c5cbb 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -295,7 +295,13 @@ applied in the order of acceptance, byte by byte: a later store's enabled
+@@ -300,7 +300,13 @@
  bytes replace an earlier one's. ``st_ready`` falls when the block has no room
  for the next store, which happens in these cases:
  
@@ -17,7 +16,7 @@ index cdfff38..33c5cbb 100644
  * the hot-page bank of a store that goes to a hot page has a full request
    queue, as happens with partial stores to different dirty lines of one bank,
    which run at one store every two cycles;
-@@ -419,12 +425,15 @@ wait states, apart from the reset rule above.
+@@ -431,12 +437,15 @@
       - RW
       - 16
       - bits 6:0, lines of a page in the store buffer that promote it. 0 turns
@@ -35,7 +34,7 @@ index cdfff38..33c5cbb 100644
     * - 0x00C
       - ``FILL_TIMEOUT``
       - RW
-@@ -510,4 +519,6 @@ Where requests meet
+@@ -524,7 +533,9 @@
       - the new value applies from some cycle after the write, and the order
         against stores in flight is free
     * - flush and new stores
@@ -43,11 +42,13 @@ index cdfff38..33c5cbb 100644
 +     - stores accepted after the flush starts may stay buffered, and so may
 +       a store that was accepted before it but still waited for an entry
 +       when it started
+    * - flush written while a flush runs
+      - the running flush is extended, and ``flush`` reads 1 until every byte
+        stored before the last write has left on ``ln_``
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1a735f8..8f49983 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
+@@ -170,6 +170,8 @@
     of a hot page is one of these, and so is a store whose line has an older
     copy in the packer.
  #. With no free entry, the store waits in the skid and ``st_ready`` falls.
@@ -56,7 +57,7 @@ index 1a735f8..8f49983 100644
  
  A store with no byte enable leaves the skid without effect. In *D* + 1 the
  lanes and the mask regfile are written from the slot. The lanes are written
-@@ -184,11 +186,18 @@ Eviction
+@@ -194,11 +196,18 @@
  ~~~~~~~~
  
  The SB evicts while its occupancy is at or above the smaller of
@@ -76,7 +77,7 @@ index 1a735f8..8f49983 100644
  .. list-table::
     :header-rows: 1
  
-@@ -1070,9 +1079,19 @@ New flops join existing clock leaves and scan chains.
+@@ -1094,9 +1103,19 @@
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -99,7 +100,7 @@ index 1a735f8..8f49983 100644
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1100,10 +1119,12 @@ edits on the routed database of the base.
+@@ -1124,10 +1143,12 @@
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
@@ -116,10 +117,9 @@ index 1a735f8..8f49983 100644
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 3f6ef34..22ea0af 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -9,7 +9,8 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
+@@ -9,7 +9,8 @@
  the Arnstadt-WCB interface document and the specification, not from the RTL,
  and it reads nothing inside the design. Its reference model is the package
  ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,

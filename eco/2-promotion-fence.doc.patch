@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 7d4653b..13cf496 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -66,12 +66,14 @@ Either reset can be asserted alone.
+@@ -66,12 +66,14 @@
    (the back end must tolerate a withdrawn ``ln_valid`` or ``mq_valid`` at a
    core reset only). The configuration registers keep their values and are
    sent into the core again after its reset ends, before the first store is
@@ -19,7 +18,7 @@ index 7d4653b..13cf496 100644
    the core, are not cleared, and their snapshot is sent again. Core traffic
    continues without a pause, and so does a flush that the core runs.
    ``CTRL.flush`` then reads 0 until the next status snapshot arrives, and 1
-@@ -423,8 +425,9 @@ wait states, apart from the reset rule above.
+@@ -430,8 +432,9 @@
       - 0x1
       - bit 0 ``enable``: stores and probes are accepted. Bit 1 ``flush``:
         writing 1 starts a flush, and the bit reads 1 until the flush has
@@ -31,10 +30,10 @@ index 7d4653b..13cf496 100644
     * - 0x004
       - ``PROMO_COUNT``
       - RW
-@@ -527,3 +530,11 @@ Where requests meet
-      - stores accepted after the flush starts may stay buffered, and so may
-        a store that was accepted before it but still waited for an entry
-        when it started
+@@ -539,3 +542,11 @@
+    * - flush written while a flush runs
+      - the running flush is extended, and ``flush`` reads 1 until every byte
+        stored before the last write has left on ``ln_``
 +   * - ``fence`` written to 1 and a page reaching ``PROMO_COUNT``
 +     - a promotion that starts before the new value reaches the core runs to
 +       its end. No promotion starts after that while the bit is 1. The new
@@ -44,10 +43,9 @@ index 7d4653b..13cf496 100644
 +       the fence in force only when read 40 ``hclk`` cycles or more after
 +       the write.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 8f49983..d6efbd3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -120,10 +120,16 @@ reset. ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the first
+@@ -120,10 +120,16 @@
  ``clk`` edge at which the synchronized reset is seen, so no east transfer
  starts during it. The register block keeps its configuration and sends it into
  the core again once the core reset has ended. Until that word arrives the
@@ -66,7 +64,7 @@ index 8f49983..d6efbd3 100644
  counters run on in the core and are not cleared. The register block's copy
  of status and counters is cleared, so those registers read zero until the
  next status word arrives, a few ``hclk`` cycles after the reset ends. The
-@@ -365,6 +371,14 @@ dirty line has been read and no bank queue, waiting move, merge register or
+@@ -381,6 +387,14 @@
  arriving store holds anything of it, so that no late write-back can reach the
  next page in that frame.
  
@@ -80,8 +78,8 @@ index 8f49983..d6efbd3 100644
 +
  A flush waits for a running promotion to end and takes no promotion request
  until it has ended. It evicts every SB entry that was valid at its start,
- closes the open sector, demotes every valid frame in frame order, and ends
-@@ -605,15 +619,15 @@ in neither model.
+ closes the open sector and demotes every valid frame in frame order. It then
+@@ -627,15 +641,15 @@
  Registers
  ---------
  
@@ -100,7 +98,7 @@ index 8f49983..d6efbd3 100644
  
  Floorplan
  ---------
-@@ -1080,7 +1094,8 @@ New flops join existing clock leaves and scan chains.
+@@ -1104,7 +1118,8 @@
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
  which keeps evicting while a store waits, so ``st_ready`` always rises again.

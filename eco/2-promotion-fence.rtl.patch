@@ -1,5 +1,5 @@
 diff --git a/rtl/wcb.sv b/rtl/wcb.sv
-index d3bf1ea..35b3e97 100644
+index 71c3223..5063cf9 100644
 --- a/rtl/wcb.sv
 +++ b/rtl/wcb.sv
 @@ -72,6 +72,7 @@ module wcb #(
@@ -10,7 +10,7 @@ index d3bf1ea..35b3e97 100644
    logic        flush_busy;
    logic [6:0]  sb_occupancy;
    logic [4:0]  hp_valid_frames;
-@@ -440,6 +441,7 @@ module wcb #(
+@@ -444,6 +445,7 @@ module wcb #(
      .sb_pm_move_done    (sb_pm_move_done),
      .sb_flush_busy      (sb_flush_busy),
      .rg_flush_start     (rg_flush_start),
@@ -18,7 +18,7 @@ index d3bf1ea..35b3e97 100644
      .flush_busy         (flush_busy),
      .pm_busy            (pm_busy),
      .ev_promote         (ev_promote)
-@@ -589,6 +591,7 @@ module wcb #(
+@@ -594,6 +596,7 @@ module wcb #(
      .rg_watermark    (rg_watermark),
      .rg_fill_timeout (rg_fill_timeout),
      .rg_flush_start  (rg_flush_start),
@@ -27,10 +27,10 @@ index d3bf1ea..35b3e97 100644
      .sb_occupancy    (sb_occupancy),
      .hp_valid_frames (hp_valid_frames),
 diff --git a/rtl/wcb_promotion.sv b/rtl/wcb_promotion.sv
-index 7b3f016..2bdd71b 100644
+index c1aa752..f581783 100644
 --- a/rtl/wcb_promotion.sv
 +++ b/rtl/wcb_promotion.sv
-@@ -49,6 +49,7 @@ module wcb_promotion (
+@@ -52,6 +52,7 @@ module wcb_promotion (
  
    // registers
    input  logic         rg_flush_start,
@@ -38,7 +38,7 @@ index 7b3f016..2bdd71b 100644
    output logic         flush_busy,
    output logic         pm_busy,
    output logic         ev_promote
-@@ -89,12 +90,13 @@ module wcb_promotion (
+@@ -92,12 +93,13 @@ module wcb_promotion (
                     | (queue_valid[1] & (queue_page[1] == sb_pm_page));
  
    // a flush drops the queued requests and takes no new ones, because it
@@ -54,7 +54,7 @@ index 7b3f016..2bdd71b 100644
        queue_valid <= '0;
      end else begin
        if (push != pop) begin
-@@ -151,7 +153,7 @@ module wcb_promotion (
+@@ -195,7 +197,7 @@ module wcb_promotion (
    logic demote_start;
    logic demote_end;
  
@@ -63,7 +63,7 @@ index 7b3f016..2bdd71b 100644
    assign promote_end = ((state == MOVE) | (state == MOVE_WAIT)) & sb_pm_move_done;
    assign demote_start = (promote_start & hp_pm_victim_valid)
                        | ((state == FLUSH_FRAMES) & !flush_index[4] & hp_frame_valid[flush_index[3:0]]);
-@@ -183,13 +185,13 @@ module wcb_promotion (
+@@ -227,13 +229,13 @@ module wcb_promotion (
          IDLE: begin
            if (flush_busy) begin
              state <= FLUSH_STORES;
@@ -80,7 +80,7 @@ index 7b3f016..2bdd71b 100644
            end else begin
              if (hp_pm_victim_valid) begin
 diff --git a/rtl/wcb_regs.sv b/rtl/wcb_regs.sv
-index c01083d..084195a 100644
+index becde15..d85b22a 100644
 --- a/rtl/wcb_regs.sv
 +++ b/rtl/wcb_regs.sv
 @@ -26,6 +26,7 @@ module wcb_regs #(
@@ -108,7 +108,7 @@ index c01083d..084195a 100644
    logic [6:0]  promo_count;
    logic [6:0]  watermark;
    logic [15:0] fill_timeout;
-@@ -134,6 +136,7 @@ module wcb_regs #(
+@@ -136,6 +138,7 @@ module wcb_regs #(
    always_ff @(posedge hclk) begin
      if (fabric_rst) begin
        ctrl_enable <= 1'b1;
@@ -116,7 +116,7 @@ index c01083d..084195a 100644
        promo_count <= 7'd16;
        watermark <= 7'd32;
        fill_timeout <= 16'd1024;
-@@ -146,6 +149,7 @@ module wcb_regs #(
+@@ -148,6 +151,7 @@ module wcb_regs #(
        // ahb writes
        if (register_write && data_word == WORD_CTRL[3:0]) begin
          ctrl_enable <= ahb_wdata[0];
@@ -124,7 +124,7 @@ index c01083d..084195a 100644
        end
        if (register_write && data_word == WORD_PROMO_COUNT[3:0]) begin
          promo_count <= ahb_wdata[6:0];
-@@ -179,7 +183,7 @@ module wcb_regs #(
+@@ -181,7 +185,7 @@ module wcb_regs #(
  
    always_ff @(posedge hclk) begin
      if (config_start) begin
@@ -133,7 +133,7 @@ index c01083d..084195a 100644
      end
    end
  
-@@ -209,7 +213,7 @@ module wcb_regs #(
+@@ -211,7 +215,7 @@ module wcb_regs #(
  
    always_comb begin
      case (data_word)
@@ -142,7 +142,7 @@ index c01083d..084195a 100644
        WORD_PROMO_COUNT[3:0]:   read_value = {25'd0, promo_count};
        WORD_SB_WATERMARK[3:0]:  read_value = {25'd0, watermark};
        WORD_FILL_TIMEOUT[3:0]:  read_value = {16'd0, fill_timeout};
-@@ -280,6 +284,7 @@ module wcb_regs #(
+@@ -282,6 +286,7 @@ module wcb_regs #(
        rg_watermark <= 7'd32;
        rg_fill_timeout <= 16'd1024;
        rg_flush_start <= 1'b0;
@@ -150,7 +150,7 @@ index c01083d..084195a 100644
      end else begin
        rg_flush_start <= 1'b0;
        if (config_take) begin
-@@ -288,6 +293,7 @@ module wcb_regs #(
+@@ -290,6 +295,7 @@ module wcb_regs #(
          rg_watermark <= config_shadow[14:8];
          rg_fill_timeout <= config_shadow[30:15];
          rg_flush_start <= config_shadow[31];
