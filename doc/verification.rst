@@ -9,9 +9,11 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
 the Arnstadt-WCB interface document and the specification, not from the RTL,
 and it reads nothing inside the design. Its reference model is the package
 ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
-and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
-4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
-``clk``. ``scan_en`` and ``scan_in`` are held at 0.
+or by a list of names separated by commas that run one after the other in
+one simulation, each with its own watchdog, and the sign-off command adds
+``+period_ns`` for ``clk``. ``hclk`` runs at 4.0 ns and starts 0.37 ns after
+time zero, so its edges drift against those of ``clk``. ``scan_en`` and
+``scan_in`` are held at 0.
 
 Stimulus comes from a seeded xorshift generator in the package (``+seed=N``,
 1 by default), so every simulator draws the same stores and probes. Stores and

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6b10f2e..0a2f981 100644
+index 018f468..f2ca46a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -295,7 +295,13 @@ applied in the order of acceptance, byte by byte: a later store's enabled
@@ -35,7 +35,7 @@ index 6b10f2e..0a2f981 100644
     * - 0x00C
       - ``FILL_TIMEOUT``
       - RW
-@@ -505,4 +514,6 @@ Where requests meet
+@@ -509,4 +518,6 @@ Where requests meet
       - the new value applies from some cycle after the write, and the order
         against stores in flight is free
     * - flush and new stores
@@ -44,7 +44,7 @@ index 6b10f2e..0a2f981 100644
 +       a store that was accepted before it but still waited for an entry
 +       when it started
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 277f696..ed63534 100644
+index 7488d75..67d96cb 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -167,6 +167,8 @@ match only gates its last step. The outcome follows these rules in order.
@@ -74,7 +74,7 @@ index 277f696..ed63534 100644
  .. list-table::
     :header-rows: 1
  
-@@ -1061,9 +1070,19 @@ New flops join existing clock leaves and scan chains.
+@@ -1065,9 +1074,19 @@ New flops join existing clock leaves and scan chains.
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -97,7 +97,7 @@ index 277f696..ed63534 100644
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1091,10 +1110,12 @@ edits on the routed database of the base.
+@@ -1095,10 +1114,12 @@ edits on the routed database of the base.
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
@@ -113,17 +113,3 @@ index 277f696..ed63534 100644
       - none
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
-diff --git a/doc/verification.rst b/doc/verification.rst
-index 6bec081..43b4d9f 100644
---- a/doc/verification.rst
-+++ b/doc/verification.rst
-@@ -9,7 +9,8 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
- the Arnstadt-WCB interface document and the specification, not from the RTL,
- and it reads nothing inside the design. Its reference model is the package
- ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
--and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
-+or by a list of names separated by commas that run one after the other in
-+one simulation, each with its own watchdog, and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
- 4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
- ``clk``. ``scan_en`` and ``scan_in`` are held at 0.
- 

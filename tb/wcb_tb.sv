@@ -545,6 +545,11 @@ module wcb_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // several runs can share one simulation, so each gets its own budget
+  function automatic void allow_cycles(longint cycles);
+    watchdog_cycles = cycle_count + cycles;
+  endfunction
+
   task automatic store(line_address_t address, logic [63:0] enables);
     store_item_t item;
     item.address = address;
@@ -1211,7 +1216,7 @@ module wcb_tb;
     longint cold;
     longint last_probe;
     real gbps;
-    watchdog_cycles = 32000;
+    allow_cycles(32000);
     cold_in_page = 0;
     merges = 0;
     hot = 0;
@@ -1275,7 +1280,7 @@ module wcb_tb;
 
   task automatic run_cold_stream();
     real gbps;
-    watchdog_cycles = 12000;
+    allow_cycles(12000);
     for (int n = 0; n < 3600; n++) begin
       keep_offering();
       store(new_cold_line(), any_mask(75));
@@ -1301,7 +1306,7 @@ module wcb_tb;
     line_address_t packed_twice;
     line_address_t packed_under;
     int unsigned page;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
 
     phase = "store buffer";
     configure(PROMO_COUNT, 0);
@@ -1373,7 +1378,7 @@ module wcb_tb;
     real rate_spread;
     real rate_bank;
     int bank_zero [$];
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     configure(PROMO_COUNT, 4);
     page_a = 32'h0600_0000;
     page_b = 32'h0600_0001;
@@ -1429,7 +1434,7 @@ module wcb_tb;
   task automatic run_packed_repeat();
     line_address_t repeated [8];
     line_address_t all_lines [$];
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 1);
     configure(FILL_TIMEOUT, 300);
@@ -1486,7 +1491,7 @@ module wcb_tb;
     phase = "sector held past the longest fill timeout";
     flush();
     wait_quiet(40);
-    watchdog_cycles = cycle_count + 80000;
+    allow_cycles(80000);
     configure(FILL_TIMEOUT, 32'hFFFF);
     begin
       int sectors_before;
@@ -1517,7 +1522,7 @@ module wcb_tb;
     int unsigned incoming;
     logic [31:0] value;
     line_address_t sample [$];
-    watchdog_cycles = 40000;
+    allow_cycles(40000);
     configure(PROMO_COUNT, 4);
     foreach (resident[k])
       resident[k] = 32'h0800_0001 + 4 * k;
@@ -1593,7 +1598,7 @@ module wcb_tb;
     longint accepted_before;
     line_address_t oldest;
     int unsigned page;
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 127);
 
@@ -1649,7 +1654,7 @@ module wcb_tb;
 
   task automatic run_probe_storm();
     line_address_t pool [$];
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     probes_on_draining_sector();
 
     phase = "store and probe every cycle";
@@ -1686,7 +1691,7 @@ module wcb_tb;
     longint stores_before;
     longint probes_before;
     longint waited;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     counters_valid = 1'b0;
     configure(SB_WATERMARK, 1);
     configure(PROMO_COUNT, 4);
@@ -1743,7 +1748,7 @@ module wcb_tb;
     logic [31:0] rdata;
     logic [31:0] count;
     logic error;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     counters_valid = 1'b0;
     configure(PROMO_COUNT, 5);
     configure(SB_WATERMARK, 20);
@@ -1817,7 +1822,7 @@ module wcb_tb;
     line_address_t line;
     longint stores_before;
     longint probes_before;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
 
     phase = "reset values";
     expect_register(CTRL, 32'h1, "reset value");
@@ -1956,7 +1961,7 @@ module wcb_tb;
 
   task automatic run_random();
     int unsigned pages [8];
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     foreach (pages[k])
       pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
     for (int epoch = 0; epoch < 8; epoch++) begin
@@ -2024,21 +2029,33 @@ module wcb_tb;
       sb_entries = int'(value[6:0]);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "cold_stream": run_cold_stream();
-      "probes": run_probes();
-      "partial_bank": run_partial_bank();
-      "packed_repeat": run_packed_repeat();
-      "promote_backpressure": run_promote_backpressure();
-      "watermark": run_watermark();
-      "probe_storm": run_probe_storm();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "registers": run_registers();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= takes a comma-separated list, run in order in one simulation
+    begin
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i])
+        case (names[i])
+          "workload": run_workload();
+          "cold_stream": run_cold_stream();
+          "probes": run_probes();
+          "partial_bank": run_partial_bank();
+          "packed_repeat": run_packed_repeat();
+          "promote_backpressure": run_promote_backpressure();
+          "watermark": run_watermark();
+          "probe_storm": run_probe_storm();
+          "core_reset": run_core_reset();
+          "fabric_reset": run_fabric_reset();
+          "registers": run_registers();
+          "random": run_random();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+    end
 
     finish_run();
     if (max_probe_cycles >= 0 && quiet_probes > 0)
