@@ -57,8 +57,9 @@ Any mismatch is printed with its cycle and counted, and the run then ends with
      - Rule checked
    * - ``pr_``
      - Exactly one return for each accepted probe, in order, with its tag. A
-       byte under ``pr_mask`` equals the probe's copy and was stored at least
-       once. Bytes outside the mask are zero. ``pr_mask`` is zero when
+       byte under ``pr_mask`` equals the probe's copy, or was written by a
+       store accepted after the probe, as a waiting probe may return. Bytes
+       outside the mask are zero. ``pr_mask`` is zero when
        ``pr_hit`` is low, and not zero when it is high. A return comes 7 or
        more cycles after acceptance, and exactly 7 for an uncontended probe.
        A probe that a directed case gives a return limit must return within

@@ -218,8 +218,8 @@ package wcb_ref;
       fail($sformatf("%s: pr_hit high with an empty pr_mask", where));
     for (int b = 0; b < 64; b++) begin
       if (mask[b]) begin
-        if (probe.view.version[b] == 0) begin
-          fail($sformatf("%s: byte %0d is under pr_mask but was never stored", where, b));
+        if (probe.view.version[b] == 0 && !newer_store_wrote(probe, b, data[8*b +: 8])) begin
+          fail($sformatf("%s: byte %0d is under pr_mask but no store wrote %h there", where, b, data[8*b +: 8]));
           break;
         end
         if (data[8*b +: 8] !== probe.view.data[8*b +: 8] && !newer_store_wrote(probe, b, data[8*b +: 8])) begin
