@@ -60,7 +60,7 @@
       "+test=packed_repeat",
       "+test=promote_backpressure",
       "+test=watermark",
-      "+test=probe_storm",
+      "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",

@@ -190,6 +190,24 @@ Runs
        stored, under east stalls, random ``ln_ready`` and random
        ``mq_ready``.
      -
+   * - ``probe_wait_stores``
+     - Runs after ``probe_storm`` in its simulation. A partial store goes to
+       a line, and ``mq_ready`` is then held low while 13 probes of lines
+       never stored fill the miss queue. Another partial store to the line is
+       followed by stores to new lines in every cycle, of which the 8th and
+       the 10th go to the line again, and the line is probed with that store
+       and, in a second try, one cycle after it. Two more probes follow, and
+       ``mq_ready`` rises 200 cycles later. The probe waits at its lookup
+       meanwhile, while more than seven later stores are decided.
+     -
+   * - ``probe_wait_traffic``
+     - Runs after ``probe_wait_stores``. With the watermark at 1, a partial
+       store is offered in every cycle, 80% of them to one line and 20% to
+       the next, and that next line is probed in half of the cycles. The
+       traffic has its own seed and takes a new pair of lines every 400
+       cycles. Four rounds of 2,000 cycles hold ``mq_ready`` high in one cycle
+       of five, and in the third round ``ln_ready`` instead.
+     -
    * - ``test=core_reset``
      - ``rst_n`` alone is pulsed for 30 cycles in mid-traffic. A store and a
        probe are offered through the reset and are taken in the first cycle
@@ -240,6 +258,12 @@ so these cases sweep the stores across that delay instead of aiming at one
 cycle. The bench reads nothing inside the design, so it does not confirm
 which offset met the window of each trace below.
 
+In ``probe_wait_stores`` and ``probe_wait_traffic``, every probe must return
+and every offered store and probe must be taken within 1,000 cycles once the
+east ports are ready again, because a waiting probe holds ``st_ready`` low
+only until it has read its line. A round of ``probe_wait_traffic`` ends early
+when no store has been taken, or the oldest probe has not returned, for 500
+cycles.
 The ``partial_bank`` run requires at least 0.95 stores per cycle to one line
 and to lines 4 apart, and at least 0.45 to different lines of one bank. The
 ``watermark`` run requires that ``st_ready`` falls with the east port held.

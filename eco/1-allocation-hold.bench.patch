@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 588896f..18d1c5c 100644
+index b9b3bbb..5140533 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,10 +59,10 @@
@@ -8,7 +8,7 @@ index 588896f..18d1c5c 100644
        "+test=promote_backpressure",
 -      "+test=watermark",
 +      "+test=watermark,allocation_hold,hold_age_order",
-       "+test=probe_storm",
+       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
 -      "+test=core_reset",
 -      "+test=fabric_reset",
 +      "+test=core_reset,hold_core_reset",
@@ -17,7 +17,7 @@ index 588896f..18d1c5c 100644
        "+test=random +seed=7"
      ]
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index f775798..fe627a1 100644
+index 3f66e63..c8f0edd 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
 @@ -347,6 +347,99 @@ package wcb_ref;
@@ -121,15 +121,15 @@ index f775798..fe627a1 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index ed31b03..ba2d4c2 100644
+index 5d26d4f..6491b13 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
      int return_limit;
    } probe_item_t;
  
--  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
-+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_COUNTED} ready_mode_t;
+-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE} ready_mode_t;
++  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE, READY_COUNTED} ready_mode_t;
  
    store_item_t store_queue [$];
    probe_item_t probe_queue [$];
@@ -140,15 +140,15 @@ index ed31b03..ba2d4c2 100644
    int mq_stretch = 0;
    logic [7:0] next_tag = '0;
    probe_item_t offered_probe;
-@@ -215,6 +216,7 @@ module wcb_tb;
-       READY_ALWAYS: level = 1'b1;
+@@ -216,6 +217,7 @@ module wcb_tb;
        READY_RANDOM: level = 1'(readiness.below(2));
+       READY_SPARSE: level = readiness.below(5) == 0;
        READY_LOW: level = 1'b0;
 +      READY_COUNTED: level = ln_beats_left > 0;
        default: begin
          level = ln_ready;
          if (ln_stretch > 0) begin
-@@ -475,6 +477,8 @@ module wcb_tb;
+@@ -477,6 +479,8 @@ module wcb_tb;
        last_east_cycle = cycle_count;
        if (ln_ready === 1'b1) begin
          east_beat(ln_kind, ln_addr, ln_mask, ln_data);
@@ -157,10 +157,11 @@ index ed31b03..ba2d4c2 100644
          if (ln_kind == 2'd3)
            demoted_lines[ln_addr] = 1'b1;
          if (ln_kind == 2'd2)
-@@ -1998,6 +2002,377 @@ module wcb_tb;
-     wait_inputs_taken();
+@@ -2121,6 +2125,378 @@ module wcb_tb;
+     end
    endtask
  
++
 +  store_buffer_model store_buffer;
 +
 +  // status lags the core by a few cycles, so it is read until two reads agree
@@ -535,10 +536,10 @@ index ed31b03..ba2d4c2 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2053,6 +2428,10 @@ module wcb_tb;
-           "fabric_reset": run_fabric_reset();
-           "registers": run_registers();
+@@ -2178,6 +2554,10 @@ module wcb_tb;
            "random": run_random();
+           "probe_wait_stores": run_probe_wait_stores();
+           "probe_wait_traffic": run_probe_wait_traffic();
 +          "allocation_hold": run_allocation_hold();
 +          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 18d1c5c..acf9784 100644
+index 5140533..933b81b 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
@@ -9,7 +9,7 @@ index 18d1c5c..acf9784 100644
 -      "+test=promote_backpressure",
 +      "+test=promote_backpressure,promotion_fence,fence_wait",
        "+test=watermark,allocation_hold,hold_age_order",
-       "+test=probe_storm",
+       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
 -      "+test=core_reset,hold_core_reset",
 -      "+test=fabric_reset,hold_fabric_reset",
 +      "+test=core_reset,hold_core_reset,fence_core_reset",
@@ -18,7 +18,7 @@ index 18d1c5c..acf9784 100644
        "+test=random +seed=7"
      ]
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index fe627a1..c25fe0c 100644
+index c8f0edd..38639e8 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
 @@ -440,6 +440,94 @@ package wcb_ref;
@@ -117,10 +117,10 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index ba2d4c2..2a22148 100644
+index 6491b13..9868770 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -696,10 +696,12 @@ module wcb_tb;
+@@ -698,10 +698,12 @@ module wcb_tb;
      repeat (24) @(posedge hclk);
    endtask
  
@@ -134,7 +134,7 @@ index ba2d4c2..2a22148 100644
      started = cycle_count;
      do begin
        register_read(CTRL, value);
-@@ -1851,7 +1853,7 @@ module wcb_tb;
+@@ -1853,7 +1855,7 @@ module wcb_tb;
      register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
      expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
      register_write(CTRL, 32'hFFFF_FFFD);
@@ -143,7 +143,7 @@ index ba2d4c2..2a22148 100644
      register_write(PROMO_COUNT, 32'hA5A5_A555);
      expect_register(PROMO_COUNT, 32'h55, "pattern written");
      register_write(SB_WATERMARK, 32'h5A5A_5A2A);
-@@ -1896,7 +1898,7 @@ module wcb_tb;
+@@ -1898,7 +1900,7 @@ module wcb_tb;
        fail("unselected transfer got an ERROR response");
      expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
      expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
@@ -152,7 +152,7 @@ index ba2d4c2..2a22148 100644
  
      // A write is addressed here while another subordinate holds HREADY low.
      // Its address phase counts only at the edge where HREADY is high.
-@@ -1928,7 +1930,12 @@ module wcb_tb;
+@@ -1930,7 +1932,12 @@ module wcb_tb;
      end
      expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
      expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
@@ -166,7 +166,7 @@ index ba2d4c2..2a22148 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2373,6 +2380,437 @@ module wcb_tb;
+@@ -2497,6 +2504,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -604,7 +604,7 @@ index ba2d4c2..2a22148 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2432,6 +2870,10 @@ module wcb_tb;
+@@ -2558,6 +2996,10 @@ module wcb_tb;
            "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();

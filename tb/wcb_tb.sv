@@ -133,7 +133,7 @@ module wcb_tb;
     int return_limit;
   } probe_item_t;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE} ready_mode_t;
 
   store_item_t store_queue [$];
   probe_item_t probe_queue [$];
@@ -214,6 +214,7 @@ module wcb_tb;
     case (ln_ready_mode)
       READY_ALWAYS: level = 1'b1;
       READY_RANDOM: level = 1'(readiness.below(2));
+      READY_SPARSE: level = readiness.below(5) == 0;
       READY_LOW: level = 1'b0;
       default: begin
         level = ln_ready;
@@ -229,6 +230,7 @@ module wcb_tb;
     case (mq_ready_mode)
       READY_ALWAYS: level = 1'b1;
       READY_RANDOM: level = 1'(readiness.below(2));
+      READY_SPARSE: level = readiness.below(5) == 0;
       READY_LOW: level = 1'b0;
       default: begin
         level = mq_ready;
@@ -1998,6 +2000,127 @@ module wcb_tb;
     wait_inputs_taken();
   endtask
 
+  // A waiting probe holds back later stores to its line only until it has
+  // read that line, so with the east ports moving again every probe returns
+  // and the stores are taken. A block that stops is reported once, and the
+  // run is then given a short budget, since it can only end at the watchdog.
+  task automatic expect_progress(int limit, string since);
+    int waited;
+    waited = 0;
+    while (waited < limit && (store_queue.size() != 0 || probe_queue.size() != 0 || st_valid === 1'b1
+                              || pq_valid === 1'b1 || pending_returns.size() != 0)) begin
+      step();
+      waited++;
+    end
+    if (pending_returns.size() != 0) begin
+      probe_record oldest;
+      oldest = pending_returns[0];
+      fail($sformatf("probe of line %h (tag %0d) accepted at cycle %0d has no return %0d cycles after %s, though every accepted probe gets exactly one return",
+                     oldest.address, oldest.tag, oldest.accept_cycle, limit, since));
+    end
+    if (st_valid === 1'b1 || store_queue.size() != 0)
+      fail($sformatf("a store is still offered %0d cycles after %s, with st_ready low since cycle %0d and %0d stores queued",
+                     limit, since, last_store_cycle + 1, store_queue.size()));
+    if (pq_valid === 1'b1 || probe_queue.size() != 0)
+      fail($sformatf("a probe is still offered %0d cycles after %s, with %0d probes queued", limit, since, probe_queue.size()));
+    if (pending_returns.size() != 0 || st_valid === 1'b1 || pq_valid === 1'b1) begin
+      store_queue.delete();
+      probe_queue.delete();
+      allow_cycles(3000);
+    end
+  endtask
+
+  // The miss queue is filled with mq_ready low, so the probe of the line
+  // waits at its lookup while stores to other lines are still decided. The
+  // store numbers then run more than half their range past the probe's, and
+  // the 8th and 10th stores after the one to the probe's line, to that line
+  // again, must still wait for the probe and no longer. The probe is taken
+  // with that store and, in a second try, one cycle after it.
+  task automatic run_probe_wait_stores();
+    allow_cycles(12000);
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 1024);
+    flush();
+    wait_quiet(40);
+    for (int delay = 0; delay < 2; delay++) begin
+      line_address_t line;
+      longint release_cycle;
+      phase = $sformatf("probe waiting at its lookup while stores to other lines go on, taken %0d cycles after the store", delay);
+      line = new_cold_line();
+      store(line, stimulus.partial_mask());
+      wait_inputs_taken();
+      step(10);
+      mq_ready_mode = READY_LOW;
+      for (int n = 0; n < 13; n++)
+        probe(new_cold_line());
+      wait_inputs_taken();
+      store(line, stimulus.partial_mask());
+      for (int n = 1; n <= 200; n++)
+        store(n == 8 || n == 10 ? line : new_cold_line(), stimulus.partial_mask());
+      step(delay);
+      probe(line);
+      step(5);
+      probe(new_cold_line());
+      probe(new_cold_line());
+      step(200);
+      mq_ready_mode = READY_ALWAYS;
+      release_cycle = cycle_count;
+      expect_progress(1000, $sformatf("mq_ready rose at cycle %0d, with the probe offered %0d cycles after the store", release_cycle, delay));
+      if (error_count != 0)
+        return;
+      probe_when_quiet('{line});
+    end
+  endtask
+
+  // Stores in every cycle and probes in half of them go to two lines, one
+  // mostly stored and one mostly probed, with one east port ready in one
+  // cycle of five. A new pair is taken every 400 cycles, so that no line
+  // sees more stores than its data patterns tell apart, and the traffic has
+  // its own seed, so that it does not depend on the runs before it.
+  task automatic run_probe_wait_traffic();
+    allow_cycles(20000);
+    stimulus = new(seed + 11);
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 64);
+    flush();
+    wait_quiet(40);
+    for (int round = 0; round < 4; round++) begin
+      bit stalled;
+      longint ready_cycle;
+      phase = round == 2 ? "stores and probes over two lines, ln_ready high in one cycle of five"
+                         : "stores and probes over two lines, mq_ready high in one cycle of five";
+      if (round == 2)
+        ln_ready_mode = READY_SPARSE;
+      else
+        mq_ready_mode = READY_SPARSE;
+      stalled = 1'b0;
+      for (int pairs = 0; pairs < 5 && !stalled; pairs++) begin
+        line_address_t stored;
+        line_address_t probed;
+        stored = new_cold_line();
+        probed = line_at(stored[33:6], stored[5:0] ^ 6'd1);
+        for (int n = 0; n < 400 && !stalled; n++) begin
+          if (store_queue.size() < 2)
+            store(stimulus.below(5) == 0 ? probed : stored, stimulus.partial_mask());
+          if (probe_queue.size() < 2 && stimulus.below(2) == 0)
+            probe(probed);
+          step();
+          stalled = cycle_count - last_store_cycle > 500
+                 || (pending_returns.size() != 0 && cycle_count - pending_returns[0].accept_cycle > 500);
+        end
+      end
+      mq_ready_mode = READY_ALWAYS;
+      ln_ready_mode = READY_ALWAYS;
+      ready_cycle = cycle_count;
+      expect_progress(1000, $sformatf("both east ports were made ready at cycle %0d", ready_cycle));
+      if (error_count != 0)
+        return;
+      wait_quiet(40);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2053,6 +2176,8 @@ module wcb_tb;
           "fabric_reset": run_fabric_reset();
           "registers": run_registers();
           "random": run_random();
+          "probe_wait_stores": run_probe_wait_stores();
+          "probe_wait_traffic": run_probe_wait_traffic();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
     end
