@@ -58,7 +58,7 @@
       "+test=probes",
       "+test=partial_bank",
       "+test=packed_repeat",
-      "+test=promote_backpressure",
+      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
       "+test=watermark",
       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
       "+test=core_reset",

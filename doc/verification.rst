@@ -175,6 +175,25 @@ Runs
        promotion count again. The flush cases below follow, each on a newly
        promoted page.
      - ``probe_cycles``
+   * - ``false_hit_flush``
+     - Runs after ``promote_backpressure`` in its simulation. With
+       ``FILL_TIMEOUT`` at 3000, page 0xBA79004 is promoted, and a full line
+       of the cold page 0xBA78004 is packed. Line 0x2E9E40100 of the hot page,
+       equal to the packed line in bits 15:0, takes an entry with a partial
+       store (``st_be`` 0xF) and is made full by a full store. Eviction is
+       started with the watermark at 1, and again until ``STATUS`` shows the
+       entry gone, because an entry that finds the packer busy waits for a
+       sector to drain. A full store then goes to the line's frame, and a
+       flush is written with ``ln_ready`` held low for 300 cycles.
+     -
+   * - ``false_hit_sweep``
+     - Runs after ``false_hit_flush``. Eight cases of the same steps, each on
+       a new hot page and a cold page that shares its page bits 11:0, with a
+       random line and partial mask. The gap before the store to the frame is
+       0 to 24 cycles. In four cases the flush holds ``ln_ready`` low for 0
+       to 300 cycles, and in four the frame is demoted by the promotions of
+       four other pages of its set.
+     -
    * - ``test=watermark``
      - ``SB_WATERMARK`` at 127 with the east port held until stores wait.
        Then, with the watermark at 127 and at 8, eight stores to the oldest

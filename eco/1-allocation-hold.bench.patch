@@ -1,11 +1,11 @@
 diff --git a/design.json b/design.json
-index b9b3bbb..5140533 100644
+index d419710..be5df82 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,10 +59,10 @@
        "+test=partial_bank",
        "+test=packed_repeat",
-       "+test=promote_backpressure",
+       "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
 -      "+test=watermark",
 +      "+test=watermark,allocation_hold,hold_age_order",
        "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
@@ -17,10 +17,10 @@ index b9b3bbb..5140533 100644
        "+test=random +seed=7"
      ]
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index 3f66e63..c8f0edd 100644
+index e772573..85a1097 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -347,6 +347,99 @@ package wcb_ref;
+@@ -357,6 +357,99 @@ package wcb_ref;
      sector_lines.delete();
    endfunction
  
@@ -121,7 +121,7 @@ index 3f66e63..c8f0edd 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 5d26d4f..6491b13 100644
+index 9ad0e01..b320e1c 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -157,7 +157,7 @@ index 5d26d4f..6491b13 100644
          if (ln_kind == 2'd3)
            demoted_lines[ln_addr] = 1'b1;
          if (ln_kind == 2'd2)
-@@ -2121,6 +2125,378 @@ module wcb_tb;
+@@ -2212,6 +2216,378 @@ module wcb_tb;
      end
    endtask
  
@@ -536,10 +536,10 @@ index 5d26d4f..6491b13 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2178,6 +2554,10 @@ module wcb_tb;
-           "random": run_random();
-           "probe_wait_stores": run_probe_wait_stores();
+@@ -2271,6 +2647,10 @@ module wcb_tb;
            "probe_wait_traffic": run_probe_wait_traffic();
+           "false_hit_flush": run_false_hit_flush();
+           "false_hit_sweep": run_false_hit_sweep();
 +          "allocation_hold": run_allocation_hold();
 +          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();

@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 5140533..933b81b 100644
+index be5df82..9d31664 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
        "+test=probes",
        "+test=partial_bank",
        "+test=packed_repeat",
--      "+test=promote_backpressure",
-+      "+test=promote_backpressure,promotion_fence,fence_wait",
+-      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
++      "+test=promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait",
        "+test=watermark,allocation_hold,hold_age_order",
        "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
 -      "+test=core_reset,hold_core_reset",
@@ -18,10 +18,10 @@ index 5140533..933b81b 100644
        "+test=random +seed=7"
      ]
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index c8f0edd..38639e8 100644
+index 85a1097..cd8e111 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -440,6 +440,94 @@ package wcb_ref;
+@@ -450,6 +450,94 @@ package wcb_ref;
      endfunction
    endclass
  
@@ -117,7 +117,7 @@ index c8f0edd..38639e8 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 6491b13..9868770 100644
+index b320e1c..69c4f2b 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -698,10 +698,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index 6491b13..9868770 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2497,6 +2504,437 @@ module wcb_tb;
+@@ -2588,6 +2595,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -604,7 +604,7 @@ index 6491b13..9868770 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2558,6 +2996,10 @@ module wcb_tb;
+@@ -2651,6 +3089,10 @@ module wcb_tb;
            "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();

@@ -274,8 +274,18 @@ package wcb_ref;
         end
       end
       if (found == 0) begin
-        fail($sformatf("%s beat for line %h: byte %0d is %h, which no store at or after store %0d wrote",
-                       label, address, b, data[8*b +: 8], line.back.version[b]));
+        int unsigned older;
+        older = 0;
+        foreach (line.stores[i])
+          if (line.stores[i].enables[b] && line.stores[i].version < line.back.version[b]
+              && line.stores[i].data[8*b +: 8] === data[8*b +: 8])
+            older = line.stores[i].version;
+        if (older != 0)
+          fail($sformatf("%s beat for line %h: byte %0d is %h from store %0d, older than store %0d that the back end already holds, so the line went back",
+                         label, address, b, data[8*b +: 8], older, line.back.version[b]));
+        else
+          fail($sformatf("%s beat for line %h: byte %0d is %h, which no store at or after store %0d wrote",
+                         label, address, b, data[8*b +: 8], line.back.version[b]));
         return;
       end
       line.back.data[8*b +: 8] = data[8*b +: 8];

@@ -2121,6 +2121,97 @@ module wcb_tb;
     end
   endtask
 
+  // The packer takes a line only in every second cycle, and an entry that
+  // finds it busy is passed over until a sector has drained, so eviction is
+  // started again until the occupancy shows that the line has left.
+  task automatic leave_buffer();
+    logic [31:0] value;
+    for (int tries = 0; tries < 8; tries++) begin
+      configure(SB_WATERMARK, 1);
+      repeat (8) @(posedge hclk);
+      register_read(STATUS, value);
+      if (value[6:0] == 7'd0)
+        return;
+      configure(SB_WATERMARK, 127);
+    end
+    $display("the store-buffer line did not leave in 8 starts of eviction");
+  endtask
+
+  // A line of a cold page is packed, and a full line of a hot page whose
+  // address equals it in bits 15:0 is then evicted from the store buffer.
+  // A later full store to the hot line goes to its frame, and the frame is
+  // demoted, by a flush with ln_ready held low for a while or by promotions
+  // of four other pages of its set. The back end must never see the hot
+  // line go back, so no beat with the buffered store may follow the frame's.
+  task automatic false_hit_try(int unsigned hot, int unsigned cold, int unsigned index, logic [63:0] first_enables,
+                               int delay, int hold, bit by_promotion);
+    line_address_t line;
+    line = line_at(hot, index);
+    configure(PROMO_COUNT, 1);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 3000);
+    make_hot(hot, index ^ 6'h3F);
+
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    store(line_at(cold, index), '1);
+    wait_inputs_taken();
+    step(20);
+
+    configure(SB_WATERMARK, 127);
+    store(line, first_enables);
+    step(1);
+    store(line, '1);
+    wait_inputs_taken();
+    leave_buffer();
+    step(delay);
+    store(line, '1);
+    wait_inputs_taken();
+
+    if (by_promotion) begin
+      configure(PROMO_COUNT, 1);
+      for (int k = 1; k <= 4; k++) begin
+        store(line_at(hot + 4 * k, index), '1);
+        wait_inputs_taken();
+        wait_promotions();
+      end
+      wait_quiet(40);
+      flush();
+    end else begin
+      ln_ready_mode = READY_LOW;
+      start_flush();
+      step(hold);
+      ln_ready_mode = READY_ALWAYS;
+      wait_flush();
+    end
+    probe_when_quiet('{line, line_at(cold, index)});
+  endtask
+
+  task automatic run_false_hit_flush();
+    allow_cycles(12000);
+    phase = "full line of a hot page packed on a false hit, then a flush with the east port held";
+    flush();
+    wait_quiet(40);
+    false_hit_try(32'h0BA7_9004, 32'h0BA7_8004, 0, 64'hF, 0, 300, 1'b0);
+  endtask
+
+  // The pairs share page bits 11:0, and the cases sweep the first store's
+  // enables, the gap before the store to the frame, the hold of ln_ready
+  // and the kind of demotion.
+  task automatic run_false_hit_sweep();
+    allow_cycles(40000);
+    for (int k = 0; k < 8; k++) begin
+      int unsigned hot;
+      int unsigned cold;
+      phase = $sformatf("false slot-search hit, case %0d", k);
+      flush();
+      wait_quiet(40);
+      hot = 32'h0BB0_0000 + 32'h10 * k + stimulus.below(4);
+      cold = hot ^ (32'h1000 << stimulus.below(16));
+      false_hit_try(hot, cold, stimulus.below(64), stimulus.partial_mask(), 8 * (k % 4), 100 * (k % 4), k >= 4);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2178,6 +2269,8 @@ module wcb_tb;
           "random": run_random();
           "probe_wait_stores": run_probe_wait_stores();
           "probe_wait_traffic": run_probe_wait_traffic();
+          "false_hit_flush": run_false_hit_flush();
+          "false_hit_sweep": run_false_hit_sweep();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
     end
