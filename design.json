@@ -57,7 +57,7 @@
       "+test=cold_stream",
       "+test=probes",
       "+test=partial_bank",
-      "+test=packed_repeat",
+      "+test=packed_repeat,barred_flush,barred_sweep",
       "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
       "+test=watermark",
       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",

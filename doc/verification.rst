@@ -167,6 +167,22 @@ Runs
        lines are stored with the east port held, which stays held for
        66,000 more cycles while one sector is full and the other fills.
      - ``probe_cycles``
+   * - ``barred_flush``
+     - Runs after ``packed_repeat`` in its simulation. With the watermark at
+       1 and ``FILL_TIMEOUT`` at 20,000, full stores to ten lines of ten cold
+       pages are packed into the open sector. A line that leaves east alone
+       instead is replaced by a new one. With the watermark at 127, a partial
+       store (``st_be`` 0xF) to each line takes an entry behind its packed
+       copy, and ``CTRL.flush`` is written.
+     -
+   * - ``barred_sweep``
+     - Runs after ``barred_flush``. The same steps with 1, 2, 3, 5, 9, 17
+       and ``SB_ENTRIES`` − 5 lines, each followed by a flush. Then
+       ``SB_ENTRIES`` lines are packed and barred in the same way, so that
+       every entry is barred, and four partial stores to new cold lines
+       follow. Two of them wait in the skid, and ``st_ready`` falls for the
+       others.
+     -
    * - ``test=promote_backpressure``
      - Four dirty pages fill set 1, and a fifth is promoted while the east
        port stalls for long stretches. Stores continue to the promoting page,
@@ -277,6 +293,14 @@ so these cases sweep the stores across that delay instead of aiming at one
 cycle. The bench reads nothing inside the design, so it does not confirm
 which offset met the window of each trace below.
 
+In ``barred_flush`` and ``barred_sweep``, each flush must end, and each
+offered store be taken, within 1,000 cycles, because the open sector is to be
+closed at once when every entry that could leave is barred by a packed copy.
+A sector of 64 slots drains in about 350 cycles, with a header beat about
+every eleventh cycle and a line beat at most every fourth, and the barred
+entries then leave east alone, so the bound lies far below the 20,000 cycles
+of ``FILL_TIMEOUT`` in these runs. A flush or store that exceeds it is
+reported, and ``FILL_TIMEOUT`` is then set to 1 so that the run can end.
 In ``probe_wait_stores`` and ``probe_wait_traffic``, every probe must return
 and every offered store and probe must be taken within 1,000 cycles once the
 east ports are ready again, because a waiting probe holds ``st_ready`` low

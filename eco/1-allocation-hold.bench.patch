@@ -1,10 +1,10 @@
 diff --git a/design.json b/design.json
-index d419710..be5df82 100644
+index 35e146a..9cb77ea 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,10 +59,10 @@
        "+test=partial_bank",
-       "+test=packed_repeat",
+       "+test=packed_repeat,barred_flush,barred_sweep",
        "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
 -      "+test=watermark",
 +      "+test=watermark,allocation_hold,hold_age_order",
@@ -121,7 +121,7 @@ index e772573..85a1097 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 9ad0e01..b320e1c 100644
+index 9383661..6a0c3f4 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -157,8 +157,8 @@ index 9ad0e01..b320e1c 100644
          if (ln_kind == 2'd3)
            demoted_lines[ln_addr] = 1'b1;
          if (ln_kind == 2'd2)
-@@ -2212,6 +2216,378 @@ module wcb_tb;
-     end
+@@ -2329,6 +2333,378 @@ module wcb_tb;
+     probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
 +
@@ -536,10 +536,10 @@ index 9ad0e01..b320e1c 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2271,6 +2647,10 @@ module wcb_tb;
-           "probe_wait_traffic": run_probe_wait_traffic();
-           "false_hit_flush": run_false_hit_flush();
+@@ -2390,6 +2766,10 @@ module wcb_tb;
            "false_hit_sweep": run_false_hit_sweep();
+           "barred_flush": run_barred_flush();
+           "barred_sweep": run_barred_sweep();
 +          "allocation_hold": run_allocation_hold();
 +          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();

@@ -1,11 +1,11 @@
 diff --git a/design.json b/design.json
-index be5df82..9d31664 100644
+index 9cb77ea..e9ec5df 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
        "+test=probes",
        "+test=partial_bank",
-       "+test=packed_repeat",
+       "+test=packed_repeat,barred_flush,barred_sweep",
 -      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
 +      "+test=promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait",
        "+test=watermark,allocation_hold,hold_age_order",
@@ -117,7 +117,7 @@ index 85a1097..cd8e111 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index b320e1c..69c4f2b 100644
+index 6a0c3f4..0334597 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -698,10 +698,12 @@ module wcb_tb;
@@ -166,7 +166,7 @@ index b320e1c..69c4f2b 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2588,6 +2595,437 @@ module wcb_tb;
+@@ -2705,6 +2712,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -604,7 +604,7 @@ index b320e1c..69c4f2b 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2651,6 +3089,10 @@ module wcb_tb;
+@@ -2770,6 +3208,10 @@ module wcb_tb;
            "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();

@@ -2212,6 +2212,123 @@ module wcb_tb;
     end
   endtask
 
+  // A sector of 64 slots drains in about 350 cycles, with a header beat about
+  // every eleventh cycle and a line beat at most every fourth, and the
+  // barred entries then leave east alone. Once every entry that could leave
+  // is barred by a packed copy, a flush or a waiting store must therefore
+  // end within this bound, far below the FILL_TIMEOUT that the runs set.
+  localparam int BARRED_CYCLES = 1000;
+
+  // Full cold lines are packed into the open sector, each on its own page,
+  // and a partial store to each then takes an entry behind its packed copy.
+  // Packing is opportunistic, so a line that left east alone is replaced.
+  task automatic pack_and_bar(int count, int unsigned fill_timeout, output line_address_t barred [$]);
+    int tries;
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, fill_timeout);
+    barred.delete();
+    tries = 0;
+    while (barred.size() < count && tries < 4 * count) begin
+      line_address_t line;
+      line = new_cold_line();
+      store(line, '1);
+      wait_inputs_taken();
+      step(12 + tries % 3);
+      if (!back_holds(line, '1))
+        barred.push_back(line);
+      tries++;
+    end
+    if (barred.size() < count)
+      fail($sformatf("only %0d of %0d full cold lines were packed", barred.size(), count));
+    configure(SB_WATERMARK, 127);
+    foreach (barred[n])
+      store(barred[n], 64'hF);
+  endtask
+
+  // a sector held open by a failing block is closed by a short timeout, so
+  // that the run can go on
+  task automatic flush_barred(int count);
+    logic [31:0] value;
+    longint started;
+    register_write(CTRL, 32'h3);
+    started = cycle_count;
+    do
+      register_read(CTRL, value);
+    while (value[1] === 1'b1 && cycle_count - started <= BARRED_CYCLES);
+    if (value[1] === 1'b1) begin
+      fail($sformatf("flush with %0d entries barred by packed copies still running after %0d cycles, so the open sector was not closed at once",
+                     count, cycle_count - started));
+      configure(FILL_TIMEOUT, 1);
+      flush();
+    end
+    $display("flush with %0d entries barred by packed copies ended after %0d cycles", count, cycle_count - started);
+  endtask
+
+  task automatic stores_barred(int count, string label);
+    int waited;
+    int longest;
+    bit released;
+    waited = 0;
+    longest = 0;
+    released = 1'b0;
+    while (store_queue.size() != 0 || st_valid === 1'b1) begin
+      step();
+      if (st_valid === 1'b1 && st_ready !== 1'b1)
+        waited++;
+      else
+        waited = 0;
+      if (waited > longest)
+        longest = waited;
+      if (waited > BARRED_CYCLES && !released) begin
+        fail($sformatf("%s: a store waited more than %0d cycles with %0d entries barred by packed copies, so the open sector was not closed at once",
+                       label, BARRED_CYCLES, count));
+        released = 1'b1;
+        configure(FILL_TIMEOUT, 1);
+      end
+    end
+    $display("%s: the longest wait of a store was %0d cycles", label, longest);
+  endtask
+
+  task automatic run_barred_flush();
+    line_address_t barred [$];
+    allow_cycles(12000);
+    phase = "flush with ten entries barred by packed copies";
+    flush();
+    wait_quiet(40);
+    pack_and_bar(10, 20000, barred);
+    wait_inputs_taken();
+    flush_barred(10);
+    probe_when_quiet('{barred[0], barred[9]});
+  endtask
+
+  // Every number of barred entries that stays below the eviction level is
+  // flushed, and then every entry is barred and four more stores are
+  // offered. Two of them wait in the skid, so st_ready falls for the others.
+  task automatic run_barred_sweep();
+    line_address_t barred [$];
+    int counts [$];
+    allow_cycles(40000);
+    counts = '{1, 2, 3, 5, 9, 17, sb_entries - 5};
+    foreach (counts[i]) begin
+      phase = $sformatf("flush with %0d entries barred by packed copies", counts[i]);
+      flush();
+      wait_quiet(40);
+      pack_and_bar(counts[i], 20000, barred);
+      wait_inputs_taken();
+      flush_barred(counts[i]);
+    end
+
+    phase = "store waiting with every entry barred by a packed copy";
+    flush();
+    wait_quiet(40);
+    pack_and_bar(sb_entries, 20000, barred);
+    repeat (4)
+      store(new_cold_line(), 64'hF);
+    stores_barred(sb_entries, phase);
+    probe_when_quiet('{barred[0], barred[sb_entries - 1]});
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2271,6 +2388,8 @@ module wcb_tb;
           "probe_wait_traffic": run_probe_wait_traffic();
           "false_hit_flush": run_false_hit_flush();
           "false_hit_sweep": run_false_hit_sweep();
+          "barred_flush": run_barred_flush();
+          "barred_sweep": run_barred_sweep();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
     end
