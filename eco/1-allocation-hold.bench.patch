@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 35e146a..9cb77ea 100644
+index 35e146a..de5a645 100644
 --- a/design.json
 +++ b/design.json
 @@ -59,10 +59,10 @@
@@ -7,7 +7,7 @@ index 35e146a..9cb77ea 100644
        "+test=packed_repeat,barred_flush,barred_sweep",
        "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
 -      "+test=watermark",
-+      "+test=watermark,allocation_hold,hold_age_order",
++      "+test=watermark,allocation_hold,hold_age_order,hold_barred",
        "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
 -      "+test=core_reset",
 -      "+test=fabric_reset",
@@ -121,7 +121,7 @@ index e772573..85a1097 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 9383661..6a0c3f4 100644
+index 9383661..b198481 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -133,13 +133,14 @@ module wcb_tb;
@@ -157,7 +157,7 @@ index 9383661..6a0c3f4 100644
          if (ln_kind == 2'd3)
            demoted_lines[ln_addr] = 1'b1;
          if (ln_kind == 2'd2)
-@@ -2329,6 +2333,378 @@ module wcb_tb;
+@@ -2329,6 +2333,394 @@ module wcb_tb;
      probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
@@ -533,10 +533,26 @@ index 9383661..6a0c3f4 100644
 +    wait_quiet(40);
 +  endtask
 +
++  // With the allocation hold, a store that misses both the store buffer and
++  // the hot pages waits while fewer than four entries are free. Every entry
++  // that could leave is then barred, so the open sector must close at once.
++  task automatic run_hold_barred();
++    line_address_t barred [$];
++    allow_cycles(12000);
++    phase = "allocation hold with every entry barred by a packed copy";
++    flush();
++    wait_quiet(40);
++    pack_and_bar(sb_entries - 2, 6000, barred);
++    repeat (4)
++      store(new_cold_line(), 64'hF);
++    stores_barred(sb_entries - 2, phase);
++    probe_when_quiet('{barred[0], barred[sb_entries - 3]});
++  endtask
++
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2390,6 +2766,10 @@ module wcb_tb;
+@@ -2390,6 +2782,11 @@ module wcb_tb;
            "false_hit_sweep": run_false_hit_sweep();
            "barred_flush": run_barred_flush();
            "barred_sweep": run_barred_sweep();
@@ -544,6 +560,7 @@ index 9383661..6a0c3f4 100644
 +          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();
 +          "hold_fabric_reset": run_hold_fabric_reset();
++          "hold_barred": run_hold_barred();
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
      end

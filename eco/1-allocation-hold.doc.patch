@@ -113,3 +113,22 @@ index 7488d75..67d96cb 100644
       - none
     * - promotion fence
       - ``wcb_regs``: ``CTRL`` bit 4 in ``hclk``, bit 32 of the configuration
+diff --git a/doc/verification.rst b/doc/verification.rst
+index 2a35c1b..0314b66 100644
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -175,6 +175,14 @@ Runs
+        store (``st_be`` 0xF) to each line takes an entry behind its packed
+        copy, and ``CTRL.flush`` is written.
+      -
++   * - ``hold_barred``
++     - In the ECO revision, runs after ``hold_age_order`` in the
++       ``watermark`` simulation. ``SB_ENTRIES`` − 2 lines are packed and
++       barred as in ``barred_flush``, with ``FILL_TIMEOUT`` at 6,000, and four
++       partial stores to new cold lines follow, so that a store is held
++       while fewer than four entries are free. Every store must be taken
++       within 1,000 cycles, as in ``barred_sweep``.
++     -
+    * - ``barred_sweep``
+      - Runs after ``barred_flush``. The same steps with 1, 2, 3, 5, 9, 17
+        and ``SB_ENTRIES`` − 5 lines, each followed by a flush. Then

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 9cb77ea..e9ec5df 100644
+index de5a645..cb06ecb 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,11 +58,11 @@
@@ -8,7 +8,7 @@ index 9cb77ea..e9ec5df 100644
        "+test=packed_repeat,barred_flush,barred_sweep",
 -      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
 +      "+test=promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait",
-       "+test=watermark,allocation_hold,hold_age_order",
+       "+test=watermark,allocation_hold,hold_age_order,hold_barred",
        "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
 -      "+test=core_reset,hold_core_reset",
 -      "+test=fabric_reset,hold_fabric_reset",
@@ -117,7 +117,7 @@ index 85a1097..cd8e111 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 6a0c3f4..0334597 100644
+index b198481..d028180 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
 @@ -698,10 +698,12 @@ module wcb_tb;
@@ -166,8 +166,8 @@ index 6a0c3f4..0334597 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2705,6 +2712,437 @@ module wcb_tb;
-     wait_quiet(40);
+@@ -2721,6 +2728,437 @@ module wcb_tb;
+     probe_when_quiet('{barred[0], barred[sb_entries - 3]});
    endtask
  
 +  promotion_model promotions;
@@ -604,10 +604,10 @@ index 6a0c3f4..0334597 100644
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2770,6 +3208,10 @@ module wcb_tb;
-           "hold_age_order": run_hold_age_order();
+@@ -2787,6 +3225,10 @@ module wcb_tb;
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
+           "hold_barred": run_hold_barred();
 +          "promotion_fence": run_promotion_fence();
 +          "fence_core_reset": run_fence_core_reset();
 +          "fence_fabric_reset": run_fence_fabric_reset();
