@@ -57,10 +57,10 @@
       "+test=cold_stream",
       "+test=probes",
       "+test=partial_bank",
-      "+test=packed_repeat",
-      "+test=promote_backpressure",
+      "+test=packed_repeat,barred_flush,barred_sweep",
+      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
       "+test=watermark",
-      "+test=probe_storm",
+      "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",

@@ -9,9 +9,11 @@ The testbench ``wcb_tb`` (``tb/wcb_tb.sv``) instantiates ``wcb`` once as
 the Arnstadt-WCB interface document and the specification, not from the RTL,
 and it reads nothing inside the design. Its reference model is the package
 ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
-and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
-4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
-``clk``. ``scan_en`` and ``scan_in`` are held at 0.
+or by a list of names separated by commas that run one after the other in
+one simulation, each with its own watchdog, and the sign-off command adds
+``+period_ns`` for ``clk``. ``hclk`` runs at 4.0 ns and starts 0.37 ns after
+time zero, so its edges drift against those of ``clk``. ``scan_en`` and
+``scan_in`` are held at 0.
 
 Stimulus comes from a seeded xorshift generator in the package (``+seed=N``,
 1 by default), so every simulator draws the same stores and probes. Stores and
@@ -55,8 +57,9 @@ Any mismatch is printed with its cycle and counted, and the run then ends with
      - Rule checked
    * - ``pr_``
      - Exactly one return for each accepted probe, in order, with its tag. A
-       byte under ``pr_mask`` equals the probe's copy and was stored at least
-       once. Bytes outside the mask are zero. ``pr_mask`` is zero when
+       byte under ``pr_mask`` equals the probe's copy, or was written by a
+       store accepted after the probe, as a waiting probe may return. Bytes
+       outside the mask are zero. ``pr_mask`` is zero when
        ``pr_hit`` is low, and not zero when it is high. A return comes 7 or
        more cycles after acceptance, and exactly 7 for an uncontended probe.
        A probe that a directed case gives a return limit must return within
@@ -164,6 +167,22 @@ Runs
        lines are stored with the east port held, which stays held for
        66,000 more cycles while one sector is full and the other fills.
      - ``probe_cycles``
+   * - ``barred_flush``
+     - Runs after ``packed_repeat`` in its simulation. With the watermark at
+       1 and ``FILL_TIMEOUT`` at 20,000, full stores to ten lines of ten cold
+       pages are packed into the open sector. A line that leaves east alone
+       instead is replaced by a new one. With the watermark at 127, a partial
+       store (``st_be`` 0xF) to each line takes an entry behind its packed
+       copy, and ``CTRL.flush`` is written.
+     -
+   * - ``barred_sweep``
+     - Runs after ``barred_flush``. The same steps with 1, 2, 3, 5, 9, 17
+       and ``SB_ENTRIES`` − 5 lines, each followed by a flush. Then
+       ``SB_ENTRIES`` lines are packed and barred in the same way, so that
+       every entry is barred, and four partial stores to new cold lines
+       follow. Two of them wait in the skid, and ``st_ready`` falls for the
+       others.
+     -
    * - ``test=promote_backpressure``
      - Four dirty pages fill set 1, and a fifth is promoted while the east
        port stalls for long stretches. Stores continue to the promoting page,
@@ -172,6 +191,25 @@ Runs
        promotion count again. The flush cases below follow, each on a newly
        promoted page.
      - ``probe_cycles``
+   * - ``false_hit_flush``
+     - Runs after ``promote_backpressure`` in its simulation. With
+       ``FILL_TIMEOUT`` at 3000, page 0xBA79004 is promoted, and a full line
+       of the cold page 0xBA78004 is packed. Line 0x2E9E40100 of the hot page,
+       equal to the packed line in bits 15:0, takes an entry with a partial
+       store (``st_be`` 0xF) and is made full by a full store. Eviction is
+       started with the watermark at 1, and again until ``STATUS`` shows the
+       entry gone, because an entry that finds the packer busy waits for a
+       sector to drain. A full store then goes to the line's frame, and a
+       flush is written with ``ln_ready`` held low for 300 cycles.
+     -
+   * - ``false_hit_sweep``
+     - Runs after ``false_hit_flush``. Eight cases of the same steps, each on
+       a new hot page and a cold page that shares its page bits 11:0, with a
+       random line and partial mask. The gap before the store to the frame is
+       0 to 24 cycles. In four cases the flush holds ``ln_ready`` low for 0
+       to 300 cycles, and in four the frame is demoted by the promotions of
+       four other pages of its set.
+     -
    * - ``test=watermark``
      - ``SB_WATERMARK`` at 127 with the east port held until stores wait.
        Then, with the watermark at 127 and at 8, eight stores to the oldest
@@ -186,6 +224,24 @@ Runs
        96 lines with the watermark at 4, half of the probes to the line just
        stored, under east stalls, random ``ln_ready`` and random
        ``mq_ready``.
+     -
+   * - ``probe_wait_stores``
+     - Runs after ``probe_storm`` in its simulation. A partial store goes to
+       a line, and ``mq_ready`` is then held low while 13 probes of lines
+       never stored fill the miss queue. Another partial store to the line is
+       followed by stores to new lines in every cycle, of which the 8th and
+       the 10th go to the line again, and the line is probed with that store
+       and, in a second try, one cycle after it. Two more probes follow, and
+       ``mq_ready`` rises 200 cycles later. The probe waits at its lookup
+       meanwhile, while more than seven later stores are decided.
+     -
+   * - ``probe_wait_traffic``
+     - Runs after ``probe_wait_stores``. With the watermark at 1, a partial
+       store is offered in every cycle, 80% of them to one line and 20% to
+       the next, and that next line is probed in half of the cycles. The
+       traffic has its own seed and takes a new pair of lines every 400
+       cycles. Four rounds of 2,000 cycles hold ``mq_ready`` high in one cycle
+       of five, and in the third round ``ln_ready`` instead.
      -
    * - ``test=core_reset``
      - ``rst_n`` alone is pulsed for 30 cycles in mid-traffic. A store and a
@@ -237,6 +293,20 @@ so these cases sweep the stores across that delay instead of aiming at one
 cycle. The bench reads nothing inside the design, so it does not confirm
 which offset met the window of each trace below.
 
+In ``barred_flush`` and ``barred_sweep``, each flush must end, and each
+offered store be taken, within 1,000 cycles, because the open sector is to be
+closed at once when every entry that could leave is barred by a packed copy.
+A sector of 64 slots drains in about 350 cycles, with a header beat about
+every eleventh cycle and a line beat at most every fourth, and the barred
+entries then leave east alone, so the bound lies far below the 20,000 cycles
+of ``FILL_TIMEOUT`` in these runs. A flush or store that exceeds it is
+reported, and ``FILL_TIMEOUT`` is then set to 1 so that the run can end.
+In ``probe_wait_stores`` and ``probe_wait_traffic``, every probe must return
+and every offered store and probe must be taken within 1,000 cycles once the
+east ports are ready again, because a waiting probe holds ``st_ready`` low
+only until it has read its line. A round of ``probe_wait_traffic`` ends early
+when no store has been taken, or the oldest probe has not returned, for 500
+cycles.
 The ``partial_bank`` run requires at least 0.95 stores per cycle to one line
 and to lines 4 apart, and at least 0.45 to different lines of one bank. The
 ``watermark`` run requires that ``st_ready`` falls with the east port held.

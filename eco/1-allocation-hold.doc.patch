@@ -119,13 +119,18 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 diff --git a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -9,7 +9,8 @@
- the Arnstadt-WCB interface document and the specification, not from the RTL,
- and it reads nothing inside the design. Its reference model is the package
- ``wcb_ref`` (``model/wcb_ref.sv``). Each run is selected by ``+test=NAME``,
--and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
-+or by a list of names separated by commas that run one after the other in
-+one simulation, each with its own watchdog, and the sign-off command adds ``+period_ns`` for ``clk``. ``hclk`` runs at
- 4.0 ns and starts 0.37 ns after time zero, so its edges drift against those of
- ``clk``. ``scan_en`` and ``scan_in`` are held at 0.
- 
+@@ -175,6 +175,14 @@
+        store (``st_be`` 0xF) to each line takes an entry behind its packed
+        copy, and ``CTRL.flush`` is written.
+      -
++   * - ``hold_barred``
++     - In the ECO revision, runs after ``hold_age_order`` in the
++       ``watermark`` simulation. ``SB_ENTRIES`` − 2 lines are packed and
++       barred as in ``barred_flush``, with ``FILL_TIMEOUT`` at 6,000, and four
++       partial stores to new cold lines follow, so that a store is held
++       while fewer than four entries are free. Every store must be taken
++       within 1,000 cycles, as in ``barred_sweep``.
++     -
+    * - ``barred_sweep``
+      - Runs after ``barred_flush``. The same steps with 1, 2, 3, 5, 9, 17
+        and ``SB_ENTRIES`` − 5 lines, each followed by a flush. Then

@@ -133,7 +133,7 @@ module wcb_tb;
     int return_limit;
   } probe_item_t;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE} ready_mode_t;
 
   store_item_t store_queue [$];
   probe_item_t probe_queue [$];
@@ -214,6 +214,7 @@ module wcb_tb;
     case (ln_ready_mode)
       READY_ALWAYS: level = 1'b1;
       READY_RANDOM: level = 1'(readiness.below(2));
+      READY_SPARSE: level = readiness.below(5) == 0;
       READY_LOW: level = 1'b0;
       default: begin
         level = ln_ready;
@@ -229,6 +230,7 @@ module wcb_tb;
     case (mq_ready_mode)
       READY_ALWAYS: level = 1'b1;
       READY_RANDOM: level = 1'(readiness.below(2));
+      READY_SPARSE: level = readiness.below(5) == 0;
       READY_LOW: level = 1'b0;
       default: begin
         level = mq_ready;
@@ -544,6 +546,11 @@ module wcb_tb;
   task automatic step(int cycles = 1);
     repeat (cycles) @(negedge clk);
   endtask
+
+  // several runs can share one simulation, so each gets its own budget
+  function automatic void allow_cycles(longint cycles);
+    watchdog_cycles = cycle_count + cycles;
+  endfunction
 
   task automatic store(line_address_t address, logic [63:0] enables);
     store_item_t item;
@@ -1211,7 +1218,7 @@ module wcb_tb;
     longint cold;
     longint last_probe;
     real gbps;
-    watchdog_cycles = 32000;
+    allow_cycles(32000);
     cold_in_page = 0;
     merges = 0;
     hot = 0;
@@ -1275,7 +1282,7 @@ module wcb_tb;
 
   task automatic run_cold_stream();
     real gbps;
-    watchdog_cycles = 12000;
+    allow_cycles(12000);
     for (int n = 0; n < 3600; n++) begin
       keep_offering();
       store(new_cold_line(), any_mask(75));
@@ -1301,7 +1308,7 @@ module wcb_tb;
     line_address_t packed_twice;
     line_address_t packed_under;
     int unsigned page;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
 
     phase = "store buffer";
     configure(PROMO_COUNT, 0);
@@ -1373,7 +1380,7 @@ module wcb_tb;
     real rate_spread;
     real rate_bank;
     int bank_zero [$];
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     configure(PROMO_COUNT, 4);
     page_a = 32'h0600_0000;
     page_b = 32'h0600_0001;
@@ -1429,7 +1436,7 @@ module wcb_tb;
   task automatic run_packed_repeat();
     line_address_t repeated [8];
     line_address_t all_lines [$];
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 1);
     configure(FILL_TIMEOUT, 300);
@@ -1486,7 +1493,7 @@ module wcb_tb;
     phase = "sector held past the longest fill timeout";
     flush();
     wait_quiet(40);
-    watchdog_cycles = cycle_count + 80000;
+    allow_cycles(80000);
     configure(FILL_TIMEOUT, 32'hFFFF);
     begin
       int sectors_before;
@@ -1517,7 +1524,7 @@ module wcb_tb;
     int unsigned incoming;
     logic [31:0] value;
     line_address_t sample [$];
-    watchdog_cycles = 40000;
+    allow_cycles(40000);
     configure(PROMO_COUNT, 4);
     foreach (resident[k])
       resident[k] = 32'h0800_0001 + 4 * k;
@@ -1593,7 +1600,7 @@ module wcb_tb;
     longint accepted_before;
     line_address_t oldest;
     int unsigned page;
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 127);
 
@@ -1649,7 +1656,7 @@ module wcb_tb;
 
   task automatic run_probe_storm();
     line_address_t pool [$];
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     probes_on_draining_sector();
 
     phase = "store and probe every cycle";
@@ -1686,7 +1693,7 @@ module wcb_tb;
     longint stores_before;
     longint probes_before;
     longint waited;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     counters_valid = 1'b0;
     configure(SB_WATERMARK, 1);
     configure(PROMO_COUNT, 4);
@@ -1743,7 +1750,7 @@ module wcb_tb;
     logic [31:0] rdata;
     logic [31:0] count;
     logic error;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
     counters_valid = 1'b0;
     configure(PROMO_COUNT, 5);
     configure(SB_WATERMARK, 20);
@@ -1817,7 +1824,7 @@ module wcb_tb;
     line_address_t line;
     longint stores_before;
     longint probes_before;
-    watchdog_cycles = 20000;
+    allow_cycles(20000);
 
     phase = "reset values";
     expect_register(CTRL, 32'h1, "reset value");
@@ -1956,7 +1963,7 @@ module wcb_tb;
 
   task automatic run_random();
     int unsigned pages [8];
-    watchdog_cycles = 30000;
+    allow_cycles(30000);
     foreach (pages[k])
       pages[k] = 32'h0C00_0000 + k + 8 * stimulus.below(4);
     for (int epoch = 0; epoch < 8; epoch++) begin
@@ -1993,6 +2000,335 @@ module wcb_tb;
     wait_inputs_taken();
   endtask
 
+  // A waiting probe holds back later stores to its line only until it has
+  // read that line, so with the east ports moving again every probe returns
+  // and the stores are taken. A block that stops is reported once, and the
+  // run is then given a short budget, since it can only end at the watchdog.
+  task automatic expect_progress(int limit, string since);
+    int waited;
+    waited = 0;
+    while (waited < limit && (store_queue.size() != 0 || probe_queue.size() != 0 || st_valid === 1'b1
+                              || pq_valid === 1'b1 || pending_returns.size() != 0)) begin
+      step();
+      waited++;
+    end
+    if (pending_returns.size() != 0) begin
+      probe_record oldest;
+      oldest = pending_returns[0];
+      fail($sformatf("probe of line %h (tag %0d) accepted at cycle %0d has no return %0d cycles after %s, though every accepted probe gets exactly one return",
+                     oldest.address, oldest.tag, oldest.accept_cycle, limit, since));
+    end
+    if (st_valid === 1'b1 || store_queue.size() != 0)
+      fail($sformatf("a store is still offered %0d cycles after %s, with st_ready low since cycle %0d and %0d stores queued",
+                     limit, since, last_store_cycle + 1, store_queue.size()));
+    if (pq_valid === 1'b1 || probe_queue.size() != 0)
+      fail($sformatf("a probe is still offered %0d cycles after %s, with %0d probes queued", limit, since, probe_queue.size()));
+    if (pending_returns.size() != 0 || st_valid === 1'b1 || pq_valid === 1'b1) begin
+      store_queue.delete();
+      probe_queue.delete();
+      allow_cycles(3000);
+    end
+  endtask
+
+  // The miss queue is filled with mq_ready low, so the probe of the line
+  // waits at its lookup while stores to other lines are still decided. The
+  // store numbers then run more than half their range past the probe's, and
+  // the 8th and 10th stores after the one to the probe's line, to that line
+  // again, must still wait for the probe and no longer. The probe is taken
+  // with that store and, in a second try, one cycle after it.
+  task automatic run_probe_wait_stores();
+    allow_cycles(12000);
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 1024);
+    flush();
+    wait_quiet(40);
+    for (int delay = 0; delay < 2; delay++) begin
+      line_address_t line;
+      longint release_cycle;
+      phase = $sformatf("probe waiting at its lookup while stores to other lines go on, taken %0d cycles after the store", delay);
+      line = new_cold_line();
+      store(line, stimulus.partial_mask());
+      wait_inputs_taken();
+      step(10);
+      mq_ready_mode = READY_LOW;
+      for (int n = 0; n < 13; n++)
+        probe(new_cold_line());
+      wait_inputs_taken();
+      store(line, stimulus.partial_mask());
+      for (int n = 1; n <= 200; n++)
+        store(n == 8 || n == 10 ? line : new_cold_line(), stimulus.partial_mask());
+      step(delay);
+      probe(line);
+      step(5);
+      probe(new_cold_line());
+      probe(new_cold_line());
+      step(200);
+      mq_ready_mode = READY_ALWAYS;
+      release_cycle = cycle_count;
+      expect_progress(1000, $sformatf("mq_ready rose at cycle %0d, with the probe offered %0d cycles after the store", release_cycle, delay));
+      if (error_count != 0)
+        return;
+      probe_when_quiet('{line});
+    end
+  endtask
+
+  // Stores in every cycle and probes in half of them go to two lines, one
+  // mostly stored and one mostly probed, with one east port ready in one
+  // cycle of five. A new pair is taken every 400 cycles, so that no line
+  // sees more stores than its data patterns tell apart, and the traffic has
+  // its own seed, so that it does not depend on the runs before it.
+  task automatic run_probe_wait_traffic();
+    allow_cycles(20000);
+    stimulus = new(seed + 11);
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 64);
+    flush();
+    wait_quiet(40);
+    for (int round = 0; round < 4; round++) begin
+      bit stalled;
+      longint ready_cycle;
+      phase = round == 2 ? "stores and probes over two lines, ln_ready high in one cycle of five"
+                         : "stores and probes over two lines, mq_ready high in one cycle of five";
+      if (round == 2)
+        ln_ready_mode = READY_SPARSE;
+      else
+        mq_ready_mode = READY_SPARSE;
+      stalled = 1'b0;
+      for (int pairs = 0; pairs < 5 && !stalled; pairs++) begin
+        line_address_t stored;
+        line_address_t probed;
+        stored = new_cold_line();
+        probed = line_at(stored[33:6], stored[5:0] ^ 6'd1);
+        for (int n = 0; n < 400 && !stalled; n++) begin
+          if (store_queue.size() < 2)
+            store(stimulus.below(5) == 0 ? probed : stored, stimulus.partial_mask());
+          if (probe_queue.size() < 2 && stimulus.below(2) == 0)
+            probe(probed);
+          step();
+          stalled = cycle_count - last_store_cycle > 500
+                 || (pending_returns.size() != 0 && cycle_count - pending_returns[0].accept_cycle > 500);
+        end
+      end
+      mq_ready_mode = READY_ALWAYS;
+      ln_ready_mode = READY_ALWAYS;
+      ready_cycle = cycle_count;
+      expect_progress(1000, $sformatf("both east ports were made ready at cycle %0d", ready_cycle));
+      if (error_count != 0)
+        return;
+      wait_quiet(40);
+    end
+  endtask
+
+  // The packer takes a line only in every second cycle, and an entry that
+  // finds it busy is passed over until a sector has drained, so eviction is
+  // started again until the occupancy shows that the line has left.
+  task automatic leave_buffer();
+    logic [31:0] value;
+    for (int tries = 0; tries < 8; tries++) begin
+      configure(SB_WATERMARK, 1);
+      repeat (8) @(posedge hclk);
+      register_read(STATUS, value);
+      if (value[6:0] == 7'd0)
+        return;
+      configure(SB_WATERMARK, 127);
+    end
+    $display("the store-buffer line did not leave in 8 starts of eviction");
+  endtask
+
+  // A line of a cold page is packed, and a full line of a hot page whose
+  // address equals it in bits 15:0 is then evicted from the store buffer.
+  // A later full store to the hot line goes to its frame, and the frame is
+  // demoted, by a flush with ln_ready held low for a while or by promotions
+  // of four other pages of its set. The back end must never see the hot
+  // line go back, so no beat with the buffered store may follow the frame's.
+  task automatic false_hit_try(int unsigned hot, int unsigned cold, int unsigned index, logic [63:0] first_enables,
+                               int delay, int hold, bit by_promotion);
+    line_address_t line;
+    line = line_at(hot, index);
+    configure(PROMO_COUNT, 1);
+    configure(SB_WATERMARK, 127);
+    configure(FILL_TIMEOUT, 3000);
+    make_hot(hot, index ^ 6'h3F);
+
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    store(line_at(cold, index), '1);
+    wait_inputs_taken();
+    step(20);
+
+    configure(SB_WATERMARK, 127);
+    store(line, first_enables);
+    step(1);
+    store(line, '1);
+    wait_inputs_taken();
+    leave_buffer();
+    step(delay);
+    store(line, '1);
+    wait_inputs_taken();
+
+    if (by_promotion) begin
+      configure(PROMO_COUNT, 1);
+      for (int k = 1; k <= 4; k++) begin
+        store(line_at(hot + 4 * k, index), '1);
+        wait_inputs_taken();
+        wait_promotions();
+      end
+      wait_quiet(40);
+      flush();
+    end else begin
+      ln_ready_mode = READY_LOW;
+      start_flush();
+      step(hold);
+      ln_ready_mode = READY_ALWAYS;
+      wait_flush();
+    end
+    probe_when_quiet('{line, line_at(cold, index)});
+  endtask
+
+  task automatic run_false_hit_flush();
+    allow_cycles(12000);
+    phase = "full line of a hot page packed on a false hit, then a flush with the east port held";
+    flush();
+    wait_quiet(40);
+    false_hit_try(32'h0BA7_9004, 32'h0BA7_8004, 0, 64'hF, 0, 300, 1'b0);
+  endtask
+
+  // The pairs share page bits 11:0, and the cases sweep the first store's
+  // enables, the gap before the store to the frame, the hold of ln_ready
+  // and the kind of demotion.
+  task automatic run_false_hit_sweep();
+    allow_cycles(40000);
+    for (int k = 0; k < 8; k++) begin
+      int unsigned hot;
+      int unsigned cold;
+      phase = $sformatf("false slot-search hit, case %0d", k);
+      flush();
+      wait_quiet(40);
+      hot = 32'h0BB0_0000 + 32'h10 * k + stimulus.below(4);
+      cold = hot ^ (32'h1000 << stimulus.below(16));
+      false_hit_try(hot, cold, stimulus.below(64), stimulus.partial_mask(), 8 * (k % 4), 100 * (k % 4), k >= 4);
+    end
+  endtask
+
+  // A sector of 64 slots drains in about 350 cycles, with a header beat about
+  // every eleventh cycle and a line beat at most every fourth, and the
+  // barred entries then leave east alone. Once every entry that could leave
+  // is barred by a packed copy, a flush or a waiting store must therefore
+  // end within this bound, far below the FILL_TIMEOUT that the runs set.
+  localparam int BARRED_CYCLES = 1000;
+
+  // Full cold lines are packed into the open sector, each on its own page,
+  // and a partial store to each then takes an entry behind its packed copy.
+  // Packing is opportunistic, so a line that left east alone is replaced.
+  task automatic pack_and_bar(int count, int unsigned fill_timeout, output line_address_t barred [$]);
+    int tries;
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, fill_timeout);
+    barred.delete();
+    tries = 0;
+    while (barred.size() < count && tries < 4 * count) begin
+      line_address_t line;
+      line = new_cold_line();
+      store(line, '1);
+      wait_inputs_taken();
+      step(12 + tries % 3);
+      if (!back_holds(line, '1))
+        barred.push_back(line);
+      tries++;
+    end
+    if (barred.size() < count)
+      fail($sformatf("only %0d of %0d full cold lines were packed", barred.size(), count));
+    configure(SB_WATERMARK, 127);
+    foreach (barred[n])
+      store(barred[n], 64'hF);
+  endtask
+
+  // a sector held open by a failing block is closed by a short timeout, so
+  // that the run can go on
+  task automatic flush_barred(int count);
+    logic [31:0] value;
+    longint started;
+    register_write(CTRL, 32'h3);
+    started = cycle_count;
+    do
+      register_read(CTRL, value);
+    while (value[1] === 1'b1 && cycle_count - started <= BARRED_CYCLES);
+    if (value[1] === 1'b1) begin
+      fail($sformatf("flush with %0d entries barred by packed copies still running after %0d cycles, so the open sector was not closed at once",
+                     count, cycle_count - started));
+      configure(FILL_TIMEOUT, 1);
+      flush();
+    end
+    $display("flush with %0d entries barred by packed copies ended after %0d cycles", count, cycle_count - started);
+  endtask
+
+  task automatic stores_barred(int count, string label);
+    int waited;
+    int longest;
+    bit released;
+    waited = 0;
+    longest = 0;
+    released = 1'b0;
+    while (store_queue.size() != 0 || st_valid === 1'b1) begin
+      step();
+      if (st_valid === 1'b1 && st_ready !== 1'b1)
+        waited++;
+      else
+        waited = 0;
+      if (waited > longest)
+        longest = waited;
+      if (waited > BARRED_CYCLES && !released) begin
+        fail($sformatf("%s: a store waited more than %0d cycles with %0d entries barred by packed copies, so the open sector was not closed at once",
+                       label, BARRED_CYCLES, count));
+        released = 1'b1;
+        configure(FILL_TIMEOUT, 1);
+      end
+    end
+    $display("%s: the longest wait of a store was %0d cycles", label, longest);
+  endtask
+
+  task automatic run_barred_flush();
+    line_address_t barred [$];
+    allow_cycles(12000);
+    phase = "flush with ten entries barred by packed copies";
+    flush();
+    wait_quiet(40);
+    pack_and_bar(10, 20000, barred);
+    wait_inputs_taken();
+    flush_barred(10);
+    probe_when_quiet('{barred[0], barred[9]});
+  endtask
+
+  // Every number of barred entries that stays below the eviction level is
+  // flushed, and then every entry is barred and four more stores are
+  // offered. Two of them wait in the skid, so st_ready falls for the others.
+  task automatic run_barred_sweep();
+    line_address_t barred [$];
+    int counts [$];
+    allow_cycles(40000);
+    counts = '{1, 2, 3, 5, 9, 17, sb_entries - 5};
+    foreach (counts[i]) begin
+      phase = $sformatf("flush with %0d entries barred by packed copies", counts[i]);
+      flush();
+      wait_quiet(40);
+      pack_and_bar(counts[i], 20000, barred);
+      wait_inputs_taken();
+      flush_barred(counts[i]);
+    end
+
+    phase = "store waiting with every entry barred by a packed copy";
+    flush();
+    wait_quiet(40);
+    pack_and_bar(sb_entries, 20000, barred);
+    repeat (4)
+      store(new_cold_line(), 64'hF);
+    stores_barred(sb_entries, phase);
+    probe_when_quiet('{barred[0], barred[sb_entries - 1]});
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2024,21 +2360,39 @@ module wcb_tb;
       sb_entries = int'(value[6:0]);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "cold_stream": run_cold_stream();
-      "probes": run_probes();
-      "partial_bank": run_partial_bank();
-      "packed_repeat": run_packed_repeat();
-      "promote_backpressure": run_promote_backpressure();
-      "watermark": run_watermark();
-      "probe_storm": run_probe_storm();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "registers": run_registers();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= takes a comma-separated list, run in order in one simulation
+    begin
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i])
+        case (names[i])
+          "workload": run_workload();
+          "cold_stream": run_cold_stream();
+          "probes": run_probes();
+          "partial_bank": run_partial_bank();
+          "packed_repeat": run_packed_repeat();
+          "promote_backpressure": run_promote_backpressure();
+          "watermark": run_watermark();
+          "probe_storm": run_probe_storm();
+          "core_reset": run_core_reset();
+          "fabric_reset": run_fabric_reset();
+          "registers": run_registers();
+          "random": run_random();
+          "probe_wait_stores": run_probe_wait_stores();
+          "probe_wait_traffic": run_probe_wait_traffic();
+          "false_hit_flush": run_false_hit_flush();
+          "false_hit_sweep": run_false_hit_sweep();
+          "barred_flush": run_barred_flush();
+          "barred_sweep": run_barred_sweep();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+    end
 
     finish_run();
     if (max_probe_cycles >= 0 && quiet_probes > 0)
