@@ -63,6 +63,7 @@ package wcb_ref;
   endclass
 
   line_state lines [line_address_t];
+  bit stored_since_reset [line_address_t];
   int unsigned store_version = 0;
   int unsigned reset_fence = 0;
   longint cycle = 0;
@@ -147,6 +148,7 @@ package wcb_ref;
     if (enables == '0)
       return;
     line = line_of(address);
+    stored_since_reset[address] = 1'b1;
     record = new();
     record.version = store_version;
     record.enables = enables;
@@ -248,6 +250,10 @@ package wcb_ref;
 
   function automatic void apply_line(line_address_t address, logic [63:0] mask, logic [511:0] data, string label);
     line_state line;
+    line_image host;
+    line_image back;
+    logic [511:0] lanes;
+    bit newest;
     int unsigned found;
     if (mask == '0)
       return;
@@ -256,22 +262,43 @@ package wcb_ref;
       return;
     end
     line = lines[address];
+    host = line.host;
+    back = line.back;
+
+    // Within 256 stores to a line no two agree in any byte, so a beat that
+    // carries the host image under its mask holds the newest store of each
+    // of those bytes.
+    newest = line.generated <= 256;
+    for (int b = 0; b < 64; b++) begin
+      lanes[8*b +: 8] = {8{mask[b]}};
+      if (mask[b] && host.version[b] == 0)
+        newest = 1'b0;
+    end
+    if (newest && ((data ^ host.data) & lanes) == '0) begin
+      back.data = (back.data & ~lanes) | (data & lanes);
+      for (int b = 0; b < 64; b++)
+        if (mask[b])
+          back.version[b] = host.version[b];
+      return;
+    end
+
     for (int b = 0; b < 64; b++) begin
       if (!mask[b])
         continue;
       found = 0;
-      foreach (line.stores[i]) begin
+      // stores are kept in acceptance order and a beat seldom lags far behind
+      // the host, so the search runs back from the newest store and keeps the
+      // oldest match
+      for (int i = line.stores.size() - 1; i >= 0; i--) begin
         store_record record = line.stores[i];
-        if (!record.enables[b])
-          continue;
         if (record.version < line.back.version[b])
+          break;
+        if (!record.enables[b])
           continue;
         if (record.version <= reset_fence && record.version != line.back.version[b])
           continue;
-        if (record.data[8*b +: 8] === data[8*b +: 8]) begin
+        if (record.data[8*b +: 8] === data[8*b +: 8])
           found = record.version;
-          break;
-        end
       end
       if (found == 0) begin
         fail($sformatf("%s beat for line %h: byte %0d is %h, which no store at or after store %0d wrote",
@@ -339,8 +366,9 @@ package wcb_ref;
   // what the back end already holds, and stores from before the reset may
   // never appear on the east port again
   function automatic void core_reset();
-    foreach (lines[address])
+    foreach (stored_since_reset[address])
       lines[address].host = lines[address].back.copy();
+    stored_since_reset.delete();
     reset_fence = store_version;
     header_next = 0;
     header_slots.delete();
