@@ -53,18 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=cold_stream",
-      "+test=probes",
-      "+test=partial_bank",
-      "+test=packed_repeat",
-      "+test=promote_backpressure",
-      "+test=watermark",
-      "+test=probe_storm",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=registers",
-      "+test=random +seed=7"
+      "+test=workload,cold_stream,random +seed=7",
+      "+test=workload,probes +seed=8",
+      "+test=workload,partial_bank +seed=9",
+      "+test=workload,packed_repeat +seed=10",
+      "+test=workload,promote_backpressure +seed=11",
+      "+test=workload,watermark +seed=12",
+      "+test=workload,probe_storm +seed=13",
+      "+test=workload,core_reset +seed=14",
+      "+test=workload,fabric_reset +seed=15",
+      "+test=workload,registers +seed=16",
+      "+test=workload,flush_twice,flush_under_traffic +seed=17",
+      "+test=workload,first_status +seed=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,26 +1,26 @@
 diff --git a/design.json b/design.json
-index 588896f..18d1c5c 100644
+index b93cd9e..072e147 100644
 --- a/design.json
 +++ b/design.json
-@@ -59,10 +59,10 @@
-       "+test=partial_bank",
-       "+test=packed_repeat",
-       "+test=promote_backpressure",
--      "+test=watermark",
-+      "+test=watermark,allocation_hold,hold_age_order",
-       "+test=probe_storm",
--      "+test=core_reset",
--      "+test=fabric_reset",
-+      "+test=core_reset,hold_core_reset",
-+      "+test=fabric_reset,hold_fabric_reset",
-       "+test=registers",
-       "+test=random +seed=7"
-     ]
+@@ -58,10 +58,10 @@
+       "+test=workload,partial_bank +seed=9",
+       "+test=workload,packed_repeat +seed=10",
+       "+test=workload,promote_backpressure +seed=11",
+-      "+test=workload,watermark +seed=12",
++      "+test=workload,watermark,allocation_hold,hold_age_order +seed=12",
+       "+test=workload,probe_storm +seed=13",
+-      "+test=workload,core_reset +seed=14",
+-      "+test=workload,fabric_reset +seed=15",
++      "+test=workload,core_reset,hold_core_reset +seed=14",
++      "+test=workload,fabric_reset,hold_fabric_reset +seed=15",
+       "+test=workload,registers +seed=16",
+       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index f775798..fe627a1 100644
+index 0c9262c..8a6ed0b 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -347,6 +347,99 @@ package wcb_ref;
+@@ -375,6 +375,99 @@ package wcb_ref;
      sector_lines.delete();
    endfunction
  
@@ -121,43 +121,10 @@ index f775798..fe627a1 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index ed31b03..ba2d4c2 100644
+index ddb7db1..89fdad6 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -133,13 +133,14 @@ module wcb_tb;
-     int return_limit;
-   } probe_item_t;
- 
--  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
-+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_COUNTED} ready_mode_t;
- 
-   store_item_t store_queue [$];
-   probe_item_t probe_queue [$];
-   ready_mode_t ln_ready_mode = READY_ALWAYS;
-   ready_mode_t mq_ready_mode = READY_ALWAYS;
-   int ln_stretch = 0;
-+  int ln_beats_left = 0;
-   int mq_stretch = 0;
-   logic [7:0] next_tag = '0;
-   probe_item_t offered_probe;
-@@ -215,6 +216,7 @@ module wcb_tb;
-       READY_ALWAYS: level = 1'b1;
-       READY_RANDOM: level = 1'(readiness.below(2));
-       READY_LOW: level = 1'b0;
-+      READY_COUNTED: level = ln_beats_left > 0;
-       default: begin
-         level = ln_ready;
-         if (ln_stretch > 0) begin
-@@ -475,6 +477,8 @@ module wcb_tb;
-       last_east_cycle = cycle_count;
-       if (ln_ready === 1'b1) begin
-         east_beat(ln_kind, ln_addr, ln_mask, ln_data);
-+        if (ln_beats_left > 0)
-+          ln_beats_left--;
-         if (ln_kind == 2'd3)
-           demoted_lines[ln_addr] = 1'b1;
-         if (ln_kind == 2'd2)
-@@ -1998,6 +2002,377 @@ module wcb_tb;
+@@ -2411,6 +2411,377 @@ module wcb_tb;
      wait_inputs_taken();
    endtask
  
@@ -532,12 +499,12 @@ index ed31b03..ba2d4c2 100644
 +    wait_quiet(40);
 +  endtask
 +
+   // Both resets are held from time zero and released in an order that
+   // depends on the seed, so that the runs cover both orders.
    initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2053,6 +2428,10 @@ module wcb_tb;
-           "fabric_reset": run_fabric_reset();
-           "registers": run_registers();
+@@ -2457,6 +2828,10 @@ module wcb_tb;
+           "flush_under_traffic": run_flush_under_traffic();
+           "first_status": run_first_status();
            "random": run_random();
 +          "allocation_hold": run_allocation_hold();
 +          "hold_age_order": run_hold_age_order();
@@ -545,4 +512,4 @@ index ed31b03..ba2d4c2 100644
 +          "hold_fabric_reset": run_hold_fabric_reset();
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
-     end
+         finish_run();

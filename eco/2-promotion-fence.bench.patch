@@ -1,27 +1,27 @@
 diff --git a/design.json b/design.json
-index 18d1c5c..acf9784 100644
+index 072e147..1b4dfa2 100644
 --- a/design.json
 +++ b/design.json
-@@ -58,11 +58,11 @@
-       "+test=probes",
-       "+test=partial_bank",
-       "+test=packed_repeat",
--      "+test=promote_backpressure",
-+      "+test=promote_backpressure,promotion_fence,fence_wait",
-       "+test=watermark,allocation_hold,hold_age_order",
-       "+test=probe_storm",
--      "+test=core_reset,hold_core_reset",
--      "+test=fabric_reset,hold_fabric_reset",
-+      "+test=core_reset,hold_core_reset,fence_core_reset",
-+      "+test=fabric_reset,hold_fabric_reset,fence_fabric_reset",
-       "+test=registers",
-       "+test=random +seed=7"
-     ]
+@@ -57,11 +57,11 @@
+       "+test=workload,probes +seed=8",
+       "+test=workload,partial_bank +seed=9",
+       "+test=workload,packed_repeat +seed=10",
+-      "+test=workload,promote_backpressure +seed=11",
++      "+test=workload,promote_backpressure,promotion_fence,fence_wait +seed=11",
+       "+test=workload,watermark,allocation_hold,hold_age_order +seed=12",
+       "+test=workload,probe_storm +seed=13",
+-      "+test=workload,core_reset,hold_core_reset +seed=14",
+-      "+test=workload,fabric_reset,hold_fabric_reset +seed=15",
++      "+test=workload,core_reset,hold_core_reset,fence_core_reset +seed=14",
++      "+test=workload,fabric_reset,hold_fabric_reset,fence_fabric_reset +seed=15",
+       "+test=workload,registers +seed=16",
+       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index fe627a1..c25fe0c 100644
+index 8a6ed0b..231042a 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -440,6 +440,94 @@ package wcb_ref;
+@@ -468,6 +468,94 @@ package wcb_ref;
      endfunction
    endclass
  
@@ -117,10 +117,10 @@ index fe627a1..c25fe0c 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index ba2d4c2..2a22148 100644
+index 89fdad6..73e7ba3 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -696,10 +696,12 @@ module wcb_tb;
+@@ -698,10 +698,12 @@ module wcb_tb;
      repeat (24) @(posedge hclk);
    endtask
  
@@ -134,7 +134,15 @@ index ba2d4c2..2a22148 100644
      started = cycle_count;
      do begin
        register_read(CTRL, value);
-@@ -1851,7 +1853,7 @@ module wcb_tb;
+@@ -903,6 +905,7 @@ module wcb_tb;
+     stimulus = new(seed);
+     readiness = new(seed + 7);
+     counters_valid = 1'b1;
++    fence_on = 1'b0;
+     ln_ready_mode = READY_ALWAYS;
+     mq_ready_mode = READY_ALWAYS;
+     ln_beats_left = 0;
+@@ -2026,7 +2029,7 @@ module wcb_tb;
      register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
      expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
      register_write(CTRL, 32'hFFFF_FFFD);
@@ -143,7 +151,7 @@ index ba2d4c2..2a22148 100644
      register_write(PROMO_COUNT, 32'hA5A5_A555);
      expect_register(PROMO_COUNT, 32'h55, "pattern written");
      register_write(SB_WATERMARK, 32'h5A5A_5A2A);
-@@ -1896,7 +1898,7 @@ module wcb_tb;
+@@ -2071,7 +2074,7 @@ module wcb_tb;
        fail("unselected transfer got an ERROR response");
      expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
      expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
@@ -152,7 +160,7 @@ index ba2d4c2..2a22148 100644
  
      // A write is addressed here while another subordinate holds HREADY low.
      // Its address phase counts only at the edge where HREADY is high.
-@@ -1928,7 +1930,12 @@ module wcb_tb;
+@@ -2103,7 +2106,12 @@ module wcb_tb;
      end
      expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
      expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
@@ -166,7 +174,7 @@ index ba2d4c2..2a22148 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2373,6 +2380,437 @@ module wcb_tb;
+@@ -2782,6 +2790,437 @@ module wcb_tb;
      wait_quiet(40);
    endtask
  
@@ -601,10 +609,10 @@ index ba2d4c2..2a22148 100644
 +    wait_quiet(40);
 +  endtask
 +
+   // Both resets are held from time zero and released in an order that
+   // depends on the seed, so that the runs cover both orders.
    initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2432,6 +2870,10 @@ module wcb_tb;
+@@ -2832,6 +3271,10 @@ module wcb_tb;
            "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
@@ -614,4 +622,4 @@ index ba2d4c2..2a22148 100644
 +          "fence_wait": run_fence_wait();
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
-     end
+         finish_run();

@@ -46,7 +46,7 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,registers,seed=16"
 
 # inputs that the registers do not read
 [[allow]]

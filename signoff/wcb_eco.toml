@@ -56,7 +56,7 @@ reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops o
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,registers,seed=16"
 
 # inputs that the registers do not read
 [[allow]]

@@ -88,6 +88,7 @@ module wcb_tb;
 
   // run settings
   string test_name = "workload";
+  string current_test = "";
   int unsigned seed = 1;
   real period_ns = 1.111;
   longint watchdog_cycles = 40000;
@@ -133,13 +134,14 @@ module wcb_tb;
     int return_limit;
   } probe_item_t;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_COUNTED, READY_PERIODIC} ready_mode_t;
 
   store_item_t store_queue [$];
   probe_item_t probe_queue [$];
   ready_mode_t ln_ready_mode = READY_ALWAYS;
   ready_mode_t mq_ready_mode = READY_ALWAYS;
   int ln_stretch = 0;
+  int ln_beats_left = 0;
   int mq_stretch = 0;
   logic [7:0] next_tag = '0;
   probe_item_t offered_probe;
@@ -215,6 +217,8 @@ module wcb_tb;
       READY_ALWAYS: level = 1'b1;
       READY_RANDOM: level = 1'(readiness.below(2));
       READY_LOW: level = 1'b0;
+      READY_COUNTED: level = ln_beats_left > 0;
+      READY_PERIODIC: level = cycle_count % 40 < 30;
       default: begin
         level = ln_ready;
         if (ln_stretch > 0) begin
@@ -475,6 +479,8 @@ module wcb_tb;
       last_east_cycle = cycle_count;
       if (ln_ready === 1'b1) begin
         east_beat(ln_kind, ln_addr, ln_mask, ln_data);
+        if (ln_beats_left > 0)
+          ln_beats_left--;
         if (ln_kind == 2'd3)
           demoted_lines[ln_addr] = 1'b1;
         if (ln_kind == 2'd2)
@@ -530,7 +536,7 @@ module wcb_tb;
       observe_east();
     end
     if (cycle_count > watchdog_cycles) begin
-      $display("watchdog: run %s still going after %0d cycles, in %s", test_name, cycle_count, phase);
+      $display("watchdog: test %s of run %s still going after %0d cycles, in %s", current_test, test_name, cycle_count, phase);
       $display("last store accepted at cycle %0d, st_valid %b st_ready %b, pq_valid %b pq_ready %b, ln_valid %b ln_ready %b, mq_valid %b, %0d stores and %0d probes queued, %0d returns due",
                last_store_cycle, st_valid, st_ready, pq_valid, pq_ready, ln_valid, ln_ready, mq_valid,
                store_queue.size(), probe_queue.size(), pending_returns.size());
@@ -736,11 +742,12 @@ module wcb_tb;
       fail($sformatf("%s: STATUS shows %0d valid hot-page frames, expected at least %0d", label, value[12:8], count));
   endtask
 
-  // end of every run: flush, drain, compare the back end with the host
+  // end of every test: flush, drain, compare the back end with the host
   task automatic finish_run();
     logic [31:0] value;
     int bytes_checked;
     phase = "final flush";
+    allow_cycles(20000);
     wait_inputs_taken();
     ln_ready_mode = READY_ALWAYS;
     mq_ready_mode = READY_ALWAYS;
@@ -767,11 +774,151 @@ module wcb_tb;
       expect_register(HIT_COUNT, 32'(hits), "probe hits");
       expect_register(SECTOR_COUNT, 32'(sectors_seen), "sectors sent");
     end
-    $display("run %s: %0d stores, %0d probes (%0d hits, %0d partial hits, %0d misses, %0d miss requests), %0d uncontended probes",
-             test_name, stores_accepted, probes_accepted, hits, partial_hits, misses, misses_released, quiet_probes);
+    $display("test %s: %0d stores, %0d probes (%0d hits, %0d partial hits, %0d misses, %0d miss requests), %0d uncontended probes",
+             current_test, stores_accepted, probes_accepted, hits, partial_hits, misses, misses_released, quiet_probes);
     $display("east beats: %0d single, %0d header, %0d sector line, %0d demoted; %0d sectors; %0d bytes compared",
              beats_by_kind[0], beats_by_kind[1], beats_by_kind[2], beats_by_kind[3], sectors_seen, bytes_checked);
     $display("store waits %0d cycles, probe waits %0d cycles, %0d cycles", store_wait_cycles, probe_block_cycles, cycle_count);
+  endtask
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      CTRL: return "CTRL";
+      STATUS: return "STATUS";
+      STORE_COUNT: return "STORE_COUNT";
+      PROBE_COUNT: return "PROBE_COUNT";
+      HIT_COUNT: return "HIT_COUNT";
+      PROMOTE_COUNT: return "PROMOTE_COUNT";
+      SECTOR_COUNT: return "SECTOR_COUNT";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // Nothing is stored from the core reset to the end of these reads, so
+  // STATUS and the counters must read 0 and CTRL 0x1 in every one of them,
+  // before and after the first status word of the core has arrived. The
+  // first read was addressed in the synchronized fabric reset.
+  task automatic expect_reset_status(string label);
+    logic [11:0] order [4];
+    logic [11:0] others [4];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic error;
+    bit reported [logic [11:0]];
+    order = '{STORE_COUNT, STATUS, STORE_COUNT, CTRL};
+    others = '{PROBE_COUNT, HIT_COUNT, PROMOTE_COUNT, SECTOR_COUNT};
+    for (int n = 0; n < 20; n++) begin
+      address = n < 16 ? order[n % 4] : others[n - 16];
+      if (n == 0) begin
+        ahb_data_phase(1'b0, '0, 1'b1, value, error);
+        if (error)
+          fail($sformatf("%s: the read addressed in the fabric reset got an ERROR response", label));
+      end else begin
+        register_read(address, value);
+      end
+      if (value !== (address == CTRL ? 32'h1 : 32'h0) && !reported.exists(address)) begin
+        reported[address] = 1'b1;
+        fail($sformatf("%s: %s reads %h in read %0d after hresetn rose, though a core reset clears status and counters and nothing was stored since",
+                       label, register_name(address), value, n + 1));
+      end
+    end
+  endtask
+
+  // Both resets are released, rst_n lead clk cycles before hresetn, or
+  // after it when lead is negative. With check set, registers are read from
+  // the first hclk edge after hresetn rises.
+  task automatic release_resets(int lead, bit check, string how = "power-up");
+    realtime core_release;
+    string label;
+    if (lead >= 0) begin
+      @(posedge clk);
+      #0.41 rst_n = 1'b1;
+      core_release = $realtime;
+      repeat (lead) @(posedge clk);
+    end else begin
+      fork
+        begin
+          @(posedge hresetn);
+          repeat (-lead) @(posedge clk);
+          #0.41 rst_n = 1'b1;
+        end
+      join_none
+    end
+    @(negedge hclk);
+    if (check) begin
+      ahb_sel = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_addr = STORE_COUNT;
+      ahb_write = 1'b0;
+      ahb_size = 3'd2;
+    end
+    #1.3 hresetn = 1'b1;
+    monitor_on = 1'b1;
+    if (lead >= 0)
+      label = $sformatf("%s, rst_n released %.1f clk cycles before hresetn", how, ($realtime - core_release) / period_ns);
+    else
+      label = $sformatf("%s, rst_n released %0d clk cycles after hresetn", how, -lead);
+    if (check)
+      expect_reset_status(label);
+    while (rst_n !== 1'b1)
+      step();
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (st_ready !== 1'b1 && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (st_ready !== 1'b1)
+      fail("st_ready never rose after reset");
+  endtask
+
+  // the event counters restart at a core reset
+  function automatic void clear_counts();
+    stores_accepted = 0;
+    probes_accepted = 0;
+    hits = 0;
+    sectors_seen = 0;
+  endfunction
+
+  // Every test after the first starts from both resets, with registers,
+  // counters and bench settings back at their reset values.
+  task automatic start_test(string name, int index);
+    if (index > 0) begin
+      phase = "both resets between tests";
+      allow_cycles(4000);
+      @(posedge hclk);
+      #0.7;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (8) @(posedge hclk);
+      release_resets(-3, 1'b0);
+      wait_core_ready();
+      repeat (32) @(posedge hclk);
+      clear_counts();
+    end
+    current_test = name;
+    stimulus = new(seed);
+    readiness = new(seed + 7);
+    counters_valid = 1'b1;
+    ln_ready_mode = READY_ALWAYS;
+    mq_ready_mode = READY_ALWAYS;
+    ln_beats_left = 0;
+    first_accept_cycle = -1;
+    window_start = -1;
+    window_end = -1;
+    window_stores = 0;
+    window_waits.delete();
+    demoted_lines.delete();
+    sector_beats.delete();
+    beats_by_kind = '{0, 0, 0, 0};
+    partial_hits = 0;
+    misses = 0;
+    misses_released = 0;
+    store_wait_cycles = 0;
+    probe_block_cycles = 0;
   endtask
 
   int sb_entries = 64;
@@ -884,17 +1031,19 @@ module wcb_tb;
       wait_quiet(20);
     end
 
-    // Packing is opportunistic, so the gap between the two stores is swept
-    // and the sector beats show which tries packed the line twice.
+    // Packing is opportunistic, so the gap between the two stores is swept,
+    // from both cycles of the packer's rhythm, and the sector beats show
+    // which tries packed the line twice.
     phase = "one line packed in both sectors";
     configure(FILL_TIMEOUT, 0);
     packed_twice_count = 0;
-    for (int gap = 0; gap < 8; gap++) begin
+    for (int try_number = 0; try_number < 16; try_number++) begin
       line = new_cold_line();
       ln_ready_mode = READY_LOW;
+      step(try_number / 8);
       store(line, '1);
       wait_inputs_taken();
-      step(gap);
+      step(try_number % 8);
       store(line, '1);
       wait_inputs_taken();
       step(20);
@@ -906,7 +1055,7 @@ module wcb_tb;
       if (sector_beats.exists(line) && sector_beats[line] == 2)
         packed_twice_count++;
     end
-    $display("one line packed in both sectors in %0d of 8 tries", packed_twice_count);
+    $display("one line packed in both sectors in %0d of 16 tries", packed_twice_count);
     if (packed_twice_count == 0)
       fail("no try packed the line into both sectors");
 
@@ -1279,8 +1428,13 @@ module wcb_tb;
   endtask
 
   task automatic run_cold_stream();
-    real gbps;
-    allow_cycles(12000);
+    real mixed_gbps;
+    real full_gbps;
+    longint mixed_stores;
+    int beats [4];
+    allow_cycles(36000);
+
+    phase = "new cold lines with random masks";
     for (int n = 0; n < 3600; n++) begin
       keep_offering();
       store(new_cold_line(), any_mask(75));
@@ -1293,9 +1447,34 @@ module wcb_tb;
     end
     while (cycle_count < window_end)
       step();
-    gbps = 64.0 * real'(window_stores) / (3000.0 * period_ns);
-    $display("cold stream window: %0d stores in 3000 cycles", window_stores);
-    $display("FIGURE cold_gbps %.3f", gbps);
+    mixed_stores = window_stores;
+    mixed_gbps = 64.0 * real'(mixed_stores) / (3000.0 * period_ns);
+    wait_inputs_taken();
+    wait_quiet(40);
+
+    phase = "full stores, each to the next line of a new cold page";
+    configure(PROMO_COUNT, 0);
+    first_accept_cycle = -1;
+    window_stores = 0;
+    window_start = -1;
+    window_end = -1;
+    beats = beats_by_kind;
+    for (int n = 0; window_end < 0 || cycle_count < window_end; n++) begin
+      cold_page_next++;
+      store(line_at(32'h0300_0000 + cold_page_next, n % 64), '1);
+      keep_offering();
+      if (window_end < 0 && first_accept_cycle >= 0) begin
+        window_start = first_accept_cycle + 1;
+        window_end = window_start + 20000;
+      end
+    end
+    full_gbps = 64.0 * real'(window_stores) / (20000.0 * period_ns);
+    $display("cold stream: %0d stores in 3000 cycles with random masks, %0d in 20000 cycles of full lines",
+             mixed_stores, window_stores);
+    $display("full cold lines: %0d single, %0d header and %0d sector line beats",
+             beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2]);
+    $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s with full lines", mixed_gbps, full_gbps);
+    $display("FIGURE cold_gbps %.3f", mixed_gbps < full_gbps ? mixed_gbps : full_gbps);
   endtask
 
   task automatic run_probes();
@@ -1959,6 +2138,240 @@ module wcb_tb;
     probe_when_quiet('{line});
   endtask
 
+  // bytes that the back end lacked at a flush write, with the host's store
+  // numbers at the write
+  line_image flush_due [line_address_t];
+
+  // only lines stored since the last core reset can lack a byte
+  function automatic void note_flush_due();
+    flush_due.delete();
+    foreach (stored_since_reset[address])
+      if (!back_holds(address, '1))
+        flush_due[address] = lines[address].host.copy();
+  endfunction
+
+  // A noted byte has left once the back end holds its store or a newer one.
+  // Lines that have left are dropped, and one that has not is named.
+  function automatic bit flush_due_left(output line_address_t waiting);
+    line_address_t done [$];
+    bit all_left;
+    all_left = 1'b1;
+    foreach (flush_due[address]) begin
+      bit left;
+      left = 1'b1;
+      for (int b = 0; b < 64; b++)
+        if (lines[address].back.version[b] < flush_due[address].version[b]) begin
+          left = 1'b0;
+          break;
+        end
+      if (left) begin
+        done.push_back(address);
+      end else if (all_left) begin
+        waiting = address;
+        all_left = 1'b0;
+      end
+    end
+    foreach (done[i])
+      flush_due.delete(done[i]);
+    return all_left;
+  endfunction
+
+  task automatic wait_flush_end(int limit_cycles, string label);
+    logic [31:0] value;
+    longint started;
+    started = cycle_count;
+    do begin
+      register_read(CTRL, value);
+      if (cycle_count - started > limit_cycles) begin
+        fail($sformatf("%s: CTRL.flush still reads 1 after %0d cycles", label, limit_cycles));
+        return;
+      end
+    end while (value[1] !== 1'b0);
+  endtask
+
+  // A second flush write while the first waits for the east port must also
+  // cover the partial line stored between the two writes.
+  task automatic run_flush_twice();
+    line_address_t line;
+    line_address_t waiting;
+    logic [31:0] value;
+    longint started;
+    int tries;
+    allow_cycles(20000);
+
+    phase = "full cold line taken into the open sector";
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 1);
+    configure(FILL_TIMEOUT, 3000);
+    tries = 0;
+    do begin
+      line = new_cold_line();
+      store(line, '1);
+      wait_inputs_taken();
+      step(40);
+      tries++;
+    end while (back_holds(line, '1) && tries < 8);
+    if (back_holds(line, '1)) begin
+      fail("every one of 8 full cold lines left alone, so none waits in the open sector");
+      return;
+    end
+    configure(SB_WATERMARK, 127);
+
+    phase = "flush written with the east port held, then a partial store over the packed line";
+    ln_ready_mode = READY_LOW;
+    register_write(CTRL, 32'h3);
+    step(300);
+    store(line, 64'hFF);
+    probe(line);
+    wait_inputs_taken();
+    step(50);
+
+    phase = "flush written again";
+    register_write(CTRL, 32'h3);
+    note_flush_due();
+
+    phase = "east port released for the eight header beats and the packed line";
+    ln_beats_left = 9;
+    ln_ready_mode = READY_COUNTED;
+    started = cycle_count;
+    while (ln_beats_left > 0 && cycle_count - started < 2000)
+      step();
+    ln_ready_mode = READY_LOW;
+    if (!sector_beats.exists(line) || back_holds(line, '1))
+      fail($sformatf("the first nine east beats were not the sector of line %h alone", line));
+
+    phase = "flush watched while the partial line waits for the east port";
+    started = cycle_count;
+    while (cycle_count - started < 600) begin
+      register_read(CTRL, value);
+      if (value[1] !== 1'b1) begin
+        if (!flush_due_left(waiting))
+          fail($sformatf("CTRL.flush reads 0 while line %h, stored before the last flush write, has not left on ln_", waiting));
+        break;
+      end
+    end
+    ln_ready_mode = READY_ALWAYS;
+    wait_flush_end(2000, "flush written twice, east port released");
+    probe_when_quiet('{line});
+  endtask
+
+  int unsigned traffic_pages [$];
+
+  task automatic flush_traffic();
+    while (traffic_on) begin
+      if (stimulus.below(100) < 70)
+        store(line_at(traffic_pages[stimulus.below(traffic_pages.size())], stimulus.below(64)), any_mask(25));
+      if (stimulus.below(100) < 20 && probe_queue.size() < 2)
+        probe(line_at(traffic_pages[stimulus.below(traffic_pages.size())], stimulus.below(64)));
+      step();
+      keep_offering(3);
+    end
+  endtask
+
+  // The block can hold about 1,250 beats at the write (the store buffer, 16
+  // frames of 64 lines and two sectors with their headers), which leave
+  // within 8,000 cycles even if new stores take most of the port. Once the
+  // last of them has left, the flush may still stream the rest of a frame
+  // and must then end within 1,000 cycles, while stores go on.
+  localparam int FLUSH_DUE_CYCLES = 8000;
+  localparam int FLUSH_END_CYCLES = 1000;
+
+  task automatic run_flush_under_traffic();
+    line_address_t waiting;
+    logic [31:0] value;
+    longint written;
+    longint left_cycle;
+    allow_cycles(30000);
+    configure(PROMO_COUNT, 4);
+    configure(FILL_TIMEOUT, 200);
+    traffic_pages.delete();
+    for (int k = 0; k < 20; k++)
+      traffic_pages.push_back(32'h0F20_0000 + k);
+
+    phase = "stores and probes to twenty pages, ln_ready high for 30 cycles in 40";
+    ln_ready_mode = READY_PERIODIC;
+    traffic_on = 1'b1;
+    fork
+      flush_traffic();
+    join_none
+    step(1500);
+
+    phase = "flush written in traffic";
+    register_write(CTRL, 32'h3);
+    note_flush_due();
+    written = cycle_count;
+    left_cycle = -1;
+    $display("flush in traffic: %0d lines hold bytes that must leave before it ends", flush_due.num());
+    forever begin
+      register_read(CTRL, value);
+      if (left_cycle < 0 && flush_due_left(waiting)) begin
+        left_cycle = cycle_count;
+        $display("flush in traffic: the last byte stored before the write left within %0d cycles of it", left_cycle - written);
+      end
+      if (value[1] !== 1'b1) begin
+        if (left_cycle < 0)
+          fail($sformatf("CTRL.flush reads 0 while line %h, stored before the flush was written, has not left on ln_", waiting));
+        else
+          $display("flush in traffic: CTRL.flush read 0 %0d cycles after the write", cycle_count - written);
+        break;
+      end
+      if (left_cycle >= 0 && cycle_count - left_cycle > FLUSH_END_CYCLES) begin
+        fail($sformatf("CTRL.flush still reads 1 %0d cycles after every byte stored before the flush was written had left, with stores continuing",
+                       cycle_count - left_cycle));
+        break;
+      end
+      if (left_cycle < 0 && cycle_count - written > FLUSH_DUE_CYCLES) begin
+        fail($sformatf("line %h, stored before the flush was written, has not left on ln_ %0d cycles after the write, with stores continuing",
+                       waiting, cycle_count - written));
+        break;
+      end
+    end
+    traffic_on = 1'b0;
+    wait_inputs_taken();
+  endtask
+
+  // Traffic, then both resets, asserted together at eight points of the
+  // hclk cycle or with hresetn four hclk cycles ahead, held for six hclk
+  // cycles and released with rst_n from 3 clk cycles after to 11 before
+  // hresetn.
+  task automatic run_first_status();
+    int leads [8];
+    string how;
+    leads = '{-3, -1, 1, 3, 5, 6, 8, 11};
+    allow_cycles(12000);
+    for (int n = 0; n < 16; n++) begin
+      phase = "150 stores and 50 probes before both resets";
+      for (int k = 0; k < 150; k++) begin
+        line_address_t address;
+        address = line_at(32'h0F30_0000 + stimulus.below(8), stimulus.below(64));
+        store(address, any_mask(50));
+        if (k % 3 == 0)
+          probe(address);
+        keep_offering();
+      end
+      wait_inputs_taken();
+      step(20);
+
+      phase = "first status words after both resets";
+      @(posedge hclk);
+      if (n < 8) begin
+        #(0.3 + 0.5 * n);
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        how = $sformatf("both resets asserted %.1f ns after an hclk edge", 0.3 + 0.5 * n);
+      end else begin
+        #0.7 hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        #0.7 rst_n = 1'b0;
+        how = "hresetn asserted four hclk cycles before rst_n";
+      end
+      repeat (6) @(posedge hclk);
+      release_resets(leads[n % 8], 1'b1, how);
+      wait_core_ready();
+      clear_counts();
+    end
+  endtask
+
   task automatic run_random();
     int unsigned pages [8];
     allow_cycles(30000);
@@ -1998,31 +2411,18 @@ module wcb_tb;
     wait_inputs_taken();
   endtask
 
+  // Both resets are held from time zero and released in an order that
+  // depends on the seed, so that the runs cover both orders.
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    stimulus = new(seed);
-    readiness = new(seed + 7);
 
-    // both resets from the start
+    phase = "first status words after power-up";
     repeat (48) @(posedge clk);
-    #0.29 hresetn = 1'b1;
-    repeat (3) @(posedge clk);
-    #0.41 rst_n = 1'b1;
-    monitor_on = 1'b1;
-    begin
-      int waited;
-      waited = 0;
-      while (st_ready !== 1'b1 && waited < 2000) begin
-        step();
-        waited++;
-      end
-      if (st_ready !== 1'b1)
-        fail("st_ready never rose after reset");
-    end
+    release_resets(int'(seed % 12) - 2, 1'b1);
+    wait_core_ready();
     begin
       logic [31:0] value;
-      repeat (4) @(negedge hclk);
       if ($isunknown({ahb_readyout, ahb_resp}))
         fail("HREADYOUT or HRESP unknown after reset");
       register_read(CONFIG, value);
@@ -2039,7 +2439,8 @@ module wcb_tb;
           names.push_back(test_name.substr(start, i - 1));
           start = i + 1;
         end
-      foreach (names[i])
+      foreach (names[i]) begin
+        start_test(names[i], i);
         case (names[i])
           "workload": run_workload();
           "cold_stream": run_cold_stream();
@@ -2052,12 +2453,16 @@ module wcb_tb;
           "core_reset": run_core_reset();
           "fabric_reset": run_fabric_reset();
           "registers": run_registers();
+          "flush_twice": run_flush_twice();
+          "flush_under_traffic": run_flush_under_traffic();
+          "first_status": run_first_status();
           "random": run_random();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
+        finish_run();
+      end
     end
 
-    finish_run();
     if (max_probe_cycles >= 0 && quiet_probes > 0)
       $display("FIGURE probe_cycles %0d", max_probe_cycles);
     if (error_count != 0) begin
