@@ -15,12 +15,24 @@ one simulation, each with its own watchdog, and the sign-off command adds
 time zero, so its edges drift against those of ``clk``. ``scan_en`` and
 ``scan_in`` are held at 0.
 
+Both resets are low from time zero. After 48 ``clk`` cycles ``rst_n`` is
+released *N* mod 12 − 2 ``clk`` cycles before ``hresetn`` for ``+seed=N``
+(after it when the number is negative), so the twelve runs release them from
+2 cycles after to 9 before, and the registers are read from the first
+``hclk`` edge after ``hresetn`` rises. Each test ends with the checks at the
+end of a test. A test that follows another in the same run starts from both
+resets, asserted together for 8 ``hclk`` cycles and released with ``hresetn``
+3 ``clk`` cycles ahead, so that it finds every register and counter at its
+reset value, and it waits 32 ``hclk`` cycles before it starts.
+
 Stimulus comes from a seeded xorshift generator in the package (``+seed=N``,
-1 by default), so every simulator draws the same stores and probes. Stores and
-probes are offered from queues, and an offer is held until it is accepted.
-The back end's ``ln_ready`` and ``mq_ready`` are either always high, random in
-every cycle, held low, or low for stretches of 50 to 300 cycles with short
-ready gaps. The AHB-Lite manager issues one transfer at a time and drives and
+1 by default), so every simulator draws the same stores and probes. Each test
+of a run draws from the seed anew, so it gets the same stimulus as it would
+in a run of its own. Stores and probes are offered from queues, and an offer
+is held until it is accepted. The back end's ``ln_ready`` and ``mq_ready`` are either always high,
+random in every cycle, held low, low for stretches of 50 to 300 cycles with
+short ready gaps, or high for 30 cycles in every 40. ``ln_ready`` can also be
+held high for a given number of beats. The AHB-Lite manager issues one transfer at a time and drives and
 samples at the falling edge of ``hclk``. The bench's HREADY follows
 HREADYOUT in the subordinate's data phase, as the interconnect's HREADY
 multiplexer does. A second subordinate, with its own address range, can hold
@@ -47,7 +59,8 @@ Checks
 ------
 
 Any mismatch is printed with its cycle and counted, and the run then ends with
-``BENCH FAIL``. A run that passes ends with ``BENCH PASS``.
+``BENCH FAIL``. A run that passes ends with ``BENCH PASS``. A store-rate
+figure is printed and not judged by the bench.
 
 .. list-table::
    :header-rows: 1
@@ -87,18 +100,28 @@ Any mismatch is printed with its cycle and counted, and the run then ends with
      - ``ln_valid``, ``mq_valid`` and ``pr_valid`` are low from the fourth
        ``clk`` edge after ``rst_n`` falls until two edges after it rises.
        After reset, no valid or ready output and no valid payload is unknown.
+       After both resets, in 20 reads from the first ``hclk`` edge after
+       ``hresetn`` rises, with nothing stored since the core reset,
+       ``STATUS`` and every counter read 0 and ``CTRL`` reads 0x1. This is
+       checked at power-up in every run and in ``first_status``.
    * - ``ahb_``
      - Reset values, field widths, reserved bits, read-only registers,
        zero wait states, and the two-cycle ERROR response for every size but
        2 and for unmapped or unaligned addresses, with no effect. HREADYOUT
        stays high while another subordinate holds HREADY low, and a transfer
        addressed in those cycles takes effect once, at its own register.
-   * - end of run
+   * - ``CTRL.flush``
+     - In ``flush_twice`` and ``flush_under_traffic`` the bench notes, at the
+       flush write, every byte that the back end does not yet hold. The bit
+       may read 0 only once the back end holds each of them or a newer store
+       of it.
+   * - end of test
      - ``CTRL.flush`` is set and read until it clears, the east port is left
        quiet for 200 cycles, and the back end's image must then equal the host
-       image for every byte ever stored. ``STATUS`` must read 0. In runs
-       without a reset, ``STORE_COUNT``, ``PROBE_COUNT``, ``HIT_COUNT`` and
-       ``SECTOR_COUNT`` must equal the counts seen at the ports.
+       image for every byte ever stored. ``STATUS`` must read 0. In tests
+       without a reset of their own, ``STORE_COUNT``, ``PROBE_COUNT``,
+       ``HIT_COUNT`` and ``SECTOR_COUNT`` must equal the counts seen at the
+       ports since the last core reset.
 
 A probe counts as uncontended when no store was accepted and no east beat was
 offered in the 32 cycles before it, ``pq_ready`` stayed high for 8 cycles,
@@ -106,29 +129,70 @@ every earlier probe still outstanding was itself uncontended, and the core has
 been out of reset for 64 cycles. Its miss request counts as uncontended when,
 in addition, ``ln_valid`` stayed low and ``mq_ready`` high from acceptance
 until the request was offered. Every run with uncontended probes prints
-``FIGURE probe_cycles`` with the largest return or request latency among them.
+``FIGURE probe_cycles`` once, with the largest return or request latency
+among them.
 
 Runs
 ----
+
+Every run starts with the workload, at one of the seeds 7 to 18, so that
+``store_gbps`` is measured twelve times, and the other tests follow it. The
+sign-off command takes ``bench_store_gbps`` from the first run, and power
+takes its activity from ``test=workload,registers,seed=16``, whose test after
+the workload is the shortest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Tests after the workload
+   * - ``test=workload,cold_stream,random,seed=7``
+     - ``cold_stream``, ``random``
+   * - ``test=workload,probes,seed=8``
+     - ``probes``
+   * - ``test=workload,partial_bank,seed=9``
+     - ``partial_bank``
+   * - ``test=workload,packed_repeat,seed=10``
+     - ``packed_repeat``
+   * - ``test=workload,promote_backpressure,seed=11``
+     - ``promote_backpressure``
+   * - ``test=workload,watermark,seed=12``
+     - ``watermark``
+   * - ``test=workload,probe_storm,seed=13``
+     - ``probe_storm``
+   * - ``test=workload,core_reset,seed=14``
+     - ``core_reset``
+   * - ``test=workload,fabric_reset,seed=15``
+     - ``fabric_reset``
+   * - ``test=workload,registers,seed=16``
+     - ``registers``
+   * - ``test=workload,flush_twice,flush_under_traffic,seed=17``
+     - ``flush_twice``, ``flush_under_traffic``
+   * - ``test=workload,first_status,seed=18``
+     - ``first_status``
 
 .. list-table::
    :header-rows: 1
    :widths: 18 64 18
 
-   * - Run
+   * - Test
      - Covers
      - Prints
-   * - ``test=workload``
+   * - ``workload``
      - Eight hot pages are promoted first. A store is then offered in every
        cycle, of which 30% merge into lines stored shortly before, 25% are
        full lines of hot pages and 45% are new cold lines (60% full). A probe
        goes out every 64 cycles. The east ports stay ready.
      - ``store_gbps``
-   * - ``test=cold_stream``
+   * - ``cold_stream``
      - 3,600 stores, each a new line of a new cold page (75% full), so that
-       nothing is absorbed. No line may be lost.
+       nothing is absorbed. Then, with ``PROMO_COUNT`` at 0 and the other
+       registers at their reset values, a full store is offered in every
+       cycle for 20,000 cycles, each to the next line index of the next new
+       cold page. No line may be lost.
      - ``cold_gbps``
-   * - ``test=probes``
+   * - ``probes``
      - Uncontended probes of a full and a partial store-buffer line, a line
        never stored, a packed line, a line packed twice, a partial line over a
        packed one, dirty lines of a hot frame in every bank, a line in a bank
@@ -147,7 +211,7 @@ Runs
        probed, and ``ln_ready`` then rises for one cycle at a time until the
        miss request leaves.
      - ``probe_cycles``, lines outstanding ahead of a miss request
-   * - ``test=partial_bank``
+   * - ``partial_bank``
      - Two pages are made hot and fully dirty. Then 400 partial stores each go
        to one line, to lines 0, 4, 8 and onward of both pages, and to the
        sixteen lines of bank 0. After a flush, four pages are promoted into
@@ -157,7 +221,7 @@ Runs
        partial stores go to cold pages whose tag differs from a hot one only
        in line address bit 22, and every line of every hot page is probed.
      - rates
-   * - ``test=packed_repeat``
+   * - ``packed_repeat``
      - Six rounds of full and partial stores to eight lines that are packed,
        with the watermark at 1 and east stalls in every other round, then
        probes. Then twice ``SB_ENTRIES`` lines are packed and a partial store
@@ -166,7 +230,7 @@ Runs
        lines are stored with the east port held, which stays held for
        66,000 more cycles while one sector is full and the other fills.
      - ``probe_cycles``
-   * - ``test=promote_backpressure``
+   * - ``promote_backpressure``
      - Four dirty pages fill set 1, and a fifth is promoted while the east
        port stalls for long stretches. Stores continue to the promoting page,
        partial stores go to lines of the demoting page not yet seen east, and
@@ -174,14 +238,14 @@ Runs
        promotion count again. The flush cases below follow, each on a newly
        promoted page.
      - ``probe_cycles``
-   * - ``test=watermark``
+   * - ``watermark``
      - ``SB_WATERMARK`` at 127 with the east port held until stores wait.
        Then, with the watermark at 127 and at 8, eight stores to the oldest
        line right after the occupancy reaches the eviction threshold, with
        partial and with full lines. Last, ``PROMO_COUNT`` at 2 with full
        stores to one page in every cycle.
      - ``probe_cycles``
-   * - ``test=probe_storm``
+   * - ``probe_storm``
      - 80 full cold lines are packed with the east port held. Once the full
        sector's header has left, 300 probes go to its last eight slots, one
        offered in every cycle. Then a store and a probe in every cycle over
@@ -189,14 +253,14 @@ Runs
        stored, under east stalls, random ``ln_ready`` and random
        ``mq_ready``.
      -
-   * - ``test=core_reset``
+   * - ``core_reset``
      - ``rst_n`` alone is pulsed for 30 cycles in mid-traffic. A store and a
        probe are offered through the reset and are taken in the first cycle
        that allows them. A lone store must then leave east under the
        watermark of 1 written before the reset, and the registers must keep
        their values.
      -
-   * - ``test=fabric_reset``
+   * - ``fabric_reset``
      - ``hresetn`` alone is pulsed in mid-traffic, and stores must still be
        accepted during it. A write has its address phase at the first
        ``hclk`` edge after ``hresetn`` rises, while the synchronized reset is
@@ -205,14 +269,39 @@ Runs
        at their own registers, the other registers read their reset values,
        and ``STORE_COUNT`` keeps counting.
      -
-   * - ``test=registers``
+   * - ``registers``
      - Reset values, writes of all ones and of patterns, writes to read-only
        registers, ERROR responses, IDLE, BUSY and unselected transfers,
        writes addressed while another subordinate holds HREADY low for 1 to
        3 cycles, ``CTRL.enable`` clear, ``STATUS`` occupancy, and a flush
        after which every stored byte must already have left east.
      - ``probe_cycles``
-   * - ``test=random,seed=7``
+   * - ``flush_twice``
+     - With the watermark at 1 and ``FILL_TIMEOUT`` at 3,000, a full cold
+       line is packed, and a new line is tried until one does not leave
+       alone. With the watermark at 127 and the east port held, a flush is
+       written, and 300 cycles later a partial store (``st_be`` 0xFF) to the
+       packed line and a probe of it follow. 50 cycles later the flush is
+       written again. ``ln_ready`` is then high for nine beats, the eight
+       header beats and the packed line, and low for 600 cycles while
+       ``CTRL`` is read, and high again until the flush ends.
+     - ``probe_cycles``
+   * - ``flush_under_traffic``
+     - ``PROMO_COUNT`` at 4 and ``FILL_TIMEOUT`` at 200, a store in 70% of
+       cycles to random lines of 20 pages (25% full), a probe of those pages
+       in 20% of cycles, and ``ln_ready`` high for 30 cycles in every 40.
+       After 1,500 cycles a flush is written and ``CTRL`` is read while the
+       stores go on.
+     -
+   * - ``first_status``
+     - Sixteen rounds of 150 stores and 50 probes over eight pages, each
+       followed by both resets, held for 6 ``hclk`` cycles and released with
+       ``rst_n`` 3 and 1 ``clk`` cycles after, and 1, 3, 5, 6, 8 and 11
+       cycles before, ``hresetn``. In the first eight rounds both resets are
+       asserted together, at 0.3 to 3.8 ns after an ``hclk`` edge, and in the
+       others ``hresetn`` is asserted 4 ``hclk`` cycles ahead.
+     -
+   * - ``random``
      - Eight epochs of 500 cycles with random watermark, promotion count,
        fill timeout and east readiness, stores to eight pages with 10% empty
        masks, probes in 30% of cycles, and a flush in mid-run.
@@ -239,16 +328,18 @@ so these cases sweep the stores across that delay instead of aiming at one
 cycle. The bench reads nothing inside the design, so it does not confirm
 which offset met the window of each trace below.
 
-The ``partial_bank`` run requires at least 0.95 stores per cycle to one line
+The ``partial_bank`` test requires at least 0.95 stores per cycle to one line
 and to lines 4 apart, and at least 0.45 to different lines of one bank. The
-``watermark`` run requires that ``st_ready`` falls with the east port held.
+``watermark`` test requires that ``st_ready`` falls with the east port held.
 In ``probe_storm``, at least 16 sector lines must leave during the 300
 probes of the draining sector, and ``pq_ready`` must fall at least once while
 a probe is offered, because a background read that waits 4 cycles for probes
 lowers it. In ``probes``, the probe with a store in the skid must return
-within 40 cycles, and at least one of the eight pairs of full stores must be
+within 40 cycles, and at least one of the 16 pairs of full stores must be
 seen as two sector line beats of its line, which shows that the line was
-packed in both sectors. The east beats of kind 0 or 3 that leave before
+packed in both sectors. The pairs are 0 to 7 cycles apart, and the first
+store of the last eight is offered one cycle later than in the first eight,
+so that the pairs meet both cycles of the packer's rhythm. The east beats of kind 0 or 3 that leave before
 each try's miss request are the lines that it waited for. There must be at
 most 7 in every try, and exactly 7 in at least one, which is the largest
 number that the specification allows ahead of a miss request. In
@@ -256,9 +347,24 @@ number that the specification allows ahead of a miss request. In
 within 4,000 cycles of the release of the 66,000-cycle stall, because the
 filling sector has by then held its lines for longer than the largest
 ``FILL_TIMEOUT``.
+In ``flush_twice``, ``CTRL.flush`` must read 1 while the partial line waits
+for the east port, since it was stored before the second write, and the
+flush must end within 2,000 cycles once the port is released. The first nine
+east beats after the second write must be the sector of the packed line
+alone. In ``flush_under_traffic``, every byte noted at the write must have
+left within 8,000 cycles of it, and the flush must then end within 1,000
+cycles while the stores go on. The block can hold about 1,250 beats at the
+write (the store buffer, 16 frames of 64 lines and two sectors with their
+headers), which leave within 8,000 cycles even if new stores take most of the
+port, and after the last of them the flush may still stream the rest of a
+frame.
+
 The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
 the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
-by the window's length at ``period_ns``.
+by the window's length at ``period_ns``. ``cold_stream`` measures the rate of
+its first part over the 3,000 cycles that start 200 cycles after the first
+acceptance, and of its second part over the 20,000 cycles that follow the
+first acceptance. It prints both, and ``cold_gbps`` is the lower.
 
 Protocol model counterexamples
 ------------------------------
@@ -272,7 +378,7 @@ its watchdog message.
    :widths: 30 22 48
 
    * - Switch off
-     - Run
+     - Test
      - Phase
    * - ``DEMOTION_IN_BANK_ORDER``
      - ``promote_backpressure``
@@ -336,85 +442,98 @@ outstanding. With a miss request that waits for one line more than its
 snapshot whenever the snapshot is above 5, it failed with 8 lines in six
 tries.
 
-The runs below were made on the RTL of commit ``1a49d97`` with
-``signoff run signoff/wcb.toml --only bench,mutants``, which builds the bench
-with Verilator and runs it at ``period_ns`` 1.111. The twelve runs take
-9.2 seconds of simulation together. The ``packed_repeat`` row was measured
-again with ``--only bench`` after its last phase was added, and the twelve
-runs then took 10.8 seconds. The ``probes`` row was measured again in the same
-way after its case with seven outstanding lines was added, and the twelve runs
-then took 7.4 seconds.
+The tests of the flush and of the first status words were written for
+faults that the RTL of commit ``30e3a2f`` shows at its ports, and fail there
+as follows. In ``flush_twice``, ``CTRL.flush`` reads 0 while the partial line
+stored between the two writes still waits for the east port. In
+``flush_under_traffic``, the last byte stored before the write leaves 1,260
+cycles after it and the flush still runs 1,000 cycles later. In
+``first_status``, every round with ``hresetn`` asserted ahead of ``rst_n``
+reads ``STORE_COUNT`` as 0x96, the 150 stores from before the resets, in the
+third read after ``hresetn`` rises, and the rounds with both resets asserted
+together read 0. The check of the first status words at power-up passes in
+every run there, from the zero start of the simulator and from 24 random
+starts of the registers test alone.
+
+The runs below were made on that RTL with the bench of commit ``07699b9``,
+with ``signoff run signoff/wcb.toml --only bench``, which builds
+the bench with Verilator and runs it at ``period_ns`` 1.111. The twelve runs
+took 33.4 seconds of simulation together, on a shared machine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 52
+   :widths: 34 10 10 46
 
    * - Run
      - Result
      - Wall time
      - Figures
-   * - ``test=workload``
+   * - ``test=workload,cold_stream,random,seed=7``
      - pass
-     - 2.8 s
-     - ``store_gbps`` 57.606
-   * - ``test=cold_stream``
+     - 5.0 s
+     - ``store_gbps`` 57.606, ``cold_gbps`` 53.562 (54.495 with random
+       masks, 53.562 with full lines, which left as 15,070 single, 440
+       header and 3,464 sector line beats)
+   * - ``test=workload,probes,seed=8``
      - pass
-     - 0.6 s
-     - ``cold_gbps`` 54.514
-   * - ``test=probes``
-     - pass
-     - 0.3 s
-     - ``probe_cycles`` 7. The line was packed in both sectors in 1 of 8
+     - 3.0 s
+     - ``probe_cycles`` 7. The line was packed in both sectors in 2 of 16
        tries, and the probe behind the store in the skid returned after 9
        cycles. At most 7 lines were outstanding ahead of a miss request, in
        5 of 12 tries.
-   * - ``test=partial_bank``
+   * - ``test=workload,partial_bank,seed=9``
      - pass
-     - 0.7 s
+     - 2.6 s
      - 1.000 stores per cycle to one line, 1.000 to lines 4 apart, 0.504 to
        one bank
-   * - ``test=packed_repeat``
+   * - ``test=workload,packed_repeat,seed=10``
      - pass
-     - 3.3 s
-     - ``probe_cycles`` 7. Both sectors left 433 cycles after the long
-       stall.
-   * - ``test=promote_backpressure``
+     - 3.8 s
+     - Both sectors left 433 cycles after the long stall.
+   * - ``test=workload,promote_backpressure,seed=11``
      - pass
-     - 2.0 s
-     - ``probe_cycles`` 7
-   * - ``test=watermark``
+     - 2.6 s
+     -
+   * - ``test=workload,watermark,seed=12``
      - pass
-     - 0.3 s
-     - ``probe_cycles`` 7
-   * - ``test=probe_storm``
+     - 2.3 s
+     - 49 stores taken before ``st_ready`` fell with the east port held
+   * - ``test=workload,probe_storm,seed=13``
      - pass
-     - 1.4 s
+     - 2.3 s
      - 38 sector lines left during the 300 probes, and ``pq_ready`` was low
        in 37 cycles with a probe offered
-   * - ``test=core_reset``
+   * - ``test=workload,core_reset,seed=14``
      - pass
-     - 0.2 s
-     -
-   * - ``test=fabric_reset``
+     - 2.1 s
+     - first store and probe taken 29 cycles after ``rst_n`` rose
+   * - ``test=workload,fabric_reset,seed=15``
      - pass
-     - 0.2 s
+     - 2.5 s
      - 1 wait state in the first transfer after the reset
-   * - ``test=registers``
+   * - ``test=workload,registers,seed=16``
      - pass
-     - 0.1 s
-     - ``probe_cycles`` 7
-   * - ``test=random,seed=7``
-     - pass
-     - 1.3 s
+     - 2.4 s
      -
+   * - ``test=workload,flush_twice,flush_under_traffic,seed=17``
+     - fail
+     - 2.6 s
+     - both tests fail as above
+   * - ``test=workload,first_status,seed=18``
+     - fail
+     - 2.2 s
+     - fails as above
 
-No directed case failed on the RTL.
+``store_gbps`` is 57.597 to 57.606 over the twelve runs
+(``bench_min_store_gbps`` 57.597), and every run with uncontended probes
+gives ``probe_cycles`` 7.
 
-All twelve runs also pass in the four-state simulator, each with
-``BENCH PASS``, exit status 0 and no failed assertion, on the bench with the
-last phase of ``packed_repeat``. They took 45 s together there, 7 s of it
-for ``packed_repeat``. ``probes`` passes there again with its case of seven
-outstanding lines, in about 1 s, and reaches 7 lines in the same 5 tries.
+Before every run began with the workload, the twelve runs of one test each
+also passed in the four-state simulator, each with ``BENCH PASS``, exit
+status 0 and no failed assertion, on the bench with the last phase of
+``packed_repeat``. They took 45 s together there, 7 s of it for
+``packed_repeat``. ``probes`` passed there again with its case of seven
+outstanding lines, in about 1 s, and reached 7 lines in the same 5 tries.
 
 Mutants
 -------
@@ -525,8 +644,9 @@ Coverage
 --------
 
 The coverage check of the sign-off command counts lines and branches over the
-twelve runs together. With the runs above and three exclusions in
-``signoff/wcb.toml`` it measures 100% of 1,162 lines and of 436 branches,
+twelve runs together. With the runs of one test each that preceded the
+workload in every run, and three exclusions in
+``signoff/wcb.toml`` it measured 100% of 1,162 lines and of 436 branches,
 and 100% of 1,172 lines and of 436 branches on commit ``5f81c41``. The
 exclusions cover the default arm of the promotion state case, the clearing of
 an AHB data phase held through three cycles of fabric reset, and the hold of
