@@ -1,26 +1,24 @@
 diff --git a/design.json b/design.json
-index 35e146a..de5a645 100644
 --- a/design.json
 +++ b/design.json
-@@ -59,10 +59,10 @@
-       "+test=partial_bank",
-       "+test=packed_repeat,barred_flush,barred_sweep",
-       "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
--      "+test=watermark",
-+      "+test=watermark,allocation_hold,hold_age_order,hold_barred",
-       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
--      "+test=core_reset",
--      "+test=fabric_reset",
-+      "+test=core_reset,hold_core_reset",
-+      "+test=fabric_reset,hold_fabric_reset",
-       "+test=registers",
-       "+test=random +seed=7"
-     ]
+@@ -58,10 +58,10 @@
+       "+test=workload,partial_bank +seed=9",
+       "+test=workload,packed_repeat,barred_flush,barred_sweep +seed=10",
+       "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep +seed=11",
+-      "+test=workload,watermark +seed=12",
++      "+test=workload,watermark,allocation_hold,hold_age_order,hold_barred +seed=12",
+       "+test=workload,probe_storm,probe_wait_stores,probe_wait_traffic +seed=13",
+-      "+test=workload,core_reset +seed=14",
+-      "+test=workload,fabric_reset +seed=15",
++      "+test=workload,core_reset,hold_core_reset +seed=14",
++      "+test=workload,fabric_reset,hold_fabric_reset +seed=15",
+       "+test=workload,registers +seed=16",
+       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index e772573..85a1097 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -357,6 +357,99 @@ package wcb_ref;
+@@ -385,6 +385,99 @@
      sector_lines.delete();
    endfunction
  
@@ -121,47 +119,12 @@ index e772573..85a1097 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index 9383661..b198481 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -133,13 +133,14 @@ module wcb_tb;
-     int return_limit;
-   } probe_item_t;
- 
--  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE} ready_mode_t;
-+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_STRETCHES, READY_SPARSE, READY_COUNTED} ready_mode_t;
- 
-   store_item_t store_queue [$];
-   probe_item_t probe_queue [$];
-   ready_mode_t ln_ready_mode = READY_ALWAYS;
-   ready_mode_t mq_ready_mode = READY_ALWAYS;
-   int ln_stretch = 0;
-+  int ln_beats_left = 0;
-   int mq_stretch = 0;
-   logic [7:0] next_tag = '0;
-   probe_item_t offered_probe;
-@@ -216,6 +217,7 @@ module wcb_tb;
-       READY_RANDOM: level = 1'(readiness.below(2));
-       READY_SPARSE: level = readiness.below(5) == 0;
-       READY_LOW: level = 1'b0;
-+      READY_COUNTED: level = ln_beats_left > 0;
-       default: begin
-         level = ln_ready;
-         if (ln_stretch > 0) begin
-@@ -477,6 +479,8 @@ module wcb_tb;
-       last_east_cycle = cycle_count;
-       if (ln_ready === 1'b1) begin
-         east_beat(ln_kind, ln_addr, ln_mask, ln_data);
-+        if (ln_beats_left > 0)
-+          ln_beats_left--;
-         if (ln_kind == 2'd3)
-           demoted_lines[ln_addr] = 1'b1;
-         if (ln_kind == 2'd2)
-@@ -2329,6 +2333,394 @@ module wcb_tb;
+@@ -2742,6 +2742,393 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
-+
 +  store_buffer_model store_buffer;
 +
 +  // status lags the core by a few cycles, so it is read until two reads agree
@@ -549,18 +512,24 @@ index 9383661..b198481 100644
 +    probe_when_quiet('{barred[0], barred[sb_entries - 3]});
 +  endtask
 +
+   // Both resets are held from time zero and released in an order that
+   // depends on the seed, so that the runs cover both orders.
    initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2390,6 +2782,11 @@ module wcb_tb;
-           "false_hit_sweep": run_false_hit_sweep();
-           "barred_flush": run_barred_flush();
-           "barred_sweep": run_barred_sweep();
+@@ -2788,12 +3175,17 @@
+           "flush_under_traffic": run_flush_under_traffic();
+           "first_status": run_first_status();
+           "random": run_random();
 +          "allocation_hold": run_allocation_hold();
 +          "hold_age_order": run_hold_age_order();
 +          "hold_core_reset": run_hold_core_reset();
 +          "hold_fabric_reset": run_hold_fabric_reset();
+           "probe_wait_stores": run_probe_wait_stores();
+           "probe_wait_traffic": run_probe_wait_traffic();
+           "false_hit_flush": run_false_hit_flush();
+           "false_hit_sweep": run_false_hit_sweep();
+           "barred_flush": run_barred_flush();
+           "barred_sweep": run_barred_sweep();
 +          "hold_barred": run_hold_barred();
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
-     end
+         finish_run();

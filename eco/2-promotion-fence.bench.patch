@@ -1,27 +1,25 @@
 diff --git a/design.json b/design.json
-index de5a645..cb06ecb 100644
 --- a/design.json
 +++ b/design.json
-@@ -58,11 +58,11 @@
-       "+test=probes",
-       "+test=partial_bank",
-       "+test=packed_repeat,barred_flush,barred_sweep",
--      "+test=promote_backpressure,false_hit_flush,false_hit_sweep",
-+      "+test=promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait",
-       "+test=watermark,allocation_hold,hold_age_order,hold_barred",
-       "+test=probe_storm,probe_wait_stores,probe_wait_traffic",
--      "+test=core_reset,hold_core_reset",
--      "+test=fabric_reset,hold_fabric_reset",
-+      "+test=core_reset,hold_core_reset,fence_core_reset",
-+      "+test=fabric_reset,hold_fabric_reset,fence_fabric_reset",
-       "+test=registers",
-       "+test=random +seed=7"
-     ]
+@@ -57,11 +57,11 @@
+       "+test=workload,probes +seed=8",
+       "+test=workload,partial_bank +seed=9",
+       "+test=workload,packed_repeat,barred_flush,barred_sweep +seed=10",
+-      "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep +seed=11",
++      "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait +seed=11",
+       "+test=workload,watermark,allocation_hold,hold_age_order,hold_barred +seed=12",
+       "+test=workload,probe_storm,probe_wait_stores,probe_wait_traffic +seed=13",
+-      "+test=workload,core_reset,hold_core_reset +seed=14",
+-      "+test=workload,fabric_reset,hold_fabric_reset +seed=15",
++      "+test=workload,core_reset,hold_core_reset,fence_core_reset +seed=14",
++      "+test=workload,fabric_reset,hold_fabric_reset,fence_fabric_reset +seed=15",
+       "+test=workload,registers +seed=16",
+       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
-index 85a1097..cd8e111 100644
 --- a/model/wcb_ref.sv
 +++ b/model/wcb_ref.sv
-@@ -450,6 +450,94 @@ package wcb_ref;
+@@ -478,6 +478,94 @@
      endfunction
    endclass
  
@@ -117,10 +115,9 @@ index 85a1097..cd8e111 100644
      int bytes_checked;
      bytes_checked = 0;
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
-index b198481..d028180 100644
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -698,10 +698,12 @@ module wcb_tb;
+@@ -700,10 +700,12 @@
      repeat (24) @(posedge hclk);
    endtask
  
@@ -134,7 +131,15 @@ index b198481..d028180 100644
      started = cycle_count;
      do begin
        register_read(CTRL, value);
-@@ -1853,7 +1855,7 @@ module wcb_tb;
+@@ -905,6 +907,7 @@
+     stimulus = new(seed);
+     readiness = new(seed + 7);
+     counters_valid = 1'b1;
++    fence_on = 1'b0;
+     ln_ready_mode = READY_ALWAYS;
+     mq_ready_mode = READY_ALWAYS;
+     ln_beats_left = 0;
+@@ -2028,7 +2031,7 @@
      register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
      expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
      register_write(CTRL, 32'hFFFF_FFFD);
@@ -143,7 +148,7 @@ index b198481..d028180 100644
      register_write(PROMO_COUNT, 32'hA5A5_A555);
      expect_register(PROMO_COUNT, 32'h55, "pattern written");
      register_write(SB_WATERMARK, 32'h5A5A_5A2A);
-@@ -1898,7 +1900,7 @@ module wcb_tb;
+@@ -2073,7 +2076,7 @@
        fail("unselected transfer got an ERROR response");
      expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
      expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
@@ -152,7 +157,7 @@ index b198481..d028180 100644
  
      // A write is addressed here while another subordinate holds HREADY low.
      // Its address phase counts only at the edge where HREADY is high.
-@@ -1930,7 +1932,12 @@ module wcb_tb;
+@@ -2105,7 +2108,12 @@
      end
      expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
      expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
@@ -166,7 +171,7 @@ index b198481..d028180 100644
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -2721,6 +2728,437 @@ module wcb_tb;
+@@ -3129,6 +3137,437 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 3]});
    endtask
  
@@ -601,17 +606,17 @@ index b198481..d028180 100644
 +    wait_quiet(40);
 +  endtask
 +
+   // Both resets are held from time zero and released in an order that
+   // depends on the seed, so that the runs cover both orders.
    initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2787,6 +3225,10 @@ module wcb_tb;
+@@ -3179,6 +3618,10 @@
+           "hold_age_order": run_hold_age_order();
            "hold_core_reset": run_hold_core_reset();
            "hold_fabric_reset": run_hold_fabric_reset();
-           "hold_barred": run_hold_barred();
 +          "promotion_fence": run_promotion_fence();
 +          "fence_core_reset": run_fence_core_reset();
 +          "fence_fabric_reset": run_fence_fabric_reset();
 +          "fence_wait": run_fence_wait();
-           default: fail($sformatf("unknown test %s", names[i]));
-         endcase
-     end
+           "probe_wait_stores": run_probe_wait_stores();
+           "probe_wait_traffic": run_probe_wait_traffic();
+           "false_hit_flush": run_false_hit_flush();
