@@ -12,9 +12,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan shift mode
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -34,6 +31,8 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 source /opt/signoff/sdc.tcl
 
 # ports of the core clock
+# scan_en is left free, so that its paths to the scan flops and clock gates are timed at the shift period, and so
+# that every other path is timed both in shift and in capture, as the tester switches between them.
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports {st_valid st_addr* st_be* st_data* pq_valid pq_addr* pq_tag* ln_ready mq_ready scan_en}]
 set core_outputs [get_ports {st_ready pq_ready pr_* ln_valid ln_kind* ln_addr* ln_mask* ln_data* mq_valid mq_addr* mq_tag*}]
@@ -56,13 +55,16 @@ set_output_delay {*}$fabric -max [expr {0.4 * $hclk_period}] $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # crossings
-# The clocks are asynchronous in shift too. Each chain stays within one clock and every flop takes SI, so the
-# crossings from the fabric clock through D pins capture nothing; they are bounded to one core period and hold is
-# not checked. With scan_en held at 1, no path runs from the core clock into the fabric clock's registers.
+# Each chain stays within one clock, so the crossings run through D pins, each through a synchronizer or a
+# held-data handshake as in the functional mode. They are bounded to one functional core period and hold is not
+# checked. The tester pulses both clocks in step, so scan_en, an input on clk, is timed into the fabric clock's
+# scan flops and clock gate as an ordinary path, and the core clock's side of the crossings names its registers.
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# no hold from the fabric clock into the core clock
+# no hold on the crossings
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # resets
-# both resets stay released while the chains shift
+# both resets stay released while the chains shift and capture
 set_case_analysis 1 [get_ports {rst_n hresetn}]
