@@ -240,7 +240,7 @@ signoff:
 signoff-base: $(BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/wcb.toml $(SIGNOFF_FLAGS) --out build/signoff/wcb || status=1; \
-	$(MAKE) -k check-floorplan scan-shift-final xcheck check-cells check-clock || status=1; \
+	$(MAKE) -k check-floorplan scan-shift-final xcheck check-cells check-clock report-scan-enable || status=1; \
 	$(MAKE) views && $(MAKE) check-views || status=1; \
 	exit $$status
 

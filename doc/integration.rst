@@ -414,8 +414,11 @@ Scan
      - 258
 
 Scan uses mux-D flops with ``scan_en`` as the shift enable, held at 0 in
-functional operation and at 1 in ``shift``, where both clocks are pulsed at
-100 MHz. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
+functional operation. In ``shift`` both clocks are pulsed at 100 MHz and
+``scan_en`` is not held, so that mode times the shift and the capture cycles
+alike, and ``scan_en`` itself as an input of ``clk`` with 40% of the period
+(4 ns), into the ``SE`` pins of the scan flops and the test enables of the
+clock gates of both clocks. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
 because the library's scan flop has no ``Q``, so the shifted value is
 inverted at every stage. Each chain stays in one clock domain and has no
 lockup latch, and the chain order is the order in the delivered netlist.

@@ -136,8 +136,8 @@ data phase until the reset has ended. The first transfer after ``hresetn``
 rises is therefore neither lost nor completed by logic in reset.
 
 There are two modes. ``func`` is the functional mode at the periods above.
-``shift`` is scan shift, with ``scan_en`` held at 1 and both clocks pulsed at
-100 MHz.
+``shift`` is scan test, with both clocks pulsed at 100 MHz and ``scan_en``
+free, so that it covers the shift and the capture cycles.
 
 Store buffer
 ------------
@@ -945,6 +945,9 @@ Timing budgets
    * - hold at each SRAM input at FF
      - 50 ps in the Liberty
      - one hold buffer for each of 4,535 inputs (estimate)
+   * - ``scan_en`` to the ``SE`` pins, in ``shift``
+     - 10,000 − 4,000 − 30 = 5,970 ps (5,900 ps into ``hclk``)
+     - a tree of up to 1,865 ps at SS on the routed base
 
 The store decision loop is the path that the floorplan and RTL are built
 around. Its estimate of 860 ps, with OCV, the 30 ps uncertainty and local
@@ -1039,8 +1042,15 @@ the first stage of a synchronizer. Every clock gate has its test enable on ``sca
 its own buffer tree.
 
 The flow's SDC leaves ``scan_en`` free, so that shift paths through gated
-clocks get hold repair. Only the sign-off modes hold it, at 0 in ``func`` and
-at 1 in ``shift``. The scan ports are timed against 40% of the clock period.
+clocks and the paths from ``scan_en`` to the ``clk`` pins get hold repair. It
+times no setup from ``scan_en``, which changes only at the shift period.
+Sign-off holds ``scan_en`` at 0 in ``func`` and leaves it free in ``shift``,
+where it is timed into every ``SE`` pin of both clocks at the shift period.
+Its paths into the ``hclk`` pins are crossings in the flow's SDC and get no
+hold repair. They keep their hold at FF because the reference register of
+``clk`` is clocked about 90 ps after the ``hclk`` registers and the tree
+delays ``scan_en`` by at least 193 ps there. The scan ports are timed against
+40% of the clock period.
 
 RTL freeze
 ----------

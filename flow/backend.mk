@@ -63,7 +63,7 @@ HOLD_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS HOLD_ECO_MARGIN HO
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 
-.PHONY: cts global-route route eco hold finish gds picture-route
+.PHONY: cts global-route route eco hold finish report-scan-enable gds picture-route
 
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
@@ -157,7 +157,7 @@ $(BUILD)/hold.odb: $(BUILD)/hold.sha
 $(BUILD)/hold.def: $(BUILD)/hold.odb ;
 
 # fill, the final database and the routed netlist
-finish: $(BUILD)/final.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.rpt.scan_enable
 
 $(BUILD)/finish.sha: $(BUILD)/hold.odb FORCE
 	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl \
@@ -171,6 +171,15 @@ $(BUILD)/final.odb: $(BUILD)/finish.sha
 	$(call extracted_timing,final,openroad)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# delay and spread of the scan_en tree at both corners on the final extraction, timed in the shift mode
+report-scan-enable: $(BUILD)/final.rpt.scan_enable
+
+$(BUILD)/final.rpt.scan_enable: $(BUILD)/final.odb flow/report_scan_enable.tcl flow/rc.tcl constraints/shift.sdc
+	STAGE_DEF=$(BUILD)/final.def STAGE_SPEF=$(BUILD)/final.spef STAGE_SDC=constraints/shift.sdc STAGE_REPORT=$@ \
+	  $(PNR_RUN) flow/report_scan_enable.tcl \
+	  > $(LOGS)/report_scan_enable.log 2>&1 || (tail -20 $(LOGS)/report_scan_enable.log; false)
+	@cat $@
 
 # GDS merge, with the SRAMs as black boxes because the platform has no layout for them
 gds: $(BUILD)/final.gds
