@@ -414,11 +414,8 @@ Scan
      - 258
 
 Scan uses mux-D flops with ``scan_en`` as the shift enable, held at 0 in
-functional operation. In ``shift`` both clocks are pulsed at 100 MHz and
-``scan_en`` is not held, so that mode times the shift and the capture cycles
-alike, and ``scan_en`` itself as an input of ``clk`` with 40% of the period
-(4 ns), into the ``SE`` pins of the scan flops and the test enables of the
-clock gates of both clocks. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
+functional operation and high while the chains shift, with both clocks pulsed
+at 100 MHz. Each flop's ``SI`` is fed from the ``QN`` of the flop before it,
 because the library's scan flop has no ``Q``, so the shifted value is
 inverted at every stage. Each chain stays in one clock domain and has no
 lockup latch, and the chain order is the order in the delivered netlist.
@@ -427,6 +424,62 @@ chains of each revision's netlist. The ECO revision's three new registers
 join chain 4 (``rg_fence``, which makes it 1,566 flops long) and chain 16
 (``ctrl_fence`` and ``config_shadow[32]``, 260 flops). Every clock
 gate passes its clock while ``scan_en`` is high.
+
+The ``shift`` constraints do not hold ``scan_en``, so they time the shift and
+the capture cycles alike, and ``scan_en`` itself as an input of ``clk`` with
+40% of the period (4 ns) into the ``SE`` pins of the scan flops and the test
+enables of the clock gates of both clocks. ``scan_en`` reaches 25,528 of the
+25,544 ``SE`` pins through its own tree of 1,855 buffers and inverters, 2 to
+20 stages deep, which the flow builds for slew and fanout and times for hold
+but not for setup. The other 16 pins belong to the spare flops and are tied low.
+``make report-scan-enable`` writes the delay of the tree from the port to each
+pin at SS and FF on the final extraction to ``build/wcb/final.rpt.scan_enable``,
+the earliest over the early paths and the latest over the late ones. On the
+base layout of commit ``366e0d2`` it gave the figures below. OpenROAD's timer,
+which sign-off runs, reads the same tree 11 to 31 ps slower (184.1 to
+1,865.3 ps at SS and 94.2 to 873.3 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - SS, earliest to latest (ps)
+     - FF, earliest to latest (ps)
+   * - 25,051 scan flops of ``clk``
+     - 161.5 to 1,835.0
+     - 83.5 to 860.7
+   * - 218 clock gates of ``clk``
+     - 393.2 to 1,595.5
+     - 213.1 to 820.3
+   * - 258 scan flops of ``hclk``
+     - 355.1 to 1,249.3
+     - 182.5 to 633.1
+   * - ``u_regs.u_status_gate``, the clock gate of ``hclk``
+     - 756.4 to 986.6
+     - 414.4 to 519.6
+   * - spread over all pins
+     - 1,673.5
+     - 777.3
+
+In a partial sign-off of that layout (slack, sdc, constrained and exceptions)
+``shift`` passed at every corner, with its worst setup of +763.5 ps at SS on
+a crossing bound and its worst hold of +3.3 ps at FF. OpenROAD's timer, one
+corner a session as in sign-off, gave ``scan_en`` the slack below. The latest
+pin at SS still leaves about 4 ns of the shift period, so the spread needs no
+bound of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` into
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``clk`` pins
+     - +3,999.3 (``u_egress.eg_miss_ready``)
+     - +38.9 (``u_egress.ln_data[323]``)
+   * - ``hclk`` pins
+     - +4,314.2 (``u_regs.status_held[36]``)
+     - +178.0 (``u_regs.data_write``)
 
 Spare cells
 -----------

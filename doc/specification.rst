@@ -947,7 +947,7 @@ Timing budgets
      - one hold buffer for each of 4,535 inputs (estimate)
    * - ``scan_en`` to the ``SE`` pins, in ``shift``
      - 10,000 − 4,000 − 30 = 5,970 ps (5,900 ps into ``hclk``)
-     - a tree of up to 1,865 ps at SS on the routed base
+     - a tree of up to 1,835 ps at SS on the routed base
 
 The store decision loop is the path that the floorplan and RTL are built
 around. Its estimate of 860 ps, with OCV, the 30 ps uncertainty and local
@@ -1048,8 +1048,8 @@ Sign-off holds ``scan_en`` at 0 in ``func`` and leaves it free in ``shift``,
 where it is timed into every ``SE`` pin of both clocks at the shift period.
 Its paths into the ``hclk`` pins are crossings in the flow's SDC and get no
 hold repair. They keep their hold at FF because the reference register of
-``clk`` is clocked about 90 ps after the ``hclk`` registers and the tree
-delays ``scan_en`` by at least 193 ps there. The scan ports are timed against
+``clk`` is clocked about 100 ps after the ``hclk`` registers and the tree
+delays ``scan_en`` by at least 183 ps there. The scan ports are timed against
 40% of the clock period.
 
 RTL freeze
