@@ -135,9 +135,9 @@ names the RTL on which a run passed.
      - With ``scan_en`` held at 1 in the flow, the integrated clock gates pass
        no edge in the timer, so shift paths through gated flops get no hold
        repair and fail at sign-off.
-     - The flow's SDC leaves ``scan_en`` free, and only the sign-off modes
-       hold it.
-     - sign-off in the ``shift`` mode (planned, not yet run)
+     - The flow's SDC leaves ``scan_en`` free. Sign-off holds it at 0 in
+       ``func`` and leaves it free in ``shift``, where it is timed itself.
+     - sign-off in the ``shift`` mode
    * - DR-13
      - serious
      - Page A demotes while a partial store to its dirty line L waits in the
@@ -178,10 +178,11 @@ names the RTL on which a run passed.
      - The open sector closes early when a store waits and every eligible
        entry waits on a packed copy. Full lines of a promoting page go east
        alone when a store waits and nothing else may leave.
-     - ``test=packed_repeat``, ``test=promote_backpressure`` and
-       ``test=watermark`` (passes at ``aa12289``); the models find no deadlock, but they close
-       sectors at any time, so the early-close rule itself is not checked
-       there
+     - ``barred_flush`` and ``barred_sweep``, with 1 to ``SB_ENTRIES``
+       barred entries, and ``hold_barred`` in the ECO revision, with
+       ``promote_backpressure`` and ``watermark``; the models find no
+       deadlock, but they close sectors at any time, so the early-close rule
+       itself is not checked there
    * - DR-17
      - serious
      - Line L is packed into slot 3 of the open sector, and a newer full copy

@@ -257,14 +257,16 @@ the workload is the shortest.
      - ``probe_cycles``
    * - ``false_hit_flush``
      - Runs after ``promote_backpressure`` in its simulation. With
-       ``FILL_TIMEOUT`` at 3000, page 0xBA79004 is promoted, and a full line
-       of the cold page 0xBA78004 is packed. Line 0x2E9E40100 of the hot page,
-       equal to the packed line in bits 15:0, takes an entry with a partial
-       store (``st_be`` 0xF) and is made full by a full store. Eviction is
-       started with the watermark at 1, and again until ``STATUS`` shows the
-       entry gone, because an entry that finds the packer busy waits for a
-       sector to drain. A full store then goes to the line's frame, and a
-       flush is written with ``ln_ready`` held low for 300 cycles.
+       ``FILL_TIMEOUT`` at 3000, page 0xBA79004 is promoted. A full store to
+       line 0x2E9E00100 of the cold page 0xBA78004 is repeated until the line
+       is packed instead of leaving east alone. Line 0x2E9E40100 of the hot
+       page, equal to the packed line in bits 15:0, takes an entry with a
+       partial store (``st_be`` 0xF) and is made full by a full store.
+       Eviction is started with the watermark at 1, and again, one ``hclk``
+       cycle later each time, until ``STATUS`` shows the entry gone, because
+       an entry that finds the packer busy waits for a sector to drain. A
+       full store then goes to the line's frame, and a flush is written with
+       ``ln_ready`` held low for 300 cycles.
      -
    * - ``false_hit_sweep``
      - Runs after ``false_hit_flush``. Eight cases of the same steps, each on
@@ -390,6 +392,8 @@ every eleventh cycle and a line beat at most every fourth, and the barred
 entries then leave east alone, so the bound lies far below the 20,000 cycles
 of ``FILL_TIMEOUT`` in these runs. A flush or store that exceeds it is
 reported, and ``FILL_TIMEOUT`` is then set to 1 so that the run can end.
+The runs that follow another in its simulation first set both east readies
+high and flush, so that they do not depend on the run before them.
 In ``probe_wait_stores`` and ``probe_wait_traffic``, every probe must return
 and every offered store and probe must be taken within 1,000 cycles once the
 east ports are ready again, because a waiting probe holds ``st_ready`` low

@@ -121,7 +121,7 @@ diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -2742,6 +2742,393 @@
+@@ -2762,6 +2762,392 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
@@ -503,8 +503,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +    line_address_t barred [$];
 +    allow_cycles(12000);
 +    phase = "allocation hold with every entry barred by a packed copy";
-+    flush();
-+    wait_quiet(40);
++    start_clean();
 +    pack_and_bar(sb_entries - 2, 6000, barred);
 +    repeat (4)
 +      store(new_cold_line(), 64'hF);
@@ -512,24 +511,54 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +    probe_when_quiet('{barred[0], barred[sb_entries - 3]});
 +  endtask
 +
+   // Each test runs in a process of its own, started by its number from the
+   // list in +test=, which keeps the simulator's code for each process small.
+   int launched = -1;
+@@ -2781,12 +3167,17 @@
+   always begin wait (launched == 12); run_flush_under_traffic(); launched = -1; end
+   always begin wait (launched == 13); run_first_status(); launched = -1; end
+   always begin wait (launched == 14); run_random(); launched = -1; end
+-  always begin wait (launched == 15); run_probe_wait_stores(); launched = -1; end
+-  always begin wait (launched == 16); run_probe_wait_traffic(); launched = -1; end
+-  always begin wait (launched == 17); run_false_hit_flush(); launched = -1; end
+-  always begin wait (launched == 18); run_false_hit_sweep(); launched = -1; end
+-  always begin wait (launched == 19); run_barred_flush(); launched = -1; end
+-  always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
++  always begin wait (launched == 15); run_allocation_hold(); launched = -1; end
++  always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
++  always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
++  always begin wait (launched == 18); run_hold_fabric_reset(); launched = -1; end
++  always begin wait (launched == 19); run_probe_wait_stores(); launched = -1; end
++  always begin wait (launched == 20); run_probe_wait_traffic(); launched = -1; end
++  always begin wait (launched == 21); run_false_hit_flush(); launched = -1; end
++  always begin wait (launched == 22); run_false_hit_sweep(); launched = -1; end
++  always begin wait (launched == 23); run_barred_flush(); launched = -1; end
++  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
++  always begin wait (launched == 25); run_hold_barred(); launched = -1; end
+ 
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-   initial begin
-@@ -2788,12 +3175,17 @@
-           "flush_under_traffic": run_flush_under_traffic();
-           "first_status": run_first_status();
-           "random": run_random();
-+          "allocation_hold": run_allocation_hold();
-+          "hold_age_order": run_hold_age_order();
-+          "hold_core_reset": run_hold_core_reset();
-+          "hold_fabric_reset": run_hold_fabric_reset();
-           "probe_wait_stores": run_probe_wait_stores();
-           "probe_wait_traffic": run_probe_wait_traffic();
-           "false_hit_flush": run_false_hit_flush();
-           "false_hit_sweep": run_false_hit_sweep();
-           "barred_flush": run_barred_flush();
-           "barred_sweep": run_barred_sweep();
-+          "hold_barred": run_hold_barred();
+@@ -2834,12 +3225,17 @@
+           "flush_under_traffic": launched = 12;
+           "first_status": launched = 13;
+           "random": launched = 14;
+-          "probe_wait_stores": launched = 15;
+-          "probe_wait_traffic": launched = 16;
+-          "false_hit_flush": launched = 17;
+-          "false_hit_sweep": launched = 18;
+-          "barred_flush": launched = 19;
+-          "barred_sweep": launched = 20;
++          "allocation_hold": launched = 15;
++          "hold_age_order": launched = 16;
++          "hold_core_reset": launched = 17;
++          "hold_fabric_reset": launched = 18;
++          "probe_wait_stores": launched = 19;
++          "probe_wait_traffic": launched = 20;
++          "false_hit_flush": launched = 21;
++          "false_hit_sweep": launched = 22;
++          "barred_flush": launched = 23;
++          "barred_sweep": launched = 24;
++          "hold_barred": launched = 25;
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
-         finish_run();
+         wait (launched < 0);

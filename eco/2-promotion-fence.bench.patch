@@ -117,7 +117,7 @@ diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -700,10 +700,12 @@
+@@ -704,10 +704,12 @@
      repeat (24) @(posedge hclk);
    endtask
  
@@ -131,7 +131,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
      started = cycle_count;
      do begin
        register_read(CTRL, value);
-@@ -905,6 +907,7 @@
+@@ -909,6 +911,7 @@
      stimulus = new(seed);
      readiness = new(seed + 7);
      counters_valid = 1'b1;
@@ -139,7 +139,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
      ln_ready_mode = READY_ALWAYS;
      mq_ready_mode = READY_ALWAYS;
      ln_beats_left = 0;
-@@ -2028,7 +2031,7 @@
+@@ -2032,7 +2035,7 @@
      register_write(FILL_TIMEOUT, 32'hFFFF_FFFF);
      expect_register(FILL_TIMEOUT, 32'hFFFF, "all ones written");
      register_write(CTRL, 32'hFFFF_FFFD);
@@ -148,7 +148,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
      register_write(PROMO_COUNT, 32'hA5A5_A555);
      expect_register(PROMO_COUNT, 32'h55, "pattern written");
      register_write(SB_WATERMARK, 32'h5A5A_5A2A);
-@@ -2073,7 +2076,7 @@
+@@ -2077,7 +2080,7 @@
        fail("unselected transfer got an ERROR response");
      expect_register(PROMO_COUNT, 32'h55, "after refused transfers");
      expect_register(SB_WATERMARK, 32'h2A, "after refused transfers");
@@ -157,7 +157,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
  
      // A write is addressed here while another subordinate holds HREADY low.
      // Its address phase counts only at the edge where HREADY is high.
-@@ -2105,7 +2108,12 @@
+@@ -2109,7 +2112,12 @@
      end
      expect_register(PROMO_COUNT, 32'h33, "written after another subordinate's wait states");
      expect_register(SB_WATERMARK, 32'h32, "written after another subordinate's wait states");
@@ -171,7 +171,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -3129,6 +3137,437 @@
+@@ -3148,6 +3156,437 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 3]});
    endtask
  
@@ -606,17 +606,56 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +    wait_quiet(40);
 +  endtask
 +
+   // Each test runs in a process of its own, started by its number from the
+   // list in +test=, which keeps the simulator's code for each process small.
+   int launched = -1;
+@@ -3171,13 +3610,17 @@
+   always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
+   always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
+   always begin wait (launched == 18); run_hold_fabric_reset(); launched = -1; end
+-  always begin wait (launched == 19); run_probe_wait_stores(); launched = -1; end
+-  always begin wait (launched == 20); run_probe_wait_traffic(); launched = -1; end
+-  always begin wait (launched == 21); run_false_hit_flush(); launched = -1; end
+-  always begin wait (launched == 22); run_false_hit_sweep(); launched = -1; end
+-  always begin wait (launched == 23); run_barred_flush(); launched = -1; end
+-  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
+-  always begin wait (launched == 25); run_hold_barred(); launched = -1; end
++  always begin wait (launched == 19); run_promotion_fence(); launched = -1; end
++  always begin wait (launched == 20); run_fence_core_reset(); launched = -1; end
++  always begin wait (launched == 21); run_fence_fabric_reset(); launched = -1; end
++  always begin wait (launched == 22); run_fence_wait(); launched = -1; end
++  always begin wait (launched == 23); run_probe_wait_stores(); launched = -1; end
++  always begin wait (launched == 24); run_probe_wait_traffic(); launched = -1; end
++  always begin wait (launched == 25); run_false_hit_flush(); launched = -1; end
++  always begin wait (launched == 26); run_false_hit_sweep(); launched = -1; end
++  always begin wait (launched == 27); run_barred_flush(); launched = -1; end
++  always begin wait (launched == 28); run_barred_sweep(); launched = -1; end
++  always begin wait (launched == 29); run_hold_barred(); launched = -1; end
+ 
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-   initial begin
-@@ -3179,6 +3618,10 @@
-           "hold_age_order": run_hold_age_order();
-           "hold_core_reset": run_hold_core_reset();
-           "hold_fabric_reset": run_hold_fabric_reset();
-+          "promotion_fence": run_promotion_fence();
-+          "fence_core_reset": run_fence_core_reset();
-+          "fence_fabric_reset": run_fence_fabric_reset();
-+          "fence_wait": run_fence_wait();
-           "probe_wait_stores": run_probe_wait_stores();
-           "probe_wait_traffic": run_probe_wait_traffic();
-           "false_hit_flush": run_false_hit_flush();
+@@ -3229,13 +3672,17 @@
+           "hold_age_order": launched = 16;
+           "hold_core_reset": launched = 17;
+           "hold_fabric_reset": launched = 18;
+-          "probe_wait_stores": launched = 19;
+-          "probe_wait_traffic": launched = 20;
+-          "false_hit_flush": launched = 21;
+-          "false_hit_sweep": launched = 22;
+-          "barred_flush": launched = 23;
+-          "barred_sweep": launched = 24;
+-          "hold_barred": launched = 25;
++          "promotion_fence": launched = 19;
++          "fence_core_reset": launched = 20;
++          "fence_fabric_reset": launched = 21;
++          "fence_wait": launched = 22;
++          "probe_wait_stores": launched = 23;
++          "probe_wait_traffic": launched = 24;
++          "false_hit_flush": launched = 25;
++          "false_hit_sweep": launched = 26;
++          "barred_flush": launched = 27;
++          "barred_sweep": launched = 28;
++          "hold_barred": launched = 29;
+           default: fail($sformatf("unknown test %s", names[i]));
+         endcase
+         wait (launched < 0);

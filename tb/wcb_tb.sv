@@ -553,9 +553,13 @@ module wcb_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  // several runs can share one simulation, so each gets its own budget
+  // Several runs can share one simulation, so each gets its own budget. A
+  // block seen stopped keeps the short budget that it was then given.
+  bit block_stopped = 1'b0;
+
   function automatic void allow_cycles(longint cycles);
-    watchdog_cycles = cycle_count + cycles;
+    if (!block_stopped)
+      watchdog_cycles = cycle_count + cycles;
   endfunction
 
   task automatic store(line_address_t address, logic [63:0] enables);
@@ -2210,7 +2214,8 @@ module wcb_tb;
       line = new_cold_line();
       store(line, '1);
       wait_inputs_taken();
-      step(40);
+      // the packer offers a place only in every second cycle, so the spacing alternates
+      step(40 + tries);
       tries++;
     end while (back_holds(line, '1) && tries < 8);
     if (back_holds(line, '1)) begin
@@ -2413,6 +2418,14 @@ module wcb_tb;
     wait_inputs_taken();
   endtask
 
+  // east ports ready and the block emptied, whatever the run before left
+  task automatic start_clean();
+    ln_ready_mode = READY_ALWAYS;
+    mq_ready_mode = READY_ALWAYS;
+    flush();
+    wait_quiet(40);
+  endtask
+
   // A waiting probe holds back later stores to its line only until it has
   // read that line, so with the east ports moving again every probe returns
   // and the stores are taken. A block that stops is reported once, and the
@@ -2440,6 +2453,7 @@ module wcb_tb;
       store_queue.delete();
       probe_queue.delete();
       allow_cycles(3000);
+      block_stopped = 1'b1;
     end
   endtask
 
@@ -2454,8 +2468,7 @@ module wcb_tb;
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 127);
     configure(FILL_TIMEOUT, 1024);
-    flush();
-    wait_quiet(40);
+    start_clean();
     for (int delay = 0; delay < 2; delay++) begin
       line_address_t line;
       longint release_cycle;
@@ -2497,8 +2510,7 @@ module wcb_tb;
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 1);
     configure(FILL_TIMEOUT, 64);
-    flush();
-    wait_quiet(40);
+    start_clean();
     for (int round = 0; round < 4; round++) begin
       bit stalled;
       longint ready_cycle;
@@ -2534,12 +2546,27 @@ module wcb_tb;
     end
   endtask
 
+  // Packing is opportunistic, so the full store is repeated until the line
+  // stays in the block instead of leaving east alone.
+  task automatic pack_line(line_address_t line);
+    for (int tries = 0; tries < 8; tries++) begin
+      store(line, '1);
+      wait_inputs_taken();
+      step(12 + tries % 3);
+      if (!back_holds(line, '1))
+        return;
+    end
+    $display("line %h left east alone in 8 tries to pack it", line);
+  endtask
+
   // The packer takes a line only in every second cycle, and an entry that
   // finds it busy is passed over until a sector has drained, so eviction is
-  // started again until the occupancy shows that the line has left.
+  // started again, each time one hclk cycle later, until the occupancy shows
+  // that the line has left.
   task automatic leave_buffer();
     logic [31:0] value;
     for (int tries = 0; tries < 8; tries++) begin
+      repeat (tries) @(negedge hclk);
       configure(SB_WATERMARK, 1);
       repeat (8) @(posedge hclk);
       register_read(STATUS, value);
@@ -2567,9 +2594,7 @@ module wcb_tb;
 
     configure(PROMO_COUNT, 0);
     configure(SB_WATERMARK, 1);
-    store(line_at(cold, index), '1);
-    wait_inputs_taken();
-    step(20);
+    pack_line(line_at(cold, index));
 
     configure(SB_WATERMARK, 127);
     store(line, first_enables);
@@ -2603,8 +2628,7 @@ module wcb_tb;
   task automatic run_false_hit_flush();
     allow_cycles(12000);
     phase = "full line of a hot page packed on a false hit, then a flush with the east port held";
-    flush();
-    wait_quiet(40);
+    start_clean();
     false_hit_try(32'h0BA7_9004, 32'h0BA7_8004, 0, 64'hF, 0, 300, 1'b0);
   endtask
 
@@ -2617,8 +2641,7 @@ module wcb_tb;
       int unsigned hot;
       int unsigned cold;
       phase = $sformatf("false slot-search hit, case %0d", k);
-      flush();
-      wait_quiet(40);
+      start_clean();
       hot = 32'h0BB0_0000 + 32'h10 * k + stimulus.below(4);
       cold = hot ^ (32'h1000 << stimulus.below(16));
       false_hit_try(hot, cold, stimulus.below(64), stimulus.partial_mask(), 8 * (k % 4), 100 * (k % 4), k >= 4);
@@ -2707,8 +2730,7 @@ module wcb_tb;
     line_address_t barred [$];
     allow_cycles(12000);
     phase = "flush with ten entries barred by packed copies";
-    flush();
-    wait_quiet(40);
+    start_clean();
     pack_and_bar(10, 20000, barred);
     wait_inputs_taken();
     flush_barred(10);
@@ -2725,22 +2747,46 @@ module wcb_tb;
     counts = '{1, 2, 3, 5, 9, 17, sb_entries - 5};
     foreach (counts[i]) begin
       phase = $sformatf("flush with %0d entries barred by packed copies", counts[i]);
-      flush();
-      wait_quiet(40);
+      start_clean();
       pack_and_bar(counts[i], 20000, barred);
       wait_inputs_taken();
       flush_barred(counts[i]);
     end
 
     phase = "store waiting with every entry barred by a packed copy";
-    flush();
-    wait_quiet(40);
+    start_clean();
     pack_and_bar(sb_entries, 20000, barred);
     repeat (4)
       store(new_cold_line(), 64'hF);
     stores_barred(sb_entries, phase);
     probe_when_quiet('{barred[0], barred[sb_entries - 1]});
   endtask
+
+  // Each test runs in a process of its own, started by its number from the
+  // list in +test=, which keeps the simulator's code for each process small.
+  int launched = -1;
+
+  always begin wait (launched == 0); run_workload(); launched = -1; end
+  always begin wait (launched == 1); run_cold_stream(); launched = -1; end
+  always begin wait (launched == 2); run_probes(); launched = -1; end
+  always begin wait (launched == 3); run_partial_bank(); launched = -1; end
+  always begin wait (launched == 4); run_packed_repeat(); launched = -1; end
+  always begin wait (launched == 5); run_promote_backpressure(); launched = -1; end
+  always begin wait (launched == 6); run_watermark(); launched = -1; end
+  always begin wait (launched == 7); run_probe_storm(); launched = -1; end
+  always begin wait (launched == 8); run_core_reset(); launched = -1; end
+  always begin wait (launched == 9); run_fabric_reset(); launched = -1; end
+  always begin wait (launched == 10); run_registers(); launched = -1; end
+  always begin wait (launched == 11); run_flush_twice(); launched = -1; end
+  always begin wait (launched == 12); run_flush_under_traffic(); launched = -1; end
+  always begin wait (launched == 13); run_first_status(); launched = -1; end
+  always begin wait (launched == 14); run_random(); launched = -1; end
+  always begin wait (launched == 15); run_probe_wait_stores(); launched = -1; end
+  always begin wait (launched == 16); run_probe_wait_traffic(); launched = -1; end
+  always begin wait (launched == 17); run_false_hit_flush(); launched = -1; end
+  always begin wait (launched == 18); run_false_hit_sweep(); launched = -1; end
+  always begin wait (launched == 19); run_barred_flush(); launched = -1; end
+  always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
 
   // Both resets are held from time zero and released in an order that
   // depends on the seed, so that the runs cover both orders.
@@ -2773,29 +2819,30 @@ module wcb_tb;
       foreach (names[i]) begin
         start_test(names[i], i);
         case (names[i])
-          "workload": run_workload();
-          "cold_stream": run_cold_stream();
-          "probes": run_probes();
-          "partial_bank": run_partial_bank();
-          "packed_repeat": run_packed_repeat();
-          "promote_backpressure": run_promote_backpressure();
-          "watermark": run_watermark();
-          "probe_storm": run_probe_storm();
-          "core_reset": run_core_reset();
-          "fabric_reset": run_fabric_reset();
-          "registers": run_registers();
-          "flush_twice": run_flush_twice();
-          "flush_under_traffic": run_flush_under_traffic();
-          "first_status": run_first_status();
-          "random": run_random();
-          "probe_wait_stores": run_probe_wait_stores();
-          "probe_wait_traffic": run_probe_wait_traffic();
-          "false_hit_flush": run_false_hit_flush();
-          "false_hit_sweep": run_false_hit_sweep();
-          "barred_flush": run_barred_flush();
-          "barred_sweep": run_barred_sweep();
+          "workload": launched = 0;
+          "cold_stream": launched = 1;
+          "probes": launched = 2;
+          "partial_bank": launched = 3;
+          "packed_repeat": launched = 4;
+          "promote_backpressure": launched = 5;
+          "watermark": launched = 6;
+          "probe_storm": launched = 7;
+          "core_reset": launched = 8;
+          "fabric_reset": launched = 9;
+          "registers": launched = 10;
+          "flush_twice": launched = 11;
+          "flush_under_traffic": launched = 12;
+          "first_status": launched = 13;
+          "random": launched = 14;
+          "probe_wait_stores": launched = 15;
+          "probe_wait_traffic": launched = 16;
+          "false_hit_flush": launched = 17;
+          "false_hit_sweep": launched = 18;
+          "barred_flush": launched = 19;
+          "barred_sweep": launched = 20;
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
+        wait (launched < 0);
         finish_run();
       end
     end
