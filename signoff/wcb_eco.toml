@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "_170480_", "remap43744", "_107915_", "_110193_", "_111458_", "_117614_", "_117617_", "_119795_", "_132136_", "_143467_", "_144105_", "_146309_", "_148188_", "_150709_", "_151562_", "_156776_", "_156979_", "_160562_", "_163508_", "_164988_", "_170609_", "hold53236", "load_slew33041", "load_slew46321", "rebuffer1626", "rebuffer19222", "rebuffer24800", "rebuffer31016", "rebuffer32384", "rebuffer38068", "rebuffer39601", "rebuffer39604", "rebuffer39736", "rebuffer43983", "rebuffer47773", "rebuffer48678", "rebuffer49182", "rebuffer6737", "remap39821", "remap42948", "remap43861", "remap43875", "remap45409", "remap45410", "remap45414", "u_hot_pages.dirty[209]$_DFFE_PP_", "u_store_buffer.chosen_onehot[22]$_DFFE_PP_", "u_store_buffer.g_tag[29].tag_q[33]$_DFF_P_", "u_store_buffer.head_addr[4]$_DFF_P_", "u_store_buffer.move_active$_DFFE_PP_"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the allocation hold removes the OA21 _170480_ and the OAI21 remap43744 ahead of the head registers' clock gate, whose functions with the hold's gating folded in are each taken by AO221 or AOI221 cells in their place; the setup stage after both changes resizes cells on the late paths from the hot-page lookup into the head registers' clock gate and the chosen entry registers, and legalization shifts the 48 base cells listed after remap43744 by a few sites"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "_125501_", "_125555_", "_126978_", "rebuffer1731", "rebuffer61901", "remap43337", "u_promotion.demote$_DFF_P_"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the setup stage after both changes resizes cells on the late paths into the head registers' clock gate, and legalization shifts the seven base cells listed after rg_fence by a few sites"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]

@@ -1,0 +1,132 @@
+Repair round 1
+==============
+
+Seven faults were found on the ECO revision at commit ``366e0d2``, each in RTL
+or constraints that the base revision shares. They were mended together, and
+both revisions were laid out again from synthesis: the base by ``make gds``,
+and the ECO revision by both late changes and the setup stage on that base's
+routed database, as before. No script or patch of an earlier ECO became
+unused, so none was retired.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Cause and repair
+     - Tests (fail at ``366e0d2``, pass after the repair)
+   * - A probe that waits at its lookup and a later store to its line stop
+       each other, and the block stops accepting (commit ``dc20f35``)
+     - Store numbers are four bits and compared modulo 16, and more than
+       seven stores could be numbered behind a waiting probe. ``st_ready``
+       now falls once six stores have been accepted behind a probe at its
+       lookup, so every compared number lies within seven of the probe's.
+     - ``probe_wait_stores``, ``probe_wait_traffic``
+   * - A full line of a hot page is sent into the packer on a false
+       slot-search hit, and its frame's demotion overtakes it (``4010881``)
+     - The destination choice tested the packed-copy row first. A full line
+       of a hot page now goes to its frame whatever the search answers, so
+       the packer never holds a line that a frame can send east.
+     - ``false_hit_flush``, ``false_hit_sweep``
+   * - A second flush write ends the flush too early, and a flush under
+       traffic never ends (``9c59f85``)
+     - The drain step waited for an empty packer and east queue and ignored
+       entries marked by a later write. A flush now waits for what it sent,
+       and a write during a flush runs it again.
+     - ``flush_twice``, ``flush_under_traffic``
+   * - The open sector is not closed at once when every entry is barred by
+       a packed copy (``653f2e8``)
+     - The barred test needed every entry marked at once, which entries
+       between their pick and *C* prevented. It now leaves those out.
+     - ``barred_flush``, ``barred_sweep``, ECO ``hold_barred``
+   * - A stale status word after both resets (``bed0e30``)
+     - ``status_request`` and ``status_snapshot`` had no reset. A fabric reset
+       now drops the word requested before it.
+     - ``first_status``, and the first status read of every run
+   * - Store rate of a stream that the buffer cannot absorb
+     - Not repaired. The packer takes every full cold line that it can, each
+       sector adds eight header beats, and the east port idles while sector
+       beats and single lines take turns, so the stream costs more than one
+       east beat a store. A draft that declined packing while the east line
+       queue held lines was not finished or measured, and is not in the
+       design.
+     - ``cold_stream`` measures it (``cold_gbps``)
+   * - ``scan_en`` was timed in no sign-off mode (``6720830``)
+     - ``shift`` no longer holds ``scan_en``, so sign-off times it into every
+       ``SE`` pin at the shift period. ``make report-scan-enable`` reports its
+       tree.
+     - sign-off ``slack`` in ``shift``
+
+The bench now runs the workload at the seeds 7 to 18, one in each run,
+ahead of the other tests. Its build had grown to one simulator routine of
+about 170,000 lines, which took over 15 minutes to compile, so each test now
+runs in a process of its own (commit ``0a6258b``) and the build takes about
+two minutes.
+
+Bench of commit ``0a6258b`` (``signoff run --only bench``), both revisions
+16 of 16 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - ``store_gbps``, seeds 7 to 18
+     - 57.597 (seed 7, 3 cycles with ``st_ready`` low) to 57.606
+     - 57.542 (seed 8, 16 cycles) to 57.606
+   * - ``cold_gbps`` (random masks, full lines)
+     - 53.562 (54.495, 53.562)
+     - 53.568
+   * - simulation time of the twelve runs
+     - 37.7 s
+     - 48.6 s, over the 40 s that the sign-off command asks for
+
+Layout
+------
+
+Run ``repair-1`` is ``make gds`` at 8 threads on commit ``5937cda`` with an
+empty build folder, with setup repaired to a margin of 12 ps as trial
+``margin-12`` did. ``repair-1-eco`` is ``make eco-synth eco-layout`` on that
+base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``repair-1``
+   * - Cells after synthesis
+     - 97,039
+     - 96,777
+   * - Placed cells, final (base, ECO revision)
+     - 127,160 and 127,458
+     - 127,571 and 127,784
+   * - Placed WNS at SS
+     - +54.4 ps
+     - −22.3 ps
+   * - Global-route overflow, before and after repair
+     - 6 and 14 gcells
+     - 7 and 10 gcells
+   * - ``clk`` registers at SS, tree stage
+     - 382.2 to 430.6 ps
+     - 413.7 to 456.1 ps
+   * - ``clk`` registers at SS, routed
+     - 422.7 to 484.9 ps (62.2 ps)
+     - 471.8 to 539.1 ps (67.3 ps)
+   * - Final report, setup at SS and hold at FF (base)
+     - +9.3 and +3.3 ps
+     - +25.7 and +3.6 ps
+   * - ECO: cells added, moved or removed
+     - 300, 0.039%
+     - 214, 0.006%
+
+The tree stage now clocks the registers about 31 ps later than in release
+1.1, and the routed spread grew from 62.2 to 67.3 ps. The cause was not
+looked into in this round. The ECO changes add 132 cells for the allocation
+hold and 37 for the fence (with 39 repair and 33 hold buffers), and the setup
+stage resizes 10 cells and shifts 7, which the ``[frozen]`` list of the ECO
+revision now names.
