@@ -623,7 +623,7 @@ directed cases above it catches 29 of 30 and 20 of 20, from the same draw.
      - Now
      - Caught by
    * - 0
-     - ``wcb_store_buffer.sv`` line 523, ``!write_alloc`` stuck at 1 in the
+     - ``wcb_store_buffer.sv`` line 531, ``!write_alloc`` stuck at 1 in the
        entry-full update
      - survives
      - none, see below
@@ -685,8 +685,8 @@ the two sides do not pair by name.
 The allocation hold changes the store buffer, so the proof is repeated on the
 patched sources of the ECO revision. The ECO revision's mutant report in the
 release run names the same mutation as mutant 0 (``'!write_alloc'`` held at 1
-in the entry-full update of entry 8), at line 529 of the patched
-``wcb_store_buffer.sv`` where the base has it at line 523.
+in the entry-full update of entry 8), at line 537 of the patched
+``wcb_store_buffer.sv`` where the base has it at line 531.
 ``make mutant-proof-eco`` runs the three steps on the patched module and
 proves this mutant equivalent as well, and it fails with the mutant moved to
 entry 0.

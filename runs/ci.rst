@@ -274,3 +274,15 @@ The same on a fresh clone of commit ``cc888df``, with the open item
 ``setup_margin`` in ``signoff/pending``, on an otherwise idle machine:
 16 passed, 0 failed, in 14 min 8 s of wall time (function 245 s, flow 73 s,
 equivalence 35 s, early sign-off 262 s, floorplan 24 s, ECO steps 196 s).
+
+Run ``ci21``
+------------
+
+The same on a fresh clone of commit ``3ddede5``, with the repaired RTL, the
+twelve workload runs and the new tests, while the base's sign-off (12 jobs)
+shared the machine: 16 passed, 0 failed, in 24 min 52 s of wall time
+(function 542 s, of which mutants took about 280 s, flow 105 s, equivalence
+37 s, early sign-off 398 s, ECO function 218 s and ECO early sign-off 135 s).
+The mutants step reported 28 of 30 and 20 of 20 caught, with survivors in
+``wcb_store_buffer.sv`` (the one that ``make mutant-proof`` proves) and in
+``wcb_regs.sv`` (bit 13 of ``rg_fill_timeout`` inverted).
