@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload,cold_stream,random +seed=7",
       "+test=workload,probes +seed=8",
-      "+test=workload,partial_bank +seed=9",
+      "+test=workload,partial_bank,fill_timeout +seed=9",
       "+test=workload,packed_repeat,barred_flush,barred_sweep +seed=10",
       "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep +seed=11",
       "+test=workload,watermark +seed=12",

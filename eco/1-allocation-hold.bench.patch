@@ -2,7 +2,7 @@ diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -58,10 +58,10 @@
-       "+test=workload,partial_bank +seed=9",
+       "+test=workload,partial_bank,fill_timeout +seed=9",
        "+test=workload,packed_repeat,barred_flush,barred_sweep +seed=10",
        "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep +seed=11",
 -      "+test=workload,watermark +seed=12",
@@ -121,7 +121,7 @@ diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -2762,6 +2762,392 @@
+@@ -2801,6 +2801,392 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
@@ -514,7 +514,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
    // Each test runs in a process of its own, started by its number from the
    // list in +test=, which keeps the simulator's code for each process small.
    int launched = -1;
-@@ -2781,12 +3167,17 @@
+@@ -2820,13 +3206,18 @@
    always begin wait (launched == 12); run_flush_under_traffic(); launched = -1; end
    always begin wait (launched == 13); run_first_status(); launched = -1; end
    always begin wait (launched == 14); run_random(); launched = -1; end
@@ -524,6 +524,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -  always begin wait (launched == 18); run_false_hit_sweep(); launched = -1; end
 -  always begin wait (launched == 19); run_barred_flush(); launched = -1; end
 -  always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
+-  always begin wait (launched == 21); run_fill_timeout(); launched = -1; end
 +  always begin wait (launched == 15); run_allocation_hold(); launched = -1; end
 +  always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
 +  always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
@@ -534,11 +535,12 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +  always begin wait (launched == 22); run_false_hit_sweep(); launched = -1; end
 +  always begin wait (launched == 23); run_barred_flush(); launched = -1; end
 +  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
-+  always begin wait (launched == 25); run_hold_barred(); launched = -1; end
++  always begin wait (launched == 25); run_fill_timeout(); launched = -1; end
++  always begin wait (launched == 26); run_hold_barred(); launched = -1; end
  
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-@@ -2834,12 +3225,17 @@
+@@ -2874,13 +3265,18 @@
            "flush_under_traffic": launched = 12;
            "first_status": launched = 13;
            "random": launched = 14;
@@ -548,6 +550,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -          "false_hit_sweep": launched = 18;
 -          "barred_flush": launched = 19;
 -          "barred_sweep": launched = 20;
+-          "fill_timeout": launched = 21;
 +          "allocation_hold": launched = 15;
 +          "hold_age_order": launched = 16;
 +          "hold_core_reset": launched = 17;
@@ -558,7 +561,8 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +          "false_hit_sweep": launched = 22;
 +          "barred_flush": launched = 23;
 +          "barred_sweep": launched = 24;
-+          "hold_barred": launched = 25;
++          "fill_timeout": launched = 25;
++          "hold_barred": launched = 26;
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
          wait (launched < 0);

@@ -3,7 +3,7 @@ diff --git a/design.json b/design.json
 +++ b/design.json
 @@ -57,11 +57,11 @@
        "+test=workload,probes +seed=8",
-       "+test=workload,partial_bank +seed=9",
+       "+test=workload,partial_bank,fill_timeout +seed=9",
        "+test=workload,packed_repeat,barred_flush,barred_sweep +seed=10",
 -      "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep +seed=11",
 +      "+test=workload,promote_backpressure,false_hit_flush,false_hit_sweep,promotion_fence,fence_wait +seed=11",
@@ -171,7 +171,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -3148,6 +3156,437 @@
+@@ -3187,6 +3195,437 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 3]});
    endtask
  
@@ -609,7 +609,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
    // Each test runs in a process of its own, started by its number from the
    // list in +test=, which keeps the simulator's code for each process small.
    int launched = -1;
-@@ -3171,13 +3610,17 @@
+@@ -3210,14 +3649,18 @@
    always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
    always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
    always begin wait (launched == 18); run_hold_fabric_reset(); launched = -1; end
@@ -619,7 +619,8 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -  always begin wait (launched == 22); run_false_hit_sweep(); launched = -1; end
 -  always begin wait (launched == 23); run_barred_flush(); launched = -1; end
 -  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
--  always begin wait (launched == 25); run_hold_barred(); launched = -1; end
+-  always begin wait (launched == 25); run_fill_timeout(); launched = -1; end
+-  always begin wait (launched == 26); run_hold_barred(); launched = -1; end
 +  always begin wait (launched == 19); run_promotion_fence(); launched = -1; end
 +  always begin wait (launched == 20); run_fence_core_reset(); launched = -1; end
 +  always begin wait (launched == 21); run_fence_fabric_reset(); launched = -1; end
@@ -630,11 +631,12 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +  always begin wait (launched == 26); run_false_hit_sweep(); launched = -1; end
 +  always begin wait (launched == 27); run_barred_flush(); launched = -1; end
 +  always begin wait (launched == 28); run_barred_sweep(); launched = -1; end
-+  always begin wait (launched == 29); run_hold_barred(); launched = -1; end
++  always begin wait (launched == 29); run_fill_timeout(); launched = -1; end
++  always begin wait (launched == 30); run_hold_barred(); launched = -1; end
  
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-@@ -3229,13 +3672,17 @@
+@@ -3269,14 +3712,18 @@
            "hold_age_order": launched = 16;
            "hold_core_reset": launched = 17;
            "hold_fabric_reset": launched = 18;
@@ -644,7 +646,8 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -          "false_hit_sweep": launched = 22;
 -          "barred_flush": launched = 23;
 -          "barred_sweep": launched = 24;
--          "hold_barred": launched = 25;
+-          "fill_timeout": launched = 25;
+-          "hold_barred": launched = 26;
 +          "promotion_fence": launched = 19;
 +          "fence_core_reset": launched = 20;
 +          "fence_fabric_reset": launched = 21;
@@ -655,7 +658,8 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +          "false_hit_sweep": launched = 26;
 +          "barred_flush": launched = 27;
 +          "barred_sweep": launched = 28;
-+          "hold_barred": launched = 29;
++          "fill_timeout": launched = 29;
++          "hold_barred": launched = 30;
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
          wait (launched < 0);

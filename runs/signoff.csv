@@ -1,20 +1,20 @@
 name,figure,value
-wcb,bench_cold_gbps,54.514
+wcb,bench_cold_gbps,53.562
 wcb,bench_probe_cycles,7
 wcb,bench_store_gbps,57.606
-wcb,cell_area_um2,19533.4
+wcb,cell_area_um2,19619.5
 wcb,core_area_um2,105046
 wcb,die_area_um2,108163
-wcb,excepted_endpoints,494
-wcb,exceptions,11
-wcb,hold_slack_ns,0.003276
+wcb,excepted_endpoints,846
+wcb,exceptions,12
+wcb,hold_slack_ns,0.003629
 wcb,max_delays_ns,1.111
 wcb,period_ns,1.111
-wcb,power_mw,219.838
-wcb,setup_slack_ns,0.007329
-wcb,synth_cells,97039
-wcb,timed_endpoints,113272
-wcb,wire_length_um,2.87053e+06
+wcb,power_mw,216.652
+wcb,setup_slack_ns,0.023659
+wcb,synth_cells,96755
+wcb,timed_endpoints,138855
+wcb,wire_length_um,2.81069e+06
 wcb_eco,bench_cold_gbps,54.533
 wcb_eco,bench_probe_cycles,7
 wcb_eco,bench_store_gbps,57.606

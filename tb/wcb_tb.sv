@@ -2426,6 +2426,45 @@ module wcb_tb;
     wait_quiet(40);
   endtask
 
+  // The open sector closes FILL_TIMEOUT cycles after its first reservation,
+  // so a lone packed line reaches the back end a sector's drain later.
+  task automatic run_fill_timeout();
+    line_address_t line;
+    longint taken;
+    int tries;
+    allow_cycles(6000);
+    start_clean();
+
+    phase = "lone full cold line packed with FILL_TIMEOUT at 300";
+    configure(PROMO_COUNT, 0);
+    configure(FILL_TIMEOUT, 300);
+    configure(SB_WATERMARK, 1);
+    tries = 0;
+    do begin
+      line = new_cold_line();
+      store(line, '1);
+      wait_inputs_taken();
+      taken = cycle_count;
+      // the packer offers a place only in every second cycle, so the spacing alternates
+      step(40 + tries);
+      tries++;
+    end while (back_holds(line, '1) && tries < 8);
+    if (back_holds(line, '1)) begin
+      $display("note: every one of 8 full cold lines left alone, so the fill timeout was not measured");
+      return;
+    end
+
+    phase = "open sector closed by its fill timeout";
+    while (!back_holds(line, '1) && cycle_count - taken < 1000)
+      step();
+    if (cycle_count - taken < 300 || cycle_count - taken > 700)
+      fail($sformatf("a lone packed line reached the back end %0d cycles after its store, where FILL_TIMEOUT 300 and a sector's drain allow 300 to 700",
+                     cycle_count - taken));
+    else
+      $display("fill timeout: the lone packed line left %0d cycles after its store", cycle_count - taken);
+    configure(SB_WATERMARK, 127);
+  endtask
+
   // A waiting probe holds back later stores to its line only until it has
   // read that line, so with the east ports moving again every probe returns
   // and the stores are taken. A block that stops is reported once, and the
@@ -2787,6 +2826,7 @@ module wcb_tb;
   always begin wait (launched == 18); run_false_hit_sweep(); launched = -1; end
   always begin wait (launched == 19); run_barred_flush(); launched = -1; end
   always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
+  always begin wait (launched == 21); run_fill_timeout(); launched = -1; end
 
   // Both resets are held from time zero and released in an order that
   // depends on the seed, so that the runs cover both orders.
@@ -2840,6 +2880,7 @@ module wcb_tb;
           "false_hit_sweep": launched = 18;
           "barred_flush": launched = 19;
           "barred_sweep": launched = 20;
+          "fill_timeout": launched = 21;
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         wait (launched < 0);
