@@ -15,6 +15,21 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes in [doc/integration.rst](doc/integration.rst).
 
+**Main** holds the repairs of seven faults found after release 1.1 on the
+ECO revision, each in RTL or constraints that both revisions share
+([runs/repair-1.rst](runs/repair-1.rst)): a deadlock of a waiting probe and a
+later store to its line, a full line of a hot page packed on a false
+slot-search hit and overtaken by its frame's demotion, a second flush write
+that ended the flush too early and a flush that never ended under traffic,
+the early sector close with several entries barred, a stale status word
+after both resets, and `scan_en`, which no sign-off mode timed. Each has a
+test in the bench that fails on release 1.1 and passes on main. The store
+rate of a stream that the buffer cannot absorb was not repaired. The bench
+now runs the workload at the seeds 7 to 18, one in each of its twelve runs.
+Both revisions were laid out again from synthesis (run `repair-1`, with
+setup repaired to a margin of 12 ps) and signed off with `--record` (runs
+`signoff-9` and `signoff-eco-7`). Main is not a release.
+
 **Release 1.1** is commit `db41625`, whose sources and flow are those of
 commit `24fa230`. It recovers power and area: RTL,
 bench, reference model, function and every limit are those of release 1.0,
@@ -23,37 +38,21 @@ Hold is no longer repaired on estimated clocks before routing, the routed
 repairs use delay cells, and the scan chains link their clock leaves from
 late to early, so the base's hold cells fell from 10,667 to 3,253 and its
 cells from 134,079 to 127,160 ([runs/cell-census.rst](runs/cell-census.rst)).
-From one clean checkout, `make signoff` with `--record` (runs `signoff-8`
-and `signoff-eco-6`) renewed [runs/signoff.csv](runs/signoff.csv). The release
-runs (run `release-1.1`) then ran `make signoff RELEASE=1` on a fresh clone
-of commit `db41625` with an empty build folder: both layouts were built again
-from the committed files, with the same figures, and both revisions give
-SIGNOFF PASS in the sign-off command's release run, the base with 29 checks
-and the ECO revision with 30, the record among them. The
-project's own checks pass but `check-clock`, and three items of the
-project's own stay open in [signoff/pending](signoff/pending) with their
-figures and causes: the `clk` registers' clock arrivals spread 62.2 ps
-against the 60 ps that `check-clock` allows; the global route overflows
-by one track in 14 routing cells, which detailed routing completes without a
-marker; and setup misses the release's aim of +10 ps on both revisions,
-though no path fails: +7.3 ps on the base, where `ln_ready`'s fanout tree of
-twelve stages meets a capture clock 41.5 ps earlier than its budget's
-reference register, and +2.9 ps on the ECO revision, at the head registers'
-clock gate, where more setup repair would take the change past its 300
-cells. After the release, trials `margin-12` and `margin-12-eco` repaired
-the base's setup to a margin of 12 ps: partial sign-off runs read +13.5 ps
-on the base, with 126,154 cells, and +12.9 ps on the ECO revision, whose
-changes then add 211 cells. They are not released: the ECO revision's
-`[frozen]` list is not yet taken from that base, and neither revision has
-a record or release run ([runs/release-1.1.rst](runs/release-1.1.rst)).
+Its release runs (run `release-1.1`) built both layouts again from a fresh
+clone of commit `db41625`, and both revisions gave SIGNOFF PASS in the
+sign-off command's release run, the base with 29 checks and the ECO revision
+with 30.
 
 **Release 1.0** is commit `8eae4e6` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-**Status of `wcb`: SIGNOFF PASS.** All 29 applicable checks of its release run pass, among them
-bench, gatesim, coverage, mutants, equivalence, crossings, slack in both modes
-at every corner (setup +7.3 ps at SS, hold +3.3 ps at FF), electrical,
-clocks, power, static IR drop, DRC, LVS, routing and the record. The testbench
-and reference model are locked with the limits.
+**Status of `wcb` on main: SIGNOFF OPEN, not signed off.** In its record
+run `signoff-9`, 27 checks pass, among them bench, gatesim, coverage,
+mutants, equivalence, crossings, slack in both modes at every corner (setup
++23.7 ps at SS, hold +3.6 ps at FF), electrical, clocks, power, static IR
+drop, DRC, LVS and routing. The goals check is open on two store-rate limits,
+which [signoff/pending](signoff/pending) lists with their figures and causes:
+the workload at seed 7 reads 57.597 GB/s, and the stream of new cold lines
+53.562 GB/s, against 57.6. Release 1.1 signed off with SIGNOFF PASS.
 
 **Status of `wcb_eco`: SIGNOFF PASS.** All 30 applicable checks of its release run pass, `frozen` among them. The two late changes, the allocation
 hold and the promotion fence, are patches in [eco/](eco) and scripted stages
@@ -91,33 +90,36 @@ at commit `8eae4e6`, release 1.1 from runs `signoff-8`, `signoff-eco-6` and
 | Hold at FF (`wcb`, `wcb_eco`) | +3.6 and +3.5 ps | +3.3 and +3.3 ps |
 | Power at TT, `workload` (`wcb`, `wcb_eco`) | 222.0 and 221.9 mW | 219.8 and 219.8 mW |
 
-Targets of `wcb` in release 1.1 (run `release-1.1` unless another run is named):
+Targets of `wcb` on main (record run `signoff-9` on the layout of run
+`repair-1`, unless another run is named):
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Store rate | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
+| Store rate, workload at seeds 7 to 18 | at least 57.6 GB/s in every run | 57.597 GB/s at seed 7, 57.603 at seeds 11 and 15, 57.606 at the other nine | bench, goals | missed at seed 7 (3 cycles with `st_ready` low), open |
+| Store rate, new cold lines | at least 57.6 GB/s | 53.562 GB/s (`cold_stream`, full lines; 54.495 with random masks) | bench, goals | missed, open: the stream costs more than one east beat a store |
 | Probe latency, no contention | at most 8 cycles | 7 cycles | bench | met in RTL simulation |
 | Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
-| Coverage | 90% of lines and branches | 100% of 1,169 lines and 440 branches, three unreachable arms excluded with their reasons | coverage | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proof` (doc/verification.rst) | mutants | met |
+| Coverage | 90% of lines and branches | 1,183 of 1,185 lines and 448 of 449 branches (`wcb_store_buffer.sv` lines 561 and 562 not reached), three unreachable arms excluded with their reasons | coverage | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; one survivor is proved equivalent by `make mutant-proof`, and `fill_timeout`, added after this run, is to catch the other (bit 13 of the fill timeout) | mutants | met |
 | Equivalence, final netlist | proved against synthesis and RTL | both pass | equiv, rtl | met |
-| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +7.3 ps (`func`, from `ln_ready`), +763.5 ps (`shift`) | slack | met; the release's aim of +10 ps is missed |
-| Hold at FF | no negative slack | +3.3 ps (`func` and `shift`) | slack | met |
-| Port registers at SS | within 5% of the period of the mean arrival | 35.4 ps, against 55.5 ps | clocks | met |
-| Placed timing at the trial netlist | WNS no worse than −55 ps | +54.4 ps | placement stage report | met |
-| Global route | no overflow | 14 gcells after repair (6 before) | global-route stage report, [runs/route.rst](runs/route.rst) | open |
+| Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +23.7 ps (`func`, from `mq_ready`), +706.5 ps (`shift`) | slack | met |
+| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | slack | met |
+| `scan_en` in `shift` | timed into every `SE` pin | timed in `shift`; its tree 114.6 to 1,636.7 ps at SS, 1,767 cells (`make report-scan-enable`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 25.8 ps, against 55.5 ps | clocks | met |
+| Placed timing at the trial netlist | WNS no worse than −55 ps | −22.3 ps | placement stage report | met |
+| Global route | no overflow | 10 gcells after repair (7 before) | global-route stage report, [runs/route.rst](runs/route.rst) | open |
 | Detailed route | no marker, open or short | none | routing | met |
 | DRC | no rule beyond a stock block's | none judged broken, 219 windows | drc | met |
 | LVS | clean | clean (metal traced to every pin) | lvs | met |
-| Static IR drop | at most 3% per rail | worst rail 1.38% (9.7 mV) | ir | met |
+| Static IR drop | at most 3% per rail | worst rail 1.47% (10.3 mV) | ir | met |
 | Port buffers | a buffer at each switching port | every port | electrical | met |
-| Constraints | every exception matches a path | 11 exceptions, all match | exceptions | met |
-| Power at TT, `workload` | figure only | 219.8 mW | power | measured |
-| Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.86%; die 108,163 um2 | `check-floorplan`, goals | met |
-| Placed cells | about 50,000 (plan) | 120,273 placed, 127,160 routed | `check-cells` | planned size corrected to 125,000, see the specification's size budget |
-| SLVT share | at most 35% of cells | 13.3% routed | `check-cells` | met |
-| Clock insertion at SS | registers within 60 ps | registers 422.7 to 484.9 ps (62.2 ps), SRAMs 422.1 to 482.1 ps | `check-clock` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
-| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,662 shifts | `scan-shift-final` | met |
+| Constraints | every exception matches a path | 12 exceptions, all match | exceptions | met |
+| Power at TT, workload at seed 16 | figure only | 216.7 mW | power | measured |
+| Outline | 2.5:1, 46% at the floorplan, die at most 109,000 um2 | core 511.9 by 205.2 um, 45.84%; die 108,163 um2 | `check-floorplan`, goals | met |
+| Placed cells | about 50,000 (plan) | 121,177 placed, 127,571 routed | `check-cells` | planned size corrected to 125,000, see the specification's size budget |
+| SLVT share | at most 35% of cells | 11.3% routed | `check-cells` | met |
+| Clock insertion at SS | registers within 60 ps | registers 471.8 to 538.9 ps (67.1 ps), SRAMs 478.8 to 530.3 ps | `check-clock` | open, [runs/clock-tree.rst](runs/clock-tree.rst) |
+| Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,663 shifts | `scan-shift-final` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
 Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
