@@ -54,7 +54,7 @@ which [signoff/pending](signoff/pending) lists with their figures and causes:
 the workload at seed 7 reads 57.597 GB/s, and the stream of new cold lines
 53.562 GB/s, against 57.6. Release 1.1 signed off with SIGNOFF PASS.
 
-**Status of `wcb_eco`: SIGNOFF PASS.** All 30 applicable checks of its release run pass, `frozen` among them. The two late changes, the allocation
+**Status of `wcb_eco` in release 1.1: SIGNOFF PASS.** All 30 applicable checks of its release run pass, `frozen` among them. The two late changes, the allocation
 hold and the promotion fence, are patches in [eco/](eco) and scripted stages
 on the routed database of the base, followed by a setup stage on extracted
 wires. Together they add 300 cells, the most that a change may add, remove 2,
@@ -122,7 +122,7 @@ Targets of `wcb` on main (record run `signoff-9` on the layout of run
 | Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,663 shifts | `scan-shift-final` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
-Targets of `wcb_eco` (the limits of `wcb` with the same figures, and the
+Targets of `wcb_eco` in release 1.1 (the limits of `wcb` with the same figures, and the
 late changes' own), from run `release-1.1` (the same figures as the record run
 `signoff-eco-6`):
 
