@@ -9,7 +9,7 @@ the west get a hit line with its byte mask, or a miss request sent east. The
 block holds 22 SRAM macros and is implemented flat as one level, `wcb`; the
 revision with the two late changes is `wcb_eco`.
 
-![Routed layout of the release 1.1 base (run signoff-8): cell density under the SRAM rows, the pin channels and the band, and the port edges marked on the west, north and east](runs/release-1.1.png)
+![Routed layout of the base on main (run repair-1): cell density under the SRAM rows, the pin channels and the band, and the port edges marked on the west, north and east](runs/repair-1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
