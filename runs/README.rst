@@ -1034,9 +1034,57 @@ are typical only, so every slack through them is an estimate.
      - +3.7 at FF
      - 
      - ``release-1.1.rst``
+   * - ``repair-1``
+     - commit ``5937cda``, the repairs of seven faults
+     - ``make gds`` at 8 threads from an empty build folder, setup repaired to a margin of 12 ps
+     - GDS; final report setup +25.7 ps at SS and hold +3.6 ps at FF on OpenROAD's timer
+     - 96,777
+     - 127,571
+     - 19,619.5
+     - −22.3 placed; +23.7 at SS in sign-off (``signoff-9``)
+     - 0
+     - +3.6 at FF
+     - 7 before repair, 10 after
+     - ``repair-1.rst``
+   * - ``repair-1-eco``
+     - base of ``repair-1``
+     - ``make eco-synth eco-layout``: both changes and the setup stage on that base
+     - GDS; ``check-eco-size`` passes (214 added, 0.006% moved or removed); ``frozen`` passes with the new except list
+     - 
+     - 127,784
+     - 19,639.2
+     - +26.5 at SS (final report)
+     - 0
+     - +3.6 at FF
+     - 
+     - ``repair-1.rst``
+   * - ``signoff-9``
+     - commit ``e938ff2``, layout of ``repair-1``
+     - ``make signoff-base``: sign-off with ``--record``, own checks and views
+     - SIGNOFF OPEN (27 checks pass; goals open on ``bench_min_store_gbps`` and ``bench_min_cold_gbps``); ``check-clock`` fails (67.1 ps)
+     - 96,755
+     - 127,571
+     - 19,619.5
+     - +23.7 at SS (``func``)
+     - 0
+     - +3.6 at FF
+     - 
+     - ``repair-1.rst``
+   * - ``diag-store-7``
+     - commit ``e938ff2``
+     - the workload at seed 7 in a scratch copy of the bench that prints the store buffer's decision signals around the cycles in which ``st_ready`` is low, not committed
+     - cause of the three low cycles found (see ``signoff/pending``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-8`` and ``signoff-eco-6``.
+command's ``--record``, here from runs ``signoff-9`` and ``signoff-eco-7``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

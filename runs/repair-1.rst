@@ -130,3 +130,46 @@ looked into in this round. The ECO changes add 132 cells for the allocation
 hold and 37 for the fence (with 39 repair and 33 hold buffers), and the setup
 stage resizes 10 cells and shifts 7, which the ``[frozen]`` list of the ECO
 revision now names.
+
+Sign-off
+--------
+
+``signoff-9`` is ``make signoff-base`` at 8 threads in the checkout of commit
+``e938ff2`` on the layout of ``repair-1``, with the sign-off command's
+``--record``. Its verdict:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1556 s
+   PASS  ir           2 of 2 items passed, 1818 s
+   PASS  mutants      2 of 2 items passed, 2096 s
+   PASS  drc          3 of 3 items passed, 2118 s
+   PASS  routing      5 of 5 items passed, 2625 s
+   PASS  exceptions   3 of 3 items passed, 4112 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF OPEN wcb (not signed off): 27 passed; open: goals
+
+Setup at SS is +23.7 ps (``mq_ready`` to ``u_egress.eg_miss_ready``), hold
+at FF +3.6 ps, power 216.7 mW at TT, and the worst rail drops 1.47%. The
+shift mode's exceptions took about 40 minutes of the run, because its
+crossing bound now names the ``clk`` registers. Of the project's own checks,
+``check-clock`` fails (67.1 ps against 60), and the scan shift, the
+four-state check, the floorplan and cell checks and the views pass.
+``make report-scan-enable`` gives the ``scan_en`` tree 114.6 to 1,636.7 ps
+at SS and 57.5 to 814.0 ps at FF, 1,767 cells of 3 to 22 stages.
+
+The mutants left two survivors: the one in the store buffer that
+``make mutant-proof`` proves equivalent, and bit 13 of ``rg_fill_timeout``
+inverted, which no test depended on once the barred-entry close stopped the
+flushes from waiting for the fill timeout. ``fill_timeout`` was added for it
+after this run.
+
+``diag-store-7`` ran the workload at seed 7 in a scratch copy of the bench
+that printed the store buffer's decision signals around the three cycles in
+which ``st_ready`` fell. In two of them the store buffer held 38 of its 40
+entries and no entry was free for the head store, and in the third the head
+store waited a cycle behind a probe of its line.
+
+A flush written in the very cycle in which a running flush ends is dropped.
+It was seen in a scratch simulation after this layout was built, and stands
+as an open item, because its one-term repair needs another layout.
