@@ -151,8 +151,8 @@ Sign-off
 
 Setup at SS is +23.7 ps (``mq_ready`` to ``u_egress.eg_miss_ready``), hold
 at FF +3.6 ps, power 216.7 mW at TT, and the worst rail drops 1.47%. The
-shift mode's exceptions took about 40 minutes of the run, because its
-crossing bound now names the ``clk`` registers. Of the project's own checks,
+run took 69 minutes, of which the audit of the exceptions took about 37 in
+each mode, run side by side. Of the project's own checks,
 ``check-clock`` fails (67.1 ps against 60), and the scan shift, the
 four-state check, the floorplan and cell checks and the views pass.
 ``make report-scan-enable`` gives the ``scan_en`` tree 114.6 to 1,636.7 ps
