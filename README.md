@@ -72,8 +72,11 @@ it, each for a finding of the design review, and the specification's RTL
 freeze section gives their reasons: commit `7e2ccdc` reads no entry past the
 end of the egress's six-entry arrays, and commit `63c0a17` gives the promotion
 controller's registers plain next values, so that equivalence runs with the
-reference's unknown values free. `make promotion-proof` proves the rewritten
-controller equal to the frozen one.
+reference's unknown values free. `make promotion-proof` proves the
+controller as rewritten at `63c0a17` equal to the frozen one. The repairs on
+main change the RTL again (flush controller, register block, store buffer,
+packer, egress), each for a fault that its commit and
+[runs/repair-1.rst](runs/repair-1.rst) describe.
 
 Release 1.0 and release 1.1 side by side (release 1.0 from run `release-1.0`
 at commit `8eae4e6`, release 1.1 from runs `signoff-8`, `signoff-eco-6` and
@@ -167,7 +170,7 @@ route), `cts`, `global-route`, `route`, `eco` (port buffers, clock delay at
 late input registers and delay at SRAM inputs short of hold, on the routed
 database), `hold` (delay buffers on short paths), `finish` (fill); the routed stages
 report their timing on OpenROAD's extraction of their database, `gds`, `picture-route`, `equivalence`,
-`check-floorplan`, `check-cells`, `check-clock`, `scan-shift`,
+`check-floorplan`, `check-cells`, `check-clock`, `report-scan-enable` (the `scan_en` tree at SS and FF), `scan-shift`,
 `scan-shift-final`, `xcheck`, `views` (the hand-off views of
 [doc/integration.rst](doc/integration.rst), `LAYOUT=build/wcb_eco` for the ECO
 revision), `check-views` (and `scripts/view_arcs.py`, which reads a view's
