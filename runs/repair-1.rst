@@ -50,9 +50,12 @@ Faults and repairs
      - Not repaired. The packer takes every full cold line that it can, each
        sector adds eight header beats, and the east port idles while sector
        beats and single lines take turns, so the stream costs more than one
-       east beat a store. A draft that declined packing while the east line
-       queue held lines was not finished or measured, and is not in the
-       design.
+       east beat a store. A repair in which the packer declines a line while
+       the east port is busy, queued lines go ahead of sector beats unless
+       something waits for the sector, and a page query that hits the open
+       sector closes it, reached 57.606 GB/s on both streams and both
+       revisions in simulation after this layout was built. It is not in the
+       design, because it needs another layout and sign-off.
      - ``cold_stream`` measures it (``cold_gbps``)
    * - ``scan_en`` was timed in no sign-off mode (``6720830``)
      - ``shift`` no longer holds ``scan_en``, so sign-off times it into every
