@@ -1082,6 +1082,18 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``repair-1.rst``
+   * - ``mut-ft``
+     - commit ``f782adb``
+     - ``signoff run signoff/wcb.toml --only mutants`` with ``fill_timeout`` in the bench
+     - mutants pass, 28 of 30 and 20 of 20; the fill timeout's bit 13 still survives
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-1.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-9`` and ``signoff-eco-7``.

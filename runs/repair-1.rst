@@ -165,7 +165,13 @@ The mutants left two survivors: the one in the store buffer that
 ``make mutant-proof`` proves equivalent, and bit 13 of ``rg_fill_timeout``
 inverted, which no test depended on once the barred-entry close stopped the
 flushes from waiting for the fill timeout. ``fill_timeout`` was added for it
-after this run.
+after this run. It packs a lone line with ``FILL_TIMEOUT`` at 300 and
+requires it at the back end 300 to 700 cycles later (401 on main, and a
+scratch copy with the value 8,492 fails it). Run ``mut-ft``
+(``signoff run --only mutants`` at commit ``f782adb``) still reports the
+mutant as a survivor, and the mutated model gives 401 cycles too, so the
+mutant does not reach the time-out that the test measures. The cause was not
+found, and the mutant has no killing test.
 
 ``diag-store-7`` ran the workload at seed 7 in a scratch copy of the bench
 that printed the store buffer's decision signals around the three cycles in

@@ -103,7 +103,7 @@ Targets of `wcb` on main (record run `signoff-9` on the layout of run
 | Probe latency, no contention | at most 8 cycles | 7 cycles | bench | met in RTL simulation |
 | Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | 90% of lines and branches | 1,183 of 1,185 lines and 448 of 449 branches (`wcb_store_buffer.sv` lines 561 and 562 not reached), three unreachable arms excluded with their reasons | coverage | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; one survivor is proved equivalent by `make mutant-proof`, and `fill_timeout`, added after this run, is to catch the other (bit 13 of the fill timeout) | mutants | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; one survivor is proved equivalent by `make mutant-proof`; the other (bit 13 of the core's fill timeout inverted) also survives `fill_timeout`, added for it after this run (run `mut-ft`), for a cause not found | mutants | met; a survivor without a killing test |
 | Equivalence, final netlist | proved against synthesis and RTL | both pass | equiv, rtl | met |
 | Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +23.7 ps (`func`, from `mq_ready`), +706.5 ps (`shift`) | slack | met |
 | Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | slack | met |
