@@ -152,8 +152,8 @@ the workload is the shortest.
      - ``cold_stream``, ``random``
    * - ``test=workload,probes,seed=8``
      - ``probes``
-   * - ``test=workload,partial_bank,seed=9``
-     - ``partial_bank``
+   * - ``test=workload,partial_bank,fill_timeout,seed=9``
+     - ``partial_bank``, ``fill_timeout``
    * - ``test=workload,packed_repeat,barred_flush,barred_sweep,seed=10``
      - ``packed_repeat``, ``barred_flush``, ``barred_sweep``
    * - ``test=workload,promote_backpressure,false_hit_flush,false_hit_sweep,seed=11``
@@ -231,6 +231,13 @@ the workload is the shortest.
        lines are stored with the east port held, which stays held for
        66,000 more cycles while one sector is full and the other fills.
      - ``probe_cycles``
+   * - ``fill_timeout``
+     - Runs after ``partial_bank``. With ``PROMO_COUNT`` at 0, ``FILL_TIMEOUT``
+       at 300 and the watermark at 1, a lone full cold line is stored, and a
+       new one is tried until one stays in the open sector. It must reach the
+       back end 300 to 700 cycles after its store, the time-out and a
+       sector's drain.
+     -
    * - ``barred_flush``
      - Runs after ``packed_repeat`` in its simulation. With the watermark at
        1 and ``FILL_TIMEOUT`` at 20,000, full stores to ten lines of ten cold
