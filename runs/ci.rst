@@ -286,3 +286,10 @@ shared the machine: 16 passed, 0 failed, in 24 min 52 s of wall time
 The mutants step reported 28 of 30 and 20 of 20 caught, with survivors in
 ``wcb_store_buffer.sv`` (the one that ``make mutant-proof`` proves) and in
 ``wcb_regs.sv`` (bit 13 of ``rg_fill_timeout`` inverted).
+
+Run ``ci22``
+------------
+
+The same on a fresh clone of commit ``bbae8af``, with ``fill_timeout`` in the
+bench, while the ECO revision's sign-off shared the machine: 16 passed,
+0 failed, in 22 min 41 s of wall time (function 495 s, flow 98 s, equivalence 36 s, early sign-off 342 s, ECO function 217 s and ECO early sign-off 121 s).
