@@ -1070,6 +1070,18 @@ are typical only, so every slack through them is an estimate.
      - +3.6 at FF
      - 
      - ``repair-1.rst``
+   * - ``signoff-eco-7``
+     - commit ``f782adb``, layout of ``repair-1-eco``
+     - ``make signoff-eco``: sign-off with ``--record``, ``equivalence-eco``, ``scan-shift-eco``, ``check-eco-size`` and views
+     - SIGNOFF OPEN (28 checks pass, ``frozen`` among them; goals open on the three store-rate limits); the project's checks pass
+     - 
+     - 127,784
+     - 19,639.2
+     - +24.1 at SS (``func``)
+     - 0
+     - +3.6 at FF
+     - 
+     - ``repair-1.rst``
    * - ``diag-store-7``
      - commit ``e938ff2``
      - the workload at seed 7 in a scratch copy of the bench that prints the store buffer's decision signals around the cycles in which ``st_ready`` is low, not committed

@@ -182,3 +182,24 @@ store waited a cycle behind a probe of its line.
 A flush written in the very cycle in which a running flush ends is dropped.
 It was seen in a scratch simulation after this layout was built, and stands
 as an open item, because its one-term repair needs another layout.
+
+``signoff-eco-7`` is ``make signoff-eco`` in the same checkout at commit
+``f782adb``, with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 582 s
+   PASS  slack        36 of 36 items passed, 1178 s
+   PASS  routing      5 of 5 items passed, 2846 s
+   OPEN  goals        2 of 5 items passed, 0 s
+   SIGNOFF OPEN wcb_eco (not signed off): 28 passed; open: goals
+   SCAN PASS: 17 chains, 1663 shifts
+   PASS 214 cells added, 0.006% of instances moved or removed
+
+Setup at SS is +24.1 ps, hold at FF +3.6 ps, power 216.8 mW and the worst
+rail drop 1.47%. ``make equivalence-eco`` gave EQUIVALENT in 45 s, and the
+views pass ``check-views``. The open goals are the three store-rate limits:
+57.580 GB/s in the run that gives power, 57.542 at seed 8, where the
+allocation hold holds stores, and 53.568 on the cold stream.
+``make mutant-proof`` and ``make mutant-proof-eco`` were not run in this
+round.

@@ -54,18 +54,22 @@ which [signoff/pending](signoff/pending) lists with their figures and causes:
 the workload at seed 7 reads 57.597 GB/s, and the stream of new cold lines
 53.562 GB/s, against 57.6. Release 1.1 signed off with SIGNOFF PASS.
 
-**Status of `wcb_eco` in release 1.1: SIGNOFF PASS.** All 30 applicable checks of its release run pass, `frozen` among them. The two late changes, the allocation
-hold and the promotion fence, are patches in [eco/](eco) and scripted stages
-on the routed database of the base, followed by a setup stage on extracted
-wires. Together they add 300 cells, the most that a change may add, remove 2,
-resize 45 and shift 48 of the base's cells by a few sites, all listed under
-`[frozen]` with their reason, and the scan shift passes through all 17
-chains. The hot-page lookup reaches the head registers' clock gate 36 ps
-later on this base than on release 1.0's, and the setup stage takes that
-path from −22.8 ps to +2.9 ps. `make equivalence-eco` proves the ECO
-netlist equal to the patched RTL with the reference's unknown values free,
-and `make mutant-proof-eco` proves the ECO revision's surviving mutant
-equivalent.
+**Status of `wcb_eco` on main: SIGNOFF OPEN, not signed off.** In its record
+run `signoff-eco-7`, 28 checks pass, `frozen` among them, with setup
++24.1 ps at SS and hold +3.6 ps at FF. The goals check is open on three
+store-rate limits, listed in [signoff/pending](signoff/pending): the run that
+gives power reads 57.580 GB/s and the workload at seed 8 57.542 GB/s, where
+the allocation hold holds stores while fewer than four entries are free, and
+the stream of new cold lines 53.568 GB/s. The two late changes, the
+allocation hold and the promotion fence, are patches in [eco/](eco) and
+scripted stages on the routed database of the base, followed by a setup stage
+on extracted wires. On the base of run `repair-1` they add 214 cells, take
+three spare flops and shift 7 of the base's cells by a few sites, all listed
+under `[frozen]` with their reason, and the scan shift passes through all 17
+chains. `make equivalence-eco` proves the ECO netlist equal to the patched
+RTL with the reference's unknown values free. `make mutant-proof-eco` was
+not run in this round. Release 1.1's ECO revision signed off with SIGNOFF
+PASS.
 
 **RTL freeze.** The RTL was frozen at commit `711644a`. Two changes followed
 it, each for a finding of the design review, and the specification's RTL
@@ -78,20 +82,21 @@ main change the RTL again (flush controller, register block, store buffer,
 packer, egress), each for a fault that its commit and
 [runs/repair-1.rst](runs/repair-1.rst) describe.
 
-Release 1.0 and release 1.1 side by side (release 1.0 from run `release-1.0`
-at commit `8eae4e6`, release 1.1 from runs `signoff-8`, `signoff-eco-6` and
-`release-1.1`):
+Release 1.0, release 1.1 and main side by side (release 1.0 from run
+`release-1.0` at commit `8eae4e6`, release 1.1 from runs `signoff-8`,
+`signoff-eco-6` and `release-1.1`, main from runs `repair-1`, `signoff-9`
+and `signoff-eco-7`; the power run of main is the workload at seed 16):
 
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Placed cells, final (`wcb`, `wcb_eco`) | 134,079 and 134,300 | 127,160 and 127,458 |
-| Hold cells, `wcb` | 10,667 | 3,253 (2,775 `hold*`, 478 at SRAM inputs) |
-| `clk` register arrivals at SS, routed | 424.8 to 487.3 ps, spread 62.5 ps | 422.7 to 484.9 ps, spread 62.2 ps |
-| Clock insertion at SS, tree stage | 382.6 to 430.5 ps | 382.2 to 430.6 ps |
-| Global-route overflow, before and after repair | 5 and 18 gcells | 6 and 14 gcells |
-| Setup at SS (`wcb`, `wcb_eco`) | +10.2 and +1.8 ps | +7.3 and +2.9 ps |
-| Hold at FF (`wcb`, `wcb_eco`) | +3.6 and +3.5 ps | +3.3 and +3.3 ps |
-| Power at TT, `workload` (`wcb`, `wcb_eco`) | 222.0 and 221.9 mW | 219.8 and 219.8 mW |
+| Figure | Release 1.0 | Release 1.1 | Main |
+|---|---|---|---|
+| Placed cells, final (`wcb`, `wcb_eco`) | 134,079 and 134,300 | 127,160 and 127,458 | 127,571 and 127,784 |
+| Hold cells, `wcb` | 10,667 | 3,253 (2,775 `hold*`, 478 at SRAM inputs) | not counted |
+| `clk` register arrivals at SS, routed | 424.8 to 487.3 ps, spread 62.5 ps | 422.7 to 484.9 ps, spread 62.2 ps | 471.8 to 538.9 ps, spread 67.1 ps |
+| Clock insertion at SS, tree stage | 382.6 to 430.5 ps | 382.2 to 430.6 ps | 413.7 to 456.1 ps |
+| Global-route overflow, before and after repair | 5 and 18 gcells | 6 and 14 gcells | 7 and 10 gcells |
+| Setup at SS (`wcb`, `wcb_eco`) | +10.2 and +1.8 ps | +7.3 and +2.9 ps | +23.7 and +24.1 ps |
+| Hold at FF (`wcb`, `wcb_eco`) | +3.6 and +3.5 ps | +3.3 and +3.3 ps | +3.6 and +3.6 ps |
+| Power at TT, `workload` (`wcb`, `wcb_eco`) | 222.0 and 221.9 mW | 219.8 and 219.8 mW | 216.7 and 216.8 mW |
 
 Targets of `wcb` on main (record run `signoff-9` on the layout of run
 `repair-1`, unless another run is named):
@@ -125,25 +130,26 @@ Targets of `wcb` on main (record run `signoff-9` on the layout of run
 | Scan chains | 16 on `clk`, 1 on `hclk`, each shifts | 17 chains, 1,663 shifts | `scan-shift-final` | met |
 | Reset in four states | no control output unknown | none unknown | `make xcheck` | met |
 
-Targets of `wcb_eco` in release 1.1 (the limits of `wcb` with the same figures, and the
-late changes' own), from run `release-1.1` (the same figures as the record run
-`signoff-eco-6`):
+Targets of `wcb_eco` on main (the limits of `wcb` with the same figures, and
+the late changes' own), from the record run `signoff-eco-7` on the layout of
+run `repair-1-eco`:
 
 | Target | Specification | Measured | Check | State |
 |---|---|---|---|---|
-| Store rate with the hold | at least 57.6 GB/s | 57.606 GB/s | bench | met in RTL simulation |
+| Store rate with the hold, workload at seeds 7 to 18 | at least 57.6 GB/s in every run | 57.542 GB/s at seed 8 and 57.580 at seed 16 (the run that gives power), 57.600 to 57.606 at the others | bench, goals | missed, open: the allocation hold holds stores |
+| Store rate, new cold lines | at least 57.6 GB/s | 53.568 GB/s | bench, goals | missed, open, as for `wcb` |
 | Bench runs with the ECO cases | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | as for `wcb` | 100% of lines and branches | coverage | met |
-| Mutants | as for `wcb` | 29 of 30 and 20 of 20, the survivor proved equivalent by `make mutant-proof-eco` | mutants | met |
-| Cells added, instances moved | at most 300, at most 1% | 300 added, 48 moved, 2 removed (0.039%), 45 resized | `check-eco-size` | met, at the limit |
-| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; two gates replaced by the hold's folded gates, three spare flops taken, and the cells that the setup stage resizes or shifts, listed with their reason | frozen | met |
+| Mutants | as for `wcb` | 28 of 30 and 20 of 20, the same two survivors as `wcb` | mutants | met |
+| Cells added, instances moved | at most 300, at most 1% | 214 added, 7 moved, 3 spare flops taken (0.006%), 9 resized | `check-eco-size` | met |
+| Frozen base | ports, clock tree, placement, pins and outline kept | all kept; three spare flops taken, and the cells that the setup stage shifts, listed with their reason | frozen | met |
 | Equivalence with the patched RTL | proved | equiv and rtl pass; the equivalence tool proves it with the reference's x free | equiv, rtl, `make equivalence-eco` | met |
-| Core clock at SS | no negative slack | WNS +2.9 ps (`func`, head registers' clock gate), +763.0 ps (`shift`) | slack | met; the release's aim of +10 ps is missed |
-| Hold at FF | no negative slack | +3.3 ps (`func` and `shift`) | slack | met |
-| Port registers at SS | within 5% of the period of the mean arrival | 35.2 ps, against 55.5 ps | clocks | met |
-| Scan chains | each shifts, new flops in chains | 17 chains, 1,662 shifts | `scan-shift-eco` | met |
-| DRC, LVS, IR drop, routing | as for `wcb` | DRC and LVS clean, worst rail 1.38% (9.7 mV), no marker | drc, lvs, ir, routing | met |
-| Power at TT, `workload` | figure only | 219.8 mW | power | measured |
+| Core clock at SS | no negative slack | WNS +24.1 ps (`func`, from `mq_ready`), +706.5 ps (`shift`) | slack | met |
+| Hold at FF | no negative slack | +3.6 ps (`func` and `shift`) | slack | met |
+| Port registers at SS | within 5% of the period of the mean arrival | 25.8 ps, against 55.5 ps | clocks | met |
+| Scan chains | each shifts, new flops in chains | 17 chains, 1,663 shifts | `scan-shift-eco` | met |
+| DRC, LVS, IR drop, routing | as for `wcb` | DRC and LVS clean, worst rail 1.47% (10.3 mV), no marker | drc, lvs, ir, routing | met |
+| Power at TT, workload at seed 16 | figure only | 216.8 mW | power | measured |
 
 Open items stand in [signoff/pending](signoff/pending), each with its figure
 and cause. The SRAM views are typical only, so every slack, power and drop
