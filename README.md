@@ -22,9 +22,13 @@ later store to its line, a full line of a hot page packed on a false
 slot-search hit and overtaken by its frame's demotion, a second flush write
 that ended the flush too early and a flush that never ended under traffic,
 the early sector close with several entries barred, a stale status word
-after both resets, and `scan_en`, which no sign-off mode timed. Each has a
-test in the bench that fails on release 1.1 and passes on main. The store
-rate of a stream that the buffer cannot absorb was not repaired. The bench
+after both resets, and `scan_en`, which no sign-off mode timed. Each fault of the RTL
+has a test in the bench that fails at commit `366e0d2` and passes on main,
+and sign-off's shift mode now times `scan_en`. The store rate of a stream
+that the buffer cannot absorb was not repaired, and a flush written in the
+very cycle in which a running flush ends is still dropped; both stand in
+[signoff/pending](signoff/pending) with the clock spread of 67.1 ps and the
+global route's overflow of 10 gcells. The bench
 now runs the workload at the seeds 7 to 18, one in each of its twelve runs.
 Both revisions were laid out again from synthesis (run `repair-1`, with
 setup repaired to a margin of 12 ps) and signed off with `--record` (runs
