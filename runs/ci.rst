@@ -293,3 +293,11 @@ Run ``ci22``
 The same on a fresh clone of commit ``bbae8af``, with ``fill_timeout`` in the
 bench, while the ECO revision's sign-off shared the machine: 16 passed,
 0 failed, in 22 min 41 s of wall time (function 495 s, flow 98 s, equivalence 36 s, early sign-off 342 s, ECO function 217 s and ECO early sign-off 121 s).
+
+Run ``ci23``
+------------
+
+The same on a fresh clone of commit ``03bc21c``, with the records of both
+sign-off runs, on an otherwise idle machine: 16 passed, 0 failed, in
+21 min 20 s of wall time (function 416 s, flow 73 s, equivalence 35 s, early sign-off 340 s, ECO function 224 s and ECO early sign-off 136 s). The commits after it
+change the README and this record.
