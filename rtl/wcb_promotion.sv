@@ -298,7 +298,7 @@ module wcb_promotion (
         FLUSH_DRAIN: begin
           if (flush_again) begin
             state <= FLUSH_STORES;
-          end else if (flush_drained) begin
+          end else if (flush_drained & !rg_flush_start) begin
             flush_busy <= 1'b0;
             state <= IDLE;
           end
