@@ -7,7 +7,7 @@ the flash translation back end on the east edge. Host stores arrive as 64-byte
 lines with 64 byte enables and are combined in a store buffer (SB). Pages that
 collect enough lines in the SB are promoted into a hot-page store of sixteen
 4 KiB frames. Full lines of other pages are packed into 4 KiB sectors when the
-packer has room. Everything leaves on the east line port, one beat per cycle.
+packer has room and the east port has slack. Everything leaves on the east line port, one beat per cycle.
 Read probes from the west are answered from whatever the block holds, and a
 probe that the block cannot answer in full sends a miss request east.
 
@@ -385,10 +385,17 @@ header.
 
 Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
-acceptance never waits on the packer. The remap SRAM is single-port, and each
-packed line costs a write and, at drain, a header read, so the packer offers a
-place at most in every second cycle, also while it is idle. A full cold line
-whose eviction reaches *C* in the other cycle goes east alone. The packer also
+acceptance never waits on the packer. Every sector adds eight header beats to
+its lines, so the packer takes a line only while the east port has slack:
+the east line queue is empty or has no room, or ``ln_ready`` has just held
+the ``ln_`` register. A sustained stream of new lines therefore leaves
+as single lines, one beat per store. A line with an older packed copy may
+only follow that copy into the packer, so it is offered a place whenever it
+reaches *C*, slack or not. The remap SRAM is single-port, and each packed
+line costs a write and, at drain, a header read, so the packer never offers
+a place in the cycle after a reservation, and offers one to other lines at
+most in every second cycle, also while it is idle. A full cold line whose
+eviction reaches *C* in the other cycle goes east alone. The packer also
 takes no line while a reserved line waits for its fill or its SRAM write. The
 fill comes at *C* + 2 at the earliest and the SRAM write a cycle later, so the
 packer takes at most one line in four cycles.
@@ -499,8 +506,12 @@ entries keep one line a cycle moving. With five, the ``workload`` run measured
 57.58 GB/s, below its limit of 57.6.
 
 The ``ln_`` register next to the east pins is loaded when it is empty or its
-beat leaves. It takes the filled queue head or the packer's next sector beat,
-and turns between the two when both wait. The choice is made from flops, and
+beat leaves. It takes the filled queue head before the packer's next sector
+beat, so a sector drains in the cycles that queued lines leave free and a
+stream of single lines keeps one line a cycle moving. The two take turns
+when both wait and something waits for the sector: a sector closed early, or
+one that a flush, a promotion's query or a store with every entry barred
+asks for while it drains. The choice is made from flops, and
 ``ln_ready`` only selects the load at the register and moves the queue head.
 The register's clock gate opens on an offer alone, so that the port input
 never reaches a gate's enable. When a sector

@@ -416,8 +416,8 @@ Eviction destinations, chosen in cycle *C*:
 * Packer: ``sb_pk_reserve`` with ``sb_pk_addr[33:0]`` while ``pk_take_ready``
   (from a flop) is high. The packer gives the next slot of the open sector.
   ``sb_pk_fill`` with ``sb_pk_fill_data[511:0]`` follows in reservation order.
-  ``pk_take_ready`` is never high in two cycles running, because every
-  packed line costs two accesses of the remap SRAM.
+  ``pk_take_ready`` is never high in the cycle after a reservation, because
+  every packed line costs two accesses of the remap SRAM.
 * East alone: ``sb_eg_reserve`` with ``sb_eg_addr`` while ``eg_line_ready``
   is high. ``sb_eg_fill`` with ``sb_eg_fill_data`` and ``sb_eg_fill_mask``
   follows in reservation order. The mask travels with the data because both
@@ -609,8 +609,8 @@ Packer unit
 
 The open sector takes reservations and the other sector drains. A sector is
 closed when it is full, when ``rg_fill_timeout`` cycles have passed since
-its first reservation, or on ``pm_pk_close`` or ``sb_pk_blocked``. Either
-request is remembered while the other sector is still draining. A sector
+its first reservation, or on ``pm_pk_close``, ``pk_pm_hit`` or
+``sb_pk_blocked``. Each request is remembered while the other sector is still draining. A sector
 that holds no line is never closed.
 
 .. list-table::
@@ -632,7 +632,10 @@ that holds no line is never closed.
        in which no probe reads that sector
 
 ``pk_take_ready`` is high only while no reservation waits for its fill or
-its SRAM write, and never in two cycles running. With a fill three cycles
+its SRAM write, and never in the cycle after a reservation. When the search
+of the cycle before has hit, it is high in the next cycle whatever the east
+side. Otherwise it is high at most in every second cycle, and only while
+``eg_line_slack`` is high. With a fill three cycles
 after the reservation the packer takes one line in every five cycles at
 most. The store buffer must keep an entry visible to probes through its
 ``sb_pk_fill`` cycle, and no longer.
@@ -677,6 +680,17 @@ every fourth cycle, a header beat about every eleventh.
      - one cycle after a sector beat has left on ``ln_``, from a flop. The
        slot of a line beat leaves the CAM at the end of that cycle, and the
        sector becomes free with its last beat.
+   * - ``pk_eg_urgent``
+     - from a flop, high while the draining sector was closed early, or
+       while ``pm_pk_close``, ``pk_pm_hit`` or ``sb_pk_blocked`` has come
+       during its drain. The egress then takes its beats in turn with queued
+       lines instead of after them.
+   * - ``eg_line_slack``
+     - from a flop, high in the cycle after one in which the line queue was
+       empty or had no room for a line, and two cycles after one in which the
+       ``ln_`` register held a beat that did not leave. The held beat is read
+       from the flops that count beats leaving, so ``ln_ready`` does not
+       reach it.
 
 Both compares are approximate on purpose. A false search hit only holds the
 candidate back or lets a full line into the packer, and a false page hit only
@@ -702,8 +716,9 @@ moving. With five entries the ``workload`` run measured 57.58 GB/s, below
 its limit of 57.6.
 
 The ``ln_`` register is loaded when it is empty or its beat leaves. It takes
-the queue head once that entry is filled, or the packer's beat, and turns
-between the two when both wait. The choice is made from flops alone, and
+the queue head once that entry is filled, and the packer's beat only when the
+head is not offered, or in turn with the head while ``pk_eg_urgent`` is
+high. The choice is made from flops alone, and
 ``ln_ready`` only selects load or hold at the register, whose clock gate
 opens on an offer alone, and moves the queue head.
 In unit synthesis the late input reaches 23 register and clock-gate inputs,

@@ -177,7 +177,9 @@ module wcb #(
   logic [33:0]  pk_eg_addr;
   logic [511:0] pk_eg_data;
   logic         pk_eg_close;
+  logic         pk_eg_urgent;
   logic         eg_pk_left;
+  logic         eg_line_slack;
   logic         pk_empty;
   logic         eg_empty;
 
@@ -473,7 +475,9 @@ module wcb #(
     .pk_eg_addr        (pk_eg_addr),
     .pk_eg_data        (pk_eg_data),
     .pk_eg_close       (pk_eg_close),
+    .pk_eg_urgent      (pk_eg_urgent),
     .eg_pk_left        (eg_pk_left),
+    .eg_line_slack     (eg_line_slack),
     .pk_empty          (pk_empty),
     .ev_sector         (ev_sector)
   );
@@ -547,7 +551,9 @@ module wcb #(
     .pk_eg_addr      (pk_eg_addr),
     .pk_eg_data      (pk_eg_data),
     .pk_eg_close     (pk_eg_close),
+    .pk_eg_urgent    (pk_eg_urgent),
     .eg_pk_left      (eg_pk_left),
+    .eg_line_slack   (eg_line_slack),
     .pb_eg_miss      (pb_eg_miss),
     .pb_eg_addr      (pb_eg_addr),
     .pb_eg_tag       (pb_eg_tag),

@@ -23,7 +23,9 @@ module wcb_egress
   input  logic [33:0]  pk_eg_addr,
   input  logic [511:0] pk_eg_data,
   input  logic         pk_eg_close,
+  input  logic         pk_eg_urgent,
   output logic         eg_pk_left,
+  output logic         eg_line_slack,
 
   input  logic         pb_eg_miss,
   input  logic [33:0]  pb_eg_addr,
@@ -82,6 +84,7 @@ module wcb_egress
   logic [2:0]            sector_wait;
   logic                  queue_taken;
   logic                  queue_left;
+  logic                  line_valid_last;
   logic [7:0]            line_left_count;
   logic                  load;
   logic                  queue_offer;
@@ -162,11 +165,13 @@ module wcb_egress
   end
 
   // The source of the next beat is chosen from flops alone, so that ln_ready
-  // only gates the load and the few pointers behind it.
+  // only gates the load and the few pointers behind it. A sector gives way to
+  // queued lines unless something waits for it, so that a stream of single
+  // lines keeps the port to itself.
   assign load = ~ln_valid | ln_ready;
   assign queue_offer = line_flag(entry_valid, line_head) & line_flag(entry_filled, line_head);
   assign sector_offer = pk_eg_valid & ~eg_pk_ready & sector_wait == 3'd0;
-  assign choose_sector = sector_offer & (~queue_offer | ~last_was_sector);
+  assign choose_sector = sector_offer & (~queue_offer | (pk_eg_urgent & ~last_was_sector));
   assign take_sector = load & choose_sector;
   assign take_queue = load & queue_offer & ~choose_sector;
 
@@ -183,6 +188,8 @@ module wcb_egress
       line_tail <= '0;
       line_used <= '0;
       eg_line_ready <= 1'b0;
+      eg_line_slack <= 1'b1;
+      line_valid_last <= 1'b0;
       eg_line_count <= '0;
       line_left_count <= '0;
       sector_wait <= '0;
@@ -257,6 +264,13 @@ module wcb_egress
         line_left_count <= line_left_count + 8'd1;
       end
       eg_pk_left <= ln_valid & ln_ready & out_from_sector;
+
+      // Slack for the packer: no queued line, no room for one, or a beat held
+      // in the last cycle, which is read from the flops above to keep
+      // ln_ready off this path.
+      line_valid_last <= ln_valid;
+      eg_line_slack <= line_used_next == 3'd0 | line_used_next > 3'(LINE_DEPTH - 2)
+                     | (line_valid_last & ~queue_left & ~eg_pk_left);
       eg_empty <= line_used_next == 3'd0 & ~((ln_valid & ~ln_ready) | take_sector | take_queue);
     end
   end

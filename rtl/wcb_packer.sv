@@ -37,7 +37,9 @@ module wcb_packer
   output logic [33:0]  pk_eg_addr,
   output logic [511:0] pk_eg_data,
   output logic         pk_eg_close,
+  output logic         pk_eg_urgent,
   input  logic         eg_pk_left,
+  input  logic         eg_line_slack,
 
   output logic         pk_empty,
   output logic         ev_sector
@@ -338,6 +340,7 @@ module wcb_packer
       beat_valid <= 1'b0;
       pk_take_ready <= 1'b0;
       pk_eg_close <= 1'b0;
+      pk_eg_urgent <= 1'b0;
       pk_empty <= 1'b1;
       ev_sector <= 1'b0;
     end else begin
@@ -369,10 +372,17 @@ module wcb_packer
       end
       if (close_now) begin
         close_request <= 1'b0;
-      end else if ((pm_pk_close || sb_pk_blocked) && open_sector_used) begin
+      end else if ((pm_pk_close || sb_pk_blocked || pk_pm_hit) && open_sector_used) begin
         close_request <= 1'b1;
       end
       pk_eg_close <= close_now;
+
+      // a sector closed early, or waited for while it drains, takes turns with the queue
+      if (close_now) begin
+        pk_eg_urgent <= close_request | pm_pk_close | sb_pk_blocked;
+      end else if (draining && (pm_pk_close || sb_pk_blocked || pk_pm_hit)) begin
+        pk_eg_urgent <= 1'b1;
+      end
       if (close_now) begin
         open_sector <= ~open_sector;
         draining <= 1'b1;
@@ -437,11 +447,17 @@ module wcb_packer
         if (beats_left == sector_count[drain_sector] + 7'd7) begin
           sector_count[drain_sector] <= '0;
           draining <= 1'b0;
+          pk_eg_urgent <= 1'b0;
           ev_sector <= 1'b1;
         end
       end
 
-      pk_take_ready <= ~pk_take_ready & ~reserved_waiting & ~fill_pending_next & (close_now | ~open_sector_full);
+      // A line without a packed copy is taken only while the east port has
+      // slack, so that a sustained stream leaves as single lines. A line with
+      // one may only follow it here, so it is offered a place in the cycle in
+      // which it reaches C, whatever the rhythm of the other offers.
+      pk_take_ready <= (~pk_take_ready | search_match) & ~reserve & ~reserved_waiting & ~fill_pending_next
+                     & (close_now | ~open_sector_full) & (eg_line_slack | search_match);
       pk_empty <= ~draining & ~open_sector_used & ~reserve & ~reserved_waiting & ~fill_pending_next;
     end
   end
@@ -525,7 +541,7 @@ module wcb_packer
 
   // interface rules
   property take_not_twice;
-    @(posedge clk) disable iff (core_rst !== 1'b0) pk_take_ready |=> !pk_take_ready;
+    @(posedge clk) disable iff (core_rst !== 1'b0) sb_pk_reserve |=> !pk_take_ready;
   endproperty
   assert property (take_not_twice);
 
