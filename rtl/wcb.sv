@@ -177,10 +177,12 @@ module wcb #(
   logic [33:0]  pk_eg_addr;
   logic [511:0] pk_eg_data;
   logic         pk_eg_close;
+  logic         pk_eg_urgent;
   logic         eg_pk_left;
   logic         pk_draining;
   logic         pk_open_used;
   logic [7:0]   eg_left_count;
+  logic         eg_line_slack;
 
   // probes
   logic         pb_valid;
@@ -477,9 +479,11 @@ module wcb #(
     .pk_eg_addr        (pk_eg_addr),
     .pk_eg_data        (pk_eg_data),
     .pk_eg_close       (pk_eg_close),
+    .pk_eg_urgent      (pk_eg_urgent),
     .eg_pk_left        (eg_pk_left),
     .pk_draining       (pk_draining),
     .pk_open_used      (pk_open_used),
+    .eg_line_slack     (eg_line_slack),
     .ev_sector         (ev_sector)
   );
 
@@ -552,7 +556,9 @@ module wcb #(
     .pk_eg_addr      (pk_eg_addr),
     .pk_eg_data      (pk_eg_data),
     .pk_eg_close     (pk_eg_close),
+    .pk_eg_urgent    (pk_eg_urgent),
     .eg_pk_left      (eg_pk_left),
+    .eg_line_slack   (eg_line_slack),
     .pb_eg_miss      (pb_eg_miss),
     .pb_eg_addr      (pb_eg_addr),
     .pb_eg_tag       (pb_eg_tag),
