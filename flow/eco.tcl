@@ -111,22 +111,31 @@ dict for {name slew} $weak {
     puts "eco: $name drives its wire at $slew ps of slew: a buffer beside it"
 }
 
-# clock delay at registers that an input reaches late
-# The input budgets count from the mean clock arrival, and the tree clocks some registers up to 90 ps before it. Where
-# a path from an input port still misses setup after repair, the register at its end gets delay buffers on its clock
-# pin, one for each SKEW_BUFFER_PS of the miss (at most SKEW_BUFFERS_MOST), if the paths that it launches have twice
-# that in hand; hold is repaired after. Sign-off holds registers on port paths within 5% of the period of the mean
-# arrival, read midway between early and late, so no register is delayed past that bound less SKEW_MARGIN_PS.
+# clock delay at registers that a path reaches late
+# The tree clocks some registers up to 90 ps before the mean arrival. Where a path still misses setup after repair,
+# the register at its end gets delay buffers on its clock pin, one for each SKEW_BUFFER_PS of the miss (at most
+# SKEW_BUFFERS_MOST), if the paths that it launches have twice that in hand; hold is repaired after. Sign-off holds
+# registers on port paths within 5% of the period of the mean arrival, read midway between early and late, so no
+# register on a path from an input is delayed past that bound less SKEW_MARGIN_PS. A register on a path from another
+# register is delayed no later than the latest register arrival less SKEW_MARGIN_PS, so the spread does not grow. In
+# repair-2 the probe slot search into u_packer.probe_read_index missed by 16 ps into registers clocked some 70 ps
+# before the latest, whose own paths had 580 ps in hand.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set arrivals [dict get [::clock_arrival::sinks clk] slow]
 set mean_arrival [::clock_arrival::mean $arrivals]
 set arrival_of {}
 dict for {pin time} $arrivals { dict set arrival_of [get_full_name $pin] $time }
-set latest [expr {$mean_arrival + 0.05 * [get_property [get_clocks clk] period] - $::env(SKEW_MARGIN_PS)}]
+set latest_from_port [expr {$mean_arrival + 0.05 * [get_property [get_clocks clk] period] - $::env(SKEW_MARGIN_PS)}]
+set latest_from_register [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::env(SKEW_MARGIN_PS)}]
 set skewed {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set start [get_property $path startpoint]
-    if {![get_property $start is_port] || [get_property $start direction] ne "input"} continue
+    if {[get_property $start is_port]} {
+        if {[get_property $start direction] ne "input"} continue
+        set latest $latest_from_port
+    } else {
+        set latest $latest_from_register
+    }
     set end [get_property $path endpoint]
     set register [get_property $end instance]
     if {[get_property $register is_macro] || [llength [get_pins -quiet -of_objects $register -filter "is_clock"]] != 1} continue
@@ -136,7 +145,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     if {![dict exists $arrival_of $clock_name]} continue
     set room [expr {int(floor(($latest - [dict get $arrival_of $clock_name]) / $::env(SKEW_BUFFER_PS)))}]
     if {$count > $room} {
-        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: $room delay buffers fit in the port skew bound"
+        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: $room delay buffers fit in the skew bound"
         continue
     }
     set delay [expr {$count * $::env(SKEW_BUFFER_PS)}]
