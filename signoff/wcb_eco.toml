@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "_125501_", "_125555_", "_126978_", "rebuffer1731", "rebuffer61901", "remap43337", "u_promotion.demote$_DFF_P_"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the setup stage after both changes resizes cells on the late paths into the head registers' clock gate, and legalization shifts the seven base cells listed after rg_fence by a few sites"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "remap38313", "_100860_", "_116714_", "_120149_", "_122796_", "_132645_", "_144536_", "_148644_", "_169441_", "_170195_", "rebuffer1845", "rebuffer1848", "rebuffer22184", "rebuffer22786", "rebuffer247", "rebuffer252", "rebuffer29666", "rebuffer30246", "remap62751", "spare_u_regs_invx1_0", "u_egress.gen_entry[0].line_data[357]$_DFF_P_", "u_egress.gen_entry[0].line_data[422]$_DFF_P_", "u_store_buffer.chosen_onehot[18]$_DFFE_PP_", "u_store_buffer.chosen_onehot[30]$_DFFE_PP_", "u_store_buffer.chosen_onehot[32]$_DFFE_PP_", "u_store_buffer.chosen_onehot[34]$_DFFE_PP_", "u_store_buffer.chosen_onehot[35]$_DFFE_PP_", "u_store_buffer.chosen_onehot[38]$_DFFE_PP_", "u_store_buffer.chosen_onehot[4]$_DFFE_PP_", "u_store_buffer.chosen_onehot[8]$_DFFE_PP_", "u_store_buffer.entry_promoting[27]$_DFFE_PP_"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the allocation hold removes the OAI21 remap38313 ahead of the head registers' clock gate, whose function with the hold's gating folded in is taken by two AOI221 cells, one for each load; the setup stage after both changes resizes cells on the late paths into the head registers' clock gate and the chosen entry registers, and legalization shifts the 30 base cells listed after remap38313 by a few sites"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
