@@ -63,7 +63,7 @@
       "+test=workload,core_reset +seed=14",
       "+test=workload,fabric_reset +seed=15",
       "+test=workload,registers +seed=16",
-      "+test=workload,flush_twice,flush_under_traffic +seed=17",
+      "+test=workload,flush_twice,flush_under_traffic,flush_last_cycle +seed=17",
       "+test=workload,first_status +seed=18"
     ]
   },

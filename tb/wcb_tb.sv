@@ -2337,6 +2337,118 @@ module wcb_tb;
     wait_inputs_taken();
   endtask
 
+  // CTRL.flush may read 0 only once every byte noted at the last write has left
+  task automatic read_flush_bit(input string label, output bit cleared, output bit early);
+    logic [31:0] value;
+    line_address_t waiting;
+    register_read(CTRL, value);
+    cleared = value[1] !== 1'b1;
+    early = cleared && !flush_due_left(waiting);
+    if (early)
+      fail($sformatf("%s: CTRL.flush reads 0 while line %h, stored before the last flush write, has not left on ln_", label, waiting));
+  endtask
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // Each hclk edge falls 0.6 of a clk cycle later in that cycle than the one
+  // before, so one of five edges in a row falls in each fifth of it.
+  task automatic hclk_fall_in_fifth(int fifth);
+    real place;
+    for (int n = 0; n < 10; n++) begin
+      @(negedge hclk);
+      place = ($realtime - clk_rise_time) / period_ns;
+      if (place >= fifth / 5.0 && place < (fifth + 1) / 5.0)
+        return;
+    end
+  endtask
+
+  // A flush written while another waits for one line at the east port must not
+  // be lost when it reaches the core in the cycle in which that line leaves
+  // and ends the first flush. The release of ln_ready is swept across that
+  // cycle, with the write that clears enable started in each fifth of the
+  // clk cycle.
+  localparam int RELEASE_FIRST = 15;
+  localparam int RELEASE_LAST = 20;
+  localparam int FLUSH_WATCH_CYCLES = 150;
+
+  task automatic run_flush_last_cycle();
+    line_address_t first;
+    line_address_t second;
+    longint enable_seen;
+    longint started;
+    string label;
+    bit cleared;
+    bit early;
+    int trials;
+    int early_reads;
+    allow_cycles(15000);
+    configure(PROMO_COUNT, 0);
+    configure(SB_WATERMARK, 127);
+    trials = 0;
+    early_reads = 0;
+    for (int fifth = 0; fifth < 5; fifth++)
+      for (int delay = RELEASE_FIRST; delay <= RELEASE_LAST; delay++) begin
+        phase = "partial line held at the east port by a flush";
+        first = new_cold_line();
+        store(first, stimulus.partial_mask());
+        wait_inputs_taken();
+        ln_ready_mode = READY_LOW;
+        register_write(CTRL, 32'h3);
+        step(50);
+
+        phase = "partial line stored during the flush, then the flush written again";
+        second = new_cold_line();
+        store(second, stimulus.partial_mask());
+        wait_inputs_taken();
+        // st_ready falls a fixed time after the transfer that clears enable, so
+        // this write pins the phase of the register crossing, and the flush
+        // written next reaches the core at a nearly fixed delay from the fall
+        hclk_fall_in_fifth(fifth);
+        register_write(CTRL, 32'h0);
+        started = cycle_count;
+        while (st_ready === 1'b1 && cycle_count - started < 200)
+          step();
+        if (st_ready === 1'b1) begin
+          fail("st_ready still high 200 cycles after CTRL.enable was cleared");
+          return;
+        end
+        enable_seen = cycle_count;
+        register_write(CTRL, 32'h3);
+        note_flush_due();
+
+        phase = "east port released for the first line alone";
+        while (cycle_count < enable_seen + delay)
+          step();
+        ln_beats_left = 1;
+        ln_ready_mode = READY_COUNTED;
+
+        phase = "flush watched while the second line waits for the east port";
+        label = $sformatf("ln_ready released %0d cycles after st_ready fell", delay);
+        cleared = 1'b0;
+        early = 1'b0;
+        started = cycle_count;
+        while (!cleared && cycle_count - started < FLUSH_WATCH_CYCLES)
+          read_flush_bit(label, cleared, early);
+        if (!back_holds(first, '1) || back_holds(second, '1))
+          fail($sformatf("%s: the one east beat released was not line %h alone", label, first));
+
+        phase = "flush watched with the east port ready";
+        ln_ready_mode = READY_ALWAYS;
+        started = cycle_count;
+        while (!cleared && cycle_count - started < 2000)
+          read_flush_bit(label, cleared, early);
+        if (!cleared)
+          fail($sformatf("%s: CTRL.flush still reads 1 2000 cycles after the east port was released", label));
+        early_reads += int'(early);
+        trials++;
+      end
+    $display("flush in the last cycle: %0d trials with ln_ready released %0d to %0d cycles after st_ready fell, CTRL.flush read 0 early in %0d",
+             trials, RELEASE_FIRST, RELEASE_LAST, early_reads);
+  endtask
+
   // Traffic, then both resets, asserted together at eight points of the
   // hclk cycle or with hresetn four hclk cycles ahead, held for six hclk
   // cycles and released with rst_n from 3 clk cycles after to 11 before
@@ -2827,6 +2939,7 @@ module wcb_tb;
   always begin wait (launched == 19); run_barred_flush(); launched = -1; end
   always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
   always begin wait (launched == 21); run_fill_timeout(); launched = -1; end
+  always begin wait (launched == 22); run_flush_last_cycle(); launched = -1; end
 
   // Both resets are held from time zero and released in an order that
   // depends on the seed, so that the runs cover both orders.
@@ -2881,6 +2994,7 @@ module wcb_tb;
           "barred_flush": launched = 19;
           "barred_sweep": launched = 20;
           "fill_timeout": launched = 21;
+          "flush_last_cycle": launched = 22;
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         wait (launched < 0);
