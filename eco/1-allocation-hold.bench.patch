@@ -13,7 +13,7 @@ diff --git a/design.json b/design.json
 +      "+test=workload,core_reset,hold_core_reset +seed=14",
 +      "+test=workload,fabric_reset,hold_fabric_reset +seed=15",
        "+test=workload,registers +seed=16",
-       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,flush_twice,flush_under_traffic,flush_last_cycle +seed=17",
        "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 --- a/model/wcb_ref.sv
@@ -121,7 +121,7 @@ diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 --- a/tb/wcb_tb.sv
 +++ b/tb/wcb_tb.sv
-@@ -2801,6 +2801,392 @@
+@@ -2913,6 +2913,392 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 1]});
    endtask
  
@@ -514,7 +514,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
    // Each test runs in a process of its own, started by its number from the
    // list in +test=, which keeps the simulator's code for each process small.
    int launched = -1;
-@@ -2820,13 +3206,18 @@
+@@ -2932,14 +3318,19 @@
    always begin wait (launched == 12); run_flush_under_traffic(); launched = -1; end
    always begin wait (launched == 13); run_first_status(); launched = -1; end
    always begin wait (launched == 14); run_random(); launched = -1; end
@@ -525,6 +525,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -  always begin wait (launched == 19); run_barred_flush(); launched = -1; end
 -  always begin wait (launched == 20); run_barred_sweep(); launched = -1; end
 -  always begin wait (launched == 21); run_fill_timeout(); launched = -1; end
+-  always begin wait (launched == 22); run_flush_last_cycle(); launched = -1; end
 +  always begin wait (launched == 15); run_allocation_hold(); launched = -1; end
 +  always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
 +  always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
@@ -537,10 +538,11 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
 +  always begin wait (launched == 25); run_fill_timeout(); launched = -1; end
 +  always begin wait (launched == 26); run_hold_barred(); launched = -1; end
++  always begin wait (launched == 27); run_flush_last_cycle(); launched = -1; end
  
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-@@ -2874,13 +3265,18 @@
+@@ -2987,14 +3378,19 @@
            "flush_under_traffic": launched = 12;
            "first_status": launched = 13;
            "random": launched = 14;
@@ -551,6 +553,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -          "barred_flush": launched = 19;
 -          "barred_sweep": launched = 20;
 -          "fill_timeout": launched = 21;
+-          "flush_last_cycle": launched = 22;
 +          "allocation_hold": launched = 15;
 +          "hold_age_order": launched = 16;
 +          "hold_core_reset": launched = 17;
@@ -563,6 +566,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +          "barred_sweep": launched = 24;
 +          "fill_timeout": launched = 25;
 +          "hold_barred": launched = 26;
++          "flush_last_cycle": launched = 27;
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
          wait (launched < 0);

@@ -14,7 +14,7 @@ diff --git a/design.json b/design.json
 +      "+test=workload,core_reset,hold_core_reset,fence_core_reset +seed=14",
 +      "+test=workload,fabric_reset,hold_fabric_reset,fence_fabric_reset +seed=15",
        "+test=workload,registers +seed=16",
-       "+test=workload,flush_twice,flush_under_traffic +seed=17",
+       "+test=workload,flush_twice,flush_under_traffic,flush_last_cycle +seed=17",
        "+test=workload,first_status +seed=18"
 diff --git a/model/wcb_ref.sv b/model/wcb_ref.sv
 --- a/model/wcb_ref.sv
@@ -171,7 +171,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
  
      phase = "enable clear stops acceptance";
      configure(PROMO_COUNT, 0);
-@@ -3187,6 +3195,437 @@
+@@ -3280,6 +3288,437 @@
      probe_when_quiet('{barred[0], barred[sb_entries - 3]});
    endtask
  
@@ -609,7 +609,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
    // Each test runs in a process of its own, started by its number from the
    // list in +test=, which keeps the simulator's code for each process small.
    int launched = -1;
-@@ -3210,14 +3649,18 @@
+@@ -3303,15 +3742,19 @@
    always begin wait (launched == 16); run_hold_age_order(); launched = -1; end
    always begin wait (launched == 17); run_hold_core_reset(); launched = -1; end
    always begin wait (launched == 18); run_hold_fabric_reset(); launched = -1; end
@@ -621,6 +621,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -  always begin wait (launched == 24); run_barred_sweep(); launched = -1; end
 -  always begin wait (launched == 25); run_fill_timeout(); launched = -1; end
 -  always begin wait (launched == 26); run_hold_barred(); launched = -1; end
+-  always begin wait (launched == 27); run_flush_last_cycle(); launched = -1; end
 +  always begin wait (launched == 19); run_promotion_fence(); launched = -1; end
 +  always begin wait (launched == 20); run_fence_core_reset(); launched = -1; end
 +  always begin wait (launched == 21); run_fence_fabric_reset(); launched = -1; end
@@ -633,10 +634,11 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +  always begin wait (launched == 28); run_barred_sweep(); launched = -1; end
 +  always begin wait (launched == 29); run_fill_timeout(); launched = -1; end
 +  always begin wait (launched == 30); run_hold_barred(); launched = -1; end
++  always begin wait (launched == 31); run_flush_last_cycle(); launched = -1; end
  
    // Both resets are held from time zero and released in an order that
    // depends on the seed, so that the runs cover both orders.
-@@ -3269,14 +3712,18 @@
+@@ -3363,15 +3806,19 @@
            "hold_age_order": launched = 16;
            "hold_core_reset": launched = 17;
            "hold_fabric_reset": launched = 18;
@@ -648,6 +650,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 -          "barred_sweep": launched = 24;
 -          "fill_timeout": launched = 25;
 -          "hold_barred": launched = 26;
+-          "flush_last_cycle": launched = 27;
 +          "promotion_fence": launched = 19;
 +          "fence_core_reset": launched = 20;
 +          "fence_fabric_reset": launched = 21;
@@ -660,6 +663,7 @@ diff --git a/tb/wcb_tb.sv b/tb/wcb_tb.sv
 +          "barred_sweep": launched = 28;
 +          "fill_timeout": launched = 29;
 +          "hold_barred": launched = 30;
++          "flush_last_cycle": launched = 31;
            default: fail($sformatf("unknown test %s", names[i]));
          endcase
          wait (launched < 0);
