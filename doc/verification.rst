@@ -112,10 +112,10 @@ figure is printed and not judged by the bench.
        stays high while another subordinate holds HREADY low, and a transfer
        addressed in those cycles takes effect once, at its own register.
    * - ``CTRL.flush``
-     - In ``flush_twice`` and ``flush_under_traffic`` the bench notes, at the
-       flush write, every byte that the back end does not yet hold. The bit
-       may read 0 only once the back end holds each of them or a newer store
-       of it.
+     - In ``flush_twice``, ``flush_under_traffic`` and ``flush_last_cycle``
+       the bench notes, at the flush write, every byte that the back end does
+       not yet hold. The bit may read 0 only once the back end holds each of
+       them or a newer store of it.
    * - end of test
      - ``CTRL.flush`` is set and read until it clears, the east port is left
        quiet for 200 cycles, and the back end's image must then equal the host
@@ -168,8 +168,8 @@ the workload is the shortest.
      - ``fabric_reset``
    * - ``test=workload,registers,seed=16``
      - ``registers``
-   * - ``test=workload,flush_twice,flush_under_traffic,seed=17``
-     - ``flush_twice``, ``flush_under_traffic``
+   * - ``test=workload,flush_twice,flush_under_traffic,flush_last_cycle,seed=17``
+     - ``flush_twice``, ``flush_under_traffic``, ``flush_last_cycle``
    * - ``test=workload,first_status,seed=18``
      - ``first_status``
 
@@ -356,6 +356,22 @@ the workload is the shortest.
        After 1,500 cycles a flush is written and ``CTRL`` is read while the
        stores go on.
      -
+   * - ``flush_last_cycle``
+     - With ``PROMO_COUNT`` at 0 and the watermark at 127, each of 30 trials
+       stores a partial cold line, holds ``ln_ready`` low, writes a flush and
+       stores a second partial line 50 cycles later. ``CTRL`` is then written
+       0x0 and, once ``st_ready`` has fallen, 0x3. The fall shows when a
+       configuration transfer reached the core, so the flush written next
+       arrives at a nearly fixed delay from it. ``ln_ready`` is raised for one
+       beat 15 to 20 cycles after the fall, so that the first flush ends in
+       the cycles around that arrival, and the write of 0x0 starts in each
+       fifth of the ``clk`` cycle in turn. The test fails on the RTL of
+       commit ``00a0931`` in 4 of the 30 trials and passes on ``a53a7d1`` and
+       on the ECO revision. A monitor bound to the promotion controller in a
+       separate build, outside the bench, saw the write reach the core in the
+       last cycle of the first flush in those 4 trials, in 5 on ``a53a7d1``
+       and in 4 in the ECO revision.
+     - trials, early reads of ``CTRL.flush``
    * - ``first_status``
      - Sixteen rounds of 150 stores and 50 probes over eight pages, each
        followed by both resets, held for 6 ``hclk`` cycles and released with
@@ -437,6 +453,10 @@ write (the store buffer, 16 frames of 64 lines and two sectors with their
 headers), which leave within 8,000 cycles even if new stores take most of the
 port, and after the last of them the flush may still stream the rest of a
 frame.
+In ``flush_last_cycle``, ``CTRL.flush`` must read 1 for 150 cycles after the
+release while the second line waits for the east port, the one beat released
+must be the first line, and the flush must end within 2,000 cycles once the
+port is ready.
 
 The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
 the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
