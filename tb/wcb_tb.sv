@@ -1433,11 +1433,32 @@ module wcb_tb;
     $display("FIGURE store_gbps %.3f", gbps);
   endtask
 
+  // A lone full cold line is packed only while the east port has slack, so
+  // new lines are tried until one stays in the open sector.
+  task automatic pack_new_line(output line_address_t line);
+    for (int tries = 0; tries < 8; tries++) begin
+      line = new_cold_line();
+      store(line, '1);
+      wait_inputs_taken();
+      step(12 + tries % 3);
+      if (!back_holds(line, '1))
+        return;
+    end
+    fail("every one of 8 full cold lines left east alone");
+  endtask
+
+  // The sectors alternate and both start empty, so after a flush an even
+  // SECTOR_COUNT leaves sector 0 open. The stream skips the packed line's
+  // bits 15:0, which the store buffer's search compares, so that none of
+  // its lines follows the packed copy into the packer.
   task automatic run_cold_stream();
     real mixed_gbps;
     real full_gbps;
     longint mixed_stores;
     int beats [4];
+    logic [31:0] value;
+    line_address_t packed_line;
+    line_address_t address;
     allow_cycles(36000);
 
     phase = "new cold lines with random masks";
@@ -1458,8 +1479,23 @@ module wcb_tb;
     wait_inputs_taken();
     wait_quiet(40);
 
-    phase = "full stores, each to the next line of a new cold page";
+    phase = "a lone full cold line packed into sector 1";
+    allow_cycles(36000);
     configure(PROMO_COUNT, 0);
+    configure(FILL_TIMEOUT, 32'hFFFF);
+    configure(SB_WATERMARK, 1);
+    flush();
+    wait_quiet(40);
+    register_read(SECTOR_COUNT, value);
+    if (value[0] == 1'b0) begin
+      pack_new_line(packed_line);
+      flush();
+      wait_quiet(40);
+    end
+    pack_new_line(packed_line);
+    configure(SB_WATERMARK, 32);
+
+    phase = "full stores, each to the next line of a new cold page";
     first_accept_cycle = -1;
     window_stores = 0;
     window_start = -1;
@@ -1467,7 +1503,10 @@ module wcb_tb;
     beats = beats_by_kind;
     for (int n = 0; window_end < 0 || cycle_count < window_end; n++) begin
       cold_page_next++;
-      store(line_at(32'h0300_0000 + cold_page_next, n % 64), '1);
+      address = line_at(32'h0300_0000 + cold_page_next, n % 64);
+      if (address[15:0] == packed_line[15:0])
+        address = line_at(32'h0300_0000 + cold_page_next, n % 64 + 1);
+      store(address, '1);
       keep_offering();
       if (window_end < 0 && first_accept_cycle >= 0) begin
         window_start = first_accept_cycle + 1;
@@ -1481,6 +1520,9 @@ module wcb_tb;
              beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2]);
     $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s with full lines", mixed_gbps, full_gbps);
     $display("FIGURE cold_gbps %.3f", mixed_gbps < full_gbps ? mixed_gbps : full_gbps);
+    if (full_gbps < 57.6)
+      fail($sformatf("full cold lines took %.3f GB/s with a packed line in the open sector, below one store per cycle (57.6 GB/s)",
+                     full_gbps));
   endtask
 
   task automatic run_probes();
