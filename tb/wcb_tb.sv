@@ -1520,6 +1520,8 @@ module wcb_tb;
              beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2]);
     $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s with full lines", mixed_gbps, full_gbps);
     $display("FIGURE cold_gbps %.3f", mixed_gbps < full_gbps ? mixed_gbps : full_gbps);
+    if (mixed_gbps < 57.6)
+      fail($sformatf("new cold lines with random masks took %.3f GB/s, below one store per cycle (57.6 GB/s)", mixed_gbps));
     if (full_gbps < 57.6)
       fail($sformatf("full cold lines took %.3f GB/s with a packed line in the open sector, below one store per cycle (57.6 GB/s)",
                      full_gbps));
