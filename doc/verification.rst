@@ -59,8 +59,9 @@ Checks
 ------
 
 Any mismatch is printed with its cycle and counted, and the run then ends with
-``BENCH FAIL``. A run that passes ends with ``BENCH PASS``. A store-rate
-figure is printed and not judged by the bench.
+``BENCH FAIL``. A run that passes ends with ``BENCH PASS``. The store-rate
+figures are printed, and the bench judges only the two rates of
+``cold_stream``.
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +189,17 @@ the workload is the shortest.
      - ``store_gbps``
    * - ``cold_stream``
      - 3,600 stores, each a new line of a new cold page (75% full), so that
-       nothing is absorbed. Then, with ``PROMO_COUNT`` at 0 and the other
-       registers at their reset values, a full store is offered in every
-       cycle for 20,000 cycles, each to the next line index of the next new
-       cold page. No line may be lost.
+       nothing is absorbed. Then, with ``PROMO_COUNT`` at 0, ``FILL_TIMEOUT``
+       at 0xFFFF and the watermark at 1, a lone full cold line is packed into
+       sector 1. The sectors alternate and start empty, so when
+       ``SECTOR_COUNT`` is even after a flush, a line is first packed into
+       sector 0 and flushed. With the watermark back at 32, a full store is
+       offered in every cycle for 20,000 cycles, each to the next line index
+       of the next new cold page, while sector 1 stays open with the packed
+       line. A line equal to the packed one in bits 15:0 takes the next index
+       instead, so that no line of the stream follows the packed copy into
+       the packer. No line may be lost, and both parts must be taken at
+       57.6 GB/s or more.
      - ``cold_gbps``
    * - ``probes``
      - Uncontended probes of a full and a partial store-buffer line, a line
@@ -463,7 +471,10 @@ the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
 by the window's length at ``period_ns``. ``cold_stream`` measures the rate of
 its first part over the 3,000 cycles that start 200 cycles after the first
 acceptance, and of its second part over the 20,000 cycles that follow the
-first acceptance. It prints both, and ``cold_gbps`` is the lower.
+first acceptance. It prints both, and ``cold_gbps`` is the lower. Both must
+be at least 57.6 GB/s, so at ``period_ns`` 1.111 a store must be taken in
+every cycle of the first window, and at most two cycles of the second may
+pass without one.
 
 Protocol model counterexamples
 ------------------------------
@@ -674,6 +685,10 @@ directed cases above it catches 29 of 30 and 20 of 20, from the same draw.
      - ``wcb_regs.sv`` line 82, register word taken while HREADY is low
      - caught
      - ``fabric_reset``, write behind a waited transfer
+   * - 99
+     - ``wcb_packer.sv`` line 149, search compare of slot 64 stuck at 1
+     - caught
+     - ``cold_stream``, full lines taken below 57.6 GB/s
    * - 102
      - ``wcb_packer.sv`` line 489, packer starvation flag held at 0
      - caught
@@ -697,6 +712,15 @@ With the case of seven outstanding lines added to ``probes``, the same
 command with ``-j 4`` again catches 29 of 30 and 20 of 20 in 347 s, and
 mutant 0 is the only survivor. Mutant 26 is now first caught by
 ``fabric_reset``.
+
+Mutant 99 of the control draw, the search compare of slot 64 stuck at 1, is
+killed by ``cold_stream``, which runs its full lines with a packed line in
+that slot. In the run of seed 7 on a copy of the packer with that compare
+forced true, the full lines were taken at 27.487 GB/s (9,543 stores in 20,000
+cycles), against 57.606 GB/s on the RTL. With the compare of slot 0 forced
+true instead, the full lines kept 57.606 GB/s, since sector 0 is empty while
+they run, and the lines with random masks fell to 24.770 GB/s (1,290 stores
+in 3,000 cycles), which the same test rejects.
 
 ``make mutant-proof`` proves the mutant equivalent with the equivalence tool.
 A copy of ``rtl/wcb_store_buffer.sv`` with the mutant is made in the build
