@@ -720,7 +720,9 @@ forced true, the full lines were taken at 27.487 GB/s (9,543 stores in 20,000
 cycles), against 57.606 GB/s on the RTL. With the compare of slot 0 forced
 true instead, the full lines kept 57.606 GB/s, since sector 0 is empty while
 they run, and the lines with random masks fell to 24.770 GB/s (1,290 stores
-in 3,000 cycles), which the same test rejects.
+in 3,000 cycles), which the same test rejects. The sign-off's own mutated
+netlist, run with ``+signoff_mutant=99``, fails in the same way at 27.487 GB/s,
+and the same build passes with a number outside the draw (150).
 
 ``make mutant-proof`` proves the mutant equivalent with the equivalence tool.
 A copy of ``rtl/wcb_store_buffer.sv`` with the mutant is made in the build
