@@ -1106,6 +1106,78 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``repair-1.rst``
+   * - ``bench-l22``, ``bench-l22e``
+     - commit ``a53a7d1``
+     - ``signoff run --only bench`` on the base and on the ECO revision's patched sources
+     - both 16 of 16 items; ``store_gbps`` 57.603 to 57.606, ``cold_gbps`` 57.606 on each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-2.rst``
+   * - ``repair-2``
+     - commit ``2df150a``, the cold-stream rate and the flush's last cycle repaired
+     - ``make gds`` at 8 threads, the stages up to detailed routing at ``a53a7d1``; the routed-database stage delays the clocks of registers at the end of late register paths
+     - GDS; final report setup +22.9 ps at SS and hold +3.3 ps at FF on OpenROAD's timer
+     - 97,130
+     - 126,845
+     - 19,699.7
+     - +6.4 placed; +20.1 at SS in sign-off (``signoff-10``)
+     - 0
+     - +3.3 at FF
+     - 291 before repair, 402 after
+     - ``repair-2.rst``
+   * - ``repair-2-eco``
+     - base of ``repair-2``
+     - ``make eco-synth eco-layout``: both changes and the setup stage on that base
+     - GDS; final report setup +23.1 ps at SS and hold +3.3 ps at FF
+     - 
+     - 127,076
+     - 
+     - +23.1 at SS (final report)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-2.rst``
+   * - ``frozen-r2``, ``frozen-r2b``
+     - commit ``2df150a``, layout of ``repair-2-eco``
+     - ``signoff run signoff/wcb_eco.toml --only frozen``, before and after the except list names the new base's cells
+     - fail (31 changes not listed, 7 stale names), then pass, 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-2.rst``
+   * - ``signoff-10``
+     - commit ``2df150a``, layout of ``repair-2``
+     - ``make signoff-base``: sign-off with ``--record``, own checks and views
+     - SIGNOFF FAIL, only because two open-item rows named goals that now pass; 27 checks pass, and every goal is met; ``check-clock`` fails (70.1 ps)
+     - 97,108
+     - 126,845
+     - 19,700
+     - +20.1 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-2.rst``
+   * - ``bench-flc``
+     - commit ``f9be681``
+     - ``signoff run --only bench`` with ``flush_last_cycle`` in the run of seed 17
+     - 16 of 16 items; ``bench_store_gbps`` 57.606, ``bench_cold_gbps`` 57.606
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-2.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-9`` and ``signoff-eco-7``.
