@@ -638,6 +638,13 @@ took 33.4 seconds of simulation together, on a shared machine.
 (``bench_min_store_gbps`` 57.597), and every run with uncontended probes
 gives ``probe_cycles`` 7.
 
+On the RTL of commit ``a53a7d1``, with the cold-stream and flush repairs, the
+same twelve runs with ``flush_last_cycle`` and the rate checks of
+``cold_stream`` (bench of commit ``f3fdcbf``) all pass on both revisions:
+``store_gbps`` 57.603 to 57.606 and ``cold_gbps`` 57.606 on each. The
+simulation took 39.4 s on the base and 46.0 s on the ECO revision, on a
+loaded machine.
+
 Before every run began with the workload, the twelve runs of one test each
 also passed in the four-state simulator, each with ``BENCH PASS``, exit
 status 0 and no failed assertion, on the bench with the last phase of
