@@ -1178,9 +1178,21 @@ are typical only, so every slack through them is an estimate.
      - 
      - 
      - ``repair-2.rst``
+   * - ``signoff-eco-8``
+     - commit ``7510926`` (bench of ``f9be681``), layout of ``repair-2-eco``
+     - ``make signoff-eco``: sign-off with ``--record``, ``equivalence-eco``, ``scan-shift-eco``, ``check-eco-size`` and views
+     - SIGNOFF PASS (29 checks pass, ``frozen`` and every goal among them); the project's checks pass
+     - 98,356
+     - 127,076
+     - 19,722.8
+     - +23.0 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-2.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-9`` and ``signoff-eco-7``.
+command's ``--record``, here from runs ``signoff-10`` and ``signoff-eco-8``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

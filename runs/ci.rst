@@ -301,3 +301,15 @@ The same on a fresh clone of commit ``03bc21c``, with the records of both
 sign-off runs, on an otherwise idle machine: 16 passed, 0 failed, in
 21 min 20 s of wall time (function 416 s, flow 73 s, equivalence 35 s, early sign-off 340 s, ECO function 224 s and ECO early sign-off 136 s). The commits after it
 change the README and this record.
+
+Run ``ci24``
+------------
+
+The same on a fresh clone of commit ``a96c45b``, with the cold-stream and
+flush repairs, ``flush_last_cycle`` and the rate checks of ``cold_stream``,
+while the ECO revision's sign-off and then the base's shared the machine:
+16 passed, 0 failed, in 20 min 26 s of wall time (function 417 s, flow 65 s,
+equivalence 33 s, early sign-off 308 s, ECO function 205 s and ECO early
+sign-off 139 s). The mutants step reported survivors only in
+``wcb_store_buffer.sv`` (the one that ``make mutant-proof`` proves) and in
+``wcb_regs.sv`` (bit 13 of ``rg_fill_timeout`` inverted).

@@ -154,3 +154,29 @@ search compare of slot 64 in ``wcb_packer.sv`` stuck at 1. With that
 compare stuck, every slot search hits while slot 64 holds a line, so full
 lines are packed whatever the east port's slack. Data stays correct, and no
 test measured the rate with a sector open.
+
+``signoff-eco-8`` is ``make signoff-eco`` at 8 threads in the checkout of
+commit ``7510926``, whose bench is that of ``f9be681``, on the layout of
+``repair-2-eco``, with ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 305 s
+   PASS  frozen       7 of 7 items passed, 567 s
+   PASS  slack        36 of 36 items passed, 1259 s
+   PASS  mutants      2 of 2 items passed, 1611 s
+   PASS  exceptions   3 of 3 items passed, 4090 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SCAN PASS: 17 chains, 1663 shifts
+   PASS 233 cells added, 0.025% of instances moved or removed
+
+Setup at SS is +23.0 ps, hold at FF +3.3 ps, power 216.5 mW, and the worst
+rail drops 1.34%. The store rate is 57.603 to 57.606 GB/s over the twelve
+seeds and 57.606 on the cold stream, so the allocation hold no longer holds
+a store in any run. Coverage is 100% of lines and branches, and the mutants
+are 28 of 30 and 20 of 20, the two survivors being those of the base.
+``make equivalence-eco`` gave EQUIVALENT in 44 s, and the views pass
+``check-views``. The rate checks of ``cold_stream`` came after this run, at
+commit ``f3fdcbf``, and the ECO revision's bench with them passes 12 of 12
+runs (46.0 s of simulation).
