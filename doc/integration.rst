@@ -603,7 +603,7 @@ Main, after release 1.1, carries the repairs of nine faults in RTL and
 constraints that both revisions share (``runs/repair-1.rst`` and
 ``runs/repair-2.rst``), and is not a release. The figures above are release
 1.1's. Main's base was laid out again (run ``repair-2``), and its sign-off
-(run ``signoff-10``) gives setup +20.1 ps at SS, hold +3.3 ps at FF,
+(run ``signoff-11``) gives setup +20.1 ps at SS, hold +3.3 ps at FF,
 216.4 mW at TT and a worst rail drop of 1.34%, with its ``clk`` registers
 clocked 463.6 to 533.7 ps at SS and every store-rate goal met. A stream of
 new cold lines is now taken at one store per cycle, because the packer takes

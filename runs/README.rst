@@ -1190,9 +1190,33 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``repair-2.rst``
+   * - ``bench-oldrtl``
+     - bench of commit ``cdc02e5`` on the RTL of ``00a0931``
+     - ``signoff run --only bench`` in a scratch copy with ``rtl/`` taken back
+     - fails in ``cold_stream`` (54.495 and 53.602 GB/s) and ``flush_last_cycle``, as the tests require
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-2.rst``
+   * - ``signoff-11``
+     - commit ``a96c45b``, layout of ``repair-2``
+     - ``make signoff-base``: sign-off with ``--record``, own checks and views
+     - SIGNOFF PASS (28 checks pass, every goal among them); ``check-clock`` fails (70.1 ps)
+     - 97,108
+     - 126,845
+     - 19,699.7
+     - +20.1 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-2.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-10`` and ``signoff-eco-8``.
+command's ``--record``, here from runs ``signoff-11`` and ``signoff-eco-8``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the

@@ -38,6 +38,12 @@ Faults and repairs
      - ``flush_last_cycle`` (fails at ``00a0931`` in the 4 of 30 trials that
        hit the last cycle, passes after the repair)
 
+The bench of commit ``cdc02e5`` on the RTL of commit ``00a0931`` (run
+``bench-oldrtl``, a scratch copy with only ``rtl/`` taken back) fails in two
+runs: ``cold_stream`` with 54.495 GB/s on random masks and 53.602 on full
+lines, and ``flush_last_cycle`` with ``CTRL.flush`` reading 0 while a line
+stored before the last flush write has not left.
+
 Bench of commit ``f9be681`` (``signoff run --only bench``, run
 ``bench-flc``), 16 of 16 items on the base: ``bench_store_gbps`` 57.606,
 ``bench_cold_gbps`` 57.606 and ``store_gbps`` 57.603 to 57.606 over the
@@ -180,3 +186,29 @@ are 28 of 30 and 20 of 20, the two survivors being those of the base.
 ``check-views``. The rate checks of ``cold_stream`` came after this run, at
 commit ``f3fdcbf``, and the ECO revision's bench with them passes 12 of 12
 runs (46.0 s of simulation).
+
+``make mutant-proof`` and ``make mutant-proof-eco`` were run again on main
+at commit ``cdc02e5`` at 4 threads: each gave EQUIVALENT in all three steps,
+the netlist step after 92 s and 97 s.
+
+``signoff-11`` is ``make signoff-base`` at 8 threads in the checkout of
+commit ``a96c45b`` (main's ``cdc02e5`` from its fifth minute, which changes
+only the README and run records), on the same layout, with ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 217 s
+   PASS  slack        36 of 36 items passed, 1211 s
+   PASS  mutants      2 of 2 items passed, 1758 s
+   PASS  routing      5 of 5 items passed, 2966 s
+   PASS  exceptions   3 of 3 items passed, 4141 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL clk register spread 70.1 ps is above 2 x 30 ps
+
+Its figures on the layout equal those of ``signoff-10``. The mutants are now
+28 of 30 and 20 of 20: mutant 99 is caught by the rate checks of
+``cold_stream``, and the two survivors are those of ``signoff-9``. The twelve
+runs took 36.2 s of simulation. Of the project's own checks, ``check-clock``
+fails as before, and the scan shift, the four-state check, the floorplan and
+cell checks and the views pass.

@@ -30,7 +30,7 @@ RTL has a test in the bench that fails before its repair and passes on main,
 and sign-off's shift mode now times `scan_en`. The bench runs the workload at
 the seeds 7 to 18, one in each of its twelve runs. Both revisions were laid
 out again from synthesis (run `repair-2`) and signed off with `--record`
-(runs `signoff-10` and `signoff-eco-8`). Main is not a release.
+(runs `signoff-11` and `signoff-eco-8`). Main is not a release.
 
 **Release 1.1** is commit `db41625`, whose sources and flow are those of
 commit `24fa230`. It recovers power and area: RTL,
@@ -47,15 +47,14 @@ with 30.
 
 **Release 1.0** is commit `8eae4e6` ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-**Status of `wcb` on main: not yet signed off.** Its record run
-`signoff-10` ended SIGNOFF FAIL only because two open-item rows still named
-store-rate goals that now pass, and the rows were removed after it. 27 checks pass, among them bench, gatesim,
+**Status of `wcb` on main: SIGNOFF PASS in record run `signoff-11`.** 28
+checks pass, among them bench, gatesim,
 coverage, mutants, equivalence, crossings, slack in both modes at every
 corner (setup +20.1 ps at SS, hold +3.3 ps at FF), electrical, clocks,
 power, static IR drop, DRC, LVS, routing and every goal, the store rate
 among them (57.603 GB/s at the lowest of the twelve seeds, 57.606 on the
-stream of new cold lines). Two of the project's own targets stay open and
-stand in [signoff/pending](signoff/pending): `check-clock` fails on a `clk`
+stream of new cold lines). Two of the project's own targets stay open, so main
+is not signed off as a whole; they stand in [signoff/pending](signoff/pending): `check-clock` fails on a `clk`
 register spread of 70.1 ps against 60, and the global route leaves 402
 gcells of overflow, which detailed routing completes without a marker.
 
@@ -69,7 +68,7 @@ fold away one base cell, and the setup stage resizes or shifts 30 of the
 base's cells by a few sites, all listed under `[frozen]` with their reason;
 the scan shift passes through all 17 chains. `make equivalence-eco` proves
 the ECO netlist equal to the patched RTL with the reference's unknown values
-free. `make mutant-proof-eco` was not run in this round. The open items of
+free. `make mutant-proof-eco` proves its store-buffer survivor equivalent (run this round, 97 s for the netlist step). The open items of
 the base stand for it too. Main is not a release, and no release run was
 made of it.
 
@@ -86,7 +85,7 @@ packer, egress), each for a fault that its commit and
 
 Release 1.0, release 1.1 and main side by side (release 1.0 from run
 `release-1.0` at commit `8eae4e6`, release 1.1 from runs `signoff-8`,
-`signoff-eco-6` and `release-1.1`, main from runs `repair-2`, `signoff-10`
+`signoff-eco-6` and `release-1.1`, main from runs `repair-2`, `signoff-11`
 and `signoff-eco-8`; the power run of main is the workload at seed 16):
 
 | Figure | Release 1.0 | Release 1.1 | Main |
@@ -100,7 +99,7 @@ and `signoff-eco-8`; the power run of main is the workload at seed 16):
 | Hold at FF (`wcb`, `wcb_eco`) | +3.6 and +3.5 ps | +3.3 and +3.3 ps | +3.3 and +3.3 ps |
 | Power at TT, `workload` (`wcb`, `wcb_eco`) | 222.0 and 221.9 mW | 219.8 and 219.8 mW | 216.4 and 216.5 mW |
 
-Targets of `wcb` on main (record run `signoff-10` on the layout of run
+Targets of `wcb` on main (record run `signoff-11` on the layout of run
 `repair-2`, unless another run is named):
 
 | Target | Specification | Measured | Check | State |
@@ -110,7 +109,7 @@ Targets of `wcb` on main (record run `signoff-10` on the layout of run
 | Probe latency, no contention | at most 8 cycles | 7 cycles | bench | met in RTL simulation |
 | Bench runs, and on both netlists | all pass | 16 of 16 items; gatesim 24 of 24 items | bench, gatesim | met |
 | Coverage | 90% of lines and branches | 1,197 of 1,197 lines and 452 of 452 branches, three unreachable arms excluded with their reasons | coverage | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; the store buffer's survivor is proved equivalent by `make mutant-proof`, bit 13 of the core's fill timeout inverted has no killing test (cause not found), and mutant 99 (slot 64's search compare stuck at 1) is killed by the rate checks of `cold_stream` added after this run | mutants | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; the store buffer's survivor is proved equivalent by `make mutant-proof`, and bit 13 of the core's fill timeout inverted has no killing test (cause not found) | mutants | met |
 | Equivalence, final netlist | proved against synthesis and RTL | both pass | equiv, rtl | met |
 | Core clock at SS, 5% OCV, 30 ps | 1.111 ns, no negative slack | WNS +20.1 ps (`func`, from `mq_ready`), +712.1 ps (`shift`) | slack | met |
 | Hold at FF | no negative slack | +3.3 ps (`func` and `shift`) | slack | met |
