@@ -313,3 +313,12 @@ equivalence 33 s, early sign-off 308 s, ECO function 205 s and ECO early
 sign-off 139 s). The mutants step reported survivors only in
 ``wcb_store_buffer.sv`` (the one that ``make mutant-proof`` proves) and in
 ``wcb_regs.sv`` (bit 13 of ``rg_fill_timeout`` inverted).
+
+Run ``ci25``
+------------
+
+The same on a fresh clone of commit ``485fddb``, main at the end of repair
+round 2, on an otherwise idle machine: 16 passed, 0 failed, in 20 min 41 s
+of wall time (function 414 s, flow 80 s, equivalence 36 s, early sign-off
+319 s, ECO function 195 s and ECO early sign-off 139 s). The commit after it
+changes only this record.
