@@ -396,9 +396,10 @@ Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
 acceptance never waits on the packer. Every sector adds eight header beats to
 its lines, so the packer takes a line only while the east port has slack:
-the east line queue is empty or has no room, or ``ln_ready`` has just held
-the ``ln_`` register. A sustained stream of new lines therefore leaves
-as single lines, one beat per store. A line with an older packed copy may
+the east line queue is empty, or ``ln_ready`` has just held the ``ln_``
+register. A full queue is not slack while ``ln_ready`` takes a beat in every
+cycle. A sustained stream of new lines therefore leaves as single lines, one
+beat per store, with promotion on or off. A line with an older packed copy may
 only follow that copy into the packer, so it is offered a place whenever it
 reaches *C*, slack or not. The remap SRAM is single-port, and each packed
 line costs a write and, at drain, a header read, so the packer never offers

@@ -699,10 +699,9 @@ every fourth cycle, a header beat about every eleventh.
        lines instead of after them.
    * - ``eg_line_slack``
      - from a flop, high in the cycle after one in which the line queue was
-       empty or had no room for a line, and two cycles after one in which the
-       ``ln_`` register held a beat that did not leave. The held beat is read
-       from the flops that count beats leaving, so ``ln_ready`` does not
-       reach it.
+       empty, and two cycles after one in which the ``ln_`` register held a
+       beat that did not leave. The held beat is read from the flops that
+       count beats leaving, so ``ln_ready`` does not reach it.
 
 Both compares are approximate on purpose. A false search hit only holds the
 candidate back or lets a full line into the packer, and a false page hit only

@@ -264,12 +264,11 @@ module wcb_egress
       end
       eg_pk_left <= ln_valid & ln_ready & out_from_sector;
 
-      // Slack for the packer: no queued line, no room for one, or a beat held
-      // in the last cycle, which is read from the flops above to keep
-      // ln_ready off this path.
+      // Slack for the packer: no queued line, or a beat held in the last
+      // cycle, which is read from the flops above to keep ln_ready off this
+      // path. A full queue is no slack while ln_ready takes a beat each cycle.
       line_valid_last <= ln_valid;
-      eg_line_slack <= line_used_next == 3'd0 | line_used_next > 3'(LINE_DEPTH - 2)
-                     | (line_valid_last & ~queue_left & ~eg_pk_left);
+      eg_line_slack <= line_used_next == 3'd0 | (line_valid_last & ~queue_left & ~eg_pk_left);
     end
   end
 
