@@ -1453,8 +1453,11 @@ module wcb_tb;
   // its lines follows the packed copy into the packer.
   task automatic run_cold_stream();
     real mixed_gbps;
+    real page_gbps;
     real full_gbps;
+    real lowest_gbps;
     longint mixed_stores;
+    longint page_stores;
     int beats [4];
     logic [31:0] value;
     line_address_t packed_line;
@@ -1476,6 +1479,38 @@ module wcb_tb;
       step();
     mixed_stores = window_stores;
     mixed_gbps = 64.0 * real'(mixed_stores) / (3000.0 * period_ns);
+    wait_inputs_taken();
+    wait_quiet(40);
+
+    // whole new pages at reset settings
+    phase = "full stores to every line of one new page after another";
+    allow_cycles(32000);
+    expect_register(PROMO_COUNT, 32'd16, "page stream at reset settings");
+    expect_register(SB_WATERMARK, 32'd32, "page stream at reset settings");
+    expect_register(FILL_TIMEOUT, 32'd1024, "page stream at reset settings");
+    flush();
+    wait_quiet(40);
+    first_accept_cycle = -1;
+    window_stores = 0;
+    window_start = -1;
+    window_end = -1;
+    beats = beats_by_kind;
+    for (int n = 0; window_end < 0 || cycle_count < window_end; n++) begin
+      if (n % 64 == 0)
+        cold_page_next++;
+      store(line_at(32'h0300_0000 + cold_page_next, n % 64), '1);
+      keep_offering();
+      if (window_end < 0 && first_accept_cycle >= 0) begin
+        window_start = first_accept_cycle + 4000;
+        window_end = window_start + 20000;
+      end
+    end
+    page_stores = window_stores;
+    page_gbps = 64.0 * real'(page_stores) / (20000.0 * period_ns);
+    $display("page stream: %0d stores in 20000 cycles from cycle %0d", page_stores, window_start);
+    $display("page stream: %0d single, %0d header, %0d sector line and %0d demoted beats",
+             beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2],
+             beats_by_kind[3] - beats[3]);
     wait_inputs_taken();
     wait_quiet(40);
 
@@ -1514,14 +1549,23 @@ module wcb_tb;
       end
     end
     full_gbps = 64.0 * real'(window_stores) / (20000.0 * period_ns);
-    $display("cold stream: %0d stores in 3000 cycles with random masks, %0d in 20000 cycles of full lines",
-             mixed_stores, window_stores);
+    $display("cold stream: %0d stores in 3000 cycles with random masks, %0d in 20000 cycles of whole pages, %0d in 20000 cycles of full lines",
+             mixed_stores, page_stores, window_stores);
     $display("full cold lines: %0d single, %0d header and %0d sector line beats",
              beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2]);
-    $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s with full lines", mixed_gbps, full_gbps);
-    $display("FIGURE cold_gbps %.3f", mixed_gbps < full_gbps ? mixed_gbps : full_gbps);
+    $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s over whole pages, %.3f GB/s with full lines",
+             mixed_gbps, page_gbps, full_gbps);
+    lowest_gbps = mixed_gbps;
+    if (page_gbps < lowest_gbps)
+      lowest_gbps = page_gbps;
+    if (full_gbps < lowest_gbps)
+      lowest_gbps = full_gbps;
+    $display("FIGURE cold_gbps %.3f", lowest_gbps);
     if (mixed_gbps < 57.6)
       fail($sformatf("new cold lines with random masks took %.3f GB/s, below one store per cycle (57.6 GB/s)", mixed_gbps));
+    if (page_gbps < 57.6)
+      fail($sformatf("full stores over whole new pages took %.3f GB/s with every register at its reset value, below one store per cycle (57.6 GB/s)",
+                     page_gbps));
     if (full_gbps < 57.6)
       fail($sformatf("full cold lines took %.3f GB/s with a packed line in the open sector, below one store per cycle (57.6 GB/s)",
                      full_gbps));
