@@ -119,7 +119,9 @@ dict for {name slew} $weak {
 # register on a path from an input is delayed past that bound less SKEW_MARGIN_PS. A register on a path from another
 # register is delayed no later than the latest register arrival less SKEW_MARGIN_PS, so the spread does not grow. In
 # repair-2 the probe slot search into u_packer.probe_read_index missed by 16 ps into registers clocked some 70 ps
-# before the latest, whose own paths had 580 ps in hand.
+# before the latest, whose own paths had 580 ps in hand. Where the bound holds fewer buffers than the miss asks for,
+# the register gets as many as fit and the repair after them takes the rest: in repair-3 that path missed by 39.8 ps
+# with room for two buffers, was left without them, and still missed by 21.2 ps after the repair.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set arrivals [dict get [::clock_arrival::sinks clk] slow]
 set mean_arrival [::clock_arrival::mean $arrivals]
@@ -144,9 +146,13 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     set clock_name [get_full_name [get_pins -of_objects $register -filter "is_clock"]]
     if {![dict exists $arrival_of $clock_name]} continue
     set room [expr {int(floor(($latest - [dict get $arrival_of $clock_name]) / $::env(SKEW_BUFFER_PS)))}]
-    if {$count > $room} {
-        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: $room delay buffers fit in the skew bound"
+    if {$room < 1} {
+        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], left: no delay buffer fits in the skew bound"
         continue
+    }
+    if {$count > $room} {
+        puts "eco: [get_full_name $register] misses by $miss ps from [get_full_name $start], $room of $count delay buffers fit in the skew bound"
+        set count $room
     }
     set delay [expr {$count * $::env(SKEW_BUFFER_PS)}]
     set launched [get_property [lindex [find_timing_paths -from $register -path_delay max -corner slow] 0] slack]
