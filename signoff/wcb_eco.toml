@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "remap38313", "_100860_", "_116714_", "_120149_", "_122796_", "_132645_", "_144536_", "_148644_", "_169441_", "_170195_", "rebuffer1845", "rebuffer1848", "rebuffer22184", "rebuffer22786", "rebuffer247", "rebuffer252", "rebuffer29666", "rebuffer30246", "remap62751", "spare_u_regs_invx1_0", "u_egress.gen_entry[0].line_data[357]$_DFF_P_", "u_egress.gen_entry[0].line_data[422]$_DFF_P_", "u_store_buffer.chosen_onehot[18]$_DFFE_PP_", "u_store_buffer.chosen_onehot[30]$_DFFE_PP_", "u_store_buffer.chosen_onehot[32]$_DFFE_PP_", "u_store_buffer.chosen_onehot[34]$_DFFE_PP_", "u_store_buffer.chosen_onehot[35]$_DFFE_PP_", "u_store_buffer.chosen_onehot[38]$_DFFE_PP_", "u_store_buffer.chosen_onehot[4]$_DFFE_PP_", "u_store_buffer.chosen_onehot[8]$_DFFE_PP_", "u_store_buffer.entry_promoting[27]$_DFFE_PP_"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the allocation hold removes the OAI21 remap38313 ahead of the head registers' clock gate, whose function with the hold's gating folded in is taken by two AOI221 cells, one for each load; the setup stage after both changes resizes cells on the late paths into the head registers' clock gate and the chosen entry registers, and legalization shifts the 30 base cells listed after remap38313 by a few sites"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "_170774_", "_107401_", "_110460_", "_111706_", "_126068_", "_128561_", "_128729_", "_139680_", "_140309_", "_140718_", "_141283_", "_143152_", "_146569_", "_146684_", "_146939_", "_146943_", "_147078_", "_150700_", "_151202_", "_151227_", "_151461_", "_156279_", "_156447_", "_156456_", "_164239_", "rebuffer13608", "rebuffer14944", "rebuffer1739", "rebuffer1761", "rebuffer1765", "rebuffer1789", "rebuffer1835", "rebuffer21914", "rebuffer21916", "rebuffer21917", "rebuffer21920", "rebuffer22087", "rebuffer28389", "rebuffer28422", "rebuffer28636", "rebuffer28999", "rebuffer29001", "remap35124", "remap38620", "remap57308", "u_hot_pages.dirty[80]$_DFFE_PP_", "u_hot_pages.frame_tag[385]$_DFFE_PP_"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the allocation hold removes the OA21 _170774_ at the data input of u_store_buffer.write_valid, whose function with the hold's gating folded in is taken by an AO221 cell; the setup stage after both changes resizes cells on the late paths, and legalization shifts the 46 base cells listed after _170774_ by at most 0.54 um, 30 of them resized in place as well"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
