@@ -599,16 +599,16 @@ by one track in 14 routing cells, and setup at SS is met by only +7.3 ps on
 the base and +2.9 ps on the ECO revision, at the head registers' clock gate,
 against the release's aim of +10 ps.
 
-Main, after release 1.1, carries the repairs of nine faults in RTL and
-constraints that both revisions share (``runs/repair-1.rst`` and
-``runs/repair-2.rst``), and is not a release. The figures above are release
-1.1's. Main's base was laid out again (run ``repair-2``), and its sign-off
-(run ``signoff-11``) gives setup +20.1 ps at SS, hold +3.3 ps at FF,
-216.4 mW at TT and a worst rail drop of 1.34%, with its ``clk`` registers
-clocked 463.6 to 533.7 ps at SS and every store-rate goal met. A stream of
-new cold lines is now taken at one store per cycle, because the packer takes
-a line only while the east port has slack. Its shift-mode SDC view is
-4.4 MB, because the shift mode bounds the crossings from the ``clk``
-registers by name so that ``scan_en`` stays timed into the ``hclk``
-registers. A chip that takes main should build the views of both revisions
+Main, after release 1.1, carries the repairs of ten faults in RTL and
+constraints that both revisions share (``runs/repair-1.rst`` to
+``runs/repair-3.rst``), and is not a release. The figures above are release
+1.1's. Main's base was laid out again (run ``repair-3``), and its sign-off
+(run ``signoff-12``) gives setup +7.1 ps at SS, hold +3.3 ps at FF,
+216.6 mW at TT and a worst rail drop of 1.37%, with its ``clk`` registers
+clocked 445.2 to 528.7 ps at SS in the final layout and every store-rate
+goal met. The packer takes a line only while the east port has slack, so a
+sustained stream of new lines is taken at one store per cycle with promotion
+on or off. Its shift-mode SDC view is 4.4 MB, because the shift mode bounds
+the crossings from the ``clk`` registers by name so that ``scan_en`` stays
+timed into the ``hclk`` registers. A chip that takes main should build the views of both revisions
 again with ``make views``.

@@ -1214,9 +1214,81 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``repair-2.rst``
+   * - ``bench-before``, ``eco-bench-before``
+     - bench of commit ``8adec88`` on the RTL of ``fdafddc``, base and ECO revision
+     - ``signoff run --only bench`` with the new part of ``cold_stream`` (whole new pages at the reset settings)
+     - fail in ``cold_stream`` only, 53.879 and 53.838 GB/s over whole pages
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-3.rst``
+   * - ``bench-after``, ``eco-bench-after``
+     - bench of ``8adec88`` with ``69d3ba5`` merged, base and ECO revision
+     - ``signoff run --only bench``
+     - both 16 of 16 items; 57.606 GB/s over whole pages, with no sector
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-3.rst``
+   * - ``repair-3``
+     - commit ``69d3ba5``, the packer's slack no longer counts a full line queue
+     - ``make gds`` at 8 threads; the routed-database stage and those after it again at ``2cf2fc3``, which gives a late register the clock delay that fits the skew bound
+     - GDS; at ``69d3ba5`` the routed-database stage ended at −21.2 ps at SS, at ``2cf2fc3`` the final report gives setup +8.4 ps at SS and hold +3.3 ps at FF
+     - 96,943
+     - 125,757
+     - 19,679.2
+     - −15.3 placed; +7.1 at SS in sign-off (``signoff-12``)
+     - 0
+     - +3.3 at FF
+     - 32 before repair, 29 after
+     - ``repair-3.rst``
+   * - ``repair-3-eco``
+     - base of ``repair-3``
+     - ``make eco-synth eco-layout``: both changes and the setup stage on that base
+     - GDS; final report setup +8.7 ps at SS and hold +3.3 ps at FF
+     - 
+     - 125,985
+     - 
+     - +8.7 at SS (final report)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-3.rst``
+   * - ``frozen-r3``, ``frozen-r3b``
+     - commit ``2cf2fc3``, layout of ``repair-3-eco``
+     - ``signoff run signoff/wcb_eco.toml --only frozen``, before and after the except list names the new base's cells
+     - fail (47 changes not listed, 31 stale names), then pass, 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-3.rst``
+   * - ``signoff-12``
+     - commit ``2cf2fc3``, layout of ``repair-3``
+     - ``make signoff-base``: sign-off with ``--record``, own checks and views
+     - SIGNOFF PASS (28 checks pass, every goal among them); ``check-clock`` fails (65.5 ps)
+     - 96,921
+     - 125,757
+     - 19,679.2
+     - +7.1 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-3.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
-command's ``--record``, here from runs ``signoff-11`` and ``signoff-eco-8``.
+command's ``--record``, here from runs ``signoff-12`` and ``signoff-eco-9``.
 
 Runs ``route-1`` to ``route-9`` and ``t10`` were routed in detail, and their slacks are
 the layout tool's on its own extraction, but where a sign-off run is named. The router's marker count is the
