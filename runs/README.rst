@@ -1286,6 +1286,18 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``repair-3.rst``
+   * - ``signoff-eco-9``
+     - commit ``27519f9``, layout of ``repair-3-eco``
+     - ``make signoff-eco``: sign-off with ``--record``, ``equivalence-eco``, ``scan-shift-eco``, ``check-eco-size`` and views
+     - SIGNOFF PASS (29 checks pass, ``frozen`` and every goal among them); the project's checks pass
+     - 96,755
+     - 125,985
+     - 19,705.3
+     - +9.5 at SS (``func``)
+     - 0
+     - +3.3 at FF
+     - 
+     - ``repair-3.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-12`` and ``signoff-eco-9``.

@@ -158,3 +158,32 @@ report-scan-enable`` gives the ``scan_en`` tree 84.7 to 1,710.6 ps at SS,
 stage after it delays the clocks of late registers within the port skew
 bound, and the final report gives the ``clk`` registers 445.2 to 528.7 ps
 (83.5 ps). In ``repair-2`` the two reports gave the same range.
+
+``signoff-eco-9`` is ``make signoff-eco`` at 8 threads in the checkout of
+commit ``27519f9`` on the layout of ``repair-3-eco``, with ``--record``. The
+checkout moved on to ``5c28393``, which changes only records and the rows of
+the open items, while it ran:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 309 s
+   PASS  frozen       7 of 7 items passed, 583 s
+   PASS  slack        36 of 36 items passed, 1265 s
+   PASS  mutants      2 of 2 items passed, 1851 s
+   PASS  clocks       16 of 16 items passed, 3856 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SCAN PASS: 17 chains, 1663 shifts
+   PASS 229 cells added, 0.037% of instances moved or removed
+
+Setup at SS is +9.5 ps (``ln_ready`` to ``u_egress.ln_data[310]``), hold at
+FF +3.3 ps, power 216.6 mW, and the worst rail drops 1.37%. The store rate is
+57.603 to 57.606 GB/s over the twelve seeds and 57.606 GB/s on each part of
+``cold_stream``. Coverage is 100% of 1,200 lines and 452 branches, and the
+mutants are 28 of 30 and 20 of 20, the two survivors being those of the
+base. ``make equivalence-eco`` gave EQUIVALENT in 44 s, and the views pass
+``check-views``.
+
+``make mutant-proof`` and ``make mutant-proof-eco`` were run again at commit
+``5c28393`` at 4 threads: each gave EQUIVALENT in all three steps, the
+netlist step after 103 s and 92 s.

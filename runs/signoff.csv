@@ -2,32 +2,32 @@ name,figure,value
 wcb,bench_cold_gbps,57.606
 wcb,bench_probe_cycles,7
 wcb,bench_store_gbps,57.606
-wcb,cell_area_um2,19699.7
-wcb,core_area_um2,105046
-wcb,die_area_um2,108163
+wcb,cell_area_um2,19679.2
+wcb,core_area_um2,105135
+wcb,die_area_um2,108253
 wcb,excepted_endpoints,846
 wcb,exceptions,12
-wcb,hold_slack_ns,0.003299
+wcb,hold_slack_ns,0.003276
 wcb,max_delays_ns,1.111
 wcb,period_ns,1.111
-wcb,power_mw,216.403
-wcb,setup_slack_ns,0.020098
-wcb,synth_cells,97108
+wcb,power_mw,216.577
+wcb,setup_slack_ns,0.007088
+wcb,synth_cells,96921
 wcb,timed_endpoints,138870
-wcb,wire_length_um,2.782e+06
+wcb,wire_length_um,2.7989e+06
 wcb_eco,bench_cold_gbps,57.606
 wcb_eco,bench_probe_cycles,7
 wcb_eco,bench_store_gbps,57.606
-wcb_eco,cell_area_um2,19722.8
-wcb_eco,core_area_um2,105046
-wcb_eco,die_area_um2,108163
+wcb_eco,cell_area_um2,19705.3
+wcb_eco,core_area_um2,105135
+wcb_eco,die_area_um2,108253
 wcb_eco,excepted_endpoints,850
 wcb_eco,exceptions,12
-wcb_eco,hold_slack_ns,0.003299
+wcb_eco,hold_slack_ns,0.003271
 wcb_eco,max_delays_ns,1.111
 wcb_eco,period_ns,1.111
-wcb_eco,power_mw,216.452
-wcb_eco,setup_slack_ns,0.023005
-wcb_eco,synth_cells,98356
+wcb_eco,power_mw,216.613
+wcb_eco,setup_slack_ns,0.009504
+wcb_eco,synth_cells,96755
 wcb_eco,timed_endpoints,138885
-wcb_eco,wire_length_um,2.7857e+06
+wcb_eco,wire_length_um,2.80188e+06
