@@ -322,3 +322,15 @@ round 2, on an otherwise idle machine: 16 passed, 0 failed, in 20 min 41 s
 of wall time (function 414 s, flow 80 s, equivalence 36 s, early sign-off
 319 s, ECO function 195 s and ECO early sign-off 139 s). The commit after it
 changes only this record.
+
+Run ``ci26``
+------------
+
+The same on a fresh clone of commit ``5c28393``, with the packer's slack
+repair and the new part of ``cold_stream``, on an otherwise idle machine: 16
+passed, 0 failed, in 19 min 50 s of wall time (function 413 s, flow 59 s,
+equivalence 26 s, early sign-off 304 s, ECO function 197 s and ECO early
+sign-off 136 s). The mutants step reported survivors only in
+``wcb_store_buffer.sv`` and in ``wcb_regs.sv`` (bit 13 of
+``rg_fill_timeout`` inverted). The commits after it change only the README
+and run records.
