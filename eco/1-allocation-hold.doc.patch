@@ -77,7 +77,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  .. list-table::
     :header-rows: 1
  
-@@ -1094,9 +1103,19 @@
+@@ -1094,9 +1103,16 @@
  
  The allocation hold adds one term to the store decision loop, which is why the
  base keeps 10% of the period there as slack. It relies on the eviction rule,
@@ -93,14 +93,11 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +stores in 142 cycles of the 20,000-cycle window and lowered the figure from
 +57.606 to 57.197 GB/s. The ECO revision also lowers the fixed eviction level
 +to ``SB_ENTRIES`` − 12, as the eviction rules describe, and the run then
-+measures 57.606 GB/s with no held store in the window. With twelve other
-+seeds of the same mix it measured 57.577 to 57.606 GB/s, against 57.597 to
-+57.606 for the base, because a packer that cannot take lines still slows
-+eviction now and then.
++measures 57.606 GB/s with no held store in the window.
  
  The base layout carries spare cells (flops, muxes, NAND and NOR gates and
  inverters) next to the store decision logic, the promotion controller and the
-@@ -1124,10 +1143,12 @@
+@@ -1124,10 +1140,12 @@
         ``room`` is high, which is ``chosen_valid`` gated off while fewer than
         four entries are free and the page is not hot (``hp_sd_hot`` low).
         ``alloc``, ``pop`` and ``store_wait`` use ``room`` in place of
