@@ -60,7 +60,7 @@ Checks
 
 Any mismatch is printed with its cycle and counted, and the run then ends with
 ``BENCH FAIL``. A run that passes ends with ``BENCH PASS``. The store-rate
-figures are printed, and the bench judges only the three rates of
+figures are printed, and the bench judges only the six rates of
 ``cold_stream``.
 
 .. list-table::
@@ -193,17 +193,20 @@ the workload is the shortest.
        reset value, a full store is offered in every cycle to each line of a
        new page in index order, one page after another. Pages are promoted
        along the stream, and once all 16 frames are valid, each promotion
-       demotes a page east while the stores go on. Then, with ``PROMO_COUNT``
-       at 0, ``FILL_TIMEOUT`` at 0xFFFF and the watermark at 1, a lone full
-       cold line is packed into sector 1. The sectors alternate and start
-       empty, so when ``SECTOR_COUNT`` is even after a flush, a line is first
-       packed into sector 0 and flushed. With the watermark back at 32, a full
-       store is offered in every cycle for 20,000 cycles, each to the next
-       line index of the next new cold page, while sector 1 stays open with
-       the packed line. A line equal to the packed one in bits 15:0 takes the
-       next index instead, so that no line of the stream follows the packed
-       copy into the packer. No line may be lost, and every part must be taken
-       at 57.6 GB/s or more.
+       demotes a page east while the stores go on. The same stream then runs
+       three more times on new pages, each after a flush, with one store in 2,
+       in 4 and in 32 sent again as a full store to the line of the store
+       before it, which the block still holds. Then, with ``PROMO_COUNT`` at 0,
+       ``FILL_TIMEOUT`` at 0xFFFF and the watermark at 1, a lone full cold line
+       is packed into sector 1. The sectors alternate and start empty, so when
+       ``SECTOR_COUNT`` is even after a flush, a line is first packed into
+       sector 0 and flushed. With the watermark back at 32, a full store is
+       offered in every cycle for 20,000 cycles, each to the next line index of
+       the next new cold page, while sector 1 stays open with the packed line.
+       A line equal to the packed one in bits 15:0 takes the next index
+       instead, so that no line of the stream follows the packed copy into the
+       packer. No line may be lost, and every part must be taken at 57.6 GB/s
+       or more.
      - ``cold_gbps``
    * - ``probes``
      - Uncontended probes of a full and a partial store-buffer line, a line
@@ -474,12 +477,15 @@ The workload measures ``store_gbps`` as 64 bytes times the stores accepted in
 the 20,000 cycles that start 1,000 cycles after the first acceptance, divided
 by the window's length at ``period_ns``. ``cold_stream`` measures the rate of
 its first part over the 3,000 cycles that start 200 cycles after the first
-acceptance, of the stream over whole pages over the 20,000 cycles that start
-4,000 cycles after its first acceptance, and of the last part over the
-20,000 cycles that follow its first acceptance. It prints all three, and
-``cold_gbps`` is the lowest. Each must be at least 57.6 GB/s, so at
-``period_ns`` 1.111 a store must be taken in every cycle of the first window,
-and at most two cycles of each of the others may pass without one.
+acceptance, of each of the four streams over whole pages over the 20,000
+cycles that start 4,000 cycles after the stream's first acceptance, and of the
+last part over the 20,000 cycles that follow its first acceptance. It prints
+all six, and ``cold_gbps`` is the lowest. Each stream over whole pages also
+prints its east beats by kind and the number of cycles in its window with
+``st_ready`` low, with the first 16 of them. Each rate must be at least
+57.6 GB/s, so at ``period_ns`` 1.111 a store must be taken in every cycle of
+the first window, and at most two cycles of each of the others may pass
+without one.
 
 Protocol model counterexamples
 ------------------------------

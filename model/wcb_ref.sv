@@ -5,14 +5,18 @@ package wcb_ref;
 
   typedef logic [33:0] line_address_t;
 
+  // Versions are packed and the byte loops work on local copies, so that an
+  // image costs one access each way. The simulator counts a reference at
+  // every access to a member of a class handle.
+  typedef bit [63:0][31:0] byte_versions_t;
+
   class line_image;
     logic [511:0] data;
-    int unsigned version [64];
+    byte_versions_t version;
 
     function new();
       data = '0;
-      foreach (version[b])
-        version[b] = 0;
+      version = '0;
     endfunction
 
     function line_image copy();
@@ -59,7 +63,7 @@ package wcb_ref;
     logic [7:0] tag;
     longint offer_cycle;
     longint leave_cycle;
-    int unsigned back_version [64];
+    byte_versions_t back_version;
   endclass
 
   line_state lines [line_address_t];
@@ -143,7 +147,10 @@ package wcb_ref;
 
   function automatic void apply_store(line_address_t address, logic [63:0] enables, logic [511:0] data);
     line_state line;
+    line_image host;
     store_record record;
+    logic [511:0] host_data;
+    byte_versions_t host_version;
     store_version++;
     if (enables == '0)
       return;
@@ -154,11 +161,16 @@ package wcb_ref;
     record.enables = enables;
     record.data = data;
     line.stores.push_back(record);
+    host = line.host;
+    host_data = host.data;
+    host_version = host.version;
     for (int b = 0; b < 64; b++)
       if (enables[b]) begin
-        line.host.data[8*b +: 8] = data[8*b +: 8];
-        line.host.version[b] = store_version;
+        host_data[8*b +: 8] = data[8*b +: 8];
+        host_version[b] = store_version;
       end
+    host.data = host_data;
+    host.version = host_version;
   endfunction
 
   function automatic line_image view_of(line_address_t address);
@@ -169,10 +181,9 @@ package wcb_ref;
     return blank;
   endfunction
 
-  function automatic void back_versions(line_address_t address, output int unsigned version [64]);
+  function automatic void back_versions(line_address_t address, output byte_versions_t version);
     if (!lines.exists(address)) begin
-      foreach (version[b])
-        version[b] = 0;
+      version = '0;
       return;
     end
     version = lines[address].back.version;
@@ -252,6 +263,9 @@ package wcb_ref;
     line_state line;
     line_image host;
     line_image back;
+    byte_versions_t host_version;
+    byte_versions_t back_version;
+    logic [511:0] back_data;
     logic [511:0] lanes;
     bit newest;
     int unsigned found;
@@ -264,6 +278,7 @@ package wcb_ref;
     line = lines[address];
     host = line.host;
     back = line.back;
+    host_version = host.version;
 
     // Within 256 stores to a line no two agree in any byte, so a beat that
     // carries the host image under its mask holds the newest store of each
@@ -271,17 +286,21 @@ package wcb_ref;
     newest = line.generated <= 256;
     for (int b = 0; b < 64; b++) begin
       lanes[8*b +: 8] = {8{mask[b]}};
-      if (mask[b] && host.version[b] == 0)
+      if (mask[b] && host_version[b] == 0)
         newest = 1'b0;
     end
     if (newest && ((data ^ host.data) & lanes) == '0) begin
+      back_version = back.version;
       back.data = (back.data & ~lanes) | (data & lanes);
       for (int b = 0; b < 64; b++)
         if (mask[b])
-          back.version[b] = host.version[b];
+          back_version[b] = host_version[b];
+      back.version = back_version;
       return;
     end
 
+    back_data = back.data;
+    back_version = back.version;
     for (int b = 0; b < 64; b++) begin
       if (!mask[b])
         continue;
@@ -291,11 +310,11 @@ package wcb_ref;
       // oldest match
       for (int i = line.stores.size() - 1; i >= 0; i--) begin
         store_record record = line.stores[i];
-        if (record.version < line.back.version[b])
+        if (record.version < back_version[b])
           break;
         if (!record.enables[b])
           continue;
-        if (record.version <= reset_fence && record.version != line.back.version[b])
+        if (record.version <= reset_fence && record.version != back_version[b])
           continue;
         if (record.data[8*b +: 8] === data[8*b +: 8])
           found = record.version;
@@ -304,20 +323,22 @@ package wcb_ref;
         int unsigned older;
         older = 0;
         foreach (line.stores[i])
-          if (line.stores[i].enables[b] && line.stores[i].version < line.back.version[b]
+          if (line.stores[i].enables[b] && line.stores[i].version < back_version[b]
               && line.stores[i].data[8*b +: 8] === data[8*b +: 8])
             older = line.stores[i].version;
         if (older != 0)
           fail($sformatf("%s beat for line %h: byte %0d is %h from store %0d, older than store %0d that the back end already holds, so the line went back",
-                         label, address, b, data[8*b +: 8], older, line.back.version[b]));
+                         label, address, b, data[8*b +: 8], older, back_version[b]));
         else
           fail($sformatf("%s beat for line %h: byte %0d is %h, which no store at or after store %0d wrote",
-                         label, address, b, data[8*b +: 8], line.back.version[b]));
-        return;
+                         label, address, b, data[8*b +: 8], back_version[b]));
+        break;
       end
-      line.back.data[8*b +: 8] = data[8*b +: 8];
-      line.back.version[b] = found;
+      back_data[8*b +: 8] = data[8*b +: 8];
+      back_version[b] = found;
     end
+    back.data = back_data;
+    back.version = back_version;
   endfunction
 
   function automatic void east_beat(logic [1:0] kind, line_address_t address, logic [63:0] mask, logic [511:0] data);
@@ -390,15 +411,22 @@ package wcb_ref;
     bytes_checked = 0;
     foreach (lines[address]) begin
       line_state line;
+      logic [511:0] host_data;
+      logic [511:0] back_data;
+      byte_versions_t host_version;
+      byte_versions_t back_version;
       line = lines[address];
+      host_data = line.host.data;
+      back_data = line.back.data;
+      host_version = line.host.version;
+      back_version = line.back.version;
       for (int b = 0; b < 64; b++) begin
-        if (line.host.version[b] == 0)
+        if (host_version[b] == 0)
           continue;
         bytes_checked++;
-        if (line.back.version[b] == 0 || line.back.data[8*b +: 8] !== line.host.data[8*b +: 8]) begin
+        if (back_version[b] == 0 || back_data[8*b +: 8] !== host_data[8*b +: 8]) begin
           fail($sformatf("line %h byte %0d: back end holds %h (store %0d), host stored %h (store %0d)",
-                         address, b, line.back.data[8*b +: 8], line.back.version[b],
-                         line.host.data[8*b +: 8], line.host.version[b]));
+                         address, b, back_data[8*b +: 8], back_version[b], host_data[8*b +: 8], host_version[b]));
           break;
         end
       end

@@ -167,6 +167,7 @@ module wcb_tb;
   longint window_end = -1;
   longint window_stores = 0;
   longint window_waits [$];
+  longint window_wait_cycles = 0;
   longint batch_first_cycle = -1;
   bit batch_armed = 1'b0;
   int max_probe_cycles = -1;
@@ -349,8 +350,11 @@ module wcb_tb;
         batch_first_cycle = cycle_count;
     end else if (st_valid === 1'b1) begin
       store_wait_cycles++;
-      if (cycle_count >= window_start && cycle_count < window_end && window_waits.size() < 16)
-        window_waits.push_back(cycle_count);
+      if (cycle_count >= window_start && cycle_count < window_end) begin
+        window_wait_cycles++;
+        if (window_waits.size() < 16)
+          window_waits.push_back(cycle_count);
+      end
     end
   endfunction
 
@@ -917,6 +921,7 @@ module wcb_tb;
     window_end = -1;
     window_stores = 0;
     window_waits.delete();
+    window_wait_cycles = 0;
     demoted_lines.delete();
     sector_beats.delete();
     beats_by_kind = '{0, 0, 0, 0};
@@ -1447,17 +1452,69 @@ module wcb_tb;
     fail("every one of 8 full cold lines left east alone");
   endtask
 
+  // With merge_every set, store m with m mod merge_every equal to
+  // merge_every - 1 goes again to the line of store m - 1.
+  task automatic page_stream(int merge_every, string label, output longint stores, output real gbps);
+    int beats [4];
+    int fresh;
+    line_address_t address;
+    allow_cycles(32000);
+    expect_register(PROMO_COUNT, 32'd16, "page stream at reset settings");
+    expect_register(SB_WATERMARK, 32'd32, "page stream at reset settings");
+    expect_register(FILL_TIMEOUT, 32'd1024, "page stream at reset settings");
+    flush();
+    wait_quiet(40);
+
+    first_accept_cycle = -1;
+    window_stores = 0;
+    window_start = -1;
+    window_end = -1;
+    window_waits.delete();
+    window_wait_cycles = 0;
+    beats = beats_by_kind;
+    fresh = 0;
+    for (int m = 0; window_end < 0 || cycle_count < window_end; m++) begin
+      if (merge_every == 0 || m % merge_every != merge_every - 1) begin
+        if (fresh % 64 == 0)
+          cold_page_next++;
+        address = line_at(32'h0300_0000 + cold_page_next, fresh % 64);
+        fresh++;
+      end
+      store(address, '1);
+      keep_offering();
+      if (window_end < 0 && first_accept_cycle >= 0) begin
+        window_start = first_accept_cycle + 4000;
+        window_end = window_start + 20000;
+      end
+    end
+
+    stores = window_stores;
+    gbps = 64.0 * real'(stores) / (20000.0 * period_ns);
+    $display("%s: %0d stores in 20000 cycles from cycle %0d", label, stores, window_start);
+    $display("%s: %0d single, %0d header, %0d sector line and %0d demoted beats", label,
+             beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2],
+             beats_by_kind[3] - beats[3]);
+    $display("%s: st_ready low in %0d cycles of the window", label, window_wait_cycles);
+    foreach (window_waits[i])
+      $display("%s: st_ready low in cycle %0d", label, window_waits[i]);
+    wait_inputs_taken();
+    wait_quiet(40);
+  endtask
+
   // The sectors alternate and both start empty, so after a flush an even
   // SECTOR_COUNT leaves sector 0 open. The stream skips the packed line's
   // bits 15:0, which the store buffer's search compares, so that none of
   // its lines follows the packed copy into the packer.
   task automatic run_cold_stream();
+    int merge_periods [3] = '{2, 4, 32};
     real mixed_gbps;
     real page_gbps;
+    real merged_gbps [3];
     real full_gbps;
     real lowest_gbps;
     longint mixed_stores;
     longint page_stores;
+    longint merged_stores [3];
     int beats [4];
     logic [31:0] value;
     line_address_t packed_line;
@@ -1484,35 +1541,13 @@ module wcb_tb;
 
     // whole new pages at reset settings
     phase = "full stores to every line of one new page after another";
-    allow_cycles(32000);
-    expect_register(PROMO_COUNT, 32'd16, "page stream at reset settings");
-    expect_register(SB_WATERMARK, 32'd32, "page stream at reset settings");
-    expect_register(FILL_TIMEOUT, 32'd1024, "page stream at reset settings");
-    flush();
-    wait_quiet(40);
-    first_accept_cycle = -1;
-    window_stores = 0;
-    window_start = -1;
-    window_end = -1;
-    beats = beats_by_kind;
-    for (int n = 0; window_end < 0 || cycle_count < window_end; n++) begin
-      if (n % 64 == 0)
-        cold_page_next++;
-      store(line_at(32'h0300_0000 + cold_page_next, n % 64), '1);
-      keep_offering();
-      if (window_end < 0 && first_accept_cycle >= 0) begin
-        window_start = first_accept_cycle + 4000;
-        window_end = window_start + 20000;
-      end
+    page_stream(0, "page stream", page_stores, page_gbps);
+
+    // whole new pages with merges
+    foreach (merge_periods[i]) begin
+      phase = $sformatf("full stores to one new page after another, one in %0d to the line before", merge_periods[i]);
+      page_stream(merge_periods[i], $sformatf("page stream merging one in %0d", merge_periods[i]), merged_stores[i], merged_gbps[i]);
     end
-    page_stores = window_stores;
-    page_gbps = 64.0 * real'(page_stores) / (20000.0 * period_ns);
-    $display("page stream: %0d stores in 20000 cycles from cycle %0d", page_stores, window_start);
-    $display("page stream: %0d single, %0d header, %0d sector line and %0d demoted beats",
-             beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2],
-             beats_by_kind[3] - beats[3]);
-    wait_inputs_taken();
-    wait_quiet(40);
 
     phase = "a lone full cold line packed into sector 1";
     allow_cycles(36000);
@@ -1555,9 +1590,15 @@ module wcb_tb;
              beats_by_kind[0] - beats[0], beats_by_kind[1] - beats[1], beats_by_kind[2] - beats[2]);
     $display("cold stream rates: %.3f GB/s with random masks, %.3f GB/s over whole pages, %.3f GB/s with full lines",
              mixed_gbps, page_gbps, full_gbps);
+    foreach (merge_periods[i])
+      $display("cold stream rates: %.3f GB/s over whole pages with one store in %0d merging (%0d stores in 20000 cycles)",
+               merged_gbps[i], merge_periods[i], merged_stores[i]);
     lowest_gbps = mixed_gbps;
     if (page_gbps < lowest_gbps)
       lowest_gbps = page_gbps;
+    foreach (merged_gbps[i])
+      if (merged_gbps[i] < lowest_gbps)
+        lowest_gbps = merged_gbps[i];
     if (full_gbps < lowest_gbps)
       lowest_gbps = full_gbps;
     $display("FIGURE cold_gbps %.3f", lowest_gbps);
@@ -1566,6 +1607,10 @@ module wcb_tb;
     if (page_gbps < 57.6)
       fail($sformatf("full stores over whole new pages took %.3f GB/s with every register at its reset value, below one store per cycle (57.6 GB/s)",
                      page_gbps));
+    foreach (merged_gbps[i])
+      if (merged_gbps[i] < 57.6)
+        fail($sformatf("full stores over whole new pages with one in %0d repeating the line before took %.3f GB/s with every register at its reset value, below one store per cycle (57.6 GB/s)",
+                       merge_periods[i], merged_gbps[i]));
     if (full_gbps < 57.6)
       fail($sformatf("full cold lines took %.3f GB/s with a packed line in the open sector, below one store per cycle (57.6 GB/s)",
                      full_gbps));
