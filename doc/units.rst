@@ -160,7 +160,9 @@ Decision lookup, combinational in cycle *D*:
        flops, counting requests still in flight into it)
 
 The store goes to the frame when it misses the store buffer, ``hp_sd_hot`` is
-high, and the line is dirty or the store is full. It then waits while
+high, and the line is dirty or the store is full. A full store to a clean line
+of the page on ``pm_promo_page`` takes an entry instead while ``pm_promoting``
+is high, and the move takes it to the frame. A store to the frame waits while
 ``hp_sd_bank_ready`` is low.
 
 Store request into a bank: ``sb_hs_valid`` in cycle *D* sets the line's dirty
@@ -206,7 +208,8 @@ Sequence:
    demoting. If that frame is valid, start its demotion.
 #. Demotion: ``pm_dm_*`` requests go to ``wcb_hot_pages`` one dirty line at a
    time in line-index order, each after reserving a place in the east line
-   queue (``pm_eg_reserve``, allowed while ``eg_line_ready``). From the
+   queue (``pm_eg_reserve``, allowed while ``eg_demote_ready``, or while
+   ``eg_line_ready`` during a flush). From the
    reservation the line counts as streamed, and a store to it is cold. Data
    reach the egress from the bank as ``hp_eg_fill`` in reservation order. The
    frame is released when every dirty line has been read out and no bank
@@ -387,7 +390,8 @@ them.
      - at once, to the scan if the victim way is valid, else to the query
    * - scan
      - ``pm_dm_read`` and ``pm_eg_reserve`` for a dirty line at the pointer
-       while ``eg_line_ready`` is high and ``hp_dm_busy`` low. A clean line
+       while ``eg_demote_ready`` is high (``eg_line_ready`` during a flush)
+       and ``hp_dm_busy`` low. A clean line
        is passed in one cycle.
      - the pointer reaches 64
    * - drain
@@ -473,6 +477,8 @@ unit closes the open sector only after the store buffer is empty.
 Egress line queue: one queue in reservation order, fed by the store buffer
 and the demotion stream (the store buffer's reservation wins a cycle in which
 both reserve; ``eg_line_ready`` then stands for both, with room for two).
+Outside a flush the demotion stream reserves only on ``eg_demote_ready``, so
+it takes the cycles that the store buffer leaves free.
 Sector beats come from the packer (``pk_eg_valid``, ``pk_eg_kind``,
 ``pk_eg_addr``, ``pk_eg_data``, ``eg_pk_ready``). A sector starts only after
 every line reserved before it was closed has left.
@@ -566,7 +572,7 @@ cycle of ``rg_flush_start`` is marked for the flush from its write stage.
 
 The pick order is: a move of the promoting page, the oldest eligible entry,
 a marked entry due for a new search, and, while a store waits, a full line of
-the promoting page. While eviction is wanted, every second cycle puts the
+the promoting page that waits for the move. While eviction is wanted, every second cycle puts the
 marked entries due for a search ahead of the oldest entry, and the oldest
 entry ahead of a move, so that neither a burst of searches nor a move that
 waits for its bank stops eviction.
@@ -598,7 +604,9 @@ waits for its bank stops eviction.
        pick and *C* is marked or a full line of the promoting page
    * - promoting page
      - a candidate of the promoting page is checked against ``pm_promo_page``
-       in *C*, so it is never packed. The page's entries are marked for the
+       in *C*, so it is never packed. Its full lines are eligible in age
+       order and leave east alone until ``pm_sb_move``, and from then wait
+       for the move. The page's entries are marked for the
        move through the probe compare, in a cycle without a probe lookup or,
        after 4 cycles, in a cycle claimed through ``sb_starved``
    * - ``sb_pb_pending``
@@ -698,8 +706,9 @@ every fourth cycle, a header beat about every eleventh.
        during its drain. The egress then takes its beats in turn with queued
        lines instead of after them.
    * - ``eg_line_slack``
-     - from a flop, high in the cycle after one in which the line queue was
-       empty, and two cycles after one in which the ``ln_`` register held a
+     - from a flop, high in the cycle after the eighth cycle running in which
+       the line queue was empty, and two cycles after one in which the ``ln_``
+       register held a
        beat that did not leave. The held beat is read from the flops that
        count beats leaving, so ``ln_ready`` does not reach it.
 
@@ -720,7 +729,8 @@ Egress arbiter
 The line queue has six entries. A reservation writes the entry's address and
 kind in its cycle, and the fill writes the data and mask straight from the
 source. ``eg_line_ready`` is high while two entries will be free after the
-current cycle. A store-buffer line that is filled two cycles after its
+current cycle. ``eg_demote_ready`` is the same flag, low after a cycle in
+which ``sb_eg_reserve`` was high. A store-buffer line that is filled two cycles after its
 reservation holds its entry for three cycles, or four when a sector beat
 takes the ``ln_`` register first, so six entries keep one line a cycle
 moving. With five entries the ``workload`` run measured 57.58 GB/s, below

@@ -1,5 +1,5 @@
 diff --git a/rtl/wcb_store_buffer.sv b/rtl/wcb_store_buffer.sv
-index 5aabebc..0f4477b 100644
+index f77e8ff..09d69d7 100644
 --- a/rtl/wcb_store_buffer.sv
 +++ b/rtl/wcb_store_buffer.sv
 @@ -210,6 +210,8 @@ module wcb_store_buffer #(
@@ -11,8 +11,8 @@ index 5aabebc..0f4477b 100644
    logic                  alloc;
    logic                  pop;
    logic                  store_wait;
-@@ -403,10 +405,14 @@ module wcb_store_buffer #(
-   assign to_bank_line = hp_sd_hot & (hp_sd_dirty | head_full);
+@@ -406,10 +408,14 @@ module wcb_store_buffer #(
+   assign to_bank_line = hp_sd_hot & (hp_sd_dirty | (head_full & !head_promoting));
    assign to_bank = !hit & to_bank_line;
    assign wants_entry = !hit & !to_bank_line & !head_none;
 -  assign alloc = decide & wants_entry & chosen_valid;
@@ -29,7 +29,7 @@ index 5aabebc..0f4477b 100644
  
    // st_ready for the next cycle, with room for every store still arriving
    always_comb begin
-@@ -670,6 +676,9 @@ module wcb_store_buffer #(
+@@ -673,6 +679,9 @@ module wcb_store_buffer #(
    assign sb_pm_move_done = move_done;
  
    // occupancy and the eviction trigger
@@ -39,7 +39,7 @@ index 5aabebc..0f4477b 100644
    always_ff @(posedge clk) begin
      if (core_rst) begin
        sb_occupancy <= '0;
-@@ -678,7 +687,7 @@ module wcb_store_buffer #(
+@@ -681,7 +690,7 @@ module wcb_store_buffer #(
        sb_flush_busy <= 1'b0;
      end else begin
        sb_occupancy <= sb_occupancy + 7'(write_alloc) - 7'(fill_valid);

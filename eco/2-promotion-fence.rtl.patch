@@ -1,5 +1,5 @@
 diff --git a/rtl/wcb.sv b/rtl/wcb.sv
-index 71c3223..5063cf9 100644
+index 805579c..f719d47 100644
 --- a/rtl/wcb.sv
 +++ b/rtl/wcb.sv
 @@ -72,6 +72,7 @@ module wcb #(
@@ -10,7 +10,7 @@ index 71c3223..5063cf9 100644
    logic        flush_busy;
    logic [6:0]  sb_occupancy;
    logic [4:0]  hp_valid_frames;
-@@ -444,6 +445,7 @@ module wcb #(
+@@ -448,6 +449,7 @@ module wcb #(
      .sb_pm_move_done    (sb_pm_move_done),
      .sb_flush_busy      (sb_flush_busy),
      .rg_flush_start     (rg_flush_start),
@@ -18,7 +18,7 @@ index 71c3223..5063cf9 100644
      .flush_busy         (flush_busy),
      .pm_busy            (pm_busy),
      .ev_promote         (ev_promote)
-@@ -594,6 +596,7 @@ module wcb #(
+@@ -603,6 +605,7 @@ module wcb #(
      .rg_watermark    (rg_watermark),
      .rg_fill_timeout (rg_fill_timeout),
      .rg_flush_start  (rg_flush_start),
@@ -27,10 +27,10 @@ index 71c3223..5063cf9 100644
      .sb_occupancy    (sb_occupancy),
      .hp_valid_frames (hp_valid_frames),
 diff --git a/rtl/wcb_promotion.sv b/rtl/wcb_promotion.sv
-index c1aa752..f581783 100644
+index b139400..78ac5b6 100644
 --- a/rtl/wcb_promotion.sv
 +++ b/rtl/wcb_promotion.sv
-@@ -52,6 +52,7 @@ module wcb_promotion (
+@@ -53,6 +53,7 @@ module wcb_promotion (
  
    // registers
    input  logic         rg_flush_start,
@@ -38,7 +38,7 @@ index c1aa752..f581783 100644
    output logic         flush_busy,
    output logic         pm_busy,
    output logic         ev_promote
-@@ -92,12 +93,13 @@ module wcb_promotion (
+@@ -93,12 +94,13 @@ module wcb_promotion (
                     | (queue_valid[1] & (queue_page[1] == sb_pm_page));
  
    // a flush drops the queued requests and takes no new ones, because it
@@ -54,7 +54,7 @@ index c1aa752..f581783 100644
        queue_valid <= '0;
      end else begin
        if (push != pop) begin
-@@ -195,7 +197,7 @@ module wcb_promotion (
+@@ -198,7 +200,7 @@ module wcb_promotion (
    logic demote_start;
    logic demote_end;
  
@@ -63,7 +63,7 @@ index c1aa752..f581783 100644
    assign promote_end = ((state == MOVE) | (state == MOVE_WAIT)) & sb_pm_move_done;
    assign demote_start = (promote_start & hp_pm_victim_valid)
                        | ((state == FLUSH_FRAMES) & !flush_index[4] & hp_frame_valid[flush_index[3:0]]);
-@@ -227,13 +229,13 @@ module wcb_promotion (
+@@ -230,13 +232,13 @@ module wcb_promotion (
          IDLE: begin
            if (flush_busy) begin
              state <= FLUSH_STORES;

@@ -167,6 +167,7 @@ module wcb #(
   logic         sb_eg_reserve;
   logic [33:0]  sb_eg_addr;
   logic         eg_line_ready;
+  logic         eg_demote_ready;
   logic [7:0]   eg_line_count;
   logic         sb_eg_fill;
   logic [511:0] sb_eg_fill_data;
@@ -430,6 +431,7 @@ module wcb #(
     .hp_dm_busy         (hp_dm_busy),
     .hp_dm_frame_busy   (hp_dm_frame_busy),
     .eg_line_ready      (eg_line_ready),
+    .eg_demote_ready    (eg_demote_ready),
     .pm_eg_reserve      (pm_eg_reserve),
     .pm_eg_addr         (pm_eg_addr),
     .eg_line_count      (eg_line_count),
@@ -540,6 +542,7 @@ module wcb #(
     .core_rst        (core_rst),
     .scan_en         (scan_en),
     .eg_line_ready   (eg_line_ready),
+    .eg_demote_ready (eg_demote_ready),
     .eg_line_count   (eg_line_count),
     .sb_eg_reserve   (sb_eg_reserve),
     .sb_eg_addr      (sb_eg_addr),

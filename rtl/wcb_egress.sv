@@ -6,6 +6,7 @@ module wcb_egress
   input  logic         scan_en,
 
   output logic         eg_line_ready,
+  output logic         eg_demote_ready,
   output logic [7:0]   eg_line_count,
   input  logic         sb_eg_reserve,
   input  logic [33:0]  sb_eg_addr,
@@ -51,6 +52,7 @@ module wcb_egress
   localparam int LINE_DEPTH = 6;
   localparam int MISS_DEPTH = 16;
   localparam int MISS_ROOM = 8;
+  localparam int SLACK_RUN = 8;
 
   function automatic logic [2:0] line_next(input logic [2:0] index);
     return index == 3'(LINE_DEPTH - 1) ? 3'd0 : index + 3'd1;
@@ -85,6 +87,7 @@ module wcb_egress
   logic                  queue_taken;
   logic                  queue_left;
   logic                  line_valid_last;
+  logic [3:0]            queue_idle;
   logic [7:0]            line_left_count;
   logic                  load;
   logic                  queue_offer;
@@ -188,8 +191,10 @@ module wcb_egress
       line_tail <= '0;
       line_used <= '0;
       eg_line_ready <= 1'b0;
+      eg_demote_ready <= 1'b0;
       eg_line_slack <= 1'b1;
       line_valid_last <= 1'b0;
+      queue_idle <= '0;
       eg_line_count <= '0;
       line_left_count <= '0;
       sector_wait <= '0;
@@ -235,6 +240,10 @@ module wcb_egress
       line_used <= line_used_next;
       eg_line_ready <= line_used_next <= 3'(LINE_DEPTH - 2);
 
+      // A demotion read takes a place only after a cycle in which the store
+      // buffer took none, so that demoted lines use the port's spare cycles.
+      eg_demote_ready <= (line_used_next <= 3'(LINE_DEPTH - 2)) & ~sb_eg_reserve;
+
       // A sector waits for the lines queued before it closed. They are counted
       // down a cycle after they enter the ln_ register, which keeps ln_ready
       // off this counter.
@@ -264,11 +273,19 @@ module wcb_egress
       end
       eg_pk_left <= ln_valid & ln_ready & out_from_sector;
 
-      // Slack for the packer: no queued line, or a beat held in the last
-      // cycle, which is read from the flops above to keep ln_ready off this
-      // path. A full queue is no slack while ln_ready takes a beat each cycle.
+      // Slack for the packer: no queued line for as many cycles as a sector's
+      // header takes, or a beat held in the last cycle, which is read from the
+      // flops above to keep ln_ready off this path. A queue that empties for a
+      // cycle now and then, or is full while ln_ready takes a beat each cycle,
+      // has no room for the header of the sector that a line would open.
       line_valid_last <= ln_valid;
-      eg_line_slack <= line_used_next == 3'd0 | (line_valid_last & ~queue_left & ~eg_pk_left);
+      if (line_used_next != 3'd0) begin
+        queue_idle <= '0;
+      end else if (queue_idle != 4'(SLACK_RUN)) begin
+        queue_idle <= queue_idle + 4'd1;
+      end
+      eg_line_slack <= (line_used_next == 3'd0 & queue_idle >= 4'(SLACK_RUN - 1))
+                     | (line_valid_last & ~queue_left & ~eg_pk_left);
     end
   end
 

@@ -30,6 +30,7 @@ module wcb_promotion (
 
   // egress
   input  logic         eg_line_ready,
+  input  logic         eg_demote_ready,
   output logic         pm_eg_reserve,
   output logic [33:0]  pm_eg_addr,
   input  logic [7:0]   eg_line_count,
@@ -120,11 +121,13 @@ module wcb_promotion (
   assign pm_hp_page = queue_page[0];
 
   // demotion scan, one line a cycle, dirty lines once the east queue and the
-  // previous read allow
+  // previous read allow. Outside a flush a demotion yields the east queue to
+  // the store buffer, because the promotion behind it can wait and stores can't.
   logic scan_step;
   logic scan_read;
 
-  assign scan_read = (state == SCAN) & !pointer[6] & hp_dm_dirty & eg_line_ready & !hp_dm_busy;
+  assign scan_read = (state == SCAN) & !pointer[6] & hp_dm_dirty & (flush_busy ? eg_line_ready : eg_demote_ready)
+                   & !hp_dm_busy;
   assign scan_step = (state == SCAN) & !pointer[6] & (!hp_dm_dirty | scan_read);
 
   assign pm_dm_active = demote;

@@ -400,7 +400,10 @@ module wcb_store_buffer #(
   assign hit = |store_match;
 
   // store decision, in which the match arrives last and only gates the rest
-  assign to_bank_line = hp_sd_hot & (hp_sd_dirty | head_full);
+  // Until its move ends, a full store to a clean line of the promoting page
+  // takes an entry and reaches the frame with the move, so that stores and
+  // the move do not meet at the banks.
+  assign to_bank_line = hp_sd_hot & (hp_sd_dirty | (head_full & !head_promoting));
   assign to_bank = !hit & to_bank_line;
   assign wants_entry = !hit & !to_bank_line & !head_none;
   assign alloc = decide & wants_entry & chosen_valid;
@@ -690,7 +693,10 @@ module wcb_store_buffer #(
   assign in_flight = (next_onehot & {SB_ENTRIES{next_valid}}) | (cand_onehot & {SB_ENTRIES{cand_valid}});
   assign base_eligible = entry_valid & ~entry_leaving & ~in_flight;
   assign move_eligible = base_eligible & entry_promoting & entry_full & {SB_ENTRIES{move_active}};
-  assign evict_eligible = base_eligible & ~entry_packed & ~(entry_promoting & entry_full);
+  // Full lines of the promoting page leave east alone until the move starts,
+  // so that a promotion that waits for its victim's demotion does not fill
+  // the buffer, and then wait for the move.
+  assign evict_eligible = base_eligible & ~entry_packed & ~(entry_promoting & entry_full & {SB_ENTRIES{move_active}});
   assign relief_eligible = base_eligible & ~entry_packed & entry_promoting & entry_full;
   assign recheck_eligible = base_eligible & entry_packed & entry_recheck & ~(entry_promoting & entry_full);
   assign any_packed = |(entry_valid & ~entry_leaving & entry_packed);
@@ -789,7 +795,7 @@ module wcb_store_buffer #(
       dest_ok = (cand_kind == KIND_EVICT) & cand_full & !cand_promoting & pk_take_ready;
       mark_packed = !dest_ok;
     end else if (cand_promoting & cand_full & (cand_kind == KIND_EVICT)) begin
-      dest_ok = 1'b0;
+      dest_ok = !move_active & eg_line_ready;
     end else if (!hp_ev_hot & cand_full & (cand_kind == KIND_EVICT) & pk_take_ready) begin
       dest = DEST_PACKER;
       dest_ok = 1'b1;
