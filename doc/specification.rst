@@ -109,8 +109,9 @@ than OpenROAD's, on which sign-off times, and read hold at FF up to 22 ps
 better and setup at SS up to 39 ps worse than sign-off (run ``correl-1``).
 Every routed stage therefore reports its timing on OpenROAD's extraction,
 which agreed with sign-off to 0.8 ps at its 20 worst setup and 20 worst hold
-ends. A last stage times hold there and delays every input with less than
-3 ps at FF.
+ends. The last stage times hold there and delays every input with less than
+3 ps at FF, and then does so once more, because its own buffers and their
+wires move the hold of nearby ends by a few ps.
 
 A core reset alone discards every buffered line, every hot page and all page
 state, and clears the status and the event counters, which are kept in

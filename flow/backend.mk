@@ -63,7 +63,7 @@ HOLD_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS HOLD_ECO_MARGIN HO
 FINISH_SETTINGS = $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_SETTINGS = DESIGN PLATFORM_DIR GDS_ALLOW_EMPTY
 
-.PHONY: cts global-route route eco hold finish report-scan-enable gds picture-route
+.PHONY: cts global-route route eco hold hold-again finish report-scan-enable gds picture-route
 
 # clock tree, with timing repair at both corners
 cts: $(BUILD)/cts.odb
@@ -154,18 +154,36 @@ $(BUILD)/hold.odb: $(BUILD)/hold.sha
 	$(call extracted_timing,hold)
 	@grep -E "^(setup_wns|hold_wns|extracted_|hold_eco)" $(BUILD)/hold.rpt
 
-$(BUILD)/hold.def: $(BUILD)/hold.odb ;
+$(BUILD)/hold.def $(BUILD)/hold.spef: $(BUILD)/hold.odb ;
+
+# The pass's own placement and routing of its buffers move the hold of nearby ends by a few ps (run repair-4: a
+# scan path into u_regs.config_shadow[20] went from above the margin to -1.9 ps), so a second pass repairs those.
+hold-again: $(BUILD)/hold_again.odb
+
+$(BUILD)/hold_again.sha: $(BUILD)/hold.odb FORCE
+	@$(STAMP) $@ $(call settings,$(HOLD_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/rc.tcl \
+	  flow/extract.tcl flow/hold.tcl flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
+
+$(BUILD)/hold_again.odb: $(BUILD)/hold_again.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(BUILD)/hold.odb STAGE_SPEF=$(BUILD)/hold.spef STAGE_ODB=$@ STAGE_DEF=$(BUILD)/hold_again.def \
+	  STAGE_REPORT=$(BUILD)/hold_again.rpt $(PNR_RUN) flow/hold.tcl > $(LOGS)/hold_again.log 2>&1 \
+	  || (tail -20 $(LOGS)/hold_again.log; false)
+	$(call extracted_timing,hold_again)
+	@grep -E "^(setup_wns|hold_wns|extracted_|hold_eco)" $(BUILD)/hold_again.rpt
+
+$(BUILD)/hold_again.def: $(BUILD)/hold_again.odb ;
 
 # fill, the final database and the routed netlist
 finish: $(BUILD)/final.odb $(BUILD)/final.rpt.scan_enable
 
-$(BUILD)/finish.sha: $(BUILD)/hold.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl \
+$(BUILD)/finish.sha: $(BUILD)/hold_again.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) $(BUILD)/hold_again.odb $(LAYOUT_HOOKS) flow/corners.tcl flow/finish.tcl \
 	  flow/rc.tcl flow/extract.tcl flow/report_extracted.tcl flow/report_clock.tcl $(SDC_FILE)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
 	@mkdir -p $(LOGS)
-	STAGE_IN=$(BUILD)/hold.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
+	STAGE_IN=$(BUILD)/hold_again.odb STAGE_ODB=$@ STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	  STAGE_REPORT=$(BUILD)/final.rpt \
 	  $(PNR_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; false)
 	$(call extracted_timing,final,openroad)

@@ -6,7 +6,7 @@ import re
 import sys
 from fnmatch import fnmatch
 
-STAGES = ["floorplan", "place", "cts", "global_route", "route", "eco", "hold", "final"]
+STAGES = ["floorplan", "place", "cts", "global_route", "route", "eco", "hold", "hold_again", "final"]
 
 # Fill, decap, taps, end caps and SRAMs are known by their LEF class, as the stage reports count them.
 NOT_COUNTED = {"CORE SPACER": "fill and decap", "CORE WELLTAP": "taps", "ENDCAP": "end caps", "BLOCK": "macros"}
@@ -23,6 +23,7 @@ GROUPS = {
             ("slew buffers", "slew_buffer*"), ("SRAM hold buffers", "sram_hold_buffer*"),
             ("hold buffers", "hold*"), ("repair", "*")],
     "hold": [("hold buffers", "hold_eco_buffer*"), ("other", "*")],
+    "hold_again": [("hold buffers", "hold_eco_buffer*"), ("other", "*")],
     "final": [("other", "*")],
 }
 
