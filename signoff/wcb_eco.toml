@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "_170774_", "_107401_", "_110460_", "_111706_", "_126068_", "_128561_", "_128729_", "_139680_", "_140309_", "_140718_", "_141283_", "_143152_", "_146569_", "_146684_", "_146939_", "_146943_", "_147078_", "_150700_", "_151202_", "_151227_", "_151461_", "_156279_", "_156447_", "_156456_", "_164239_", "rebuffer13608", "rebuffer14944", "rebuffer1739", "rebuffer1761", "rebuffer1765", "rebuffer1789", "rebuffer1835", "rebuffer21914", "rebuffer21916", "rebuffer21917", "rebuffer21920", "rebuffer22087", "rebuffer28389", "rebuffer28422", "rebuffer28636", "rebuffer28999", "rebuffer29001", "remap35124", "remap38620", "remap57308", "u_hot_pages.dirty[80]$_DFFE_PP_", "u_hot_pages.frame_tag[385]$_DFFE_PP_"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the allocation hold removes the OA21 _170774_ at the data input of u_store_buffer.write_valid, whose function with the hold's gating folded in is taken by an AO221 cell; the setup stage after both changes resizes cells on the late paths, and legalization shifts the 46 base cells listed after _170774_ by at most 0.54 um, 30 of them resized in place as well"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "u_promotion.pm_promoting$_DFF_P_"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the fence gates its next value at u_promotion.pm_promoting, where legalization shifts that flop by 0.16 um along its row"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
