@@ -1,0 +1,171 @@
+Repair round 4
+==============
+
+Round 3 met the store rate on a stream of full stores over whole new pages,
+but streams in which some stores rewrite the line stored just before them
+still missed it on both revisions, through four causes in RTL that the
+revisions share. The base was laid out again from synthesis (run
+``repair-4``) and both late changes were made again on its routed database
+(``repair-4-eco``). No script or patch of an earlier ECO became unused, so
+none was retired. The two ECO RTL patches took the new context of the lines
+around them and change nothing else.
+
+Faults and repairs
+------------------
+
+The stream: every register at its reset value, a full store offered in every
+cycle, and store *m* with *m* mod *k* = *k* − 1 a second full store to the line
+of store *m* − 1, while the others write the lines of one new page after
+another. The rate is taken over 20,000 cycles from 4,000 cycles in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - Cause and repair
+     - Test
+   * - One store in 32 merging: 56.842 GB/s on the base, 56.877 on the ECO
+       revision (40 entries)
+     - A rewrite allocates no entry, so eviction skips a cycle and the east
+       line queue is empty for one cycle. ``eg_line_slack`` counted that as
+       slack, so the packer took lines of pages that were promoted soon
+       after. Each promotion's slot-CAM query closed the sector early and
+       made it urgent, and its eight header beats took port cycles from the
+       queue. Slack is now a queue that has stayed empty for eight cycles
+       running (``SLACK_RUN``, as long as a header takes), or a held beat as
+       before.
+     - ``cold_stream``, one store in 32 merging
+   * - One store in 2 merging: 57.416 GB/s on the base, 51.200 on the ECO
+       revision
+     - A promotion that waits for its victim's demotion counted its page as
+       promoting from its start, so the page's full lines could not leave
+       and filled the store buffer. They now leave east alone in age order
+       until the move starts (``pm_sb_move``), and wait for it from then.
+     - ``cold_stream``, one store in 2 and in 4 merging
+   * - The same stream once the first repair is in: 57.125 GB/s on the base
+     - During the move, full stores to the promoting page went to banks in
+       which a move waited for its fill, so the second store to a line waited
+       for the bank. Until the move ends, a full store to a line that is
+       clean in the frame now takes an entry and reaches the frame with the
+       move. Stores to dirty lines still go to the bank.
+     - ``cold_stream``, one store in 2 merging
+   * - One store in 4 merging: 57.272 GB/s on the base, 56.554 on the ECO
+       revision; 57.588 on the base once the repairs above are in
+     - While a victim was demoted, its reads took east places that the store
+       buffer needed, so the port had more than one line a cycle to carry.
+       Outside a flush a demotion read now takes a place only after a cycle
+       in which the store buffer took none (``eg_demote_ready``). A flush
+       still demotes at the full rate, so later stores cannot hold it.
+     - ``cold_stream``, one store in 4 merging
+
+The specification's store decision, eviction table and pick order, the
+promotion's page state, the demotion's east reservation and the packer's
+slack state the new rules, and ``doc/units.rst`` their signals.
+
+Each repair was left out once in a scratch copy of the RTL with the bench of
+commit ``28985ce``, run as the sign-off's bench runs it (seed-7 run only):
+without the second, one store in 2 merging gave 55.768 GB/s on the base and
+53.547 on the ECO revision; without the third, 57.125 and 57.228; without the
+fourth, one store in 4 merging gave 57.588 on the base with 40 entries. With
+all four every part gives 57.606 GB/s.
+
+Runs of ``signoff run --only bench`` on the bench of commit ``28985ce``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - One store in 2, 4 and 32 merging
+     - Verdict
+   * - ``sig-bench-after``
+     - base of ``78548c4``
+     - 57.416, 57.272 and 56.842 GB/s (66, 116 and 265 cycles with
+       ``st_ready`` low)
+     - fail, in ``cold_stream`` only
+   * - ``sig-eco-after``
+     - ECO revision of ``78548c4``
+     - 51.200, 56.554 and 56.877 GB/s (2,224, 365 and 253 cycles)
+     - fail, in ``cold_stream`` only
+   * - ``sig-r4-base``
+     - base of ``a3c5d09``
+     - 57.606 GB/s each
+     - pass, 16 of 16 items; coverage and mutants pass
+   * - ``sig-r4-eco``
+     - ECO revision of ``a3c5d09``
+     - 57.606 GB/s each
+     - pass, 16 of 16 items
+
+The first two were named for the bench change, which they ran on the
+unrepaired RTL. The other three parts of ``cold_stream`` gave 57.606 GB/s in
+all four. With ``SB_ENTRIES`` at 64 in a copy of the sources, the unrepaired
+RTL gave 57.300, 57.571 and 57.606 GB/s on the base and 57.537, 57.583 and
+57.606 on the ECO revision, and the RTL of ``a3c5d09`` gives 57.606 GB/s on
+every part of both. At 64 entries the twelve base runs pass, and on the ECO
+revision eleven pass. The ``registers`` run fails there on ``CTRL`` bit 4,
+because that copy ran the base bench, which the ECO bench patch was not
+applied to.
+
+Layout
+------
+
+Run ``repair-4`` is ``make gds`` at 8 threads on commit ``a3c5d09``, with the
+hold stage and those after it again at ``9f5e4de``. ``repair-4-eco`` is
+``make eco-synth eco-layout`` at 4 threads on that base.
+
+At ``a3c5d09`` the final report gave hold at FF −1.9 ps at one end, the
+``hclk`` scan path from ``u_regs.fill_timeout[0]`` into
+``u_regs.config_shadow[20]``. The hold stage had left no end under its 3 ps
+margin, but its own buffers and their wires moved that end below it. The
+stage now runs a second time on its own routed result (``hold_again``),
+which delayed that one input, and the final report reads +3.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``repair-3``
+     - ``repair-4``
+   * - Cells after synthesis
+     - 96,943
+     - 96,972
+   * - Placed cells, after placement and final (base)
+     - 120,155 and 125,757
+     - 121,807 and 128,933
+   * - Placed WNS at SS
+     - −15.3 ps
+     - −29.6 ps (``ln_mask[8]``)
+   * - Global-route overflow, before and after repair
+     - 32 and 29 gcells
+     - 113 and 114 gcells
+   * - ``clk`` registers at SS, tree stage
+     - 407.6 to 453.8 ps
+     - 407.6 to 458.6 ps
+   * - ``clk`` registers at SS, routed stage and final report
+     - 444.9 to 510.4 and 445.2 to 528.7 ps
+     - 438.6 to 506.3 and 438.6 to 521.2 ps
+   * - Clock buffers
+     - 1,766
+     - 1,920
+   * - Final report, setup at SS and hold at FF (base)
+     - +8.4 and +3.3 ps
+     - +18.4 and +3.1 ps
+   * - Final report, setup at SS and hold at FF (ECO revision)
+     - +8.7 and +3.3 ps
+     - +18.3 and +3.2 ps
+
+After its extra passes the global router's log reports 118 gcell edges over
+their adjusted capacity, by 118 tracks in all and each with free tracks
+within the reserve, and its report 114 gcells of overflow. Detailed routing
+completed both layouts without a marker. The cause of the rise from 29 gcells
+was not looked for.
+
+ECO revision: the allocation hold adds 140 cells and takes one spare cell,
+the fence adds 36 and takes twelve, the setup stage on extracted wires
+resizes 8 cells, and the hold stage adds one buffer. This time no base cell
+is folded away and only one is shifted: the fence gates the next value of
+``u_promotion.pm_promoting`` beside that flop, and legalization moves it by
+0.16 um. ``signoff run --only frozen`` failed with the list of round 3 (run
+``frozen-r4``, that change not listed and 47 stale names) and passes 7 of 7
+with the new list (``frozen-r4b``).
