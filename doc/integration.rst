@@ -599,16 +599,19 @@ by one track in 14 routing cells, and setup at SS is met by only +7.3 ps on
 the base and +2.9 ps on the ECO revision, at the head registers' clock gate,
 against the release's aim of +10 ps.
 
-Main, after release 1.1, carries the repairs of ten faults in RTL and
+Main, after release 1.1, carries the repairs of twelve faults in RTL and
 constraints that both revisions share (``runs/repair-1.rst`` to
-``runs/repair-3.rst``), and is not a release. The figures above are release
-1.1's. Main's base was laid out again (run ``repair-3``), and its sign-off
-(run ``signoff-12``) gives setup +7.1 ps at SS, hold +3.3 ps at FF,
-216.6 mW at TT and a worst rail drop of 1.37%, with its ``clk`` registers
-clocked 445.2 to 528.7 ps at SS in the final layout and every store-rate
-goal met. The packer takes a line only while the east port has slack, so a
-sustained stream of new lines is taken at one store per cycle with promotion
-on or off. Its shift-mode SDC view is 4.4 MB, because the shift mode bounds
+``runs/repair-4.rst``), and is not a release. The figures above are release
+1.1's. Main's base was laid out again (run ``repair-4``), and its sign-off
+(run ``signoff-13``) gives setup +18.7 ps at SS, hold +3.1 ps at FF,
+216.5 mW at TT and a worst rail drop of 1.37%, with its ``clk`` registers
+clocked 438.6 to 521.2 ps at SS in the final layout and every store-rate
+goal met. The packer takes a line only after the east line queue has stayed
+empty for eight cycles, a promotion lets its page's full lines leave east
+until its move starts, and a demotion outside a flush uses only the east
+cycles that the store buffer leaves free, so streams of full stores, with or
+without rewrites of the line just stored, are taken at one store per cycle
+with promotion on or off. Its shift-mode SDC view is 4.3 MB, because the shift mode bounds
 the crossings from the ``clk`` registers by name so that ``scan_en`` stays
 timed into the ``hclk`` registers. A chip that takes main should build the views of both revisions
 again with ``make views``.
