@@ -1298,6 +1298,78 @@ are typical only, so every slack through them is an estimate.
      - +3.3 at FF
      - 
      - ``repair-3.rst``
+   * - ``sig-bench-after``, ``sig-eco-after``
+     - bench of commit ``28985ce`` on the RTL of ``78548c4``, base and ECO revision
+     - ``signoff run --only bench`` with the three streams of ``cold_stream`` in which one store in 2, 4 or 32 rewrites the line before it
+     - fail in ``cold_stream`` only: 57.416, 57.272 and 56.842 GB/s on the base, 51.200, 56.554 and 56.877 on the ECO revision
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-4.rst``
+   * - ``sig-r4-base``, ``sig-r4-eco``
+     - commit ``a3c5d09``, base and ECO revision
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (base) and ``--only design,bench`` (ECO revision)
+     - pass, 16 of 16 bench items each; 57.606 GB/s on every part of ``cold_stream``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-4.rst``
+   * - ``repair-4``
+     - commit ``a3c5d09``, the four round-4 repairs
+     - ``make gds`` at 8 threads; the hold stage and those after it again at ``9f5e4de``, which runs the hold stage a second time
+     - GDS; at ``a3c5d09`` the final report gave hold −1.9 ps at FF, at ``9f5e4de`` setup +18.4 ps at SS and hold +3.1 ps at FF
+     - 96,972
+     - 128,933
+     - 19,761.6
+     - −29.6 placed; +18.7 at SS in sign-off (``signoff-13``)
+     - 0
+     - +3.1 at FF
+     - 113 before repair, 114 after
+     - ``repair-4.rst``
+   * - ``repair-4-eco``
+     - base of ``repair-4``
+     - ``make eco-synth eco-layout`` at 4 threads: both changes and the setup stage on that base
+     - GDS; final report setup +18.3 ps at SS and hold +3.2 ps at FF
+     - 
+     - 129,148
+     - 19,781.8
+     - +18.3 at SS (final report)
+     - 0
+     - +3.2 at FF
+     - 
+     - ``repair-4.rst``
+   * - ``frozen-r4``, ``frozen-r4b``
+     - commit ``9f5e4de``, then with the except list of ``a56ee07``, layout of ``repair-4-eco``
+     - ``signoff run signoff/wcb_eco.toml --only frozen``, before and after the except list names the new base's cells
+     - fail (1 change not listed, 47 stale names), then pass, 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-4.rst``
+   * - ``signoff-13``
+     - commit ``9f5e4de``, layout of ``repair-4``
+     - ``make signoff-base``: sign-off with ``--record``, own checks and views
+     - SIGNOFF PASS (28 checks pass, every goal among them); ``check-clock`` fails (67.7 ps)
+     - 96,950
+     - 128,933
+     - 19,761.6
+     - +18.7 at SS (``func``)
+     - 0
+     - +3.1 at FF
+     - 
+     - ``repair-4.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-12`` and ``signoff-eco-9``.

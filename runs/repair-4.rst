@@ -169,3 +169,41 @@ is folded away and only one is shifted: the fence gates the next value of
 0.16 um. ``signoff run --only frozen`` failed with the list of round 3 (run
 ``frozen-r4``, that change not listed and 47 stale names) and passes 7 of 7
 with the new list (``frozen-r4b``).
+
+Sign-off
+--------
+
+``signoff-13`` is ``make signoff-base`` at 8 threads in the checkout of
+commit ``9f5e4de`` on the layout of ``repair-4``, with ``--record``. The
+checkout moved on to ``a56ee07`` and ``8a61a63``, which change only the ECO
+revision's ``[frozen]`` list and records, while it ran. Its verdict:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  coverage     6 of 6 items passed, 216 s
+   PASS  slack        36 of 36 items passed, 1127 s
+   PASS  mutants      2 of 2 items passed, 1273 s
+   PASS  clocks       16 of 16 items passed, 2975 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL clk register spread 67.7 ps is above 2 x 30 ps
+
+Setup at SS is +18.7 ps (``ln_ready`` to ``u_egress.ln_data[48]``), hold at
+FF +3.1 ps (a scan path into ``u_egress.ln_mask[26]``), power 216.5 mW at TT,
+and the worst rail drops 1.37% (9.60 mV on VSS). The port registers lie
+within 30.9 ps of the mean arrival at SS, against a bound of 55.5 ps. The
+store rate is 57.603 to 57.606 GB/s over the twelve seeds and 57.606 GB/s on
+each of the six parts of ``cold_stream``. Coverage is 1,204 of 1,204 lines and
+455 of 455 branches, and the mutants are 28 of 30 and 20 of 20, with the
+survivors of ``signoff-12``. Of the project's own checks, ``check-clock``
+fails on the routed stage's report (438.6 to 506.3 ps), and the scan shift
+(17 chains, 1,663 shifts), the four-state check, the floorplan and cell
+checks and the views pass. ``make report-scan-enable`` gives the ``scan_en``
+tree 116.6 to 2,292.3 ps at SS, 1,849 cells of 2 to 29 stages. The final
+report gives the ``clk`` registers 438.6 to 521.2 ps (82.6 ps), which
+``check-clock`` does not read.
+
+``make mutant-proof`` and ``make mutant-proof-eco`` were run at commit
+``a56ee07`` at 4 threads on the store buffer of ``a3c5d09``: each gave
+EQUIVALENT in all three steps, the netlist step after 80 s and 79 s.

@@ -2,19 +2,19 @@ name,figure,value
 wcb,bench_cold_gbps,57.606
 wcb,bench_probe_cycles,7
 wcb,bench_store_gbps,57.606
-wcb,cell_area_um2,19679.2
-wcb,core_area_um2,105135
-wcb,die_area_um2,108253
+wcb,cell_area_um2,19761.6
+wcb,core_area_um2,105046
+wcb,die_area_um2,108163
 wcb,excepted_endpoints,846
 wcb,exceptions,12
-wcb,hold_slack_ns,0.003276
+wcb,hold_slack_ns,0.003062
 wcb,max_delays_ns,1.111
 wcb,period_ns,1.111
-wcb,power_mw,216.577
-wcb,setup_slack_ns,0.007088
-wcb,synth_cells,96921
-wcb,timed_endpoints,138870
-wcb,wire_length_um,2.7989e+06
+wcb,power_mw,216.516
+wcb,setup_slack_ns,0.018699
+wcb,synth_cells,96950
+wcb,timed_endpoints,138895
+wcb,wire_length_um,2.88172e+06
 wcb_eco,bench_cold_gbps,57.606
 wcb_eco,bench_probe_cycles,7
 wcb_eco,bench_store_gbps,57.606
