@@ -166,7 +166,7 @@ match only gates its last step. The outcome follows these rules in order.
 
 #. A store whose line is in the SB merges there.
 #. Otherwise, a store to a hot page goes to its bank when the line is dirty in
-   the frame, or when the store is a full line and the move has ended.
+   the frame, or when the store is a full line and the page is not promoting.
 #. Otherwise the store allocates a new entry. A partial store to a clean line
    of a hot page is one of these, and so is a store whose line has an older
    copy in the packer.
@@ -230,10 +230,10 @@ follows in reservation order.
 
 The pick order is a move of the promoting page, the oldest eligible entry, a
 marked entry due for a new search, and, while a store waits, a full line of
-the promoting page that waits for the move. While eviction is wanted, every second cycle puts the
-marked entries ahead of the oldest entry and the oldest entry ahead of a
-move, so that neither a burst of searches nor a move that waits for its bank
-stops eviction.
+the promoting page that waits for the move. While eviction is wanted, every
+second cycle puts the marked entries ahead of the oldest entry and the oldest
+entry ahead of a move, so that neither a burst of searches nor a move that
+waits for its bank stops eviction.
 
 .. list-table::
    :header-rows: 1
@@ -362,23 +362,24 @@ whose old frame still demotes cannot be promoted into another frame.
 #. Every full SB line of the page moves into the frame and its entry is
    freed. Partial lines stay in the SB.
 
-The page counts as promoting from the start of the promotion until the move
-has ended. Until the frame is taken, stores to the page use the SB, and its
-full lines leave east alone while eviction reaches them, as the eviction rules
-state. From the move on they wait for it. Until the move has ended, a full
-store to a line that is clean in the frame still takes an SB entry and reaches
-the frame with the move, so that the move and a stream of stores to the page
-do not wait for each other at the banks. The SB marks the page's entries for the move through its probe compare,
-in a cycle without a probe lookup, or after 4 cycles by lowering ``pq_ready``
-for one cycle. The page query compares page bits 11:0 only, so a false hit
-closes the sector early and delays the promotion, and loses nothing.
+The page counts as promoting from the start of the promotion until its move
+has ended. Until the frame is taken, stores to the page use the SB. Until the
+move starts, the page's full lines leave east alone as eviction reaches them,
+as the eviction rules state, and from then on they wait for the move. Until
+the move has ended, a full store to a line that is clean in the frame still
+takes an SB entry and reaches the frame with the move, so that the move and a
+stream of stores to the page do not wait for each other at the banks. The SB
+marks the page's entries for the move through its probe compare, in a cycle
+without a probe lookup, or after 4 cycles by lowering ``pq_ready`` for one
+cycle. The page query compares page bits 11:0 only, so a false hit closes the
+sector early and delays the promotion, and loses nothing.
 
 The demotion reads each dirty line of the old frame in index order and sends
 it east as kind 3, while stores to both pages keep arriving. Each line
 reserves its place in the east line queue with its read, and from that
 reservation it counts as streamed. Outside a flush, a read takes a place only
-in a cycle that follows one in which the SB reserved none, so the demoted
-lines use the east port's spare cycles and leave the store rate alone. A store to a line that is still dirty in
+after a cycle in which the SB reserved none, so that demoted lines take the
+cycles that the SB leaves free. A store to a line that is still dirty in
 the frame merges into the frame, and every other store to the demoting page,
 full ones included, is handled as a cold store. The line at the scan pointer
 is still dirty in the cycle of its read, so a store decided in that cycle
@@ -410,24 +411,24 @@ header.
 Packing is opportunistic. A full line of a cold page enters the open sector
 when the packer can take it in that cycle and goes east alone otherwise, so
 acceptance never waits on the packer. Every sector adds eight header beats to
-its lines, so the packer takes a line only while the east port has slack:
-the east line queue has stayed empty for the last eight cycles, as long as a
+its lines, so the packer takes a line only while the east port has slack: the
+east line queue has stayed empty for the last eight cycles, as long as a
 header takes, or ``ln_ready`` has just held the ``ln_`` register. A queue that
 empties for a few cycles now and then is not slack, because a sector that a
 line opened there could be closed early by a promotion and then take its
 header beats from the queued lines. Nor is a full queue while ``ln_ready``
-takes a beat in every cycle. A stream of new lines that leaves the queue
-empty for fewer than eight cycles at a time therefore leaves as single lines,
-one beat per store, with promotion on or off. A line with an older packed copy may
+takes a beat in every cycle. A stream of new lines that leaves the queue empty
+for fewer than eight cycles at a time therefore leaves as single lines, one
+beat per store, with promotion on or off. A line with an older packed copy may
 only follow that copy into the packer, so it is offered a place whenever it
-reaches *C*, slack or not. The remap SRAM is single-port, and each packed
-line costs a write and, at drain, a header read, so the packer never offers
-a place in the cycle after a reservation, and offers one to other lines at
-most in every second cycle, also while it is idle. A full cold line whose
-eviction reaches *C* in the other cycle goes east alone. The packer also
-takes no line while a reserved line waits for its fill or its SRAM write. The
-fill comes at *C* + 2 at the earliest and the SRAM write a cycle later, so the
-packer takes at most one line in four cycles.
+reaches *C*, slack or not. The remap SRAM is single-port, and each packed line
+costs a write and, at drain, a header read, so the packer never offers a place
+in the cycle after a reservation, and offers one to other lines at most in
+every second cycle, also while it is idle. A full cold line whose eviction
+reaches *C* in the other cycle goes east alone. The packer also takes no line
+while a reserved line waits for its fill or its SRAM write. The fill comes at
+*C* + 2 at the earliest and the SRAM write a cycle later, so the packer takes
+at most one line in four cycles.
 
 .. list-table::
    :header-rows: 1
