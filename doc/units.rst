@@ -730,11 +730,11 @@ The line queue has six entries. A reservation writes the entry's address and
 kind in its cycle, and the fill writes the data and mask straight from the
 source. ``eg_line_ready`` is high while two entries will be free after the
 current cycle. ``eg_demote_ready`` is the same flag, low after a cycle in
-which ``sb_eg_reserve`` was high. A store-buffer line that is filled two cycles after its
-reservation holds its entry for three cycles, or four when a sector beat
-takes the ``ln_`` register first, so six entries keep one line a cycle
-moving. With five entries the ``workload`` run measured 57.58 GB/s, below
-its limit of 57.6.
+which ``sb_eg_reserve`` was high. A store-buffer line that is filled two
+cycles after its reservation holds its entry for three cycles, or four when a
+sector beat takes the ``ln_`` register first, so six entries keep one line a
+cycle moving. With five entries the ``workload`` run measured 57.58 GB/s,
+below its limit of 57.6.
 
 The ``ln_`` register is loaded when it is empty or its beat leaves. It takes
 the queue head once that entry is filled, and the packer's beat only when the
