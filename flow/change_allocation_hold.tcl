@@ -1,6 +1,7 @@
 # Synthesis left the hot-page lookup (hp_sd_hot) without a name, so scripts/eco_points.py finds its net by
 # simulating the base netlist against the lookup's definition. Where synthesis folded it into to_bank_line, the
-# gates between head_full and that net are copied with head_full tied to 1, which leaves the lookup.
+# gates between that net and head_full and pm_promoting are copied with head_full tied to 1 and pm_promoting to 0,
+# which leaves the lookup.
 source $::env(ECO_POINTS)
 lassign $eco_point(hp_sd_hot) hot_name hot_inverted
 set hot [$block findNet $hot_name]
@@ -11,8 +12,19 @@ set near [location $chosen]
 set module u_store_buffer
 if {[llength $eco_point(hp_sd_hot_copy)]} {
     set full_low [pin_net [register u_store_buffer.head_full] QN]
+    set promoting_low [pin_net [register u_promotion.pm_promoting] QN]
     set tied [$block findNet spare_${module}_low]
     set copies [dict create [$full_low getName] $tied]
+    foreach name $eco_point(hp_sd_hot_copy) {
+        set original [$block findInst [escaped $name]]
+        if {$original eq "NULL"} { error "change: no cell $name" }
+        foreach iterm [$original getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $promoting_low && ![dict exists $copies [$promoting_low getName]]} {
+                dict set copies [$promoting_low getName] [gate INVx1_ASAP7_75t_R $module allocation_not_promoting \
+                    [location [register u_promotion.pm_promoting]] [list A $tied]]
+            }
+        }
+    }
     set index 0
     foreach name $eco_point(hp_sd_hot_copy) {
         set original [$block findInst [escaped $name]]

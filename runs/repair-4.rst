@@ -207,3 +207,21 @@ report gives the ``clk`` registers 438.6 to 521.2 ps (82.6 ps), which
 ``make mutant-proof`` and ``make mutant-proof-eco`` were run at commit
 ``a56ee07`` at 4 threads on the store buffer of ``a3c5d09``: each gave
 EQUIVALENT in all three steps, the netlist step after 80 s and 79 s.
+
+Not checked
+-----------
+
+* The repairs were judged on the streams of ``cold_stream`` and the other
+  runs of the bench only. A stream that leaves the east line queue idle in
+  runs of eight cycles or more still lets the packer open a sector, which a
+  promotion can then close early and make urgent. No stream run here showed a
+  rate loss from it.
+* Outside a flush, a stream that makes the store buffer reserve an east place
+  in every cycle holds a demotion, and with it the promotion, for as long as
+  it lasts. That costs no store rate, and the promotion queue drops further
+  requests meanwhile. No test measures how long a promotion waits.
+* The base's hold stage now runs twice. The ECO revision's hold stage runs
+  once, and its final report read +3.2 ps at FF, so no second pass was added
+  there.
+* The rise of the global-route overflow from 29 to 114 gcells was not
+  looked into.

@@ -12,6 +12,7 @@ SB_ENTRIES = 40
 TAG_BITS = 26
 FRAMES = 16
 LINES = 64
+HELD = {"u_store_buffer.head_full": 1, "u_promotion.pm_promoting": 0}
 
 
 def fail(message):
@@ -105,6 +106,17 @@ class Patterns:
             if self.random.random() < 0.5:
                 for bit in range(4):
                     self.bits(f"u_promotion.frame[{bit}]")[pattern] = (frame >> bit) & 1
+
+    def promoting_page(self):
+        """In an eighth of the patterns the head store goes to the promoting page, which a full store to a clean
+        line of a hot page reaches through the store buffer instead of its bank."""
+        for pattern in range(PATTERNS):
+            if pattern % 8 != 3:
+                continue
+            self.bits("u_promotion.pm_promoting")[pattern] = 1
+            for bit in range(28):
+                value = self.bits(f"u_store_buffer.head_addr[{6 + bit}]")[pattern]
+                self.bits(f"u_promotion.pm_promo_page[{bit}]")[pattern] = value
 
     def store_hit(self):
         for pattern in range(PATTERNS):
@@ -260,15 +272,22 @@ def fan_out(register, cells, functions, ports):
     return source, cone, ends, loads, outputs_of
 
 
-def cofactor_copy(register, target, ports, cells, functions, patterns, drivers):
-    """A net that carries the target once the register reads 1, and the gates between the two, which a copy with
-    the register's output tied to 1 turns into the target."""
+def cofactor_copy(held, target, ports, cells, functions, patterns, drivers):
+    """A net that carries the target once each held register reads its value, and the gates between them, which a
+    copy with the registers' outputs tied turns into the target."""
     mask = (1 << PATTERNS) - 1
-    source, cone, ends, loads, outputs_of = fan_out(register, cells, functions, ports)
-    kept = patterns.words.get(register)
-    patterns.words[register] = mask
+    sources = set()
+    cone = set()
+    for register in held:
+        source, register_cone, ends, loads, outputs_of = fan_out(register, cells, functions, ports)
+        sources.add(source)
+        cone |= register_cone
+    kept = {register: patterns.words.get(register) for register in held}
+    for register, value in held.items():
+        patterns.words[register] = mask if value else 0
     values, _ = simulate(ports, cells, functions, patterns)
-    patterns.words[register] = kept
+    for register in held:
+        patterns.words[register] = kept[register]
     inputs_of = {}
     for net in cone:
         for master, name, pin, pins in loads.get(net, []):
@@ -285,7 +304,7 @@ def cofactor_copy(register, target, ports, cells, functions, patterns, drivers):
             if gate in gates:
                 continue
             gates.append(gate)
-            waiting.extend(drivers[input_net] for input_net in inputs_of.get(gate, ()) if input_net != source)
+            waiting.extend(drivers[input_net] for input_net in inputs_of.get(gate, ()) if input_net not in sources)
         if best is None or len(gates) < len(best[2]):
             best = (net, 0 if values[net] == target else 1, gates)
     if best is None:
@@ -295,7 +314,7 @@ def cofactor_copy(register, target, ports, cells, functions, patterns, drivers):
     order = []
     while gates:
         for gate in gates:
-            if all(input_net == source or drivers[input_net] in order or drivers[input_net] not in gates
+            if all(input_net in sources or drivers[input_net] in order or drivers[input_net] not in gates
                    for input_net in inputs_of.get(gate, ())):
                 order.append(gate)
                 gates.remove(gate)
@@ -365,6 +384,7 @@ def main():
     ports, cells = read_netlist(arguments.netlist)
     patterns = Patterns(arguments.seed)
     patterns.hot_lookup()
+    patterns.promoting_page()
     patterns.store_hit()
 
     # the hot-page lookup, taken before the simulation, which fixes every register that it has not read
@@ -385,14 +405,15 @@ def main():
     if same or inverted:
         net, polarity = (same[0], 0) if same else (inverted[0], 1)
     else:
-        # Synthesis may fold the lookup into to_bank_line (hp_sd_hot & (hp_sd_dirty | head_full)), which is the
-        # lookup once head_full reads 1.
-        found = cofactor_copy("u_store_buffer.head_full", target, ports, cells, functions, patterns, drivers)
+        # Synthesis may fold the lookup into to_bank_line (hp_sd_hot & (hp_sd_dirty | head_full & !head_promoting)),
+        # which is the lookup once head_full reads 1 and pm_promoting 0.
+        found = cofactor_copy(HELD, target, ports, cells, functions, patterns, drivers)
         if found is None:
-            fail("no net carries hp_sd_hot, nor does one once head_full reads 1")
+            fail("no net carries hp_sd_hot, nor does one once head_full reads 1 and pm_promoting 0")
         net, polarity, copy = found
-        print(f"  ~{net} once head_full reads 1, through {len(copy)} gates: {' '.join(copy)}" if polarity else
-              f"  {net} once head_full reads 1, through {len(copy)} gates: {' '.join(copy)}")
+        print(f"  ~{net} once head_full reads 1 and pm_promoting 0, through {len(copy)} gates: {' '.join(copy)}"
+              if polarity else
+              f"  {net} once head_full reads 1 and pm_promoting 0, through {len(copy)} gates: {' '.join(copy)}")
 
     # where room takes the place of chosen_valid
     points = cut_points("u_store_buffer.chosen_valid", "u_store_buffer.chosen_", ports, cells, functions, patterns,
