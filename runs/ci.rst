@@ -334,3 +334,14 @@ sign-off 136 s). The mutants step reported survivors only in
 ``wcb_store_buffer.sv`` and in ``wcb_regs.sv`` (bit 13 of
 ``rg_fill_timeout`` inverted). The commits after it change only the README
 and run records.
+
+Run ``ci27``
+------------
+
+The same on a fresh clone of commit ``3e2300d``, with the four repairs of
+round 4 and the three new parts of ``cold_stream``, while the ECO revision's
+layout ran beside it: 16 passed, 0 failed, in 14 min 44 s of wall time
+(function 292 s, flow 52 s, equivalence 24 s, early sign-off 263 s, ECO
+function 90 s and ECO early sign-off 116 s). The mutants step reported
+survivors only in ``wcb_store_buffer.sv`` and in ``wcb_regs.sv`` (bit 13 of
+``rg_fill_timeout`` inverted).

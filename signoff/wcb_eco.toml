@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and the chains stitched after placement, and
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "u_promotion.pm_promoting$_DFF_P_"]
-reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the fence gates its next value at u_promotion.pm_promoting, where legalization shifts that flop by 0.16 um along its row"
+except = ["spare_u_regs_sdfhx1_0", "spare_u_regs_sdfhx1_1", "spare_u_regs_clk_sdfhx1_0", "u_regs.ctrl_fence*", "u_regs.config_shadow[32]*", "u_regs.rg_fence*", "u_promotion.pm_promoting$_DFF_P_", "hold70797"]
+reason = "ctrl_fence and config_shadow[32] take the first two hclk spare flops of the register block, and rg_fence its first clk spare flop, each renamed as synthesis names the register and moved to a leaf that clocks register block flops of its domain; the fence gates its next value at u_promotion.pm_promoting, where legalization shifts that flop by 0.16 um along its row; the setup stage after both changes resizes the hold buffer hold70797 to a BUFx2, which legalization shifts by 0.05 um"
 
 # activity from the sustained store stream; the grid is fed over the block's M9 supply pins
 [power]
