@@ -1336,20 +1336,44 @@ are typical only, so every slack through them is an estimate.
      - ``repair-4.rst``
    * - ``repair-4-eco``
      - base of ``repair-4``
-     - ``make eco-synth eco-layout`` at 4 threads: both changes and the setup stage on that base
-     - GDS; final report setup +18.3 ps at SS and hold +3.2 ps at FF
+     - ``make eco-synth eco-layout``: both changes and the setup stage on that base, at 4 threads at ``9f5e4de`` and again at 8 threads at ``3e2300d``, whose allocation hold takes the hot-page lookup with ``pm_promoting`` held at 0
+     - GDS; final report at ``3e2300d`` setup +18.3 ps at SS and hold +3.1 ps at FF
      - 
-     - 129,148
-     - 19,781.8
+     - 129,157
+     - 19,782.8
      - +18.3 at SS (final report)
      - 0
-     - +3.2 at FF
+     - +3.1 at FF
      - 
      - ``repair-4.rst``
    * - ``frozen-r4``, ``frozen-r4b``
      - commit ``9f5e4de``, then with the except list of ``a56ee07``, layout of ``repair-4-eco``
      - ``signoff run signoff/wcb_eco.toml --only frozen``, before and after the except list names the new base's cells
      - fail (1 change not listed, 47 stale names), then pass, 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-4.rst``
+   * - ``signoff-eco-10``
+     - commit ``8a61a63``, layout of ``repair-4-eco`` at ``9f5e4de``
+     - ``make signoff-eco`` with ``--record``, stopped after its ``rtl`` check failed
+     - fail: 136 of 25,331 registers' next states differ from the patched RTL, because the allocation hold took a net that was not the hot-page lookup
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repair-4.rst``
+   * - ``frozen-r4c``
+     - commit ``3e2300d``, layout of ``repair-4-eco`` at ``3e2300d``
+     - ``signoff run --only frozen,rtl``, stopped; the except list was read from its start and final placement
+     - no verdict
      - 
      - 
      - 

@@ -153,7 +153,7 @@ which delayed that one input, and the final report reads +3.1 ps.
      - +18.4 and +3.1 ps
    * - Final report, setup at SS and hold at FF (ECO revision)
      - +8.7 and +3.3 ps
-     - +18.3 and +3.2 ps
+     - +18.3 and +3.1 ps
 
 After its extra passes the global router's log reports 118 gcell edges over
 their adjusted capacity, by 118 tracks in all and each with free tracks
@@ -161,14 +161,33 @@ within the reserve, and its report 114 gcells of overflow. Detailed routing
 completed both layouts without a marker. The cause of the rise from 29 gcells
 was not looked for.
 
-ECO revision: the allocation hold adds 140 cells and takes one spare cell,
-the fence adds 36 and takes twelve, the setup stage on extracted wires
-resizes 8 cells, and the hold stage adds one buffer. This time no base cell
-is folded away and only one is shifted: the fence gates the next value of
-``u_promotion.pm_promoting`` beside that flop, and legalization moves it by
-0.16 um. ``signoff run --only frozen`` failed with the list of round 3 (run
-``frozen-r4``, that change not listed and 47 stale names) and passes 7 of 7
-with the new list (``frozen-r4b``).
+ECO revision: at ``9f5e4de`` the allocation hold added 140 cells, the fence
+36, the setup stage on extracted wires resized 8 cells and the hold stage
+added one buffer. The fence gates the next value of
+``u_promotion.pm_promoting`` beside that flop, and legalization moved it by
+0.16 um, the only base cell that moved. ``signoff run --only frozen`` failed
+with the list of round 3 (run ``frozen-r4``, that change not listed and 47
+stale names) and passed 7 of 7 with the new list (``frozen-r4b``).
+
+Sign-off of that layout (run ``signoff-eco-10``) failed its ``rtl`` check:
+136 of 25,331 registers' next states differed from the patched RTL, among
+them ``u_store_buffer.chosen_index``. The allocation hold gates the chosen
+entry with the hot-page lookup ``hp_sd_hot``, which synthesis leaves without a
+name, and ``scripts/eco_points.py`` finds it by simulating the base netlist
+on random register values. Where synthesis folded the lookup into
+``to_bank_line``, it copies the gates between that net and ``head_full`` with
+``head_full`` tied to 1. Since the third repair, ``to_bank_line`` also holds
+``head_promoting``, and no random pattern put the head store on the
+promoting page, so the net taken carried ``hp_sd_hot & (hp_sd_dirty |
+!head_promoting)``. The run was stopped. At ``3e2300d`` an eighth of the
+patterns put the head store on the promoting page, the copy holds
+``pm_promoting`` at 0 as well (through an inverter from the spare tie net),
+and ``repair-4-eco`` was made again: the allocation hold adds 145 cells, the
+fence 36, the setup stage 2 and resizes 8, and the hold stage 3 buffers.
+``make equivalence-eco`` gives EQUIVALENT in 47 s. The setup stage now also
+resizes the hold buffer ``hold70797``, which legalization shifts by
+0.05 um, so the ``[frozen]`` list names it beside ``pm_promoting``
+(``75303e3``, read from the placement of the stopped run ``frozen-r4c``).
 
 Sign-off
 --------
@@ -221,7 +240,7 @@ Not checked
   it lasts. That costs no store rate, and the promotion queue drops further
   requests meanwhile. No test measures how long a promotion waits.
 * The base's hold stage now runs twice. The ECO revision's hold stage runs
-  once, and its final report read +3.2 ps at FF, so no second pass was added
+  once, and its final report read +3.1 ps at FF, so no second pass was added
   there.
 * The rise of the global-route overflow from 29 to 114 gcells was not
   looked into.
