@@ -1394,6 +1394,18 @@ are typical only, so every slack through them is an estimate.
      - +3.1 at FF
      - 
      - ``repair-4.rst``
+   * - ``signoff-eco-11``
+     - commit ``75303e3``, layout of ``repair-4-eco`` at ``3e2300d``
+     - ``make signoff-eco``: sign-off with ``--record``, ``equivalence-eco``, ``scan-shift-eco``, ``check-eco-size`` and views
+     - SIGNOFF PASS (29 checks pass, ``frozen`` and every goal among them); the project's checks pass
+     - 96,619
+     - 129,157
+     - 19,782.8
+     - +17.8 at SS (``func``)
+     - 0
+     - +3.1 at FF
+     - 
+     - ``repair-4.rst``
 
 ``signoff.csv`` is generated: ``make signoff`` writes it through the sign-off
 command's ``--record``, here from runs ``signoff-12`` and ``signoff-eco-9``.

@@ -223,6 +223,33 @@ tree 116.6 to 2,292.3 ps at SS, 1,849 cells of 2 to 29 stages. The final
 report gives the ``clk`` registers 438.6 to 521.2 ps (82.6 ps), which
 ``check-clock`` does not read.
 
+``signoff-eco-11`` is ``make signoff-eco`` at 8 threads in the checkout of
+commit ``75303e3`` on the layout of ``repair-4-eco`` as made at ``3e2300d``,
+with ``--record``. The checkout moved on to ``8bcd30e``, which changes only
+records, while it ran:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 190 s
+   PASS  frozen       7 of 7 items passed, 528 s
+   PASS  rtl          7 of 7 items passed, 938 s
+   PASS  slack        36 of 36 items passed, 1003 s
+   PASS  mutants      2 of 2 items passed, 1088 s
+   PASS  clocks       16 of 16 items passed, 3448 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wcb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SCAN PASS: 17 chains, 1664 shifts
+   PASS 226 cells added, 0.003% of instances moved or removed
+
+Setup at SS is +17.8 ps (``ln_ready`` to ``u_egress.ln_data[48]``), hold at
+FF +3.1 ps, power 216.8 mW, and the worst rail drops 1.37% (9.61 mV). The
+port registers lie within 32.4 ps of the mean arrival at SS. The store rate
+is 57.603 to 57.606 GB/s over the twelve seeds and 57.606 GB/s on each part of
+``cold_stream``. Coverage is 100% of 1,208 lines and 455 branches, and the
+mutants are 28 of 30 and 20 of 20, the two survivors being those of the base.
+``make equivalence-eco`` gave EQUIVALENT in 60 s, and the views pass
+``check-views``.
+
 ``make mutant-proof`` and ``make mutant-proof-eco`` were run at commit
 ``a56ee07`` at 4 threads on the store buffer of ``a3c5d09``: each gave
 EQUIVALENT in all three steps, the netlist step after 80 s and 79 s.
