@@ -38,7 +38,7 @@ RTL has a test in the bench that fails before its repair and passes on main,
 and sign-off's shift mode now times `scan_en`. The bench runs the workload at
 the seeds 7 to 18, one in each of its twelve runs. Both revisions were laid
 out again from synthesis (run `repair-4`) and signed off with `--record`
-(runs `signoff-13` and `signoff-eco-10`). Main is not a release.
+(runs `signoff-13` and `signoff-eco-11`). Main is not a release.
 
 **Release 1.1** is commit `db41625`, whose sources and flow are those of
 commit `24fa230`. It recovers power and area: RTL,
@@ -92,16 +92,17 @@ controller's registers plain next values, so that equivalence runs with the
 reference's unknown values free. `make promotion-proof` proves the
 controller as rewritten at `63c0a17` equal to the frozen one. The repairs on
 main change the RTL again (flush controller, register block, store buffer,
-packer, egress), each for a fault that its commit and
+packer, egress and, in round 4, the promotion controller's demotion reads),
+each for a fault that its commit and
 [runs/repair-1.rst](runs/repair-1.rst), [runs/repair-2.rst](runs/repair-2.rst),
 [runs/repair-3.rst](runs/repair-3.rst) or [runs/repair-4.rst](runs/repair-4.rst)
-describe. Round 4 also changes the promotion controller and the hot-page
-store's decision.
+describe. `make promotion-proof` still compares the rewrite of `63c0a17`
+with the frozen controller, not the controller on main.
 
 Release 1.0, release 1.1 and main side by side (release 1.0 from run
 `release-1.0` at commit `8eae4e6`, release 1.1 from runs `signoff-8`,
 `signoff-eco-6` and `release-1.1`, main from runs `repair-4`, `signoff-13`
-and `signoff-eco-10`; the power run of main is the workload at seed 16):
+and `signoff-eco-11`; the power run of main is the workload at seed 16):
 
 | Figure | Release 1.0 | Release 1.1 | Main |
 |---|---|---|---|
