@@ -345,3 +345,12 @@ layout ran beside it: 16 passed, 0 failed, in 14 min 44 s of wall time
 function 90 s and ECO early sign-off 116 s). The mutants step reported
 survivors only in ``wcb_store_buffer.sv`` and in ``wcb_regs.sv`` (bit 13 of
 ``rg_fill_timeout`` inverted).
+
+Run ``ci28``
+------------
+
+The same on a fresh clone of commit ``22b2e24``, main after both sign-offs
+of round 4, on an otherwise idle machine: 16 passed, 0 failed, in 18 min 21 s
+of wall time (function 341 s, flow 68 s, equivalence 35 s, early sign-off
+341 s, ECO function 106 s and ECO early sign-off 143 s). The commit after it
+changes only this record.
